@@ -1,0 +1,41 @@
+# Mirror buffer build
+
+VARIANT ?= base
+VARIANTS := base final
+SIGNOFF_CONFIG := signoff/mirror_buffer.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench bench-all mutants model-test signoff early
+all: ci
+
+include $(wildcard mk/*.mk)
+
+# Run the bench on the RTL of one revision
+bench:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-$(VARIANT)
+
+bench-all:
+	$(MAKE) bench VARIANT=base
+	$(MAKE) bench VARIANT=final
+
+# Run the mutants on the base revision
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only mutants --out $(SIGNOFF_OUT)/mutants-$(VARIANT)
+
+# Check the reference model
+model-test:
+	python3 model/test_model.py
+
+# Hold the placed design's constraints and taps to the limits
+early:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
+
+# Every check on every revision
+signoff:
+	for variant in $(VARIANTS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || exit 1; \
+	done
+
+# Landing checks
+ci:
+	scripts/ci.sh

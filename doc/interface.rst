@@ -1,0 +1,396 @@
+Interface
+=========
+
+The mirror buffer keeps an SEC-DED protected copy of every dirty 32-byte line of the four
+cores' L1 data caches. You write into it through four update ports, one per core, and you
+read a line back, corrected and merged with pending updates, through the snoop channel.
+Settings and error counters sit on the register ring. This page gives what you see at the
+ports and registers, which is enough to verify the block from outside.
+
+All ports of the ``clk`` domain are sampled and driven at the rising edge of ``clk``. A
+transfer on a valid/ready pair takes place in a cycle in which both are high.
+
+Addresses and entries
+---------------------
+
+Addresses are line addresses, physical address bits 36 to 5, so ``addr[31:0]`` names one
+32-byte line. The block splits a line address as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - set
+     - ``addr[5:0]``
+     - one of 64 sets
+   * - tag
+     - ``addr[31:6]``
+     - 26 bits, kept per way with 6 Hsiao check bits
+
+An entry is one way of one set. Its index is ``{set, way}``, 8 bits, so entry ``index``
+belongs to set ``index[7:2]`` and way ``index[1:0]``. A line holds doublewords 0 to 3,
+doubleword ``dw`` being bytes ``8*dw`` to ``8*dw+7`` of the line. On the snoop response,
+doubleword ``dw`` is ``snp_rsp_data[64*dw+63:64*dw]`` and its poison bit is
+``snp_rsp_poison[dw]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``upd<i>_req_valid``
+     - in
+     - 1
+     - update request from core ``i`` (``i`` = 0 to 3)
+   * - ``upd<i>_req_ready``
+     - out
+     - 1
+     - the port accepts the request
+   * - ``upd<i>_req_alloc``
+     - in
+     - 1
+     - 1 for a beat of an allocation, 0 for a store
+   * - ``upd<i>_req_dw``
+     - in
+     - 2
+     - doubleword number
+   * - ``upd<i>_req_addr``
+     - in
+     - 32
+     - line address, read on beat 0 of an allocation
+   * - ``upd<i>_req_index``
+     - in
+     - 8
+     - entry index, read on a store
+   * - ``upd<i>_req_data``
+     - in
+     - 64
+     - the doubleword
+   * - ``upd<i>_rsp_valid``
+     - out
+     - 1
+     - response to core ``i``, high for one cycle; the core always accepts it
+   * - ``upd<i>_rsp_code``
+     - out
+     - 2
+     - ALLOCATED (0), CANCELLED (1), CLEAN (2, final revision only)
+   * - ``upd<i>_rsp_index``
+     - out
+     - 8
+     - entry index
+   * - ``snp_req_valid``
+     - in
+     - 1
+     - snoop request from the coherence bus
+   * - ``snp_req_ready``
+     - out
+     - 1
+     - the block accepts the snoop
+   * - ``snp_req_addr``
+     - in
+     - 32
+     - line address
+   * - ``snp_rsp_valid``
+     - out
+     - 1
+     - snoop response
+   * - ``snp_rsp_ready``
+     - in
+     - 1
+     - the bus accepts the response
+   * - ``snp_rsp_hit``
+     - out
+     - 1
+     - the block holds a copy of the line
+   * - ``snp_rsp_data``
+     - out
+     - 256
+     - the corrected and merged line, zero on a miss
+   * - ``snp_rsp_poison``
+     - out
+     - 4
+     - one bit per doubleword: the copy is uncorrectable
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - reset of the ring domain, active low, asynchronous assertion
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring byte valid, from the previous node
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring byte valid, to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring byte
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs, low while ``scan_mode`` is 0
+
+Update ports
+------------
+
+Each core owns one update port. A port accepts at most one beat per cycle and holds up to
+two accepted beats in its skid buffer. ``upd<i>_req_ready`` is low while the buffer is full
+and while the ``clk`` domain is in reset. A port serves its beats in the order it accepted
+them.
+
+An allocation copies a line that has just turned dirty. It is four beats with
+``req_alloc`` high and ``req_dw`` equal to 0, 1, 2 and 3 in that order. Beat 0 carries the
+line address in ``req_addr``. The four beats of an allocation must not be interleaved with
+any other beat of the same port, but ``req_valid`` may drop between them. When beat 0 is
+served, the block takes the lowest free way of the line's set and answers ALLOCATED with the
+entry index on ``upd<i>_rsp_index``. Without contention the response comes within four
+cycles of the cycle in which beat 0 was accepted. If the set has no free way, beat 0 waits at
+the head of its port until a way of the set is released. The other ports are served
+meanwhile. The core must not issue a store to the new entry before it has seen ALLOCATED.
+
+A store copies one doubleword that the core has just written into a line that is already
+dirty. It is one beat with ``req_alloc`` low, the entry index from the allocation in
+``req_index``, the doubleword number in ``req_dw`` and the whole updated doubleword in
+``req_data``. A store gets no response. A store is applied only if its entry is valid, not
+being released, and owned by the store's port. Any other store is dropped and counted as a
+protocol error, so a stale store can never reach an entry that has been given to another
+core.
+
+Beats to the same doubleword of the same entry are merged in the combining buffer, the
+later one winning. The port sustains one beat per cycle while the combining buffer has
+room. All four ports together sustain at least three beats every four cycles while the
+snoop channel carries one snoop every four cycles and the scrubber runs at any interval.
+
+Responses leave each port in the order of the allocations they answer. CLEAN requests are
+not ordered against them. When an ALLOCATED or CANCELLED response and a CLEAN request fall
+into the same cycle on one port, the CLEAN request is delayed by one cycle.
+
+Snoop channel
+-------------
+
+Every snoop that hits releases the entry after the read, because a line on the snoop
+channel always stops being dirty in its L1 (writeback, downgrade or invalidation).
+``snp_req_ready`` is high in at most one cycle of any four. It stays low while a response
+waits for ``snp_rsp_ready``, so no more than one snoop response is held. Responses leave in
+request order. A response stays valid, with its data unchanged, until it is accepted.
+
+If the request is accepted in cycle *t*, ``snp_rsp_valid`` is high from cycle *t* + 7 when
+the previous response has been accepted. The specification's limit is *t* + 8.
+
+.. list-table:: Response contents
+   :header-rows: 1
+
+   * - Case
+     - ``hit``
+     - ``data``
+     - ``poison``
+   * - No way of the set holds the line, and no way of the set is lost
+     - 0
+     - 0
+     - 0
+   * - One way holds the line
+     - 1
+     - corrected line, merged with every update accepted before the snoop
+     - per doubleword: uncorrectable in the copy and not replaced by an update
+   * - No way holds the line, and the set holds a lost way
+     - 1
+     - 0
+     - 1111
+   * - The line is found only in an allocation that has no way yet
+     - 1
+     - 0
+     - 1111
+   * - More than one way holds the line
+     - 1
+     - 0
+     - 1111
+
+A doubleword counts as uncorrectable when its 72-bit code word has an uncorrectable
+syndrome or when its poison mark reads set. In the last three cases the ordering contract
+(see the integration notes) was broken or a tag was lost, and the protocol-error or
+tag-uncorrectable counter counts it. In the allocation case the allocation is cancelled:
+its beats are discarded and its port answers CANCELLED. When more than one way holds the
+line, every matching way is released.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain of nodes clocked by ``ring_clk``. Every byte that
+enters on ``ring_in_valid`` and ``ring_in_data`` leaves on ``ring_out_valid`` and
+``ring_out_data`` one ``ring_clk`` cycle later, changed only as described here. A frame is
+six consecutive valid bytes. A cycle with ``ring_in_valid`` low ends any partial frame,
+which is then passed on unchanged and not acted on. Frames may follow one another without a
+gap.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - header: bit 7 write, bit 6 done, bits 5 and 4 zero, bits 3 to 0 node number
+   * - 1
+     - register address
+   * - 2 to 5
+     - register data, least significant byte first
+
+This block is node 5. A frame with node number 5 and done clear is served: a write frame
+writes the register when its last byte has arrived, and a read frame leaves with the
+register's value in bytes 2 to 5. The block sets the done bit of every frame it serves. A
+frame for another node, or one with done already set, passes unchanged. An address that
+names no register is served as a read of zero, and a write to it has no effect.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4D42_0001 (base), 0x4D42_0002 (final)
+     - block and revision
+   * - 0x04
+     - ``SCRUB_INTERVAL``
+     - read, write
+     - 0
+     - bits 15:0: cycles between scrub reads; 0 stops the scrubber
+   * - 0x08
+     - ``INJECT_DATA_LO``
+     - read, write
+     - 0
+     - error injection mask, bits 31:0 of a stored doubleword
+   * - 0x0C
+     - ``INJECT_DATA_HI``
+     - read, write
+     - 0
+     - error injection mask, bits 63:32 of a stored doubleword
+   * - 0x10
+     - ``INJECT_CHECK``
+     - read, write
+     - 0
+     - bits 15:0: error injection mask over the stored check word
+   * - 0x14
+     - ``INJECT_TAG``
+     - read, write
+     - 0
+     - error injection mask over the stored 32-bit way: bits 25:0 tag, bits 31:26 check bits
+   * - 0x18
+     - ``INJECT_CONTROL``
+     - read, write
+     - 0
+     - writing 1 to bit 0 arms a data injection, to bit 1 a tag injection; reading gives the armed state
+   * - 0x20
+     - ``DATA_CORRECTED``
+     - read, write clears
+     - 0
+     - doublewords corrected on snoop reads
+   * - 0x24
+     - ``DATA_UNCORRECTABLE``
+     - read, write clears
+     - 0
+     - doublewords returned with poison because of their stored copy
+   * - 0x28
+     - ``TAG_CORRECTED``
+     - read, write clears
+     - 0
+     - tags corrected on snoop lookups
+   * - 0x2C
+     - ``TAG_UNCORRECTABLE``
+     - read, write clears
+     - 0
+     - ways marked lost, by a snoop lookup or a scrub read
+   * - 0x30
+     - ``SCRUB_CORRECTED``
+     - read, write clears
+     - 0
+     - doublewords and tags corrected by the scrubber
+   * - 0x34
+     - ``SCRUB_UNCORRECTABLE``
+     - read, write clears
+     - 0
+     - doublewords marked poisoned by the scrubber
+   * - 0x38
+     - ``PROTOCOL_ERRORS``
+     - read, write clears
+     - 0
+     - dropped stores, cancelled allocations and multiple matches
+
+The counters are 16 bits wide and stop at 0xFFFF. They count in the ``clk`` domain and are
+copied to the ring domain continuously, so a read returns a value at most 2 us old. After
+a write that clears a counter, wait 2 us before you rely on a read of it.
+
+An armed data injection inverts the masked bits of the next doubleword that the block
+writes to a data bank, in its 64 data bits and its 16-bit check word. If several banks
+write in that cycle, the lowest-numbered bank takes it. An armed tag injection inverts the
+masked bits of the next tag way written. Each injection disarms itself once applied.
+
+Stored check word
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 7:0
+     - Hsiao check bits of the 72-bit code word
+   * - 10:8
+     - poison mark, three copies, read by majority
+   * - 15:11
+     - written as zero and ignored on read
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own domain. Each must be
+held low for at least 200 ns, four ``ring_clk`` cycles, so that the other domain sees it.
+
+While ``rst_n`` is low, and for up to four cycles after it rises, no update port or snoop
+request is accepted and no response is valid. Every entry is free afterwards. The ring
+keeps running: frames for this node are served, settings written meanwhile are kept and
+take effect once the ``clk`` domain has left reset, and counters read zero.
+
+While ``ring_rst_n`` is low, the ring drops every frame (``ring_out_valid`` is low) and the
+settings return to their reset values, which the ``clk`` domain also takes on: the
+scrubber stops and armed injections are disarmed. Updates and snoops go on.
