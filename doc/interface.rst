@@ -394,3 +394,191 @@ take effect once the ``clk`` domain has left reset, and counters read zero.
 While ``ring_rst_n`` is low, the ring drops every frame (``ring_out_valid`` is low) and the
 settings return to their reset values, which the ``clk`` domain also takes on: the
 scrubber stops and armed injections are disarmed. Updates and snoops go on.
+
+Error counters
+--------------
+
+Each counter register counts the events below, one per event, in the ``clk`` domain. You
+can predict every count from the traffic, the injected errors and the scrubber's walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts one for
+   * - ``DATA_CORRECTED``
+     - each doubleword of a snoop that hits one way, when its stored code word has a one-bit
+       error, its poison mark reads clear, and no held update replaces it
+   * - ``DATA_UNCORRECTABLE``
+     - each doubleword of a snoop that hits one way, when its stored code word is
+       uncorrectable or its poison mark reads set, and no held update replaces it
+   * - ``TAG_CORRECTED``
+     - each snoop lookup and each way of the looked-up set that is valid, not releasing, not
+       lost and has no pending tag, when its stored tag has a one-bit error. A snoop does not
+       rewrite the tag, so every lookup of the set counts it again until the scrubber has
+       rewritten it
+   * - ``TAG_UNCORRECTABLE``
+     - each way marked lost, once, whether a snoop lookup or a scrub read found it
+   * - ``SCRUB_CORRECTED``
+     - each doubleword and each tag way of a scrub read that the scrubber corrects (a
+       one-bit error, or poison mark copies that disagree while the majority is clear),
+       counted at the read even when the write-back is dropped later
+   * - ``SCRUB_UNCORRECTABLE``
+     - each doubleword of a scrub read whose poison mark reads clear and whose code word is
+       uncorrectable, counted at the read
+   * - ``PROTOCOL_ERRORS``
+     - each dropped store or dropped allocation beat 1 to 3, each cancelled allocation (once,
+       not per beat), and each snoop that matches more than one way
+
+Updates that a snoop has merged and beats of a cancelled allocation are dropped without a
+count. A doubleword whose poison mark already reads set is left alone by the scrubber and is
+not counted again. The data of a poisoned doubleword on ``snp_rsp_data`` is not specified,
+and the bus must not use it.
+
+A code word with one flipped bit, in its 64 data bits or its 8 check bits, is corrected. A
+code word with two flipped bits is uncorrectable. The poison mark reads set when at least two
+of its three copies are set. Injections of three or more bits into one code word or one tag
+way give an outcome that this page does not define, so a testbench must not use them.
+
+Scrubber walk
+-------------
+
+The scrubber handles one entry at a time, in increasing index order, wrapping from 255 to 0.
+It visits every entry that is valid and not lost, and passes over the others. Each read
+covers the entry's four doublewords and the four tag ways of its set. The next read comes
+no earlier than ``SCRUB_INTERVAL`` cycles after the previous one, and only after the
+previous write-back has entered the combining buffer or been dropped. The scrubber passes
+over an entry whose allocation beats have not all been written to the SRAMs, over every
+doubleword that the combining buffer holds, and over every way with a pending tag write.
+
+A corrected doubleword is written back with fresh check bits and a clear mark. An
+uncorrectable doubleword is written back as it was read, with the three mark copies set. A
+corrected tag is rewritten with fresh check bits. Each write-back is weak: the rules under
+Requests that meet decide when it is dropped.
+
+Clean requests (final revision)
+-------------------------------
+
+Every set keeps a 3-bit pseudo-LRU age. Bit 0 names the older pair (0 for ways 0 and 1, 1
+for ways 2 and 3), bit 1 the older way of the first pair (0 for way 0) and bit 2 the older
+way of the second pair (0 for way 2). A way is touched when an allocation takes it and when a
+store to it is applied. Touching a way sets the bits to point away from it. The ages are 0
+after reset.
+
+When beat 0 of an allocation finds its set full, no way of the set is releasing and no clean
+request is outstanding for the set, the block sends CLEAN with the oldest way's index to that
+way's owner. The oldest way is found by following the age bits. If that way is lost, its
+pair partner is taken, and if both are lost, the other pair is searched the same way. When
+all four ways are lost, no CLEAN is sent. A clean request stays outstanding until its way is
+released or marked lost. If an allocation still waits then, the next CLEAN follows the same
+rule.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one entry, set, doubleword or
+resource. Cycle numbers count from the cycle in which the snoop request transfers, which is
+cycle 0, so the response is valid from cycle 7 without contention. An update is accepted
+in the cycle in which its port's valid and ready are both high. Where the table says that
+the order is free, each outcome listed is complete and the testbench must accept either of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Snoop and an accepted store to the snooped entry, still in the combining buffer
+     - The store is merged into the response, the newest store to a doubleword winning. It
+       is never written to the SRAM afterwards, and the syndrome of the doubleword it
+       replaces is ignored.
+   * - Snoop and a store of the owner's port accepted by cycle 3, still in the port's skid
+       buffer or the arbiter stage
+     - As for a buffered store. The store is marked consumed and dropped without a count
+       when it reaches the arbiter.
+   * - Snoop and a store to the snooped entry accepted in cycle 4 or later
+     - The store is dropped and counted as a protocol error. The contract was broken.
+   * - Snoop and a stale store (its entry is free, releasing, or owned by another port)
+     - The store is never merged into any response, wherever it waits. It is dropped and
+       counted as a protocol error when it reaches the arbiter.
+   * - Snoop and an allocation of the snooped line whose way was chosen by the end of
+       cycle 1
+     - The snoop hits that way. Every beat accepted by cycle 3 is merged. A doubleword whose
+       beat was not accepted by cycle 3 is returned poisoned. The port still answers
+       ALLOCATED. The entry is released, so later beats of the allocation are dropped and
+       counted like stores.
+   * - Snoop and an allocation of the snooped line whose beat 0 waits without a way at the
+       end of cycle 1
+     - ``hit`` 1, data 0, ``poison`` 1111. The allocation is cancelled: its beats, including
+       those accepted later, are discarded, its port answers CANCELLED, and one protocol error
+       is counted. The set is not changed. If a way also holds the line, the snoop answers
+       from that way instead, and the waiting allocation goes on unchanged.
+   * - Snoop of a line whose beat 0 was accepted, the set having a free way, but whose
+       ALLOCATED did not leave before cycle 1
+     - The order is free between the two rows above. The response code on the port tells
+       you which one happened.
+   * - Two snoops of one line, four cycles apart
+     - The first hits and releases the way. The second finds the way releasing and answers
+       as for a line with no copy (a miss, or ``poison`` 1111 if the set holds a lost way).
+       Only the first counts anything.
+   * - Snoop lookup and an allocation of another line into the same set, chosen in cycle 2
+       or later
+     - The snoop never matches the new way, and its response does not change.
+   * - Allocation and a snoop release of a way of its set in the same cycle
+     - A releasing way counts as taken. The released way can be chosen from the cycle after
+       the response is valid (cycle 8).
+   * - Allocation against a full set, base revision
+     - Beat 0 waits at the head of its port until a way of the set is released, and the
+       other ports are served meanwhile. When several ports wait on one set, every release
+       serves one of them, and the order among them is free.
+   * - Allocation against a full set, final revision
+     - As in the base revision, and a CLEAN request is sent as given under Clean requests. A
+       CLEAN that meets ALLOCATED or CANCELLED on one port leaves one cycle later. The
+       waiting allocation takes the first way released, which need not be the cleaned one.
+   * - Scrub read and a doubleword held in the combining buffer
+     - The doubleword is passed over: not corrected, counted or written.
+   * - Scrub read and an entry whose allocation beats have not all reached the SRAMs
+     - The entry's doublewords are passed over. Its set's tags are still checked.
+   * - Scrub write-back and any update to the same doubleword
+     - The write-back is dropped if the buffer holds the doubleword when the write-back
+       would enter it, or if any update to the doubleword has entered the buffer at the clock
+       edge that ends the scrub read cycle or later. This holds for an update that its port
+       or the arbiter accepted before the read, so a scrub never overwrites a store.
+   * - Scrub tag rewrite and an allocation of the same way
+     - The rewrite is dropped if an allocation has taken the way since the scrub read, or if
+       the way has a pending tag write.
+   * - Scrub read that finds an uncorrectable tag in a valid way
+     - The way is marked lost and counted once. It stays valid until reset, its owner's
+       stores still land in it, a clean request naming it ends, and CLEAN never names it.
+       A snoop that matches no way of that set answers ``hit`` 1, data 0, ``poison`` 1111.
+   * - Snoop lookup that finds an uncorrectable tag in a way that is valid, not releasing,
+       not lost and has no pending tag
+     - The way is marked lost by this same snoop and counted once. If another way matches,
+       the snoop hits it as usual. Otherwise it answers ``hit`` 1, data 0, ``poison`` 1111,
+       and no way is released.
+   * - Snoop that matches more than one way
+     - ``hit`` 1, data 0, ``poison`` 1111. Every matching way is released and its held
+       updates are dropped, and one protocol error is counted.
+   * - Update whose bank's group of the combining buffer is full
+     - The beat waits in its port, whose ready falls when its skid buffer is full. Ports
+       whose beats go to other banks are served. No beat is lost, each port keeps its own
+       order, and the order between ports is free. Scrub reads wait while any group is full.
+   * - Ring write while ``rst_n`` is low
+     - The frame is served. Settings written then take effect once the ``clk`` domain has
+       left reset. An injection armed then is armed after the reset. A counter clear has no
+       effect, because the counters are zero.
+   * - ``rst_n`` low alone
+     - Every entry is freed, the buffer, skid buffers and snoop pipeline are emptied, and
+       no response is given for them (no CANCELLED). Counters, ages, lost marks and clean
+       requests are cleared, and armed injections are disarmed. The ring keeps serving
+       frames and keeps the settings.
+   * - ``ring_rst_n`` low alone
+     - The ring drops every frame. The settings return to their reset values in both
+       domains, so the scrubber stops and injections are disarmed. Counters keep counting
+       and keep their values. Updates and snoops go on. Frames that start more than four
+       ``ring_clk`` cycles after ``ring_rst_n`` rises are served, and earlier ones may be
+       dropped. A counter read within 2 us of the release may return zero.
+   * - ``rst_n`` and ``ring_rst_n`` low together
+     - Both of the above. The domains may leave reset in either order, and the ``clk``
+       domain takes the settings from the ring once both have.

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. They worked concrete cases through it and reported only faults that they could show.
+A second pass over the plan gave four more cases (S1 to S4). The plan and the specification
+were fixed as below. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A second snoop of a line four cycles after the first still sees its way valid and
+       hits, or a stale tag plus a valid bit set meanwhile by another allocation gives a
+       false hit.
+     - serious
+     - Valid flops are sampled with the tag read in cycle 1. A hit marks its way releasing,
+       which is not valid for lookups and taken for the choice.
+     - pipeline model, ``test=ordering``
+   * - R2
+     - An allocation chosen during a lookup leaves the SRAM tag old, and a store in the
+       arbiter stage was not compared, so the snoop misses data.
+     - serious
+     - Pending-tag registers from choice to read-back, sampled in cycle 1. The cycle-4
+       compare covers skid buffers, arbiter stage and buffer.
+     - pipeline model, ``test=ordering``
+   * - R3
+     - A snoop waiting for an allocation stalled on a full set deadlocks the bus.
+     - serious
+     - A snoop never waits. The ordering contract makes the case impossible, and a broken
+       contract gives poison, CANCELLED and a count.
+     - message model, ``test=contract``, ``test=full_set``
+   * - R4
+     - A stale store merges into an entry that a snoop released and another core took.
+     - serious
+     - A store is applied only to a valid entry that its port owns. Updates merged by a
+       snoop are consumed and dropped silently.
+     - ``test=ordering``
+   * - R5
+     - A one-field store stream saturates one bank, and with scrub reads the rate falls to
+       734 per 1,000 cycles.
+     - serious
+     - Banks rotated by the set bits. A scrub read waits while any bank group is full.
+     - ``test=workload``
+   * - R6
+     - The scrubber corrects a power-up row under a beat not yet drained and writes it over
+       the fresh data, or races a pending tag write.
+     - serious
+     - Skip undrained allocations, buffered doublewords and pending tags. Weak write-back.
+     - pipeline model, ``test=scrub``, gate simulation from random starts
+   * - R7
+     - A way with an uncorrectable tag is never released, and its set loses a way until
+       reset.
+     - serious
+     - The way is marked lost and counted. Misses in its set answer with poison, and CLEAN
+       skips it.
+     - ``test=ecc``
+   * - R8
+     - One upset of a one-bit poison mark poisons good data, and injection cannot reach the
+       check bits.
+     - minor
+     - Three mark copies read by majority. Injection covers all 80 stored bits and all 32
+       tag bits.
+     - ``test=ecc``
+   * - R9
+     - The bank rows are wider than the 850 um east part of the south arm.
+     - serious
+     - Rows flush with the east edge from x = 508.7, and the buffer region moves west.
+     - trial floorplan run, floorplan check in CI
+   * - R10
+     - An 80 um spine has about 200 usable tracks for the 320-bit read.
+     - serious
+     - A 160 um spine, about 400 usable tracks.
+     - trial placement global route, congestion at spine and neck
+   * - S1
+     - In the final revision a core's allocation waits on a full set, the block asks that
+       core to clean a line, and a store to that line is stuck behind the allocation. Both
+       wait indefinitely.
+     - serious
+     - Settled by the contract: an L1 commits a store to a dirty line only when its port
+       accepts it, so the writeback goes ahead without the store.
+     - ``test=full_set``
+   * - S2
+     - A store in the arbiter stage at a scrub read drains, and the scrubber's corrected old
+       data is then written over it with valid check bits.
+     - serious
+     - The weak write-back is dropped if any update to the doubleword enters the buffer
+       after the scrub read, whenever its port accepted it.
+     - ``test=scrub``
+   * - S3
+     - A new owner allocates a line before the old owner's snoop arrives, so the snoop
+       matches two ways with no rule to pick one.
+     - serious
+     - Settled by the contract: the bus gives the line to any L1 only after the snoop
+       response has transferred. Defensively, a multiple match answers poison, releases
+       every matching way and is counted.
+     - ``test=contract``
+   * - S4
+     - A snoop that itself finds an uncorrectable tag answers miss instead of poison when
+       the scrubber has not yet marked the way lost.
+     - serious
+     - The lookup marks such a way lost in cycle 3 of the same snoop and answers with
+       poison.
+     - ``test=contract``

@@ -1,0 +1,598 @@
+Mirror buffer specification
+===========================
+
+The mirror buffer holds an SEC-DED protected copy of every dirty 32-byte line in the four
+cores' write-back L1 data caches. The L1s keep only parity. When a snoop or a writeback
+finds a parity error in an L1, the coherence bus forwards this block's copy instead, and a
+copy that cannot be corrected is returned marked poisoned. The block sits between the four
+L1s and the coherence bus controller and is built in IHP SG13G2 with the kit's standard
+cells and ten single-port SRAM macros, at 137 MHz in the slow corner.
+
+You reach the block through four update ports, one per core, a snoop channel from the bus,
+and the register ring. The ports, codes, frames, registers and resets are given in the
+Interface document, and the ordering contract with the cores and the bus in the Integration
+notes. This document describes how the block is built.
+
+Level and revisions
+-------------------
+
+The design is one flat level with no hardened partition. About 29,000 cells and ten macros
+route flat in about the time one partition would take, and sign-off timing is then already
+flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Level and top module
+     - ``mirror_buffer``
+   * - Revisions (sign-off variants)
+     - ``base``, ``final``
+   * - Revision select
+     - RTL define ``SET_CLEANING``, set only for ``final``
+   * - ``ID`` register
+     - 0x4D42_0001 (base), 0x4D42_0002 (final)
+   * - Clocks
+     - ``clk``, ``ring_clk``
+   * - Resets, active low
+     - ``rst_n`` (``clk`` domain), ``ring_rst_n`` (ring domain)
+   * - Modes
+     - ``func``, ``shift``
+   * - Supply nets
+     - ``VDD``, ``VSS`` (SRAM ``VDDARRAY`` joins ``VDD``)
+   * - Parameter
+     - ``COMBINE_DEPTH`` on the top, default 16, legal 8, 12, 16 and 20
+
+The base revision stalls an allocation whose set is full. The final revision adds
+set-pressure cleaning. Both revisions share the top module, ports, outline, pins, macro
+placement and power grid. The final revision must close in the base's floorplan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk``
+     - 7.299 ns (137 MHz)
+     - 40 ns (25 MHz)
+     - asynchronous to ``ring_clk``
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk``
+
+Every clock has a setup uncertainty of 0.22 ns and a hold uncertainty of 0.05 ns in both
+modes. Setup is timed at slow_1p08V_125C with maximum RC, and hold at fast_1p32V_m40C with
+minimum RC. Cells and nets carry 5% OCV derates, early and late. The typical corner
+(typ_1p20V_25C) is used for power and IR drop.
+
+In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``,
+``scan_mode`` is held at 1, the tester drives both clock pins at 25 MHz, and ``scan_en`` is
+a timed input, so shift and capture are both timed at 40 ns. No clock mux is used.
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain,
+two edges after the pin rises. With ``scan_mode`` high the synchronizer is bypassed and the
+reset pin drives the flops directly. Paths between the two domains exist only inside
+``ring_bridge``, through ``sync_cell`` synchronizers and held data, and are the only
+asynchronous clock-group exception.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``update_port`` (4)
+     - two-entry skid buffer, the port's open allocation (index, beats seen), consumed
+       marks, response register
+   * - ``update_arbiter``
+     - round robin over the ports, one beat per cycle, passes over a port whose head is
+       blocked
+   * - ``entry_manager``
+     - valid, owner, releasing and lost flops for 64 sets of 4 ways, free-way choice,
+       release, and in the final revision the ages and clean requests
+   * - ``tag_store``
+     - two tag SRAMs, tag encode, per-way correction and compare, pending-tag registers
+   * - ``combine_buffer``
+     - ``COMBINE_DEPTH`` doubleword entries in four bank groups, merge, snoop compare and
+       hold, per-bank drain, check-bit encode
+   * - ``data_store``
+     - four banks of one 256x64 data and one 256x16 check SRAM, capture registers, write
+       select, data injection
+   * - ``snoop_pipeline``
+     - snoop acceptance, lookup sequence, decode, correction, merge, poison, response,
+       release
+   * - ``scrubber``
+     - interval timer, entry walk, weak write-back through the combining buffer
+   * - ``secded_72_64``, ``secded_32_26``
+     - Hsiao encoders and decoders, combinational
+   * - ``error_counters``
+     - seven 16-bit saturating counters
+   * - ``ring_node``, ``ring_bridge``
+     - ring frames and registers (ring domain), crossings of settings and counters
+   * - ``sram_64x64``, ``sram_256x64``, ``sram_256x16``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     - wrappers of the kit's macros and cells
+
+Update path
+-----------
+
+A beat accepted by its port in cycle *a* waits in the port's skid buffer. The arbiter takes
+one beat per cycle, round robin over the ports, into its pipeline register. For beat 0 of an
+allocation the free-way choice is made in that same cycle (*a* + 1 at the earliest): the set's
+four valid bits are read, the lowest free way is taken, and it is marked valid with its owner
+at the clock edge, so an allocation to the same set in the next cycle sees it. A releasing
+way counts as taken. Only one allocation is chosen per cycle. ALLOCATED leaves in the cycle
+after the choice.
+
+The tag is encoded and written to the tag SRAM in a later cycle that no snoop lookup or scrub
+read owns. From the choice until the tag can be read back, the allocation sits in its port's
+pending-tag register (tag and index), and every snoop lookup compares it.
+
+For a store, and for beats 1 to 3 of an allocation, the arbiter checks in the same cycle that
+the entry is valid, not releasing and owned by the beat's port. A beat that fails is dropped
+and counted as a protocol error. A port is served in order, so its own stale store always
+reaches the arbiter before its next allocation could reuse the entry.
+
+A full set leaves beat 0 at the head of its port, and the arbiter serves the other ports
+meanwhile. The same applies to a beat whose bank group in the combining buffer is full and
+which would need a new entry.
+
+Combining buffer and drain
+--------------------------
+
+Every accepted beat enters the combining buffer one cycle after the arbiter took it. A beat
+whose entry and doubleword already have a buffer entry merges into it and overwrites the
+doubleword. Entries are grouped by bank, ``COMBINE_DEPTH``/4 to a group, so the drain choice
+is a pick among four or five entries.
+
+Doubleword ``dw`` of an entry in set ``s`` is kept in bank ``dw ^ s[1:0] ^ s[3:2] ^ s[5:4]``,
+at row = index. A line's four doublewords still sit in four banks at one row, and a stream of
+stores to one doubleword position of consecutive lines spreads over all four banks.
+
+In every cycle that no snoop or scrub read owns the data macros, each bank writes its oldest
+buffered doubleword to its data and check SRAM together. The check bits are encoded on the
+way out of the buffer, and the check word is written whole, so no update reads the SRAM.
+
+The required rate is three beats every four cycles (750 per 1,000 cycles) while a snoop
+arrives every four cycles. The buffer takes one beat per cycle. Each snoop owns the data
+macros for one cycle, so every bank can write in three cycles of four, which is 3,000
+doublewords per 1,000 cycles over four banks against the 750 required. A one-field stream of
+consecutive lines puts 188 per 1,000 cycles on each bank. The worst stream puts every beat
+in one bank and needs exactly that bank's 750. A scrub read therefore waits while any bank
+group is full, so the scrubber yields to saturating traffic instead of taking a write cycle
+from it.
+
+Snoop path
+----------
+
+The channel accepts at most one request every four cycles. Cycle 0 is the cycle in which
+``snp_req_valid`` and ``snp_req_ready`` are both high, and the address is registered at its
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1
+     - The set index goes to both tag SRAMs. The set's valid, releasing and lost flops and
+       the pending-tag registers are sampled as they stand after this cycle's free-way
+       choice. The address is compared with every beat 0 waiting in a skid buffer, and a
+       matching beat 0 is held from service.
+   * - 2
+     - Tag data leave the SRAMs (5.2 ns at slow) and are captured in flops at the macro pins.
+   * - 3
+     - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
+       pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is
+       valid, not releasing, not lost, has no pending tag and has an uncorrectable tag is
+       marked lost now and counted. If no way matches, a held beat 0 stays held for
+       cancellation. Otherwise it is let go.
+   * - 4
+     - The row index goes to all eight data SRAMs. The hit entry is compared with every
+       accepted update not yet drained: the skid buffers (stores and open-allocation beats
+       of the owner's port only), the arbiter stage and the buffer entries. The matches are
+       held, marked consumed and registered, newest first.
+   * - 5
+     - 320 bits leave the data SRAMs and are captured in flops at the macro pins.
+   * - 6
+     - Bank order undone, syndromes, correction, merge with the held doublewords, poison,
+       registered.
+   * - 7
+     - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
+       dropped, a held beat 0 is answered CANCELLED, and the counters count.
+
+Seven cycles leave one of the eight allowed as margin, which can split cycle 6 if timing needs
+it. A snoop never waits for an update. By the ordering contract every update to its line has
+been accepted before the snoop, and the cycle-4 compare finds each one wherever it waits. The
+owner check in the skid buffer compare keeps a stale store of another core out of the
+response. The syndrome of a doubleword that a held update replaces is ignored, so the stale
+row under a new allocation is neither counted nor poisoned. Beats of a new allocation that
+were not accepted by cycle 3 are answered as poisoned doublewords.
+
+A snoop that matches no way answers ``hit`` 1 with all four poison bits when the line waits
+in a beat 0 without a way (the allocation is cancelled and counted) or when the set holds a
+lost way. A snoop that matches more than one way answers the same, releases every matching
+way and counts a protocol error. The Interface document gives each of these outcomes in its
+table of requests that meet.
+
+Scrubber
+--------
+
+Every ``SCRUB_INTERVAL`` cycles the scrubber reads the next valid entry that is not lost,
+together with its set's four tag ways, in a cycle that owns the data and tag macros. The read
+waits while any bank group of the buffer is full. The entry walk, the skip rules and the
+write-back rules are given in the Interface document.
+
+A correctable doubleword is written back as a weak buffer entry. The scrubber watches the
+buffer input from its read cycle on, and a beat to the same entry and doubleword spoils the
+weak entry. The read cycle is included because a beat on the input then is not yet in the
+buffer that the read checks. The weak entry is also dropped if the buffer holds the
+doubleword when the weak entry arrives. Watching the buffer input, and not the ports, covers
+an update that sat in a skid buffer or the arbiter stage during the read. A corrected tag is
+rewritten under the same rule against allocations of that way. An uncorrectable doubleword
+is written back with its poison mark set, under the weak rule, so that a later upset cannot
+turn it into a wrong correction. An uncorrectable tag in a valid way marks the way lost. A
+lost way stays valid until reset, so its owner's stores still land in it and never in
+another line.
+
+Final revision
+--------------
+
+The final revision keeps a 3-bit pseudo-LRU age for each set, touched by allocations and by
+applied stores. An allocation that finds its set full waits as in the base revision and, in
+addition, sends CLEAN with the oldest way's index to that way's owner, on the owner's response
+port. At most one clean request is outstanding for a set. It ends when its way is released
+or marked lost, and the choice never names a lost way. The owner then writes the line back
+over the bus, and that writeback on the snoop channel releases the way. The age encoding and
+the choice are given under Clean requests in the Interface document.
+
+This adds about 8% of logic, on the allocation path: 192 age flops, one outstanding way per
+set (192 flops with its valid bit), the oldest-way choice and the response merge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - 784.48 x 64.36
+     - row = set. Macro 0 holds ways 0 and 1, macro 1 ways 2 and 3, each way 32 bits
+       written by bit mask
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - 784.48 x 118.78
+     - bank *k*, row = index
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 4
+     - 236.8 x 118.78
+     - check word of bank *k*, row = index
+
+.. list-table:: Word layouts
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - tag way
+     - 25:0
+     - tag, line address bits 31:6
+   * -
+     - 31:26
+     - Hsiao (32,26) check bits
+   * - check word
+     - 7:0
+     - Hsiao (72,64) check bits of the doubleword
+   * -
+     - 10:8
+     - poison mark, three copies, read by majority
+   * -
+     - 15:11
+     - written as zero, ignored on read
+
+The ten macros cover 586,209 um2. Their read access at slow_1p08V_125C is 5.0 to 5.3 ns
+after the clock, so every SRAM output goes straight into a flop placed at its pin edge, with
+no logic between. In the wrappers the ``A_BIST_*`` pins are tied inactive and ``A_DLY`` is
+tied high.
+
+Timing plan
+-----------
+
+.. list-table:: Cycle budget at slow_1p08V_125C
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 7.299
+   * - Setup uncertainty
+     - −0.22
+   * - Left after uncertainty
+     - 7.079
+   * - Left after the 5% late derate (7.079 / 1.05)
+     - 6.74
+   * - Scan flop clock-to-output and setup, about
+     - −0.65
+   * - Logic and wire per stage
+     - about 6.1
+
+The SRAM read leaves the least. With an access of 5.25 ns at the capture flop's load, derated
+to 5.51 ns, and a setup of about 0.30 ns for the SRAM's output slew, 7.079 − 5.51 − 0.30 =
+1.27 ns remains for the wire from the macro pin to the capture flop and for the clock derate.
+That is why the capture flops sit in the channels at the pin edges. The data SRAM address and
+write data reach the macros across up to 1.2 mm of wire, with the SRAM's negative setup as
+margin. The SRAM clock pins may be clocked early on purpose, because their inputs have slack
+and their outputs do not.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside (period − outside − 0.22 ns)
+   * - Update ports
+     - 3.65 ns
+     - 3.43 ns
+   * - Snoop channel
+     - 2.55 ns
+     - 4.53 ns
+   * - Register ring
+     - 20 ns of 50 ns
+     - 29.78 ns
+
+Every data port is registered at the block edge. Inputs enter a skid buffer and outputs leave
+straight from flops, so the 3.43 ns inside the update ports holds only the input buffer, the
+wire to the first flop and its setup, or clock-to-output and the wire to the pin. In
+``shift`` every port has 10 ns outside of the 40 ns period.
+
+Two decisions are single-cycle by requirement and have their own pipeline stage: the snoop's
+compare against every undrained update (cycle 4), and the free-way choice with its busy
+marking. The RTL is changed, while that is cheap, until placed timing at slow, with scan
+flops, clock gates, OCV and uncertainty, is within 5% of the period.
+
+Floorplan
+---------
+
+The outline is an L: a 1700 x 1700 um box with its north-east 850 x 850 um quarter cut out
+for the bus controller. The L covers 2,890,000 − 722,500 = 2,167,500 um2. The notch has a
+hard placement blockage and routing obstructions on every layer, and rows and straps end at
+its edges.
+
+.. list-table:: Utilization over the L
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final
+   * - Macros
+     - 586,209 um2
+     - 586,209 um2
+   * - Standard cells after scan, tree and repair (estimate)
+     - 520,000 um2
+     - 561,600 um2
+   * - Utilization
+     - 51.0%
+     - 53.0%
+   * - Limit
+     - about 51%
+     - 55%
+
+The cell estimate is about 5,800 scan flops at 63.5 um2 (370,000 um2) and about 23,000 other
+cells at 6.5 um2 (150,000 um2). Flops are 70% of it, and the combining buffer holds about 80
+flops per entry, so ``COMBINE_DEPTH`` is the parameter that moves the area most. At 55% the L
+leaves 606,000 um2 for cells, which is the final revision's ceiling.
+
+The eight data macros form four rows of one check macro (C) and one data macro (B), placed
+flush against the east edge with a 10 um halo. A row is 236.8 + 160 + 784.48 = 1181.3 um wide,
+the 160 um being the spine, so the rows start at x = 508.7 and reach into the corner square
+west of the notch.
+
+.. list-table:: Bank stack, south to north
+   :header-rows: 1
+
+   * - Item
+     - Orientation
+     - y (um)
+   * - row 0 (C0, B0)
+     - MX, pins up
+     - 0 to 118.78
+   * - channel A
+     -
+     - 118.78 to 218.78
+   * - row 1 (C1, B1)
+     - R0, pins down
+     - 218.78 to 337.56
+   * - gap
+     -
+     - 337.56 to 347.56
+   * - row 2 (C2, B2)
+     - MX, pins up
+     - 347.56 to 466.34
+   * - channel B
+     -
+     - 466.34 to 566.34
+   * - row 3 (C3, B3)
+     - R0, pins down
+     - 566.34 to 685.12
+   * - decoder strip
+     -
+     - 685.12 to about 830
+
+The C column spans x = 508.7 to 745.5, the spine 745.5 to 905.5 and the B column 905.5 to
+1690.0. Banks 0 and 1 face their pin edges across channel A, and banks 2 and 3 across channel
+B. The capture flops and write drivers sit in the channels. The south arm must be as tall as
+the stack and the decoder strip, about 830 um, which sets the least box height. With the
+notch at y = 850 about 20 um remains.
+
+Only Metal2 and Metal4 run vertically past the rows, at a 0.48 um pitch, so the 160 um spine
+has 333 tracks on each, 666 together. Beside row 3 the spine carries the full 320-bit read
+(both channels, 2 x 160 bits), which is 48% of the raw tracks. With about 60% of raw tracks
+usable after the kit's global-route adjustments, 400 usable tracks carry 320 read wires and
+leave 80 for address, clock and scan. An 80 um spine would have had about 200.
+
+The two tag macros face each other across a 60 um channel at the north end of the west arm,
+T0 (R0, pins down) above T1 (MX, pins up), from x = 55.5 to 840 with a 10 um halo to the
+north edge and the notch. The tag channel opens east onto the snoop request pins and west
+toward the update ports. The snoop control, tag correction and entry manager fill the west
+arm below the tags. The combining buffer sits west of the bank rows and feeds the write data
+into the channels from the west. The neck of the L around x = 500 to 850, y = 650 to 900
+carries the buffer's drain and merge data, and is the first place to read in the congestion
+map.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, north to south
+     - ``upd0_*``, ``upd1_*``, ``upd2_*``, ``upd3_*``, one 425 um section each
+     - 480
+   * - Notch west edge, north part (x = 850, y above 1275)
+     - ``snp_req_*``
+     - 34
+   * - Notch south edge (y = 850)
+     - ``snp_rsp_*``
+     - 263
+   * - South, west of x = 500
+     - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - 40
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 7.56 um (every row edge)
+     - standard-cell rails
+   * - Metal5
+     - horizontal
+     - 2.2 um
+     - 50 um
+     - crosses the SRAMs' vertical Metal4 supply pins and joins them to TopMetal1
+   * - TopMetal1
+     - vertical
+     - 6 um
+     - 100 um, VDD and VSS 50 um apart
+     - block supply pins, fed by the chip's TopMetal2
+
+Signals route on Metal1 to Metal5, and TopMetal2 belongs to the chip. The rails are joined to
+TopMetal1 by via stacks at every crossing. The static IR-drop limit is 3% per rail, measured
+from the feed points, and the TopMetal2 strap pitch assumed for those points is stated in the
+Integration notes. The grid is sized for 40 mW at 1.20 V (33 mA), about twice the early
+estimate. A rail segment of 100 um between two feeds, under the densest logic, then drops
+well under 1 mV, and the via stacks add about 0.5 mV, against the 36 mV allowed. The
+measured figure replaces this estimate.
+
+Clock tree and scan
+-------------------
+
+There is one tree for ``clk`` and one for ``ring_clk``, each rooted at its pin on the south
+edge, with clusters of at most 8 sinks, the kit's fanout limit. ``clock_gate`` (on
+sg13g2_slgcp_1, test enable from ``scan_en``) gates the buffer entries, the capture
+registers, the response register and the counters.
+
+Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on ``clk``,
+about 830 flops each, and chain 7 on ``ring_clk``, about 400 flops. Chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none ends on a
+synchronizer's first stage. At 25 MHz a chain of 830 flops loads in 33 us. ``scan_out`` is
+held low in ``func`` by ``scan_mode``.
+
+Figures to be measured
+----------------------
+
+The figures below are filled in from trial synthesis and placement, and the decisions they
+feed are taken then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Cell count (base)
+     - 29,000
+     - to be measured
+   * - Flop count (base)
+     - 5,800
+     - to be measured
+   * - Standard-cell area after repair (base, final)
+     - 520,000 / 561,600 um2
+     - to be measured
+   * - ``COMBINE_DEPTH``
+     - 16
+     - to be decided from the trial synthesis area
+   * - Utilization over the L (base, final)
+     - 51.0% / 53.0%
+     - to be measured
+   * - Worst setup slack at slow, placed
+     - within 5% of the period
+     - to be measured
+   * - Spine and neck congestion
+     - under 50% of raw tracks
+     - to be measured
+   * - Static IR drop per rail
+     - under 2 mV
+     - to be measured
+   * - Power, ``test=workload`` activity
+     - 20 mW
+     - to be measured
+
+Protocol model checking
+-----------------------
+
+The findings of the message and pipeline models, and the decisions taken while writing them,
+are recorded in this section.
+
+Reference model
+---------------
+
+The Python reference model follows this specification and the Interface document at the
+level of accepted transfers. It keeps the entries, the combining buffer as an ordered list
+with bank groups, the ports' waiting beats and the stored check state of every doubleword and
+tag way, and it predicts every response and counter. You run its directed cases, one or more
+for each row of the table of requests that meet, with::
+
+    python3 model/test_model.py
+
+The model applies an armed data injection when a doubleword is written to its SRAM, as the
+block does. A testbench that compares with it must therefore let the injected update drain
+before it snoops the line, and keep the scrubber stopped while an injection is armed. Where
+the order is free, the model takes one of the allowed outcomes. It does not model cycle
+timing, ready, or the one-cycle delay of a CLEAN.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification by someone other than the
+RTL's author. Its runs are ``test=workload``, ``test=ordering``, ``test=ecc``,
+``test=scrub``, ``test=full_set``, ``test=contract``, ``test=ring``, ``test=reset_alone``,
+``test=reset_both`` and ``test=reset_crossing``. The workload run offers full load on all
+ports and a snoop every four cycles, includes a one-field store stream with the scrubber at
+its shortest interval, and prints ``FIGURE update_beats_per_kcycle``,
+``FIGURE snoops_per_kcycle`` and ``FIGURE uncontended_snoop_latency_cycles``. The review
+findings and the run that covers each are listed in the Design review.
