@@ -254,9 +254,11 @@ Register ring
 The ring is a byte-wide daisy chain of nodes clocked by ``ring_clk``. Every byte that
 enters on ``ring_in_valid`` and ``ring_in_data`` leaves on ``ring_out_valid`` and
 ``ring_out_data`` one ``ring_clk`` cycle later, changed only as described here. A frame is
-six consecutive valid bytes. A cycle with ``ring_in_valid`` low ends any partial frame,
-which is then passed on unchanged and not acted on. Frames may follow one another without a
-gap.
+six consecutive valid bytes. Frames may follow one another without a gap. A cycle with
+``ring_in_valid`` low ends any partial frame, which is never acted on. Note that the bytes
+of a partial frame for this node have already left by then, with the done bit set and, for
+a read, with the read data in the bytes that were sent, because every byte leaves one cycle
+after it arrives. A write takes effect only when its sixth byte arrives.
 
 .. list-table:: Frame
    :header-rows: 1
