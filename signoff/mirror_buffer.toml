@@ -7,9 +7,9 @@ design = "designs/$variant.json"
 variant = "base"
 
 [files]
-synth = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/base/1_synth.v"
-odb = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/base/6_final.odb"
-gds = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/base/6_final.gds"
+synth = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/1_2_yosys.v"
+odb = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/6_final.odb"
+gds = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
