@@ -1,0 +1,189 @@
+// Scrubber
+
+module scrubber (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic [15:0]      scrub_interval,
+    input  logic             slot_free,
+    input  logic [3:0][2:0]  free_count,
+
+    output logic [7:0]       scrub_index,
+    output logic             scrub_read,
+    output logic             scrub_start,
+    input  logic             entry_valid,
+    input  logic             entry_releasing,
+    input  logic             entry_lost,
+    input  logic             entry_pending,
+    input  logic             entry_filling,
+    input  logic [3:0]       lookup_hit,
+
+    input  logic             insert_valid,
+    input  logic [7:0]       insert_index,
+    input  logic [1:0]       insert_dw,
+    input  logic             alloc_valid,
+    input  logic [7:0]       alloc_index,
+
+    input  logic [3:0][63:0] bank_data,
+    input  logic [3:0]       bank_single,
+    input  logic [3:0]       bank_double,
+    input  logic [3:0]       bank_mark,
+    input  logic [3:0]       bank_mark_mixed,
+    input  logic [3:0][25:0] way_tag,
+    input  logic [3:0]       way_single,
+    input  logic [3:0]       way_double,
+
+    output logic [3:0]       weak_valid,
+    output logic [3:0][63:0] weak_data,
+    output logic [3:0]       weak_poison,
+    output logic             fix_valid,
+    output logic [25:0]      fix_tag,
+    output logic             lost_valid,
+
+    output logic [3:0]       scrub_corrected,
+    output logic [3:0]       scrub_uncorrectable,
+    output logic             tag_uncorrectable
+);
+
+    logic [15:0] timer;
+    logic        due;
+    logic        captured;
+    logic        decoding;
+    logic        group_full;
+    logic        eligible;
+    logic        idle;
+    logic        start;
+    logic [3:0]  held_at_read;
+    logic [3:0]  inserted;
+    logic [3:0]  insert_now;
+    logic        allocated;
+    logic        alloc_now;
+    logic        entry_open;
+    logic        tag_open;
+    logic [1:0]  way;
+    logic [3:0]  skip;
+    logic [3:0]  corrected;
+    logic [3:0]  marked;
+    logic [3:0]  corrected_q;
+    logic [3:0]  marked_q;
+    logic        fixed_q;
+
+    function automatic logic [1:0] fold(input logic [5:0] set);
+        return set[1:0] ^ set[3:2] ^ set[5:4];
+    endfunction
+
+    // Count the interval
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timer <= 16'd0;
+            due <= 1'b0;
+        end else if (scrub_interval == 16'd0) begin
+            timer <= 16'd0;
+            due <= 1'b0;
+        end else if (start) begin
+            due <= 1'b0;
+        end else if (!due) begin
+            if (timer + 16'd1 >= scrub_interval) begin
+                timer <= 16'd0;
+                due <= 1'b1;
+            end else begin
+                timer <= timer + 16'd1;
+            end
+        end
+    end
+
+    // Walk the entries and read the next valid one in a free slot
+    always_comb begin
+        group_full = 1'b0;
+        for (int group = 0; group < 4; group++) begin
+            if (free_count[group] == 3'd0) begin
+                group_full = 1'b1;
+            end
+        end
+    end
+
+    // Decide a cycle ahead, so that the read and the drain stop leave flops
+    assign idle = ~scrub_read & ~captured & ~decoding;
+    assign eligible = entry_valid & ~entry_releasing & ~entry_pending & ~entry_filling;
+    assign start = due & idle & eligible & slot_free & ~group_full;
+    assign scrub_start = start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scrub_index <= 8'd0;
+            scrub_read <= 1'b0;
+            captured <= 1'b0;
+            decoding <= 1'b0;
+        end else begin
+            scrub_read <= start;
+            captured <= scrub_read;
+            decoding <= captured;
+            if (decoding | (due & idle & ~eligible)) begin
+                scrub_index <= scrub_index + 8'd1;
+            end
+        end
+    end
+
+    // Note updates and allocations that follow the read
+    for (genvar group = 0; group < 4; group++) begin : g_insert
+        assign insert_now[group] = insert_valid & (insert_index == scrub_index)
+                                 & ((insert_dw ^ fold(insert_index[7:2])) == group[1:0]);
+    end
+
+    assign alloc_now = alloc_valid & (alloc_index == scrub_index);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_at_read <= 4'd0;
+            inserted <= 4'd0;
+            allocated <= 1'b0;
+        end else if (scrub_read) begin
+            held_at_read <= lookup_hit;
+            inserted <= insert_now;
+            allocated <= alloc_now;
+        end else begin
+            inserted <= inserted | insert_now;
+            allocated <= allocated | alloc_now;
+        end
+    end
+
+    // Write back corrected doublewords as weak entries
+    assign entry_open = decoding & entry_valid & ~entry_releasing;
+    assign skip = held_at_read | inserted | insert_now;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        assign weak_valid[bank] = entry_open & ~skip[bank] & (bank_single[bank] | bank_double[bank] | bank_mark_mixed[bank]);
+        assign weak_data[bank] = bank_data[bank];
+        assign weak_poison[bank] = bank_mark[bank] | bank_double[bank];
+        assign corrected[bank] = weak_valid[bank] & ~bank_double[bank];
+        assign marked[bank] = weak_valid[bank] & bank_double[bank] & ~bank_mark[bank];
+    end
+
+    // Rewrite or give up the entry's own tag
+    assign way = scrub_index[1:0];
+    // An allocation in this cycle cannot meet a valid entry, so only earlier ones are checked
+    assign tag_open = entry_open & ~entry_lost & ~entry_pending & ~allocated;
+    assign fix_valid = tag_open & way_single[way];
+    assign fix_tag = way_tag[way];
+    assign lost_valid = tag_open & way_double[way];
+
+    // Count events a cycle later, away from the decoders
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corrected_q <= 4'd0;
+            marked_q <= 4'd0;
+            fixed_q <= 1'b0;
+            tag_uncorrectable <= 1'b0;
+        end else begin
+            corrected_q <= corrected;
+            marked_q <= marked;
+            fixed_q <= fix_valid;
+            tag_uncorrectable <= lost_valid;
+        end
+    end
+
+    assign scrub_corrected = {3'd0, corrected_q[0]} + {3'd0, corrected_q[1]} + {3'd0, corrected_q[2]}
+                           + {3'd0, corrected_q[3]} + {3'd0, fixed_q};
+    assign scrub_uncorrectable = {3'd0, marked_q[0]} + {3'd0, marked_q[1]} + {3'd0, marked_q[2]} + {3'd0, marked_q[3]};
+
+endmodule
