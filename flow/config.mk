@@ -1,0 +1,69 @@
+# Mirror buffer flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VARIANT ?= base
+
+export DESIGN_NAME = mirror_buffer
+export DESIGN_NICKNAME = mirror_buffer
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = $(VARIANT)
+
+# Kit views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+ifeq ($(VARIANT),final)
+export VERILOG_DEFINES = -D SET_CLEANING
+endif
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The box is 1960 um, not the planned 1700 um, because the trial placement came to 1.42 mm2 of cells and
+# macros in the base and 1.52 mm2 in the final revision. The core edges sit on the site and row grid.
+export DIE_AREA = 0 0 1960 1960
+export CORE_AREA = 10.08 11.34 1949.76 1946.7
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPORT_METRICS = 1

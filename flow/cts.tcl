@@ -1,0 +1,12 @@
+# Timing repair on the built tree
+
+# Read the constraints again, since the port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,122 @@
+# SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Find the edge that carries the signal pins, from the LEF
+proc pin_edge {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMax] < [$master getHeight] / 2} {
+      incr low
+    } else {
+      incr high
+    }
+  }
+  if {$low && $high} {
+    utl::error FLW 10 "macros.tcl: $master_name has signal pins on both edges"
+  }
+  return [expr {$low ? "south" : "north"}]
+}
+
+# Pick the orientation that turns the pin edge up or down
+proc facing {master_name direction} {
+  set edge [pin_edge $master_name]
+  if {($edge eq "south") == ($direction eq "down")} {
+    return R0
+  }
+  return MX
+}
+
+proc put {name x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [[ord::get_db_block] findInst $name]
+  foreach value [list $x $y] {
+    if {round($value * $dbu) % 5} {
+      utl::error FLW 11 "macros.tcl: $name at $x $y is off the manufacturing grid"
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
+  set box [$inst getBBox]
+  puts "macros: $name [[$inst getMaster] getName] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient"
+}
+
+set tag_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set data_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set check_master RM_IHPSG13_1P_256x16_c2_bm_bist
+foreach master [list $tag_master $data_master $check_master] {
+  puts "macros: $master has its pins on the [pin_edge $master] edge in R0"
+}
+
+set tags [macros_of $tag_master]
+set data_banks [macros_of $data_master]
+set check_banks [macros_of $check_master]
+if {[llength $tags] != 2 || [llength $data_banks] != 4 || [llength $check_banks] != 4} {
+  utl::error FLW 12 "macros.tcl: expected 2 tag, 4 data and 4 check macros, found [llength $tags], [llength $data_banks], [llength $check_banks]"
+}
+
+# Bank columns flush with the east core edge, with the spine between them
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set spine 160.0
+set data_width 784.48
+set check_width 236.8
+set bank_height 118.78
+set data_x [expr {$core_x1 - $data_width}]
+set check_x [expr {$data_x - $spine - $check_width}]
+
+# Bank rows from the south edge: pins up, channel A, pins down, gap, pins up, channel B, pins down
+set channel 100.0
+set gap 10.0
+set row_y [list $core_y0]
+lappend row_y [expr {[lindex $row_y 0] + $bank_height + $channel}]
+lappend row_y [expr {[lindex $row_y 1] + $bank_height + $gap}]
+lappend row_y [expr {[lindex $row_y 2] + $bank_height + $channel}]
+set row_facing {up down up down}
+
+for {set bank 0} {$bank < 4} {incr bank} {
+  set y [format %.3f [lindex $row_y $bank]]
+  set direction [lindex $row_facing $bank]
+  put [lindex $check_banks $bank] [format %.3f $check_x] $y [facing $check_master $direction]
+  put [lindex $data_banks $bank] [format %.3f $data_x] $y [facing $data_master $direction]
+}
+
+# Tag macros at the north end of the west arm, pins facing across their channel
+set tag_channel 80.0
+set tag_height 64.36
+set tag_width 784.48
+set notch_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set tag_x [format %.3f [expr {$core_x0 + ($notch_x - $core_x0 - $tag_width) / 2.0}]]
+set tag_top_y [format %.3f [expr {$core_y1 - $tag_height}]]
+set tag_bottom_y [format %.3f [expr {$tag_top_y - $tag_channel - $tag_height}]]
+put [lindex $tags 0] $tag_x $tag_top_y [facing $tag_master down]
+put [lindex $tags 1] $tag_x $tag_bottom_y [facing $tag_master up]
+
+# Keep cells a few sites off every macro edge for pin access
+set halo [expr {round(2.4 * $dbu)}]
+foreach name [concat $tags $data_banks $check_banks] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}

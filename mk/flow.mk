@@ -1,0 +1,38 @@
+# Physical flow targets
+
+VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_WORK = $(CURDIR)/build/flow/$(VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mirror_buffer/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) VARIANT=$(VARIANT) NUM_CORES=$(FLOW_CORES)
+FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
+	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: synth floorplan place place-gp check-floorplan
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+	$(MAKE) -f mk/flow.mk $(FLOW_RESULTS)/2_floorplan.checked VARIANT=$(VARIANT)
+
+place-gp: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) -f mk/flow.mk $(FLOW_RESULTS)/3_3_place_gp.checked VARIANT=$(VARIANT)
+
+place: place-gp
+	$(ORFS) place
+	$(MAKE) -f mk/flow.mk $(FLOW_RESULTS)/3_place.checked VARIANT=$(VARIANT)
+
+# Stop on a supply, macro, placement or constraint fault in the saved database
+$(FLOW_RESULTS)/%.checked: $(FLOW_RESULTS)/%.odb flow/check_stage.tcl constraints/func.sdc
+	$(FLOW_CHECK) flow/check_stage.tcl 2>&1 | tee $(FLOW_RESULTS)/$*.check.log
+	! grep -E "^\[(ERROR|WARNING STA-[0-9]+\]).*(not found|unconstrained|failed|Error)" $(FLOW_RESULTS)/$*.check.log
+	grep -q "^check: passed" $(FLOW_RESULTS)/$*.check.log
+	touch $@
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(FLOW_RESULTS)/3_place.odb \
+		$(if $(filter final,$(VARIANT)),--base-odb $(CURDIR)/build/flow/base/results/ihp-sg13g2/mirror_buffer/base/3_place.odb)

@@ -1,0 +1,1594 @@
+// Mirror buffer testbench
+
+`timescale 1ns/1ps
+
+module mirror_buffer_tb;
+
+  import mirror_buffer_scoreboard::*;
+
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam real SETTLE_NS = 0.5;
+  localparam real RESET_MIN_NS = 200.0;
+  localparam real COUNTER_AGE_NS = 2100.0;
+  localparam int SHORTEST_SCRUB_INTERVAL = 1;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  real period_ns = 7.299;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  // Update ports
+  logic upd_req_valid [PORTS];
+  logic upd_req_alloc [PORTS];
+  logic [1:0] upd_req_dw [PORTS];
+  logic [31:0] upd_req_addr [PORTS];
+  logic [7:0] upd_req_index [PORTS];
+  logic [63:0] upd_req_data [PORTS];
+  wire upd_req_ready [PORTS];
+  wire upd_rsp_valid [PORTS];
+  wire [1:0] upd_rsp_code [PORTS];
+  wire [7:0] upd_rsp_index [PORTS];
+
+  // Snoop channel
+  logic snp_req_valid = 0;
+  logic [31:0] snp_req_addr = 0;
+  logic snp_rsp_ready = 0;
+  wire snp_req_ready;
+  wire snp_rsp_valid;
+  wire snp_rsp_hit;
+  wire [255:0] snp_rsp_data;
+  wire [3:0] snp_rsp_poison;
+
+  // Ring and scan
+  logic ring_in_valid = 0;
+  logic [7:0] ring_in_data = 0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  mirror_buffer dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .upd0_req_valid(upd_req_valid[0]),
+    .upd0_req_ready(upd_req_ready[0]),
+    .upd0_req_alloc(upd_req_alloc[0]),
+    .upd0_req_dw(upd_req_dw[0]),
+    .upd0_req_addr(upd_req_addr[0]),
+    .upd0_req_index(upd_req_index[0]),
+    .upd0_req_data(upd_req_data[0]),
+    .upd0_rsp_valid(upd_rsp_valid[0]),
+    .upd0_rsp_code(upd_rsp_code[0]),
+    .upd0_rsp_index(upd_rsp_index[0]),
+    .upd1_req_valid(upd_req_valid[1]),
+    .upd1_req_ready(upd_req_ready[1]),
+    .upd1_req_alloc(upd_req_alloc[1]),
+    .upd1_req_dw(upd_req_dw[1]),
+    .upd1_req_addr(upd_req_addr[1]),
+    .upd1_req_index(upd_req_index[1]),
+    .upd1_req_data(upd_req_data[1]),
+    .upd1_rsp_valid(upd_rsp_valid[1]),
+    .upd1_rsp_code(upd_rsp_code[1]),
+    .upd1_rsp_index(upd_rsp_index[1]),
+    .upd2_req_valid(upd_req_valid[2]),
+    .upd2_req_ready(upd_req_ready[2]),
+    .upd2_req_alloc(upd_req_alloc[2]),
+    .upd2_req_dw(upd_req_dw[2]),
+    .upd2_req_addr(upd_req_addr[2]),
+    .upd2_req_index(upd_req_index[2]),
+    .upd2_req_data(upd_req_data[2]),
+    .upd2_rsp_valid(upd_rsp_valid[2]),
+    .upd2_rsp_code(upd_rsp_code[2]),
+    .upd2_rsp_index(upd_rsp_index[2]),
+    .upd3_req_valid(upd_req_valid[3]),
+    .upd3_req_ready(upd_req_ready[3]),
+    .upd3_req_alloc(upd_req_alloc[3]),
+    .upd3_req_dw(upd_req_dw[3]),
+    .upd3_req_addr(upd_req_addr[3]),
+    .upd3_req_index(upd_req_index[3]),
+    .upd3_req_data(upd_req_data[3]),
+    .upd3_rsp_valid(upd_rsp_valid[3]),
+    .upd3_rsp_code(upd_rsp_code[3]),
+    .upd3_rsp_index(upd_rsp_index[3]),
+    .snp_req_valid(snp_req_valid),
+    .snp_req_ready(snp_req_ready),
+    .snp_req_addr(snp_req_addr),
+    .snp_rsp_valid(snp_rsp_valid),
+    .snp_rsp_ready(snp_rsp_ready),
+    .snp_rsp_hit(snp_rsp_hit),
+    .snp_rsp_data(snp_rsp_data),
+    .snp_rsp_poison(snp_rsp_poison),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  mirror_model model = new();
+  string test_name = "";
+  int errors = 0;
+  bit final_revision = 0;
+  bit verbose = 0;
+  event tick;
+
+  beat_t port_queue [PORTS][$];
+  bit port_presented [PORTS];
+  bit port_paused [PORTS];
+  longint port_accepted [PORTS];
+  bit [31:0] snoop_queue [$];
+  bit snoop_paused = 0;
+  bit response_waiting = 0;
+  bit response_first = 1;
+  logic [255:0] response_data_held;
+  logic [3:0] response_poison_held;
+  logic response_hit_held;
+  int rsp_ready_mode = 0;
+  longint last_snoop_ready = -100;
+  longint last_response_wait = -100;
+  longint snoops_accepted = 0;
+  longint beats_accepted = 0;
+  int latency_max = -1;
+  int snoop_responses = 0;
+  bit clk_in_reset = 1;
+  int response_log_code [PORTS][$];
+  int response_log_index [PORTS][$];
+
+  // Core model for generated traffic and clean requests
+  int owned [PORTS][$];
+  int workload_mode = 0;
+  int workload_alloc_percent = 40;
+  int workload_owned_limit = 12;
+  int workload_hit_percent = 70;
+  bit clean_auto = 1;
+  int clean_delay = 0;
+  int clean_waiting_entry [$];
+  longint clean_waiting_since [$];
+
+  // Ring state
+  bit ring_monitor_enabled = 1;
+  longint ring_mute_until = 0;
+  logic ring_in_sampled = 0;
+  int ring_frames = 0;
+  int counter_baseline [COUNTERS];
+  bit counter_exact [COUNTERS];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("MISMATCH cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // Clock generation
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.299;
+    high_ns = period_ns / 2.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Update port and snoop engine
+  always @(negedge clk) begin
+    model.now = cycle;
+    observe_outputs();
+    if (workload_mode != 0) generate_traffic();
+    service_cleans();
+    drive_inputs();
+    #(SETTLE_NS);
+    take_handshakes();
+    model.check_choices(cycle);
+    ->tick;
+  end
+
+  function automatic void observe_outputs();
+    for (int p = 0; p < PORTS; p++) begin
+      if (upd_rsp_valid[p] === 1'b1) begin
+        if (!rst_n) fail($sformatf("port %0d response during reset", p));
+        else begin
+          model.response(p, upd_rsp_code[p], upd_rsp_index[p], cycle);
+          response_log_code[p].push_back(int'(upd_rsp_code[p]));
+          response_log_index[p].push_back(int'(upd_rsp_index[p]));
+          if (upd_rsp_code[p] == CLEAN || verbose)
+            $display("cycle %0d: port %0d response %0d entry %h", cycle, p, upd_rsp_code[p], upd_rsp_index[p]);
+          if (upd_rsp_code[p] == CLEAN && clean_auto) begin
+            clean_waiting_entry.push_back(int'(upd_rsp_index[p]));
+            clean_waiting_since.push_back(cycle);
+          end
+        end
+      end
+    end
+    if (snp_rsp_valid === 1'b1) begin
+      if (!rst_n) fail("snoop response during reset");
+      else if (model.outstanding.size() == 0) fail("snoop response with no snoop outstanding");
+      else if (response_first) begin
+        int latency = int'(cycle - model.outstanding[0].accept_cycle);
+        response_first = 0;
+        response_data_held = snp_rsp_data;
+        response_poison_held = snp_rsp_poison;
+        response_hit_held = snp_rsp_hit;
+        if (last_response_wait < model.outstanding[0].accept_cycle - 8) begin
+          if (latency > latency_max) latency_max = latency;
+          if (latency > 8) fail($sformatf("uncontended snoop of line %h answered after %0d cycles", model.outstanding[0].addr, latency));
+        end
+        model.snoop_released(model.outstanding[0], cycle);
+      end else if (snp_rsp_data !== response_data_held || snp_rsp_poison !== response_poison_held || snp_rsp_hit !== response_hit_held) begin
+        fail("snoop response changed while waiting for snp_rsp_ready");
+      end
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_queue[p].size() > 0 && (!port_paused[p] || port_presented[p])) begin
+        beat_t beat = port_queue[p][0];
+        upd_req_valid[p] = 1;
+        upd_req_alloc[p] = beat.alloc;
+        upd_req_dw[p] = beat.dw;
+        upd_req_addr[p] = beat.alloc && beat.dw == 0 ? beat.addr : $urandom();
+        upd_req_index[p] = beat.alloc ? 8'($urandom()) : beat.index;
+        upd_req_data[p] = beat.data;
+        port_presented[p] = 1;
+      end else begin
+        upd_req_valid[p] = 0;
+        upd_req_alloc[p] = 1'($urandom());
+        upd_req_dw[p] = 2'($urandom());
+        upd_req_addr[p] = $urandom();
+        upd_req_index[p] = 8'($urandom());
+        upd_req_data[p] = random64();
+      end
+    end
+    if (snoop_queue.size() > 0 && !snoop_paused) begin
+      snp_req_valid = 1;
+      snp_req_addr = snoop_queue[0];
+    end else begin
+      snp_req_valid = 0;
+      snp_req_addr = $urandom();
+    end
+    case (rsp_ready_mode)
+      0: snp_rsp_ready = 1;
+      1: snp_rsp_ready = 1'($urandom_range(0, 2) != 0);
+      default: snp_rsp_ready = 0;
+    endcase
+  endfunction
+
+  function automatic void take_handshakes();
+    // Snoop response transfer
+    if (snp_rsp_valid === 1'b1 && rst_n && model.outstanding.size() > 0) begin
+      if (snp_rsp_ready) begin
+        check_snoop_response(model.outstanding.pop_front());
+        response_first = 1;
+        snoop_responses++;
+      end else begin
+        last_response_wait = cycle;
+        if (snp_req_ready === 1'b1) fail("snp_req_ready high while a response waits");
+      end
+    end
+
+    // Snoop request
+    if (snp_req_ready === 1'b1) begin
+      if (!rst_n) fail("snp_req_ready high during reset");
+      if (cycle - last_snoop_ready < 4) fail($sformatf("snp_req_ready high again after %0d cycles", cycle - last_snoop_ready));
+      last_snoop_ready = cycle;
+      if (snp_req_valid) begin
+        if (verbose) $display("cycle %0d: snoop of line %h accepted", cycle, snp_req_addr);
+        void'(model.snoop_accepted(snp_req_addr, cycle));
+        void'(snoop_queue.pop_front());
+        snoops_accepted++;
+      end
+    end
+
+    // Update beats
+    for (int p = 0; p < PORTS; p++) begin
+      if (upd_req_ready[p] === 1'b1 && !rst_n) fail($sformatf("port %0d ready during reset", p));
+      if (upd_req_valid[p] && upd_req_ready[p] === 1'b1) begin
+        beat_t beat = port_queue[p].pop_front();
+        if (verbose) $display("cycle %0d: port %0d accepted %s dw %0d", cycle, p, beat.alloc ? "allocation beat" : "store", beat.dw);
+        model.beat_accepted(p, beat, cycle);
+        port_presented[p] = 0;
+        port_accepted[p] = cycle;
+        beats_accepted++;
+      end
+    end
+  endfunction
+
+  function automatic void check_snoop_response(expect_t expected);
+    string where = $sformatf("snoop of line %h accepted in cycle %0d", expected.addr, expected.accept_cycle);
+    if (!expected.checked) return;
+    if (snp_rsp_hit !== expected.hit) begin
+      fail($sformatf("%s: hit %b, expected %b", where, snp_rsp_hit, expected.hit));
+      return;
+    end
+    if (snp_rsp_poison !== expected.poison)
+      fail($sformatf("%s: poison %b, expected %b", where, snp_rsp_poison, expected.poison));
+    for (int dw = 0; dw < 4; dw++) begin
+      logic [63:0] seen = snp_rsp_data[64 * dw +: 64];
+      logic [63:0] wanted = expected.data[64 * dw +: 64];
+      if (!expected.poison[dw] || expected.zero_data)
+        if (seen !== wanted) fail($sformatf("%s: doubleword %0d is %h, expected %h", where, dw, seen, wanted));
+    end
+  endfunction
+
+  // Clean requests answered by the owner
+  function automatic void service_cleans();
+    int keep_entry [$];
+    longint keep_since [$];
+    for (int i = 0; i < clean_waiting_entry.size(); i++) begin
+      int e = clean_waiting_entry[i];
+      int p = model.owner[e];
+      bit busy = 0;
+      if (!model.held[e] || model.releasing[e]) continue;
+      if (cycle - clean_waiting_since[i] < clean_delay) busy = 1;
+
+      // Drop stores to the line that the port has not accepted, since they count as not performed
+      for (int k = port_queue[p].size() - 1; k >= 0; k--) begin
+        if (!port_queue[p][k].alloc && port_queue[p][k].index == e) begin
+          if (k == 0 && port_presented[p]) busy = 1;
+          else if (!busy) port_queue[p].delete(k);
+        end
+      end
+      if (busy) begin
+        keep_entry.push_back(e);
+        keep_since.push_back(clean_waiting_since[i]);
+      end else begin
+        forget_line(p, e);
+        snoop_queue.push_back(model.line[e]);
+      end
+    end
+    clean_waiting_entry = keep_entry;
+    clean_waiting_since = keep_since;
+  endfunction
+
+  function automatic void forget_line(int p, int e);
+    for (int k = owned[p].size() - 1; k >= 0; k--)
+      if (model.allocations[owned[p][k]].state == GRANTED && model.allocations[owned[p][k]].index == e) owned[p].delete(k);
+  endfunction
+
+  // Generated traffic: allocations and stores under the ordering contract
+  function automatic bit [31:0] free_line(bit avoid_full);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bit [31:0] addr = $urandom();
+      if (model.line_busy(addr) || model.set_has_bad_tag(addr[5:0])) continue;
+      if (avoid_full && model.set_load(addr[5:0]) >= 3) continue;
+      return addr;
+    end
+    return 32'hFFFF_FFC0;
+  endfunction
+
+  function automatic bit line_queued(int p, int id);
+    for (int k = 0; k < port_queue[p].size(); k++) begin
+      if (port_queue[p][k].alloc && port_queue[p][k].allocation == id) return 1;
+      if (!port_queue[p][k].alloc && model.allocations[id].state == GRANTED && port_queue[p][k].index == model.allocations[id].index) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void queue_allocation(int p, bit [31:0] addr, output int id);
+    bit [3:0][63:0] values;
+    for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+    id = model.new_allocation(p, addr, values);
+    for (int dw = 0; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+  endfunction
+
+  function automatic void queue_store(int p, int id, int dw, bit [63:0] value);
+    port_queue[p].push_back('{1'b0, 2'(dw), 32'd0, model.allocations[id].index, value, id});
+  endfunction
+
+  function automatic int granted_line(int p, bit unqueued);
+    int candidates [$];
+    foreach (owned[p][k]) begin
+      int id = owned[p][k];
+      if (model.allocations[id].state == GRANTED && (!unqueued || !line_queued(p, id))) candidates.push_back(k);
+    end
+    if (candidates.size() == 0) return -1;
+    return candidates[$urandom_range(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      bit store_only = workload_mode == 2;
+      if (workload_mode == 2 && p == 3) continue;
+      if (workload_mode == 3 && p != 3) continue;
+      while (port_queue[p].size() < 3) begin
+        int pick = granted_line(p, 0);
+        bit allocate = !store_only && (pick < 0 || (owned[p].size() < workload_owned_limit && $urandom_range(1, 100) <= workload_alloc_percent));
+        if (allocate) begin
+          int id;
+          queue_allocation(p, free_line(1), id);
+          owned[p].push_back(id);
+        end else if (pick >= 0) begin
+          int dw = store_only ? 0 : $urandom_range(0, 3);
+          queue_store(p, owned[p][pick], dw, random64());
+        end else break;
+      end
+    end
+    if (snoop_queue.size() == 0 && clean_waiting_entry.size() == 0) begin
+      bit [31:0] addr = free_line(0);
+      if ($urandom_range(1, 100) <= workload_hit_percent) begin
+        int p = $urandom_range(0, PORTS - 1);
+        int pick;
+        if (workload_mode == 2) p = 3;
+        pick = granted_line(p, 1);
+        if (pick >= 0) begin
+          addr = model.allocations[owned[p][pick]].addr;
+          owned[p].delete(pick);
+        end
+      end
+      snoop_queue.push_back(addr);
+    end
+  endfunction
+
+  // Bench waits
+  task automatic cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic wait_quiet(int limit = 2000);
+    int waited = 0;
+    while (waited < limit) begin
+      bit busy = snoop_queue.size() > 0 || model.outstanding.size() > 0 || clean_waiting_entry.size() > 0;
+      for (int p = 0; p < PORTS; p++) if (port_queue[p].size() > 0) busy = 1;
+      foreach (model.allocations[i]) if (model.allocations[i].state == WAITING) busy = 1;
+      if (!busy) break;
+      @(tick);
+      waited++;
+    end
+    if (waited >= limit) fail("bench traffic did not complete");
+    cycles(12);
+  endtask
+
+  task automatic wait_allocation(int id, int limit = 200);
+    int waited = 0;
+    while (model.allocations[id].state == WAITING && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (model.allocations[id].state == WAITING) fail($sformatf("allocation of line %h on port %0d got no response", model.allocations[id].addr, model.allocations[id].port));
+  endtask
+
+  task automatic wait_port_empty(int p, int limit = 200);
+    int waited = 0;
+    while (port_queue[p].size() > 0 && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (port_queue[p].size() > 0) fail($sformatf("port %0d did not accept its beats", p));
+  endtask
+
+  // Without contention ALLOCATED must come within four cycles of beat 0
+  task automatic allocate(int p, bit [31:0] addr, output int id);
+    bit contended = model.set_load(addr[5:0]) >= WAYS || snoop_queue.size() > 0 || model.outstanding.size() > 0;
+    for (int other = 0; other < PORTS; other++) if (port_queue[other].size() > 0) contended = 1;
+    queue_allocation(p, addr, id);
+    wait_allocation(id);
+    if (!contended && model.allocations[id].state == GRANTED
+        && model.allocations[id].response_cycle - model.allocations[id].beat0_cycle > 4)
+      fail($sformatf("uncontended allocation answered %0d cycles after beat 0",
+                     model.allocations[id].response_cycle - model.allocations[id].beat0_cycle));
+  endtask
+
+  task automatic snoop(bit [31:0] addr);
+    snoop_queue.push_back(addr);
+    wait_quiet();
+  endtask
+
+  function automatic bit [31:0] line_in_set(int set);
+    bit [31:0] addr;
+    do begin
+      addr = {$urandom(), 6'(set)};
+      addr[5:0] = 6'(set);
+    end while (model.line_busy(addr));
+    return addr;
+  endfunction
+
+  // Drop every request of the bench, as the cores do when the block is reset
+  function automatic void forget_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].delete();
+      port_presented[p] = 0;
+      owned[p].delete();
+    end
+    snoop_queue.delete();
+    model.outstanding.delete();
+    clean_waiting_entry.delete();
+    clean_waiting_since.delete();
+    response_first = 1;
+    model.reset();
+  endfunction
+
+  // Ring access
+  always @(posedge ring_clk) ring_in_sampled <= ring_in_valid;
+
+  always @(negedge ring_clk) begin
+    if (ring_monitor_enabled && ring_cycle > ring_mute_until) begin
+      if (!ring_rst_n && ring_out_valid === 1'b1) fail("ring_out_valid high during ring reset");
+      else if (ring_rst_n && ring_out_valid !== ring_in_sampled) fail("ring byte valid not passed with one cycle of delay");
+    end
+  end
+
+  task automatic ring_frame(input bit [7:0] frame_in [6], input int length, output bit [7:0] frame_out [6], output int received);
+    received = 0;
+    for (int i = 0; i <= length; i++) begin
+      @(negedge ring_clk);
+      if (i > 0 && ring_out_valid === 1'b1) begin
+        frame_out[i - 1] = ring_out_data;
+        received++;
+      end
+      if (i < length) begin
+        ring_in_valid = 1;
+        ring_in_data = frame_in[i];
+      end else begin
+        ring_in_valid = 0;
+        ring_in_data = 8'($urandom());
+      end
+    end
+    ring_frames++;
+  endtask
+
+  task automatic ring_access(bit write, bit [7:0] addr, bit [31:0] value, output bit [31:0] result, input bit [3:0] node = NODE, input bit done = 0);
+    bit [7:0] frame_in [6];
+    bit [7:0] frame_out [6];
+    int received;
+    bit served = node == NODE && !done;
+    frame_in[0] = {write, done, 2'b00, node};
+    frame_in[1] = addr;
+    for (int i = 0; i < 4; i++) frame_in[2 + i] = value[8 * i +: 8];
+    ring_frame(frame_in, 6, frame_out, received);
+    result = {frame_out[5], frame_out[4], frame_out[3], frame_out[2]};
+    if (received != 6) begin
+      fail($sformatf("ring frame to address %h came back with %0d bytes", addr, received));
+      return;
+    end
+    if (frame_out[0] !== (served ? frame_in[0] | 8'h40 : frame_in[0]))
+      fail($sformatf("ring header %h for address %h, sent %h", frame_out[0], addr, frame_in[0]));
+    if (frame_out[1] !== frame_in[1]) fail($sformatf("ring address byte changed from %h to %h", frame_in[1], frame_out[1]));
+    if ((write || !served) && result !== value) fail($sformatf("ring data of a passed or written frame changed from %h to %h", value, result));
+  endtask
+
+  task automatic ring_write(bit [7:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    ring_access(1, addr, value, unused);
+  endtask
+
+  task automatic ring_read(bit [7:0] addr, output bit [31:0] value);
+    ring_access(0, addr, 32'($urandom()), value);
+  endtask
+
+  task automatic expect_register(bit [7:0] addr, bit [31:0] wanted);
+    bit [31:0] value;
+    ring_read(addr, value);
+    if (value !== wanted) fail($sformatf("register %h reads %h, expected %h", addr, value, wanted));
+  endtask
+
+  // Counters against the model's expected increments
+  task automatic read_counters(output int values [COUNTERS]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      bit [31:0] value;
+      ring_read(REG_COUNTER_BASE + 8'(4 * k), value);
+      values[k] = int'(value);
+    end
+  endtask
+
+  task automatic counters_baseline();
+    #(COUNTER_AGE_NS);
+    read_counters(counter_baseline);
+    for (int k = 0; k < COUNTERS; k++) begin
+      model.expected_counts[k] = 0;
+      counter_exact[k] = 1;
+    end
+  endtask
+
+  task automatic check_counters(string label);
+    int values [COUNTERS];
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    for (int k = 0; k < COUNTERS; k++) begin
+      int seen = values[k] - counter_baseline[k];
+      if (counter_exact[k] && seen != model.expected_counts[k])
+        fail($sformatf("%s: counter %0d rose by %0d, expected %0d", label, k, seen, model.expected_counts[k]));
+    end
+    $display("counters after %s: %p", label, values);
+  endtask
+
+  function automatic int counter_rise(int values [COUNTERS], int k);
+    return values[k] - counter_baseline[k];
+  endfunction
+
+  // Injection through the ring
+  task automatic wait_injection_state(bit [1:0] wanted);
+    bit [31:0] value;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_read(REG_INJECT_CONTROL, value);
+      if (value[1:0] == wanted) return;
+    end
+    fail($sformatf("INJECT_CONTROL stays %b, expected %b", value[1:0], wanted));
+  endtask
+
+  task automatic arm_data_injection(bit [63:0] data_mask, bit [15:0] check_mask);
+    ring_write(REG_INJECT_DATA_LO, data_mask[31:0]);
+    ring_write(REG_INJECT_DATA_HI, data_mask[63:32]);
+    ring_write(REG_INJECT_CHECK, {16'd0, check_mask});
+    ring_write(REG_INJECT_CONTROL, 32'd1);
+    wait_injection_state(2'b01);
+  endtask
+
+  task automatic arm_tag_injection(bit [31:0] mask);
+    ring_write(REG_INJECT_TAG, mask);
+    ring_write(REG_INJECT_CONTROL, 32'd2);
+    wait_injection_state(2'b10);
+  endtask
+
+  // Store one doubleword with the armed data injection applied to it
+  task automatic store_injected(int p, int id, int dw, bit [63:0] data_mask, bit [15:0] check_mask);
+    arm_data_injection(data_mask, check_mask);
+    queue_store(p, id, dw, random64());
+    wait_port_empty(p);
+    cycles(10);
+    model.inject_data(model.allocations[id].index, dw, data_mask, check_mask);
+    wait_injection_state(2'b00);
+  endtask
+
+  task automatic allocate_injected(int p, bit [31:0] addr, bit [31:0] mask, output int id);
+    arm_tag_injection(mask);
+    allocate(p, addr, id);
+    wait_quiet();
+    model.inject_tag(model.allocations[id].index, mask);
+    wait_injection_state(2'b00);
+  endtask
+
+  // Resets
+  task automatic reset_ring_domain(real length_ns);
+    #(RING_PERIOD_NS / 3.0);
+    ring_rst_n = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+    ring_mute_until = ring_cycle + 3;
+  endtask
+
+  task automatic read_revision();
+    bit [31:0] id;
+    ring_read(REG_ID, id);
+    if (id !== ID_BASE && id !== ID_FINAL) fail($sformatf("ID reads %h", id));
+    final_revision = id === ID_FINAL;
+    model.final_revision = final_revision;
+    $display("revision: %s (ID %h)", final_revision ? "final" : "base", id);
+  endtask
+
+  // Snoop every line the cores still own, so that the scoreboard checks its contents
+  task automatic snoop_all_owned();
+    for (int p = 0; p < PORTS; p++) begin
+      while (owned[p].size() > 0) begin
+        int id = owned[p].pop_front();
+        if (model.allocations[id].state == GRANTED) snoop_queue.push_back(model.allocations[id].addr);
+      end
+    end
+    wait_quiet(5000);
+  endtask
+
+  // Sustained load with the scrubber at its shortest interval
+  task automatic measure(int mode, int length, output int beats_rate, output int snoops_rate);
+    longint beats_start;
+    longint snoops_start;
+    workload_mode = mode;
+    cycles(200);
+    beats_start = beats_accepted;
+    snoops_start = snoops_accepted;
+    cycles(length);
+    beats_rate = int'((beats_accepted - beats_start) * 1000 / length);
+    snoops_rate = int'((snoops_accepted - snoops_start) * 1000 / length);
+  endtask
+
+  task automatic test_workload();
+    longint start = cycle;
+    int mixed_beats, mixed_snoops, field_beats, field_snoops;
+    counters_baseline();
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+
+    $display("workload: mixed allocations and stores on four ports, a snoop every four cycles");
+    measure(1, 3000, mixed_beats, mixed_snoops);
+    $display("workload: mixed phase %0d update beats and %0d snoops per kcycle", mixed_beats, mixed_snoops);
+
+    $display("workload: three cores storing to doubleword 0 of their lines");
+    measure(2, 2000, field_beats, field_snoops);
+    $display("workload: one-field phase %0d update beats and %0d snoops per kcycle", field_beats, field_snoops);
+
+    workload_mode = 0;
+    wait_quiet(5000);
+    $display("workload: snooping every line still held");
+    snoop_all_owned();
+    check_counters("workload");
+    $display("FIGURE update_beats_per_kcycle %0d", mixed_beats < field_beats ? mixed_beats : field_beats);
+    $display("FIGURE snoops_per_kcycle %0d", mixed_snoops < field_snoops ? mixed_snoops : field_snoops);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // Keep ports 0, 2 and 3 busy with allocations in sets 40 to 63
+  function automatic void load_other_ports(int beats);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 1) continue;
+      for (int n = 0; n < beats / 4; n++) begin
+        int id;
+        bit [31:0] addr;
+        do addr = line_in_set($urandom_range(40, 63)); while (model.set_load(addr[5:0]) >= 3);
+        queue_allocation(p, addr, id);
+        owned[p].push_back(id);
+      end
+    end
+  endfunction
+
+  task automatic test_ordering();
+    int id, other;
+    counters_baseline();
+
+    // Back-to-back snoops of one entry, with an allocation into the set between them
+    $display("ordering: back-to-back snoops of one entry");
+    for (int offset = 0; offset < 10; offset++) begin
+      int set = 1 + offset;
+      bit [31:0] x = line_in_set(set);
+      allocate(0, x, id);
+      queue_store(0, id, offset % 4, random64());
+      wait_port_empty(0);
+      snoop_queue.push_back(x);
+      snoop_queue.push_back(x);
+      cycles(offset);
+      queue_allocation(3, line_in_set(set), other);
+      owned[3].push_back(other);
+      wait_quiet();
+    end
+    snoop_all_owned();
+
+    // Snoop of a line whose allocation is still in flight
+    $display("ordering: snoop right after the last allocation beat, ports loaded");
+    for (int offset = 1; offset <= 8; offset++) begin
+      bit [31:0] y = line_in_set(11 + offset);
+      load_other_ports(8);
+      queue_allocation(1, y, id);
+      wait_port_empty(1, 400);
+      cycles(offset - 1);
+      snoop_queue.push_back(y);
+      wait_quiet();
+      snoop_all_owned();
+    end
+
+    // Stores still in a port or the arbiter stage when the snoop arrives, then reuse by another core
+    $display("ordering: stores in flight at the snoop, entry reused by another core");
+    for (int offset = 1; offset <= 10; offset++) begin
+      int set = 20 + offset;
+      bit [31:0] x = line_in_set(set);
+      allocate(1, x, id);
+      wait_quiet();
+      load_other_ports(12);
+      cycles(2);
+      queue_store(1, id, 0, random64());
+      queue_store(1, id, 1, random64());
+      queue_store(1, id, 0, random64());
+      wait_port_empty(1, 400);
+      cycles(offset - 1);
+      snoop_queue.push_back(x);
+      cycles(8);
+      queue_allocation(2, line_in_set(set), other);
+      owned[2].push_back(other);
+      wait_quiet();
+      snoop_all_owned();
+    end
+
+    // Allocation into the set during a lookup of another line
+    $display("ordering: allocation into the set during a lookup");
+    for (int offset = 0; offset < 10; offset++) begin
+      int set = 40 + offset % 20;
+      bit [31:0] x = line_in_set(set);
+      allocate(0, x, id);
+      wait_quiet();
+      snoop_queue.push_back(x);
+      cycles(offset);
+      queue_allocation(3, line_in_set(set), other);
+      wait_allocation(other);
+      wait_quiet();
+      snoop_queue.push_back(model.allocations[other].addr);
+      snoop_queue.push_back(x);
+      wait_quiet();
+    end
+
+    // Stale store after release and reallocation to another core
+    $display("ordering: stale stores after release");
+    for (int trial = 0; trial < 4; trial++) begin
+      int set = 2 + trial;
+      bit [31:0] x = line_in_set(set);
+      bit [7:0] entry;
+      allocate(1, x, id);
+      entry = model.allocations[id].index;
+      snoop(x);
+      if (trial % 2 == 0) begin
+        allocate(2, line_in_set(set), other);
+        if (model.allocations[other].index != entry) fail($sformatf("reallocation took entry %h, expected %h", model.allocations[other].index, entry));
+      end
+      queue_store(1, id, trial, random64());
+      wait_quiet();
+      if (trial % 2 == 0) snoop(model.allocations[other].addr);
+    end
+    check_counters("ordering");
+  endtask
+
+  // Injected errors in data, check bits, poison marks and tags
+  task automatic data_case(string label, int set, int dw, bit [63:0] data_mask, bit [15:0] check_mask);
+    int id;
+    bit [31:0] addr = line_in_set(set);
+    $display("ecc: %s", label);
+    allocate(set % PORTS, addr, id);
+    wait_quiet();
+    store_injected(set % PORTS, id, dw, data_mask, check_mask);
+    snoop(addr);
+    check_counters(label);
+  endtask
+
+  task automatic test_ecc();
+    int id, good, lost_id;
+    bit [31:0] addr;
+    bit [7:0] lost_entry;
+    counters_baseline();
+    data_case("single data bit", 1, 0, 64'h20, 16'h0);
+    data_case("single data bit 63", 2, 3, 64'h8000_0000_0000_0000, 16'h0);
+    data_case("single check bit", 3, 1, 64'h0, 16'h0008);
+    data_case("one poison mark copy", 4, 2, 64'h0, 16'h0200);
+    data_case("two poison mark copies", 5, 1, 64'h0, 16'h0500);
+    data_case("two data bits", 6, 0, 64'h3, 16'h0);
+    data_case("data and check bit", 7, 3, 64'h80, 16'h0004);
+    data_case("two check bits", 8, 2, 64'h0, 16'h0081);
+    data_case("unused check word bits", 9, 0, 64'h0, 16'hF800);
+
+    $display("ecc: poisoned doubleword replaced by a later store");
+    addr = line_in_set(10);
+    allocate(2, addr, id);
+    wait_quiet();
+    store_injected(2, id, 1, 64'h0000_0100_0000_0001, 16'h0);
+    queue_store(2, id, 1, random64());
+    wait_quiet();
+    snoop(addr);
+    check_counters("replaced poison");
+
+    $display("ecc: single tag bit and single tag check bit");
+    allocate_injected(1, line_in_set(11), 32'h0000_0008, id);
+    snoop(model.allocations[id].addr);
+    allocate_injected(3, line_in_set(12), 32'h1000_0000, id);
+    snoop(model.allocations[id].addr);
+    check_counters("single tag errors");
+
+    $display("ecc: double tag error marks the way lost");
+    allocate_injected(0, line_in_set(13), 32'h0200_0001, lost_id);
+    lost_entry = model.allocations[lost_id].index;
+    allocate(2, line_in_set(13), good);
+    if (model.allocations[good].index == lost_entry) fail("allocation reused a lost way");
+    snoop(model.allocations[lost_id].addr);
+    snoop(line_in_set(13));
+    snoop(model.allocations[good].addr);
+    queue_store(0, lost_id, 2, random64());
+    wait_quiet();
+    allocate_injected(3, line_in_set(14), 32'h8400_0000, id);
+    snoop(line_in_set(14));
+    snoop(model.allocations[id].addr);
+    check_counters("lost ways");
+
+    $display("ecc: counter clear");
+    ring_write(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), 32'd0);
+    counter_baseline[DATA_CORRECTED] = 0;
+    model.expected_counts[DATA_CORRECTED] = 0;
+    check_counters("clear");
+  endtask
+
+  // Scrubber racing stores and allocations while single-bit errors are pending
+  task automatic test_scrub();
+    int id, other;
+    int values [COUNTERS];
+    bit [31:0] addr;
+    counters_baseline();
+    counter_exact[DATA_CORRECTED] = 0;
+    counter_exact[SCRUB_CORRECTED] = 0;
+    counter_exact[TAG_CORRECTED] = 0;
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+
+    $display("scrub: a pending single-bit error is corrected in place");
+    addr = line_in_set(3);
+    allocate(1, addr, id);
+    wait_quiet();
+    store_injected(1, id, 2, 64'h0400_0000, 16'h0);
+    cycles(600);
+    model.single[model.allocations[id].index][2] = 0;
+    snoop(addr);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    if (counter_rise(values, SCRUB_CORRECTED) != 1) fail($sformatf("scrubber corrected %0d doublewords, expected 1", counter_rise(values, SCRUB_CORRECTED)));
+    if (counter_rise(values, DATA_CORRECTED) != 0) fail("snoop had to correct a doubleword the scrubber should have fixed");
+
+    $display("scrub: store racing the write-back of a corrected doubleword");
+    for (int offset = 0; offset < 16; offset++) begin
+      addr = line_in_set(16 + offset);
+      allocate(offset % PORTS, addr, id);
+      wait_quiet();
+      store_injected(offset % PORTS, id, 0, 64'h1 << offset, 16'h0);
+      cycles(offset);
+      queue_store(offset % PORTS, id, 0, random64());
+      cycles($urandom_range(5, 30));
+      snoop(addr);
+    end
+
+    $display("scrub: reallocation over a row holding a stale error");
+    for (int offset = 0; offset < 12; offset++) begin
+      int set = 40 + offset;
+      addr = line_in_set(set);
+      allocate(2, addr, id);
+      wait_quiet();
+      store_injected(2, id, offset % 4, 64'h1 << (offset + 7), 16'h0);
+      snoop(addr);
+      addr = line_in_set(set);
+      allocate(3, addr, other);
+      cycles(offset);
+      queue_store(3, other, (offset + 1) % 4, random64());
+      cycles($urandom_range(2, 20));
+      snoop(addr);
+    end
+
+    $display("scrub: corrected tag racing allocations and stores");
+    for (int offset = 0; offset < 6; offset++) begin
+      int set = 56 + offset;
+      allocate_injected(0, line_in_set(set), 32'h1 << (offset * 5), id);
+      cycles(offset * 3);
+      allocate(1, line_in_set(set), other);
+      queue_store(0, id, 1, random64());
+      queue_store(1, other, 2, random64());
+      cycles($urandom_range(10, 60));
+      snoop(model.allocations[id].addr);
+      snoop(model.allocations[other].addr);
+    end
+
+    $display("scrub: uncorrectable doubleword gets the poison mark");
+    addr = line_in_set(62);
+    allocate(0, addr, id);
+    wait_quiet();
+    store_injected(0, id, 1, 64'h0000_0000_0001_0001, 16'h0);
+    cycles(600);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    if (counter_rise(values, SCRUB_UNCORRECTABLE) != 1) fail($sformatf("scrub marked %0d doublewords poisoned, expected 1", counter_rise(values, SCRUB_UNCORRECTABLE)));
+    snoop(addr);
+    model.expected_counts[SCRUB_UNCORRECTABLE] = 1;
+    check_counters("scrub");
+    ring_write(REG_SCRUB_INTERVAL, 0);
+  endtask
+
+  // Fill a set with one line per listed port, ways 0 to 3 in order
+  task automatic fill_set(int set, int ports [4], output int ids [4]);
+    for (int way = 0; way < WAYS; way++) begin
+      allocate(ports[way], line_in_set(set), ids[way]);
+      owned[ports[way]].push_back(ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+        fail($sformatf("set %0d: allocation %0d took entry %h", set, way, model.allocations[ids[way]].index));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic expect_waiting(int id, int length);
+    cycles(length);
+    if (model.allocations[id].state != WAITING) fail($sformatf("allocation of line %h into a full set was answered", model.allocations[id].addr));
+  endtask
+
+  task automatic test_full_set();
+    int ids [4];
+    int id, second, store_id;
+    bit [63:0] value;
+    counters_baseline();
+
+    $display("full_set: allocation into a full set waits, other ports go on");
+    clean_delay = 0;
+    fill_set(20, '{0, 1, 2, 3}, ids);
+    queue_allocation(1, line_in_set(20), id);
+    owned[1].push_back(id);
+    if (!final_revision) begin
+      queue_store(2, ids[2], 3, random64());
+      wait_port_empty(2);
+      expect_waiting(id, 100);
+      $display("full_set: writeback of a line in the set releases a way");
+      forget_line(3, model.allocations[ids[3]].index);
+      snoop_queue.push_back(model.allocations[ids[3]].addr);
+    end
+    wait_allocation(id, 400);
+    wait_quiet();
+    snoop_all_owned();
+
+    $display("full_set: owner withholds a store queued behind its blocked allocation");
+    fill_set(21, '{0, 1, 2, 3}, ids);
+    store_id = ids[0];
+    queue_allocation(0, line_in_set(21), id);
+    owned[0].push_back(id);
+    queue_store(0, store_id, 2, random64());
+    if (!final_revision) begin
+      expect_waiting(id, 60);
+      forget_line(3, model.allocations[ids[3]].index);
+      snoop_queue.push_back(model.allocations[ids[3]].addr);
+    end
+    wait_allocation(id, 600);
+    wait_quiet();
+    snoop_all_owned();
+
+    $display("full_set: two allocations waiting on one set");
+    clean_delay = 60;
+    fill_set(22, '{1, 2, 3, 1}, ids);
+    queue_allocation(0, line_in_set(22), id);
+    queue_allocation(2, line_in_set(22), second);
+    owned[0].push_back(id);
+    owned[2].push_back(second);
+    if (!final_revision) begin
+      expect_waiting(id, 60);
+      expect_waiting(second, 1);
+      forget_line(1, model.allocations[ids[0]].index);
+      snoop_queue.push_back(model.allocations[ids[0]].addr);
+      cycles(40);
+      forget_line(2, model.allocations[ids[1]].index);
+      snoop_queue.push_back(model.allocations[ids[1]].addr);
+    end
+    wait_allocation(id, 800);
+    wait_allocation(second, 800);
+    wait_quiet();
+    snoop_all_owned();
+    clean_delay = 0;
+
+    $display("full_set: full set holding a lost way");
+    allocate_injected(1, line_in_set(23), 32'h0000_0300, ids[0]);
+    for (int way = 1; way < WAYS; way++) begin
+      allocate(way, line_in_set(23), ids[way]);
+      owned[way].push_back(ids[way]);
+    end
+    snoop(line_in_set(23));
+    queue_allocation(0, line_in_set(23), id);
+    owned[0].push_back(id);
+    if (!final_revision) begin
+      expect_waiting(id, 60);
+      forget_line(2, model.allocations[ids[2]].index);
+      snoop_queue.push_back(model.allocations[ids[2]].addr);
+    end
+    wait_allocation(id, 600);
+    wait_quiet();
+    snoop_all_owned();
+    check_counters("full_set");
+  endtask
+
+  // Broken ordering contract
+  task automatic test_contract();
+    int ids [4];
+    int first, second, id;
+    bit [31:0] addr;
+    counters_baseline();
+
+    $display("contract: two ways hold one line");
+    for (int trial = 0; trial < 3; trial++) begin
+      addr = line_in_set(30 + trial);
+      allocate(trial, addr, first);
+      queue_store(trial, first, 1, random64());
+      allocate(trial + 1, addr, second);
+      wait_quiet();
+      snoop(addr);
+      allocate(3, line_in_set(30 + trial), id);
+      if (model.allocations[id].index[1:0] != 0) fail("ways of a multiple match were not released");
+      queue_store(trial, first, 0, random64());
+      queue_store(trial + 1, second, 0, random64());
+      wait_quiet();
+      snoop(model.allocations[id].addr);
+    end
+
+    $display("contract: snoop meets an uncorrectable tag");
+    allocate_injected(0, line_in_set(34), 32'h0010_0400, id);
+    snoop(model.allocations[id].addr);
+    snoop(line_in_set(34));
+    allocate_injected(1, line_in_set(35), 32'h0000_0003, id);
+    snoop(line_in_set(35));
+    snoop(model.allocations[id].addr);
+
+    $display("contract: snoop of a line whose allocation has no way");
+    clean_auto = 0;
+    fill_set(36, '{1, 2, 3, 1}, ids);
+    addr = line_in_set(36);
+    queue_allocation(0, addr, id);
+    cycles(30);
+    snoop_queue.push_back(addr);
+    wait_quiet();
+    if (model.allocations[id].state != DROPPED) fail("allocation without a way was not cancelled");
+    forget_line(2, model.allocations[ids[1]].index);
+    snoop(model.allocations[ids[1]].addr);
+    allocate(0, line_in_set(36), id);
+    if (model.allocations[id].index != 8'({6'd36, 2'd1})) fail($sformatf("allocation after the cancel took entry %h", model.allocations[id].index));
+    owned[0].push_back(id);
+    clean_auto = 1;
+    snoop_all_owned();
+
+    $display("contract: owner stores accepted after the snoop");
+    for (int offset = 1; offset <= 6; offset++) begin
+      longint snoops_earlier;
+      addr = line_in_set(40 + offset);
+      allocate(offset % PORTS, addr, id);
+      wait_quiet();
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(addr);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(offset - 1);
+      queue_store(offset % PORTS, id, offset % 4, random64());
+      wait_quiet();
+    end
+    check_counters("contract");
+
+    // The rows left unwritten hold whatever the SRAM had, so their counts are not known
+    $display("contract: snoop of an allocation with two beats still to come");
+    counter_exact[DATA_CORRECTED] = 0;
+    counter_exact[DATA_UNCORRECTABLE] = 0;
+    for (int trial = 0; trial < 5; trial++) begin
+      bit [3:0][63:0] values;
+      int p = trial % PORTS;
+      longint snoops_earlier;
+      addr = line_in_set(50 + trial);
+      for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+      id = model.new_allocation(p, addr, values);
+      for (int dw = 0; dw < 2; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_allocation(id);
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(addr);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(trial);
+      for (int dw = 2; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_quiet();
+    end
+    check_counters("partial allocation");
+  endtask
+
+  // Register ring
+  task automatic ring_pass(bit write, bit [3:0] node, bit done, bit [7:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    ring_access(write, addr, value, unused, node, done);
+  endtask
+
+  task automatic test_ring();
+    bit [7:0] frame_in [6];
+    bit [7:0] frame_out [6];
+    int received;
+    int values [COUNTERS];
+    bit [7:0] unknown [6] = '{8'h1C, 8'h3C, 8'h40, 8'h80, 8'hFF, 8'h05};
+    counters_baseline();
+
+    $display("ring: settings read back");
+    ring_write(REG_SCRUB_INTERVAL, 32'hFFFF_1234);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_1234);
+    ring_write(REG_INJECT_DATA_LO, 32'hA5A5_0F0F);
+    ring_write(REG_INJECT_DATA_HI, 32'h5A5A_F0F0);
+    ring_write(REG_INJECT_CHECK, 32'hFFFF_FFFF);
+    ring_write(REG_INJECT_TAG, 32'hFFFF_FFFE);
+    expect_register(REG_INJECT_DATA_LO, 32'hA5A5_0F0F);
+    expect_register(REG_INJECT_DATA_HI, 32'h5A5A_F0F0);
+    expect_register(REG_INJECT_CHECK, 32'h0000_FFFF);
+    expect_register(REG_INJECT_TAG, 32'hFFFF_FFFE);
+    expect_register(REG_INJECT_CONTROL, 32'h0);
+
+    $display("ring: unknown addresses read zero and ignore writes");
+    foreach (unknown[i]) begin
+      ring_write(unknown[i], 32'hFFFF_FFFF);
+      expect_register(unknown[i], 32'h0);
+    end
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_1234);
+    expect_register(REG_INJECT_DATA_LO, 32'hA5A5_0F0F);
+    expect_register(REG_INJECT_TAG, 32'hFFFF_FFFE);
+
+    $display("ring: frames for other nodes and frames already done pass unchanged");
+    ring_pass(1, 4'd3, 0, REG_SCRUB_INTERVAL, 32'h0000_0077);
+    ring_pass(0, 4'd6, 0, REG_ID, 32'h1234_5678);
+    ring_pass(1, NODE, 1, REG_SCRUB_INTERVAL, 32'h0000_0055);
+    ring_pass(0, NODE, 1, REG_ID, 32'h8765_4321);
+    ring_pass(0, 4'd15, 0, REG_ID, 32'h0);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_1234);
+
+    $display("ring: partial frame is passed and not acted on");
+    frame_in = '{8'h85, REG_SCRUB_INTERVAL, 8'h99, 8'h00, 8'h00, 8'h00};
+    ring_frame(frame_in, 5, frame_out, received);
+    if (received != 5) fail($sformatf("partial frame came back with %0d bytes", received));
+    if (frame_out[0] !== 8'hC5) fail($sformatf("partial frame header left as %h", frame_out[0]));
+    for (int i = 1; i < 5 && i < received; i++)
+      if (frame_out[i] !== frame_in[i]) fail($sformatf("partial write frame byte %0d changed to %h", i, frame_out[i]));
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_1234);
+    frame_in = '{8'h05, REG_SCRUB_INTERVAL, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_frame(frame_in, 4, frame_out, received);
+    if (received != 4 || frame_out[0] !== 8'h45 || frame_out[2] !== 8'h34 || frame_out[3] !== 8'h12)
+      fail($sformatf("partial read frame came back as %h %h %h %h", frame_out[0], frame_out[1], frame_out[2], frame_out[3]));
+
+    $display("ring: frames back to back");
+    begin
+      bit [7:0] pair_in [6];
+      bit [7:0] pair_out [6];
+      bit [31:0] id;
+      // Send a read of ID with no gap after a write of SCRUB_INTERVAL
+      frame_in = '{8'h85, REG_SCRUB_INTERVAL, 8'h21, 8'h43, 8'h00, 8'h00};
+      for (int i = 0; i < 6; i++) begin
+        @(negedge ring_clk);
+        if (i > 0 && ring_out_valid !== 1'b1) fail("back-to-back frame byte lost");
+        ring_in_valid = 1;
+        ring_in_data = frame_in[i];
+      end
+      pair_in = '{8'h05, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00};
+      ring_frame(pair_in, 6, pair_out, received);
+      id = {pair_out[5], pair_out[4], pair_out[3], pair_out[2]};
+      if (received != 6 || pair_out[0] !== 8'h45 || (id !== ID_BASE && id !== ID_FINAL))
+        fail($sformatf("read after a frame with no gap gave header %h and %h", pair_out[0], id));
+      expect_register(REG_SCRUB_INTERVAL, 32'h0000_4321);
+    end
+
+    $display("ring: protocol error counter and its clear");
+    ring_write(REG_SCRUB_INTERVAL, 32'h0);
+    for (int k = 0; k < 3; k++) begin
+      port_queue[k].push_back('{1'b0, 2'(k), 32'd0, 8'(9 + k), random64(), -1});
+    end
+    wait_quiet();
+    check_counters("stores to free entries");
+    ring_write(REG_COUNTER_BASE + 8'(4 * PROTOCOL_ERRORS), 32'hFFFF_FFFF);
+    counter_baseline[PROTOCOL_ERRORS] = 0;
+    model.expected_counts[PROTOCOL_ERRORS] = 0;
+    check_counters("counter clear");
+
+    $display("ring: injection control reads the armed state");
+    ring_write(REG_INJECT_DATA_LO, 32'h0);
+    ring_write(REG_INJECT_DATA_HI, 32'h0);
+    ring_write(REG_INJECT_CHECK, 32'h0);
+    ring_write(REG_INJECT_TAG, 32'h0);
+    ring_write(REG_INJECT_CONTROL, 32'd1);
+    wait_injection_state(2'b01);
+    ring_write(REG_INJECT_CONTROL, 32'd2);
+    wait_injection_state(2'b11);
+    begin
+      int id;
+      allocate(0, line_in_set(7), id);
+      wait_quiet();
+      wait_injection_state(2'b00);
+      snoop(model.allocations[id].addr);
+    end
+    check_counters("ring");
+  endtask
+
+  // Accesses presented in the first cycle after the clk reset ends
+  task automatic first_accesses(string label);
+    int ids [PORTS];
+    bit [31:0] miss = line_in_set(50);
+    for (int p = 0; p < PORTS; p++) queue_allocation(p, line_in_set(48 + p), ids[p]);
+    snoop_queue.push_back(miss);
+    wait (rst_n);
+    @(tick);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_queue[p].size() > 0) fail($sformatf("%s: port %0d not ready after reset", label, p));
+      if (model.allocations[ids[p]].state == GRANTED && model.allocations[ids[p]].index[1:0] != 0)
+        fail($sformatf("%s: entry %h taken after reset, way 0 expected", label, model.allocations[ids[p]].index));
+      owned[p].push_back(ids[p]);
+    end
+    wait_quiet();
+    snoop_all_owned();
+  endtask
+
+  task automatic reset_clk_domain_start();
+    @(negedge clk);
+    #(period_ns / 3.0);
+    rst_n = 0;
+    forget_traffic();
+  endtask
+
+  task automatic first_accesses_during(real length_ns);
+    fork
+      begin
+        #(length_ns);
+        rst_n = 1;
+      end
+      first_accesses("clk reset");
+    join
+  endtask
+
+  task automatic test_reset_alone();
+    int values [COUNTERS];
+    int id;
+    bit [31:0] addr;
+
+    $display("reset_alone: clk reset in mid-traffic, settings written during it");
+    ring_write(REG_SCRUB_INTERVAL, 32'd9);
+    workload_mode = 1;
+    cycles(400);
+    workload_mode = 0;
+    reset_clk_domain_start();
+    fork
+      begin
+        #(RESET_MIN_NS);
+        rst_n = 1;
+      end
+      ring_write(REG_INJECT_DATA_LO, 32'h0000_0010);
+      first_accesses("clk reset");
+    join
+    counters_baseline();
+    for (int k = 0; k < COUNTERS; k++)
+      if (counter_baseline[k] != 0) fail($sformatf("counter %0d reads %0d after the clk reset", k, counter_baseline[k]));
+    expect_register(REG_SCRUB_INTERVAL, 32'd9);
+    ring_write(REG_SCRUB_INTERVAL, 32'd0);
+    addr = line_in_set(5);
+    allocate(1, addr, id);
+    wait_quiet();
+    ring_write(REG_INJECT_CONTROL, 32'd1);
+    wait_injection_state(2'b01);
+    queue_store(1, id, 1, random64());
+    wait_quiet();
+    model.inject_data(model.allocations[id].index, 1, 64'h10, 16'h0);
+    wait_injection_state(2'b00);
+    snoop(addr);
+    check_counters("setting written during the clk reset");
+
+    $display("reset_alone: counters read zero while the clk domain is in reset");
+    begin
+      addr = line_in_set(6);
+      allocate(2, addr, id);
+      wait_quiet();
+      store_injected(2, id, 0, 64'h1, 16'h0);
+      snoop(addr);
+      check_counters("before the counter reset");
+      reset_clk_domain_start();
+      #(RESET_MIN_NS + COUNTER_AGE_NS);
+      read_counters(values);
+      foreach (values[k]) if (values[k] != 0) fail($sformatf("counter %0d reads %0d during the clk reset", k, values[k]));
+      first_accesses_during(0.0);
+      counters_baseline();
+    end
+
+    $display("reset_alone: ring reset in mid-traffic and mid-frame");
+    ring_write(REG_SCRUB_INTERVAL, 32'd7);
+    workload_mode = 1;
+    cycles(200);
+    fork
+      begin
+        bit [7:0] frame_in [6];
+        bit [7:0] frame_out [6];
+        int received;
+        frame_in = '{8'h05, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00};
+        ring_frame(frame_in, 6, frame_out, received);
+      end
+      begin
+        repeat (2) @(negedge ring_clk);
+        reset_ring_domain(RESET_MIN_NS);
+      end
+    join
+    cycles(300);
+    workload_mode = 0;
+    wait_quiet(5000);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0);
+
+    $display("reset_alone: ring reset disarms armed injections");
+    ring_write(REG_INJECT_DATA_LO, 32'h0000_0003);
+    ring_write(REG_INJECT_TAG, 32'h0000_0003);
+    ring_write(REG_INJECT_CONTROL, 32'd3);
+    wait_injection_state(2'b11);
+    reset_ring_domain(RESET_MIN_NS);
+    workload_mode = 1;
+    cycles(300);
+
+    $display("reset_alone: frame in the first cycle after the ring reset");
+    fork
+      begin
+        reset_ring_domain(RESET_MIN_NS);
+      end
+      begin
+        bit [7:0] frame_in [6];
+        bit [7:0] frame_out [6];
+        int received;
+        bit [31:0] value;
+        @(posedge ring_rst_n);
+        ring_monitor_enabled = 0;
+        frame_in = '{8'h85, REG_SCRUB_INTERVAL, 8'h33, 8'h00, 8'h00, 8'h00};
+        ring_frame(frame_in, 6, frame_out, received);
+        ring_monitor_enabled = 1;
+        repeat (3) @(negedge ring_clk);
+        ring_read(REG_SCRUB_INTERVAL, value);
+        if (value !== 32'h33 && value !== 32'h0) fail($sformatf("SCRUB_INTERVAL reads %h after a frame at the ring reset release", value));
+      end
+    join
+    workload_mode = 0;
+    wait_quiet(5000);
+    expect_register(REG_INJECT_DATA_LO, 32'h0);
+    expect_register(REG_INJECT_TAG, 32'h0);
+    expect_register(REG_INJECT_CONTROL, 32'h0);
+
+    $display("reset_alone: injections disarmed by the ring reset stay disarmed");
+    ring_write(REG_SCRUB_INTERVAL, 32'd0);
+    ring_write(REG_INJECT_DATA_LO, 32'h0000_0300);
+    ring_write(REG_INJECT_TAG, 32'h0000_0300);
+    workload_mode = 1;
+    cycles(400);
+    workload_mode = 0;
+    wait_quiet(5000);
+    snoop_all_owned();
+    ring_write(REG_INJECT_DATA_LO, 32'h0);
+    ring_write(REG_INJECT_TAG, 32'h0);
+    check_counters("ring reset");
+  endtask
+
+  task automatic test_reset_both();
+    for (int trial = 0; trial < 3; trial++) begin
+      int length = $urandom_range(100, 700);
+      real skew = real'($urandom_range(0, 40));
+      $display("reset_both: trial %0d, %0d cycles of traffic from a random start", trial, length);
+      ring_write(REG_SCRUB_INTERVAL, $urandom_range(1, 20));
+      ring_write(REG_INJECT_DATA_LO, $urandom());
+      ring_write(REG_INJECT_CHECK, $urandom());
+      ring_write(REG_INJECT_TAG, $urandom());
+      workload_mode = 1;
+      rsp_ready_mode = 1;
+      cycles(length);
+      workload_mode = 0;
+      rsp_ready_mode = 0;
+      #(real'($urandom_range(0, 7000)) / 1000.0);
+      rst_n = 0;
+      forget_traffic();
+      #(skew);
+      ring_rst_n = 0;
+      fork
+        begin
+          #(RESET_MIN_NS);
+          ring_rst_n = 1;
+          ring_mute_until = ring_cycle + 3;
+        end
+        begin
+          #(RESET_MIN_NS + skew / 2.0);
+          rst_n = 1;
+        end
+        first_accesses("both resets");
+      join
+      expect_register(REG_SCRUB_INTERVAL, 32'h0);
+      expect_register(REG_INJECT_DATA_LO, 32'h0);
+      expect_register(REG_INJECT_CHECK, 32'h0);
+      expect_register(REG_INJECT_TAG, 32'h0);
+      expect_register(REG_INJECT_CONTROL, 32'h0);
+      counters_baseline();
+      for (int k = 0; k < COUNTERS; k++)
+        if (counter_baseline[k] != 0) fail($sformatf("counter %0d reads %0d after both resets", k, counter_baseline[k]));
+      workload_mode = 1;
+      cycles(300);
+      workload_mode = 0;
+      wait_quiet(5000);
+      snoop_all_owned();
+      check_counters("both resets");
+    end
+  endtask
+
+  // Resets asserted in each cycle of a ring-to-clk setting transfer
+  task automatic crossing_trial(bit ring_side, int offset);
+    int id;
+    bit [31:0] addr = line_in_set(offset % SETS);
+    bit [63:0] mask = offset % 2 == 0 ? 64'h0000_0000_0000_0101 << (offset % 50) : 64'h0;
+    bit [7:0] frame_in [6];
+    bit [7:0] frame_out [6];
+    int received;
+    frame_in = '{8'h85, REG_INJECT_DATA_LO, mask[7:0], mask[15:8], mask[23:16], mask[31:24]};
+    ring_write(REG_INJECT_DATA_HI, mask[63:32]);
+    fork
+      ring_frame(frame_in, 6, frame_out, received);
+      begin
+        repeat (7) @(posedge ring_clk);
+        repeat (offset) @(posedge clk);
+        #(period_ns / 4.0);
+        if (ring_side) reset_ring_domain(RESET_MIN_NS);
+        else begin
+          rst_n = 0;
+          forget_traffic();
+          #(RESET_MIN_NS);
+          rst_n = 1;
+        end
+      end
+    join
+    repeat (6) @(negedge ring_clk);
+    if (ring_side) mask = 0;
+    allocate(offset % PORTS, addr, id);
+    wait_quiet();
+    ring_write(REG_INJECT_CONTROL, 32'd1);
+    wait_injection_state(2'b01);
+    queue_store(offset % PORTS, id, 3, random64());
+    wait_quiet();
+    model.inject_data(model.allocations[id].index, 3, mask, 16'h0);
+    wait_injection_state(2'b00);
+    snoop(addr);
+  endtask
+
+  task automatic test_reset_crossing();
+    $display("reset_crossing: clk reset in each cycle of a setting transfer");
+    for (int offset = 0; offset < 40; offset++) crossing_trial(0, offset);
+    counters_baseline();
+    $display("reset_crossing: ring reset in each cycle of a setting transfer");
+    for (int offset = 0; offset < 40; offset++) crossing_trial(1, offset);
+    check_counters("reset_crossing");
+  endtask
+
+  // Test selection
+  task automatic run_test();
+    $display("test %s starts, clk period %0.3f ns", test_name, period_ns);
+    #(RESET_MIN_NS + 113.0);
+    ring_rst_n = 1;
+    #(17.0);
+    rst_n = 1;
+    ring_mute_until = ring_cycle + 3;
+    cycles(10);
+    clk_in_reset = 0;
+    read_revision();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "ecc": test_ecc();
+      "scrub": test_scrub();
+      "full_set": test_full_set();
+      "contract": test_contract();
+      "ring": test_ring();
+      "reset_alone": test_reset_alone();
+      "reset_both": test_reset_both();
+      "reset_crossing": test_reset_crossing();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  endtask
+
+  // Summary and verdict
+  task automatic finish_run();
+    if (latency_max >= 0) $display("FIGURE uncontended_snoop_latency_cycles %0d", latency_max);
+    errors += model.errors;
+    $display("test %s: %0d snoop responses, %0d update beats, %0d ring frames, %0d mismatches",
+             test_name, snoop_responses, beats_accepted, ring_frames, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(2_000_000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  initial begin
+    int seed = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      upd_req_valid[p] = 0;
+      upd_req_alloc[p] = 0;
+      upd_req_dw[p] = 0;
+      upd_req_addr[p] = 0;
+      upd_req_index[p] = 0;
+      upd_req_data[p] = 0;
+      port_presented[p] = 0;
+      port_paused[p] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
+    void'($urandom(seed));
+    run_test();
+    finish_run();
+  end
+
+endmodule
