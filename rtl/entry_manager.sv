@@ -195,6 +195,7 @@ module entry_manager (
 
     logic            select_valid;
     logic [5:0]      select_set;
+    logic [1:0]      select_port;
     logic            victim_valid;
     logic [1:0]      victim_way;
     logic [1:0]      victim_owner;
@@ -278,7 +279,9 @@ module entry_manager (
                        | ((mark_set == select_set) & |(mark_releasing | mark_lost))
                        | (scrub_lost_valid & (scrub_index[7:2] == select_set));
 
-    assign issue = victim_valid & ~touched & ~set_touched & ~clean_busy[victim_owner];
+    // Send only while the port's beat 0 still waits. The blocked flags are a cycle old, and a
+    // grant or cancel in the cycle the set was selected is not caught by set_touched.
+    assign issue = victim_valid & first_request[select_port] & ~touched & ~set_touched & ~clean_busy[victim_owner];
 
     // Visit one blocked port at a time
     always_ff @(posedge clk or negedge rst_n) begin
@@ -303,6 +306,7 @@ module entry_manager (
     always_ff @(posedge clk) begin
         if (~select_valid) begin
             select_set <= blocked_set[scan_port];
+            select_port <= scan_port;
         end
         if (select_valid & ~victim_valid) begin
             victim_way <= open_ways[oldest_way] ? oldest_way : open_way;

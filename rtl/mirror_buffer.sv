@@ -116,6 +116,7 @@ module mirror_buffer #(
     logic [3:0]        port_hold_enable;
     logic [3:0][3:0]   port_hold_hit;
     logic [3:0][255:0] port_hold_data;
+    logic [3:0][3:0]   port_hold_missing;
     logic [3:0]        clean_valid;
     logic [7:0]        clean_index;
     logic [3:0]        clean_busy;
@@ -304,6 +305,7 @@ module mirror_buffer #(
             .hold_index(hold_index),
             .hold_hit(port_hold_hit[port]),
             .hold_data(port_hold_data[port]),
+            .hold_missing(port_hold_missing[port]),
             .clean_valid(clean_valid[port]),
             .clean_index(clean_index),
             .clean_busy(clean_busy[port])
@@ -524,6 +526,7 @@ module mirror_buffer #(
         .hold_owner(hold_owner),
         .port_hold_hit(port_hold_hit),
         .port_hold_data(port_hold_data),
+        .port_hold_missing(port_hold_missing),
         .stage_hold_hit(stage_hold_hit),
         .stage_hold_dw(stage_hold_dw),
         .stage_hold_data(stage_hold_data),

@@ -43,6 +43,7 @@ module snoop_pipeline (
     output logic [1:0]            hold_owner,
     input  logic [3:0][3:0]       port_hold_hit,
     input  logic [3:0][255:0]     port_hold_data,
+    input  logic [3:0][3:0]       port_hold_missing,
     input  logic                  stage_hold_hit,
     input  logic [1:0]            stage_hold_dw,
     input  logic [63:0]           stage_hold_data,
@@ -108,6 +109,7 @@ module snoop_pipeline (
     logic         held_clk;
     logic [3:0]   held_valid;
     logic [3:0][63:0] held_data;
+    logic [3:0]       held_missing;
     logic [3:0]       merge_valid;
     logic [3:0][63:0] merge_data;
 
@@ -275,6 +277,7 @@ module snoop_pipeline (
     always_ff @(posedge held_clk) begin
         held_valid <= merge_valid;
         held_data <= merge_data;
+        held_missing <= port_hold_missing[0] | port_hold_missing[1] | port_hold_missing[2] | port_hold_missing[3];
     end
 
     // Undo the bank order, correct, merge and poison in cycle 6
@@ -287,9 +290,13 @@ module snoop_pipeline (
         assign line_data[64*dw +: 64] = (entry_class != CLASS_HIT) ? 64'd0
                                       : (held_valid[dw] ? held_data[dw] : bank_data[bank]);
         assign line_poison[dw] = (entry_class == CLASS_POISON)
+                               | ((entry_class == CLASS_HIT) & held_missing[dw])
                                | ((entry_class == CLASS_HIT) & ~held_valid[dw] & stored_bad);
-        assign line_corrected[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & bank_single[bank] & ~bank_mark[bank];
-        assign line_uncorrectable[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & stored_bad;
+
+        // Count nothing for a doubleword whose allocation beat never came, since its stored copy is stale
+        assign line_corrected[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw]
+                                  & bank_single[bank] & ~bank_mark[bank];
+        assign line_uncorrectable[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw] & stored_bad;
     end
 
     // Count errors a cycle later, away from the decoders

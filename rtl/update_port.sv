@@ -42,6 +42,7 @@ module update_port (
     input  logic [7:0]   hold_index,
     output logic [3:0]   hold_hit,
     output logic [255:0] hold_data,
+    output logic [3:0]   hold_missing,
 
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic         clean_valid,
@@ -73,6 +74,7 @@ module update_port (
     logic [1:0]        count_next;
 
     logic              cancel_armed;
+    logic [3:0]        beats_missing;
 
     logic [1:0]        slot_first;
     logic [1:0]        slot_indexed;
@@ -214,6 +216,22 @@ module update_port (
             end
         end
     end
+
+    // Track the beats of the newest allocation that the port has not accepted yet
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beats_missing <= 4'd0;
+        end else if (accept & input_first) begin
+            beats_missing <= 4'b1110;
+        end else if (accept & req_alloc) begin
+            beats_missing[req_dw] <= 1'b0;
+        end
+    end
+
+    // Poison the snooped doublewords of the open allocation whose beats have not arrived.
+    // A beat 0 in the skid buffer belongs to the next allocation, so the open one is complete.
+    assign hold_missing = (hold_enable & alloc_open & (alloc_index == hold_index)
+                        & ~|(slot_valid & slot_first)) ? beats_missing : 4'd0;
 
     // Compare against a snoop address and entry
     assign waiting_match = (slot_valid[0] & slot_first[0] & (slot_key[0] == lookup_addr))
