@@ -36,6 +36,16 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || exit 1; \
 	done
 
+# Place one revision through global placement and hold it to the floorplan and constraints
+GP_ODB = build/flow/$(1)/results/ihp-sg13g2/mirror_buffer/$(1)/3_3_place_gp.odb
+ci-place:
+	$(MAKE) --no-print-directory place-gp VARIANT=$(VARIANT) FLOW_CORES=$(FLOW_CORES)
+
+ci-check:
+	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(call GP_ODB,$(VARIANT)) \
+	  $(if $(filter final,$(VARIANT)),--base-odb $(call GP_ODB,base))
+	$(MAKE) --no-print-directory early VARIANT=$(VARIANT) PLACED_ODB=$(call GP_ODB,$(VARIANT))
+
 # Landing checks
 ci:
 	scripts/ci.sh

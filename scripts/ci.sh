@@ -1,0 +1,51 @@
+#!/bin/sh
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/ci
+failed=""
+started=$(date +%s)
+
+step() {
+  echo "ci: $1 ($(($(date +%s) - started)) s)"
+}
+
+# Place both revisions in the background
+for variant in base final; do
+  step "placing $variant through global placement"
+  make --no-print-directory ci-place VARIANT=$variant FLOW_CORES=4 >build/ci/place-$variant.log 2>&1 &
+  eval "place_$variant=$!"
+done
+
+# Check the reference model
+step "reference model"
+python3 model/test_model.py >build/ci/model.log 2>&1 || failed="$failed model"
+tail -n 1 build/ci/model.log
+
+# Run lock, design, bench, coverage and mutants on both revisions
+for variant in base final; do
+  step "bench, coverage and mutants on $variant"
+  signoff run signoff/mirror_buffer.toml -D variant=$variant -j 4 --only lock,design,bench,mutants \
+    --out build/signoff/ci-$variant >build/ci/bench-$variant.log 2>&1 || failed="$failed bench-$variant"
+  grep -E "^(PASS|FAIL|N/A) |SIGNOFF" build/ci/bench-$variant.log
+done
+
+# Wait for placement, then check floorplan, scan targets and constraints
+for variant in base final; do
+  eval "wait \$place_$variant" || failed="$failed place-$variant"
+  step "$variant placed"
+  tail -n 3 build/ci/place-$variant.log
+done
+for variant in base final; do
+  step "floorplan and early sign-off on $variant"
+  make --no-print-directory ci-check VARIANT=$variant >build/ci/check-$variant.log 2>&1 || failed="$failed check-$variant"
+  grep -E "check_floorplan: |^(PASS|FAIL|N/A) |SIGNOFF" build/ci/check-$variant.log
+done
+
+step "done"
+if [ -n "$failed" ]; then
+  echo "CI FAIL:$failed"
+  exit 1
+fi
+echo "CI PASS"
