@@ -33,10 +33,14 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The box is 1960 um, not the planned 1700 um, because the trial placement came to 1.42 mm2 of cells and
-# macros in the base and 1.52 mm2 in the final revision. The core edges sit on the site and row grid.
-export DIE_AREA = 0 0 1960 1960
-export CORE_AREA = 10.08 11.34 1949.76 1946.7
+# The box is 1920 um with a 960 um notch, sized from the cell area after the tree and repair. The
+# placed base comes to 758,000 um2 of cells and the final revision to 858,000, with 586,000 um2 of
+# macros in both. The tree and timing repair add about 4% to the cells, which gives 1,374,000 and
+# 1,478,000 um2 over an L of 2,764,800 um2, that is 49.7% and 53.5%. A 1900 um box would leave the
+# final revision 0.4 points under its 55% ceiling while setup repair is still open, so the next
+# size up is used. The core edges sit on the site and row grid.
+export DIE_AREA = 0 0 1920 1920
+export CORE_AREA = 10.08 11.34 1909.92 1908.9
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -46,9 +50,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/capture_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export FLOW_SDC = $(SDC_FILE)
@@ -66,4 +71,5 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export SKIP_REPORT_METRICS = 1

@@ -79,7 +79,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set spine 160.0
+set spine 240.0
 set data_width 784.48
 set check_width 236.8
 set bank_height 118.78
@@ -112,6 +112,25 @@ set tag_top_y [format %.3f [expr {$core_y1 - $tag_height}]]
 set tag_bottom_y [format %.3f [expr {$tag_top_y - $tag_channel - $tag_height}]]
 put [lindex $tags 0] $tag_x $tag_top_y [facing $tag_master down]
 put [lindex $tags 1] $tag_x $tag_bottom_y [facing $tag_master up]
+
+# Keep logic out of the spine and the mouths of the bank channels, so that their tracks serve the
+# read data and write data that pass through. These are soft blockages, so repair buffers may still
+# be placed there.
+set stack_top [expr {[lindex $row_y 3] + $bank_height}]
+set mouth 40.0
+set screens [list [list [expr {$check_x + $check_width}] $core_y0 $data_x [expr {$stack_top + $mouth}]]]
+foreach bottom_row {0 2} {
+  set y0 [expr {[lindex $row_y $bottom_row] + $bank_height}]
+  set y1 [expr {[lindex $row_y [expr {$bottom_row + 1}]]}]
+  lappend screens [list [expr {$check_x - $mouth}] $y0 $check_x $y1]
+}
+foreach screen $screens {
+  lassign $screen x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts "macros: soft blockage [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
+}
 
 # Keep cells a few sites off every macro edge for pin access
 set halo [expr {round(2.4 * $dbu)}]

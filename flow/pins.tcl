@@ -87,7 +87,7 @@ place_edge_pins $names Metal4 north [expr {$notch_x + 30.0}] $notch_y 2.88
 # Ring, scan, reset and clock on the south edge of the west arm, ending short of the check macros
 set names [list ring_clk ring_rst_n ring_in_valid {*}[bus_bits ring_in_data 8] ring_out_valid {*}[bus_bits ring_out_data 8]]
 lappend names scan_mode scan_en {*}[bus_bits scan_in 8] {*}[bus_bits scan_out 8] rst_n clk
-set check_x [expr {[$core xMax] / double($dbu) - 784.48 - 160.0 - 236.8}]
+set check_x [expr {[$core xMax] / double($dbu) - 784.48 - 240.0 - 236.8}]
 place_edge_pins $names Metal4 south [expr {$check_x - 40.0 - [llength $names] * 4.8}] 0.0 4.8
 
 # Check that every port got a pin

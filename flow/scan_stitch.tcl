@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Release the capture flops for legalization
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc net_of_pin {inst pin_name} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm $pin_name]

@@ -1,15 +1,15 @@
 # Physical flow targets
 
 VARIANT ?= base
-FLOW_CORES ?= 8
-FLOW_WORK = $(CURDIR)/build/flow/$(VARIANT)
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mirror_buffer/$(VARIANT)
+FLOW_CORES ?= 4
+FLOW_WORK ?= build/flow/$(VARIANT)
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/mirror_buffer/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) VARIANT=$(VARIANT) NUM_CORES=$(FLOW_CORES)
+	WORK_HOME=$(abspath $(FLOW_WORK)) VARIANT=$(VARIANT) NUM_CORES=$(FLOW_CORES)
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place place-gp check-floorplan
+.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing
 
 synth:
 	$(ORFS) synth
@@ -36,3 +36,15 @@ $(FLOW_RESULTS)/%.checked: $(FLOW_RESULTS)/%.odb flow/check_stage.tcl constraint
 check-floorplan:
 	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(FLOW_RESULTS)/3_place.odb \
 		$(if $(filter final,$(VARIANT)),--base-odb $(CURDIR)/build/flow/base/results/ihp-sg13g2/mirror_buffer/base/3_place.odb)
+
+# Route the placed design globally and sum the overflow by region
+global-route: $(FLOW_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl
+	FLOW_ODB=$< FLOW_CONGESTION=$(FLOW_RESULTS)/congestion.rpt FLOW_GRT_ITERATIONS=30 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl \
+	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/congestion.tcl 2>&1 | tee $(FLOW_RESULTS)/congestion.log
+
+# Placed timing at slow, before and after a setup repair pass
+place-timing: $(FLOW_RESULTS)/3_place.odb flow/place_timing.tcl constraints/func.sdc
+	FLOW_ODB=$< FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
+	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/place_timing.tcl 2>&1 | tee $(FLOW_RESULTS)/place_timing.log
+	grep "^place_timing:" $(FLOW_RESULTS)/place_timing.log

@@ -264,8 +264,8 @@ def check_design(design, variant, checker, config):
                       and pins_face(c, facing[bank]) and pins_face(b, facing[bank]),
                       f"{c['name']} {c['orient']}, {b['name']} {b['orient']} at y {b['box'][1]:.2f}")
     spine = data[0]["box"][0] - check[0]["box"][2]
-    checker.check("data column flush with the east core edge, 160 um spine",
-                  all(abs(b["box"][2] - core[2]) < 1.0 for b in data) and abs(spine - 160.0) < 1.0
+    checker.check("data column flush with the east core edge, spine at least 160 um",
+                  all(abs(b["box"][2] - core[2]) < 1.0 for b in data) and spine >= 159.0
                   and all(c["box"][0] == check[0]["box"][0] for c in check), f"spine {spine:.2f} um")
     channel_a = data[1]["box"][1] - data[0]["box"][3]
     gap = data[2]["box"][1] - data[1]["box"][3]
