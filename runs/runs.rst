@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is setup at slow_1p08V_125C in ns,
+area is standard-cell area (um2) with utilization over the L, and overflow is the global
+router's total. A dash means the stage was not reached or the figure was not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 8 8 8 8 8 26
+
+   * - Run (commit, revision)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - a715ad3, both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 524,842 (base, depth 8)
+     - Trial synthesis and combining-buffer depth
+   * - a715ad3, base
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 65.7% at 1700 um
+     - Outline size from the trial placement
+   * - a715ad3, final
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71.2% at 1700 um
+     - Outline size from the trial placement
+   * - 5cb757e, base
+     - placement
+     - -1.712 (-0.237 repaired)
+     - -496.6 (-1.2)
+     - -
+     - 7,553
+     - -
+     - 757,700, 48.6%
+     - Placed timing at the slow corner
+   * - 5cb757e, final
+     - placement
+     - -3.093 (-0.590 repaired)
+     - -1253.3 (-170.3)
+     - -
+     - -
+     - -
+     - 873,600, 52.8%
+     - Placed timing at the slow corner
