@@ -36,15 +36,16 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || exit 1; \
 	done
 
-# Place one revision through global placement and hold it to the floorplan and constraints
-GP_ODB = build/flow/$(1)/results/ihp-sg13g2/mirror_buffer/$(1)/3_3_place_gp.odb
+# Place one revision and hold it to the floorplan and constraints. Detailed placement is included
+# because global placement leaves a few port buffers over the notch's edge until legalization.
+PLACED_DB = build/flow/$(1)/results/ihp-sg13g2/mirror_buffer/$(1)/3_place.odb
 ci-place:
-	$(MAKE) --no-print-directory place-gp VARIANT=$(VARIANT) FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory place VARIANT=$(VARIANT) FLOW_CORES=$(FLOW_CORES)
 
 ci-check:
-	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(call GP_ODB,$(VARIANT)) \
-	  $(if $(filter final,$(VARIANT)),--base-odb $(call GP_ODB,base))
-	$(MAKE) --no-print-directory early VARIANT=$(VARIANT) PLACED_ODB=$(call GP_ODB,$(VARIANT))
+	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(call PLACED_DB,$(VARIANT)) \
+	  $(if $(filter final,$(VARIANT)),--base-odb $(call PLACED_DB,base))
+	$(MAKE) --no-print-directory early VARIANT=$(VARIANT) PLACED_ODB=$(call PLACED_DB,$(VARIANT))
 
 # Landing checks
 ci:

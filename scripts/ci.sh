@@ -13,7 +13,7 @@ step() {
 
 # Place both revisions in the background
 for variant in base final; do
-  step "placing $variant through global placement"
+  step "placing $variant"
   make --no-print-directory ci-place VARIANT=$variant FLOW_CORES=4 >build/ci/place-$variant.log 2>&1 &
   eval "place_$variant=$!"
 done
