@@ -1162,6 +1162,33 @@ module mirror_buffer_tb;
       wait_quiet();
     end
     check_counters("partial allocation");
+
+    // A stale row that holds a good code word shows a missing beat only through the port's poison
+    $display("contract: partial allocation over a row written before, late beats on every port");
+    counters_baseline();
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [3:0][63:0] values;
+      int p = trial % PORTS;
+      int earlier;
+      longint snoops_earlier;
+      allocate(p, line_in_set(56 + trial % 8), earlier);
+      wait_quiet();
+      snoop(model.allocations[earlier].addr);
+      addr = line_in_set(56 + trial % 8);
+      for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+      id = model.new_allocation(p, addr, values);
+      for (int dw = 0; dw < 2; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_allocation(id);
+      if (model.allocations[id].index != model.allocations[earlier].index)
+        fail($sformatf("partial allocation took entry %h, expected %h", model.allocations[id].index, model.allocations[earlier].index));
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(addr);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(trial);
+      for (int dw = 2; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_quiet();
+    end
+    check_counters("partial allocation over a written row");
   endtask
 
   // Register ring
