@@ -1004,6 +1004,41 @@ module mirror_buffer_tb;
     bit [63:0] value;
     counters_baseline();
 
+    // Every entry is taken once, in way order within its set
+    $display("full_set: every set filled, four ports at once");
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        queue_allocation(way, line_in_set(set), id);
+        owned[way].push_back(id);
+      end
+    end
+    wait_quiet(5000);
+    for (int e = 0; e < ENTRIES; e++)
+      if (!model.held[e]) fail($sformatf("entry %h is free after every set was filled", e));
+
+    // Two allocations wait on each set, so every set needs a second writeback after the first
+    $display("full_set: two allocations waiting on every set in turn");
+    for (int set = 0; set < SETS; set++) begin
+      int first_port = set % PORTS;
+      int second_port = (set + 1) % PORTS;
+      queue_allocation(first_port, line_in_set(set), id);
+      queue_allocation(second_port, line_in_set(set), second);
+      owned[first_port].push_back(id);
+      owned[second_port].push_back(second);
+      if (!final_revision) begin
+        expect_waiting(id, 12);
+        for (int way = 0; way < 2; way++) begin
+          int e = set * 4 + way;
+          forget_line(model.owner[e], e);
+          snoop_queue.push_back(model.line[e]);
+        end
+      end
+      wait_allocation(id, 400);
+      wait_allocation(second, 400);
+    end
+    wait_quiet(5000);
+    snoop_all_owned();
+
     $display("full_set: allocation into a full set waits, other ports go on");
     clean_delay = 0;
     fill_set(20, '{0, 1, 2, 3}, ids);
