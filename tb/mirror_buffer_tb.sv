@@ -1492,6 +1492,31 @@ module mirror_buffer_tb;
     ring_write(REG_INJECT_DATA_LO, 32'h0);
     ring_write(REG_INJECT_TAG, 32'h0);
     check_counters("ring reset");
+
+    // Hold the ring reset past the interval, so a scrubber still running on the old setting fixes the error
+    $display("reset_alone: scrubber stops for the whole of a ring reset, counters go on");
+    begin
+      int free_entry = 0;
+      addr = line_in_set(12);
+      allocate(0, addr, id);
+      wait_quiet();
+      store_injected(0, id, 3, 64'h0000_0000_0080_0000, 16'h0);
+      while (model.held[free_entry]) free_entry++;
+      ring_write(REG_SCRUB_INTERVAL, 32'd600);
+      repeat (10) @(negedge ring_clk);
+      fork
+        reset_ring_domain(1200 * period_ns);
+        begin
+          cycles(100);
+          port_queue[2].push_back('{1'b0, 2'd1, 32'd0, 8'(free_entry), random64(), -1});
+        end
+      join
+      repeat (6) @(negedge ring_clk);
+      expect_register(REG_SCRUB_INTERVAL, 32'h0);
+      cycles(900);
+      snoop(addr);
+    end
+    check_counters("long ring reset");
   endtask
 
   task automatic test_reset_both();
