@@ -900,6 +900,36 @@ module mirror_buffer_tb;
     counter_baseline[DATA_CORRECTED] = 0;
     model.expected_counts[DATA_CORRECTED] = 0;
     check_counters("clear");
+
+    // Each way has its own decoder, so every tag and check bit is tried in every way
+    $display("ecc: single tag errors at every bit of every way");
+    for (int set = 16; set < 48; set++) begin
+      int ids [4];
+      for (int way = 0; way < WAYS; way++) begin
+        allocate_injected(way, line_in_set(set), 32'h1 << ((set + 8 * way) % 32), ids[way]);
+        if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+          fail($sformatf("set %0d: tag case %0d took entry %h", set, way, model.allocations[ids[way]].index));
+      end
+      for (int way = 0; way < WAYS; way++) snoop(model.allocations[ids[(way + set) % WAYS]].addr);
+    end
+    check_counters("single tag errors in every way");
+
+    $display("ecc: double tag error in every way");
+    for (int way = 0; way < WAYS; way++) begin
+      int ids [4];
+      int set = 48 + way;
+      bit [31:0] masks [4] = '{32'h0000_0041, 32'h0200_0800, 32'h0C00_0000, 32'h8000_2000};
+      for (int other = 0; other < WAYS; other++) begin
+        if (other == way) allocate_injected(other, line_in_set(set), masks[way], ids[other]);
+        else allocate(other, line_in_set(set), ids[other]);
+      end
+      wait_quiet();
+      snoop(model.allocations[ids[way]].addr);
+      snoop(line_in_set(set));
+      for (int other = 0; other < WAYS; other++)
+        if (other != way) snoop(model.allocations[ids[other]].addr);
+    end
+    check_counters("double tag errors in every way");
   endtask
 
   // Scrubber racing stores and allocations while single-bit errors are pending
