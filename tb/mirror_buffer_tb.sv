@@ -930,6 +930,40 @@ module mirror_buffer_tb;
         if (other != way) snoop(model.allocations[ids[other]].addr);
     end
     check_counters("double tag errors in every way");
+
+    // An injection goes to the first doubleword written, which is the older of two waiting in one bank
+    $display("ecc: injection takes the oldest doubleword of a bank");
+    for (int trial = 0; trial < 24; trial++) begin
+      int bank = trial % 4;
+      int offset = trial / 4;
+      int first, second, other;
+      int first_dw, second_dw;
+      bit [31:0] first_line = line_in_set(52 + bank);
+      bit [31:0] second_line = line_in_set(56 + bank);
+      bit [31:0] other_line = line_in_set(60 + bank);
+      longint snoops_earlier;
+      first_dw = bank ^ (first_line[1:0] ^ first_line[3:2] ^ first_line[5:4]);
+      second_dw = bank ^ (second_line[1:0] ^ second_line[3:2] ^ second_line[5:4]);
+      allocate(0, first_line, first);
+      allocate(0, second_line, second);
+      allocate(1, other_line, other);
+      wait_quiet();
+      arm_data_injection(64'h0000_0000_0101_0000, 16'h0);
+
+      // Stall the drain with a snoop data read while the two stores arrive
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(other_line);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(offset);
+      queue_store(0, first, first_dw, random64());
+      queue_store(0, second, second_dw, random64());
+      wait_quiet();
+      model.inject_data(model.allocations[first].index, first_dw, 64'h0000_0000_0101_0000, 16'h0);
+      wait_injection_state(2'b00);
+      snoop(second_line);
+      snoop(first_line);
+    end
+    check_counters("injection order");
   endtask
 
   // Scrubber racing stores and allocations while single-bit errors are pending
