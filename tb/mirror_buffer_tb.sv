@@ -617,6 +617,32 @@ module mirror_buffer_tb;
     $display("counters after %s: %p", label, values);
   endtask
 
+  // Clear the counters one at a time, each clear leaving the others alone
+  task automatic clear_each_counter(string label, bit [COUNTERS-1:0] required);
+    int start_values [COUNTERS];
+    int cleared_values [COUNTERS];
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+    for (int k = 0; k < COUNTERS; k++)
+      if (required[k] && start_values[k] == 0) fail($sformatf("%s: counter %0d never counted, so its clear goes untested", label, k));
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (start_values[k] == 0) continue;
+      ring_write(REG_COUNTER_BASE + 8'(4 * k), $urandom());
+      #(COUNTER_AGE_NS);
+      read_counters(cleared_values);
+      for (int other = 0; other < COUNTERS; other++) begin
+        int wanted = other <= k ? 0 : start_values[other];
+        if (cleared_values[other] != wanted)
+          fail($sformatf("%s: cleared_values clearing counter %0d, counter %0d reads %0d, expected %0d", label, k, other, cleared_values[other], wanted));
+      end
+    end
+    $display("counters cleared one at a time cleared_values %s: %p", label, start_values);
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_baseline[k] = 0;
+      model.expected_counts[k] = 0;
+    end
+  endtask
+
   function automatic int counter_rise(int values [COUNTERS], int k);
     return values[k] - counter_baseline[k];
   endfunction
@@ -964,6 +990,9 @@ module mirror_buffer_tb;
       snoop(first_line);
     end
     check_counters("injection order");
+
+    data_case("single data bit ahead of the clears", 52, 1, 64'h4000, 16'h0);
+    clear_each_counter("ecc", 7'b000_1111);
   endtask
 
   // Scrubber racing stores and allocations while single-bit errors are pending
