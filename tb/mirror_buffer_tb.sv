@@ -11,6 +11,7 @@ module mirror_buffer_tb;
   localparam real RESET_MIN_NS = 200.0;
   localparam real COUNTER_AGE_NS = 2100.0;
   localparam int SHORTEST_SCRUB_INTERVAL = 1;
+  localparam int LONG_SCRUB_INTERVAL = 2304;
 
   // Clocks and resets
   logic clk = 0;
@@ -1073,6 +1074,91 @@ module mirror_buffer_tb;
     model.expected_counts[SCRUB_UNCORRECTABLE] = 1;
     check_counters("scrub");
     ring_write(REG_SCRUB_INTERVAL, 0);
+
+    // Leave a correctable error in the row and keep the next allocation of the entry open over it
+    $display("scrub: an allocation still filling is passed over");
+    begin
+      bit [3:0][63:0] line_values;
+      int stale;
+      int start_values [COUNTERS];
+      addr = line_in_set(9);
+      allocate(1, addr, stale);
+      wait_quiet();
+      store_injected(1, stale, 2, 64'h0010_0000, 16'h0);
+      snoop(addr);
+      addr = line_in_set(9);
+      for (int dw = 0; dw < 4; dw++) line_values[dw] = random64();
+      id = model.new_allocation(1, addr, line_values);
+      port_queue[1].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], id});
+      wait_allocation(id);
+      if (model.allocations[id].index != model.allocations[stale].index)
+        fail($sformatf("allocation over the stale row took entry %h, expected %h", model.allocations[id].index, model.allocations[stale].index));
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(800);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      for (int dw = 1; dw < 4; dw++) port_queue[1].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], id});
+      wait_quiet();
+      snoop(addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      if (values[SCRUB_CORRECTED] != start_values[SCRUB_CORRECTED] || values[SCRUB_UNCORRECTABLE] != start_values[SCRUB_UNCORRECTABLE])
+        fail($sformatf("scrubber read the doublewords of an allocation still filling (corrected %0d, uncorrectable %0d)",
+                       values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[SCRUB_UNCORRECTABLE] - start_values[SCRUB_UNCORRECTABLE]));
+    end
+
+    $display("scrub: a corrected tag is written back once");
+    begin
+      int start_values [COUNTERS];
+      allocate_injected(2, line_in_set(10), 32'h0000_0080, id);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(1500);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.tag_single[model.allocations[id].index] = 0;
+      snoop(line_in_set(10));
+      snoop(model.allocations[id].addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+        fail($sformatf("scrubber corrected the tag %0d times, expected once", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+      if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
+        fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote it", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
+    end
+
+    // Bit 11 and up of the interval only matter past 2048 cycles
+    $display("scrub: interval of %0d cycles", LONG_SCRUB_INTERVAL);
+    begin
+      int start_values [COUNTERS];
+      bit [31:0] value;
+      real written;
+      addr = line_in_set(11);
+      allocate(3, addr, id);
+      wait_quiet();
+      store_injected(3, id, 0, 64'h0000_0200, 16'h0);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, LONG_SCRUB_INTERVAL);
+      written = $realtime;
+      #(0.7 * LONG_SCRUB_INTERVAL * period_ns);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      if (int'(value) != start_values[SCRUB_CORRECTED]) fail("scrubber read before its interval had passed");
+      #(written + (LONG_SCRUB_INTERVAL + 320) * period_ns + COUNTER_AGE_NS - $realtime);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      if (int'(value) != start_values[SCRUB_CORRECTED] + 1)
+        fail($sformatf("scrubber corrected %0d doublewords in one long interval, expected 1", int'(value) - start_values[SCRUB_CORRECTED]));
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.single[model.allocations[id].index][0] = 0;
+      snoop(addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      if (values[DATA_CORRECTED] != start_values[DATA_CORRECTED]) fail("snoop corrected a doubleword that the slow scrubber should have fixed");
+    end
+    check_counters("scrub timing");
+
+    clear_each_counter("scrub", 7'b011_0000);
   endtask
 
   // Fill a set with one line per listed port, ways 0 to 3 in order
