@@ -637,7 +637,7 @@ module mirror_buffer_tb;
           fail($sformatf("%s: cleared_values clearing counter %0d, counter %0d reads %0d, expected %0d", label, k, other, cleared_values[other], wanted));
       end
     end
-    $display("counters cleared one at a time cleared_values %s: %p", label, start_values);
+    $display("counters cleared one at a time after %s: %p", label, start_values);
     for (int k = 0; k < COUNTERS; k++) begin
       counter_baseline[k] = 0;
       model.expected_counts[k] = 0;
@@ -1076,20 +1076,20 @@ module mirror_buffer_tb;
     ring_write(REG_SCRUB_INTERVAL, 0);
 
     // Leave a correctable error in the row and keep the next allocation of the entry open over it
-    $display("scrub: an allocation still filling is passed over");
-    begin
+    for (int p = 0; p < PORTS; p++) begin
       bit [3:0][63:0] line_values;
       int stale;
       int start_values [COUNTERS];
-      addr = line_in_set(9);
-      allocate(1, addr, stale);
+      $display("scrub: an allocation still filling on port %0d is passed over", p);
+      addr = line_in_set(4 + p);
+      allocate(p, addr, stale);
       wait_quiet();
-      store_injected(1, stale, 2, 64'h0010_0000, 16'h0);
+      store_injected(p, stale, 2, 64'h0010_0000 << p, 16'h0);
       snoop(addr);
-      addr = line_in_set(9);
+      addr = line_in_set(4 + p);
       for (int dw = 0; dw < 4; dw++) line_values[dw] = random64();
-      id = model.new_allocation(1, addr, line_values);
-      port_queue[1].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], id});
+      id = model.new_allocation(p, addr, line_values);
+      port_queue[p].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], id});
       wait_allocation(id);
       if (model.allocations[id].index != model.allocations[stale].index)
         fail($sformatf("allocation over the stale row took entry %h, expected %h", model.allocations[id].index, model.allocations[stale].index));
@@ -1098,7 +1098,7 @@ module mirror_buffer_tb;
       ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
       cycles(800);
       ring_write(REG_SCRUB_INTERVAL, 0);
-      for (int dw = 1; dw < 4; dw++) port_queue[1].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], id});
+      for (int dw = 1; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], id});
       wait_quiet();
       snoop(addr);
       #(COUNTER_AGE_NS);
@@ -1122,10 +1122,49 @@ module mirror_buffer_tb;
       snoop(model.allocations[id].addr);
       #(COUNTER_AGE_NS);
       read_counters(values);
+      $display("scrub: tag rewrite raised SCRUB_CORRECTED by %0d and TAG_CORRECTED by %0d",
+               values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[TAG_CORRECTED] - start_values[TAG_CORRECTED]);
       if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
         fail($sformatf("scrubber corrected the tag %0d times, expected once", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
       if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
         fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote it", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
+    end
+
+    // Other allocations keep tag writes pending during the pass, which may delay a rewrite but never drop it
+    $display("scrub: corrected tags rewritten once while other allocations write their tags");
+    begin
+      int start_values [COUNTERS];
+      int tag_ids [32];
+      for (int set = 0; set < 32; set++) allocate_injected(0, line_in_set(set), 32'h1 << set, tag_ids[set]);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      fork
+        begin
+          ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+          cycles(2500);
+          ring_write(REG_SCRUB_INTERVAL, 0);
+        end
+        for (int k = 0; k < 130; k++) begin
+          int other;
+          queue_allocation(1 + k % 3, free_line(1), other);
+          owned[1 + k % 3].push_back(other);
+          cycles(6);
+        end
+      join
+      wait_quiet(5000);
+      snoop_all_owned();
+      for (int set = 0; set < 32; set++) begin
+        model.tag_single[model.allocations[tag_ids[set]].index] = 0;
+        snoop(model.allocations[tag_ids[set]].addr);
+      end
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      $display("scrub: 32 tag errors raised SCRUB_CORRECTED by %0d and TAG_CORRECTED by %0d",
+               values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[TAG_CORRECTED] - start_values[TAG_CORRECTED]);
+      if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 32)
+        fail($sformatf("scrubber corrected %0d tags, expected each of the 32 once", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+      if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
+        fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote them", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
     end
 
     // Bit 11 and up of the interval only matter past 2048 cycles
