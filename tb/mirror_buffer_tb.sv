@@ -11,6 +11,7 @@ module mirror_buffer_tb;
   localparam real RESET_MIN_NS = 200.0;
   localparam real COUNTER_AGE_NS = 2100.0;
   localparam int SHORTEST_SCRUB_INTERVAL = 1;
+  localparam int LONG_SCRUB_INTERVAL = 2304;
 
   // Clocks and resets
   logic clk = 0;
@@ -617,6 +618,32 @@ module mirror_buffer_tb;
     $display("counters after %s: %p", label, values);
   endtask
 
+  // Clear the counters one at a time, each clear leaving the others alone
+  task automatic clear_each_counter(string label, bit [COUNTERS-1:0] required);
+    int start_values [COUNTERS];
+    int cleared_values [COUNTERS];
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+    for (int k = 0; k < COUNTERS; k++)
+      if (required[k] && start_values[k] == 0) fail($sformatf("%s: counter %0d never counted, so its clear goes untested", label, k));
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (start_values[k] == 0) continue;
+      ring_write(REG_COUNTER_BASE + 8'(4 * k), $urandom());
+      #(COUNTER_AGE_NS);
+      read_counters(cleared_values);
+      for (int other = 0; other < COUNTERS; other++) begin
+        int wanted = other <= k ? 0 : start_values[other];
+        if (cleared_values[other] != wanted)
+          fail($sformatf("%s: cleared_values clearing counter %0d, counter %0d reads %0d, expected %0d", label, k, other, cleared_values[other], wanted));
+      end
+    end
+    $display("counters cleared one at a time after %s: %p", label, start_values);
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_baseline[k] = 0;
+      model.expected_counts[k] = 0;
+    end
+  endtask
+
   function automatic int counter_rise(int values [COUNTERS], int k);
     return values[k] - counter_baseline[k];
   endfunction
@@ -900,6 +927,73 @@ module mirror_buffer_tb;
     counter_baseline[DATA_CORRECTED] = 0;
     model.expected_counts[DATA_CORRECTED] = 0;
     check_counters("clear");
+
+    // Each way has its own decoder, so every tag and check bit is tried in every way
+    $display("ecc: single tag errors at every bit of every way");
+    for (int set = 16; set < 48; set++) begin
+      int ids [4];
+      for (int way = 0; way < WAYS; way++) begin
+        allocate_injected(way, line_in_set(set), 32'h1 << ((set + 8 * way) % 32), ids[way]);
+        if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+          fail($sformatf("set %0d: tag case %0d took entry %h", set, way, model.allocations[ids[way]].index));
+      end
+      for (int way = 0; way < WAYS; way++) snoop(model.allocations[ids[(way + set) % WAYS]].addr);
+    end
+    check_counters("single tag errors in every way");
+
+    $display("ecc: double tag error in every way");
+    for (int way = 0; way < WAYS; way++) begin
+      int ids [4];
+      int set = 48 + way;
+      bit [31:0] masks [4] = '{32'h0000_0041, 32'h0200_0800, 32'h0C00_0000, 32'h8000_2000};
+      for (int other = 0; other < WAYS; other++) begin
+        if (other == way) allocate_injected(other, line_in_set(set), masks[way], ids[other]);
+        else allocate(other, line_in_set(set), ids[other]);
+      end
+      wait_quiet();
+      snoop(model.allocations[ids[way]].addr);
+      snoop(line_in_set(set));
+      for (int other = 0; other < WAYS; other++)
+        if (other != way) snoop(model.allocations[ids[other]].addr);
+    end
+    check_counters("double tag errors in every way");
+
+    // An injection goes to the first doubleword written, which is the older of two waiting in one bank
+    $display("ecc: injection takes the oldest doubleword of a bank");
+    for (int trial = 0; trial < 24; trial++) begin
+      int bank = trial % 4;
+      int offset = trial / 4;
+      int first, second, other;
+      int first_dw, second_dw;
+      bit [31:0] first_line = line_in_set(52 + bank);
+      bit [31:0] second_line = line_in_set(56 + bank);
+      bit [31:0] other_line = line_in_set(60 + bank);
+      longint snoops_earlier;
+      first_dw = bank ^ (first_line[1:0] ^ first_line[3:2] ^ first_line[5:4]);
+      second_dw = bank ^ (second_line[1:0] ^ second_line[3:2] ^ second_line[5:4]);
+      allocate(0, first_line, first);
+      allocate(0, second_line, second);
+      allocate(1, other_line, other);
+      wait_quiet();
+      arm_data_injection(64'h0000_0000_0101_0000, 16'h0);
+
+      // Stall the drain with a snoop data read while the two stores arrive
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(other_line);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(offset);
+      queue_store(0, first, first_dw, random64());
+      queue_store(0, second, second_dw, random64());
+      wait_quiet();
+      model.inject_data(model.allocations[first].index, first_dw, 64'h0000_0000_0101_0000, 16'h0);
+      wait_injection_state(2'b00);
+      snoop(second_line);
+      snoop(first_line);
+    end
+    check_counters("injection order");
+
+    data_case("single data bit ahead of the clears", 52, 1, 64'h4000, 16'h0);
+    clear_each_counter("ecc", 7'b000_1111);
   endtask
 
   // Scrubber racing stores and allocations while single-bit errors are pending
@@ -980,6 +1074,130 @@ module mirror_buffer_tb;
     model.expected_counts[SCRUB_UNCORRECTABLE] = 1;
     check_counters("scrub");
     ring_write(REG_SCRUB_INTERVAL, 0);
+
+    // Leave a correctable error in the row and keep the next allocation of the entry open over it
+    for (int p = 0; p < PORTS; p++) begin
+      bit [3:0][63:0] line_values;
+      int stale;
+      int start_values [COUNTERS];
+      $display("scrub: an allocation still filling on port %0d is passed over", p);
+      addr = line_in_set(4 + p);
+      allocate(p, addr, stale);
+      wait_quiet();
+      store_injected(p, stale, 2, 64'h0010_0000 << p, 16'h0);
+      snoop(addr);
+      addr = line_in_set(4 + p);
+      for (int dw = 0; dw < 4; dw++) line_values[dw] = random64();
+      id = model.new_allocation(p, addr, line_values);
+      port_queue[p].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], id});
+      wait_allocation(id);
+      if (model.allocations[id].index != model.allocations[stale].index)
+        fail($sformatf("allocation over the stale row took entry %h, expected %h", model.allocations[id].index, model.allocations[stale].index));
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(800);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      for (int dw = 1; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], id});
+      wait_quiet();
+      snoop(addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      if (values[SCRUB_CORRECTED] != start_values[SCRUB_CORRECTED] || values[SCRUB_UNCORRECTABLE] != start_values[SCRUB_UNCORRECTABLE])
+        fail($sformatf("scrubber read the doublewords of an allocation still filling (corrected %0d, uncorrectable %0d)",
+                       values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[SCRUB_UNCORRECTABLE] - start_values[SCRUB_UNCORRECTABLE]));
+    end
+
+    $display("scrub: a corrected tag is written back once");
+    begin
+      int start_values [COUNTERS];
+      allocate_injected(2, line_in_set(10), 32'h0000_0080, id);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(1500);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.tag_single[model.allocations[id].index] = 0;
+      snoop(line_in_set(10));
+      snoop(model.allocations[id].addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      $display("scrub: tag rewrite raised SCRUB_CORRECTED by %0d and TAG_CORRECTED by %0d",
+               values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[TAG_CORRECTED] - start_values[TAG_CORRECTED]);
+      if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+        fail($sformatf("scrubber corrected the tag %0d times, expected once", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+      if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
+        fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote it", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
+    end
+
+    // Other allocations keep tag writes pending during the pass, which may delay a rewrite but never drop it
+    $display("scrub: corrected tags rewritten once while other allocations write their tags");
+    begin
+      int start_values [COUNTERS];
+      int tag_ids [32];
+      for (int set = 0; set < 32; set++) allocate_injected(0, line_in_set(set), 32'h1 << set, tag_ids[set]);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      fork
+        begin
+          ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+          cycles(2500);
+          ring_write(REG_SCRUB_INTERVAL, 0);
+        end
+        for (int k = 0; k < 130; k++) begin
+          int other;
+          queue_allocation(1 + k % 3, free_line(1), other);
+          owned[1 + k % 3].push_back(other);
+          cycles(6);
+        end
+      join
+      wait_quiet(5000);
+      snoop_all_owned();
+      for (int set = 0; set < 32; set++) begin
+        model.tag_single[model.allocations[tag_ids[set]].index] = 0;
+        snoop(model.allocations[tag_ids[set]].addr);
+      end
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      $display("scrub: 32 tag errors raised SCRUB_CORRECTED by %0d and TAG_CORRECTED by %0d",
+               values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[TAG_CORRECTED] - start_values[TAG_CORRECTED]);
+      if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 32)
+        fail($sformatf("scrubber corrected %0d tags, expected each of the 32 once", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+      if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
+        fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote them", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
+    end
+
+    // Bit 11 and up of the interval only matter past 2048 cycles
+    $display("scrub: interval of %0d cycles", LONG_SCRUB_INTERVAL);
+    begin
+      int start_values [COUNTERS];
+      bit [31:0] value;
+      real written;
+      addr = line_in_set(11);
+      allocate(3, addr, id);
+      wait_quiet();
+      store_injected(3, id, 0, 64'h0000_0200, 16'h0);
+      #(COUNTER_AGE_NS);
+      read_counters(start_values);
+      ring_write(REG_SCRUB_INTERVAL, LONG_SCRUB_INTERVAL);
+      written = $realtime;
+      #(0.7 * LONG_SCRUB_INTERVAL * period_ns);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      if (int'(value) != start_values[SCRUB_CORRECTED]) fail("scrubber read before its interval had passed");
+      #(written + (LONG_SCRUB_INTERVAL + 320) * period_ns + COUNTER_AGE_NS - $realtime);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      if (int'(value) != start_values[SCRUB_CORRECTED] + 1)
+        fail($sformatf("scrubber corrected %0d doublewords in one long interval, expected 1", int'(value) - start_values[SCRUB_CORRECTED]));
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.single[model.allocations[id].index][0] = 0;
+      snoop(addr);
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      if (values[DATA_CORRECTED] != start_values[DATA_CORRECTED]) fail("snoop corrected a doubleword that the slow scrubber should have fixed");
+    end
+    check_counters("scrub timing");
+
+    clear_each_counter("scrub", 7'b011_0000);
   endtask
 
   // Fill a set with one line per listed port, ways 0 to 3 in order
@@ -1003,6 +1221,41 @@ module mirror_buffer_tb;
     int id, second, store_id;
     bit [63:0] value;
     counters_baseline();
+
+    // Every entry is taken once, in way order within its set
+    $display("full_set: every set filled, four ports at once");
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        queue_allocation(way, line_in_set(set), id);
+        owned[way].push_back(id);
+      end
+    end
+    wait_quiet(5000);
+    for (int e = 0; e < ENTRIES; e++)
+      if (!model.held[e]) fail($sformatf("entry %h is free after every set was filled", e));
+
+    // Two allocations wait on each set, so every set needs a second writeback after the first
+    $display("full_set: two allocations waiting on every set in turn");
+    for (int set = 0; set < SETS; set++) begin
+      int first_port = set % PORTS;
+      int second_port = (set + 1) % PORTS;
+      queue_allocation(first_port, line_in_set(set), id);
+      queue_allocation(second_port, line_in_set(set), second);
+      owned[first_port].push_back(id);
+      owned[second_port].push_back(second);
+      if (!final_revision) begin
+        expect_waiting(id, 12);
+        for (int way = 0; way < 2; way++) begin
+          int e = set * 4 + way;
+          forget_line(model.owner[e], e);
+          snoop_queue.push_back(model.line[e]);
+        end
+      end
+      wait_allocation(id, 400);
+      wait_allocation(second, 400);
+    end
+    wait_quiet(5000);
+    snoop_all_owned();
 
     $display("full_set: allocation into a full set waits, other ports go on");
     clean_delay = 0;
@@ -1162,6 +1415,33 @@ module mirror_buffer_tb;
       wait_quiet();
     end
     check_counters("partial allocation");
+
+    // A stale row that holds a good code word shows a missing beat only through the port's poison
+    $display("contract: partial allocation over a row written before, late beats on every port");
+    counters_baseline();
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [3:0][63:0] values;
+      int p = trial % PORTS;
+      int earlier;
+      longint snoops_earlier;
+      allocate(p, line_in_set(56 + trial % 8), earlier);
+      wait_quiet();
+      snoop(model.allocations[earlier].addr);
+      addr = line_in_set(56 + trial % 8);
+      for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+      id = model.new_allocation(p, addr, values);
+      for (int dw = 0; dw < 2; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_allocation(id);
+      if (model.allocations[id].index != model.allocations[earlier].index)
+        fail($sformatf("partial allocation took entry %h, expected %h", model.allocations[id].index, model.allocations[earlier].index));
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(addr);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(trial);
+      for (int dw = 2; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_quiet();
+    end
+    check_counters("partial allocation over a written row");
   endtask
 
   // Register ring
@@ -1430,6 +1710,31 @@ module mirror_buffer_tb;
     ring_write(REG_INJECT_DATA_LO, 32'h0);
     ring_write(REG_INJECT_TAG, 32'h0);
     check_counters("ring reset");
+
+    // Hold the ring reset past the interval, so a scrubber still running on the old setting fixes the error
+    $display("reset_alone: scrubber stops for the whole of a ring reset, counters go on");
+    begin
+      int free_entry = 0;
+      addr = line_in_set(12);
+      allocate(0, addr, id);
+      wait_quiet();
+      store_injected(0, id, 3, 64'h0000_0000_0080_0000, 16'h0);
+      while (model.held[free_entry]) free_entry++;
+      ring_write(REG_SCRUB_INTERVAL, 32'd600);
+      repeat (10) @(negedge ring_clk);
+      fork
+        reset_ring_domain(1200 * period_ns);
+        begin
+          cycles(100);
+          port_queue[2].push_back('{1'b0, 2'd1, 32'd0, 8'(free_entry), random64(), -1});
+        end
+      join
+      repeat (6) @(negedge ring_clk);
+      expect_register(REG_SCRUB_INTERVAL, 32'h0);
+      cycles(900);
+      snoop(addr);
+    end
+    check_counters("long ring reset");
   endtask
 
   task automatic test_reset_both();
