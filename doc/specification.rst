@@ -16,9 +16,11 @@ notes. This document describes how the block is built.
 Level and revisions
 -------------------
 
-The design is one flat level with no hardened partition. About 29,000 cells and ten macros
-route flat in about the time one partition would take, and sign-off timing is then already
-flat timing.
+The design is one flat level with no hardened partition. The plan counted about 29,000
+cells. The flow's synthesis at ``COMBINE_DEPTH`` 8 gives 36,863 logic cells in the base
+revision and 41,404 in the final revision (buffers and ties aside), so the block is 27% and
+43% larger than planned. Ten macros and this many cells still route flat in about the time
+one partition would take, and sign-off timing is then already flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ flat timing.
    * - Supply nets
      - ``VDD``, ``VSS`` (SRAM ``VDDARRAY`` joins ``VDD``)
    * - Parameter
-     - ``COMBINE_DEPTH`` on the top, default 16, legal 8, 12, 16 and 20
+     - ``COMBINE_DEPTH`` on the top, default 8, legal 8, 12, 16 and 20
 
 The base revision stalls an allocation whose set is full. The final revision adds
 set-pressure cleaning. Both revisions share the top module, ports, outline, pins, macro
@@ -152,7 +154,7 @@ Combining buffer and drain
 Every accepted beat enters the combining buffer one cycle after the arbiter took it. A beat
 whose entry and doubleword already have a buffer entry merges into it and overwrites the
 doubleword. Entries are grouped by bank, ``COMBINE_DEPTH``/4 to a group, so the drain choice
-is a pick among four or five entries.
+is a pick between two entries at the default depth of 8 and among five at the largest.
 
 Doubleword ``dw`` of an entry in set ``s`` is kept in bank ``dw ^ s[1:0] ^ s[3:2] ^ s[5:4]``,
 at row = index. A line's four doublewords still sit in four banks at one row, and a stream of
