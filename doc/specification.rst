@@ -567,8 +567,36 @@ feed are taken then.
 Protocol model checking
 -----------------------
 
-The findings of the message and pipeline models, and the decisions taken while writing them,
-are recorded in this section.
+The message model and the pipeline model are described, with their run times and their
+counterexamples, in the Model checking document. Both pass with every rule of this
+specification in place, and each rule that is cleared gives a counterexample.
+
+The models found two gaps in the ordering contract as first written. A core that owns the
+oldest way of a full set and has a store to it queued behind its own stalled allocation could
+never answer the clean request, so the final revision deadlocked. A new owner could allocate
+a line before the old owner's snoop arrived, so that the snoop matched two ways. The
+Integration notes therefore add two clauses: an L1 performs a store to a dirty line only when
+its port accepts it, and the bus gives a snooped or written-back line to any L1 only after
+the snoop response for that line has transferred. With them a snoop never matches two ways,
+and the multiple-match answer of the Snoop path section is reached only by a broken contract.
+
+They also found two gaps in the plan's pipelines, both fixed in this specification. The
+scrubber's weak write must watch every update that enters the combining buffer from the
+scrub read on, not only those accepted by a port after it, because a store in the arbiter
+stage at the read would otherwise be overwritten. A snoop that finds an uncorrectable tag in
+a valid way that is neither releasing nor pending marks the way lost in cycle 3 and answers
+with poison, instead of missing.
+
+The choices made while the models were written are part of this specification. The skid
+buffer stays shorter than an allocation, so the last beat of an allocation is accepted only
+after beat 0 has its way. A CLEAN never reaches an L1 before the ALLOCATED response of its
+entry, and an L1 that no longer holds the named entry ignores it. A beat in the arbiter stage
+waits while its bank's group is full and holds no entry for its doubleword, and the arbiter
+grants nothing meanwhile. A weak scrub write that finds its group full is dropped, and a
+later pass corrects the doubleword. A pending tag is written in the first cycle in which
+neither snoop cycle 1 nor a scrub read uses the tag macro. A corrected tag or a lost mark
+from the scrubber is dropped when an allocation chose the way after the scrub read, or when
+the way is releasing or pending at the write.
 
 Reference model
 ---------------
