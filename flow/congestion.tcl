@@ -30,6 +30,7 @@ set rows [lsort -real -unique [lmap box $banks {lindex $box 1}]]
 set height [expr {[lindex $banks 0 3] - [lindex $banks 0 1]}]
 set stack_top [expr {[lindex $rows 3] + $height}]
 set regions [list \
+  notch [list $notch_x $notch_y [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   spine [list $check_x1 0 $data_x0 $stack_top] \
   neck [list [expr {$check_x0 - 150}] $stack_top $notch_x [expr {$notch_y + 150}]] \
   "channel A" [list $check_x0 [expr {[lindex $rows 0] + $height}] [$die xMax] [lindex $rows 1]] \
@@ -58,6 +59,12 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+set elsewhere [expr {[dict exists $totals all] ? [dict get $totals all] : 0}]
 foreach name [list all {*}[dict keys $regions]] {
-  puts [format "congestion: %-14s overflow %d" $name [expr {[dict exists $totals $name] ? [dict get $totals $name] : 0}]]
+  set overflow [expr {[dict exists $totals $name] ? [dict get $totals $name] : 0}]
+  puts [format "congestion: %-14s overflow %d" $name $overflow]
+  if {$name ne "all"} {
+    incr elsewhere -$overflow
+  }
 }
+puts [format "congestion: %-14s overflow %d" elsewhere $elsewhere]
