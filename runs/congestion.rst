@@ -164,9 +164,11 @@ Open points
 -----------
 
 The remaining overflow lies on nets between a channel and the strip, or between the two
-channels, whose legal route turns through the spine. The router keeps them across the rows
-at 30 iterations. A run with more iterations was started and stopped unfinished, so it is
-not known whether the router converges or the channels are short of tracks. The following
+channels, whose legal route turns through the spine. The router keeps them across the rows.
+A global route of the base placement with 60 congestion iterations in place of 30 (the same
+``congestion.tcl`` with ``FLOW_GRT_ITERATIONS=60``) left 2,763 (bank rows 2,115, notch 210),
+so more iterations do not clear it, and the channels and the spine mouth are short of tracks
+for these nets as placed. The following
 were not checked: detailed routing and its run time at the lighter adjustments, a 160 um
 spine, the Metal5 straps over the macros (horizontal overflow over the bank rows is 12% of the
 total on base and 19% on final), timing after placement, and any placement guidance other than the three above.
