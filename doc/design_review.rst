@@ -71,13 +71,17 @@ were fixed as below. Bench runs are named by their plusargs.
    * - R9
      - The bank rows are wider than the 850 um east part of the south arm.
      - serious
-     - Rows flush with the east edge from x = 508.7, and the buffer region moves west.
+     - Rows flush with the east edge, from x = 648.6 in the 1920 um box, and the buffer
+       region moves west.
      - trial floorplan run, floorplan check in CI
    * - R10
      - An 80 um spine has about 200 usable tracks for the 320-bit read.
      - serious
-     - A 160 um spine, about 400 usable tracks.
-     - trial placement global route, congestion at spine and neck
+     - A 160 um spine, about 400 usable tracks. The placed design has 536 nets between
+       the channels and the decoder strip and 139 between the channels, against about 516
+       derated tracks at 160 um, so the spine is 240 um.
+     - global route of the placed design (runs record Global-route congestion of the
+       placed block)
    * - S1
      - In the final revision a core's allocation waits on a full set, the block asks that
        core to clean a line, and a store to that line is stuck behind the allocation. Both

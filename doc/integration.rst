@@ -83,8 +83,8 @@ budget holds with an sg13g2_buf_4 driver and a 20 fF load, and the snoop channel
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 6 um wide,
-each net at a 100 um pitch. TopMetal2 belongs to the chip and the block draws no shape on it.
+The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide,
+each net at a 75.6 um pitch, with the ``VSS`` strap 24 um east of its ``VDD`` strap. TopMetal2 belongs to the chip and the block draws no shape on it.
 
 The static IR-drop figure of the block rests on one assumption about the chip: TopMetal2
 straps of each net every 100 um in both directions, so that every block TopMetal1 pin is fed
@@ -92,7 +92,7 @@ where a TopMetal2 strap of its net crosses it, at least every 100 um along its l
 the chip's straps are sparser, the block's drop must be analysed again with the real feed
 points.
 
-The block meets 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
+The block's own limit is 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
 the package add to this drop, so the chip must keep its share within the rest of its budget.
 
 Clocks

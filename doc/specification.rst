@@ -370,10 +370,16 @@ flops, clock gates, OCV and uncertainty, is within 5% of the period.
 Floorplan
 ---------
 
-The outline is an L: a 1700 x 1700 um box with its north-east 850 x 850 um quarter cut out
-for the bus controller. The L covers 2,890,000 − 722,500 = 2,167,500 um2. The notch has a
+The outline is an L: a 1920 x 1920 um box with its north-east 960 x 960 um quarter cut out
+for the bus controller. The L covers 3,686,400 - 921,600 = 2,764,800 um2. The notch has a
 hard placement blockage and routing obstructions on every layer, and rows and straps end at
-its edges.
+its edges. The core is inset by 10.08 um in x and 11.34 um in y, on the site and row grid.
+
+The plan sized a 1700 um box for 520,000 um2 of standard cells. The placed design holds about
+758,000 um2 of cells in the base revision and 874,000 um2 in the final revision, because
+every flop of the kit has a reset pin and the scan flop is 63.5 um2, the flow's synthesis
+maps to more and smaller cells, and the final revision adds about 12% of cells. The box was
+therefore sized from the placed area (runs record Outline size from the trial placement).
 
 .. list-table:: Utilization over the L
    :header-rows: 1
@@ -384,25 +390,24 @@ its edges.
    * - Macros
      - 586,209 um2
      - 586,209 um2
-   * - Standard cells after scan, tree and repair (estimate)
-     - 520,000 um2
-     - 561,600 um2
-   * - Utilization
-     - 51.0%
-     - 53.0%
+   * - Standard cells after placement
+     - 757,700 um2
+     - 873,600 um2
+   * - Utilization after placement
+     - 48.6%
+     - 52.8%
    * - Limit
      - about 51%
      - 55%
 
-The cell estimate is about 5,800 scan flops at 63.5 um2 (370,000 um2) and about 23,000 other
-cells at 6.5 um2 (150,000 um2). Flops are 70% of it, and the combining buffer holds about 80
-flops per entry, so ``COMBINE_DEPTH`` is the parameter that moves the area most. At 55% the L
-leaves 606,000 um2 for cells, which is the final revision's ceiling.
+The tree and timing repair add cell area after placement, so the figure after placement is
+kept below the limits. Flops are about half of the cell area, most of them in the entry state,
+the port skid buffers, the snoop capture and response registers and the ring bridge.
 
 The eight data macros form four rows of one check macro (C) and one data macro (B), placed
-flush against the east edge with a 10 um halo. A row is 236.8 + 160 + 784.48 = 1181.3 um wide,
-the 160 um being the spine, so the rows start at x = 508.7 and reach into the corner square
-west of the notch.
+flush against the east core edge. A row is 236.8 + 240 + 784.48 = 1261.3 um wide, the 240 um
+being the spine, so the rows start at x = 648.6 and reach into the corner square west of the
+notch.
 
 .. list-table:: Bank stack, south to north
    :header-rows: 1
@@ -412,49 +417,51 @@ west of the notch.
      - y (um)
    * - row 0 (C0, B0)
      - MX, pins up
-     - 0 to 118.78
+     - 11.34 to 130.12
    * - channel A
      -
-     - 118.78 to 218.78
+     - 130.12 to 230.12
    * - row 1 (C1, B1)
      - R0, pins down
-     - 218.78 to 337.56
+     - 230.12 to 348.90
    * - gap
      -
-     - 337.56 to 347.56
+     - 348.90 to 358.90
    * - row 2 (C2, B2)
      - MX, pins up
-     - 347.56 to 466.34
+     - 358.90 to 477.68
    * - channel B
      -
-     - 466.34 to 566.34
+     - 477.68 to 577.68
    * - row 3 (C3, B3)
      - R0, pins down
-     - 566.34 to 685.12
+     - 577.68 to 696.46
    * - decoder strip
      -
-     - 685.12 to about 830
+     - 696.46 to 960
 
-The C column spans x = 508.7 to 745.5, the spine 745.5 to 905.5 and the B column 905.5 to
-1690.0. Banks 0 and 1 face their pin edges across channel A, and banks 2 and 3 across channel
-B. The capture flops and write drivers sit in the channels. The south arm must be as tall as
-the stack and the decoder strip, about 830 um, which sets the least box height. With the
-notch at y = 850 about 20 um remains.
+The C column spans x = 648.64 to 885.44, the spine 885.44 to 1125.44 and the B column
+1125.44 to 1909.92. Banks 0 and 1 face their pin edges across channel A, and banks 2 and 3
+across channel B. The 75 capture flops of each bank (64 data bits, 8 check bits and the three
+poison copies) are placed in the rows next to its pins before global placement, in pin order,
+and are legalized with the rest. Soft blockages keep logic out of the spine and out of the
+40 um mouths of the channels at the west end of the C column, so that their tracks serve the
+wires that pass through.
 
-Only Metal2 and Metal4 run vertically past the rows, at a 0.48 um pitch, so the 160 um spine
-has 333 tracks on each, 666 together. Beside row 3 the spine carries the full 320-bit read
-(both channels, 2 x 160 bits), which is 48% of the raw tracks. With about 60% of raw tracks
-usable after the kit's global-route adjustments, 400 usable tracks carry 320 read wires and
-leave 80 for address, clock and scan. An 80 um spine would have had about 200.
+Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
+Every wire between a channel and the decoder strip, or between the two channels, must
+therefore pass the spine or run west of the C column. The plan's 160 um spine has 333 tracks
+on each of Metal2 and Metal4, about 516 after the global router's adjustments, against 536
+nets between the channels and the strip and 139 between the two channels in the placed
+design. The spine is therefore 240 um wide. The rows still fit the south arm, and the strip
+above row 3 is 264 um tall.
 
-The two tag macros face each other across a 60 um channel at the north end of the west arm,
-T0 (R0, pins down) above T1 (MX, pins up), from x = 55.5 to 840 with a 10 um halo to the
-north edge and the notch. The tag channel opens east onto the snoop request pins and west
-toward the update ports. The snoop control, tag correction and entry manager fill the west
-arm below the tags. The combining buffer sits west of the bank rows and feeds the write data
-into the channels from the west. The neck of the L around x = 500 to 850, y = 650 to 900
-carries the buffer's drain and merge data, and is the first place to read in the congestion
-map.
+The two tag macros face each other across an 80 um channel at the north end of the west arm,
+T0 (R0, pins down) above T1 (MX, pins up), from x = 92.8 to 877.3. The tag channel opens east
+onto the snoop request pins and west toward the update ports. The snoop control, tag
+correction and entry manager fill the west arm below the tags. The combining buffer sits west
+of the bank rows and feeds the write data into the channels from the west. The neck of the L
+around x = 600 to 960, y = 650 to 1000 carries the buffer's drain and merge data.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -463,16 +470,16 @@ map.
      - Pins
      - Count
    * - West, north to south
-     - ``upd0_*``, ``upd1_*``, ``upd2_*``, ``upd3_*``, one 425 um section each
+     - ``upd0_*``, ``upd1_*``, ``upd2_*``, ``upd3_*``, one quarter of the edge each, Metal3
      - 480
-   * - Notch west edge, north part (x = 850, y above 1275)
-     - ``snp_req_*``
+   * - Notch west edge (x = 960), beside the tag channel, y = 1762 to 1847
+     - ``snp_req_*``, Metal3
      - 34
-   * - Notch south edge (y = 850)
-     - ``snp_rsp_*``
+   * - Notch south edge (y = 960), x = 990 to 1747
+     - ``snp_rsp_*``, Metal4
      - 263
-   * - South, west of x = 500
-     - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+   * - South, x = 417 to 609
+     - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``, Metal4
      - 40
 
 Power grid
@@ -492,21 +499,21 @@ Power grid
      - 7.56 um (every row edge)
      - standard-cell rails
    * - Metal5
-     - horizontal
-     - 2.2 um
-     - 50 um
+     - horizontal, over the SRAMs only
+     - 2.0 um
+     - 20 um, VDD and VSS 8 um apart
      - crosses the SRAMs' vertical Metal4 supply pins and joins them to TopMetal1
    * - TopMetal1
      - vertical
-     - 6 um
-     - 100 um, VDD and VSS 50 um apart
+     - 4.0 um
+     - 75.6 um, VDD and VSS 24 um apart
      - block supply pins, fed by the chip's TopMetal2
 
 Signals route on Metal1 to Metal5, and TopMetal2 belongs to the chip. The rails are joined to
 TopMetal1 by via stacks at every crossing. The static IR-drop limit is 3% per rail, measured
 from the feed points, and the TopMetal2 strap pitch assumed for those points is stated in the
 Integration notes. The grid is sized for 40 mW at 1.20 V (33 mA), about twice the early
-estimate. A rail segment of 100 um between two feeds, under the densest logic, then drops
+estimate. A rail segment of 75.6 um between two feeds, under the densest logic, then drops
 well under 1 mV, and the via stacks add about 0.5 mV, against the 36 mV allowed. The
 measured figure replaces this estimate.
 
