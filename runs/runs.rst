@@ -63,3 +63,48 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 873,600, 52.8%
      - Placed timing at the slow corner
+   * - 5cb757e, base
+     - global route
+     - -
+     - -
+     - -
+     - 7,553
+     - -
+     - -
+     - Global-route congestion of the placed block
+   * - 5cb757e, final
+     - global route
+     - -
+     - -
+     - -
+     - 9,937
+     - -
+     - -
+     - Global-route congestion of the placed block (old adjustments)
+   * - 5cb757e with 0.3 on Metal2 and Metal3, base
+     - global route
+     - -
+     - -
+     - -
+     - 2,768
+     - -
+     - -
+     - Global-route congestion of the placed block
+   * - 5cb757e with 0.3 on Metal2 and Metal3, final
+     - global route
+     - -
+     - -
+     - -
+     - 5,464
+     - -
+     - -
+     - Global-route congestion of the placed block
+   * - 5cb757e, base
+     - clock tree
+     - -0.254
+     - -1.5
+     - met (261 buffers)
+     - -
+     - -
+     - +0.7%
+     - Trial clock tree of the base revision
