@@ -80,7 +80,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 9,937
      - -
      - -
-     - Global-route congestion of the placed block (old adjustments)
+     - none, the log of make global-route was read only
    * - 5cb757e with 0.3 on Metal2 and Metal3, base
      - global route
      - -
