@@ -137,10 +137,15 @@ The tag is encoded and written to the tag SRAM in a later cycle that no snoop lo
 read owns. From the choice until the tag can be read back, the allocation sits in its port's
 pending-tag register (tag and index), and every snoop lookup compares it.
 
-For a store, and for beats 1 to 3 of an allocation, the arbiter checks in the same cycle that
-the entry is valid, not releasing and owned by the beat's port. A beat that fails is dropped
-and counted as a protocol error. A port is served in order, so its own stale store always
-reaches the arbiter before its next allocation could reuse the entry.
+For a store, and for beats 1 to 3 of an allocation, the entry must be valid, not releasing
+and owned by the beat's port in the cycle in which the beat sits in the arbiter's pipeline
+register. A beat that fails is dropped and counted as a protocol error. The check is made as
+the beat is taken, from each port's head entry as it will stand after that clock edge: a
+releasing mark or a release of the entry in the same cycle fails it, and a pending owner
+write is seen. The pipeline register then carries one bit, so the entry lookup stays off the
+buffer insert. Beat 0 takes a free way, which is never releasing, and is not checked. A port
+is served in order, so its own stale store always reaches the arbiter before its next
+allocation could reuse the entry.
 
 A full set leaves beat 0 at the head of its port, and the arbiter serves the other ports
 meanwhile. The same applies to a beat whose bank group in the combining buffer is full and

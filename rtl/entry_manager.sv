@@ -20,10 +20,11 @@ module entry_manager (
     input  logic [1:0]      alloc_port,
     input  logic [7:0]      alloc_index,
 
+    input  logic [3:0][7:0] port_index,
+    output logic [3:0]      port_owned,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]      check_index,
-    output logic            check_valid,
-    output logic            check_releasing,
-    output logic [1:0]      check_owner,
+    /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic            store_applied,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -92,10 +93,31 @@ module entry_manager (
                               : (~request_valid[port][2] ? 2'd2 : 2'd3));
     end
 
+    // Check each port's head entry as it will stand after this cycle's edge.
+    // A releasing mark or a release in this cycle removes the entry, and the owner is the
+    // one after the pending owner write.
+    logic [255:0]     owned_open;
+    logic [1:0]       owner_next [256];
+    logic [3:0][255:0] port_open;
+
+    for (genvar entry = 0; entry < 256; entry++) begin : g_owned
+        assign owner_next[entry] = (owner_write & (owner_index == entry[7:0])) ? owner_port : owner[entry];
+        assign owned_open[entry] = valid[entry] & ~releasing[entry];
+        for (genvar port = 0; port < 4; port++) begin : g_port
+            assign port_open[port][entry] = owned_open[entry] & (owner_next[entry] == port[1:0]);
+        end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_port_check
+        logic marked;
+        logic released;
+
+        assign marked = (mark_set == port_index[port][7:2]) & mark_releasing[port_index[port][1:0]];
+        assign released = release_valid & (release_set == port_index[port][7:2]) & release_ways[port_index[port][1:0]];
+        assign port_owned[port] = port_open[port][port_index[port]] & ~marked & ~released;
+    end
+
     // Read single entries
-    assign check_valid = valid[check_index];
-    assign check_releasing = releasing[check_index];
-    assign check_owner = (owner_write & (owner_index == check_index)) ? owner_port : owner[check_index];
 
     assign scrub_valid = valid[scrub_index];
     assign scrub_releasing = releasing[scrub_index];

@@ -132,9 +132,7 @@ module mirror_buffer #(
     logic              stage_valid;
     logic              stage_alloc;
     logic [7:0]        stage_index;
-    logic              check_valid;
-    logic              check_releasing;
-    logic [1:0]        check_owner;
+    logic [3:0]        port_owned;
     logic              stage_hold_hit;
     logic [1:0]        stage_hold_dw;
     logic [63:0]       stage_hold_data;
@@ -338,9 +336,7 @@ module mirror_buffer #(
         .stage_valid(stage_valid),
         .stage_alloc(stage_alloc),
         .stage_index(stage_index),
-        .check_valid(check_valid),
-        .check_releasing(check_releasing),
-        .check_owner(check_owner),
+        .port_owned(port_owned),
         .hold_enable(hold_enable),
         .hold_index(hold_index),
         .hold_owner(hold_owner),
@@ -368,10 +364,9 @@ module mirror_buffer #(
         .alloc_grant(alloc_grant),
         .alloc_port(alloc_port),
         .alloc_index(alloc_index),
+        .port_index(head_index),
+        .port_owned(port_owned),
         .check_index(stage_index),
-        .check_valid(check_valid),
-        .check_releasing(check_releasing),
-        .check_owner(check_owner),
         .store_applied(store_applied),
         .lookup_busy(lookup_sample),
         .lookup_set(lookup_addr[5:0]),

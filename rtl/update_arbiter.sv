@@ -30,9 +30,7 @@ module update_arbiter (
     output logic             stage_valid,
     output logic             stage_alloc,
     output logic [7:0]       stage_index,
-    input  logic             check_valid,
-    input  logic             check_releasing,
-    input  logic [1:0]       check_owner,
+    input  logic [3:0]       port_owned,
 
     input  logic             hold_enable,
     input  logic [7:0]       hold_index,
@@ -61,7 +59,7 @@ module update_arbiter (
     logic [1:0]       stage_bank;
     logic [63:0]      stage_data;
     logic             stage_consumed;
-    logic             accepted;
+    logic             stage_owned;
     logic             consume_now;
 
     function automatic logic [1:0] fold(input logic [5:0] set);
@@ -131,6 +129,7 @@ module update_arbiter (
         stage_index <= head_first[winner] ? alloc_index : head_index[winner];
         stage_data <= head_data[winner];
         stage_consumed <= head_consumed[winner];
+        stage_owned <= head_first[winner] | port_owned[winner];
     end
 
     // Compare with a snoop entry
@@ -140,10 +139,10 @@ module update_arbiter (
     assign hold_dw = stage_dw;
     assign hold_data = stage_data;
 
-    // Apply the beat only to a valid entry of its own port
-    assign accepted = check_valid & ~check_releasing & (check_owner == stage_port);
-    assign insert_valid = stage_valid & ~stage_consumed & ~consume_now & accepted;
-    assign protocol_error = stage_valid & ~stage_consumed & ~consume_now & ~accepted;
+    // Apply the beat only to a valid entry of its own port, checked as the beat enters the stage.
+    // Beat 0 takes a free way, which is never releasing, so it needs no check.
+    assign insert_valid = stage_valid & ~stage_consumed & ~consume_now & stage_owned;
+    assign protocol_error = stage_valid & ~stage_consumed & ~consume_now & ~stage_owned;
     assign insert_index = stage_index;
     assign insert_dw = stage_dw;
     assign insert_data = stage_data;
