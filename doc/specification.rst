@@ -192,10 +192,13 @@ end.
    * - 1
      - The set index goes to both tag SRAMs. The set's valid, releasing and lost flops and
        the pending-tag registers are sampled as they stand after this cycle's free-way
-       choice. The address is compared with every beat 0 waiting in a skid buffer, and a
-       matching beat 0 is held from service.
+       choice. The address is compared with every beat 0 waiting in a skid buffer, and the
+       result is registered.
    * - 2
      - Tag data leave the SRAMs (5.2 ns at slow) and are captured in flops at the macro pins.
+       A beat 0 that matched in cycle 1, and every beat 0 that a port accepted in cycle 1, is
+       held from service. The compare is repeated and registered, and a matching beat 0 is
+       held from service in cycle 3.
    * - 3
      - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
        pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is

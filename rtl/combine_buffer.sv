@@ -19,7 +19,6 @@ module combine_buffer #(
     input  logic [3:0]       weak_poison,
 
     input  logic             hold_enable,
-    input  logic             hold_cycle,
     input  logic [7:0]       hold_index,
     input  logic [7:0]       probe_index,
     output logic [3:0]       lookup_hit,
@@ -42,7 +41,6 @@ module combine_buffer #(
     localparam int SLOTS = COMBINE_DEPTH / 4;
     localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
-    logic [7:0] lookup_index;
     logic [1:0] insert_bank;
 
     function automatic logic [1:0] fold(input logic [5:0] set);
@@ -53,7 +51,6 @@ module combine_buffer #(
         return first * SLOTS - first * (first + 1) / 2 + second - first - 1;
     endfunction
 
-    assign lookup_index = hold_cycle ? hold_index : probe_index;
     assign insert_bank = insert_dw ^ fold(insert_index[7:2]);
 
     // One group of slots per bank
@@ -131,10 +128,10 @@ module combine_buffer #(
         assign fresh = (merge ? '0 : insert_target) | weak_target;
         assign write_slot = insert_target | weak_target;
 
-        // Compare with a snoop or scrub entry
+        // Compare with a snoop entry and with the scrub entry, each on its own comparator
         for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lookup
-            assign lookup_match[slot] = slot_valid[slot] & (slot_index[slot] == lookup_index);
-            assign hold_match[slot] = hold_enable & lookup_match[slot] & ~slot_weak[slot];
+            assign lookup_match[slot] = slot_valid[slot] & (slot_index[slot] == probe_index);
+            assign hold_match[slot] = hold_enable & slot_valid[slot] & ~slot_weak[slot] & (slot_index[slot] == hold_index);
             assign released[slot] = release_valid & slot_valid[slot] & (slot_index[slot][7:2] == release_set)
                                   & release_ways[slot_index[slot][1:0]];
         end

@@ -111,6 +111,7 @@ module mirror_buffer #(
     logic [3:0]        alloc_open;
     logic [3:0][7:0]   alloc_entry;
     logic [3:0]        waiting_match;
+    logic [3:0]        first_arrived;
     logic [3:0]        block_first;
     logic [3:0]        cancel;
     logic [3:0]        port_hold_enable;
@@ -159,7 +160,6 @@ module mirror_buffer #(
     logic [3:0]        mark_lost;
     logic              data_read;
     logic              data_read_next;
-    logic              hold_cycle;
     logic              scrub_start;
     logic              macros_busy;
     logic [7:0]        data_index;
@@ -297,6 +297,7 @@ module mirror_buffer #(
             .alloc_index(alloc_entry[port]),
             .lookup_addr(lookup_addr),
             .waiting_match(waiting_match[port]),
+            .first_arrived(first_arrived[port]),
             .block_first(block_first[port]),
             .cancel(cancel[port]),
             .hold_enable(port_hold_enable[port]),
@@ -435,7 +436,6 @@ module mirror_buffer #(
         .weak_data(weak_data),
         .weak_poison(weak_poison),
         .hold_enable(hold_enable),
-        .hold_cycle(hold_cycle),
         .hold_index(hold_index),
         .probe_index(scrub_index),
         .lookup_hit(lookup_hit),
@@ -504,6 +504,7 @@ module mirror_buffer #(
         .pending_override(pending_override),
         .pending_match(pending_match),
         .waiting_match(waiting_match),
+        .first_arrived(first_arrived),
         .block_first(block_first),
         .way_tag(way_tag),
         .way_single(way_single),
@@ -514,7 +515,6 @@ module mirror_buffer #(
         .cancel(cancel),
         .data_read(data_read),
         .data_read_next(data_read_next),
-        .hold_cycle(hold_cycle),
         .data_index(data_index),
         .hold_enable(hold_enable),
         .hold_index(hold_index),

@@ -24,6 +24,7 @@ module snoop_pipeline (
     input  logic [3:0]            pending_override,
     input  logic [3:0]            pending_match,
     input  logic [3:0]            waiting_match,
+    input  logic [3:0]            first_arrived,
     output logic [3:0]            block_first,
 
     input  logic [3:0][25:0]      way_tag,
@@ -36,7 +37,6 @@ module snoop_pipeline (
 
     output logic                  data_read,
     output logic                  data_read_next,
-    output logic                  hold_cycle,
     output logic [7:0]            data_index,
     output logic                  hold_enable,
     output logic [7:0]            hold_index,
@@ -86,6 +86,7 @@ module snoop_pipeline (
     logic [3:0]       sampled_override;
     logic [3:0]       sampled_pending;
     logic [3:0]       sampled_waiting;
+    logic [3:0]       early_waiting;
 
     logic [3:0]   open_way;
     logic [3:0]   match;
@@ -189,8 +190,16 @@ module snoop_pipeline (
         end
     end
 
-    // Keep a waiting beat 0 of the snooped line from taking a way until the decision
-    assign block_first = (stage[2] ? waiting_match : 4'd0) | (stage[3] ? sampled_waiting : 4'd0);
+    // Keep a waiting beat 0 of the snooped line from taking a way until the decision.
+    // Cycle 2 holds from flops, by the compare of cycle 1 and for every beat 0 accepted in cycle 1,
+    // so that the address compare stays off the grant and the free-way choice.
+    always_ff @(posedge clk) begin
+        if (stage[1]) begin
+            early_waiting <= waiting_match;
+        end
+    end
+
+    assign block_first = (stage[2] ? (early_waiting | first_arrived) : 4'd0) | (stage[3] ? sampled_waiting : 4'd0);
 
     // Correct and compare tags in cycle 3
     assign open_way = sampled_valid & ~sampled_releasing & ~sampled_lost;
@@ -242,7 +251,6 @@ module snoop_pipeline (
 
     // Tell the data macros a cycle ahead that they will be read
     assign data_read_next = stage[3] & (lookup_class == CLASS_HIT);
-    assign hold_cycle = stage[4];
 
     // Read the data in cycle 4 and collect the updates not yet drained, newest first.
     // The compares take their own copy of the entry index, apart from the one that drives the macros.

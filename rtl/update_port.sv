@@ -35,6 +35,7 @@ module update_port (
 
     input  logic [31:0]  lookup_addr,
     output logic         waiting_match,
+    output logic         first_arrived,
     input  logic         block_first,
     input  logic         cancel,
 
@@ -232,6 +233,15 @@ module update_port (
     // A beat 0 in the skid buffer belongs to the next allocation, so the open one is complete.
     assign hold_missing = (hold_enable & alloc_open & (alloc_index == hold_index)
                         & ~|(slot_valid & slot_first)) ? beats_missing : 4'd0;
+
+    // Note a beat 0 taken in this cycle, which the snoop compare of this cycle does not see
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_arrived <= 1'b0;
+        end else begin
+            first_arrived <= accept & input_first;
+        end
+    end
 
     // Compare against a snoop address and entry
     assign waiting_match = (slot_valid[0] & slot_first[0] & (slot_key[0] == lookup_addr))
