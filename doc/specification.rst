@@ -217,10 +217,15 @@ end.
        registered.
    * - 7
      - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
-       dropped, a held beat 0 is answered CANCELLED, and the counters count.
+       dropped, a held beat 0 is answered CANCELLED, and the counters count. The release is
+       taken from flops loaded with the response, so it always falls in the cycle after the
+       response register is loaded, also when the response waited in cycle 6.
 
-Seven cycles leave one of the eight allowed as margin, which can split cycle 6 if timing needs
-it. A snoop never waits for an update. By the ordering contract every update to its line has
+Seven cycles leave one of the eight allowed as margin, but that margin cannot split cycle 6
+at the full snoop rate. An eight-cycle response is valid in the cycle in which the snoop after
+next would be accepted, and ``snp_req_ready``, which leaves a flop, must be low in every cycle
+in which a response may wait, so the channel would take at most one snoop in about 4.5 cycles.
+A snoop never waits for an update. By the ordering contract every update to its line has
 been accepted before the snoop, and the cycle-4 compare finds each one wherever it waits. The
 owner check in the skid buffer compare keeps a stale store of another core out of the
 response. The syndrome of a doubleword that a held update replaces is ignored, so the stale

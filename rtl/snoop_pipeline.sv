@@ -330,7 +330,7 @@ module snoop_pipeline (
     assign data_corrected = data_counted ? count4(data_corrected_words) : 3'd0;
     assign data_uncorrectable = data_counted ? count4(data_uncorrectable_words) : 3'd0;
 
-    // Respond and release the entry in cycle 7
+    // Respond in cycle 7
     clock_gate u_response_gate (
         .clk(clk),
         .enable(response_load),
@@ -360,8 +360,19 @@ module snoop_pipeline (
         end
     end
 
-    assign release_valid = response_load & |entry_ways;
-    assign release_set = entry_set;
-    assign release_ways = entry_ways;
+    // Release the entry a cycle after the response is registered, from flops, so that the bus's
+    // ready reaches the response register alone and not the entry and buffer state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_valid <= 1'b0;
+        end else begin
+            release_valid <= response_load & |entry_ways;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        release_set <= entry_set;
+        release_ways <= entry_ways;
+    end
 
 endmodule
