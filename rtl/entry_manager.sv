@@ -48,7 +48,8 @@ module entry_manager (
     input  logic [7:0]      scrub_index,
     output logic            scrub_valid,
     output logic            scrub_releasing,
-    output logic            scrub_lost,
+    output logic            scrub_open_next,
+    output logic            scrub_lost_next,
     input  logic            scrub_lost_valid,
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -95,33 +96,50 @@ module entry_manager (
 
     // Check each port's head entry as it will stand after this cycle's edge.
     // A releasing mark or a release in this cycle removes the entry, and the owner is the
-    // one after the pending owner write.
-    logic [255:0]     owned_open;
-    logic [1:0]       owner_next [256];
+    // one after the pending owner write, which is looked up once for all ports.
+    logic [255:0]      owned_open;
     logic [3:0][255:0] port_open;
+    logic              written_open;
 
     for (genvar entry = 0; entry < 256; entry++) begin : g_owned
-        assign owner_next[entry] = (owner_write & (owner_index == entry[7:0])) ? owner_port : owner[entry];
         assign owned_open[entry] = valid[entry] & ~releasing[entry];
         for (genvar port = 0; port < 4; port++) begin : g_port
-            assign port_open[port][entry] = owned_open[entry] & (owner_next[entry] == port[1:0]);
+            assign port_open[port][entry] = owned_open[entry] & (owner[entry] == port[1:0]);
         end
     end
 
+    assign written_open = owned_open[owner_index];
+
     for (genvar port = 0; port < 4; port++) begin : g_port_check
+        logic written;
+        logic open;
         logic marked;
         logic released;
 
+        assign written = owner_write & (owner_index == port_index[port]);
+        assign open = written ? (written_open & (owner_port == port[1:0])) : port_open[port][port_index[port]];
         assign marked = (mark_set == port_index[port][7:2]) & mark_releasing[port_index[port][1:0]];
         assign released = release_valid & (release_set == port_index[port][7:2]) & release_ways[port_index[port][1:0]];
-        assign port_owned[port] = port_open[port][port_index[port]] & ~marked & ~released;
+        assign port_owned[port] = open & ~marked & ~released;
     end
 
     // Read single entries
 
     assign scrub_valid = valid[scrub_index];
     assign scrub_releasing = releasing[scrub_index];
-    assign scrub_lost = lost[scrub_index];
+
+    // Give the scrubber its entry as it will stand after this cycle's edge, for a flop of its own
+    logic scrub_allocated;
+    logic scrub_marked;
+    logic scrub_released;
+    logic scrub_marked_lost;
+
+    assign scrub_allocated = alloc_valid & (alloc_index == scrub_index);
+    assign scrub_marked = (mark_set == scrub_index[7:2]) & mark_releasing[scrub_index[1:0]];
+    assign scrub_released = release_valid & (release_set == scrub_index[7:2]) & release_ways[scrub_index[1:0]];
+    assign scrub_marked_lost = (mark_set == scrub_index[7:2]) & mark_lost[scrub_index[1:0]];
+    assign scrub_open_next = (scrub_valid | scrub_allocated) & ~scrub_releasing & ~scrub_marked & ~scrub_released;
+    assign scrub_lost_next = lost[scrub_index] | scrub_marked_lost | scrub_lost_valid;
 
     // Read the snooped set
     assign lookup_valid = valid[{read_set, 2'd0} +: 4];

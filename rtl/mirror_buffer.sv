@@ -194,7 +194,8 @@ module mirror_buffer #(
     logic              scrub_read;
     logic              scrub_valid;
     logic              scrub_releasing;
-    logic              scrub_lost;
+    logic              scrub_open_next;
+    logic              scrub_lost_next;
     logic              scrub_pending;
     logic              scrub_filling;
     logic [3:0]        weak_valid;
@@ -384,7 +385,8 @@ module mirror_buffer #(
         .scrub_index(scrub_index),
         .scrub_valid(scrub_valid),
         .scrub_releasing(scrub_releasing),
-        .scrub_lost(scrub_lost),
+        .scrub_open_next(scrub_open_next),
+        .scrub_lost_next(scrub_lost_next),
         .scrub_lost_valid(scrub_lost_valid),
         .clean_busy(clean_busy),
         .clean_valid(clean_valid),
@@ -563,7 +565,8 @@ module mirror_buffer #(
         .scrub_start(scrub_start),
         .entry_valid(scrub_valid),
         .entry_releasing(scrub_releasing),
-        .entry_lost(scrub_lost),
+        .entry_open_next(scrub_open_next),
+        .entry_lost_next(scrub_lost_next),
         .entry_pending(scrub_pending),
         .entry_filling(scrub_filling),
         .lookup_hit(lookup_hit),

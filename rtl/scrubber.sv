@@ -13,7 +13,8 @@ module scrubber (
     output logic             scrub_start,
     input  logic             entry_valid,
     input  logic             entry_releasing,
-    input  logic             entry_lost,
+    input  logic             entry_open_next,
+    input  logic             entry_lost_next,
     input  logic             entry_pending,
     input  logic             entry_filling,
     input  logic [3:0]       lookup_hit,
@@ -59,6 +60,8 @@ module scrubber (
     logic        allocated;
     logic        alloc_now;
     logic        entry_open;
+    logic        open_q;
+    logic        lost_q;
     logic        tag_open;
     logic [1:0]  way;
     logic [3:0]  skip;
@@ -147,8 +150,14 @@ module scrubber (
         end
     end
 
+    // Register the entry state for the decode cycle, as it will stand then
+    always_ff @(posedge clk) begin
+        open_q <= entry_open_next;
+        lost_q <= entry_lost_next;
+    end
+
     // Write back corrected doublewords as weak entries
-    assign entry_open = decoding & entry_valid & ~entry_releasing;
+    assign entry_open = decoding & open_q;
     assign skip = held_at_read | inserted | insert_now;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -162,7 +171,7 @@ module scrubber (
     // Rewrite or give up the entry's own tag
     assign way = scrub_index[1:0];
     // An allocation in this cycle cannot meet a valid entry, so only earlier ones are checked
-    assign tag_open = entry_open & ~entry_lost & ~entry_pending & ~allocated;
+    assign tag_open = entry_open & ~lost_q & ~entry_pending & ~allocated;
     assign fix_valid = tag_open & way_single[way];
     assign fix_tag = way_tag[way];
     assign lost_valid = tag_open & way_double[way];

@@ -169,8 +169,9 @@ module snoop_pipeline (
         end
     end
 
-    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6
-    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6];
+    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6, and no
+    // release is under way, so the entry that the scrubber picks now stays valid through its read
+    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6] & ~release_valid;
 
     // Read the tags in cycle 1
     assign lookup_read = stage[1];
