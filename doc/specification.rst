@@ -214,7 +214,7 @@ end.
      - 320 bits leave the data SRAMs and are captured in flops at the macro pins.
    * - 6
      - Bank order undone, syndromes, correction, merge with the held doublewords, poison,
-       registered. The error class of each bank is registered for the counters.
+       registered.
    * - 7
      - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
        dropped, a held beat 0 is answered CANCELLED, and the counters count. The release is

@@ -21,8 +21,6 @@ module data_store (
     output logic [3:0][63:0] bank_data,
     output logic [3:0]       bank_single,
     output logic [3:0]       bank_double,
-    output logic [3:0]       bank_single_q,
-    output logic [3:0]       bank_double_q,
     output logic [3:0]       bank_mark,
     output logic [3:0]       bank_mark_mixed
 );
@@ -35,7 +33,6 @@ module data_store (
     logic [3:0][15:0]  read_check;
     logic [3:0][63:0]  captured_data;
     logic [3:0][15:0]  captured_check;
-    logic              decode_load;
 
     // Inject into the lowest bank that writes
     assign inject_bank[0] = drain_valid[0];
@@ -130,22 +127,6 @@ module data_store (
     always_ff @(posedge capture_clk) begin
         captured_data <= read_data;
         captured_check <= read_check;
-    end
-
-    // Keep the error classes of the decode cycle for counting in the next
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            decode_load <= 1'b0;
-        end else begin
-            decode_load <= read_done;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (decode_load) begin
-            bank_single_q <= bank_single;
-            bank_double_q <= bank_double;
-        end
     end
 
 endmodule

@@ -110,26 +110,14 @@ module entry_manager (
 
     assign written_open = owned_open[owner_index];
 
-    // Select the head's set by the port's decoded set, which a store or a later allocation beat
-    // shares with its index, and then its way by the index
     for (genvar port = 0; port < 4; port++) begin : g_port_check
-        logic [3:0] set_open;
-        logic       written;
-        logic       open;
-        logic       marked;
-        logic       released;
-
-        for (genvar way = 0; way < 4; way++) begin : g_way
-            logic [63:0] way_open;
-
-            for (genvar set = 0; set < 64; set++) begin : g_set
-                assign way_open[set] = port_open[port][4 * set + way];
-            end
-            assign set_open[way] = |(request_set[port] & way_open);
-        end
+        logic written;
+        logic open;
+        logic marked;
+        logic released;
 
         assign written = owner_write & (owner_index == port_index[port]);
-        assign open = written ? (written_open & (owner_port == port[1:0])) : set_open[port_index[port][1:0]];
+        assign open = written ? (written_open & (owner_port == port[1:0])) : port_open[port][port_index[port]];
         assign marked = (mark_set == port_index[port][7:2]) & mark_releasing[port_index[port][1:0]];
         assign released = release_valid & (release_set == port_index[port][7:2]) & release_ways[port_index[port][1:0]];
         assign port_owned[port] = open & ~marked & ~released;

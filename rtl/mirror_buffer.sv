@@ -186,8 +186,6 @@ module mirror_buffer #(
     logic [3:0][63:0]  bank_data;
     logic [3:0]        bank_single;
     logic [3:0]        bank_double;
-    logic [3:0]        bank_single_q;
-    logic [3:0]        bank_double_q;
     logic [3:0]        bank_mark;
     logic [3:0]        bank_mark_mixed;
 
@@ -295,7 +293,7 @@ module mirror_buffer #(
             .head_data(head_data[port]),
             .head_consumed(head_consumed[port]),
             .grant(grant[port]),
-            .grant_way(free_way[port]),
+            .grant_index(alloc_index),
             .alloc_open(alloc_open[port]),
             .alloc_index(alloc_entry[port]),
             .lookup_addr(lookup_addr),
@@ -482,8 +480,6 @@ module mirror_buffer #(
         .bank_data(bank_data),
         .bank_single(bank_single),
         .bank_double(bank_double),
-        .bank_single_q(bank_single_q),
-        .bank_double_q(bank_double_q),
         .bank_mark(bank_mark),
         .bank_mark_mixed(bank_mark_mixed)
     );
@@ -534,9 +530,8 @@ module mirror_buffer #(
         .buffer_hold_hit(buffer_hold_hit),
         .buffer_hold_data(buffer_hold_data),
         .bank_data(bank_data),
+        .bank_single(bank_single),
         .bank_double(bank_double),
-        .bank_single_q(bank_single_q),
-        .bank_double_q(bank_double_q),
         .bank_mark(bank_mark),
         .release_valid(release_valid),
         .release_set(release_set),

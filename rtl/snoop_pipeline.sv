@@ -51,9 +51,8 @@ module snoop_pipeline (
     input  logic [3:0][63:0]      buffer_hold_data,
 
     input  logic [3:0][63:0]      bank_data,
+    input  logic [3:0]            bank_single,
     input  logic [3:0]            bank_double,
-    input  logic [3:0]            bank_single_q,
-    input  logic [3:0]            bank_double_q,
     input  logic [3:0]            bank_mark,
 
     output logic                  release_valid,
@@ -122,6 +121,8 @@ module snoop_pipeline (
     logic [3:0]   line_uncorrectable;
     logic [3:0]   tag_corrected_ways;
     logic [3:0]   tag_lost_ways;
+    logic [3:0]   data_corrected_words;
+    logic [3:0]   data_uncorrectable_words;
     logic         data_counted;
 
     function automatic logic [1:0] fold(input logic [5:0] set);
@@ -301,20 +302,10 @@ module snoop_pipeline (
                                | ((entry_class == CLASS_HIT) & held_missing[dw])
                                | ((entry_class == CLASS_HIT) & ~held_valid[dw] & stored_bad);
 
-    end
-
-    // Classify the doublewords for the counters in the cycle after the response is registered,
-    // from the error classes that the data store keeps. Nothing reloads them, the entry or the
-    // held updates before then, because the next read and lookup wait for the response.
-    for (genvar dw = 0; dw < 4; dw++) begin : g_count
-        logic [1:0] bank;
-        logic       open;
-
-        assign bank = dw[1:0] ^ entry_fold;
         // Count nothing for a doubleword whose allocation beat never came, since its stored copy is stale
-        assign open = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw];
-        assign line_corrected[dw] = open & bank_single_q[bank] & ~bank_mark[bank];
-        assign line_uncorrectable[dw] = open & (bank_double_q[bank] | bank_mark[bank]);
+        assign line_corrected[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw]
+                                  & bank_single[bank] & ~bank_mark[bank];
+        assign line_uncorrectable[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw] & stored_bad;
     end
 
     // Count errors a cycle later, away from the decoders
@@ -330,10 +321,15 @@ module snoop_pipeline (
         end
     end
 
+    always_ff @(posedge clk) begin
+        data_corrected_words <= line_corrected;
+        data_uncorrectable_words <= line_uncorrectable;
+    end
+
     assign tag_corrected = count4(tag_corrected_ways);
     assign tag_uncorrectable = count4(tag_lost_ways);
-    assign data_corrected = data_counted ? count4(line_corrected) : 3'd0;
-    assign data_uncorrectable = data_counted ? count4(line_uncorrectable) : 3'd0;
+    assign data_corrected = data_counted ? count4(data_corrected_words) : 3'd0;
+    assign data_uncorrectable = data_counted ? count4(data_uncorrectable_words) : 3'd0;
 
     // Respond in cycle 7
     clock_gate u_response_gate (

@@ -28,7 +28,7 @@ module update_port (
     output logic [63:0]  head_data,
     output logic         head_consumed,
     input  logic         grant,
-    input  logic [1:0]   grant_way,
+    input  logic [7:0]   grant_index,
 
     output logic         alloc_open,
     output logic [7:0]   alloc_index,
@@ -83,7 +83,6 @@ module update_port (
     logic [1:0]        slot_hold;
 
     logic              allocated_response;
-    logic [7:0]        grant_index;
 
     logic [5:0]        first_set;
     logic [5:0]        input_set;
@@ -197,10 +196,6 @@ module update_port (
             slot_bank[write_pointer] <= input_bank;
         end
     end
-
-    // Form the chosen entry from the port's own set and free way, which the arbiter's choice
-    // equals when it grants this port's beat 0, so only the grant is late
-    assign grant_index = {head_set, grant_way};
 
     // Track the open allocation
     always_ff @(posedge clk or negedge rst_n) begin
