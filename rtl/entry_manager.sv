@@ -313,9 +313,10 @@ module entry_manager (
     assign open_way = open_ways[0] ? 2'd0 : (open_ways[1] ? 2'd1 : (open_ways[2] ? 2'd2 : 2'd3));
     assign victim_ok = (&lookup_valid) & ~|lookup_releasing & |open_ways & ~clean_pending[select_set];
 
-    // Give up when the set changes while the request is prepared
+    // Give up when the set changes while the request is prepared. An allocation into the set
+    // needs no term, because the set was full when it was read and only a release, caught here
+    // a cycle earlier, frees a way.
     assign set_touched = (release_valid & (release_set == select_set))
-                       | (alloc_valid & (alloc_index[7:2] == select_set))
                        | ((mark_set == select_set) & |(mark_releasing | mark_lost))
                        | (scrub_lost_valid & (scrub_index[7:2] == select_set));
 
