@@ -139,10 +139,15 @@ The tag is encoded and written to the tag SRAM in a later cycle that no snoop lo
 read owns. From the choice until the tag can be read back, the allocation sits in its port's
 pending-tag register (tag and index), and every snoop lookup compares it.
 
-For a store, and for beats 1 to 3 of an allocation, the arbiter checks in the same cycle that
-the entry is valid, not releasing and owned by the beat's port. A beat that fails is dropped
-and counted as a protocol error. A port is served in order, so its own stale store always
-reaches the arbiter before its next allocation could reuse the entry.
+For a store, and for beats 1 to 3 of an allocation, the entry must be valid, not releasing
+and owned by the beat's port in the cycle in which the beat sits in the arbiter's pipeline
+register. A beat that fails is dropped and counted as a protocol error. The check is made as
+the beat is taken, from each port's head entry as it will stand after that clock edge: a
+releasing mark or a release of the entry in the same cycle fails it, and a pending owner
+write is seen. The pipeline register then carries one bit, so the entry lookup stays off the
+buffer insert. Beat 0 takes a free way, which is never releasing, and is not checked. A port
+is served in order, so its own stale store always reaches the arbiter before its next
+allocation could reuse the entry.
 
 A full set leaves beat 0 at the head of its port, and the arbiter serves the other ports
 meanwhile. The same applies to a beat whose bank group in the combining buffer is full and
@@ -189,10 +194,13 @@ end.
    * - 1
      - The set index goes to both tag SRAMs. The set's valid, releasing and lost flops and
        the pending-tag registers are sampled as they stand after this cycle's free-way
-       choice. The address is compared with every beat 0 waiting in a skid buffer, and a
-       matching beat 0 is held from service.
+       choice. The address is compared with every beat 0 waiting in a skid buffer, and the
+       result is registered.
    * - 2
      - Tag data leave the SRAMs (5.2 ns at slow) and are captured in flops at the macro pins.
+       A beat 0 that matched in cycle 1, and every beat 0 that a port accepted in cycle 1, is
+       held from service. The compare is repeated and registered, and a matching beat 0 is
+       held from service in cycle 3.
    * - 3
      - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
        pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is
@@ -211,10 +219,15 @@ end.
        registered.
    * - 7
      - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
-       dropped, a held beat 0 is answered CANCELLED, and the counters count.
+       dropped, a held beat 0 is answered CANCELLED, and the counters count. The release is
+       taken from flops loaded with the response, so it always falls in the cycle after the
+       response register is loaded, also when the response waited in cycle 6.
 
-Seven cycles leave one of the eight allowed as margin, which can split cycle 6 if timing needs
-it. A snoop never waits for an update. By the ordering contract every update to its line has
+Seven cycles leave one of the eight allowed as margin, but that margin cannot split cycle 6
+at the full snoop rate. An eight-cycle response is valid in the cycle in which the snoop after
+next would be accepted, and ``snp_req_ready``, which leaves a flop, must be low in every cycle
+in which a response may wait, so the channel would take at most one snoop in about 4.5 cycles.
+A snoop never waits for an update. By the ordering contract every update to its line has
 been accepted before the snoop, and the cycle-4 compare finds each one wherever it waits. The
 owner check in the skid buffer compare keeps a stale store of another core out of the
 response. The syndrome of a doubleword that a held update replaces is ignored, so the stale

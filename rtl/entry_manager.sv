@@ -20,10 +20,11 @@ module entry_manager (
     input  logic [1:0]      alloc_port,
     input  logic [7:0]      alloc_index,
 
+    input  logic [3:0][7:0] port_index,
+    output logic [3:0]      port_owned,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]      check_index,
-    output logic            check_valid,
-    output logic            check_releasing,
-    output logic [1:0]      check_owner,
+    /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic            store_applied,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -47,7 +48,8 @@ module entry_manager (
     input  logic [7:0]      scrub_index,
     output logic            scrub_valid,
     output logic            scrub_releasing,
-    output logic            scrub_lost,
+    output logic            scrub_open_next,
+    output logic            scrub_lost_next,
     input  logic            scrub_lost_valid,
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -92,14 +94,52 @@ module entry_manager (
                               : (~request_valid[port][2] ? 2'd2 : 2'd3));
     end
 
+    // Check each port's head entry as it will stand after this cycle's edge.
+    // A releasing mark or a release in this cycle removes the entry, and the owner is the
+    // one after the pending owner write, which is looked up once for all ports.
+    logic [255:0]      owned_open;
+    logic [3:0][255:0] port_open;
+    logic              written_open;
+
+    for (genvar entry = 0; entry < 256; entry++) begin : g_owned
+        assign owned_open[entry] = valid[entry] & ~releasing[entry];
+        for (genvar port = 0; port < 4; port++) begin : g_port
+            assign port_open[port][entry] = owned_open[entry] & (owner[entry] == port[1:0]);
+        end
+    end
+
+    assign written_open = owned_open[owner_index];
+
+    for (genvar port = 0; port < 4; port++) begin : g_port_check
+        logic written;
+        logic open;
+        logic marked;
+        logic released;
+
+        assign written = owner_write & (owner_index == port_index[port]);
+        assign open = written ? (written_open & (owner_port == port[1:0])) : port_open[port][port_index[port]];
+        assign marked = (mark_set == port_index[port][7:2]) & mark_releasing[port_index[port][1:0]];
+        assign released = release_valid & (release_set == port_index[port][7:2]) & release_ways[port_index[port][1:0]];
+        assign port_owned[port] = open & ~marked & ~released;
+    end
+
     // Read single entries
-    assign check_valid = valid[check_index];
-    assign check_releasing = releasing[check_index];
-    assign check_owner = (owner_write & (owner_index == check_index)) ? owner_port : owner[check_index];
 
     assign scrub_valid = valid[scrub_index];
     assign scrub_releasing = releasing[scrub_index];
-    assign scrub_lost = lost[scrub_index];
+
+    // Give the scrubber its entry as it will stand after this cycle's edge, for a flop of its own
+    logic scrub_allocated;
+    logic scrub_marked;
+    logic scrub_released;
+    logic scrub_marked_lost;
+
+    assign scrub_allocated = alloc_valid & (alloc_index == scrub_index);
+    assign scrub_marked = (mark_set == scrub_index[7:2]) & mark_releasing[scrub_index[1:0]];
+    assign scrub_released = release_valid & (release_set == scrub_index[7:2]) & release_ways[scrub_index[1:0]];
+    assign scrub_marked_lost = (mark_set == scrub_index[7:2]) & mark_lost[scrub_index[1:0]];
+    assign scrub_open_next = (scrub_valid | scrub_allocated) & ~scrub_releasing & ~scrub_marked & ~scrub_released;
+    assign scrub_lost_next = lost[scrub_index] | scrub_marked_lost | scrub_lost_valid;
 
     // Read the snooped set
     assign lookup_valid = valid[{read_set, 2'd0} +: 4];
@@ -273,9 +313,10 @@ module entry_manager (
     assign open_way = open_ways[0] ? 2'd0 : (open_ways[1] ? 2'd1 : (open_ways[2] ? 2'd2 : 2'd3));
     assign victim_ok = (&lookup_valid) & ~|lookup_releasing & |open_ways & ~clean_pending[select_set];
 
-    // Give up when the set changes while the request is prepared
+    // Give up when the set changes while the request is prepared. An allocation into the set
+    // needs no term, because the set was full when it was read and only a release, caught here
+    // a cycle earlier, frees a way.
     assign set_touched = (release_valid & (release_set == select_set))
-                       | (alloc_valid & (alloc_index[7:2] == select_set))
                        | ((mark_set == select_set) & |(mark_releasing | mark_lost))
                        | (scrub_lost_valid & (scrub_index[7:2] == select_set));
 

@@ -111,6 +111,7 @@ module mirror_buffer #(
     logic [3:0]        alloc_open;
     logic [3:0][7:0]   alloc_entry;
     logic [3:0]        waiting_match;
+    logic [3:0]        first_arrived;
     logic [3:0]        block_first;
     logic [3:0]        cancel;
     logic [3:0]        port_hold_enable;
@@ -132,9 +133,7 @@ module mirror_buffer #(
     logic              stage_valid;
     logic              stage_alloc;
     logic [7:0]        stage_index;
-    logic              check_valid;
-    logic              check_releasing;
-    logic [1:0]        check_owner;
+    logic [3:0]        port_owned;
     logic              stage_hold_hit;
     logic [1:0]        stage_hold_dw;
     logic [63:0]       stage_hold_data;
@@ -161,7 +160,6 @@ module mirror_buffer #(
     logic [3:0]        mark_lost;
     logic              data_read;
     logic              data_read_next;
-    logic              hold_cycle;
     logic              scrub_start;
     logic              macros_busy;
     logic [7:0]        data_index;
@@ -196,7 +194,8 @@ module mirror_buffer #(
     logic              scrub_read;
     logic              scrub_valid;
     logic              scrub_releasing;
-    logic              scrub_lost;
+    logic              scrub_open_next;
+    logic              scrub_lost_next;
     logic              scrub_pending;
     logic              scrub_filling;
     logic [3:0]        weak_valid;
@@ -299,6 +298,7 @@ module mirror_buffer #(
             .alloc_index(alloc_entry[port]),
             .lookup_addr(lookup_addr),
             .waiting_match(waiting_match[port]),
+            .first_arrived(first_arrived[port]),
             .block_first(block_first[port]),
             .cancel(cancel[port]),
             .hold_enable(port_hold_enable[port]),
@@ -338,9 +338,7 @@ module mirror_buffer #(
         .stage_valid(stage_valid),
         .stage_alloc(stage_alloc),
         .stage_index(stage_index),
-        .check_valid(check_valid),
-        .check_releasing(check_releasing),
-        .check_owner(check_owner),
+        .port_owned(port_owned),
         .hold_enable(hold_enable),
         .hold_index(hold_index),
         .hold_owner(hold_owner),
@@ -368,10 +366,9 @@ module mirror_buffer #(
         .alloc_grant(alloc_grant),
         .alloc_port(alloc_port),
         .alloc_index(alloc_index),
+        .port_index(head_index),
+        .port_owned(port_owned),
         .check_index(stage_index),
-        .check_valid(check_valid),
-        .check_releasing(check_releasing),
-        .check_owner(check_owner),
         .store_applied(store_applied),
         .lookup_busy(lookup_sample),
         .lookup_set(lookup_addr[5:0]),
@@ -388,7 +385,8 @@ module mirror_buffer #(
         .scrub_index(scrub_index),
         .scrub_valid(scrub_valid),
         .scrub_releasing(scrub_releasing),
-        .scrub_lost(scrub_lost),
+        .scrub_open_next(scrub_open_next),
+        .scrub_lost_next(scrub_lost_next),
         .scrub_lost_valid(scrub_lost_valid),
         .clean_busy(clean_busy),
         .clean_valid(clean_valid),
@@ -440,7 +438,6 @@ module mirror_buffer #(
         .weak_data(weak_data),
         .weak_poison(weak_poison),
         .hold_enable(hold_enable),
-        .hold_cycle(hold_cycle),
         .hold_index(hold_index),
         .probe_index(scrub_index),
         .lookup_hit(lookup_hit),
@@ -509,6 +506,7 @@ module mirror_buffer #(
         .pending_override(pending_override),
         .pending_match(pending_match),
         .waiting_match(waiting_match),
+        .first_arrived(first_arrived),
         .block_first(block_first),
         .way_tag(way_tag),
         .way_single(way_single),
@@ -519,7 +517,6 @@ module mirror_buffer #(
         .cancel(cancel),
         .data_read(data_read),
         .data_read_next(data_read_next),
-        .hold_cycle(hold_cycle),
         .data_index(data_index),
         .hold_enable(hold_enable),
         .hold_index(hold_index),
@@ -568,7 +565,8 @@ module mirror_buffer #(
         .scrub_start(scrub_start),
         .entry_valid(scrub_valid),
         .entry_releasing(scrub_releasing),
-        .entry_lost(scrub_lost),
+        .entry_open_next(scrub_open_next),
+        .entry_lost_next(scrub_lost_next),
         .entry_pending(scrub_pending),
         .entry_filling(scrub_filling),
         .lookup_hit(lookup_hit),

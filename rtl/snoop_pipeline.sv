@@ -24,6 +24,7 @@ module snoop_pipeline (
     input  logic [3:0]            pending_override,
     input  logic [3:0]            pending_match,
     input  logic [3:0]            waiting_match,
+    input  logic [3:0]            first_arrived,
     output logic [3:0]            block_first,
 
     input  logic [3:0][25:0]      way_tag,
@@ -36,7 +37,6 @@ module snoop_pipeline (
 
     output logic                  data_read,
     output logic                  data_read_next,
-    output logic                  hold_cycle,
     output logic [7:0]            data_index,
     output logic                  hold_enable,
     output logic [7:0]            hold_index,
@@ -86,6 +86,7 @@ module snoop_pipeline (
     logic [3:0]       sampled_override;
     logic [3:0]       sampled_pending;
     logic [3:0]       sampled_waiting;
+    logic [3:0]       early_waiting;
 
     logic [3:0]   open_way;
     logic [3:0]   match;
@@ -168,8 +169,9 @@ module snoop_pipeline (
         end
     end
 
-    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6
-    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6];
+    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6, and no
+    // release is under way, so the entry that the scrubber picks now stays valid through its read
+    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6] & ~release_valid;
 
     // Read the tags in cycle 1
     assign lookup_read = stage[1];
@@ -189,8 +191,16 @@ module snoop_pipeline (
         end
     end
 
-    // Keep a waiting beat 0 of the snooped line from taking a way until the decision
-    assign block_first = (stage[2] ? waiting_match : 4'd0) | (stage[3] ? sampled_waiting : 4'd0);
+    // Keep a waiting beat 0 of the snooped line from taking a way until the decision.
+    // Cycle 2 holds from flops, by the compare of cycle 1 and for every beat 0 accepted in cycle 1,
+    // so that the address compare stays off the grant and the free-way choice.
+    always_ff @(posedge clk) begin
+        if (stage[1]) begin
+            early_waiting <= waiting_match;
+        end
+    end
+
+    assign block_first = (stage[2] ? (early_waiting | first_arrived) : 4'd0) | (stage[3] ? sampled_waiting : 4'd0);
 
     // Correct and compare tags in cycle 3
     assign open_way = sampled_valid & ~sampled_releasing & ~sampled_lost;
@@ -242,7 +252,6 @@ module snoop_pipeline (
 
     // Tell the data macros a cycle ahead that they will be read
     assign data_read_next = stage[3] & (lookup_class == CLASS_HIT);
-    assign hold_cycle = stage[4];
 
     // Read the data in cycle 4 and collect the updates not yet drained, newest first.
     // The compares take their own copy of the entry index, apart from the one that drives the macros.
@@ -322,7 +331,7 @@ module snoop_pipeline (
     assign data_corrected = data_counted ? count4(data_corrected_words) : 3'd0;
     assign data_uncorrectable = data_counted ? count4(data_uncorrectable_words) : 3'd0;
 
-    // Respond and release the entry in cycle 7
+    // Respond in cycle 7
     clock_gate u_response_gate (
         .clk(clk),
         .enable(response_load),
@@ -352,8 +361,19 @@ module snoop_pipeline (
         end
     end
 
-    assign release_valid = response_load & |entry_ways;
-    assign release_set = entry_set;
-    assign release_ways = entry_ways;
+    // Release the entry a cycle after the response is registered, from flops, so that the bus's
+    // ready reaches the response register alone and not the entry and buffer state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_valid <= 1'b0;
+        end else begin
+            release_valid <= response_load & |entry_ways;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        release_set <= entry_set;
+        release_ways <= entry_ways;
+    end
 
 endmodule
