@@ -205,8 +205,8 @@ end.
      - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
        pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is
        valid, not releasing, not lost, has no pending tag and has an uncorrectable tag is
-       marked lost now and counted. If no way matches, a held beat 0 stays held for
-       cancellation. Otherwise it is let go.
+       marked lost now and counted. If no way matches, a held beat 0 is cancelled, and its
+       port answers CANCELLED in the next cycle. Otherwise it is let go.
    * - 4
      - The row index goes to all eight data SRAMs. The hit entry is compared with every
        accepted update not yet drained: the skid buffers (stores and open-allocation beats
@@ -219,7 +219,7 @@ end.
        registered.
    * - 7
      - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
-       dropped, a held beat 0 is answered CANCELLED, and the counters count. The release is
+       dropped, and the counters count. The release is
        taken from flops loaded with the response, so it always falls in the cycle after the
        response register is loaded, also when the response waited in cycle 6.
 

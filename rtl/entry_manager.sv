@@ -246,6 +246,8 @@ module entry_manager (
     logic [1:0]      oldest_way;
     logic [3:0]      open_ways;
     logic [1:0]      open_way;
+    logic [1:0]      partner_way;
+    logic [1:0]      other_way;
     logic            victim_ok;
     logic            issue;
 
@@ -307,10 +309,15 @@ module entry_manager (
     end
 
     // Name the oldest way that is neither lost nor releasing, in a full set that frees no way by itself
-    assign select_age = age[select_set];
+    // Read the ages as the next edge leaves them, because an allocation touches them a cycle
+    // after it marks its way valid, so a set can look full while its ages are still stale
+    assign select_age = ((owner_write | store_touch) & (touch_index[7:2] == select_set))
+                      ? touch(age[select_set], touch_index[1:0]) : age[select_set];
     assign oldest_way = select_age[0] ? {1'b1, select_age[2]} : {1'b0, select_age[1]};
     assign open_ways = lookup_valid & ~lookup_lost & ~lookup_releasing;
-    assign open_way = open_ways[0] ? 2'd0 : (open_ways[1] ? 2'd1 : (open_ways[2] ? 2'd2 : 2'd3));
+    assign partner_way = oldest_way ^ 2'd1;
+    assign other_way = select_age[0] ? {1'b0, select_age[1]} : {1'b1, select_age[2]};
+    assign open_way = open_ways[partner_way] ? partner_way : (open_ways[other_way] ? other_way : other_way ^ 2'd1);
     assign victim_ok = (&lookup_valid) & ~|lookup_releasing & |open_ways & ~clean_pending[select_set];
 
     // Give up when the set changes while the request is prepared. An allocation into the set

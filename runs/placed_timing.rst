@@ -2,8 +2,9 @@ Placed timing after the RTL restructuring
 =========================================
 
 The placed design is timed at slow_1p08V_125C with ``make place`` and ``make place-timing``
-on four threads, once as placed and once after a setup repair pass. Both revisions were run
-on every step that changed them.
+on four threads, once as placed and once after a setup repair pass. The figures before are
+from commit 5cb757e and those after from commit 205d964, whose base netlist is the same as
+that of 819fe8a.
 
 .. list-table:: Worst setup slack, clk group (ns)
    :header-rows: 1

@@ -1,5 +1,5 @@
-Placed timing at the slow corner
-================================
+Placed timing at the slow corner on 5cb757e
+===========================================
 
 ``make place`` and ``make place-timing`` on commit 5cb757e, both revisions, with four threads.
 The timing is read at slow_1p08V_125C with ideal clocks, placement parasitics, scan flops and

@@ -53,7 +53,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 7,553
      - -
      - 757,700, 48.6%
-     - Placed timing at the slow corner
+     - Placed timing at the slow corner on 5cb757e
    * - 5cb757e, final
      - placement
      - -3.093 (-0.590 repaired)
@@ -62,7 +62,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - 873,600, 52.8%
-     - Placed timing at the slow corner
+     - Placed timing at the slow corner on 5cb757e
    * - 5cb757e, base
      - global route
      - -
