@@ -12,6 +12,10 @@ module mirror_buffer_tb;
   localparam real COUNTER_AGE_NS = 2100.0;
   localparam int SHORTEST_SCRUB_INTERVAL = 1;
   localparam int LONG_SCRUB_INTERVAL = 2304;
+  localparam int RACE_OFFSETS = 16;
+  localparam int RACE_STREAM_CYCLES = 600;
+  localparam int RACE_SET = 9;
+  localparam int RACE_STREAM_SET = 50;
 
   // Clocks and resets
   logic clk = 0;
@@ -138,6 +142,9 @@ module mirror_buffer_tb;
   logic response_hit_held;
   int rsp_ready_mode = 0;
   longint last_snoop_ready = -100;
+  longint last_snoop_accept = -100;
+  bit snoop_stream = 0;
+  bit [31:0] snoop_stream_line = 0;
   longint last_response_wait = -100;
   longint snoops_accepted = 0;
   longint beats_accepted = 0;
@@ -202,6 +209,7 @@ module mirror_buffer_tb;
     observe_outputs();
     if (workload_mode != 0) generate_traffic();
     service_cleans();
+    if (snoop_stream && snoop_queue.size() == 0) snoop_queue.push_back(snoop_stream_line);
     drive_inputs();
     #(SETTLE_NS);
     take_handshakes();
@@ -303,6 +311,7 @@ module mirror_buffer_tb;
         void'(model.snoop_accepted(snp_req_addr, cycle));
         void'(snoop_queue.pop_front());
         snoops_accepted++;
+        last_snoop_accept = cycle;
       end
     end
 
@@ -996,6 +1005,55 @@ module mirror_buffer_tb;
     clear_each_counter("ecc", 7'b000_1111);
   endtask
 
+  // Stop the snoop stream and return the cycle in which its last snoop was accepted
+  task automatic stop_snoop_stream(output longint last_accept);
+    snoop_stream = 0;
+    while (snoop_queue.size() > 0) @(tick);
+    last_accept = last_snoop_accept;
+  endtask
+
+  // One store meets the scrub read that follows a snoop stream, the only valid entry being its own.
+  // While snoops arrive every four cycles the scrubber gets no slot and waits at the entry, so the read
+  // comes a fixed number of cycles after the last snoop, whatever the ring's phase.
+  task automatic scrub_race_trial(bit calibrate, int offset, inout real settled, output int scrub_count, output int data_count);
+    int p = offset % PORTS;
+    int dw = (offset / PORTS + offset) % 4;
+    bit [63:0] mask = 64'h1 << ((7 * offset + 29 * int'(calibrate)) % 64);
+    bit [31:0] addr = line_in_set(RACE_SET);
+    bit [31:0] value;
+    longint start = cycle;
+    longint last;
+    int id;
+    snoop_stream = 1;
+    allocate(p, addr, id);
+    wait_port_empty(p);
+    cycles(10);
+
+    // Calibration stores carry the injection, race stores meet an error already in the row
+    if (calibrate) arm_data_injection(mask, 16'h0);
+    else store_injected(p, id, dw, mask, 16'h0);
+
+    // Read the counters as the previous trial left them
+    if ($realtime < settled + COUNTER_AGE_NS) #(settled + COUNTER_AGE_NS - $realtime);
+    ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+    scrub_count = int'(value);
+    ring_read(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), value);
+    data_count = int'(value);
+
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+    while (cycle < last + offset) @(tick);
+    queue_store(p, id, dw, random64());
+    wait_port_empty(p);
+    cycles(30);
+    if (calibrate) begin
+      model.inject_data(model.allocations[id].index, dw, mask, 16'h0);
+      wait_injection_state(2'b00);
+    end
+    snoop(addr);
+    settled = $realtime;
+  endtask
+
   // Scrubber racing stores and allocations while single-bit errors are pending
   task automatic test_scrub();
     int id, other;
@@ -1196,6 +1254,58 @@ module mirror_buffer_tb;
       if (values[DATA_CORRECTED] != start_values[DATA_CORRECTED]) fail("snoop corrected a doubleword that the slow scrubber should have fixed");
     end
     check_counters("scrub timing");
+
+    // Calibrate the offsets with stores that carry the injected error. A store written to its bank before
+    // the read is corrected by the scrubber, and one still in the buffer during the read, which owns the
+    // banks, is corrected by the snoop. One offset later the store is in the arbiter stage during the read.
+    $display("scrub: store racing the read of its doubleword, %0d offsets after a snoop stream", RACE_OFFSETS);
+    begin
+      int scrub_counts [2 * RACE_OFFSETS + 1];
+      int data_counts [2 * RACE_OFFSETS + 1];
+      int boundary = -1;
+      real settled = $realtime;
+      bit [31:0] value;
+      for (int e = 0; e < ENTRIES; e++)
+        if (model.held[e]) fail($sformatf("entry %h still held before the race sweep", e));
+      snoop_stream_line = line_in_set(RACE_STREAM_SET);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      for (int trial = 0; trial < 2 * RACE_OFFSETS; trial++)
+        scrub_race_trial(trial < RACE_OFFSETS, trial % RACE_OFFSETS, settled, scrub_counts[trial], data_counts[trial]);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      #(COUNTER_AGE_NS);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      scrub_counts[2 * RACE_OFFSETS] = int'(value);
+      ring_read(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), value);
+      data_counts[2 * RACE_OFFSETS] = int'(value);
+
+      // Find the first offset whose store is held in the buffer at the read
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        int scrubbed = scrub_counts[offset + 1] - scrub_counts[offset];
+        int snooped = data_counts[offset + 1] - data_counts[offset];
+        $display("scrub: calibration offset %0d, SCRUB_CORRECTED +%0d, DATA_CORRECTED +%0d", offset, scrubbed, snooped);
+        if (boundary < 0 && scrubbed == 0 && snooped == 1) boundary = offset;
+        else if (scrubbed != (boundary < 0 ? 1 : 0) || snooped != (boundary < 0 ? 0 : 1))
+          fail($sformatf("calibration offset %0d: SCRUB_CORRECTED +%0d and DATA_CORRECTED +%0d break the pattern", offset, scrubbed, snooped));
+      end
+      if (boundary <= 0 || boundary + 4 >= RACE_OFFSETS)
+        fail($sformatf("calibration found the held store at offset %0d, outside the sweep", boundary));
+      else
+        $display("scrub: offset %0d puts the store in the buffer at the read, offset %0d in the arbiter stage", boundary, boundary + 1);
+
+      // A correction is counted at the read even when the store spoils its write-back, and the row keeps the store
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        int trial = RACE_OFFSETS + offset;
+        int scrubbed = scrub_counts[trial + 1] - scrub_counts[trial];
+        int snooped = data_counts[trial + 1] - data_counts[trial];
+        int wanted = boundary >= 0 && offset > boundary ? 1 : 0;
+        $display("scrub: race offset %0d, SCRUB_CORRECTED +%0d, DATA_CORRECTED +%0d", offset, scrubbed, snooped);
+        if (boundary >= 0 && scrubbed != wanted)
+          fail($sformatf("race offset %0d (store %0d cycles after the held one): SCRUB_CORRECTED rose by %0d, expected %0d",
+                         offset, offset - boundary, scrubbed, wanted));
+        if (snooped != 0) fail($sformatf("race offset %0d: snoop corrected %0d doublewords after the store", offset, snooped));
+      end
+      check_counters("scrub race");
+    end
 
     clear_each_counter("scrub", 7'b011_0000);
   endtask
