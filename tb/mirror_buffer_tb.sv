@@ -1329,6 +1329,8 @@ module mirror_buffer_tb;
   task automatic test_full_set();
     int ids [4];
     int id, second, store_id;
+    int responses_earlier;
+    longint beats_earlier;
     bit [63:0] value;
     counters_baseline();
 
@@ -1387,9 +1389,12 @@ module mirror_buffer_tb;
     $display("full_set: owner withholds a store queued behind its blocked allocation");
     fill_set(21, '{0, 1, 2, 3}, ids);
     store_id = ids[0];
+    value = random64();
+    beats_earlier = beats_accepted;
+    responses_earlier = response_log_code[0].size();
     queue_allocation(0, line_in_set(21), id);
     owned[0].push_back(id);
-    queue_store(0, store_id, 2, random64());
+    queue_store(0, store_id, 2, value);
     if (!final_revision) begin
       expect_waiting(id, 60);
       forget_line(3, model.allocations[ids[3]].index);
@@ -1397,7 +1402,32 @@ module mirror_buffer_tb;
     end
     wait_allocation(id, 600);
     wait_quiet();
+
+    // The cleaned way goes to the waiting allocation, so the withheld store now names another line
+    if (final_revision) begin
+      bit cleaned = 0;
+      for (int k = responses_earlier; k < response_log_code[0].size(); k++)
+        if (response_log_code[0][k] == CLEAN && response_log_index[0][k] == model.allocations[store_id].index) cleaned = 1;
+      if (!cleaned) fail($sformatf("no CLEAN named entry %h, which holds the withheld store's line", model.allocations[store_id].index));
+      if (beats_accepted - beats_earlier != 4)
+        fail($sformatf("port 0 accepted %0d beats, expected the four allocation beats without the store", beats_accepted - beats_earlier));
+      if (model.allocations[id].index != model.allocations[store_id].index)
+        fail($sformatf("waiting allocation took entry %h, expected the cleaned entry %h", model.allocations[id].index, model.allocations[store_id].index));
+    end
     snoop_all_owned();
+
+    // Perform the store again on a fresh copy of the line
+    if (final_revision) begin
+      bit [3:0][63:0] values;
+      bit [31:0] addr = model.allocations[store_id].addr;
+      $display("full_set: withheld store performed after the line is fetched anew");
+      for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+      values[2] = value;
+      id = model.new_allocation(0, addr, values);
+      for (int dw = 0; dw < 4; dw++) port_queue[0].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_allocation(id);
+      snoop(addr);
+    end
 
     $display("full_set: two allocations waiting on one set");
     clean_delay = 60;
