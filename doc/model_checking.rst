@@ -245,7 +245,7 @@ testbench. "Set S" is any set, and lines X, Y and Z map to it.
    a one-bit error into doubleword 0 of X. Set ``SCRUB_INTERVAL`` so that the scrub read of X
    falls in the cycle in which a store to doubleword 0 of X is in the arbiter stage. Snoop X
    afterwards. It must return the store's data without poison, and ``SCRUB_CORRECTED`` must
-   not count the dropped write.
+   count the correction at the read although the write-back is dropped.
 #. Uncorrectable tag found by a snoop (design review). Set ``SCRUB_INTERVAL`` to 0.
    Allocate X and inject a two-bit error into its tag way. Snoop X. It must answer hit with
    poison 1111, ``TAG_UNCORRECTABLE`` must count one, and the way must stay allocated and be

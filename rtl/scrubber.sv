@@ -164,8 +164,9 @@ module scrubber (
         assign weak_valid[bank] = entry_open & ~skip[bank] & (bank_single[bank] | bank_double[bank] | bank_mark_mixed[bank]);
         assign weak_data[bank] = bank_data[bank];
         assign weak_poison[bank] = bank_mark[bank] | bank_double[bank];
-        assign corrected[bank] = weak_valid[bank] & ~bank_double[bank];
-        assign marked[bank] = weak_valid[bank] & bank_double[bank] & ~bank_mark[bank];
+        // Count at the read, also when a later update drops the write-back
+        assign corrected[bank] = entry_open & ~held_at_read[bank] & ~bank_double[bank] & (bank_single[bank] | bank_mark_mixed[bank]);
+        assign marked[bank] = entry_open & ~held_at_read[bank] & bank_double[bank] & ~bank_mark[bank];
     end
 
     // Rewrite or give up the entry's own tag
