@@ -108,3 +108,39 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - +0.7%
      - Trial clock tree of the base revision
+   * - 205d964, base
+     - placement
+     - -0.980 (-0.057 repaired)
+     - -199.9 (-0.1)
+     - -
+     - -
+     - -
+     - -
+     - Placed timing after the RTL restructuring
+   * - 205d964, final
+     - placement
+     - -1.69 (+0.003 repaired)
+     - -226.5 (0.0)
+     - -
+     - -
+     - -
+     - -
+     - Placed timing after the RTL restructuring
+   * - 8332288, base
+     - global route
+     - -0.980 (-0.057 repaired)
+     - -199.9 (-0.1)
+     - -
+     - 7,686
+     - -
+     - 50.2%
+     - Placement of the restructured RTL
+   * - 8332288, final
+     - global route
+     - -2.744 (-1.016 repaired)
+     - -605.2 (-98.7)
+     - -
+     - 4,670
+     - -
+     - 53.1%
+     - Placement of the restructured RTL
