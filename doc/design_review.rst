@@ -89,14 +89,15 @@ were fixed as below. Bench runs are named by their plusargs.
      - serious
      - Settled by the contract: an L1 commits a store to a dirty line only when its port
        accepts it, so the writeback goes ahead without the store.
-     - ``test=full_set``
+     - ``test=full_set``, sections on the withheld store
    * - S2
      - A store in the arbiter stage at a scrub read drains, and the scrubber's corrected old
        data is then written over it with valid check bits.
      - serious
      - The weak write-back is dropped if any update to the doubleword enters the buffer
        after the scrub read, whenever its port accepted it.
-     - ``test=scrub``
+     - ``test=scrub``, store racing the read of its doubleword, 16 offsets after a snoop
+       stream
    * - S3
      - A new owner allocates a line before the old owner's snoop arrives, so the snoop
        matches two ways with no rule to pick one.
@@ -104,11 +105,11 @@ were fixed as below. Bench runs are named by their plusargs.
      - Settled by the contract: the bus gives the line to any L1 only after the snoop
        response has transferred. Defensively, a multiple match answers poison, releases
        every matching way and is counted.
-     - ``test=contract``
+     - ``test=contract``, two ways hold one line
    * - S4
      - A snoop that itself finds an uncorrectable tag answers miss instead of poison when
        the scrubber has not yet marked the way lost.
      - serious
      - The lookup marks such a way lost in cycle 3 of the same snoop and answers with
        poison.
-     - ``test=contract``
+     - ``test=contract``, snoop meets an uncorrectable tag

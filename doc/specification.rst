@@ -544,45 +544,43 @@ about 830 flops each, and chain 7 on ``ring_clk``, about 400 flops. Chain *k* ru
 synchronizer's first stage. At 25 MHz a chain of 830 flops loads in 33 us. ``scan_out`` is
 held low in ``func`` by ``scan_mode``.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
-The figures below are filled in from trial synthesis and placement, and the decisions they
-feed are taken then.
+The figures below come from the trial synthesis and the placement runs, each named by its
+record in runs/. The figures after placement are read at slow_1p08V_125C with ideal clocks
+and placement parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
+     - Plan
      - Measured
-   * - Cell count (base)
+   * - Logic cells, flow synthesis (base, final)
      - 29,000
-     - to be measured
-   * - Flop count (base)
+     - 36,863 / 41,404 (Trial synthesis and combining-buffer depth)
+   * - Flops (base, final)
      - 5,800
-     - to be measured
-   * - Standard-cell area after repair (base, final)
-     - 520,000 / 561,600 um2
-     - to be measured
+     - 5,206 / 5,694 (same record)
    * - ``COMBINE_DEPTH``
      - 16
-     - to be decided from the trial synthesis area
-   * - Utilization over the L (base, final)
-     - 51.0% / 53.0%
-     - to be measured
-   * - Worst setup slack at slow, placed
+     - 8, the legal depth nearest the planned size
+   * - Utilization over the L after placement (base, final)
+     - 51% / 53%
+     - 50.2% / 53.1% (Placement of the restructured RTL)
+   * - Worst setup slack, placed and after one repair pass (base, final)
      - within 5% of the period
-     - to be measured
-   * - Spine and neck congestion
-     - under 50% of raw tracks
-     - to be measured
+     - -0.057 / -1.016 ns (same record)
+   * - Global-route overflow (base, final)
+     - 0
+     - 7,686 / 4,670 (same record)
    * - Static IR drop per rail
      - under 2 mV
-     - to be measured
+     - not measured
    * - Power, ``test=workload`` activity
      - 20 mW
-     - to be measured
+     - not measured
 
 Protocol model checking
 -----------------------
