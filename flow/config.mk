@@ -55,6 +55,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/capture_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/ties.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
@@ -69,7 +70,14 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Decap cells are left out of the fill, because placed after detailed routing they can break the
+# kit's Metal1 spacing. Each antenna round after detailed routing reruns the router's first passes.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+# A few gcells of overflow left after the congestion iterations are handed to the detailed router,
+# which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_REPORT_METRICS = 1

@@ -8,7 +8,11 @@ set report $::env(FLOW_CONGESTION)
 # Route the placed design with the router's own adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations $::env(FLOW_GRT_ITERATIONS) -allow_congestion -congestion_report_file $report -verbose
+set router_options {}
+if {[info exists ::env(FLOW_GRT_OPTIONS)]} {
+  set router_options $::env(FLOW_GRT_OPTIONS)
+}
+global_route -congestion_iterations $::env(FLOW_GRT_ITERATIONS) -allow_congestion -congestion_report_file $report -verbose {*}$router_options
 
 # Find the spine, channels and neck from the bank macros
 set die [$block getDieArea]

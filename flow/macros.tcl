@@ -113,17 +113,23 @@ set tag_bottom_y [format %.3f [expr {$tag_top_y - $tag_channel - $tag_height}]]
 put [lindex $tags 0] $tag_x $tag_top_y [facing $tag_master down]
 put [lindex $tags 1] $tag_x $tag_bottom_y [facing $tag_master up]
 
-# Keep logic out of the spine and the mouths of the bank channels, so that their tracks serve the
-# read data and write data that pass through. These are soft blockages, so repair buffers may still
-# be placed there.
-set stack_top [expr {[lindex $row_y 3] + $bank_height}]
+# Keep logic out of the west mouths of the bank channels, so that their tracks serve the write data
+# that enter there, and out of the middle of each channel. A cell in the middle is joined to the
+# other channel or to the decoder strip straight across a bank row, where no vertical track exists,
+# and the global router cannot take such a net round through the spine. The bands beside the pin
+# edges stay open for the capture flops, the write-data buffers and the ties of the test pins. The
+# spine stays open, because the bank decoders belong on the way from the channels to the strip.
+# These are soft blockages, so repair buffers may still be placed there.
 set mouth 40.0
-set screens [list [list [expr {$check_x + $check_width}] $core_y0 $data_x [expr {$stack_top + $mouth}]]]
+set band [expr {2.4 + 3 * 3.78}]
+set screens {}
 foreach bottom_row {0 2} {
   set y0 [expr {[lindex $row_y $bottom_row] + $bank_height}]
   set y1 [expr {[lindex $row_y [expr {$bottom_row + 1}]]}]
   lappend screens [list [expr {$check_x - $mouth}] $y0 $check_x $y1]
+  lappend screens [list $check_x [expr {$y0 + $band}] $core_x1 [expr {$y1 - $band}]]
 }
+
 foreach screen $screens {
   lassign $screen x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

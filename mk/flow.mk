@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing
+.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route final
 
 synth:
 	$(ORFS) synth
@@ -48,3 +48,15 @@ place-timing: $(FLOW_RESULTS)/3_place.odb flow/place_timing.tcl constraints/func
 	FLOW_ODB=$< FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/place_timing.tcl 2>&1 | tee $(FLOW_RESULTS)/place_timing.log
 	grep "^place_timing:" $(FLOW_RESULTS)/place_timing.log
+
+# Clock trees with timing repair on the built trees
+cts: place
+	$(ORFS) cts
+
+# Global and detailed routing, antenna repair and fill
+route: cts
+	$(ORFS) route
+
+# Final report, merged GDS and the routed netlist
+final: route
+	$(ORFS) finish
