@@ -394,6 +394,9 @@ every flop of the kit has a reset pin and the scan flop is 63.5 um2, the flow's 
 maps to more and smaller cells, and the final revision adds about 12% of cells. The box was
 therefore sized from the placed area (runs record Outline size from the trial placement).
 
+The table gives the placement of commit b879b3f (runs record Tie cells and channel
+blockages against the bank-row overflow).
+
 .. list-table:: Utilization over the L
    :header-rows: 1
 
@@ -404,10 +407,10 @@ therefore sized from the placed area (runs record Outline size from the trial pl
      - 586,209 um2
      - 586,209 um2
    * - Standard cells after placement
-     - 757,700 um2
-     - 873,600 um2
+     - 785,400 um2
+     - 872,400 um2
    * - Utilization after placement
-     - 48.6%
+     - 49.6%
      - 52.8%
    * - Limit
      - about 51%
@@ -457,9 +460,14 @@ The C column spans x = 648.64 to 885.44, the spine 885.44 to 1125.44 and the B c
 1125.44 to 1909.92. Banks 0 and 1 face their pin edges across channel A, and banks 2 and 3
 across channel B. The 75 capture flops of each bank (64 data bits, 8 check bits and the three
 poison copies) are placed in the rows next to its pins before global placement, in pin order,
-and are legalized with the rest. Soft blockages keep logic out of the spine and out of the
-40 um mouths of the channels at the west end of the C column, so that their tracks serve the
-wires that pass through.
+and are legalized with the rest. Soft blockages keep logic out of the 40 um mouths of the
+channels at the west end of the C column, so that their tracks serve the write data that
+enter there, and out of the middle of each channel. Bands of three rows beside each pin edge
+stay open for the capture flops, the write-data buffers and the tie cells of the SRAM test
+pins. The spine is open to logic, and the bank decoders are placed there, on the way from the
+channels to the strip. Every tie cell is moved beside the pin that it drives before detailed
+placement, because the placer spreads these one-pin cells freely and a tie of an SRAM test
+pin then reaches its pin across a bank row.
 
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
 Every wire between a channel and the decoder strip, or between the two channels, must

@@ -144,3 +144,57 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 53.1%
      - Placement of the restructured RTL
+   * - ce9e143 with spine and channel middles blocked, base
+     - global route
+     - -3.739 (-2.289 repaired)
+     - -1648.9 (-575.6)
+     - -
+     - 34,863
+     - -
+     - -
+     - Tie cells and channel blockages against the bank-row overflow
+   * - ce9e143 with spine and channel middles blocked, final
+     - global route
+     - -4.227 (-2.864 repaired)
+     - -1159.0 (-803.3)
+     - -
+     - 35,273
+     - -
+     - -
+     - Tie cells and channel blockages against the bank-row overflow
+   * - ce9e143 with channel middles blocked, base
+     - global route
+     - -1.011 (-0.288 repaired)
+     - -227.6 (-0.3)
+     - -
+     - 13,777 (10 with ties moved)
+     - -
+     - -
+     - Tie cells and channel blockages against the bank-row overflow
+   * - ce9e143 with channel middles blocked, final
+     - global route
+     - -1.276 (-0.362 repaired)
+     - -328.1 (-0.4)
+     - -
+     - 20,973
+     - -
+     - -
+     - Tie cells and channel blockages against the bank-row overflow
+   * - b879b3f, base
+     - global route
+     - -1.010 (-0.257 repaired)
+     - -224.8 (-0.3)
+     - -
+     - 1
+     - -
+     - 785,400, 49.6%
+     - Tie cells and channel blockages against the bank-row overflow
+   * - b879b3f, final
+     - global route
+     - -1.263 (-0.288 repaired)
+     - -322.1 (-0.3)
+     - -
+     - 474
+     - -
+     - 872,400, 52.8%
+     - Tie cells and channel blockages against the bank-row overflow
