@@ -1,5 +1,5 @@
 # Mirror buffer sign-off, one flat level in two revisions
-include = "signoff/mirror_buffer.limits.toml"
+include = ["signoff/mirror_buffer.limits.toml", "signoff/mirror_buffer.feeds.toml"]
 name = "mirror_buffer-$variant"
 design = "designs/$variant.json"
 
@@ -10,6 +10,16 @@ variant = "base"
 synth = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/1_2_yosys.v"
 odb = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/6_final.odb"
 gds = "build/flow/$variant/results/ihp-sg13g2/mirror_buffer/$variant/6_final.gds"
+
+# Activity of the workload's mixed phase, all four update ports and a snoop every four cycles with
+# the scrubber at its shortest interval. The window opens after that phase's 200 warm-up cycles and
+# closes where the one-field phase begins (3,000 cycles). Feed points are in the included feeds file.
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = 7063
+to_ns = 28963
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
