@@ -9,7 +9,7 @@ HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_RUN = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 HANDOFF_TIMING = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_RUN) $(CURDIR)/flow/handoff_timing.tcl
 
-.PHONY: handoff port-skew
+.PHONY: handoff port-skew feed-points
 
 # Write the abstract, netlists, parasitics, timing models and constraints of one revision
 handoff:
@@ -38,3 +38,8 @@ port-skew:
 	FLOW_ODB=$(PORT_SKEW_ODB) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 FLOW_SPEF=$(PORT_SKEW_SPEF) \
 	$(HANDOFF_RUN) flow/port_skew.tcl 2>&1 | tee $(PORT_SKEW_LOG)
 	@grep -q "^port_skew: [0-9]* port registers" $(PORT_SKEW_LOG)
+
+# Regenerate the IR-drop feed points, held against the latest database that has the grid
+FEED_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb))
+feed-points:
+	python3 scripts/feed_points.py $(if $(FEED_ODB),--odb $(FEED_ODB))
