@@ -84,13 +84,16 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide,
-each net at a 75.6 um pitch, with the ``VSS`` strap 24 um east of its ``VDD`` strap. TopMetal2 belongs to the chip and the block draws no shape on it.
+each net at a 75.6 um pitch, with every ``VDD`` strap 24 um east of a ``VSS`` strap. TopMetal2
+belongs to the chip and the block draws no shape on it.
 
 The static IR-drop figure of the block rests on one assumption about the chip: TopMetal2
 straps of each net every 100 um in both directions, so that every block TopMetal1 pin is fed
 where a TopMetal2 strap of its net crosses it, at least every 100 um along its length. If
 the chip's straps are sparser, the block's drop must be analysed again with the real feed
-points.
+points. The feed points of the sign-off configuration take the ``VDD`` TopMetal2 straps at
+y = 50 + 100k um and the ``VSS`` straps at y = 100k um in block coordinates, and are written
+by ``scripts/feed_points.py`` (``make feed-points``).
 
 The block's own limit is 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
 the package add to this drop, so the chip must keep its share within the rest of its budget.
@@ -151,7 +154,10 @@ together.
 Hand-off views
 --------------
 
-``make`` builds the following views for each revision, ``base`` and ``final``.
+``make handoff VARIANT=base`` (or ``final``) writes the following views of a revision from its
+final database into the flow's results folder, under ``handoff/``. The Liberty models are of
+``func``, each corner written in an OpenROAD session of its own. One extraction, with the
+platform's rules and the kit's via resistances, is written for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +177,4 @@ Hand-off views
    * - SDC
      - constraints for ``func`` and ``shift``
    * - Pin order
-     - every pin's edge and position
+     - every pin's edge and position, as given by the LEF

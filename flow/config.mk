@@ -77,6 +77,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+# Timing is repaired after the tree and again by the ECO stage on the extracted routed block. The
+# flow's own repair at global route reran the incremental router for over 40 minutes a pass here.
+export SKIP_INCREMENTAL_REPAIR = 1
 # A few gcells of overflow left after the congestion iterations are handed to the detailed router,
 # which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route final
+.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route eco final
 
 synth:
 	$(ORFS) synth
@@ -57,6 +57,10 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Final report, merged GDS and the routed netlist
-final: route
-	$(ORFS) finish
+# Timing ECO on the extracted routed block, then the final report, merged GDS and netlist
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep "^eco:" $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)/5_4_eco.log
+
+final: eco
+	$(ORFS) do-6_final.sdc do-6_report do-gds
