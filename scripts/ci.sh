@@ -26,7 +26,7 @@ tail -n 1 build/ci/model.log
 # Run lock, design, bench, coverage and mutants on both revisions
 for variant in base final; do
   step "bench, coverage and mutants on $variant"
-  signoff run signoff/mirror_buffer.toml -D variant=$variant -j 4 --only lock,design,bench,mutants \
+  signoff run signoff/mirror_buffer.toml -D variant=$variant -j 4 --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-$variant >build/ci/bench-$variant.log 2>&1 || failed="$failed bench-$variant"
   grep -E "^(PASS|FAIL|N/A) |SIGNOFF" build/ci/bench-$variant.log
 done
