@@ -779,6 +779,33 @@ module mirror_buffer_tb;
     end
   endfunction
 
+  // Owners by index parity, so that the eight entries one index bit away from an entry belong to other ports
+  function automatic int parity_owner(int e, int round);
+    return ($countones(e) % 2 + 2 * (e / 128) + round) % PORTS;
+  endfunction
+
+  // Fill every entry for its parity owner, then store to each from its owner and from an owner of a neighbour
+  task automatic owner_round(int round);
+    int ids [ENTRIES];
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.held[e]) snoop_queue.push_back(model.line[e]);
+    wait_quiet(5000);
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++)
+        queue_allocation(parity_owner(set * WAYS + way, round), line_in_set(set), ids[set * WAYS + way]);
+      wait_quiet(5000);
+    end
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.allocations[ids[e]].index != e) fail($sformatf("owner round %0d: entry %h went to line %h", round, model.allocations[ids[e]].index, model.allocations[ids[e]].addr));
+    for (int e = 0; e < ENTRIES; e++) begin
+      queue_store(parity_owner(e, round), ids[e], $urandom_range(0, 3), random64());
+      port_queue[parity_owner(e ^ (1 << (e % 8)), round)].push_back('{1'b0, 2'($urandom_range(0, 3)), 32'd0, 8'(e), random64(), -1});
+    end
+    wait_quiet(5000);
+    for (int e = 0; e < ENTRIES; e++) snoop_queue.push_back(model.allocations[ids[e]].addr);
+    wait_quiet(5000);
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -869,6 +896,10 @@ module mirror_buffer_tb;
       wait_quiet();
       if (trial % 2 == 0) snoop(model.allocations[other].addr);
     end
+
+    // Each port owns every entry once, with no neighbour of its own, and meets the stores of a neighbour's owner
+    $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
+    for (int round = 0; round < PORTS; round++) owner_round(round);
     check_counters("ordering");
   endtask
 
