@@ -1357,6 +1357,55 @@ module mirror_buffer_tb;
     if (model.allocations[id].state != WAITING) fail($sformatf("allocation of line %h into a full set was answered", model.allocations[id].addr));
   endtask
 
+  // Lose the listed ways of a full set, age it so that the given way is the oldest, and let an allocation wait on it
+  task automatic clean_choice_case(int set, int oldest, bit [3:0] lost, int expected);
+    int ids [4];
+    int id;
+    int waiting_port = expected < 0 ? 0 : (expected + 1) % PORTS;
+    int responses_earlier [PORTS];
+    int cleans = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (lost[way]) allocate_injected(way, line_in_set(set), 32'h0000_0011 << (3 * way), ids[way]);
+      else allocate(way, line_in_set(set), ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+        fail($sformatf("set %0d: allocation %0d took entry %h", set, way, model.allocations[ids[way]].index));
+    end
+    wait_quiet();
+    snoop(line_in_set(set));
+
+    // Touching the partner and then a way of the other pair leaves the given way the oldest
+    queue_store(oldest ^ 1, ids[oldest ^ 1], 0, random64());
+    wait_quiet();
+    queue_store(oldest ^ 2, ids[oldest ^ 2], 1, random64());
+    wait_quiet();
+    for (int way = 0; way < WAYS; way++)
+      if (!lost[way]) owned[way].push_back(ids[way]);
+
+    for (int p = 0; p < PORTS; p++) responses_earlier[p] = response_log_code[p].size();
+    queue_allocation(waiting_port, line_in_set(set), id);
+    owned[waiting_port].push_back(id);
+    if (expected >= 0) begin
+      wait_allocation(id, 600);
+    end else begin
+      expect_waiting(id, 200);
+      snoop_queue.push_back(model.allocations[id].addr);
+    end
+    wait_quiet();
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = responses_earlier[p]; k < response_log_code[p].size(); k++) begin
+        if (response_log_code[p][k] != CLEAN || response_log_index[p][k][7:2] != set) continue;
+        cleans++;
+        if (response_log_index[p][k] != {6'(set), 2'(expected)} || p != expected)
+          fail($sformatf("set %0d, oldest way %0d, lost ways %b: CLEAN named entry %h on port %0d, expected way %0d",
+                         set, oldest, lost, 8'(response_log_index[p][k]), p, expected));
+      end
+    end
+    if (cleans != (expected < 0 ? 0 : 1))
+      fail($sformatf("set %0d, lost ways %b: %0d CLEAN requests, expected %0d", set, lost, cleans, expected < 0 ? 0 : 1));
+    snoop_all_owned();
+  endtask
+
   task automatic test_full_set();
     int ids [4];
     int id, second, store_id;
@@ -1499,6 +1548,16 @@ module mirror_buffer_tb;
     wait_allocation(id, 600);
     wait_quiet();
     snoop_all_owned();
+
+    if (final_revision) begin
+      $display("full_set: clean choice when the oldest way is lost");
+      for (int trial = 0; trial < 8; trial++) begin
+        int oldest [8] = '{0, 1, 2, 3, 0, 3, 1, 2};
+        bit [3:0] lost [8] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0111, 4'b1111};
+        int expected [8] = '{1, 0, 3, 2, 3, 0, 3, -1};
+        clean_choice_case(24 + trial, oldest[trial], lost[trial], expected[trial]);
+      end
+    end
     check_counters("full_set");
   endtask
 
