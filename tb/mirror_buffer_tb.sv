@@ -1965,6 +1965,49 @@ module mirror_buffer_tb;
       snoop(addr);
     end
     check_counters("long ring reset");
+
+    // A ring reset returns every clear toggle to zero, which must not reach the counters as a clear
+    $display("reset_alone: counters cleared once keep their counts through a ring reset");
+    begin
+      int values [COUNTERS];
+      for (int k = 0; k < COUNTERS; k++) ring_write(REG_COUNTER_BASE + 8'(4 * k), $urandom());
+      counters_baseline();
+      foreach (counter_baseline[k]) if (counter_baseline[k] != 0) fail($sformatf("counter %0d reads %0d after its clear", k, counter_baseline[k]));
+
+      addr = line_in_set(13);
+      allocate(1, addr, id);
+      wait_quiet();
+      store_injected(1, id, 0, 64'h4, 16'h0);
+      snoop(addr);
+      allocate_injected(2, line_in_set(14), 32'h0000_0100, id);
+      snoop(model.allocations[id].addr);
+      allocate_injected(3, line_in_set(15), 32'h0000_0003, id);
+      snoop(line_in_set(15));
+      port_queue[0].push_back('{1'b0, 2'd2, 32'd0, 8'({6'd17, 2'd3}), random64(), -1});
+      wait_quiet();
+
+      addr = line_in_set(16);
+      allocate(0, addr, id);
+      wait_quiet();
+      store_injected(0, id, 1, 64'h100, 16'h0);
+      store_injected(0, id, 3, 64'h0000_0000_0001_0001, 16'h0);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(800);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.single[model.allocations[id].index][1] = 0;
+      model.expected_counts[SCRUB_CORRECTED]++;
+      model.expected_counts[SCRUB_UNCORRECTABLE]++;
+      snoop(addr);
+      check_counters("counts after the clears");
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      foreach (values[k]) if (values[k] == 0) fail($sformatf("counter %0d did not count after its clear", k));
+
+      counters_baseline();
+      reset_ring_domain(RESET_MIN_NS);
+      repeat (6) @(negedge ring_clk);
+      check_counters("ring reset after the clears");
+    end
   endtask
 
   task automatic test_reset_both();
