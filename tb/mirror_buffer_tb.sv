@@ -16,6 +16,8 @@ module mirror_buffer_tb;
   localparam int RACE_STREAM_CYCLES = 600;
   localparam int RACE_SET = 9;
   localparam int RACE_STREAM_SET = 50;
+  localparam int TAG_RACE_SET = 13;
+  localparam int TAG_RACE_OFFSETS = 5;
 
   // Clocks and resets
   logic clk = 0;
@@ -1085,6 +1087,50 @@ module mirror_buffer_tb;
     settled = $realtime;
   endtask
 
+  // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
+  // A snoop of its line then meets the read, and an allocation into the set is accepted seven cycles after
+  // that snoop, so that its choice falls in the first cycle in which the released way is free.
+  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
+    int p = offset % PORTS;
+    bit [31:0] value;
+    longint start = cycle;
+    longint last;
+    longint snoops_earlier;
+    int id, other;
+    snoop_stream = 1;
+    arm_tag_injection(32'h1 << (5 * offset % 26));
+    allocate(p, line_in_set(TAG_RACE_SET), id);
+    wait_port_empty(p);
+    cycles(10);
+    model.inject_tag(model.allocations[id].index, 32'h1 << (5 * offset % 26));
+    wait_injection_state(2'b00);
+    if (model.allocations[id].index != 8'({6'(TAG_RACE_SET), 2'd0}))
+      fail($sformatf("tag race offset %0d: allocation took entry %h, expected way 0", offset, model.allocations[id].index));
+
+    // Read the counters as the previous trial left them
+    if ($realtime < settled + COUNTER_AGE_NS) #(settled + COUNTER_AGE_NS - $realtime);
+    ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+    scrub_count = int'(value);
+    ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
+    tag_count = int'(value);
+
+    // Present the snoop after the stream's last one, skipping offset acceptance slots
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+    while (cycle < last + 4 * offset - 3) @(tick);
+    snoops_earlier = snoops_accepted;
+    snoop_queue.push_back(model.allocations[id].addr);
+    while (snoops_accepted == snoops_earlier) @(tick);
+    cycles(6 - int'(cycle - last_snoop_accept));
+    queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
+    wait_allocation(other);
+    retaken = model.allocations[other].index == model.allocations[id].index;
+    wait_quiet();
+    cycles(30);
+    snoop(model.allocations[other].addr);
+    settled = $realtime;
+  endtask
+
   // Scrubber racing stores and allocations while single-bit errors are pending
   task automatic test_scrub();
     int id, other;
@@ -1336,6 +1382,42 @@ module mirror_buffer_tb;
         if (snooped != 0) fail($sformatf("race offset %0d: snoop corrected %0d doublewords after the store", offset, snooped));
       end
       check_counters("scrub race");
+    end
+
+    // A tag correction is counted at the read, whether its rewrite lands or an allocation of the way drops it.
+    // A snoop that releases the way before the read leaves the tag to the snoop's own count.
+    $display("scrub: tag rewrite against a release and reallocation of its way, %0d snoop slots after a snoop stream", TAG_RACE_OFFSETS);
+    begin
+      int scrub_counts [TAG_RACE_OFFSETS + 1];
+      int tag_counts [TAG_RACE_OFFSETS + 1];
+      bit retaken [TAG_RACE_OFFSETS];
+      int read_first = 0;
+      real settled = $realtime;
+      bit [31:0] value;
+      for (int e = 0; e < ENTRIES; e++)
+        if (model.held[e]) fail($sformatf("entry %h still held before the tag race", e));
+      snoop_stream_line = line_in_set(RACE_STREAM_SET);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      for (int offset = 1; offset <= TAG_RACE_OFFSETS; offset++)
+        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1]);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      #(COUNTER_AGE_NS);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      scrub_counts[TAG_RACE_OFFSETS] = int'(value);
+      ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
+      tag_counts[TAG_RACE_OFFSETS] = int'(value);
+      for (int k = 0; k < TAG_RACE_OFFSETS; k++) begin
+        int scrubbed = scrub_counts[k + 1] - scrub_counts[k];
+        int snooped = tag_counts[k + 1] - tag_counts[k];
+        $display("scrub: tag race slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s", k + 1, scrubbed, snooped,
+                 retaken[k] ? "taken again by the allocation" : "not taken again");
+        if (!retaken[k]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", k + 1));
+        if (scrubbed == 1) read_first++;
+        else if (scrubbed != 0 || snooped != 1)
+          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected one correction by either", k + 1, scrubbed, snooped));
+      end
+      if (read_first == 0) fail("no tag race slot put the scrub read ahead of the release");
+      check_counters("tag race");
     end
 
     clear_each_counter("scrub", 7'b011_0000);
