@@ -864,6 +864,23 @@ module mirror_buffer_tb;
       snoop_all_owned();
     end
 
+    // Two or three stores to one doubleword wait in the port at the snoop, and the newest must win
+    $display("ordering: stores to one doubleword in flight at the snoop");
+    for (int offset = 1; offset <= 8; offset++) begin
+      int set = 20 + offset;
+      bit [31:0] x = line_in_set(set);
+      allocate(1, x, id);
+      wait_quiet();
+      load_other_ports(12);
+      cycles(2);
+      for (int k = 0; k < 2 + offset % 2; k++) queue_store(1, id, 2, random64());
+      wait_port_empty(1, 400);
+      cycles(offset % 4);
+      snoop_queue.push_back(x);
+      wait_quiet();
+      snoop_all_owned();
+    end
+
     // Allocation into the set during a lookup of another line
     $display("ordering: allocation into the set during a lookup");
     for (int offset = 0; offset < 10; offset++) begin
