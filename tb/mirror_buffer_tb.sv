@@ -1053,6 +1053,34 @@ module mirror_buffer_tb;
 
     data_case("single data bit ahead of the clears", 52, 1, 64'h4000, 16'h0);
     clear_each_counter("ecc", 7'b000_1111);
+
+    // Four ways with one-bit tag errors count four for every lookup of their set
+    $display("ecc: TAG_CORRECTED stops at 0xFFFF");
+    begin
+      int ids [4];
+      longint snoops_earlier = snoops_accepted;
+      longint last;
+      for (int way = 0; way < WAYS; way++) allocate_injected(way, line_in_set(44), 32'h1 << (7 * way), ids[way]);
+      counter_exact[TAG_CORRECTED] = 0;
+      snoop_stream_line = line_in_set(44);
+      snoop_stream = 1;
+      while (snoops_accepted < snoops_earlier + 16400) @(tick);
+      stop_snoop_stream(last);
+      wait_quiet();
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'h0000_FFFF);
+      snoop(line_in_set(44));
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'h0000_FFFF);
+      ring_write(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd0);
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd0);
+      snoop(line_in_set(44));
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd4);
+      for (int way = 0; way < WAYS; way++) snoop(model.allocations[ids[way]].addr);
+      check_counters("tag counter saturation");
+    end
   endtask
 
   // Stop the snoop stream and return the cycle in which its last snoop was accepted
