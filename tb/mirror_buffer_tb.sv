@@ -1468,6 +1468,70 @@ module mirror_buffer_tb;
     clear_each_counter("scrub", 7'b011_0000);
   endtask
 
+  // Each scrub read covers the four tag ways of its set, so a way still filling is checked by the read of
+  // another way. The filling way's last beats are held back while the scrubber runs.
+  task automatic filling_way_case(int set, bit [31:0] mask, bit lost);
+    int complete, filling;
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    bit [3:0][63:0] line_values;
+    bit [31:0] addr = line_in_set(set);
+    allocate(0, addr, complete);
+    wait_quiet();
+    arm_tag_injection(mask);
+    for (int dw = 0; dw < 4; dw++) line_values[dw] = random64();
+    addr = line_in_set(set);
+    filling = model.new_allocation(1, addr, line_values);
+    port_queue[1].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], filling});
+    wait_allocation(filling);
+    cycles(10);
+    model.inject_tag(model.allocations[filling].index, mask);
+    wait_injection_state(2'b00);
+    if (model.allocations[filling].index != 8'({6'(set), 2'd1}))
+      fail($sformatf("filling allocation took entry %h, expected way 1 of set %0d", model.allocations[filling].index, set));
+
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    cycles(800);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    $display("scrub_ways: %s tag error in a filling way, SCRUB_CORRECTED +%0d, TAG_UNCORRECTABLE +%0d",
+             lost ? "two-bit" : "one-bit", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED],
+             values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]);
+    if (!lost && values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+      fail($sformatf("scrubber corrected the filling way's tag %0d times, expected once by the read of entry %h",
+                     values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], model.allocations[complete].index));
+    if (lost && values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE] != 1)
+      fail($sformatf("scrubber marked the filling way lost %0d times, expected once by the read of entry %h",
+                     values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE], model.allocations[complete].index));
+
+    // Take the scrubber's work into the model, then finish the allocation and snoop both lines
+    if (lost) begin
+      model.lost_counted[model.allocations[filling].index] = 1;
+      model.expected_counts[TAG_UNCORRECTABLE]++;
+    end else begin
+      model.tag_single[model.allocations[filling].index] = 0;
+      model.expected_counts[SCRUB_CORRECTED]++;
+    end
+    for (int dw = 1; dw < 4; dw++) port_queue[1].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], filling});
+    wait_quiet();
+    snoop(addr);
+    snoop(model.allocations[complete].addr);
+  endtask
+
+  task automatic test_scrub_ways();
+    counters_baseline();
+    $display("scrub_ways: one-bit tag error in a filling way, the set's other way complete");
+    filling_way_case(20, 32'h0000_0400, 0);
+    check_counters("filling way with a one-bit tag error");
+    counters_baseline();
+    $display("scrub_ways: two-bit tag error in a filling way, the set's other way complete");
+    filling_way_case(21, 32'h0000_0402, 1);
+    check_counters("filling way with a two-bit tag error");
+  endtask
+
   // Fill a set with one line per listed port, ways 0 to 3 in order
   task automatic fill_set(int set, int ports [4], output int ids [4]);
     for (int way = 0; way < WAYS; way++) begin
@@ -2248,6 +2312,7 @@ module mirror_buffer_tb;
       "ordering": test_ordering();
       "ecc": test_ecc();
       "scrub": test_scrub();
+      "scrub_ways": test_scrub_ways();
       "full_set": test_full_set();
       "contract": test_contract();
       "ring": test_ring();
