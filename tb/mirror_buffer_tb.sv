@@ -881,6 +881,25 @@ module mirror_buffer_tb;
       snoop_all_owned();
     end
 
+    // Stores accepted in cycles 1 to 3 of the snoop still wait in the skid buffer at its cycle-4 compare
+    $display("ordering: stores to one doubleword accepted just after the snoop");
+    for (int offset = 0; offset < 4; offset++) begin
+      int set = 30 + offset;
+      bit [31:0] x = line_in_set(set);
+      longint snoops_earlier;
+      allocate(1, x, id);
+      wait_quiet();
+      load_other_ports(12);
+      cycles(2);
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(x);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(offset % 2);
+      for (int k = 0; k < 2 + offset / 2; k++) queue_store(1, id, 3, random64());
+      wait_quiet();
+      snoop_all_owned();
+    end
+
     // Allocation into the set during a lookup of another line
     $display("ordering: allocation into the set during a lookup");
     for (int offset = 0; offset < 10; offset++) begin
