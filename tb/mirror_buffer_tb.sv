@@ -16,6 +16,8 @@ module mirror_buffer_tb;
   localparam int RACE_STREAM_CYCLES = 600;
   localparam int RACE_SET = 9;
   localparam int RACE_STREAM_SET = 50;
+  localparam int TAG_RACE_SET = 13;
+  localparam int TAG_RACE_OFFSETS = 5;
 
   // Clocks and resets
   logic clk = 0;
@@ -779,6 +781,33 @@ module mirror_buffer_tb;
     end
   endfunction
 
+  // Owners by index parity, so that the eight entries one index bit away from an entry belong to other ports
+  function automatic int parity_owner(int e, int round);
+    return ($countones(e) % 2 + 2 * (e / 128) + round) % PORTS;
+  endfunction
+
+  // Fill every entry for its parity owner, then store to each from its owner and from an owner of a neighbour
+  task automatic owner_round(int round);
+    int ids [ENTRIES];
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.held[e]) snoop_queue.push_back(model.line[e]);
+    wait_quiet(5000);
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++)
+        queue_allocation(parity_owner(set * WAYS + way, round), line_in_set(set), ids[set * WAYS + way]);
+      wait_quiet(5000);
+    end
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.allocations[ids[e]].index != e) fail($sformatf("owner round %0d: entry %h went to line %h", round, model.allocations[ids[e]].index, model.allocations[ids[e]].addr));
+    for (int e = 0; e < ENTRIES; e++) begin
+      queue_store(parity_owner(e, round), ids[e], $urandom_range(0, 3), random64());
+      port_queue[parity_owner(e ^ (1 << (e % 8)), round)].push_back('{1'b0, 2'($urandom_range(0, 3)), 32'd0, 8'(e), random64(), -1});
+    end
+    wait_quiet(5000);
+    for (int e = 0; e < ENTRIES; e++) snoop_queue.push_back(model.allocations[ids[e]].addr);
+    wait_quiet(5000);
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -835,6 +864,42 @@ module mirror_buffer_tb;
       snoop_all_owned();
     end
 
+    // Two or three stores to one doubleword wait in the port at the snoop, and the newest must win
+    $display("ordering: stores to one doubleword in flight at the snoop");
+    for (int offset = 1; offset <= 8; offset++) begin
+      int set = 20 + offset;
+      bit [31:0] x = line_in_set(set);
+      allocate(1, x, id);
+      wait_quiet();
+      load_other_ports(12);
+      cycles(2);
+      for (int k = 0; k < 2 + offset % 2; k++) queue_store(1, id, 2, random64());
+      wait_port_empty(1, 400);
+      cycles(offset % 4);
+      snoop_queue.push_back(x);
+      wait_quiet();
+      snoop_all_owned();
+    end
+
+    // Stores accepted in cycles 1 to 3 of the snoop still wait in the skid buffer at its cycle-4 compare
+    $display("ordering: stores to one doubleword accepted just after the snoop");
+    for (int offset = 0; offset < 4; offset++) begin
+      int set = 30 + offset;
+      bit [31:0] x = line_in_set(set);
+      longint snoops_earlier;
+      allocate(1, x, id);
+      wait_quiet();
+      load_other_ports(12);
+      cycles(2);
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(x);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      cycles(offset % 2);
+      for (int k = 0; k < 2 + offset / 2; k++) queue_store(1, id, 3, random64());
+      wait_quiet();
+      snoop_all_owned();
+    end
+
     // Allocation into the set during a lookup of another line
     $display("ordering: allocation into the set during a lookup");
     for (int offset = 0; offset < 10; offset++) begin
@@ -869,6 +934,10 @@ module mirror_buffer_tb;
       wait_quiet();
       if (trial % 2 == 0) snoop(model.allocations[other].addr);
     end
+
+    // Each port owns every entry once, with no neighbour of its own, and meets the stores of a neighbour's owner
+    $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
+    for (int round = 0; round < PORTS; round++) owner_round(round);
     check_counters("ordering");
   endtask
 
@@ -1003,6 +1072,34 @@ module mirror_buffer_tb;
 
     data_case("single data bit ahead of the clears", 52, 1, 64'h4000, 16'h0);
     clear_each_counter("ecc", 7'b000_1111);
+
+    // Four ways with one-bit tag errors count four for every lookup of their set
+    $display("ecc: TAG_CORRECTED stops at 0xFFFF");
+    begin
+      int ids [4];
+      longint snoops_earlier = snoops_accepted;
+      longint last;
+      for (int way = 0; way < WAYS; way++) allocate_injected(way, line_in_set(44), 32'h1 << (7 * way), ids[way]);
+      counter_exact[TAG_CORRECTED] = 0;
+      snoop_stream_line = line_in_set(44);
+      snoop_stream = 1;
+      while (snoops_accepted < snoops_earlier + 16400) @(tick);
+      stop_snoop_stream(last);
+      wait_quiet();
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'h0000_FFFF);
+      snoop(line_in_set(44));
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'h0000_FFFF);
+      ring_write(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd0);
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd0);
+      snoop(line_in_set(44));
+      #(COUNTER_AGE_NS);
+      expect_register(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), 32'd4);
+      for (int way = 0; way < WAYS; way++) snoop(model.allocations[ids[way]].addr);
+      check_counters("tag counter saturation");
+    end
   endtask
 
   // Stop the snoop stream and return the cycle in which its last snoop was accepted
@@ -1051,6 +1148,50 @@ module mirror_buffer_tb;
       wait_injection_state(2'b00);
     end
     snoop(addr);
+    settled = $realtime;
+  endtask
+
+  // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
+  // A snoop of its line then meets the read, and an allocation into the set is accepted seven cycles after
+  // that snoop, so that its choice falls in the first cycle in which the released way is free.
+  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
+    int p = offset % PORTS;
+    bit [31:0] value;
+    longint start = cycle;
+    longint last;
+    longint snoops_earlier;
+    int id, other;
+    snoop_stream = 1;
+    arm_tag_injection(32'h1 << (5 * offset % 26));
+    allocate(p, line_in_set(TAG_RACE_SET), id);
+    wait_port_empty(p);
+    cycles(10);
+    model.inject_tag(model.allocations[id].index, 32'h1 << (5 * offset % 26));
+    wait_injection_state(2'b00);
+    if (model.allocations[id].index != 8'({6'(TAG_RACE_SET), 2'd0}))
+      fail($sformatf("tag race offset %0d: allocation took entry %h, expected way 0", offset, model.allocations[id].index));
+
+    // Read the counters as the previous trial left them
+    if ($realtime < settled + COUNTER_AGE_NS) #(settled + COUNTER_AGE_NS - $realtime);
+    ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+    scrub_count = int'(value);
+    ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
+    tag_count = int'(value);
+
+    // Present the snoop after the stream's last one, skipping offset acceptance slots
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+    while (cycle < last + 4 * offset - 3) @(tick);
+    snoops_earlier = snoops_accepted;
+    snoop_queue.push_back(model.allocations[id].addr);
+    while (snoops_accepted == snoops_earlier) @(tick);
+    cycles(6 - int'(cycle - last_snoop_accept));
+    queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
+    wait_allocation(other);
+    retaken = model.allocations[other].index == model.allocations[id].index;
+    wait_quiet();
+    cycles(30);
+    snoop(model.allocations[other].addr);
     settled = $realtime;
   endtask
 
@@ -1307,7 +1448,107 @@ module mirror_buffer_tb;
       check_counters("scrub race");
     end
 
+    // A tag correction is counted at the read, whether its rewrite lands or an allocation of the way drops it.
+    // A snoop that releases the way before the read leaves the tag to the snoop's own count.
+    $display("scrub: tag rewrite against a release and reallocation of its way, %0d snoop slots after a snoop stream", TAG_RACE_OFFSETS);
+    begin
+      int scrub_counts [TAG_RACE_OFFSETS + 1];
+      int tag_counts [TAG_RACE_OFFSETS + 1];
+      bit retaken [TAG_RACE_OFFSETS];
+      int read_first = 0;
+      real settled = $realtime;
+      bit [31:0] value;
+      for (int e = 0; e < ENTRIES; e++)
+        if (model.held[e]) fail($sformatf("entry %h still held before the tag race", e));
+      snoop_stream_line = line_in_set(RACE_STREAM_SET);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      for (int offset = 1; offset <= TAG_RACE_OFFSETS; offset++)
+        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1]);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      #(COUNTER_AGE_NS);
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      scrub_counts[TAG_RACE_OFFSETS] = int'(value);
+      ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
+      tag_counts[TAG_RACE_OFFSETS] = int'(value);
+      for (int k = 0; k < TAG_RACE_OFFSETS; k++) begin
+        int scrubbed = scrub_counts[k + 1] - scrub_counts[k];
+        int snooped = tag_counts[k + 1] - tag_counts[k];
+        $display("scrub: tag race slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s", k + 1, scrubbed, snooped,
+                 retaken[k] ? "taken again by the allocation" : "not taken again");
+        if (!retaken[k]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", k + 1));
+        if (scrubbed == 1) read_first++;
+        else if (scrubbed != 0 || snooped != 1)
+          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected one correction by either", k + 1, scrubbed, snooped));
+      end
+      if (read_first == 0) fail("no tag race slot put the scrub read ahead of the release");
+      check_counters("tag race");
+    end
+
     clear_each_counter("scrub", 7'b011_0000);
+  endtask
+
+  // Each scrub read covers the four tag ways of its set, so a way still filling is checked by the read of
+  // another way. The filling way's last beats are held back while the scrubber runs.
+  task automatic filling_way_case(int set, bit [31:0] mask, bit lost);
+    int complete, filling;
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    bit [3:0][63:0] line_values;
+    bit [31:0] addr = line_in_set(set);
+    allocate(0, addr, complete);
+    wait_quiet();
+    arm_tag_injection(mask);
+    for (int dw = 0; dw < 4; dw++) line_values[dw] = random64();
+    addr = line_in_set(set);
+    filling = model.new_allocation(1, addr, line_values);
+    port_queue[1].push_back('{1'b1, 2'd0, addr, 8'd0, line_values[0], filling});
+    wait_allocation(filling);
+    cycles(10);
+    model.inject_tag(model.allocations[filling].index, mask);
+    wait_injection_state(2'b00);
+    if (model.allocations[filling].index != 8'({6'(set), 2'd1}))
+      fail($sformatf("filling allocation took entry %h, expected way 1 of set %0d", model.allocations[filling].index, set));
+
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    cycles(800);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    $display("scrub_ways: %s tag error in a filling way, SCRUB_CORRECTED +%0d, TAG_UNCORRECTABLE +%0d",
+             lost ? "two-bit" : "one-bit", values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED],
+             values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]);
+    if (!lost && values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+      fail($sformatf("scrubber corrected the filling way's tag %0d times, expected once by the read of entry %h",
+                     values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], model.allocations[complete].index));
+    if (lost && values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE] != 1)
+      fail($sformatf("scrubber marked the filling way lost %0d times, expected once by the read of entry %h",
+                     values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE], model.allocations[complete].index));
+
+    // Take the scrubber's work into the model, then finish the allocation and snoop both lines
+    if (lost) begin
+      model.lost_counted[model.allocations[filling].index] = 1;
+      model.expected_counts[TAG_UNCORRECTABLE]++;
+    end else begin
+      model.tag_single[model.allocations[filling].index] = 0;
+      model.expected_counts[SCRUB_CORRECTED]++;
+    end
+    for (int dw = 1; dw < 4; dw++) port_queue[1].push_back('{1'b1, 2'(dw), addr, 8'd0, line_values[dw], filling});
+    wait_quiet();
+    snoop(addr);
+    snoop(model.allocations[complete].addr);
+  endtask
+
+  task automatic test_scrub_ways();
+    counters_baseline();
+    $display("scrub_ways: one-bit tag error in a filling way, the set's other way complete");
+    filling_way_case(20, 32'h0000_0400, 0);
+    check_counters("filling way with a one-bit tag error");
+    counters_baseline();
+    $display("scrub_ways: two-bit tag error in a filling way, the set's other way complete");
+    filling_way_case(21, 32'h0000_0402, 1);
+    check_counters("filling way with a two-bit tag error");
   endtask
 
   // Fill a set with one line per listed port, ways 0 to 3 in order
@@ -1324,6 +1565,55 @@ module mirror_buffer_tb;
   task automatic expect_waiting(int id, int length);
     cycles(length);
     if (model.allocations[id].state != WAITING) fail($sformatf("allocation of line %h into a full set was answered", model.allocations[id].addr));
+  endtask
+
+  // Lose the listed ways of a full set, age it so that the given way is the oldest, and let an allocation wait on it
+  task automatic clean_choice_case(int set, int oldest, bit [3:0] lost, int expected);
+    int ids [4];
+    int id;
+    int waiting_port = expected < 0 ? 0 : (expected + 1) % PORTS;
+    int responses_earlier [PORTS];
+    int cleans = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (lost[way]) allocate_injected(way, line_in_set(set), 32'h0000_0011 << (3 * way), ids[way]);
+      else allocate(way, line_in_set(set), ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+        fail($sformatf("set %0d: allocation %0d took entry %h", set, way, model.allocations[ids[way]].index));
+    end
+    wait_quiet();
+    snoop(line_in_set(set));
+
+    // Touching the partner and then a way of the other pair leaves the given way the oldest
+    queue_store(oldest ^ 1, ids[oldest ^ 1], 0, random64());
+    wait_quiet();
+    queue_store(oldest ^ 2, ids[oldest ^ 2], 1, random64());
+    wait_quiet();
+    for (int way = 0; way < WAYS; way++)
+      if (!lost[way]) owned[way].push_back(ids[way]);
+
+    for (int p = 0; p < PORTS; p++) responses_earlier[p] = response_log_code[p].size();
+    queue_allocation(waiting_port, line_in_set(set), id);
+    owned[waiting_port].push_back(id);
+    if (expected >= 0) begin
+      wait_allocation(id, 600);
+    end else begin
+      expect_waiting(id, 200);
+      snoop_queue.push_back(model.allocations[id].addr);
+    end
+    wait_quiet();
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = responses_earlier[p]; k < response_log_code[p].size(); k++) begin
+        if (response_log_code[p][k] != CLEAN || response_log_index[p][k][7:2] != set) continue;
+        cleans++;
+        if (response_log_index[p][k] != {6'(set), 2'(expected)} || p != expected)
+          fail($sformatf("set %0d, oldest way %0d, lost ways %b: CLEAN named entry %h on port %0d, expected way %0d",
+                         set, oldest, lost, 8'(response_log_index[p][k]), p, expected));
+      end
+    end
+    if (cleans != (expected < 0 ? 0 : 1))
+      fail($sformatf("set %0d, lost ways %b: %0d CLEAN requests, expected %0d", set, lost, cleans, expected < 0 ? 0 : 1));
+    snoop_all_owned();
   endtask
 
   task automatic test_full_set();
@@ -1468,6 +1758,16 @@ module mirror_buffer_tb;
     wait_allocation(id, 600);
     wait_quiet();
     snoop_all_owned();
+
+    if (final_revision) begin
+      $display("full_set: clean choice when the oldest way is lost");
+      for (int trial = 0; trial < 8; trial++) begin
+        int oldest [8] = '{0, 1, 2, 3, 0, 3, 1, 2};
+        bit [3:0] lost [8] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0111, 4'b1111};
+        int expected [8] = '{1, 0, 3, 2, 3, 0, 3, -1};
+        clean_choice_case(24 + trial, oldest[trial], lost[trial], expected[trial]);
+      end
+    end
     check_counters("full_set");
   endtask
 
@@ -1875,6 +2175,49 @@ module mirror_buffer_tb;
       snoop(addr);
     end
     check_counters("long ring reset");
+
+    // A ring reset returns every clear toggle to zero, which must not reach the counters as a clear
+    $display("reset_alone: counters cleared once keep their counts through a ring reset");
+    begin
+      int values [COUNTERS];
+      for (int k = 0; k < COUNTERS; k++) ring_write(REG_COUNTER_BASE + 8'(4 * k), $urandom());
+      counters_baseline();
+      foreach (counter_baseline[k]) if (counter_baseline[k] != 0) fail($sformatf("counter %0d reads %0d after its clear", k, counter_baseline[k]));
+
+      addr = line_in_set(13);
+      allocate(1, addr, id);
+      wait_quiet();
+      store_injected(1, id, 0, 64'h4, 16'h0);
+      snoop(addr);
+      allocate_injected(2, line_in_set(14), 32'h0000_0100, id);
+      snoop(model.allocations[id].addr);
+      allocate_injected(3, line_in_set(15), 32'h0000_0003, id);
+      snoop(line_in_set(15));
+      port_queue[0].push_back('{1'b0, 2'd2, 32'd0, 8'({6'd17, 2'd3}), random64(), -1});
+      wait_quiet();
+
+      addr = line_in_set(16);
+      allocate(0, addr, id);
+      wait_quiet();
+      store_injected(0, id, 1, 64'h100, 16'h0);
+      store_injected(0, id, 3, 64'h0000_0000_0001_0001, 16'h0);
+      ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+      cycles(800);
+      ring_write(REG_SCRUB_INTERVAL, 0);
+      model.single[model.allocations[id].index][1] = 0;
+      model.expected_counts[SCRUB_CORRECTED]++;
+      model.expected_counts[SCRUB_UNCORRECTABLE]++;
+      snoop(addr);
+      check_counters("counts after the clears");
+      #(COUNTER_AGE_NS);
+      read_counters(values);
+      foreach (values[k]) if (values[k] == 0) fail($sformatf("counter %0d did not count after its clear", k));
+
+      counters_baseline();
+      reset_ring_domain(RESET_MIN_NS);
+      repeat (6) @(negedge ring_clk);
+      check_counters("ring reset after the clears");
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1988,6 +2331,7 @@ module mirror_buffer_tb;
       "ordering": test_ordering();
       "ecc": test_ecc();
       "scrub": test_scrub();
+      "scrub_ways": test_scrub_ways();
       "full_set": test_full_set();
       "contract": test_contract();
       "ring": test_ring();
