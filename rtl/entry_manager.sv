@@ -48,9 +48,9 @@ module entry_manager (
     input  logic [7:0]      scrub_index,
     output logic            scrub_valid,
     output logic            scrub_releasing,
-    output logic            scrub_open_next,
-    output logic            scrub_lost_next,
-    input  logic            scrub_lost_valid,
+    output logic [3:0]      scrub_open_next,
+    output logic [3:0]      scrub_lost_next,
+    input  logic [3:0]      scrub_lost_ways,
 
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]      clean_busy,
@@ -128,18 +128,28 @@ module entry_manager (
     assign scrub_valid = valid[scrub_index];
     assign scrub_releasing = releasing[scrub_index];
 
-    // Give the scrubber its entry as it will stand after this cycle's edge, for a flop of its own
-    logic scrub_allocated;
-    logic scrub_marked;
-    logic scrub_released;
-    logic scrub_marked_lost;
+    // Give the scrubber its set as it will stand after this cycle's edge, for flops of its own
+    logic [3:0] scrub_allocated;
+    logic [3:0] scrub_marked;
+    logic [3:0] scrub_released;
+    logic [3:0] scrub_marked_lost;
+    logic       scrub_mark_set;
+    logic       scrub_release_set;
 
-    assign scrub_allocated = alloc_valid & (alloc_index == scrub_index);
-    assign scrub_marked = (mark_set == scrub_index[7:2]) & mark_releasing[scrub_index[1:0]];
-    assign scrub_released = release_valid & (release_set == scrub_index[7:2]) & release_ways[scrub_index[1:0]];
-    assign scrub_marked_lost = (mark_set == scrub_index[7:2]) & mark_lost[scrub_index[1:0]];
-    assign scrub_open_next = (scrub_valid | scrub_allocated) & ~scrub_releasing & ~scrub_marked & ~scrub_released;
-    assign scrub_lost_next = lost[scrub_index] | scrub_marked_lost | scrub_lost_valid;
+    assign scrub_mark_set = mark_set == scrub_index[7:2];
+    assign scrub_release_set = release_valid & (release_set == scrub_index[7:2]);
+
+    for (genvar way = 0; way < 4; way++) begin : g_scrub_way
+        logic [7:0] entry;
+        assign entry = {scrub_index[7:2], way[1:0]};
+        assign scrub_allocated[way] = alloc_valid & (alloc_index == entry);
+        assign scrub_marked[way] = scrub_mark_set & mark_releasing[way];
+        assign scrub_released[way] = scrub_release_set & release_ways[way];
+        assign scrub_marked_lost[way] = scrub_mark_set & mark_lost[way];
+        assign scrub_open_next[way] = (valid[entry] | scrub_allocated[way]) & ~releasing[entry]
+                                    & ~scrub_marked[way] & ~scrub_released[way];
+        assign scrub_lost_next[way] = lost[entry] | scrub_marked_lost[way] | scrub_lost_ways[way];
+    end
 
     // Read the snooped set
     assign lookup_valid = valid[{read_set, 2'd0} +: 4];
@@ -156,8 +166,8 @@ module entry_manager (
     logic [7:0]   mark_low;
     logic [7:0]   release_high;
     logic [7:0]   release_low;
-    logic [15:0]  scrub_high;
-    logic [15:0]  scrub_low;
+    logic [7:0]   scrub_high;
+    logic [7:0]   scrub_low;
     logic [255:0] release_entry;
     logic [255:0] alloc_entry;
     logic [255:0] releasing_entry;
@@ -168,11 +178,8 @@ module entry_manager (
         assign mark_low[code] = mark_set[2:0] == code[2:0];
         assign release_high[code] = release_valid & (release_set[5:3] == code[2:0]);
         assign release_low[code] = release_set[2:0] == code[2:0];
-    end
-
-    for (genvar code = 0; code < 16; code++) begin : g_entry_decode
-        assign scrub_high[code] = scrub_lost_valid & (scrub_index[7:4] == code[3:0]);
-        assign scrub_low[code] = scrub_index[3:0] == code[3:0];
+        assign scrub_high[code] = scrub_index[7:5] == code[2:0];
+        assign scrub_low[code] = scrub_index[4:2] == code[2:0];
     end
 
     // Select the granted port's decoded set, which is shorter than decoding the chosen index
@@ -187,7 +194,7 @@ module entry_manager (
         assign releasing_entry[entry] = mark_high[SET / 8] & mark_low[SET % 8] & mark_releasing[WAY];
         assign alloc_entry[entry] = alloc_set[SET] & (alloc_index[1:0] == WAY[1:0]);
         assign lost_entry[entry] = (mark_high[SET / 8] & mark_low[SET % 8] & mark_lost[WAY])
-                                 | (scrub_high[entry / 16] & scrub_low[entry % 16]);
+                                 | (scrub_high[SET / 8] & scrub_low[SET % 8] & scrub_lost_ways[WAY]);
     end
 
     // Update entry state
@@ -325,7 +332,7 @@ module entry_manager (
     // a cycle earlier, frees a way.
     assign set_touched = (release_valid & (release_set == select_set))
                        | ((mark_set == select_set) & |(mark_releasing | mark_lost))
-                       | (scrub_lost_valid & (scrub_index[7:2] == select_set));
+                       | (|scrub_lost_ways & (scrub_index[7:2] == select_set));
 
     // Send only while the port's beat 0 still waits. The blocked flags are a cycle old, and a
     // grant or cancel in the cycle the set was selected is not caught by set_touched.

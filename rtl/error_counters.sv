@@ -7,7 +7,7 @@ module error_counters (
     input  logic [2:0]   data_corrected,
     input  logic [2:0]   data_uncorrectable,
     input  logic [2:0]   tag_corrected,
-    input  logic [2:0]   tag_uncorrectable,
+    input  logic [3:0]   tag_uncorrectable,
     input  logic [3:0]   scrub_corrected,
     input  logic [3:0]   scrub_uncorrectable,
     input  logic [2:0]   protocol_errors,
@@ -23,7 +23,7 @@ module error_counters (
     assign events[0] = {1'b0, data_corrected};
     assign events[1] = {1'b0, data_uncorrectable};
     assign events[2] = {1'b0, tag_corrected};
-    assign events[3] = {1'b0, tag_uncorrectable};
+    assign events[3] = tag_uncorrectable;
     assign events[4] = scrub_corrected;
     assign events[5] = scrub_uncorrectable;
     assign events[6] = {1'b0, protocol_errors};

@@ -194,16 +194,16 @@ module mirror_buffer #(
     logic              scrub_read;
     logic              scrub_valid;
     logic              scrub_releasing;
-    logic              scrub_open_next;
-    logic              scrub_lost_next;
-    logic              scrub_pending;
+    logic [3:0]        scrub_open_next;
+    logic [3:0]        scrub_lost_next;
+    logic [3:0]        scrub_pending;
+    logic              fix_busy;
     logic              scrub_filling;
     logic [3:0]        weak_valid;
     logic [3:0][63:0]  weak_data;
     logic [3:0]        weak_poison;
-    logic              fix_valid;
-    logic [25:0]       fix_tag;
-    logic              scrub_lost_valid;
+    logic [3:0]        fix_ways;
+    logic [3:0]        scrub_lost_ways;
 
     // Settings, injection and counters
     logic [15:0]       scrub_interval;
@@ -232,8 +232,8 @@ module mirror_buffer #(
     logic              snoop_error;
     logic [3:0]        scrub_corrected;
     logic [3:0]        scrub_uncorrectable;
-    logic              scrub_tag_uncorrectable;
-    logic [2:0]        tag_uncorrectable;
+    logic [2:0]        scrub_tag_uncorrectable;
+    logic [3:0]        tag_uncorrectable;
     logic [2:0]        protocol_errors;
 
     // Resets
@@ -387,7 +387,7 @@ module mirror_buffer #(
         .scrub_releasing(scrub_releasing),
         .scrub_open_next(scrub_open_next),
         .scrub_lost_next(scrub_lost_next),
-        .scrub_lost_valid(scrub_lost_valid),
+        .scrub_lost_ways(scrub_lost_ways),
         .clean_busy(clean_busy),
         .clean_valid(clean_valid),
         .clean_index(clean_index)
@@ -409,11 +409,9 @@ module mirror_buffer #(
         .alloc_index(alloc_index),
         .alloc_tag(alloc_tag),
         .pending_room(pending_room),
-        .scrub_index(scrub_index),
         .scrub_pending(scrub_pending),
-        .fix_valid(fix_valid),
-        .fix_entry(scrub_index),
-        .fix_tag(fix_tag),
+        .fix_ways(fix_ways),
+        .fix_busy(fix_busy),
         .inject_armed(inject_tag_armed),
         .inject_mask(inject_tag_mask),
         .inject_taken(inject_tag_taken),
@@ -565,10 +563,11 @@ module mirror_buffer #(
         .scrub_start(scrub_start),
         .entry_valid(scrub_valid),
         .entry_releasing(scrub_releasing),
-        .entry_open_next(scrub_open_next),
-        .entry_lost_next(scrub_lost_next),
-        .entry_pending(scrub_pending),
         .entry_filling(scrub_filling),
+        .set_open_next(scrub_open_next),
+        .set_lost_next(scrub_lost_next),
+        .set_pending(scrub_pending),
+        .tag_busy(fix_busy),
         .lookup_hit(lookup_hit),
         .insert_valid(insert_valid),
         .insert_index(insert_index),
@@ -580,22 +579,20 @@ module mirror_buffer #(
         .bank_double(bank_double),
         .bank_mark(bank_mark),
         .bank_mark_mixed(bank_mark_mixed),
-        .way_tag(way_tag),
         .way_single(way_single),
         .way_double(way_double),
         .weak_valid(weak_valid),
         .weak_data(weak_data),
         .weak_poison(weak_poison),
-        .fix_valid(fix_valid),
-        .fix_tag(fix_tag),
-        .lost_valid(scrub_lost_valid),
+        .fix_ways(fix_ways),
+        .lost_ways(scrub_lost_ways),
         .scrub_corrected(scrub_corrected),
         .scrub_uncorrectable(scrub_uncorrectable),
         .tag_uncorrectable(scrub_tag_uncorrectable)
     );
 
     // Count errors
-    assign tag_uncorrectable = snoop_tag_uncorrectable + {2'd0, scrub_tag_uncorrectable};
+    assign tag_uncorrectable = {1'b0, snoop_tag_uncorrectable} + {1'b0, scrub_tag_uncorrectable};
     assign protocol_errors = {2'd0, store_error} + {2'd0, snoop_error};
 
     error_counters u_counters (

@@ -13,10 +13,11 @@ module scrubber (
     output logic             scrub_start,
     input  logic             entry_valid,
     input  logic             entry_releasing,
-    input  logic             entry_open_next,
-    input  logic             entry_lost_next,
-    input  logic             entry_pending,
     input  logic             entry_filling,
+    input  logic [3:0]       set_open_next,
+    input  logic [3:0]       set_lost_next,
+    input  logic [3:0]       set_pending,
+    input  logic             tag_busy,
     input  logic [3:0]       lookup_hit,
 
     input  logic             insert_valid,
@@ -30,20 +31,18 @@ module scrubber (
     input  logic [3:0]       bank_double,
     input  logic [3:0]       bank_mark,
     input  logic [3:0]       bank_mark_mixed,
-    input  logic [3:0][25:0] way_tag,
     input  logic [3:0]       way_single,
     input  logic [3:0]       way_double,
 
     output logic [3:0]       weak_valid,
     output logic [3:0][63:0] weak_data,
     output logic [3:0]       weak_poison,
-    output logic             fix_valid,
-    output logic [25:0]      fix_tag,
-    output logic             lost_valid,
+    output logic [3:0]       fix_ways,
+    output logic [3:0]       lost_ways,
 
     output logic [3:0]       scrub_corrected,
     output logic [3:0]       scrub_uncorrectable,
-    output logic             tag_uncorrectable
+    output logic [2:0]       tag_uncorrectable
 );
 
     logic [15:0] timer;
@@ -57,19 +56,20 @@ module scrubber (
     logic [3:0]  held_at_read;
     logic [3:0]  inserted;
     logic [3:0]  insert_now;
-    logic        allocated;
-    logic        alloc_now;
+    logic [3:0]  allocated;
+    logic [3:0]  alloc_now;
     logic        entry_open;
-    logic        open_q;
-    logic        lost_q;
-    logic        tag_open;
+    logic [3:0]  open_q;
+    logic [3:0]  lost_q;
+    logic [3:0]  tag_open;
     logic [1:0]  way;
     logic [3:0]  skip;
     logic [3:0]  corrected;
     logic [3:0]  marked;
     logic [3:0]  corrected_q;
     logic [3:0]  marked_q;
-    logic        fixed_q;
+    logic [3:0]  fixed_q;
+    logic [3:0]  lost_found;
 
     function automatic logic [1:0] fold(input logic [5:0] set);
         return set[1:0] ^ set[3:2] ^ set[5:4];
@@ -107,8 +107,10 @@ module scrubber (
 
     // Decide a cycle ahead, so that the read and the drain stop leave flops
     assign idle = ~scrub_read & ~captured & ~decoding;
-    assign eligible = entry_valid & ~entry_releasing & ~entry_pending & ~entry_filling;
-    assign start = due & idle & eligible & slot_free & ~group_full;
+    assign way = scrub_index[1:0];
+    assign eligible = entry_valid & ~entry_releasing & ~set_pending[way] & ~entry_filling;
+    // Wait for the tag rewrites of the last read, so that a new read never overwrites one that was counted
+    assign start = due & idle & eligible & slot_free & ~group_full & ~tag_busy;
     assign scrub_start = start;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -133,13 +135,15 @@ module scrubber (
                                  & ((insert_dw ^ fold(insert_index[7:2])) == group[1:0]);
     end
 
-    assign alloc_now = alloc_valid & (alloc_index == scrub_index);
+    for (genvar set_way = 0; set_way < 4; set_way++) begin : g_alloc
+        assign alloc_now[set_way] = alloc_valid & (alloc_index == {scrub_index[7:2], set_way[1:0]});
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_at_read <= 4'd0;
             inserted <= 4'd0;
-            allocated <= 1'b0;
+            allocated <= 4'd0;
         end else if (scrub_read) begin
             held_at_read <= lookup_hit;
             inserted <= insert_now;
@@ -150,14 +154,14 @@ module scrubber (
         end
     end
 
-    // Register the entry state for the decode cycle, as it will stand then
+    // Register the set's state for the decode cycle, as it will stand then
     always_ff @(posedge clk) begin
-        open_q <= entry_open_next;
-        lost_q <= entry_lost_next;
+        open_q <= set_open_next;
+        lost_q <= set_lost_next;
     end
 
     // Write back corrected doublewords as weak entries
-    assign entry_open = decoding & open_q;
+    assign entry_open = decoding & open_q[way];
     assign skip = held_at_read | inserted | insert_now;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -169,31 +173,32 @@ module scrubber (
         assign marked[bank] = entry_open & ~held_at_read[bank] & bank_double[bank] & ~bank_mark[bank];
     end
 
-    // Rewrite or give up the entry's own tag
-    assign way = scrub_index[1:0];
-    // An allocation in this cycle cannot meet a valid entry, so only earlier ones are checked
-    assign tag_open = entry_open & ~lost_q & ~entry_pending & ~allocated;
-    assign fix_valid = tag_open & way_single[way];
-    assign fix_tag = way_tag[way];
-    assign lost_valid = tag_open & way_double[way];
+    // Rewrite or give up every tag way of the set
+    // An allocation in this cycle cannot meet a valid way, so only earlier ones are checked
+    assign tag_open = {4{decoding}} & open_q & ~lost_q & ~set_pending & ~allocated;
+    assign fix_ways = tag_open & way_single;
+    assign lost_ways = tag_open & way_double;
 
     // Count events a cycle later, away from the decoders
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             corrected_q <= 4'd0;
             marked_q <= 4'd0;
-            fixed_q <= 1'b0;
-            tag_uncorrectable <= 1'b0;
+            fixed_q <= 4'd0;
+            lost_found <= 4'd0;
         end else begin
             corrected_q <= corrected;
             marked_q <= marked;
-            fixed_q <= fix_valid;
-            tag_uncorrectable <= lost_valid;
+            fixed_q <= fix_ways;
+            lost_found <= lost_ways;
         end
     end
 
     assign scrub_corrected = {3'd0, corrected_q[0]} + {3'd0, corrected_q[1]} + {3'd0, corrected_q[2]}
-                           + {3'd0, corrected_q[3]} + {3'd0, fixed_q};
+                           + {3'd0, corrected_q[3]} + {3'd0, fixed_q[0]} + {3'd0, fixed_q[1]}
+                           + {3'd0, fixed_q[2]} + {3'd0, fixed_q[3]};
+    assign tag_uncorrectable = {2'd0, lost_found[0]} + {2'd0, lost_found[1]} + {2'd0, lost_found[2]}
+                             + {2'd0, lost_found[3]};
     assign scrub_uncorrectable = {3'd0, marked_q[0]} + {3'd0, marked_q[1]} + {3'd0, marked_q[2]} + {3'd0, marked_q[3]};
 
 endmodule

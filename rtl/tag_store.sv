@@ -20,11 +20,9 @@ module tag_store (
     input  logic [25:0]      alloc_tag,
     output logic             pending_room,
 
-    input  logic [7:0]       scrub_index,
-    output logic             scrub_pending,
-    input  logic             fix_valid,
-    input  logic [7:0]       fix_entry,
-    input  logic [25:0]      fix_tag,
+    output logic [3:0]       scrub_pending,
+    input  logic [3:0]       fix_ways,
+    output logic             fix_busy,
 
     input  logic             inject_armed,
     input  logic [31:0]      inject_mask,
@@ -40,9 +38,11 @@ module tag_store (
     logic [1:0][7:0]   pending_index;
     logic [1:0][25:0]  pending_tag;
 
-    logic              fix_pending;
-    logic [7:0]        fix_index;
-    logic [25:0]       fix_word;
+    logic [3:0]        fix_pending;
+    logic [5:0]        fix_set;
+    logic [3:0][25:0]  fix_word;
+    logic [1:0]        fix_way;
+    logic [3:0]        fix_written;
 
     logic              port_free;
     logic              write_pending;
@@ -76,18 +76,20 @@ module tag_store (
     end
 
     assign pending_room = ~&pending_valid;
-    assign scrub_pending = (pending_valid[0] & (pending_index[0] == scrub_index))
-                         | (pending_valid[1] & (pending_index[1] == scrub_index));
+    for (genvar way = 0; way < 4; way++) begin : g_scrub_pending
+        assign scrub_pending[way] = (pending_valid[0] & (pending_index[0] == {scrub_set, way[1:0]}))
+                                  | (pending_valid[1] & (pending_index[1] == {scrub_set, way[1:0]}));
+    end
 
     // Schedule writes behind snoop and scrub reads
     assign read_any = lookup_read | scrub_read;
     assign port_free = ~read_any;
     assign write_pending = port_free & |pending_valid;
-    assign write_fix = port_free & ~|pending_valid & fix_pending;
+    assign write_fix = port_free & ~|pending_valid & |fix_pending;
     assign write_any = write_pending | write_fix;
     assign pending_select = ~pending_valid[0];
-    assign write_index = write_pending ? pending_index[pending_select] : fix_index;
-    assign write_tag = write_pending ? pending_tag[pending_select] : fix_word;
+    assign write_index = write_pending ? pending_index[pending_select] : {fix_set, fix_way};
+    assign write_tag = write_pending ? pending_tag[pending_select] : fix_word[fix_way];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,23 +111,38 @@ module tag_store (
         end
     end
 
-    // Hold one scrub correction until a free write cycle, dropping it if its way is allocated again
+    // Hold the scrub corrections of one set and write the lowest way in each free write cycle.
+    // A correction is dropped when its way is allocated again.
+    assign fix_way = fix_pending[0] ? 2'd0 : (fix_pending[1] ? 2'd1 : (fix_pending[2] ? 2'd2 : 2'd3));
+    assign fix_written = write_fix ? 4'b0001 << fix_way : 4'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fix_pending <= 1'b0;
-        end else if (fix_valid) begin
-            fix_pending <= 1'b1;
-        end else if (write_fix | (alloc_valid & (alloc_index == fix_index))) begin
-            fix_pending <= 1'b0;
+            fix_pending <= 4'd0;
+        end else if (|fix_ways) begin
+            fix_pending <= fix_ways;
+        end else begin
+            for (int way = 0; way < 4; way++) begin
+                if (fix_written[way] | (alloc_valid & (alloc_index == {fix_set, way[1:0]}))) begin
+                    fix_pending[way] <= 1'b0;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (fix_valid) begin
-            fix_index <= fix_entry;
-            fix_word <= fix_tag;
+        if (|fix_ways) begin
+            fix_set <= scrub_set;
+        end
+        for (int way = 0; way < 4; way++) begin
+            if (fix_ways[way]) begin
+                fix_word[way] <= way_tag[way];
+            end
         end
     end
+
+    // Tell the scrubber whether corrections remain after this cycle
+    assign fix_busy = |(fix_pending & ~fix_written);
 
     // Encode and inject
     /* verilator lint_off PINCONNECTEMPTY */
