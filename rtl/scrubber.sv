@@ -54,6 +54,7 @@ module scrubber (
     logic        idle;
     logic        start;
     logic [3:0]  held_at_read;
+    logic [3:0]  pending_at_read;
     logic [3:0]  inserted;
     logic [3:0]  insert_now;
     logic [3:0]  allocated;
@@ -142,10 +143,12 @@ module scrubber (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_at_read <= 4'd0;
+            pending_at_read <= 4'd0;
             inserted <= 4'd0;
             allocated <= 4'd0;
         end else if (scrub_read) begin
             held_at_read <= lookup_hit;
+            pending_at_read <= set_pending;
             inserted <= insert_now;
             allocated <= alloc_now;
         end else begin
@@ -173,9 +176,10 @@ module scrubber (
         assign marked[bank] = entry_open & ~held_at_read[bank] & bank_double[bank] & ~bank_mark[bank];
     end
 
-    // Rewrite or give up every tag way of the set
-    // An allocation in this cycle cannot meet a valid way, so only earlier ones are checked
-    assign tag_open = {4{decoding}} & open_q & ~lost_q & ~set_pending & ~allocated;
+    // Rewrite or give up every tag way of the set.
+    // A way whose tag write was pending at the read has a stale tag in the macro, even when the write
+    // lands before this cycle. An allocation in this cycle cannot meet a valid way, so only earlier ones count.
+    assign tag_open = {4{decoding}} & open_q & ~lost_q & ~pending_at_read & ~allocated;
     assign fix_ways = tag_open & way_single;
     assign lost_ways = tag_open & way_double;
 
