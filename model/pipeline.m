@@ -9,6 +9,7 @@ const
   CONSUMED_MARKS : true;
   SCRUB_WATCHES_BUFFER : true;
   SNOOP_MARKS_LOST : true;
+  SCRUB_SKIPS_STALE_TAGS : true;
 
   LINES : 2;
 
@@ -105,10 +106,10 @@ type
     way : Way;
     skip : array [Dw] of boolean;
     read : array [Dw] of Cell;
-    tag : TagValue;
-    tagEcc : Ecc;
+    tagEcc : array [Way] of Ecc;
+    stale : array [Way] of boolean;
     watch : array [Dw] of boolean;
-    allocated : boolean;
+    allocated : array [Way] of boolean;
   end;
 
   Machine : record
@@ -500,9 +501,7 @@ begin
             m.core[p].way := chosen;
             m.core[p].wayKnown := true;
             if o.scrub.stage != 0 then
-              if o.scrub.way = chosen then
-                m.scrub.allocated := true;
-              end;
+              m.scrub.allocated[chosen] := true;
             end;
             granted := true;
           end;
@@ -713,8 +712,11 @@ begin
     for d : Dw do
       m.scrub.read[d] := o.cell[o.scrub.way][d];
     end;
-    m.scrub.tag := o.tag[o.scrub.way];
-    m.scrub.tagEcc := o.tagEcc[o.scrub.way];
+    for v : Way do
+      m.scrub.tagEcc[v] := o.tagEcc[v];
+      -- Note a way whose tag write is still pending, because the macro holds its old tag
+      m.scrub.stale[v] := SCRUB_SKIPS_STALE_TAGS & o.pending[v];
+    end;
     m.scrub.stage := 2;
 
   case 2:
@@ -741,11 +743,16 @@ begin
         end;
       end;
     end;
-    if !m.scrub.allocated & m.valid[w] & !m.releasing[w] & !m.pending[w] then
-      if m.scrub.tagEcc = SINGLE & !tagRead & !wrote then
-        m.tagEcc[w] := CLEAN;
-      elsif m.scrub.tagEcc = DOUBLE then
-        m.lost[w] := true;
+
+    -- Check every tag way of the set, the others as well as the read entry's own
+    for v : Way do
+      if !m.scrub.allocated[v] & !o.scrub.stale[v] & m.valid[v] & !m.releasing[v] & !m.pending[v] then
+        if m.scrub.tagEcc[v] = SINGLE & !tagRead & !wrote then
+          m.tagEcc[v] := CLEAN;
+          wrote := true;
+        elsif m.scrub.tagEcc[v] = DOUBLE then
+          m.lost[v] := true;
+        end;
       end;
     end;
     ClearScrub();
@@ -761,7 +768,9 @@ begin
       m.scrub.skip[d] := o.buffer[d].valid & o.buffer[d].way = w;
       m.scrub.watch[d] := SCRUB_WATCHES_BUFFER & entered & enteredWay = w & enteredDw = d;
     end;
-    m.scrub.allocated := false;
+    for v : Way do
+      m.scrub.allocated[v] := false;
+    end;
   end;
 
   -- Accept a snoop and sample the flops at the end of cycle 1
