@@ -449,14 +449,19 @@ The scrubber handles one entry at a time, in increasing index order, wrapping fr
 It visits every entry that is valid and not lost, and passes over the others. Each read
 covers the entry's four doublewords and the four tag ways of its set. The next read comes
 no earlier than ``SCRUB_INTERVAL`` cycles after the previous one, and only after the
-previous write-back has entered the combining buffer or been dropped. The scrubber passes
-over an entry whose allocation beats have not all been written to the SRAMs, over every
-doubleword that the combining buffer holds, and over every way with a pending tag write.
+previous write-back has entered the combining buffer or been dropped and every tag rewrite
+of the previous read has been written or dropped. The scrubber passes over an entry whose
+allocation beats have not all been written to the SRAMs and over every doubleword that the
+combining buffer holds.
 
-A corrected doubleword is written back with fresh check bits and a clear mark. An
-uncorrectable doubleword is written back as it was read, with the three mark copies set. A
-corrected tag is rewritten with fresh check bits. Each write-back is weak: the rules under
-Requests that meet decide when it is dropped.
+A tag way is checked when it is valid, not releasing and not lost, had no pending tag write
+at the read, and has not been taken by an allocation since the read. A corrected doubleword
+is written back with fresh check bits and a clear mark. An uncorrectable doubleword is
+written back as it was read, with the three mark copies set. A corrected tag is rewritten
+with fresh check bits. When one read corrects several ways of the set, their tags are
+rewritten one way per free tag-write cycle, lowest way first. An uncorrectable tag marks its
+way lost. Each write-back is weak: the rules under Requests that meet decide when it is
+dropped.
 
 Clean requests (final revision)
 -------------------------------
@@ -541,17 +546,19 @@ them.
    * - Scrub read and a doubleword held in the combining buffer
      - The doubleword is passed over: not corrected, counted or written.
    * - Scrub read and an entry whose allocation beats have not all reached the SRAMs
-     - The entry's doublewords are passed over. Its set's tags are still checked.
+     - The entry's doublewords are passed over. Its tag is checked by the read of any other
+       entry of its set.
    * - Scrub write-back and any update to the same doubleword
      - The write-back is dropped if the buffer holds the doubleword when the write-back
        would enter it, or if any update to the doubleword has entered the buffer at the clock
        edge that ends the scrub read cycle or later. This holds for an update that its port
        or the arbiter accepted before the read, so a scrub never overwrites a store.
    * - Scrub tag rewrite and an allocation of the same way
-     - The rewrite is dropped if an allocation has taken the way since the scrub read, or if
-       the way has a pending tag write.
+     - The rewrite is dropped if an allocation has taken the way since the scrub read. A way
+       whose tag write was pending at the read is not checked by that read.
    * - Scrub read that finds an uncorrectable tag in a valid way
-     - The way is marked lost and counted once. It stays valid until reset, its owner's
+     - Every checked way of the read set with an uncorrectable tag is marked lost and counted
+       once. It stays valid until reset, its owner's
        stores still land in it, a clean request naming it ends, and CLEAN never names it.
        A snoop that matches no way of that set answers ``hit`` 1, data 0, ``poison`` 1111.
    * - Snoop lookup that finds an uncorrectable tag in a way that is valid, not releasing,

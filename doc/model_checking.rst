@@ -110,6 +110,8 @@ reported as a pipeline deadlock.
    * - ``SNOOP_MARKS_LOST``
      - In cycle 3, a valid way that is neither releasing nor pending and has an
        uncorrectable tag is treated as lost by the same snoop, and its lost flop is set.
+   * - ``SCRUB_SKIPS_STALE_TAGS``
+     - A scrub read does not check a tag way whose tag write was pending at the read.
 
 Results
 -------
@@ -129,12 +131,13 @@ threads.
      - 133,388,536
      - 243 s
    * - ``pipeline``
-     - 9,057,638
-     - 40,732,224
-     - 224 s
+     - 9,489,894
+     - 42,720,720
+     - 266 s
 
 Every cleared rule gives a counterexample. The message traces are found within 100,000
-states and the pipeline traces within 2 million.
+states and the pipeline traces within 2.2 million, except the one without
+``SCRUB_SKIPS_STALE_TAGS``, found at 5.1 million states.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +164,8 @@ states and the pipeline traces within 2 million.
      - snoop did not return the last accepted store
    * - ``SNOOP_MARKS_LOST``
      - snoop of a dirty line answered miss
+   * - ``SCRUB_SKIPS_STALE_TAGS``
+     - poison without a lost way
 
 What the checks found
 ---------------------
@@ -177,6 +182,11 @@ The plan's weak scrub rule lets a scrub write overwrite a store that was in the 
 stage at the scrub read, and the next snoop then returns stale data without poison. A snoop
 that itself finds an uncorrectable tag answers miss for a dirty line unless cycle 3 marks
 the way lost. Both fixes are in the checked model.
+
+Once a scrub read checks all four tag ways of its set, a way that was allocated just before
+the read has its new tag written before the decode, while the macro returned the old tag. A
+stale two-bit error in that old tag then marked the new line lost. The scrubber therefore
+leaves out every way whose tag write was pending at the read.
 
 Decisions
 ---------

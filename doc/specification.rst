@@ -253,10 +253,14 @@ buffer input from its read cycle on, and a beat to the same entry and doubleword
 weak entry. The read cycle is included because a beat on the input then is not yet in the
 buffer that the read checks. The weak entry is also dropped if the buffer holds the
 doubleword when the weak entry arrives. Watching the buffer input, and not the ports, covers
-an update that sat in a skid buffer or the arbiter stage during the read. A corrected tag is
-rewritten under the same rule against allocations of that way. An uncorrectable doubleword
+an update that sat in a skid buffer or the arbiter stage during the read. Each tag way of the
+set that is valid, not releasing and not lost, had no pending tag write at the read and has
+not been allocated since, is checked. A corrected tag is rewritten under the same rule against
+allocations of that way. The tag store holds the corrections of one read and writes one way
+in each free tag-write cycle, lowest way first, and the next scrub read waits until they are
+written or dropped. An uncorrectable doubleword
 is written back with its poison mark set, under the weak rule, so that a later upset cannot
-turn it into a wrong correction. An uncorrectable tag in a valid way marks the way lost. A
+turn it into a wrong correction. An uncorrectable tag in a checked way marks the way lost. A
 lost way stays valid until reset, so its owner's stores still land in it and never in
 another line.
 
