@@ -129,7 +129,7 @@ threads.
    * - ``messages``
      - 19,969,064
      - 133,388,536
-     - 243 s
+     - 257 s
    * - ``pipeline``
      - 9,489,894
      - 42,720,720
