@@ -82,5 +82,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # A few gcells of overflow left after the congestion iterations are handed to the detailed router,
 # which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antennas are repaired after detailed routing only. The repair at global route reroutes
+# incrementally inside the command, and one such pass ran for more than 15 minutes here.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
