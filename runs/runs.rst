@@ -198,3 +198,21 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 872,400, 52.8%
      - Tie cells and channel blockages against the bank-row overflow
+   * - 776b8b1, base
+     - global route
+     - -1.565 (0.000 repaired)
+     - -241.8 (0.0)
+     - -
+     - 7
+     - -
+     - 49.8%
+     - Routing of both revisions at 776b8b1
+   * - 776b8b1, final
+     - global route
+     - -1.554 (-0.083 repaired)
+     - -571.9 (-0.1)
+     - -
+     - 784
+     - -
+     - 53.0%
+     - Routing of both revisions at 776b8b1
