@@ -580,13 +580,20 @@ and placement parasitics.
      - 8, the legal depth nearest the planned size
    * - Utilization over the L after placement (base, final)
      - 51% / 53%
-     - 50.2% / 53.1% (Placement of the restructured RTL)
+     - 49.8% / 53.0% (Routing of both revisions at 776b8b1)
    * - Worst setup slack, placed and after one repair pass (base, final)
      - within 5% of the period
-     - -0.057 / -1.016 ns (same record)
-   * - Global-route overflow (base, final)
+     - 0.000 / -0.083 ns (same record)
+   * - Global-route overflow of the placement (base, final)
      - 0
-     - 7,686 / 4,670 (same record)
+     - 7 / 784 (same record)
+   * - Worst setup slack after the tree and its repair (base, final)
+     - within the period
+     - -0.287 / -0.435 ns (same record)
+   * - Spread of clock arrival at the port registers of ``clk`` after the tree, flops only
+       (base, final)
+     - none planned
+     - 0.279 / 0.311 ns (same record)
    * - Static IR drop per rail
      - under 2 mV
      - not measured
