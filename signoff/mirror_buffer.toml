@@ -2,6 +2,8 @@
 include = ["signoff/mirror_buffer.limits.toml", "signoff/mirror_buffer.feeds.toml"]
 name = "mirror_buffer-$variant"
 design = "designs/$variant.json"
+# About 55,000 cells and ten macros flat on 2.76 mm2, so every tool gets three times its default time
+patience = 3
 
 [vars]
 variant = "base"
