@@ -1,5 +1,5 @@
 # Mirror buffer sign-off, one flat level in two revisions
-include = ["signoff/mirror_buffer.limits.toml", "signoff/mirror_buffer.feeds.toml"]
+include = ["signoff/mirror_buffer.limits.toml", "signoff/mirror_buffer.feeds.toml", "signoff/$variant.toml"]
 name = "mirror_buffer-$variant"
 design = "designs/$variant.json"
 # About 55,000 cells and ten macros flat on 2.76 mm2, so every tool gets three times its default time

@@ -1,0 +1,3 @@
+# Final revision only
+
+# The final revision needs no setting of its own beyond the shared configuration
