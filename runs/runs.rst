@@ -216,3 +216,39 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 53.0%
      - Routing of both revisions at 776b8b1
+   * - 776b8b1, base
+     - clock tree
+     - -0.287
+     - -21.9
+     - met (250 buffers)
+     - -
+     - -
+     - +0.3%
+     - Routing of both revisions at 776b8b1
+   * - 776b8b1, final
+     - clock tree
+     - -0.435
+     - -3.4
+     - met (94 buffers)
+     - -
+     - -
+     - +0.4%
+     - Routing of both revisions at 776b8b1
+   * - 776b8b1, base
+     - detailed route, three passes
+     - -5.305 (sign-off)
+     - -1829
+     - -0.211
+     - 510
+     - 18,841
+     - -
+     - Routing of both revisions at 776b8b1
+   * - 776b8b1, final
+     - detailed route, three passes
+     - -4.529 (sign-off)
+     - -3125
+     - -0.377
+     - 1,429
+     - 20,259
+     - -
+     - Routing of both revisions at 776b8b1

@@ -8,12 +8,13 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Placed base revision with its global-route overflow](runs/placement_base.png)
+![Routed base revision with its open routing violations](runs/routed_base.png)
 
-The picture shows the base revision placed on the L floorplan at commit 776b8b1: the ten SRAM
-macros in dark blue, the notch for the bus controller in dark grey, the soft blockages of the
-bank channels hatched, and cell groups in colour. The global router left 7 gcells of overflow
-on this placement.
+The picture shows the base revision of commit 776b8b1 after a time-boxed detailed route of
+three passes, as the flow draws it: the L outline with the notch for the bus controller at the
+north-east, the tag macros at the north of the west arm, the four bank rows at the south-east,
+and the TopMetal1 supply straps. White crosses mark the 18,841 routing violations still open.
+``runs/placement_base.png`` shows the same revision placed, with its cell groups.
 
 ## Targets and results
 
@@ -33,8 +34,11 @@ table in runs/runs.rst and one record per run).
 | Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | `make ci` bench step, commit 776b8b1 |
 | Mutants caught, all modules | at least 85% of 30 | 93% (28 of 30) | 90% (27 of 30) | same run |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | 95% (19 of 20) | same run |
-| Setup and hold after the tree | sign-off | -0.287 ns setup, hold met (250 buffers) | FINAL_CTS | `make route`, commit 776b8b1 |
-| Routed timing, DRC, LVS, IR drop, whole sign-off | SIGNOFF PASS | ROUTED_BASE | ROUTED_FINAL | Routing of both revisions at 776b8b1 |
+| Setup after the tree and its repair | sign-off | -0.287 ns, hold met (250 buffers) | -0.435 ns, hold met (94 buffers) | `make cts`, commit 776b8b1 (Routing of both revisions at 776b8b1) |
+| Detailed-routing violations after three passes | 0 | 18,841 (missed) | 20,259 (missed) | same record |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -5.305 ns, 1,969 endpoints (missed) | -4.529 ns, 2,286 endpoints (missed) | `signoff run`, commit 776b8b1 databases (same record) |
+| Routed hold, sign-off | WNS at least 0 | -0.211 ns at fast, 142 endpoints (missed) | -0.377 ns at slow, 36 endpoints, and -0.240 ns at fast (missed) | same run |
+| Whole sign-off | SIGNOFF PASS | no verdict: 19 checks passed, structure, antenna, electrical, slack, routing and lvs failed, 7 unfinished | no verdict: 18 passed, antenna, electrical, slack and clocks failed, 10 unfinished | same run |
 
 ## Status
 
@@ -49,7 +53,14 @@ block, fill and GDS (`make final`), and writes the hand-off views (`make handoff
 
 Open:
 
-- STATUS_ROUTED
+- Routing. Both revisions have a routed database and a GDS from a first, time-boxed pass
+  (three detailed-routing passes, no antenna repair, no timing repair after the tree), with
+  18,841 and 20,259 open routing violations, about 380 antenna violations each and routed
+  setup far from closure (runs record Routing of both revisions at 776b8b1). The timing
+  ECO stage that ``make final`` runs has not yet run on a routed database of this design.
+- The whole sign-off runs of that pass, and every miss that they list (see the record).
+- The scan shift simulation and the four-state check on the final netlist (both pass on the
+  placed netlist of 776b8b1).
 - The global router leaves a residual overflow, mostly over the bank rows of the final
   revision, where no vertical track exists. The detailed router is left to resolve it.
 - The survivors of the mutant check at 776b8b1, each of which needs a better test: an inverted
