@@ -47,6 +47,7 @@ module entry_manager (
 
     input  logic [7:0]      scrub_index,
     output logic            scrub_valid,
+    output logic            scrub_lost,
     output logic            scrub_releasing,
     output logic [3:0]      scrub_open_next,
     output logic [3:0]      scrub_lost_next,
@@ -126,6 +127,7 @@ module entry_manager (
     // Read single entries
 
     assign scrub_valid = valid[scrub_index];
+    assign scrub_lost = lost[scrub_index];
     assign scrub_releasing = releasing[scrub_index];
 
     // Give the scrubber its set as it will stand after this cycle's edge, for flops of its own

@@ -193,6 +193,7 @@ module mirror_buffer #(
     logic [7:0]        scrub_index;
     logic              scrub_read;
     logic              scrub_valid;
+    logic              scrub_lost;
     logic              scrub_releasing;
     logic [3:0]        scrub_open_next;
     logic [3:0]        scrub_lost_next;
@@ -384,6 +385,7 @@ module mirror_buffer #(
         .release_ways(release_ways),
         .scrub_index(scrub_index),
         .scrub_valid(scrub_valid),
+        .scrub_lost(scrub_lost),
         .scrub_releasing(scrub_releasing),
         .scrub_open_next(scrub_open_next),
         .scrub_lost_next(scrub_lost_next),
@@ -562,6 +564,7 @@ module mirror_buffer #(
         .scrub_read(scrub_read),
         .scrub_start(scrub_start),
         .entry_valid(scrub_valid),
+        .entry_lost(scrub_lost),
         .entry_releasing(scrub_releasing),
         .entry_filling(scrub_filling),
         .set_open_next(scrub_open_next),

@@ -12,6 +12,7 @@ module scrubber (
     output logic             scrub_read,
     output logic             scrub_start,
     input  logic             entry_valid,
+    input  logic             entry_lost,
     input  logic             entry_releasing,
     input  logic             entry_filling,
     input  logic [3:0]       set_open_next,
@@ -109,7 +110,7 @@ module scrubber (
     // Decide a cycle ahead, so that the read and the drain stop leave flops
     assign idle = ~scrub_read & ~captured & ~decoding;
     assign way = scrub_index[1:0];
-    assign eligible = entry_valid & ~entry_releasing & ~set_pending[way] & ~entry_filling;
+    assign eligible = entry_valid & ~entry_lost & ~entry_releasing & ~set_pending[way] & ~entry_filling;
     // Wait for the tag rewrites of the last read, so that a new read never overwrites one that was counted
     assign start = due & idle & eligible & slot_free & ~group_full & ~tag_busy;
     assign scrub_start = start;
@@ -164,7 +165,8 @@ module scrubber (
     end
 
     // Write back corrected doublewords as weak entries
-    assign entry_open = decoding & open_q[way];
+    // Pass over the doublewords of an entry that a snoop marked lost after the choice
+    assign entry_open = decoding & open_q[way] & ~lost_q[way];
     assign skip = held_at_read | inserted | insert_now;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
