@@ -35,7 +35,7 @@ module entry_manager (
     input  logic [5:0]      lookup_set,
     output logic [3:0]      lookup_valid,
     output logic [3:0]      lookup_releasing,
-    output logic [3:0]      lookup_lost,
+    output logic [3:0]      lookup_lost_next,
     output logic [3:0][1:0] lookup_owner,
 
     input  logic [5:0]      mark_set,
@@ -73,6 +73,7 @@ module entry_manager (
     logic [3:0][63:0] way_valid;
     logic [63:0]      alloc_set;
     logic [5:0]      read_set;
+    logic [3:0]      lookup_lost;
 
     // Find the lowest free way of every requested set in parallel, ahead of the port choice.
     // The sets arrive decoded in two halves, so these are and-or trees rather than 64-way muxes.
@@ -157,6 +158,11 @@ module entry_manager (
     assign lookup_valid = valid[{read_set, 2'd0} +: 4];
     assign lookup_releasing = releasing[{read_set, 2'd0} +: 4];
     assign lookup_lost = lost[{read_set, 2'd0} +: 4];
+
+    // Give the snoop its set's lost marks as they will stand after this cycle's edge. A scrub read
+    // can mark a way lost in the cycle the snoop samples, and the snoop must not count it again.
+    // Only the scrubber can mark then, because no other snoop is in cycle 3.
+    assign lookup_lost_next = lookup_lost | (scrub_lost_ways & {4{scrub_index[7:2] == lookup_set}});
 
     for (genvar way = 0; way < 4; way++) begin : g_owner
         assign lookup_owner[way] = (owner_write & (owner_index == {read_set, way[1:0]})) ? owner_port

@@ -150,7 +150,7 @@ module mirror_buffer #(
     logic              lookup_sample;
     logic [3:0]        set_valid;
     logic [3:0]        set_releasing;
-    logic [3:0]        set_lost;
+    logic [3:0]        set_lost_next;
     logic [3:0][1:0]   set_owner;
     logic [3:0]        pending_override;
     logic [3:0]        pending_match;
@@ -375,7 +375,7 @@ module mirror_buffer #(
         .lookup_set(lookup_addr[5:0]),
         .lookup_valid(set_valid),
         .lookup_releasing(set_releasing),
-        .lookup_lost(set_lost),
+        .lookup_lost_next(set_lost_next),
         .lookup_owner(set_owner),
         .mark_set(mark_set),
         .mark_releasing(mark_releasing),
@@ -501,7 +501,7 @@ module mirror_buffer #(
         .lookup_sample(lookup_sample),
         .set_valid(set_valid),
         .set_releasing(set_releasing),
-        .set_lost(set_lost),
+        .set_lost_next(set_lost_next),
         .set_owner(set_owner),
         .pending_override(pending_override),
         .pending_match(pending_match),

@@ -19,7 +19,7 @@ module snoop_pipeline (
     output logic                  lookup_sample,
     input  logic [3:0]            set_valid,
     input  logic [3:0]            set_releasing,
-    input  logic [3:0]            set_lost,
+    input  logic [3:0]            set_lost_next,
     input  logic [3:0][1:0]       set_owner,
     input  logic [3:0]            pending_override,
     input  logic [3:0]            pending_match,
@@ -178,12 +178,13 @@ module snoop_pipeline (
     assign lookup_addr = address;
     assign lookup_sample = stage[2];
 
-    // Sample entry state and pending tags in cycle 2, as of the tag read
+    // Sample entry state and pending tags in cycle 2, as of the tag read.
+    // The lost marks include those that a scrub read sets at this edge.
     always_ff @(posedge clk) begin
         if (stage[2]) begin
             sampled_valid <= set_valid;
             sampled_releasing <= set_releasing;
-            sampled_lost <= set_lost;
+            sampled_lost <= set_lost_next;
             sampled_owner <= set_owner;
             sampled_override <= pending_override;
             sampled_pending <= pending_match;
