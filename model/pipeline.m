@@ -573,6 +573,10 @@ begin
           end;
         end;
       end;
+      -- Take the lost marks as they stand now, which covers a scrub read that marked a way after the sample
+      for v : Way do
+        m.snoop[i].sample[v].lost := o.snoop[i].sample[v].lost | o.lost[v];
+      end;
       matches := 0;
       for v : Way do
         if m.snoop[i].sample[v].valid &
@@ -605,7 +609,7 @@ begin
 
           -- Treat an uncorrectable tag as lost in this same lookup
           if SNOOP_MARKS_LOST &
-             m.snoop[i].sample[v].valid & !m.snoop[i].sample[v].releasing &
+             m.snoop[i].sample[v].valid & !m.snoop[i].sample[v].releasing & !m.snoop[i].sample[v].lost &
              !m.snoop[i].sample[v].pending & o.snoop[i].tagEcc[v] = DOUBLE then
             m.lost[v] := true;
             m.snoop[i].outcome := POISON_ALL;
@@ -725,7 +729,7 @@ begin
   case 3:
     w := o.scrub.way;
     for d : Dw do
-      if !o.scrub.skip[d] & !m.scrub.watch[d] & !m.buffer[d].valid then
+      if !o.lost[w] & !o.scrub.skip[d] & !m.scrub.watch[d] & !m.buffer[d].valid then
         if o.scrub.read[d].ecc = SINGLE & !o.scrub.read[d].mark then
           m.buffer[d].valid := true;
           m.buffer[d].way := w;
@@ -746,7 +750,7 @@ begin
 
     -- Check every tag way of the set, the others as well as the read entry's own
     for v : Way do
-      if !m.scrub.allocated[v] & !o.scrub.stale[v] & m.valid[v] & !m.releasing[v] & !m.pending[v] then
+      if !m.scrub.allocated[v] & !o.scrub.stale[v] & m.valid[v] & !m.releasing[v] & !o.lost[v] & !m.pending[v] then
         if m.scrub.tagEcc[v] = SINGLE & !tagRead & !wrote then
           m.tagEcc[v] := CLEAN;
           wrote := true;
@@ -857,7 +861,7 @@ ruleset a0 : 0..3; a1 : 0..3; s : 0..LINES; r : 0..2; g : Port do
     !m.quiet &
     PortActionLegal(0, a0) & PortActionLegal(1, a1) & SnoopLegal(s) &
     !(m.core[0].state = IDLE & m.core[1].state = IDLE & a0 != 0 & a0 = a1) &
-    (r = 0 | (!m.scrubDone & s = 0 & m.valid[r - 1] &
+    (r = 0 | (!m.scrubDone & s = 0 & m.valid[r - 1] & !m.lost[r - 1] &
               !m.fresh[r - 1][0] & !m.fresh[r - 1][1] & !m.pending[r - 1] &
               !exists i : 0..1 do m.snoop[i].stage = 4 endexists))
   ==>
