@@ -46,9 +46,7 @@ module entry_manager (
     input  logic [3:0]      release_ways,
 
     input  logic [7:0]      scrub_index,
-    output logic            scrub_valid,
-    output logic            scrub_lost,
-    output logic            scrub_releasing,
+    output logic            scrub_candidate,
     output logic [3:0]      scrub_open_next,
     output logic [3:0]      scrub_lost_next,
     input  logic [3:0]      scrub_lost_ways,
@@ -125,11 +123,11 @@ module entry_manager (
         assign port_owned[port] = open & ~marked & ~released;
     end
 
-    // Read single entries
+    // Look up the scrubbed entry in one vector, which keeps the lost mark off the start decision
+    logic [255:0] candidate;
 
-    assign scrub_valid = valid[scrub_index];
-    assign scrub_lost = lost[scrub_index];
-    assign scrub_releasing = releasing[scrub_index];
+    assign candidate = valid & ~releasing & ~lost;
+    assign scrub_candidate = candidate[scrub_index];
 
     // Give the scrubber its set as it will stand after this cycle's edge, for flops of its own
     logic [3:0] scrub_allocated;

@@ -192,9 +192,7 @@ module mirror_buffer #(
     // Scrubber
     logic [7:0]        scrub_index;
     logic              scrub_read;
-    logic              scrub_valid;
-    logic              scrub_lost;
-    logic              scrub_releasing;
+    logic              scrub_candidate;
     logic [3:0]        scrub_open_next;
     logic [3:0]        scrub_lost_next;
     logic [3:0]        scrub_pending;
@@ -384,9 +382,7 @@ module mirror_buffer #(
         .release_set(release_set),
         .release_ways(release_ways),
         .scrub_index(scrub_index),
-        .scrub_valid(scrub_valid),
-        .scrub_lost(scrub_lost),
-        .scrub_releasing(scrub_releasing),
+        .scrub_candidate(scrub_candidate),
         .scrub_open_next(scrub_open_next),
         .scrub_lost_next(scrub_lost_next),
         .scrub_lost_ways(scrub_lost_ways),
@@ -563,9 +559,7 @@ module mirror_buffer #(
         .scrub_index(scrub_index),
         .scrub_read(scrub_read),
         .scrub_start(scrub_start),
-        .entry_valid(scrub_valid),
-        .entry_lost(scrub_lost),
-        .entry_releasing(scrub_releasing),
+        .entry_candidate(scrub_candidate),
         .entry_filling(scrub_filling),
         .set_open_next(scrub_open_next),
         .set_lost_next(scrub_lost_next),

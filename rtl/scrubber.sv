@@ -11,9 +11,7 @@ module scrubber (
     output logic [7:0]       scrub_index,
     output logic             scrub_read,
     output logic             scrub_start,
-    input  logic             entry_valid,
-    input  logic             entry_lost,
-    input  logic             entry_releasing,
+    input  logic             entry_candidate,
     input  logic             entry_filling,
     input  logic [3:0]       set_open_next,
     input  logic [3:0]       set_lost_next,
@@ -110,7 +108,7 @@ module scrubber (
     // Decide a cycle ahead, so that the read and the drain stop leave flops
     assign idle = ~scrub_read & ~captured & ~decoding;
     assign way = scrub_index[1:0];
-    assign eligible = entry_valid & ~entry_lost & ~entry_releasing & ~set_pending[way] & ~entry_filling;
+    assign eligible = entry_candidate & ~set_pending[way] & ~entry_filling;
     // Wait for the tag rewrites of the last read, so that a new read never overwrites one that was counted
     assign start = due & idle & eligible & slot_free & ~group_full & ~tag_busy;
     assign scrub_start = start;
