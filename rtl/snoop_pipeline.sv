@@ -124,6 +124,7 @@ module snoop_pipeline (
     logic [3:0]   data_corrected_words;
     logic [3:0]   data_uncorrectable_words;
     logic         data_counted;
+    logic         contract_broken;
 
     function automatic logic [1:0] fold(input logic [5:0] set);
         return set[1:0] ^ set[3:2] ^ set[5:4];
@@ -235,7 +236,7 @@ module snoop_pipeline (
     assign mark_releasing = stage[3] ? match : 4'd0;
     assign mark_lost = stage[3] ? newly_lost : 4'd0;
     assign cancel = (stage[3] & ~any_match) ? sampled_waiting : 4'd0;
-    assign protocol_error = stage[3] & (multiple_match | (~any_match & any_waiting));
+    assign contract_broken = stage[3] & (multiple_match | (~any_match & any_waiting));
 
     always_ff @(posedge clk) begin
         if (stage[3]) begin
@@ -315,10 +316,12 @@ module snoop_pipeline (
             tag_corrected_ways <= 4'd0;
             tag_lost_ways <= 4'd0;
             data_counted <= 1'b0;
+            protocol_error <= 1'b0;
         end else begin
             tag_corrected_ways <= stage[3] ? corrected_way : 4'd0;
             tag_lost_ways <= mark_lost;
             data_counted <= response_load;
+            protocol_error <= contract_broken;
         end
     end
 
