@@ -77,13 +77,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
-# Timing is repaired after the tree and again by the ECO stage on the extracted routed block. The
-# flow's own repair at global route reran the incremental router for over 40 minutes a pass here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, capacitance and timing on the global routes. Each repair ends with an
+# incremental global route, which flow/global_route.tcl limits to three congestion iterations.
+export SKIP_INCREMENTAL_REPAIR = 0
 # A few gcells of overflow left after the congestion iterations are handed to the detailed router,
 # which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antennas are repaired after detailed routing only. The repair at global route reroutes
-# incrementally inside the command, and one such pass ran for more than 15 minutes here.
-export SKIP_ANTENNA_REPAIR = 1
+# Antennas are repaired on the global routes, since each repair round after detailed routing
+# reruns the detailed router's first passes over the whole block.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export SKIP_REPORT_METRICS = 1

@@ -1,12 +1,50 @@
 # Global route adjustments
 
-# Hold back a third of Metal2 and Metal3 for pin access and vias, and less above. Heavier cuts
-# on Metal2 and Metal3 left the decoder strip and the bank channels short of horizontal tracks,
-# and the router then crossed the bank rows and the notch where no track is free.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# Keep a fixed share of Metal4 and Metal5 for vias and the grid
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Find the logic arms and the bank stack
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set banks [lmap inst [$block getInsts] {
+  if {![string match "*256x*" [[$inst getMaster] getName]]} continue
+  $inst getBBox
+}]
+set stack_x [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set stack_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set arms [list \
+  [list [$core xMin] [$core yMin] $stack_x [$core yMax]] \
+  [list $stack_x $stack_top $notch_x [$core yMax]]]
+
+# Hold back most of Metal2 and half of Metal3 in the logic arms, where the cells' pins need both
+# layers. With a third held back everywhere, the detailed router met mostly Metal2 shorts there.
+# The bank rows, channels, spine and decoder strip get no cut on either layer, because the
+# banks' read data climb the spine to the strip on Metal2 and Metal4, and any cut there sent
+# more of them over the top bank row, where no vertical track exists. With the arms cut alone,
+# 457 gcells overflowed after the tree, against about 1,600 with a cut of 0.15 in the banks or
+# 0.65 in the strip.
+proc adjust_region {box dbu metal2 metal3} {
+  set microns [lmap value $box {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $microns -layer Metal2 -adjustment $metal2
+  set_global_routing_region_adjustment $microns -layer Metal3 -adjustment $metal3
+}
+foreach box $arms {
+  adjust_region $box $dbu 0.65 0.5
+}
+
+# Route the clock nets at default width and spacing. The router otherwise gives up the tree's
+# rules one net per round of congestion iterations, 93 nets here, which made the stage slow.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Let every incremental pass of the flow's global route end with the residual overflow, as the
 # first pass does, after a few congestion iterations. The flow calls -end_incremental after power
@@ -22,3 +60,7 @@ if {[info commands ::flow_global_route] eq ""} {
     ::flow_global_route {*}$args
   }
 }
+
+# Repair only the worst tenth of the failing endpoints on the global routes. A repair of all of
+# them (1,900 endpoints on base) ran for over 20 minutes and moved the worst slack by 0.4 ns.
+set ::env(TNS_END_PERCENT) 10
