@@ -446,7 +446,12 @@ Scrubber walk
 -------------
 
 The scrubber handles one entry at a time, in increasing index order, wrapping from 255 to 0.
-It visits every entry that is valid and not lost, and passes over the others. Each read
+It visits every entry that is valid and not lost, and passes over the others. The entry is chosen
+in the cycle before its read, and no lost mark can be set between the choice and the read.
+A way that a snoop marks lost in snoop cycle 3 in the read cycle or the cycle after it counts
+as lost for that read. Its tag is not checked, and if it is the read entry's own way, the
+entry's doublewords are neither corrected, written back nor counted. A way that the read
+itself finds uncorrectable does not stop that read from handling the entry's doublewords. Each read
 covers the entry's four doublewords and the four tag ways of its set. The next read comes
 no earlier than ``SCRUB_INTERVAL`` cycles after the previous one, and only after the
 previous write-back has entered the combining buffer or been dropped and every tag rewrite
@@ -566,6 +571,11 @@ them.
      - The way is marked lost by this same snoop and counted once. If another way matches,
        the snoop hits it as usual. Otherwise it answers ``hit`` 1, data 0, ``poison`` 1111,
        and no way is released.
+   * - Snoop lookup and scrub read that find the same uncorrectable tag way
+     - The way is marked lost and counted once, by whichever decides first. A scrub read
+       decides two cycles after its read cycle, and a snoop decides in its cycle 3. A snoop
+       accepted in the scrub read cycle decides one cycle after the scrub read, answers as
+       for a lost way and does not count it again.
    * - Snoop that matches more than one way
      - ``hit`` 1, data 0, ``poison`` 1111. Every matching way is released and its held
        updates are dropped, and one protocol error is counted.

@@ -97,7 +97,9 @@ reported as a pipeline deadlock.
    * - ``SAMPLE_IN_CYCLE_ONE``
      - The valid, releasing and lost flops and the pending-tag registers are sampled at the
        end of snoop cycle 1, together with the tag read and after that cycle's free-way
-       choice.
+       choice. The lost flops are taken again in cycle 3, so a way that a scrub read marked
+       lost after the sample is not marked again. The scrubber chooses no lost way and passes
+       over a way that is lost at its decode.
    * - ``RELEASING_FLOPS``
      - A hit marks its way releasing in cycle 3. A releasing way is not valid for later
        lookups and is taken for the free-way choice.

@@ -205,8 +205,9 @@ end.
      - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
        pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is
        valid, not releasing, not lost, has no pending tag and has an uncorrectable tag is
-       marked lost now and counted. If no way matches, a held beat 0 is cancelled, and its
-       port answers CANCELLED in the next cycle. Otherwise it is let go.
+       marked lost now and counted. The lost flops used here include a mark that a scrub
+       read sets at the end of cycle 2. If no way matches, a held beat 0 is cancelled, and
+       its port answers CANCELLED in the next cycle. Otherwise it is let go.
    * - 4
      - The row index goes to all eight data SRAMs. The hit entry is compared with every
        accepted update not yet drained: the skid buffers (stores and open-allocation beats
