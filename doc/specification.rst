@@ -50,6 +50,19 @@ The base revision stalls an allocation whose set is full. The final revision add
 set-pressure cleaning. Both revisions share the top module, ports, outline, pins, macro
 placement and power grid. The final revision must close in the base's floorplan.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both revisions is frozen at commit f8fa89c. From there on, an RTL change needs a
+reason from a sign-off or flow report, a review finding or a failing test, and its commit
+names that reason. The frozen outline is the L of the Floorplan section: a 1920 x 1920 um
+die with the north-east 960 x 960 um quarter cut out, the core inset by 10.08 um in x and
+11.34 um in y, and the pins, macro placement and grid given there, the same for both
+revisions. The locked limits of the sign-off configuration were written before the freeze
+and do not hold the outline. Its figures stand in the flow settings (``DIE_AREA`` and
+``CORE_AREA``), and the floorplan check in CI holds its shape, the notch's keep-outs, the pin
+sides and the macro placement.
+
 Clocks and modes
 ----------------
 
