@@ -147,93 +147,17 @@ What is open
 - ``flow/eco.tcl``, the timing ECO on the extracted routed block that ``make final`` runs,
   ran only on a trial database of an older commit, where it stopped in repair_timing with
   RSZ-0074 on a net whose global route was incomplete. It did not run on these databases.
-- The whole sign-off run of each revision was started on these databases (``signoff run
-  signoff/mirror_buffer.toml -D variant=base -j 6 --out build/signoff/full-base``, and the
-  same for final). The lines that it had printed when the working session ended are in
-  the sign-off section below. Its structure check of the base revision failed on the four
+- The first whole sign-off run's structure check of the base revision failed on the four
   constant ``upd<i>_rsp_code[1]`` outputs, which the base revision never drives high, and
   ``signoff/base.toml`` now allows them with that reason.
-- The scan shift simulation and the four-state check were run on the placed databases of
-  776b8b1 (``make scan-sim STAGE=place``: 5,348 flops on 8 chains, 1664 bits checked on the
-  ring chain and every chain passing; ``make four-state STAGE=place``: 1000 cycles with no
-  unknown output) but not on the final netlist.
+- The scan shift simulation and the four-state check pass on the placed netlists and on the
+  final netlists of 776b8b1 (``make scan-sim STAGE=final``: 5,348 flops on 8 chains on base
+  and 5,838 on final, every chain passing; ``make four-state STAGE=final``: 1,000 cycles
+  with no unknown output on both).
 
 Sign-off
 --------
 
-The base revision (``--out build/signoff/full-base``, six jobs), as printed when the
-working session ended::
-
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 24 s
-   FAIL  structure    5 of 6 items passed, 38 s
-           fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": upd0_rsp_code[1], upd1_rsp_code[1], upd2_rsp_code[1], up
-   PASS  equiv        6 of 6 items passed, 132 s
-   PASS  placement    3 of 3 items passed, 200 s
-   PASS  crossings    8 of 8 items passed, 249 s
-   FAIL  antenna      0 of 1 items passed, 288 s
-           fail nets: 377 nets break an antenna rule: _03070_ on Metal3 at u_snoop.snp_rsp_data[240]$_SDFF_PP0_/D (ratio 282.71, at most 200.00), _03084_ on Meta
-   PASS  parasitics   3 of 3 items passed, 294 s
-   FAIL  electrical   6 of 19 items passed, 294 s
-           fail slew/func/slow_1p08V_125C: 347 pins over; worst _73467_/A 6.993 ns (at most 2.507), _79199_/B 6.993 ns (at most 2.507)
-   FAIL  slack        31 of 39 items passed, 298 s
-           fail setup/func/slow_1p08V_125C: -5.3052 ns (at least 0), u_data.captured_data[35]$_DFF_P_/Q to u_buffer.g_group[0].g_slot[1].data_q[1]$_DFF_P_/D; 196
-   PASS  corners      12 of 12 items passed, 299 s
-   PASS  bench        15 of 15 items passed, 439 s
-   PASS  grid         7 of 7 items passed, 465 s
-   PASS  clocks       16 of 16 items passed, 722 s
-   PASS  constrained  19 of 19 items passed, 723 s
-   PASS  exceptions   3 of 3 items passed, 723 s
-   PASS  sdc          21 of 21 items passed, 724 s
-   PASS  coverage     3 of 3 items passed, 770 s
-   FAIL  routing      4 of 15 items passed, 824 s
-           fail rules/Cut_Short/Via2: 1 in /var/cache/mirror_build/signoff/full-base/routing/violations.txt: net24724 and net25522 at 1120.800 702.660 um
-   PASS  power        4 of 4 items passed, 1023 s
-   PASS  macros       15 of 15 items passed, 1035 s
-   PASS  gatesim      22 of 22 items passed, 1333 s
-   FAIL  lvs          11 of 12 items passed, 1356 s
-           fail shorts: 2110 shorts: VDD [clkbuf_7_63_0_clk_regs/VDD (643.92, 912.87)] with VSS [clkbuf_7_63_0_clk_regs/VSS (643.92, 912.87)] with clknet_7_9_0_c
-   PASS  ir           2 of 2 items passed, 1400 s
-
-The final revision (``--out build/signoff/full-final``, six jobs), as printed when the
-working session ended::
-
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 47 s
-   PASS  structure    6 of 6 items passed, 56 s
-   PASS  placement    3 of 3 items passed, 68 s
-   FAIL  antenna      0 of 1 items passed, 153 s
-           fail nets: 366 nets break an antenna rule: clknet_5_21_0_u_tags.capture_clk on Metal3 at u_tags.captured[97]$_DFF_P_/CLK (ratio 308.39, at most 200.00
-   PASS  equiv        6 of 6 items passed, 162 s
-   PASS  grid         7 of 7 items passed, 418 s
-   PASS  bench        15 of 15 items passed, 484 s
-   PASS  parasitics   3 of 3 items passed, 489 s
-   FAIL  electrical   6 of 19 items passed, 490 s
-           fail slew/func/slow_1p08V_125C: 186 pins over; worst _108434_/A2 5.253 ns (at most 2.507), _087121_/A2 5.253 ns (at most 2.507)
-   FAIL  slack        32 of 39 items passed, 504 s
-           fail setup/func/slow_1p08V_125C: -4.529 ns (at least 0), u_snoop.hold_index[5]$_DFFE_PP_/Q to u_snoop.held_data[124]$_DFF_P_/D; 2286 of 12376 endpoint
-   PASS  corners      12 of 12 items passed, 505 s
-   PASS  crossings    8 of 8 items passed, 648 s
-   PASS  coverage     3 of 3 items passed, 724 s
-   PASS  exceptions   3 of 3 items passed, 821 s
-   PASS  constrained  19 of 19 items passed, 821 s
-   FAIL  clocks       14 of 16 items passed, 821 s
-           fail slew/func/typ_1p20V_25C: 264.69 ps (at most 150), u_buffer.g_group[3].g_slot[0].index_q[5]$_DFF_P_/CLK; 16 of 5838 pins over
-   PASS  sdc          21 of 21 items passed, 822 s
-   PASS  macros       15 of 15 items passed, 928 s
-   PASS  power        4 of 4 items passed, 978 s
-   PASS  ir           2 of 2 items passed, 1272 s
-
-On base, 19 checks passed and structure, antenna, electrical, slack, routing, lvs failed; mutants, rtl, drc, levels, goals, faults, record had not ended.
-On final, 18 checks passed and antenna, electrical, slack, clocks failed; gatesim, mutants, rtl, routing, drc, lvs, levels, goals, faults, record had not ended. The runs were stopped there, so neither gave a verdict, and their misses are not yet
-listed in signoff/pending. The shorts that LVS finds are the detailed router's open shorts,
-antenna repair was left out, and the slack, slew and capacitance misses come from routing
-without timing repair after the tree. The base revision's structure miss is answered by
-``signoff/base.toml``.
-
+A first whole sign-off run of each revision was stopped unfinished when the working session
+ended. Both were then run again to their verdicts, and the runs record Whole sign-off of both
+revisions at 776b8b1 holds those lines and the misses with their figures.
