@@ -18,6 +18,11 @@ module mirror_buffer_tb;
   localparam int RACE_STREAM_SET = 50;
   localparam int TAG_RACE_SET = 13;
   localparam int TAG_RACE_OFFSETS = 5;
+  localparam int PENDING_WAY_SET = 24;
+  localparam int PENDING_WAY_OFFSETS = 12;
+  localparam int REWRITE_SET = 40;
+  localparam int REWRITE_SLOTS = 5;
+  localparam int REWRITE_RELEASE_SET = 60;
 
   // Clocks and resets
   logic clk = 0;
@@ -1540,7 +1545,150 @@ module mirror_buffer_tb;
     snoop(model.allocations[complete].addr);
   endtask
 
+  // A scrub read of way 0 meets an allocation of way 1, whose row still holds the tag of a released line
+  // with a one-bit error. Beat 0 follows the stream's last snoop by offset cycles, and one offset leaves the
+  // new tag pending at the read, when the macro returns the stale tag. A one-bit error in a doubleword of
+  // way 0 shows that the read fell inside the trial.
+  task automatic pending_way_trial(int offset);
+    int set = PENDING_WAY_SET + offset;
+    int held, stale, fresh;
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    longint start;
+    longint last;
+
+    // Leave a one-bit tag error in the row of way 1
+    allocate(0, line_in_set(set), held);
+    wait_quiet();
+    store_injected(0, held, offset % 4, 64'h1 << (offset + 11), 16'h0);
+    allocate_injected(1, line_in_set(set), 32'h1 << (offset + 3), stale);
+    snoop(model.allocations[stale].addr);
+    if (model.allocations[held].index != 8'({6'(set), 2'd0}) || model.allocations[stale].index != 8'({6'(set), 2'd1}))
+      fail($sformatf("pending way offset %0d: lines took entries %h and %h, expected ways 0 and 1 of set %0d",
+                     offset, model.allocations[held].index, model.allocations[stale].index, set));
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+
+    // Hold the scrubber at way 0 behind a snoop stream
+    start = cycle;
+    snoop_stream = 1;
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+
+    // Allocate way 1 again as the read comes
+    while (cycle < last + offset) @(tick);
+    queue_allocation(2, line_in_set(set), fresh);
+    wait_allocation(fresh);
+    wait_quiet();
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    if (model.allocations[fresh].index != model.allocations[stale].index)
+      fail($sformatf("pending way offset %0d: allocation took entry %h, expected %h",
+                     offset, model.allocations[fresh].index, model.allocations[stale].index));
+
+    // Snoop both lines, and expect the doubleword as the only scrub count
+    model.single[model.allocations[held].index][offset % 4] = 0;
+    model.expected_counts[SCRUB_CORRECTED]++;
+    snoop(model.allocations[fresh].addr);
+    snoop(model.allocations[held].addr);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    $display("scrub_ways: pending way offset %0d, SCRUB_CORRECTED +%0d, DATA_CORRECTED +%0d, TAG_UNCORRECTABLE +%0d", offset,
+             values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[DATA_CORRECTED] - start_values[DATA_CORRECTED],
+             values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]);
+    if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+      fail($sformatf("pending way offset %0d: SCRUB_CORRECTED rose by %0d, expected 1 for the doubleword and none for the stale tag",
+                     offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+  endtask
+
+  // A corrected tag waits for a free tag-write cycle while a snoop lookup of its set reads the macros.
+  // The stream ends with a snoop that releases a line of another set, and the release holds the read off
+  // for two more cycles, so that its first tag-write cycle meets the lookup of the third snoop slot.
+  // The lookup is accepted slot snoop slots after the release, and counts the error only ahead of the rewrite.
+  task automatic rewrite_lookup_trial(int slot, output int lookup_rise);
+    int set = REWRITE_SET + slot;
+    int held;
+    int released;
+    longint snoops_earlier;
+    int start_values [COUNTERS];
+    int lookup_values [COUNTERS];
+    int values [COUNTERS];
+    longint start;
+    longint last;
+
+    allocate_injected(0, line_in_set(set), 32'h1 << (4 * slot + 1), held);
+    if (model.allocations[held].index != 8'({6'(set), 2'd0}))
+      fail($sformatf("rewrite slot %0d: allocation took entry %h, expected way 0 of set %0d", slot, model.allocations[held].index, set));
+    allocate(1, line_in_set(REWRITE_RELEASE_SET), released);
+    wait_quiet();
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+
+    // Hold the scrubber at the entry behind a snoop stream, and end the stream with a release
+    start = cycle;
+    snoop_stream = 1;
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    snoop_stream = 0;
+    snoop_queue.push_back(model.allocations[released].addr);
+    while (snoop_queue.size() > 0) @(tick);
+    last = last_snoop_accept;
+
+    // Snoop a missing line of the set, skipping slot acceptance slots
+    while (cycle < last + 4 * slot - 3) @(tick);
+    snoops_earlier = snoops_accepted;
+    snoop_queue.push_back(line_in_set(set));
+    while (snoops_accepted == snoops_earlier) @(tick);
+    wait_quiet();
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    model.tag_single[model.allocations[held].index] = 0;
+    #(COUNTER_AGE_NS);
+    read_counters(lookup_values);
+
+    // Look the set up again once the rewrite must have landed
+    snoop(line_in_set(set));
+    snoop(model.allocations[held].addr);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    lookup_rise = lookup_values[TAG_CORRECTED] - start_values[TAG_CORRECTED];
+    $display("scrub_ways: rewrite slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it", slot,
+             values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise, values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]);
+    if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
+      fail($sformatf("rewrite slot %0d: scrubber corrected the tag %0d times, expected once",
+                     slot, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+    if (lookup_rise > 1)
+      fail($sformatf("rewrite slot %0d: one lookup counted %0d tag corrections", slot, lookup_rise));
+    if (values[TAG_CORRECTED] != lookup_values[TAG_CORRECTED])
+      fail($sformatf("rewrite slot %0d: later snoops corrected the tag %0d times, so the rewrite was lost",
+                     slot, values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]));
+  endtask
+
   task automatic test_scrub_ways();
+    counters_baseline();
+    snoop_stream_line = line_in_set(RACE_STREAM_SET);
+    $display("scrub_ways: allocation pending at the read over a stale tag error, %0d offsets after a snoop stream", PENDING_WAY_OFFSETS);
+    for (int offset = 0; offset < PENDING_WAY_OFFSETS; offset++) pending_way_trial(offset);
+    check_counters("allocations pending at the read");
+
+    // Lookups ahead of the rewrite count the error and later ones do not, so the sweep must see both
+    counters_baseline();
+    counter_exact[TAG_CORRECTED] = 0;
+    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d snoop slots after a snoop stream", REWRITE_SLOTS);
+    begin
+      int lookup_rises [REWRITE_SLOTS];
+      for (int slot = 1; slot <= REWRITE_SLOTS; slot++) begin
+        rewrite_lookup_trial(slot, lookup_rises[slot - 1]);
+        model.expected_counts[SCRUB_CORRECTED]++;
+      end
+      if (lookup_rises[0] != 1 || lookup_rises[REWRITE_SLOTS - 1] != 0)
+        fail($sformatf("rewrite sweep: lookups counted %p, expected the first ahead of the rewrite and the last after it", lookup_rises));
+      for (int slot = 1; slot < REWRITE_SLOTS; slot++)
+        if (lookup_rises[slot] > lookup_rises[slot - 1])
+          fail($sformatf("rewrite sweep: the lookup of slot %0d counted the tag after slot %0d found it rewritten", slot + 1, slot));
+    end
+    check_counters("tag rewrites meeting lookups");
+
+    // Run the filling-way cases last, so that the way lost by the two-bit case cannot hold the scrubber in a stream trial
     counters_baseline();
     $display("scrub_ways: one-bit tag error in a filling way, the set's other way complete");
     filling_way_case(20, 32'h0000_0400, 0);
