@@ -20,9 +20,14 @@ module mirror_buffer_tb;
   localparam int TAG_RACE_OFFSETS = 5;
   localparam int PENDING_WAY_SET = 24;
   localparam int PENDING_WAY_OFFSETS = 12;
-  localparam int REWRITE_SET = 40;
-  localparam int REWRITE_SLOTS = 5;
-  localparam int REWRITE_RELEASE_SET = 60;
+  localparam int REWRITE_SET = 4;
+  localparam int REWRITE_OFFSETS = 16;
+  localparam int HELD_RESPONSE_CYCLES = 7;
+  localparam int LOST_RACE_SET = 61;
+  localparam int LOST_RACE_SLOTS = 4;
+  localparam int LOST_RACE_OFFSETS = 16;
+  localparam int LOST_WAY_SET = 60;
+  localparam int LOST_WAY_SCRUB_CYCLES = 800;
 
   // Clocks and resets
   logic clk = 0;
@@ -1601,44 +1606,56 @@ module mirror_buffer_tb;
                      offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
   endtask
 
-  // A corrected tag waits for a free tag-write cycle while a snoop lookup of its set reads the macros.
-  // The stream ends with a snoop that releases a line of another set, and the release holds the read off
-  // for two more cycles, so that its first tag-write cycle meets the lookup of the third snoop slot.
-  // The lookup is accepted slot snoop slots after the release, and counts the error only ahead of the rewrite.
-  task automatic rewrite_lookup_trial(int slot, output int lookup_rise);
-    int set = REWRITE_SET + slot;
-    int held;
-    int released;
-    longint snoops_earlier;
+  // Hold the stream's last response until offset cycles after it is due. The scrub read may start while
+  // snp_req_ready is held low, so the next snoop is accepted one cycle later per offset against the read.
+  task automatic hold_last_response(longint last, int offset);
+    while (cycle < last + 4) @(tick);
+    rsp_ready_mode = 2;
+    while (cycle < last + HELD_RESPONSE_CYCLES + offset) @(tick);
+  endtask
+
+  // Present one snoop as the held response leaves, and return its acceptance cycle
+  task automatic release_with_snoop(bit [31:0] addr, output longint accepted);
+    longint snoops_earlier = snoops_accepted;
+    snoop_queue.push_back(addr);
+    rsp_ready_mode = 0;
+    while (snoops_accepted == snoops_earlier) @(tick);
+    accepted = last_snoop_accept;
+  endtask
+
+  // A corrected tag of way 0 waits for a free tag-write cycle while a snoop of the line in way 1 reads the
+  // tag macros. Way 1 is allocated once the scrubber waits at way 0, so that every trial reads way 0.
+  task automatic rewrite_lookup_trial(int offset, output int lookup_rise, output int accept_offset);
+    int set = REWRITE_SET + offset;
+    int held, companion;
     int start_values [COUNTERS];
     int lookup_values [COUNTERS];
     int values [COUNTERS];
     longint start;
     longint last;
+    longint accepted;
 
-    allocate_injected(0, line_in_set(set), 32'h1 << (4 * slot + 1), held);
+    allocate_injected(0, line_in_set(set), 32'h1 << (offset + 2), held);
     if (model.allocations[held].index != 8'({6'(set), 2'd0}))
-      fail($sformatf("rewrite slot %0d: allocation took entry %h, expected way 0 of set %0d", slot, model.allocations[held].index, set));
-    allocate(1, line_in_set(REWRITE_RELEASE_SET), released);
-    wait_quiet();
+      fail($sformatf("rewrite offset %0d: allocation took entry %h, expected way 0 of set %0d", offset, model.allocations[held].index, set));
     #(COUNTER_AGE_NS);
     read_counters(start_values);
 
-    // Hold the scrubber at the entry behind a snoop stream, and end the stream with a release
+    // Park the scrubber at way 0 behind a snoop stream, then fill way 1
     start = cycle;
     snoop_stream = 1;
     ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    while (cycle < start + RACE_STREAM_CYCLES / 2) @(tick);
+    allocate(1, line_in_set(set), companion);
+    if (model.allocations[companion].index != 8'({6'(set), 2'd1}))
+      fail($sformatf("rewrite offset %0d: allocation took entry %h, expected way 1 of set %0d", offset, model.allocations[companion].index, set));
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
-    snoop_stream = 0;
-    snoop_queue.push_back(model.allocations[released].addr);
-    while (snoop_queue.size() > 0) @(tick);
-    last = last_snoop_accept;
+    stop_snoop_stream(last);
 
-    // Snoop a missing line of the set, skipping slot acceptance slots
-    while (cycle < last + 4 * slot - 3) @(tick);
-    snoops_earlier = snoops_accepted;
-    snoop_queue.push_back(line_in_set(set));
-    while (snoops_accepted == snoops_earlier) @(tick);
+    // Snoop way 1 as the rewrite comes
+    hold_last_response(last, offset);
+    release_with_snoop(model.allocations[companion].addr, accepted);
+    accept_offset = int'(accepted - last);
     wait_quiet();
     ring_write(REG_SCRUB_INTERVAL, 0);
     model.tag_single[model.allocations[held].index] = 0;
@@ -1651,16 +1668,99 @@ module mirror_buffer_tb;
     #(COUNTER_AGE_NS);
     read_counters(values);
     lookup_rise = lookup_values[TAG_CORRECTED] - start_values[TAG_CORRECTED];
-    $display("scrub_ways: rewrite slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it", slot,
-             values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise, values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]);
+    $display("scrub_ways: rewrite offset %0d, snoop accepted %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it",
+             offset, accept_offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise,
+             values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]);
     if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
-      fail($sformatf("rewrite slot %0d: scrubber corrected the tag %0d times, expected once",
-                     slot, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+      fail($sformatf("rewrite offset %0d: scrubber corrected the tag %0d times, expected once",
+                     offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
     if (lookup_rise > 1)
-      fail($sformatf("rewrite slot %0d: one lookup counted %0d tag corrections", slot, lookup_rise));
+      fail($sformatf("rewrite offset %0d: one lookup counted %0d tag corrections", offset, lookup_rise));
     if (values[TAG_CORRECTED] != lookup_values[TAG_CORRECTED])
-      fail($sformatf("rewrite slot %0d: later snoops corrected the tag %0d times, so the rewrite was lost",
-                     slot, values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]));
+      fail($sformatf("rewrite offset %0d: later snoops corrected the tag %0d times, so the rewrite was lost",
+                     offset, values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]));
+  endtask
+
+  // A snoop lookup and a scrub read of one set find the same two-bit tag error. The first trials take the
+  // snoop slots after the stream, the others hold the stream's last response as the rewrite sweep does.
+  // The block is reset ahead of every trial, because a lost way stays valid until then.
+  task automatic lost_race_trial(int offset);
+    int id;
+    int lost_rise;
+    int accept_offset;
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    longint start;
+    longint last;
+    longint accepted;
+
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    reset_clk_domain_start();
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    cycles(20);
+    counters_baseline();
+    allocate_injected(offset % PORTS, line_in_set(LOST_RACE_SET), 32'h3 << offset, id);
+    if (model.allocations[id].index != 8'({6'(LOST_RACE_SET), 2'd0}))
+      fail($sformatf("lost race offset %0d: allocation took entry %h, expected way 0", offset, model.allocations[id].index));
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+
+    // Park the scrubber at the way behind a snoop stream
+    start = cycle;
+    snoop_stream = 1;
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+
+    // Snoop a missing line of the set as the read comes
+    if (offset < LOST_RACE_SLOTS) begin
+      while (cycle < last + 4 * offset + 1) @(tick);
+    end else begin
+      hold_last_response(last, offset - LOST_RACE_SLOTS);
+    end
+    release_with_snoop(line_in_set(LOST_RACE_SET), accepted);
+    accept_offset = int'(accepted - last);
+    wait_quiet();
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    lost_rise = values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE];
+    $display("scrub_ways: lost race offset %0d, snoop accepted %0d cycles after the stream, TAG_UNCORRECTABLE +%0d",
+             offset, accept_offset, lost_rise);
+    if (lost_rise != 1)
+      fail($sformatf("lost race offset %0d: TAG_UNCORRECTABLE rose by %0d for one lost way, expected 1", offset, lost_rise));
+    check_counters($sformatf("lost race offset %0d", offset));
+  endtask
+
+  // A lost way stays valid and takes its owner's stores, but the scrubber passes over it. Way 1 of the set
+  // carries a one-bit error of its own, which shows that the walk went past the lost way.
+  task automatic lost_way_case(int set);
+    int lost, marker;
+    counters_baseline();
+    allocate_injected(0, line_in_set(set), 32'h0000_0030, lost);
+    allocate(1, line_in_set(set), marker);
+    if (model.allocations[lost].index != 8'({6'(set), 2'd0}) || model.allocations[marker].index != 8'({6'(set), 2'd1}))
+      fail($sformatf("lost way case: lines took entries %h and %h, expected ways 0 and 1 of set %0d",
+                     model.allocations[lost].index, model.allocations[marker].index, set));
+
+    // Lose way 0 at a snoop lookup
+    snoop(line_in_set(set));
+
+    // Store a one-bit and a two-bit error into the lost way, and a one-bit error into way 1
+    store_injected(0, lost, 1, 64'h1 << 9, 16'h0);
+    store_injected(0, lost, 2, 64'h3 << 20, 16'h0);
+    store_injected(1, marker, 3, 64'h1 << 40, 16'h0);
+    wait_quiet();
+
+    // Run the scrubber for several passes
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    cycles(LOST_WAY_SCRUB_CYCLES);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    model.single[model.allocations[marker].index][3] = 0;
+    model.expected_counts[SCRUB_CORRECTED]++;
+    snoop(model.allocations[marker].addr);
+    check_counters("lost way passed over");
   endtask
 
   task automatic test_scrub_ways();
@@ -1670,21 +1770,27 @@ module mirror_buffer_tb;
     for (int offset = 0; offset < PENDING_WAY_OFFSETS; offset++) pending_way_trial(offset);
     check_counters("allocations pending at the read");
 
-    // Lookups ahead of the rewrite count the error and later ones do not, so the sweep must see both
+    // Lookups ahead of the rewrite count the error and later ones do not, so the sweep must see both.
+    // Acceptance one cycle apart puts one lookup in the first free tag-write cycle after the read.
     counters_baseline();
     counter_exact[TAG_CORRECTED] = 0;
-    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d snoop slots after a snoop stream", REWRITE_SLOTS);
+    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d offsets of a held response", REWRITE_OFFSETS);
     begin
-      int lookup_rises [REWRITE_SLOTS];
-      for (int slot = 1; slot <= REWRITE_SLOTS; slot++) begin
-        rewrite_lookup_trial(slot, lookup_rises[slot - 1]);
+      int lookup_rises [REWRITE_OFFSETS];
+      int accept_offsets [REWRITE_OFFSETS];
+      for (int offset = 0; offset < REWRITE_OFFSETS; offset++) begin
+        rewrite_lookup_trial(offset, lookup_rises[offset], accept_offsets[offset]);
         model.expected_counts[SCRUB_CORRECTED]++;
       end
-      if (lookup_rises[0] != 1 || lookup_rises[REWRITE_SLOTS - 1] != 0)
+      if (lookup_rises[0] != 1 || lookup_rises[REWRITE_OFFSETS - 1] != 0)
         fail($sformatf("rewrite sweep: lookups counted %p, expected the first ahead of the rewrite and the last after it", lookup_rises));
-      for (int slot = 1; slot < REWRITE_SLOTS; slot++)
-        if (lookup_rises[slot] > lookup_rises[slot - 1])
-          fail($sformatf("rewrite sweep: the lookup of slot %0d counted the tag after slot %0d found it rewritten", slot + 1, slot));
+      for (int offset = 1; offset < REWRITE_OFFSETS; offset++) begin
+        if (lookup_rises[offset] > lookup_rises[offset - 1])
+          fail($sformatf("rewrite sweep: the lookup of offset %0d counted the tag after offset %0d found it rewritten", offset, offset - 1));
+        if (accept_offsets[offset] != accept_offsets[offset - 1] + 1)
+          fail($sformatf("rewrite sweep: snoops accepted %0d and %0d cycles after the stream, expected one cycle apart",
+                         accept_offsets[offset - 1], accept_offsets[offset]));
+      end
     end
     check_counters("tag rewrites meeting lookups");
 
@@ -1697,6 +1803,13 @@ module mirror_buffer_tb;
     $display("scrub_ways: two-bit tag error in a filling way, the set's other way complete");
     filling_way_case(21, 32'h0000_0402, 1);
     check_counters("filling way with a two-bit tag error");
+
+    // Every sweep trial starts from a reset, which also frees the lost way of the filling case
+    $display("scrub_ways: snoop lookup and scrub read finding one two-bit tag error, %0d offsets", LOST_RACE_OFFSETS);
+    for (int offset = 0; offset < LOST_RACE_OFFSETS; offset++) lost_race_trial(offset);
+
+    $display("scrub_ways: one-bit and two-bit data errors in a lost way");
+    lost_way_case(LOST_WAY_SET);
   endtask
 
   // Fill a set with one line per listed port, ways 0 to 3 in order
