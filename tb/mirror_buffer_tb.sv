@@ -1794,7 +1794,7 @@ module mirror_buffer_tb;
     end
     check_counters("tag rewrites meeting lookups");
 
-    // Run the filling-way cases last, so that the way lost by the two-bit case cannot hold the scrubber in a stream trial
+    // Run the filling-way cases after the stream trials, so that the way lost by the two-bit case cannot hold the scrubber in one
     counters_baseline();
     $display("scrub_ways: one-bit tag error in a filling way, the set's other way complete");
     filling_way_case(20, 32'h0000_0400, 0);
