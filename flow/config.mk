@@ -83,7 +83,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # A few gcells of overflow left after the congestion iterations are handed to the detailed router,
 # which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antennas are repaired on the global routes, since each repair round after detailed routing
-# reruns the detailed router's first passes over the whole block.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Antenna repair on the global routes is left out. Its second round stopped the stage with
+# GRT-0232 (congestion too high) in its own incremental route, after 20 minutes, because that
+# route does not take the residual overflow that the first global route leaves.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
