@@ -30,11 +30,17 @@ model-test:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
 
-# Every check on every revision
+# Build both revisions to GDS, then run every check and the own scan and four-state checks
 signoff:
 	for variant in $(VARIANTS); do \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || exit 1; \
+	  $(MAKE) --no-print-directory gds VARIANT=$$variant || exit 1; \
 	done
+	status=0; \
+	for variant in $(VARIANTS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || status=1; \
+	  $(MAKE) --no-print-directory scan-sim four-state VARIANT=$$variant STAGE=final || status=1; \
+	done; \
+	exit $$status
 
 # Place one revision and hold it to the floorplan and constraints. Detailed placement is included
 # because global placement leaves a few port buffers over the notch's edge until legalization.

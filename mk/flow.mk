@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route eco final
+.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route gds eco final
 
 synth:
 	$(ORFS) synth
@@ -56,6 +56,10 @@ cts: place
 # Global and detailed routing, antenna repair and fill
 route: cts
 	$(ORFS) route
+
+# Fill, final report, merged GDS and netlist of the routed block, with no ECO
+gds: route
+	$(ORFS) finish
 
 # Timing ECO on the extracted routed block, then the final report, merged GDS and netlist
 eco: route
