@@ -73,8 +73,8 @@ export SETUP_SLACK_MARGIN = 0.0
 # Decap cells are left out of the fill, because placed after detailed routing they can break the
 # kit's Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Detailed routing is time-boxed to six passes, and antennas are repaired on the global routes
-# only, because each pass took 15 to 25 minutes while thousands of violations were open.
+# Detailed routing is time-boxed to six passes, and the antenna rounds after it are left out,
+# because each pass took 15 to 25 minutes while thousands of violations were open.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER = Metal2
