@@ -643,8 +643,9 @@ buffer stays shorter than an allocation, so the last beat of an allocation is ac
 after beat 0 has its way. A CLEAN never reaches an L1 before the ALLOCATED response of its
 entry, and an L1 that no longer holds the named entry ignores it. A beat in the arbiter stage
 waits while its bank's group is full and holds no entry for its doubleword, and the arbiter
-grants nothing meanwhile. A weak scrub write that finds its group full is dropped, and a
-later pass corrects the doubleword. A pending tag is written in the first cycle in which
+grants nothing meanwhile. A weak scrub write is taken only while its group keeps a free
+entry for the next normal beat, so that scrubbing never stalls a store, and is otherwise
+dropped. A later pass then corrects the doubleword. A pending tag is written in the first cycle in which
 neither snoop cycle 1 nor a scrub read uses the tag macro. A corrected tag or a lost mark
 from the scrubber is dropped when an allocation chose the way after the scrub read, or when
 the way is releasing or pending at the write.
