@@ -1552,8 +1552,10 @@ module mirror_buffer_tb;
 
   // A scrub read of way 0 meets an allocation of way 1, whose row still holds the tag of a released line
   // with a one-bit error. Beat 0 follows the stream's last snoop by offset cycles, and one offset leaves the
-  // new tag pending at the read, when the macro returns the stale tag. A one-bit error in a doubleword of
-  // way 0 shows that the read fell inside the trial.
+  // new tag pending at the read, when the macro returns the stale tag. A one-bit error in the tag of way 0
+  // shows that the read fell inside the trial. The marker is a tag and not a doubleword because a weak
+  // data write-back may be dropped while the new line's beats hold its bank group, and a later read would
+  // then count the doubleword again, which no count could tell from a checked stale tag.
   task automatic pending_way_trial(int offset);
     int set = PENDING_WAY_SET + offset;
     int held, stale, fresh;
@@ -1562,10 +1564,8 @@ module mirror_buffer_tb;
     longint start;
     longint last;
 
-    // Leave a one-bit tag error in the row of way 1
-    allocate(0, line_in_set(set), held);
-    wait_quiet();
-    store_injected(0, held, offset % 4, 64'h1 << (offset + 11), 16'h0);
+    // Leave one-bit tag errors in way 0 and in the row of way 1
+    allocate_injected(0, line_in_set(set), 32'h1 << (2 * offset + 5), held);
     allocate_injected(1, line_in_set(set), 32'h1 << (offset + 3), stale);
     snoop(model.allocations[stale].addr);
     if (model.allocations[held].index != 8'({6'(set), 2'd0}) || model.allocations[stale].index != 8'({6'(set), 2'd1}))
@@ -1591,19 +1591,25 @@ module mirror_buffer_tb;
       fail($sformatf("pending way offset %0d: allocation took entry %h, expected %h",
                      offset, model.allocations[fresh].index, model.allocations[stale].index));
 
-    // Snoop both lines, and expect the doubleword as the only scrub count
-    model.single[model.allocations[held].index][offset % 4] = 0;
+    // Snoop both lines, and expect the tag of way 0 as the only scrub count
+    model.tag_single[model.allocations[held].index] = 0;
     model.expected_counts[SCRUB_CORRECTED]++;
     snoop(model.allocations[fresh].addr);
     snoop(model.allocations[held].addr);
     #(COUNTER_AGE_NS);
     read_counters(values);
-    $display("scrub_ways: pending way offset %0d, SCRUB_CORRECTED +%0d, DATA_CORRECTED +%0d, TAG_UNCORRECTABLE +%0d", offset,
-             values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[DATA_CORRECTED] - start_values[DATA_CORRECTED],
+    $display("scrub_ways: pending way offset %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, TAG_UNCORRECTABLE +%0d", offset,
+             values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], values[TAG_CORRECTED] - start_values[TAG_CORRECTED],
              values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]);
     if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
-      fail($sformatf("pending way offset %0d: SCRUB_CORRECTED rose by %0d, expected 1 for the doubleword and none for the stale tag",
+      fail($sformatf("pending way offset %0d: SCRUB_CORRECTED rose by %0d, expected 1 for the tag of way 0 and none for the stale tag",
                      offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED]));
+    if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
+      fail($sformatf("pending way offset %0d: snoops after the read counted %0d tag corrections, so the rewrite of way 0 was lost",
+                     offset, values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
+    if (values[TAG_UNCORRECTABLE] != start_values[TAG_UNCORRECTABLE])
+      fail($sformatf("pending way offset %0d: TAG_UNCORRECTABLE rose by %0d, so a way was marked lost",
+                     offset, values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]));
   endtask
 
   // Hold the stream's last response until offset cycles after it is due. The scrub read may start while
