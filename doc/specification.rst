@@ -573,9 +573,10 @@ held low in ``func`` by ``scan_mode``.
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis and the placement runs, each named by its
-record in runs/. The figures after placement are read at slow_1p08V_125C with ideal clocks
-and placement parasitics.
+The figures below come from the trial synthesis, CI's placement and the second routed pass
+of the frozen RTL, each named by its record in runs/. Placed figures are read at
+slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
+extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -585,35 +586,41 @@ and placement parasitics.
      - Measured
    * - Logic cells, flow synthesis (base, final)
      - 29,000
-     - 36,863 / 41,404 (Trial synthesis and combining-buffer depth)
+     - 40,406 / 43,974 (Second routed pass at f8fa89c)
    * - Flops (base, final)
      - 5,800
-     - 5,206 / 5,694 (same record)
+     - 5,349 / 5,839 (same record)
    * - ``COMBINE_DEPTH``
      - 16
-     - 8, the legal depth nearest the planned size
+     - 8, the legal depth nearest the planned size (Trial synthesis and combining-buffer
+       depth)
    * - Utilization over the L after placement (base, final)
      - 51% / 53%
-     - 49.8% / 53.0% (Routing of both revisions at 776b8b1)
-   * - Worst setup slack, placed and after one repair pass (base, final)
-     - within 5% of the period
-     - 0.000 / -0.083 ns (same record)
-   * - Global-route overflow of the placement (base, final)
-     - 0
-     - 7 / 784 (same record)
+     - 50.0% / 53.1% (CI floorplan check at e48ac3d)
+   * - Utilization over the L after routing (base, final)
+     - 51% / 55% at most
+     - 53.3% / 56.8% (Second routed pass at f8fa89c)
    * - Worst setup slack after the tree and its repair (base, final)
      - within the period
-     - -0.287 / -0.435 ns (same record)
-   * - Spread of clock arrival at the port registers of ``clk`` after the tree, flops only
-       (base, final)
+     - -0.034 / -0.371 ns (same record)
+   * - Global-route overflow after the tree (base, final)
+     - 0
+     - 75 / 595 (same record)
+   * - Routed setup slack at slow_1p08V_125C (base, final)
+     - 0 or more
+     - -2.706 / -3.419 ns (same record)
+   * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
-     - 0.279 / 0.311 ns (same record)
-   * - Static IR drop per rail
+     - 0.249 / 0.547 ns (same record)
+   * - Static IR drop, worst rail (base, final)
      - under 2 mV
-     - not measured
-   * - Power, ``test=workload`` activity
+     - 1.02 / 1.14 mV (same record)
+   * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - not measured
+     - 75.4 / 83.5 mW (same record)
+
+The power is nearly four times the early estimate, because clocks take 28.8 mW of the base's
+75.4 mW and the flops 23.6 mW. The grid was sized for 40 mW and still drops less than 0.1%.
 
 Protocol model checking
 -----------------------

@@ -252,3 +252,39 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 20,259
      - -
      - Routing of both revisions at 776b8b1
+   * - 776b8b1, both
+     - whole sign-off
+     - -5.305 / -4.529
+     - -1829 / -3125
+     - -0.211 / -0.377
+     - 510 / 1,429
+     - 4,367 / 4,819 (deck)
+     - 866,070 / 961,430
+     - Whole sign-off of both revisions at 776b8b1
+   * - 86131f0, base
+     - global route of the 776b8b1 tree, trials
+     - -2.679 before repair
+     - -478
+     - -
+     - 457 (arm cut)
+     - -
+     - -
+     - Global routing with a heavier cut in the logic arms
+   * - f8fa89c, base
+     - detailed route, six passes, whole sign-off
+     - -2.706 (sign-off)
+     - -1402
+     - -0.245
+     - 75
+     - 1,440 router, 207 deck
+     - 886,948 (53.3%)
+     - Second routed pass at f8fa89c
+   * - f8fa89c, final
+     - detailed route, six passes, whole sign-off
+     - -3.419 (sign-off)
+     - -2358
+     - -0.034
+     - 595
+     - 2,687 router, 325 deck
+     - 983,053 (56.8%)
+     - Second routed pass at f8fa89c

@@ -10,68 +10,73 @@ a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEAN
 
 ![Routed base revision with its open routing violations](runs/routed_base.png)
 
-The picture shows the base revision of commit 776b8b1 after a time-boxed detailed route of
-three passes, as the flow draws it: the L outline with the notch for the bus controller at the
-north-east, the tag macros at the north of the west arm, the four bank rows at the south-east,
-and the TopMetal1 supply straps. White crosses mark the 18,841 routing violations still open.
+The picture shows the base revision of commit f8fa89c after six passes of detailed routing,
+as the flow draws it: the L outline with the notch for the bus controller at the
+north-east, the tag macros at the north of the west arm, the four bank rows at the
+south-east, and the TopMetal1 supply straps. White crosses mark the 1,464 routing
+violations still open, most of them in the spine beside the top bank row.
 ``runs/placement_base.png`` shows the same revision placed, with its cell groups.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. The runs are recorded in runs/ (the
-table in runs/runs.rst and one record per run).
+The RTL is frozen at commit f8fa89c. Each figure names the commit and the run that gave it;
+the routed and sign-off figures come from the second routed pass of that RTL (runs record
+Second routed pass at f8fa89c, flow settings of commit 4d86473). The runs are recorded in
+runs/ (the table in runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Setup at slow_1p08V_125C, placed, after one repair pass | WNS at least -0.36 ns | 0.000 ns | -0.083 ns | `make place-timing`, commit 776b8b1 (Routing of both revisions at 776b8b1) |
-| Setup, placed, before repair | none | -1.565 ns | -1.554 ns | same run |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 996 | 996 | `make ci` bench step, commit 776b8b1 |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 996 | 996 | whole sign-off, f8fa89c |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same run |
 | Uncontended snoop latency | at most 8 cycles | 7 | 7 | same run |
-| Utilization over the L after placement | about 51% (base), at most 55% (final) | 49.8% | 53.0% | `make check-floorplan`, commit 776b8b1 |
-| Global-route overflow of the placement | 0 | 7 | 784 | `make global-route`, commit 776b8b1 |
-| Logic cells, flow synthesis | planned 29,000, ceiling 58,000 | 36,863 | 41,404 | Trial synthesis and combining-buffer depth (commit a715ad3) |
-| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | `make ci` bench step, commit 776b8b1 |
-| Mutants caught, all modules | at least 85% of 30 | 93% (28 of 30) | 90% (27 of 30) | same run |
-| Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | 95% (19 of 20) | same run |
-| Setup after the tree and its repair | sign-off | -0.287 ns, hold met (250 buffers) | -0.435 ns, hold met (94 buffers) | `make cts`, commit 776b8b1 (Routing of both revisions at 776b8b1) |
-| Detailed-routing violations after three passes | 0 | 18,841 (missed) | 20,259 (missed) | same record |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -5.305 ns, 1,969 endpoints (missed) | -4.529 ns, 2,286 endpoints (missed) | `signoff run`, commit 776b8b1 databases (same record) |
-| Routed hold, sign-off | WNS at least 0 | -0.211 ns at fast, 142 endpoints (missed) | -0.377 ns at slow, 36 endpoints, and -0.240 ns at fast (missed) | same run |
-| Whole sign-off | SIGNOFF PASS | no verdict: 19 checks passed, structure, antenna, electrical, slack, routing and lvs failed, 7 unfinished | no verdict: 18 passed, antenna, electrical, slack and clocks failed, 10 unfinished | same run |
+| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | CI at e48ac3d |
+| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same run |
+| Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same run |
+| Logic cells, flow synthesis | planned 29,000, ceiling 58,000 | 40,406 | 43,974 | whole sign-off, f8fa89c |
+| Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.0% | 53.1% | CI floorplan check at e48ac3d |
+| Utilization over the L after routing | same | 53.3% (missed) | 56.8% (missed) | whole sign-off, f8fa89c |
+| Setup after the tree and its repair, placement parasitics | none | -0.034 ns | -0.371 ns | `make gds`, f8fa89c |
+| Global-route overflow after the tree | 0 | 75 | 595 | same run |
+| Routed setup at slow_1p08V_125C | WNS at least 0 | -2.706 ns, 1,902 endpoints (missed) | -3.419 ns, 2,362 endpoints (missed) | whole sign-off, f8fa89c |
+| Routed hold, worst corner | WNS at least 0 | -0.245 ns, 8 endpoints (missed) | -0.034 ns at fast, 8 endpoints (missed) | same run |
+| Slew and capacitance | Liberty and SDC limits | 61 and 18 pins over (missed) | 163 and 44 pins over (missed) | same run |
+| Router violations, kit DRC deck, LVS shorts | 0 | 1,440, 207, 45 (missed) | 2,687, 325, 41 (missed) | same run |
+| Antenna nets | 0 | 357 (missed, not repaired) | 410 (missed, not repaired) | same run |
+| Static IR drop per rail | at most 3% | 0.085% (1.02 mV) | 0.095% (1.14 mV) | same run |
+| Power, `test=workload` at typ_1p20V_25C | none | 75.4 mW | 83.5 mW | same run |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,349 flops | pass, 5,839 flops | `make scan-sim STAGE=final`, f8fa89c |
+| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, f8fa89c |
+| Whole sign-off | SIGNOFF PASS | FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks, electrical failed | FAIL: 22 passed; the same seven failed | same run |
 
 ## Status
 
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
-complete RTL of both revisions at full size, the self-checking testbench (eleven runs, passing
-on both revisions), coverage and mutants in CI, the constraints by mode, and the flow through
-placement on the L floorplan, with its floorplan check and early sign-off in CI. Both
-revisions' placed timing is within 5% of the period after one repair pass. The flow continues
-through the clock trees, global and detailed routing, a timing ECO on the extracted routed
-block, fill and GDS (`make final`), and writes the hand-off views (`make handoff`).
+complete RTL of both revisions at full size, frozen at f8fa89c, the self-checking testbench
+(eleven runs, passing on both revisions), coverage and mutants in CI, the constraints by
+mode, the flow from synthesis to GDS (`make gds`) with its floorplan check and early
+sign-off in CI, a routed database, a GDS and a whole sign-off run of both revisions, the
+scan shift simulation and the four-state check on the final netlists.
 
-Open:
+Open, each listed with its figure in signoff/pending:
 
-- Routing. Both revisions have a routed database and a GDS from a first, time-boxed pass
-  (three detailed-routing passes, no antenna repair, no timing repair after the tree), with
-  18,841 and 20,259 open routing violations, about 380 antenna violations each and routed
-  setup far from closure (runs record Routing of both revisions at 776b8b1). The timing
-  ECO stage that ``make final`` runs has not yet run on a routed database of this design.
-- The whole sign-off runs of that pass, and every miss that they list (see the record).
-- The scan shift simulation and the four-state check on the final netlist (both pass on the
-  placed netlist of 776b8b1).
-- The global router leaves a residual overflow, mostly over the bank rows of the final
-  revision, where no vertical track exists. The detailed router is left to resolve it.
-- The survivors of the mutant check at 776b8b1, each of which needs a better test: an inverted
-  clear-toggle register in the ring bridge whose effect shows only in the cycle after a reset,
-  when the clear is masked (both revisions), the pending-tag condition of the scrubber's tag
-  check (both), a tag-store write that ignores a snoop lookup in its cycle (base), the order in
-  which blocked ports are visited for a clean request, which the Interface document leaves free
-  (final), a snoop that blocks the drain for a miss as well as a hit, which the specification
-  allows (both), and the response code of an idle update port, which the specification leaves
-  free (base).
-- RTL freeze has not been declared.
+- Routing. Six passes of detailed routing leave 1,440 (base) and 2,687 (final) violations,
+  most in the spine beside the top bank row, where bank 3's read data climb to the decoder
+  strip. These are the drc and lvs misses too.
+- Timing. Routed setup misses by 2.7 ns (base) and 3.4 ns (final) on the snoop's cycle-3
+  tag compare and the tag rewrite data, which run from the tag channel to logic placed far
+  from it, and a few hold, slew, capacitance and clock-slew misses remain. No repair ran
+  after detailed routing: the timing ECO stage (`make final`, `flow/eco.tcl`) has not run
+  on a routed database of this design.
+- Antennas were not repaired in this pass.
+- Utilization after routing is over the target on both revisions.
+- On base, the repair at global route removed the input buffers of ten `scan_in` ports.
+- The mutant survivors (listed in the runs records): an inverted clear-toggle register in the
+  ring bridge whose effect shows only in the cycle after a reset (both revisions), a snoop
+  that blocks the drain for a miss as well as a hit, which the specification allows (both),
+  the response code of an idle update port, which the Interface document leaves free (base),
+  and the order in which blocked ports are visited for a clean request, which the Interface
+  document leaves free (final).
 
 The design is not signed off.
 
@@ -90,10 +95,11 @@ needs Debian's `rumur`.
     make place VARIANT=base        # synthesis, floorplan and placement
     make place-timing VARIANT=base # slow-corner slack before and after a repair pass
     make global-route VARIANT=base # congestion by region
-    make final VARIANT=base        # tree, routing, timing ECO, fill and GDS
+    make gds VARIANT=base          # tree, routing, fill and GDS
+    make final VARIANT=base        # the same with the timing ECO stage, not yet run on this design
     make handoff VARIANT=base      # LEF, Liberty, netlists, SPEF and SDC of the routed block
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
-    make signoff                   # every check on both revisions
+    make signoff                   # both revisions to GDS, every check, scan and four-state
 
 `build/` holds every result and can be a link to a cache folder. The documents are in doc/:
 the specification, the interface, the integration notes, the model-checking notes and the
