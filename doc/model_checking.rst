@@ -119,7 +119,7 @@ Results
 -------
 
 Both models pass with every rule in place. The figures are from ``make model`` on four
-threads.
+threads at commit 292eff7.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +131,11 @@ threads.
    * - ``messages``
      - 19,969,064
      - 133,388,536
-     - 257 s
+     - 225 s
    * - ``pipeline``
-     - 9,489,894
-     - 42,720,720
-     - 266 s
+     - 9,104,790
+     - 40,986,712
+     - 233 s
 
 Every cleared rule gives a counterexample. The message traces are found within 100,000
 states and the pipeline traces within 2.2 million, except the one without
