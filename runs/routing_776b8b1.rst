@@ -158,6 +158,6 @@ What is open
 Sign-off
 --------
 
-A first whole sign-off run of each revision was stopped unfinished when the working session
+A first whole sign-off run of each revision was stopped unfinished when the time set for it
 ended. Both were then run again to their verdicts, and the runs record Whole sign-off of both
 revisions at 776b8b1 holds those lines and the misses with their figures.
