@@ -86,14 +86,18 @@ set bank_height 118.78
 set data_x [expr {$core_x1 - $data_width}]
 set check_x [expr {$data_x - $spine - $check_width}]
 
-# Bank rows from the south edge: pins up, channel A, pins down, gap, pins up, channel B, pins down
-set channel 100.0
+# Bank rows from the south edge: pins up, channel A, pins down, gap, pins up, channel B, pins up.
+# Row 3 faces the decoder strip, so that its read data reach the strip without a climb through the
+# spine, where the reads of the three lower banks already pass. Channel B then serves row 2 alone
+# and is narrower, and the strip gains the difference.
+set channel_a 100.0
+set channel_b 70.0
 set gap 10.0
 set row_y [list $core_y0]
-lappend row_y [expr {[lindex $row_y 0] + $bank_height + $channel}]
+lappend row_y [expr {[lindex $row_y 0] + $bank_height + $channel_a}]
 lappend row_y [expr {[lindex $row_y 1] + $bank_height + $gap}]
-lappend row_y [expr {[lindex $row_y 2] + $bank_height + $channel}]
-set row_facing {up down up down}
+lappend row_y [expr {[lindex $row_y 2] + $bank_height + $channel_b}]
+set row_facing {up down up up}
 
 for {set bank 0} {$bank < 4} {incr bank} {
   set y [format %.3f [lindex $row_y $bank]]
@@ -136,6 +140,20 @@ foreach screen $screens {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
   puts "macros: soft blockage [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
+}
+
+# Keep the spine beside the bank rows for the read data and their repeaters. Logic placed there
+# took Metal2 and Metal4 pin access from the transit, and most of the detailed router's violations
+# were in the spine beside the top row. The parts beside the channels stay open for the logic that
+# joins each channel to the spine.
+set spine_x0 [expr {$check_x + $check_width}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set y0 [lindex $row_y $bank]
+  set y1 [expr {$y0 + $bank_height}]
+  set blockage [odb::dbBlockage_create $block [expr {round($spine_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($data_x * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts "macros: spine kept for transit beside row $bank, [format {%.2f %.2f %.2f %.2f} $spine_x0 $y0 $data_x $y1]"
 }
 
 # Keep cells a few sites off every macro edge for pin access
