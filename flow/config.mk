@@ -64,6 +64,9 @@ export FLOW_SCAN_FREE = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The tree builder took sg13g2_buf_16 for all 1,727 buffers of base (70,000 um2, 45 um2 each). A
+# tree buffer drives at most eight sinks or buffers here, which sg13g2_buf_8 does at half the area.
+export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
