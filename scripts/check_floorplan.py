@@ -256,7 +256,7 @@ def check_design(design, variant, checker, config):
         box = inst["box"]
         return abs(high - box[3]) < 1.0 if direction == "up" else abs(low - box[1]) < 1.0
 
-    facing = ["up", "down", "up", "down"]
+    facing = ["up", "down", "up", "up"]
     for bank in range(4):
         c, b = check[bank], data[bank]
         checker.check(f"bank {bank} in the south arm, one row, pins {facing[bank]}",
@@ -270,8 +270,8 @@ def check_design(design, variant, checker, config):
     channel_a = data[1]["box"][1] - data[0]["box"][3]
     gap = data[2]["box"][1] - data[1]["box"][3]
     channel_b = data[3]["box"][1] - data[2]["box"][3]
-    checker.check("channel A 100 um, gap 10 um, channel B 100 um",
-                  abs(channel_a - 100) < 1 and abs(gap - 10) < 1 and abs(channel_b - 100) < 1,
+    checker.check("channel A 100 um, gap 10 um, channel B 70 um",
+                  abs(channel_a - 100) < 1 and abs(gap - 10) < 1 and abs(channel_b - 70) < 1,
                   f"{channel_a:.2f}, {gap:.2f}, {channel_b:.2f}")
     checker.check("bank rows start at the south core edge", abs(data[0]["box"][1] - core[1]) < 1.0)
     top, bottom = tags
