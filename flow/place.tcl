@@ -1,5 +1,8 @@
 # Placement wrap-up
 
+# Put repair buffers on the supplies, ahead of the port buffers' mark, which global_connect skips
+global_connect
+
 # Keep the port buffers out of later buffer removal and resizing. The repair at global route
 # otherwise removed the input buffers of ten scan_in ports, and sign-off wants a buffer at every
 # port that switches.
@@ -18,6 +21,3 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "place: $kept port buffers kept from removal"
-
-# Put repair buffers on the supplies before the stage is checked
-global_connect
