@@ -33,6 +33,21 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export LOAD_ADDITIONAL_FILES = 0
+ifeq ($(VARIANT),final)
+# The final revision takes the outline, rows, tracks, pins, macros, blockages and grid from the
+# base's floorplan DEF, which make writes after the base's floorplan stage, and none of the
+# scripts that drew them runs again. Its hooks add the supply nets before the DEF is read, the
+# macros' locked status and the scan flops after it, and the supply connections in place of
+# the grid. The stock tracks and row cutting are replaced by the empty script.
+export FLOORPLAN_DEF = $(PROJECT_ROOT)/build/flow/base/results/ihp-sg13g2/mirror_buffer/base/floorplan.def
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frozen_supplies.tcl
+export MAKE_TRACKS = $(FLOW_HOME)/scripts/noop.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frozen_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+else
 # The box is 1920 um with a 960 um notch, sized from the cell area after the tree and repair. The
 # placed base comes to 758,000 um2 of cells and the final revision to 858,000, with 586,000 um2 of
 # macros in both. The tree and timing repair add about 4% to the cells, which gives 1,374,000 and
@@ -42,12 +57,11 @@ export REMOVE_ABC_BUFFERS = 1
 export DIE_AREA = 0 0 1920 1920
 export CORE_AREA = 10.08 11.34 1909.92 1908.9
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
-export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
-export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+endif
 
 # Placement
 export PLACE_DENSITY = 0.50

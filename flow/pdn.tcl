@@ -1,14 +1,6 @@
 # Power grid
 
-# Connect cell and SRAM supplies, with the array supply on VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] supplies.tcl]
 
 # Cell rails and TopMetal1 straps, which are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

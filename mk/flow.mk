@@ -9,14 +9,30 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place place-gp check-floorplan global-route place-timing cts route gds eco final
+.PHONY: synth floorplan base-floorplan place place-gp check-floorplan global-route place-timing cts route gds eco final
 
 synth:
 	$(ORFS) synth
 
-floorplan: synth
+floorplan: synth $(if $(filter final,$(VARIANT)),base-floorplan)
 	$(ORFS) floorplan
 	$(MAKE) -f mk/flow.mk $(FLOW_RESULTS)/2_floorplan.checked VARIANT=$(VARIANT)
+	$(if $(filter base,$(VARIANT)),$(MAKE) -f mk/flow.mk $(FLOW_RESULTS)/floorplan.def VARIANT=base)
+
+# The final revision starts from the base's floorplan DEF. Build the base's floorplan first, and
+# floorplan the final revision again when the DEF is newer, because the flow does not track it.
+BASE_FLOORPLAN_DEF = $(CURDIR)/build/flow/base/results/ihp-sg13g2/mirror_buffer/base/floorplan.def
+base-floorplan:
+	$(MAKE) --no-print-directory floorplan VARIANT=base FLOW_WORK=build/flow/base FLOW_CORES=$(FLOW_CORES)
+	if [ -e $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_RESULTS)/2_1_floorplan.odb -ot $(BASE_FLOORPLAN_DEF) ]; then \
+	  echo "floorplan: the base's floorplan is newer, so the final revision is floorplanned again"; \
+	  rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; \
+	fi
+
+# Write the base's floorplan without its netlist
+$(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
+	FLOW_ODB=$< FLOW_DEF=$@ openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/floorplan_def.tcl
+	test -s $@
 
 place-gp: floorplan
 	$(ORFS) 3_3_place_gp
@@ -68,3 +84,4 @@ eco: route
 
 final: eco
 	$(ORFS) do-6_final.sdc do-6_report do-gds
+

@@ -11,12 +11,25 @@ step() {
   echo "ci: $1 ($(($(date +%s) - started)) s)"
 }
 
-# Place both revisions in the background
-for variant in base final; do
-  step "placing $variant"
-  make --no-print-directory ci-place VARIANT=$variant FLOW_CORES=4 >build/ci/place-$variant.log 2>&1 &
-  eval "place_$variant=$!"
-done
+# Place both revisions in the background. The final revision starts from the base's floorplan, so
+# its synthesis runs beside the base's synthesis and floorplan, and both placements follow.
+place_both() {
+  make --no-print-directory synth VARIANT=final FLOW_CORES=4 >build/ci/place-final.log 2>&1 &
+  synth_final=$!
+  make --no-print-directory floorplan VARIANT=base FLOW_CORES=4 >build/ci/place-base.log 2>&1
+  floorplan_base=$?
+  wait $synth_final || return 1
+  [ $floorplan_base -eq 0 ] || return 1
+  make --no-print-directory ci-place VARIANT=base FLOW_CORES=4 >>build/ci/place-base.log 2>&1 &
+  place_base=$!
+  make --no-print-directory ci-place VARIANT=final FLOW_CORES=4 >>build/ci/place-final.log 2>&1
+  place_final=$?
+  wait $place_base || return 1
+  return $place_final
+}
+step "placing base and final"
+place_both &
+place=$!
 
 # Check the reference model
 step "reference model"
@@ -32,8 +45,8 @@ for variant in base final; do
 done
 
 # Wait for placement, then check floorplan, scan targets and constraints
+wait $place || failed="$failed place"
 for variant in base final; do
-  eval "wait \$place_$variant" || failed="$failed place-$variant"
   step "$variant placed"
   tail -n 3 build/ci/place-$variant.log
 done
