@@ -30,7 +30,8 @@ model-test:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
 
-# Build both revisions to GDS, then run every check and the own scan and four-state checks
+# Build both revisions to GDS, then run every check, the own scan and four-state checks, and the
+# comparison of the final revision's macros and grid with the base's
 signoff:
 	for variant in $(VARIANTS); do \
 	  $(MAKE) --no-print-directory gds VARIANT=$$variant || exit 1; \
@@ -40,6 +41,7 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || status=1; \
 	  $(MAKE) --no-print-directory scan-sim four-state VARIANT=$$variant STAGE=final || status=1; \
 	done; \
+	$(MAKE) --no-print-directory compare-frame FRAME_STAGE=6_final || status=1; \
 	exit $$status
 
 # Place one revision and hold it to the floorplan and constraints. Detailed placement is included
@@ -52,6 +54,7 @@ ci-check:
 	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(call PLACED_DB,$(VARIANT)) \
 	  $(if $(filter final,$(VARIANT)),--base-odb $(call PLACED_DB,base))
 	$(MAKE) --no-print-directory early VARIANT=$(VARIANT) PLACED_ODB=$(call PLACED_DB,$(VARIANT))
+	$(if $(filter final,$(VARIANT)),$(MAKE) --no-print-directory compare-frame FRAME_STAGE=3_place)
 
 # Landing checks
 ci:

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = FLOW_ODB=$< FLOW_LEGAL=$(if $(filter 3_place,$*),1,0) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SCAN_FREE=1 \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan base-floorplan place place-gp check-floorplan global-route place-timing cts route gds eco final
+.PHONY: synth floorplan base-floorplan compare-frame compare-frame-selftest place place-gp check-floorplan global-route place-timing cts route gds eco final
 
 synth:
 	$(ORFS) synth
@@ -85,3 +85,26 @@ eco: route
 final: eco
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
+# Compare the final revision's macros and supply straps with the base's at one stage
+FRAME_STAGE ?= 3_place
+FRAME_BASE = $(abspath build/flow/base)/results/ihp-sg13g2/mirror_buffer/base/$(FRAME_STAGE).odb
+FRAME_ODB = $(abspath build/flow/final)/results/ihp-sg13g2/mirror_buffer/final/$(FRAME_STAGE).odb
+FRAME_LOG = $(dir $(FRAME_ODB))compare_frame_$(FRAME_STAGE).log
+FRAME_RUN = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/compare_frame.tcl
+compare-frame:
+	FRAME_BASE=$(FRAME_BASE) FRAME_ODB=$(FRAME_ODB) $(FRAME_RUN) 2>&1 | tee $(FRAME_LOG)
+	grep -q "^compare_frame: passed" $(FRAME_LOG)
+
+# Expect the comparison to reject a copy of the final database with its first macro moved by one
+# site and one TopMetal1 strap removed
+FRAME_DAMAGED = $(dir $(FRAME_ODB))damaged_$(FRAME_STAGE).odb
+compare-frame-selftest:
+	rm -f $(FRAME_DAMAGED)
+	FRAME_ODB=$(FRAME_ODB) FRAME_DAMAGED=$(FRAME_DAMAGED) \
+	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/damage_frame.tcl 2>&1 | grep "^damage_frame:"
+	test -s $(FRAME_DAMAGED)
+	FRAME_BASE=$(FRAME_BASE) FRAME_ODB=$(FRAME_DAMAGED) $(FRAME_RUN) >$(FRAME_LOG).damaged 2>&1; \
+	  status=$$?; cat $(FRAME_LOG).damaged; test $$status -eq 1
+	grep -q "^compare_frame: missing from the design: macro " $(FRAME_LOG).damaged
+	grep -q "^compare_frame: missing from the design: shape VDD TopMetal1 " $(FRAME_LOG).damaged
+	@echo "compare_frame: selftest passed, the damaged copy was rejected"

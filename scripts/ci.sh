@@ -44,16 +44,16 @@ for variant in base final; do
   grep -E "^(PASS|FAIL|N/A) |SIGNOFF" build/ci/bench-$variant.log
 done
 
-# Wait for placement, then check floorplan, scan targets and constraints
+# Wait for placement, then check floorplan, scan targets, constraints and the final's frame
 wait $place || failed="$failed place"
 for variant in base final; do
   step "$variant placed"
   tail -n 3 build/ci/place-$variant.log
 done
 for variant in base final; do
-  step "floorplan and early sign-off on $variant"
+  step "floorplan, early sign-off and frame on $variant"
   make --no-print-directory ci-check VARIANT=$variant >build/ci/check-$variant.log 2>&1 || failed="$failed check-$variant"
-  grep -E "check_floorplan: |^(PASS|FAIL|N/A) |SIGNOFF" build/ci/check-$variant.log
+  grep -E "check_floorplan: |compare_frame: |^(PASS|FAIL|N/A) |SIGNOFF" build/ci/check-$variant.log
 done
 
 step "done"
