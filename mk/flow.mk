@@ -24,7 +24,7 @@ floorplan: synth $(if $(filter final,$(VARIANT)),base-floorplan)
 BASE_FLOORPLAN_DEF = $(CURDIR)/build/flow/base/results/ihp-sg13g2/mirror_buffer/base/floorplan.def
 base-floorplan:
 	$(MAKE) --no-print-directory floorplan VARIANT=base FLOW_WORK=build/flow/base FLOW_CORES=$(FLOW_CORES)
-	if [ -e $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_RESULTS)/2_1_floorplan.odb -ot $(BASE_FLOORPLAN_DEF) ]; then \
+	@if [ -e $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_RESULTS)/2_1_floorplan.odb -ot $(BASE_FLOORPLAN_DEF) ]; then \
 	  echo "floorplan: the base's floorplan is newer, so the final revision is floorplanned again"; \
 	  rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; \
 	fi
