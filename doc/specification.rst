@@ -61,7 +61,8 @@ die with the north-east 960 x 960 um quarter cut out, the core inset by 10.08 um
 revisions. The locked limits of the sign-off configuration were written before the freeze
 and do not hold the outline. Its figures stand in the flow settings (``DIE_AREA`` and
 ``CORE_AREA``), and the floorplan check in CI holds its shape, the notch's keep-outs, the pin
-sides and the macro placement.
+sides and the macro placement. The final revision starts from the base's floorplan database, as
+given under Floorplan of the final revision.
 
 Clocks and modes
 ----------------
@@ -555,6 +556,44 @@ Integration notes. The grid is sized for 40 mW at 1.20 V (33 mA), about twice th
 estimate. A rail segment of 75.6 um between two feeds, under the densest logic, then drops
 well under 1 mV, and the via stacks add about 0.5 mV, against the 36 mV allowed. The
 measured figure replaces this estimate.
+
+Floorplan of the final revision
+-------------------------------
+
+The final revision is not floorplanned on its own. After the base revision's floorplan stage,
+make writes the base's floorplan database without its netlist as a floorplan DEF
+(``floorplan.def`` beside the base's ``2_floorplan.odb``). The final revision's floorplan
+stage reads its own netlist and then this DEF with ``read_def -floorplan_initialize``. The DEF
+gives it the die and core, the rows, the tracks, every pin shape with its placement status,
+the ten macros, the placement blockages, the notch's routing obstructions and the grid with
+its vias. The pin, outline, macro, track and grid scripts therefore run for the base revision
+only.
+
+Three things do not come with the DEF, and the final revision's own floorplan hooks add them.
+The reader skips the pins and special wiring of nets that the netlist lacks, so ``VDD`` and
+``VSS`` and their ports are created before the DEF is read. The DEF cannot tell a locked macro
+from a fixed one, so each macro then takes its placement status from the base database. The
+supply connections of the final netlist are made in place of the grid stage. The same hook
+stops the build if a macro, row, track grid, blockage, obstruction, pin shape or supply shape
+read from the DEF differs from the base database in number or place, and then replaces the
+flops by scan flops as in the base revision.
+
+``make floorplan VARIANT=final``, and every later target of the final revision, first runs
+``make floorplan VARIANT=base``, which does nothing when the base's floorplan is up to date.
+When the base's floorplan DEF is newer than the final revision's first floorplan database,
+that database is removed, so that the final revision is floorplanned again with every stage
+after it. CI synthesizes the final revision while the base revision is synthesized and
+floorplanned, and then places both revisions side by side.
+
+Three checks hold the final revision to the base's floorplan:
+
+* the floorplan check in CI compares the die, core, pins, macro placement and grid of the two
+  placed databases,
+* ``make compare-frame`` compares every macro's master, location and orientation, and every
+  supply shape and via on Metal5 and TopMetal1 with its net, on the placed databases in CI
+  and on the final databases in ``make signoff``,
+* the sign-off check ``frozen`` holds the final revision's routed pins, their order and its
+  outline to the base's routed database.
 
 Clock tree and scan
 -------------------

@@ -93,6 +93,8 @@ needs Debian's `rumur`.
     make bench VARIANT=final       # lock, design and bench checks of one revision
     make model                     # Murphi models, outside CI
     make place VARIANT=base        # synthesis, floorplan and placement
+    make place VARIANT=final       # the same, starting from the base's floorplan
+    make compare-frame             # macros and supply straps of the placed final revision against the base's
     make place-timing VARIANT=base # slow-corner slack before and after a repair pass
     make global-route VARIANT=base # congestion by region
     make gds VARIANT=base          # tree, routing, fill and GDS
