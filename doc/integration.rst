@@ -37,12 +37,6 @@ keeping the following rules, and its snoop path never waits for an update.
        sends the four beats of an allocation in order with no other beat of its port
        between them.
 
-C3 guarantees progress in the final revision. When a core's allocation waits on a full set
-and the block asks that same core to clean a line of the set, a store to that line may be
-stuck behind the allocation in the port. Under C3 the core writes the line back without that
-store, the writeback releases the way, and the allocation proceeds. The store is then
-performed again after the line has been fetched anew.
-
 C4 keeps a line in at most one way. Without it a new owner could allocate the line before
 the old owner's snoop reaches the block, and the snoop would match two ways with no means to
 tell which to release.
@@ -51,8 +45,97 @@ The block detects a broken contract where it can and answers with all four poiso
 cancelled allocation or a dropped store, each counted in ``PROTOCOL_ERRORS``. These answers
 keep the block consistent. They do not repair the line.
 
-In the final revision a core must answer CLEAN by writing the named line back over the bus.
-The handshake awaits the core team's approval, and the base revision never sends CLEAN.
+In the final revision a core must also answer CLEAN, as given in the next section.
+
+Clean requests (final revision)
+-------------------------------
+
+In the final revision the block asks a core to write a line back when an allocation waits on
+a full set. The base revision never does. The handshake below awaits the core team's approval.
+
+The request
+~~~~~~~~~~~
+
+A clean request is a response on the owner's update port with ``upd<i>_rsp_code`` set to
+CLEAN (2) and the entry index of the line on ``upd<i>_rsp_index``. Like every response it is
+valid for one cycle, and the core always accepts it.
+
+The block sends CLEAN when beat 0 of an allocation finds its set full, no way of the set is
+releasing, and no clean request is outstanding for the set. It names the oldest way of the
+set by the set's pseudo-LRU age, passing over lost ways as the Interface document gives under
+Clean requests, and it goes to that way's owner. The owner can be the core whose allocation
+waits. No CLEAN is sent when all four ways are lost.
+
+The request stays outstanding until its way is released or marked lost, so at most one is
+outstanding for a set. If an allocation still waits then, the next CLEAN is chosen by the
+same rule. The block does not repeat a request.
+
+A CLEAN never reaches an L1 before the ALLOCATED response of its entry. Apart from that it is
+not ordered against the ALLOCATED and CANCELLED responses of its port, and when it meets one
+of them in the same cycle it leaves one cycle later.
+
+What the L1 must do
+~~~~~~~~~~~~~~~~~~~
+
+The L1 of the named core writes the named line back over the bus. The bus presents that
+writeback on the snoop channel, and the snoop releases the way. The rules of the ordering
+contract apply to this writeback as to any other:
+
+* As for a snoop answer under C1, the L1 writes the line back only after its port has accepted
+  every update to the line that the core issued, and it issues no update to the line
+  afterwards.
+* Under C3 a store to the line that waits in the port, for example behind the core's own
+  stalled allocation, counts as not performed. The L1 writes the line back without it and
+  performs the store again once it has fetched the line anew.
+* Under C4 the bus gives the line to an L1 again only after the snoop response of the
+  writeback has transferred.
+
+An L1 that no longer holds the named entry ignores the request. A writeback or snoop of the
+line is then already on the way, and the request ends when that snoop releases the way.
+
+Progress
+~~~~~~~~
+
+The waiting allocation takes the first way of its set that is released, which need not be
+the cleaned one, and the other ports are served meanwhile. The allocation is guaranteed to
+proceed as long as the cores and the bus keep the contract:
+
+* C3 lets a core write back a line whose store is stuck behind its own stalled allocation.
+  Without it that set deadlocks (design review finding S1).
+* C2 keeps the bus completing writebacks of other lines while it waits for an L1 to answer a
+  snoop, so the writeback reaches the snoop channel.
+* C4 keeps the line in one way, so the writeback releases the named way and no other.
+
+The message model checks this progress with every clause in place and finds the deadlock
+when C3 is left out (Model checking document, What the checks found). No time bound is
+given, and the allocation waits for as long as the L1 and the bus take.
+
+``rst_n`` clears every clean request together with the ages.
+
+Differences between the revisions
+---------------------------------
+
+Both revisions have the same ports, pins, pin positions, supply pins and timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final
+   * - ``upd<i>_rsp_code``
+     - ALLOCATED (0) or CANCELLED (1), so bit 1 is always 0
+     - CLEAN (2) as well
+   * - ``upd<i>_rsp_valid``
+     - one response for every allocation
+     - one response for every allocation and one for every clean request
+   * - Order of responses on a port
+     - the order of the allocations
+     - ALLOCATED and CANCELLED in the order of the allocations, CLEAN not ordered against
+       them
+   * - ``ID`` register, read over the ring
+     - 0x4D42_0001
+     - 0x4D42_0002
 
 Pins
 ----
