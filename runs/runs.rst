@@ -288,3 +288,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,687 router, 325 deck
      - 983,053 (56.8%)
      - Second routed pass at f8fa89c
+   * - 0a24df7, both
+     - placement, final from the base's floorplan DEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 50.0% / 52.8%
+     - Final revision from the base's floorplan
