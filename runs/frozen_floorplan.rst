@@ -25,6 +25,10 @@ The final revision's floorplan stage printed::
    frozen: 10 macros, 670 rows, 15 blockages, 867 pin shapes and 51469 supply shapes as in .../base/2_floorplan.odb
    floorplan: 5839 flops replaced by scan flops
 
+The same hook, sourced in a scratch session on a copy of the DEF with the soft blockage at
+the west mouth of channel A removed, stopped with
+``[ERROR FLW-0032] frozen: 14 blockages read from the DEF, the base has 15``.
+
 A dump of both ``2_floorplan.odb`` files, outside the project's scripts, listed the die and
 core, 670 rows, 7 track grids, 15 blockages, 7 obstructions, 867 pin shapes with their status,
 the 10 macros with their status, 8,272 special wires, 43,197 special vias, 14 generated vias
