@@ -142,20 +142,6 @@ foreach screen $screens {
   puts "macros: soft blockage [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
 }
 
-# Keep the spine beside the bank rows for the read data and their repeaters. Logic placed there
-# took Metal2 and Metal4 pin access from the transit, and most of the detailed router's violations
-# were in the spine beside the top row. The parts beside the channels stay open for the logic that
-# joins each channel to the spine.
-set spine_x0 [expr {$check_x + $check_width}]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set y0 [lindex $row_y $bank]
-  set y1 [expr {$y0 + $bank_height}]
-  set blockage [odb::dbBlockage_create $block [expr {round($spine_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($data_x * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
-  puts "macros: spine kept for transit beside row $bank, [format {%.2f %.2f %.2f %.2f} $spine_x0 $y0 $data_x $y1]"
-}
-
 # Keep cells a few sites off every macro edge for pin access
 set halo [expr {round(2.4 * $dbu)}]
 foreach name [concat $tags $data_banks $check_banks] {
