@@ -21,6 +21,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
+# Wire model
+# With the platform's model the placed base read 1.0 ns and its global routes 0.5 ns more slack
+# than the routed block on its failing endpoints, so every stage that loads the design reads values
+# fitted to this block's extraction instead (runs record Wire model at f8fa89c).
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/wire_rc.tcl
+
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
