@@ -288,3 +288,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,687 router, 325 deck
      - 983,053 (56.8%)
      - Second routed pass at f8fa89c
+   * - f8fa89c, base
+     - timing sessions on the saved placed, global-route and routed databases
+     - -2.064 (nominal extraction), -0.130 placed, -1.001 placed with the fitted model
+     - -712.5
+     - -
+     - -
+     - -
+     - -
+     - Wire model at f8fa89c
