@@ -297,3 +297,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 50.0% / 52.8%
      - Final revision from the base's floorplan
+   * - f8fa89c, base
+     - timing sessions on the saved placed, global-route and routed databases
+     - -2.064 (nominal extraction), -0.130 placed, -1.001 placed with the fitted model
+     - -712.5
+     - -
+     - -
+     - -
+     - -
+     - Wire model at f8fa89c
