@@ -73,7 +73,7 @@ endif
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/capture_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/ties.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
