@@ -467,17 +467,22 @@ notch.
      - 358.90 to 477.68
    * - channel B
      -
-     - 477.68 to 577.68
+     - 477.68 to 547.68
    * - row 3 (C3, B3)
-     - R0, pins down
-     - 577.68 to 696.46
+     - MX, pins up
+     - 547.68 to 666.46
    * - decoder strip
      -
-     - 696.46 to 960
+     - 666.46 to 960
 
 The C column spans x = 648.64 to 885.44, the spine 885.44 to 1125.44 and the B column
-1125.44 to 1909.92. Banks 0 and 1 face their pin edges across channel A, and banks 2 and 3
-across channel B. The 75 capture flops of each bank (64 data bits, 8 check bits and the three
+1125.44 to 1909.92. Banks 0 and 1 face their pin edges across channel A, bank 2 faces
+channel B, and bank 3 faces the decoder strip. Bank 3 faced channel B in the first two routed
+passes, and its read data then climbed the spine beside row 3 to the strip together with the
+reads of the three lower banks. That tile of the spine held most of the detailed router's
+violations (runs record Second routed pass at f8fa89c). Turned toward the strip, bank 3's
+data reach the decoders without passing the spine, and channel B, which serves one row
+alone, is 70 um tall. The 75 capture flops of each bank (64 data bits, 8 check bits and the three
 poison copies) are placed in the rows next to its pins before global placement, in pin order,
 and are legalized with the rest. Soft blockages keep logic out of the 40 um mouths of the
 channels at the west end of the C column, so that their tracks serve the write data that
@@ -486,7 +491,10 @@ stay open for the capture flops, the write-data buffers and the tie cells of the
 pins. The spine is open to logic, and the bank decoders are placed there, on the way from the
 channels to the strip. Every tie cell is moved beside the pin that it drives before detailed
 placement, because the placer spreads these one-pin cells freely and a tie of an SRAM test
-pin then reaches its pin across a bank row.
+pin then reaches its pin across a bank row. Before that, tie cells whose pins lie within one
+30 um square share one tie, up to eight pins each. The flow gives every tied pin its own tie
+(the reset pins of flops that have no reset, and the SRAMs' test pins), which was over 5,000
+cells on base.
 
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
 Every wire between a channel and the decoder strip, or between the two channels, must
@@ -494,7 +502,10 @@ therefore pass the spine or run west of the C column. The plan's 160 um spine ha
 on each of Metal2 and Metal4, about 516 after the global router's adjustments, against 536
 nets between the channels and the strip and 139 between the two channels in the placed
 design. The spine is therefore 240 um wide. The rows still fit the south arm, and the strip
-above row 3 is 264 um tall.
+above row 3 is 294 um tall. The spine beside the rows was also tried as a transit area with
+logic kept out by soft blockages. The bank unscramble of snoop cycle 6, which needs the data of
+all four banks, was then placed west of the stack, and the snoop's data path read -5.9 ns after
+the tree, so the spine stays open to logic (runs record Third floorplan trial).
 
 The two tag macros face each other across an 80 um channel at the north end of the west arm,
 T0 (R0, pins down) above T1 (MX, pins up), from x = 92.8 to 877.3. The tag channel opens east
@@ -602,6 +613,12 @@ There is one tree for ``clk`` and one for ``ring_clk``, each rooted at its pin o
 edge, with clusters of at most 8 sinks, the kit's fanout limit. ``clock_gate`` (on
 sg13g2_slgcp_1, test enable from ``scan_en``) gates the buffer entries, the capture
 registers, the response register and the counters.
+
+Every tree buffer is sg13g2_buf_8. A tree buffer drives at most eight sinks or buffers, and the
+builder's own choice, sg13g2_buf_16 throughout, took 70,000 um2 on base for the same tree.
+The buffers that the flow puts at the ports after global placement are marked do-not-touch,
+so that no later repair removes or resizes them. The repair at global route had removed the
+input buffers of ten ``scan_in`` ports.
 
 Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on ``clk``,
 about 830 flops each, and chain 7 on ``ring_clk``, about 400 flops. Chain *k* runs from
