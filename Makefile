@@ -30,10 +30,10 @@ model-test:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
 
-# Build both revisions to GDS, then run every check and the own scan and four-state checks
+# Build both revisions to GDS and their hand-off views, then run every check and the own scan and four-state checks
 signoff:
 	for variant in $(VARIANTS); do \
-	  $(MAKE) --no-print-directory gds VARIANT=$$variant || exit 1; \
+	  $(MAKE) --no-print-directory gds handoff VARIANT=$$variant || exit 1; \
 	done
 	status=0; \
 	for variant in $(VARIANTS); do \
