@@ -79,3 +79,20 @@ reason = "single-bit toggles and levels, each through a sync_cell in the receivi
 scheme = "qualified"
 from = ["u_ring_bridge.held_settings", "u_ring_bridge.snapshot_counts"]
 reason = "held stable from before the request toggle until the acknowledge returns, and loaded on the synchronized toggle"
+
+# Hand-off views of the routed block, copied into views/ by make views
+[[rebuilt]]
+committed = "views/$variant/*.lef"
+built = "build/handoff/$variant/*.lef"
+
+[[rebuilt]]
+committed = "views/$variant/*.pins"
+built = "build/handoff/$variant/*.pins"
+
+[[rebuilt]]
+committed = "views/$variant/*.lib"
+built = "build/handoff/$variant/*.lib"
+
+[[rebuilt]]
+committed = "views/$variant/*.sdc"
+built = "build/handoff/$variant/*.sdc"

@@ -1,0 +1,17 @@
+# Hand-off views
+
+The files in `base/` and `final/` are generated. `make views` builds the hand-off of both
+revisions into `build/handoff/` (`make handoff` for each) and copies these files from there.
+Do not edit them. Sign-off holds every file here to the one just built (check `rebuilt`), so
+run `make views` and commit the result whenever a routed database changes.
+
+| File | View |
+| --- | --- |
+| `mirror_buffer.lef` | abstract |
+| `mirror_buffer.pins` | pin order |
+| `mirror_buffer_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | timing models in `func` |
+| `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
+
+The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
+Integration notes describe every view. The files here were written by `make views` with the
+scripts of commit 7dfbe7e from the databases of the second routed pass at f8fa89c.
