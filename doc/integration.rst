@@ -57,46 +57,114 @@ The handshake awaits the core team's approval, and the base revision never sends
 Pins
 ----
 
+Every signal pin is a 0.24 um wide shape that reaches 1.2 um into the block from its edge.
+Both revisions use the same pins at the same positions. Bus bits follow one another from
+bit 0 upward in the order of the table. The pin order file of the hand-off
+gives each pin's edge, order, layer and shape.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Order
-   * - West
-     - ``upd0_*`` at the north end, then ``upd1_*``, ``upd2_*`` and ``upd3_*`` toward the
-       south, each port in its own 425 um section
-   * - Notch west edge, north part
-     - ``snp_req_valid``, ``snp_req_ready``, ``snp_req_addr[31:0]``
-   * - Notch south edge
-     - ``snp_rsp_valid``, ``snp_rsp_ready``, ``snp_rsp_hit``, ``snp_rsp_data[255:0]``,
-       ``snp_rsp_poison[3:0]``
-   * - South, west part
-     - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - Pins, in order
+     - Count
+     - Layer
+     - Span (um)
+     - Pitch
+   * - West (x = 0), north to south
+     - ``upd0_*``, ``upd1_*``, ``upd2_*``, ``upd3_*``, each port in its own 425 um
+       section as ``req_valid``, ``req_ready``, ``req_alloc``, ``req_dw``, ``req_addr``,
+       ``req_index``, ``req_data``, ``rsp_valid``, ``rsp_code``, ``rsp_index``
+     - 480
+     - Metal3
+     - y = 1900.6 to 1500.5, 1426.4 to 1026.4, 951.8 to 551.8 and 477.7 to 77.6
+     - 3.36 um
+   * - Notch west edge (x = 960), north to south
+     - ``snp_req_valid``, ``snp_req_ready``, ``snp_req_addr``
+     - 34
+     - Metal3
+     - y = 1847.7 to 1764.3
+     - 2.52 um
+   * - Notch south edge (y = 960), west to east
+     - ``snp_rsp_valid``, ``snp_rsp_ready``, ``snp_rsp_hit``, ``snp_rsp_poison``,
+       ``snp_rsp_data``
+     - 263
+     - Metal4
+     - x = 990.1 to 1744.9
+     - 2.88 um
+   * - South (y = 0), west to east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``rst_n``, ``clk``
+     - 40
+     - Metal4
+     - x = 416.5 to 604.0
+     - 4.8 um
    * - North, east
      - none
+     -
+     -
+     -
+     -
 
-The pin order file in the hand-off gives every pin's exact position. Both revisions use the
-same pins and positions. Place the drivers of the update ports so that the 3.65 ns outside
-budget holds with an sg13g2_buf_4 driver and a 20 fF load, and the snoop channel's so that
-2.55 ns holds with a 10 fF load.
+Every port is registered at the block's edge. The budgets below are the time left outside
+the block, counted from the clock at the block's registers. Each input is budgeted for an
+sg13g2_buf_4 driver and each output for the load given. The minimum outside delay of every
+input and output is 0 ns, so any outside path that is not negative meets hold.
 
-Power
------
+.. list-table:: Outside budgets by mode
+   :header-rows: 1
 
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide,
-each net at a 75.6 um pitch, with every ``VDD`` strap 24 um east of a ``VSS`` strap. TopMetal2
-belongs to the chip and the block draws no shape on it.
+   * - Pins
+     - Clock
+     - ``func``
+     - ``shift``
+     - Load
+   * - ``upd*_req_*`` in, ``upd*_req_ready`` and ``upd*_rsp_*`` out
+     - ``clk``
+     - 3.65 ns of 7.299 ns
+     - 10 ns of 40 ns
+     - 20 fF
+   * - ``snp_*``, in and out
+     - ``clk``
+     - 2.55 ns of 7.299 ns
+     - 10 ns of 40 ns
+     - 10 fF
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 20 ns of 50 ns
+     - 10 ns of 40 ns
+     - 10 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 2.0 ns (inputs only)
+     - 10 ns of 40 ns
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 2.0 ns (inputs only)
+     - 10 ns of 40 ns
+     - 10 fF
+   * - ``scan_en``
+     - both
+     - held at 0
+     - 10 ns of 40 ns
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous, 7.299 ns inside
+     - asynchronous, 40 ns inside
+     -
+   * - ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+     -
 
-The static IR-drop figure of the block rests on one assumption about the chip: TopMetal2
-straps of each net every 100 um in both directions, so that every block TopMetal1 pin is fed
-where a TopMetal2 strap of its net crosses it, at least every 100 um along its length. If
-the chip's straps are sparser, the block's drop must be analysed again with the real feed
-points. The feed points of the sign-off configuration take the ``VDD`` TopMetal2 straps at
-y = 50 + 100k um and the ``VSS`` straps at y = 100k um in block coordinates, and are written
-by ``scripts/feed_points.py`` (``make feed-points``).
-
-The block's own limit is 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
-the package add to this drop, so the chip must keep its share within the rest of its budget.
+The budgets count from the clock at the registers, not at the ``clk`` pin. Your tree must
+therefore reach the block's ``clk`` pin earlier than the port registers of the cores and of
+the bus controller by the block's insertion delay (see Clocks). The SDC views give the same
+budgets as plain delays from the clock pins, with the insertion delay already added.
 
 Clocks
 ------
@@ -118,13 +186,49 @@ Clocks
      - asynchronous to ``clk``
 
 You may run the two clocks at any phase relation. In scan shift the tester drives both pins,
-and ``scan_mode`` is held at 1.
+and ``scan_mode`` is held at 1. The block is timed with a setup uncertainty of 0.22 ns and a
+hold uncertainty of 0.05 ns on both clocks in both modes, which must cover the jitter of your
+clock sources.
+
+Each clock pin drives its own tree inside the block. The table gives the insertion delay from
+the pin to the registers and macros, as the Liberty models give it for an ideal edge at the
+pin, and the load that the pin presents. ``clk`` presents a large load, so drive it from a
+strong clock buffer placed close to the pin.
+
+.. list-table:: Clock pins (make views, scripts of 7dfbe7e, second routed pass at f8fa89c)
+   :header-rows: 1
+
+   * - Pin and revision
+     - Insertion at slow_1p08V_125C
+     - Insertion at fast_1p32V_m40C
+     - Pin capacitance at slow_1p08V_125C
+   * - ``clk``, base
+     - 1.86 to 2.55 ns
+     - 0.90 to 1.32 ns
+     - 245 fF
+   * - ``clk``, final
+     - 2.07 to 2.94 ns
+     - 0.98 to 1.62 ns
+     - 358 fF
+   * - ``ring_clk``, base
+     - 0.48 to 0.61 ns
+     - 0.22 to 0.29 ns
+     - 38 fF
+   * - ``ring_clk``, final
+     - 0.58 to 0.60 ns
+     - 0.26 to 0.28 ns
+     - 34 fF
+
+The port budgets count from a register near the mean of each tree: for ``clk`` 2.19 ns
+(base) and 2.45 ns (final) late at slow_1p08V_125C, 0.97 ns and 1.07 ns early at
+fast_1p32V_m40C. The headers of the SDC views name that register and give its arrival.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its
-own domain. Each must be held low for at least 200 ns. The other domain sees a reset through
+own domain, so you may release it at any point of the clock. Each must be held low for at
+least 200 ns. The other domain sees a reset through
 a two-flop synchronizer on ``ring_clk``, which needs up to two 50 ns periods, and one more
 period captures the change. 200 ns covers that with one period to spare. At 137 MHz it is
 27 ``clk`` cycles, more than the core domain's synchronizer, the eight-cycle snoop pipeline
@@ -151,30 +255,202 @@ cores and the bus must be reset with the block or treat such transfers as lost. 
 requests that meet in the Interface document gives the outcome of each reset, alone and
 together.
 
+The path from each reset pin to its synchronizer is bounded to 7.299 ns. With ``scan_mode``
+high the synchronizers are bypassed and both reset pins drive the flops directly. In test
+mode you must therefore hold both resets high during shift and capture, and change them only
+while both clocks are stopped.
+
+``scan_mode`` must be 0 in functional operation. It is not timed, so change it only while
+both clocks are stopped, and drive it from a static test-mode signal. ``scan_en`` must also
+be 0 in functional operation.
+
+Scan chains
+-----------
+
+Every flop is a scan flop, on eight chains stitched by placement. Chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain. The lengths are those of the scan stitch report of the second routed pass at f8fa89c
+(``make gds``), and ``make scan-sim STAGE=final`` shifted every chain of both final netlists
+of that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops, base
+     - Flops, final
+   * - 0 to 5
+     - ``clk``
+     - 697 each
+     - 767 each
+   * - 6
+     - ``clk``
+     - 692
+     - 762
+   * - 7
+     - ``ring_clk``
+     - 475
+     - 475
+   * - all
+     -
+     - 5,349
+     - 5,839
+
+To test the block, hold ``scan_mode`` at 1 and both resets high, and drive both clock pins at
+25 MHz. ``scan_en`` at 1 shifts every chain by one bit on each rising edge of its clock, and
+at 0 the next rising edge captures. ``scan_en`` also enables the clock gates, so that gated registers shift.
+The longest chain loads in 28 us (base) or 31 us (final). ``scan_out`` is held low while
+``scan_mode`` is 0.
+
+Register ring
+-------------
+
+The block is node 5 of the byte-wide register ring on ``ring_clk``. Connect ``ring_in_*``
+to the previous node and ``ring_out_*`` to the next. Every byte leaves one ``ring_clk`` cycle
+after it arrives, so the block adds one cycle to the ring's loop. The frame format and the
+register map are given in the Register ring section of the Interface document.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide,
+each net at a 75.6 um pitch, with every ``VDD`` strap 24 um east of a ``VSS`` strap. There
+are 25 straps of each net. West of x = 960 um they run the full height of the block, and east
+of it they end below the notch. TopMetal2 belongs to the chip and the block draws no shape
+on it.
+
+The static IR-drop figure of the block rests on one assumption about the chip: TopMetal2
+straps of each net every 100 um in both directions, so that every block TopMetal1 pin is fed
+where a TopMetal2 strap of its net crosses it, at least every 100 um along its length. If
+the chip's straps are sparser, the block's drop must be analysed again with the real feed
+points. The feed points of the sign-off configuration take the ``VDD`` TopMetal2 straps at
+y = 50 + 100k um and the ``VSS`` straps at y = 100k um in block coordinates, and are written
+by ``scripts/feed_points.py`` (``make feed-points``).
+
+The block's own limit is 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
+the package add to this drop, so the chip must keep its share within the rest of its budget.
+
+.. list-table:: Measured at typ_1p20V_25C (whole sign-off of the second routed pass at f8fa89c)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Power, ``test=workload`` activity
+     - 75.4 mW
+     - 83.5 mW
+   * - Supply current
+     - 63 mA
+     - 70 mA
+   * - Static IR drop, worst rail
+     - 1.02 mV (0.085%)
+     - 1.14 mV (0.095%)
+
+Clocks take 28.8 mW of the base revision's power. The grid was sized for 40 mW and still
+drops less than 0.1% at the measured power.
+
+Notch
+-----
+
+The notch is the north-east quarter of the 1920 x 1920 um box, x = 960 to 1920 um and
+y = 960 to 1920 um, and it is reserved for the bus controller. The block draws no shape in
+it: its own floorplan has a hard placement blockage and routing obstructions on every layer
+there, and its rows and straps end at the notch's edges. The snoop pins face the bus
+controller across the notch's west and south edges.
+
+Note that the block's standard cells reach the notch's west edge (x = 960 um) and end 3.66 um
+below its south edge, and that its pins sit on both edges. Give these edges the same halo for
+your own cells that you give any hard macro's edge. The abstract covers only the L with
+obstructions, so your router can use every layer inside the notch and keeps its spacing to
+the block's shapes by itself.
+
+Choosing a revision
+-------------------
+
+Both revisions have the same top module, ports, outline, pins, macro placement and power
+grid, so their abstracts and pin order files are equal. They differ in behaviour and timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Behaviour
+     - Use it when
+   * - ``base`` (``ID`` 0x4D42_0001)
+     - stalls an allocation to a full set until a way is released, never sends CLEAN, so
+       bit 1 of every ``upd*_rsp_code`` stays 0
+     - the cores do not answer CLEAN
+   * - ``final`` (``ID`` 0x4D42_0002)
+     - adds set-pressure cleaning: asks the owner of the oldest way of a full set to clean it
+     - the cores answer CLEAN by writing the named line back
+
+Take the GDS, netlists, Liberty and SDC of one revision together, because the trees and the
+port timing differ. Neither revision is signed off yet: routing violations remain, and
+routed setup misses by 2.7 ns (base) and 3.4 ns (final) at slow_1p08V_125C (runs record
+Second routed pass at f8fa89c). The current views serve floorplanning and early chip timing
+only.
+
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``final``) writes the following views of a revision from its
-final database into the flow's results folder, under ``handoff/``. The Liberty models are of
-``func``, each corner written in an OpenROAD session of its own. One extraction, with the
-platform's rules and the kit's via resistances, is written for each corner.
+``make handoff VARIANT=base`` (or ``final``) writes the views of a revision from its routed
+database and GDS (``HANDOFF_ODB`` and ``HANDOFF_GDS``, by default the flow's ``6_final.odb``
+and the ``6_final.gds`` beside it) into ``build/handoff/VARIANT/``. ``make views`` does this for both revisions and copies the
+abstract, the pin order, the Liberty models and the SDC into ``views/base/`` and
+``views/final/``, where they are committed. Sign-off checks that the committed views equal
+the ones just built, so run ``make views`` whenever a routed database changes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block
+     - ``mirror_buffer.gds``
+     - the flow's merged layout, with the SRAM layouts read from the installed kit
    * - LEF
-     - the L outline, pins, TopMetal1 supply pins and the obstructions of Metal1 to Metal5
-   * - Liberty
-     - timing model of the block at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-   * - Netlist
-     - Verilog gate-level netlist with scan
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for ``func`` and ``shift``
+     - ``mirror_buffer.lef``
+     - 1920 x 1920 um with the L on the overlap layer, the pins, the TopMetal1 supply pins,
+       and obstructions over the L on Metal1 to Metal5 and TopMetal1, kept clear of each pin
+       by the layer's minimum spacing
    * - Pin order
-     - every pin's edge and position, as given by the LEF
+     - ``mirror_buffer.pins``
+     - every pin with its edge, order along the edge, layer and shape
+   * - Liberty
+     - ``mirror_buffer_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - timing model of ``func`` at each corner, with ``VDD`` and ``VSS`` as supply pins
+   * - Netlists
+     - ``mirror_buffer.v``, ``mirror_buffer.pg.v``
+     - routed gate-level netlist with scan, without and with supply pins, filler cells left
+       out
+   * - SPEF
+     - ``mirror_buffer.CORNER.spef``
+     - extracted parasitics of the routed block for each corner
+   * - SDC
+     - ``mirror_buffer.func.sdc``, ``mirror_buffer.shift.sdc``
+     - constraints of each mode in plain SDC, with every value resolved
+
+Each Liberty model is written in an OpenROAD session of its own, with only its corner
+loaded, because a session with several corners gives the fast model the slow corner's
+clock-to-output times. The models are written from the ``func`` constraints without their
+``set_driving_cell``, so that every arc starts at the block's pin and your driver is timed
+once, by your own tools. Setup, hold and insertion delays are single values for an ideal
+edge at the pin, and the output tables follow the load only.
+
+The SDC views hold the block's own constraints with every budget turned into a delay from
+the clock pin: the late arrival at slow_1p08V_125C is added to each ``-max`` input delay and
+taken from each ``-max`` output delay, and the early arrival at fast_1p32V_m40C likewise for
+``-min``. ``make handoff`` times each mode again with its SDC view and holds every port's
+setup slack at slow_1p08V_125C and hold slack at fast_1p32V_m40C to that of the source
+constraints within 1 ps. At the typical corner the budgets are off by the difference in
+insertion delay.
+
+Note the following limits of the views:
+
+- The kit's platform rules for extraction hold a single model, so the three SPEF files hold
+  the same nominal extraction, with the kit's via resistances.
+- The LEF pins carry no antenna areas, so your router's antenna check does not see the gates
+  that each pin drives inside the block.
+- The GDS is the flow's merged layout, linked from the flow's results and not copied.

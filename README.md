@@ -97,10 +97,12 @@ needs Debian's `rumur`.
     make global-route VARIANT=base # congestion by region
     make gds VARIANT=base          # tree, routing, fill and GDS
     make final VARIANT=base        # the same with the timing ECO stage, not yet run on this design
-    make handoff VARIANT=base      # LEF, Liberty, netlists, SPEF and SDC of the routed block
+    make handoff VARIANT=base      # GDS, LEF, pin order, Liberty, netlists, SPEF and SDC of the routed block
+    make views                     # hand-off of both revisions, small views copied into views/
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
     make signoff                   # both revisions to GDS, every check, scan and four-state
 
-`build/` holds every result and can be a link to a cache folder. The documents are in doc/:
-the specification, the interface, the integration notes, the model-checking notes and the
-design review.
+`build/` holds every result and can be a link to a cache folder. `views/` holds the committed
+hand-off views of both revisions, which sign-off holds to the ones just built. The documents
+are in doc/: the specification, the interface, the integration notes, the model-checking notes
+and the design review.
