@@ -331,7 +331,7 @@ if {"sdc" in $outputs} {
   foreach {pattern what} {
     {-reference_pin} "a reference pin"
     {(?n)^\s*source\s} "a source command"
-    {at_mean_arrival|mean_clock_arrival} "a helper procedure"
+    {at_mean_arrival|mean_clock_arrival} "a procedure of the sign-off tool"
     {\$} "a \$ sign, a variable or a generated instance name"
     {set_driving_cell} "a driving cell"
   } {

@@ -7,7 +7,7 @@ set to the work folder of that pass::
 
    make views FLOW_CORES=3
 
-The run took 13 minutes for both revisions on a shared machine. It wrote the views under
+The run took 13 minutes for both revisions on a machine busy with other runs. It wrote the views under
 ``build/handoff/`` and copied the abstract, pin order, Liberty and SDC into ``views/``. Sign-off
 then compared them with the views just built::
 
