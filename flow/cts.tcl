@@ -1,5 +1,8 @@
 # Timing repair on the built tree
 
+# Move the leaf buffers next to their registers
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_leaves.tcl]
+
 # Read the constraints again, since the port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
