@@ -288,3 +288,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,687 router, 325 deck
      - 983,053 (56.8%)
      - Second routed pass at f8fa89c
+   * - f8fa89c, both
+     - tree databases, copies with the leaf buffers moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock slew, snoop response gate and synthesized cells at f8fa89c
