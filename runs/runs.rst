@@ -306,3 +306,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Wire model at f8fa89c
+   * - f8fa89c, both
+     - tree databases, copies with the leaf buffers moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock slew, snoop response gate and synthesized cells at f8fa89c
