@@ -106,9 +106,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 # The flow repairs slew, capacitance and timing on the global routes. Each repair ends with an
 # incremental global route, which flow/global_route.tcl limits to three congestion iterations.
 export SKIP_INCREMENTAL_REPAIR = 0
-# A few gcells of overflow left after the congestion iterations are handed to the detailed router,
-# which has the spare tracks of the neighbouring gcells. The stage log keeps the figure.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Bank 2's read data reach the strip only round through the spine, and with ten congestion
+# iterations the router left 233 of them straight over row 3. With 30 it ended with no overflow
+# after 13 (runs record Third floorplan trial). A few gcells left over would be handed to the
+# detailed router, which has the spare tracks of the neighbouring gcells.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Antenna repair on the global routes is left out. Its second round stopped the stage with
 # GRT-0232 (congestion too high) in its own incremental route, after 20 minutes, because that
 # route does not take the residual overflow that the first global route leaves.
