@@ -125,3 +125,6 @@ No trial was routed in detail, so the router's violations in the spine, the ques
 bank 3's turn was meant to answer, are still open. The final revision was not taken to global
 route in these trials. Global route of trials C and D with 30 iterations was run only as the
 congestion check, without the repairs that the flow's stage runs.
+For trial C at 30 iterations, the region summary that ``flow/congestion.tcl`` reads from the
+congestion report counted 198 gcells outside the named regions, while the router's own table
+ended at 0; the difference was not looked into.
