@@ -315,3 +315,39 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Clock slew, snoop response gate and synthesized cells at f8fa89c
+   * - af30d95, base (trial A)
+     - tree, stopped in repair
+     - -2.596
+     - -313.5
+     - -
+     - -
+     - -
+     - -
+     - Third floorplan trial
+   * - 9d5bf9b, base (trial B)
+     - global route with repair
+     - -0.803
+     - -175.2
+     - -
+     - 560
+     - -
+     - 877,562 (52.9%)
+     - Third floorplan trial
+   * - 985db97, base (trial C)
+     - global route with repair
+     - -2.560
+     - -430.2
+     - -
+     - 233 (0 with 30 iterations)
+     - -
+     - -
+     - Third floorplan trial
+   * - 985db97, base (trial D, density 0.62)
+     - global route with repair
+     - -0.718
+     - -215.0
+     - -
+     - 1,025 (304 with 30 iterations)
+     - -
+     - 849,342 after the tree (51.9%)
+     - Third floorplan trial
