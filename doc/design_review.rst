@@ -113,3 +113,88 @@ were fixed as below. Bench runs are named by their plusargs.
      - The lookup marks such a way lost in cycle 3 of the same snoop and answers with
        poison.
      - ``test=contract``, snoop meets an uncorrectable tag
+
+Review of the routed design
+---------------------------
+
+The second routed pass at f8fa89c was read against its sign-off run, and ten causes were
+found behind the misses (C1 to C10). Each has the run that judged it. A fix marked open has
+not yet been seen in a routed pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 1,026 of base's 1,464 router violations lie in one 240 um tile of the spine beside
+       row 3, where every bank's read data climb to the decoder strip next to the decoders'
+       own pin access.
+     - serious
+     - Bank 3 faces the strip, so its data no longer pass the spine, and the global route
+       takes 30 congestion iterations to send bank 2's data round through it. Keeping logic
+       out of the spine moved the bank unscramble west of the stack (-5.9 ns), so the spine
+       stays open. Open until a routed pass.
+     - runs record Third floorplan trial
+   * - C2
+     - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
+       and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
+     - serious
+     - The placement wire model is fitted to the routed base, and placement and its repair
+       work on those delays. Detours come from nets with pins on both sides of a macro and
+       from vertical nets in the west arm.
+     - runs records Wire model at f8fa89c, Third floorplan trial
+   * - C3
+     - The snoop's cycle-3 compare and the tag rewrite run from the tag channel to
+       registers placed 800 um south.
+     - serious
+     - Holding those registers under the lower tag macro sent 250 gcells of overflow round
+       its end, so it was given up. Open: the tag macros sit between their channel and the
+       logic, and a registered stage or another tag arrangement is next.
+     - runs record Third floorplan trial
+   * - C4
+     - No timing repair ran after detailed routing; long routed nets on weak drivers took
+       2.1 and 1.4 ns on the worst path.
+     - serious
+     - A scripted ECO stage on the routed database (``make eco``, ``make final``).
+     - runs record ECO_RECORD
+   * - C5
+     - The repair at global route removed the input buffers of ten ``scan_in`` ports.
+     - minor
+     - Port buffers are marked do-not-touch after placement.
+     - runs record Third floorplan trial
+   * - C6
+     - Slot-clock leaves read 265 ps (base) and 246 ps (final) at typ against 150.
+     - minor
+     - The leaf buffers of gated nets sat up to 479 um from their registers, because the
+       branch points landed on the check macros. They are moved to their registers after the
+       tree; the worst placed slew fell from 147 to 62 ps on a copy.
+     - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
+   * - C7
+     - Antenna repair was off (357 and 410 nets).
+     - serious
+     - Repair with diodes after detailed routing in the ECO stage.
+     - runs record ECO_RECORD
+   * - C8
+     - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
+     - serious
+     - Shared tie cells (-26,000 um2) and a tree of sg13g2_buf_8 (-32,000 um2) on base. The
+       repair buffers rose with the fitted wire model, so the target is still open.
+     - runs record Third floorplan trial
+   * - C9
+     - ``synth_cells`` is 52,962 on base and 93,532 on final against 40,406 and 43,974 logic
+       cells.
+     - minor
+     - Both revisions are synthesized alike; ABC leaves 12,552 and 49,542 buffers, which the
+       floorplan stage removes. No change.
+     - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
+   * - C10
+     - The snoop response clock gate's enable misses setup by 0.44 ns (base) and 0.19 ns
+       (final) on routed parasitics.
+     - minor
+     - The enable runs about 1 mm on one weak driver; timing repair after routing fixes it.
+     - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
