@@ -46,7 +46,31 @@ runs/ (the table in runs/runs.rst and one record per run).
 | Power, `test=workload` at typ_1p20V_25C | none | 75.4 mW | 83.5 mW | same run |
 | Scan shift through all eight chains, final netlist | every chain | pass, 5,349 flops | pass, 5,839 flops | `make scan-sim STAGE=final`, f8fa89c |
 | Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, f8fa89c |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | `signoff run --only lock,goals,bench,placement`, 7934928 |
 | Whole sign-off | SIGNOFF PASS | FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks, electrical failed | FAIL: 22 passed; the same seven failed | same run |
+
+## Since the second routed pass
+
+The flow has changed since the routed figures above, and no routed pass has run with the
+changes yet. They were judged after the tree and at global route on base (runs record Third
+floorplan trial) or on copies of the routed databases:
+
+- Bank 3 faces the decoder strip, so its read data no longer climb the spine beside the top
+  bank row, and channel B is 70 um. Global route takes 30 congestion iterations, which route
+  bank 2's data round through the spine with no overflow.
+- Tie cells are shared by up to eight nearby pins (5,012 ties to 1,398 on base), the clock
+  tree is built of sg13g2_buf_8 (half the area of the sg13g2_buf_16 that the builder chose),
+  and the tree's leaf buffers are moved next to their registers after the tree, which took
+  the worst placed slot-clock slew from 147 to 62 ps on a copy of the tree database.
+- The port buffers are kept out of every later repair.
+- Placement and its repair use a wire model fitted to the routed base (runs record Wire
+  model at f8fa89c), which halves the placed error against the routed slack.
+- The final revision starts from the base's floorplan DEF, sign-off's `[frozen]` holds its
+  routed pins, pin order and outline to the base's, and `make compare-frame` holds its macros
+  and supply straps to the base's (runs record Final revision from the base's floorplan).
+- `make views` writes the hand-off views of both revisions; the small ones are committed in
+  views/ and held to the built ones by sign-off's `rebuilt` check (runs record Hand-off views
+  at f8fa89c).
 
 ## Status
 
