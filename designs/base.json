@@ -14,8 +14,8 @@
     "files": ["tb/*.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=ordering", "+test=ecc", "+test=scrub", "+test=scrub_ways", "+test=full_set",
-                 "+test=contract", "+test=ring", "+test=reset_alone", "+test=reset_both", "+test=reset_crossing"]
+    "plusargs": ["+test=workload", "+test=ordering", "+test=ecc", "+test=scrub", "+test=scrub_ways", "+test=scrub_drop",
+                 "+test=full_set", "+test=contract", "+test=ring", "+test=reset_alone", "+test=reset_both", "+test=reset_crossing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mirror_model.py",

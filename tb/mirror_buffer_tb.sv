@@ -28,6 +28,10 @@ module mirror_buffer_tb;
   localparam int LOST_RACE_OFFSETS = 16;
   localparam int LOST_WAY_SET = 60;
   localparam int LOST_WAY_SCRUB_CYCLES = 800;
+  localparam int DROP_SET = 33;
+  localparam int DROP_DW = 1;
+  localparam int DROP_BEAT_SET = 2;
+  localparam int DROP_OFFSETS = 12;
 
   // Clocks and resets
   logic clk = 0;
@@ -1818,6 +1822,113 @@ module mirror_buffer_tb;
     lost_way_case(LOST_WAY_SET);
   endtask
 
+  function automatic int bank_of(int set, int dw);
+    return dw ^ (set % 4) ^ (set / 4 % 4) ^ (set / 16);
+  endfunction
+
+  // The only held entry has a one-bit error in one doubleword, and the scrubber waits at it behind a snoop
+  // stream. Offset cycles after the stream's last snoop, beat 0 of a new line is presented for the same bank group.
+  task automatic drop_trial(int offset, inout real settled, output int scrub_count, output int data_count);
+    int p = offset % PORTS;
+    int other_port = (p + 1) % PORTS;
+    bit [63:0] mask = 64'h1 << (5 * offset + 3);
+    bit [31:0] addr = line_in_set(DROP_SET);
+    bit [31:0] value;
+    longint start = cycle;
+    longint last;
+    int id, other;
+
+    // Store the error while the stream keeps the scrubber away
+    snoop_stream = 1;
+    allocate(p, addr, id);
+    wait_port_empty(p);
+    cycles(10);
+    store_injected(p, id, DROP_DW, mask, 16'h0);
+    if (model.allocations[id].index != 8'({6'(DROP_SET), 2'd0}))
+      fail($sformatf("drop offset %0d: allocation took entry %h, expected way 0 of set %0d", offset, model.allocations[id].index, DROP_SET));
+
+    // Read the counters as the previous trial left them
+    if ($realtime < settled + COUNTER_AGE_NS) #(settled + COUNTER_AGE_NS - $realtime);
+    ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+    scrub_count = int'(value);
+    ring_read(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), value);
+    data_count = int'(value);
+
+    // Present beat 0 of a new line offset cycles after the stream
+    while (cycle < start + RACE_STREAM_CYCLES) @(tick);
+    stop_snoop_stream(last);
+    while (cycle < last + offset) @(tick);
+    queue_allocation(other_port, line_in_set(DROP_BEAT_SET), other);
+    wait_allocation(other);
+
+    // Snoop once the buffer has drained, so that a write-back that entered is in the bank
+    cycles(30);
+    snoop(addr);
+    snoop(model.allocations[other].addr);
+    settled = $realtime;
+  endtask
+
+  // Sweep the beat over the write-back, and return the offsets whose write-back was dropped
+  task automatic drop_sweep(string kind, output bit [DROP_OFFSETS-1:0] dropped);
+    int scrub_counts [DROP_OFFSETS + 1];
+    int data_counts [DROP_OFFSETS + 1];
+    real settled = $realtime;
+    bit [31:0] value;
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.held[e]) fail($sformatf("entry %h still held before the %s sweep", e, kind));
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    for (int offset = 0; offset < DROP_OFFSETS; offset++)
+      drop_trial(offset, settled, scrub_counts[offset], data_counts[offset]);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+    scrub_counts[DROP_OFFSETS] = int'(value);
+    ring_read(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), value);
+    data_counts[DROP_OFFSETS] = int'(value);
+
+    // The read counts the correction in every trial, and a snoop counts it again where the write-back was dropped
+    dropped = '0;
+    for (int offset = 0; offset < DROP_OFFSETS; offset++) begin
+      int scrubbed = scrub_counts[offset + 1] - scrub_counts[offset];
+      int snooped = data_counts[offset + 1] - data_counts[offset];
+      dropped[offset] = snooped == 1;
+      $display("scrub_drop: %s offset %0d, SCRUB_CORRECTED +%0d, DATA_CORRECTED +%0d, write-back %s", kind, offset,
+               scrubbed, snooped, snooped == 1 ? "dropped" : "written");
+      if (scrubbed != 1)
+        fail($sformatf("%s offset %0d: SCRUB_CORRECTED rose by %0d, expected 1 at the read", kind, offset, scrubbed));
+      if (snooped != 0 && snooped != 1)
+        fail($sformatf("%s offset %0d: DATA_CORRECTED rose by %0d for one doubleword", kind, offset, snooped));
+    end
+  endtask
+
+  // A weak write-back needs two free entries in its bank group, or three when a normal beat of the group
+  // enters in the same cycle, and COMBINE_DEPTH 8 gives a group two. A beat that enters the group one cycle
+  // before the write-back holds an entry until the drain of the next cycle, and one that enters with it needs
+  // the third, so exactly two adjacent offsets drop the write-back. A rule of one spare entry would drop none,
+  // and a rule that ignores the entering beat only the first. The rule's other case, a write-back in a cycle in
+  // which a snoop releases an entry, cannot be reached from the ports, because a scrub read starts only in a
+  // slot that the snoop pipeline offers. make formal proves that instead.
+  task automatic test_scrub_drop();
+    bit [DROP_OFFSETS-1:0] beat_drops;
+    int first = -1;
+    counters_baseline();
+    counter_exact[SCRUB_CORRECTED] = 0;
+    counter_exact[DATA_CORRECTED] = 0;
+    snoop_stream_line = line_in_set(RACE_STREAM_SET);
+    if (bank_of(DROP_SET, DROP_DW) != bank_of(DROP_BEAT_SET, 0)) fail("drop sets do not share one bank group");
+    $display("scrub_drop: a write-back in a snoop's release cycle is left to make formal, since no traffic reaches it");
+
+    $display("scrub_drop: write-back to bank %0d meeting beat 0 of a new line in the same group, %0d offsets after a snoop stream",
+             bank_of(DROP_SET, DROP_DW), DROP_OFFSETS);
+    drop_sweep("allocation beat 0", beat_drops);
+    for (int offset = DROP_OFFSETS - 1; offset >= 0; offset--) if (beat_drops[offset]) first = offset;
+    if (first <= 0 || first + 2 >= DROP_OFFSETS || beat_drops != DROP_OFFSETS'(2'b11) << first)
+      fail($sformatf("allocation sweep dropped the write-back at offsets %b (offset 0 on the right), expected two adjacent offsets inside the sweep", beat_drops));
+    else
+      $display("scrub_drop: offset %0d holds an entry of the group at the write-back, offset %0d enters with it", first, first + 1);
+    check_counters("write-back against an allocation beat");
+  endtask
+
   // Fill a set with one line per listed port, ways 0 to 3 in order
   task automatic fill_set(int set, int ports [4], output int ids [4]);
     for (int way = 0; way < WAYS; way++) begin
@@ -2599,6 +2710,7 @@ module mirror_buffer_tb;
       "ecc": test_ecc();
       "scrub": test_scrub();
       "scrub_ways": test_scrub_ways();
+      "scrub_drop": test_scrub_drop();
       "full_set": test_full_set();
       "contract": test_contract();
       "ring": test_ring();

@@ -53,7 +53,7 @@ runs/ (the table in runs/runs.rst and one record per run).
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, frozen at f8fa89c, the self-checking testbench
-(eleven runs, passing on both revisions), coverage and mutants in CI, the constraints by
+(twelve runs, passing on both revisions), coverage and mutants in CI, the constraints by
 mode, the flow from synthesis to GDS (`make gds`) with its floorplan check and early
 sign-off in CI, a routed database, a GDS and a whole sign-off run of both revisions, the
 scan shift simulation and the four-state check on the final netlists.
