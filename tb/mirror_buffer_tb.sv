@@ -1557,9 +1557,11 @@ module mirror_buffer_tb;
   // A scrub read of way 0 meets an allocation of way 1, whose row still holds the tag of a released line
   // with a one-bit error. Beat 0 follows the stream's last snoop by offset cycles, and one offset leaves the
   // new tag pending at the read, when the macro returns the stale tag. A one-bit error in the tag of way 0
-  // shows that the read fell inside the trial. The marker is a tag and not a doubleword because a weak
-  // data write-back may be dropped while the new line's beats hold its bank group, and a later read would
-  // then count the doubleword again, which no count could tell from a checked stale tag.
+  // shows that the read fell inside the trial. A one-bit error in a doubleword of way 0 would not do: at
+  // offsets 3 and 5 the new line's beat to that doubleword's bank enters the combining buffer in the cycle
+  // after the read, so the bank group has one free entry when the write-back comes. The write-back is then
+  // dropped, as the Interface requires for a group with few free entries, and the snoop of way 0 corrects
+  // the doubleword again (DATA_CORRECTED +1), which no count could tell from a checked stale tag.
   task automatic pending_way_trial(int offset);
     int set = PENDING_WAY_SET + offset;
     int held, stale, fresh;
