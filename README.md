@@ -72,7 +72,7 @@ Open, each listed with its figure in signoff/pending:
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
 - The mutant survivors (listed in the runs records): an inverted clear-toggle register in the
-  ring bridge whose effect shows only in the cycle after a reset (both revisions), a snoop
+  ring bridge, which `make formal` proves equivalent to the RTL (both revisions), a snoop
   that blocks the drain for a miss as well as a hit, which the specification allows (both),
   the response code of an idle update port, which the Interface document leaves free (base),
   and the order in which blocked ports are visited for a clean request, which the Interface
@@ -85,13 +85,14 @@ The design is not signed off.
 The project needs the `signoff` command, which is its sign-off, together with OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout, Python 3 and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`. `make model` also
-needs Debian's `rumur`.
+needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
 
 ## Use
 
     make ci                        # the landing checks, also run by .ci/run
     make bench VARIANT=final       # lock, design and bench checks of one revision
     make model                     # Murphi models, outside CI
+    make formal                    # formal checks of the RTL, outside CI (about 5 minutes)
     make place VARIANT=base        # synthesis, floorplan and placement
     make place-timing VARIANT=base # slow-corner slack before and after a repair pass
     make global-route VARIANT=base # congestion by region
