@@ -31,6 +31,7 @@ module mirror_buffer_tb;
   localparam int DROP_SET = 33;
   localparam int DROP_DW = 1;
   localparam int DROP_BEAT_SET = 2;
+  localparam int DROP_STALE_SET = 8;
   localparam int DROP_OFFSETS = 12;
 
   // Clocks and resets
@@ -1829,8 +1830,9 @@ module mirror_buffer_tb;
   endfunction
 
   // The only held entry has a one-bit error in one doubleword, and the scrubber waits at it behind a snoop
-  // stream. Offset cycles after the stream's last snoop, beat 0 of a new line is presented for the same bank group.
-  task automatic drop_trial(int offset, inout real settled, output int scrub_count, output int data_count);
+  // stream. Offset cycles after the stream's last snoop, a beat of another entry is presented for the same
+  // bank group: beat 0 of a new line, or a stale store that is dropped when it reaches the arbiter.
+  task automatic drop_trial(bit stale, int offset, inout real settled, output int scrub_count, output int data_count);
     int p = offset % PORTS;
     int other_port = (p + 1) % PORTS;
     bit [63:0] mask = 64'h1 << (5 * offset + 3);
@@ -1856,31 +1858,37 @@ module mirror_buffer_tb;
     ring_read(REG_COUNTER_BASE + 8'(4 * DATA_CORRECTED), value);
     data_count = int'(value);
 
-    // Present beat 0 of a new line offset cycles after the stream
+    // Present the other beat offset cycles after the stream
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
     stop_snoop_stream(last);
     while (cycle < last + offset) @(tick);
-    queue_allocation(other_port, line_in_set(DROP_BEAT_SET), other);
-    wait_allocation(other);
+    if (stale) begin
+      port_queue[other_port].push_back('{1'b0, 2'd0, 32'd0, 8'({6'(DROP_STALE_SET), 2'd1}), random64(), -1});
+      wait_port_empty(other_port);
+    end else begin
+      queue_allocation(other_port, line_in_set(DROP_BEAT_SET), other);
+      wait_allocation(other);
+    end
 
     // Snoop once the buffer has drained, so that a write-back that entered is in the bank
     cycles(30);
     snoop(addr);
-    snoop(model.allocations[other].addr);
+    if (!stale) snoop(model.allocations[other].addr);
     settled = $realtime;
   endtask
 
-  // Sweep the beat over the write-back, and return the offsets whose write-back was dropped
-  task automatic drop_sweep(string kind, output bit [DROP_OFFSETS-1:0] dropped);
+  // Sweep one kind of beat over the write-back, and return the offsets whose write-back was dropped
+  task automatic drop_sweep(bit stale, output bit [DROP_OFFSETS-1:0] dropped);
     int scrub_counts [DROP_OFFSETS + 1];
     int data_counts [DROP_OFFSETS + 1];
     real settled = $realtime;
     bit [31:0] value;
+    string kind = stale ? "stale store" : "allocation beat 0";
     for (int e = 0; e < ENTRIES; e++)
       if (model.held[e]) fail($sformatf("entry %h still held before the %s sweep", e, kind));
     ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
     for (int offset = 0; offset < DROP_OFFSETS; offset++)
-      drop_trial(offset, settled, scrub_counts[offset], data_counts[offset]);
+      drop_trial(stale, offset, settled, scrub_counts[offset], data_counts[offset]);
     ring_write(REG_SCRUB_INTERVAL, 0);
     #(COUNTER_AGE_NS);
     ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
@@ -1912,23 +1920,36 @@ module mirror_buffer_tb;
   // slot that the snoop pipeline offers. make formal proves that instead.
   task automatic test_scrub_drop();
     bit [DROP_OFFSETS-1:0] beat_drops;
+    bit [DROP_OFFSETS-1:0] stale_drops;
     int first = -1;
     counters_baseline();
     counter_exact[SCRUB_CORRECTED] = 0;
     counter_exact[DATA_CORRECTED] = 0;
     snoop_stream_line = line_in_set(RACE_STREAM_SET);
-    if (bank_of(DROP_SET, DROP_DW) != bank_of(DROP_BEAT_SET, 0)) fail("drop sets do not share one bank group");
+    if (bank_of(DROP_SET, DROP_DW) != bank_of(DROP_BEAT_SET, 0) || bank_of(DROP_SET, DROP_DW) != bank_of(DROP_STALE_SET, 0))
+      fail("drop sets do not share one bank group");
     $display("scrub_drop: a write-back in a snoop's release cycle is left to make formal, since no traffic reaches it");
 
     $display("scrub_drop: write-back to bank %0d meeting beat 0 of a new line in the same group, %0d offsets after a snoop stream",
              bank_of(DROP_SET, DROP_DW), DROP_OFFSETS);
-    drop_sweep("allocation beat 0", beat_drops);
+    drop_sweep(0, beat_drops);
     for (int offset = DROP_OFFSETS - 1; offset >= 0; offset--) if (beat_drops[offset]) first = offset;
     if (first <= 0 || first + 2 >= DROP_OFFSETS || beat_drops != DROP_OFFSETS'(2'b11) << first)
       fail($sformatf("allocation sweep dropped the write-back at offsets %b (offset 0 on the right), expected two adjacent offsets inside the sweep", beat_drops));
     else
       $display("scrub_drop: offset %0d holds an entry of the group at the write-back, offset %0d enters with it", first, first + 1);
     check_counters("write-back against an allocation beat");
+
+    // A stale store never enters the buffer, so it leaves both entries of the group to the write-back
+    counters_baseline();
+    counter_exact[SCRUB_CORRECTED] = 0;
+    counter_exact[DATA_CORRECTED] = 0;
+    $display("scrub_drop: write-back to bank %0d meeting a stale store to the same group, %0d offsets after a snoop stream",
+             bank_of(DROP_SET, DROP_DW), DROP_OFFSETS);
+    drop_sweep(1, stale_drops);
+    if (stale_drops != '0)
+      fail($sformatf("stale store sweep dropped the write-back at offsets %b (offset 0 on the right), expected none", stale_drops));
+    check_counters("write-back against a stale store");
   endtask
 
   // Fill a set with one line per listed port, ways 0 to 3 in order

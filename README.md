@@ -53,7 +53,7 @@ runs/ (the table in runs/runs.rst and one record per run).
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, frozen at f8fa89c, the self-checking testbench
-(twelve runs, passing on both revisions), coverage and mutants in CI, the constraints by
+(twelve runs, eleven of them passing on both revisions), coverage and mutants in CI, the constraints by
 mode, the flow from synthesis to GDS (`make gds`) with its floorplan check and early
 sign-off in CI, a routed database, a GDS and a whole sign-off run of both revisions, the
 scan shift simulation and the four-state check on the final netlists.
@@ -71,6 +71,9 @@ Open, each listed with its figure in signoff/pending:
 - Antennas were not repaired in this pass.
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
+- `test=scrub_drop` fails on both revisions: a stale store dropped in the arbiter stage still
+  keeps a scrub write-back to its bank group out, which the Interface document does not allow.
+  Coverage and mutants stop at that run, so CI gives no figure for them until it passes.
 - The mutant survivors (listed in the runs records): an inverted clear-toggle register in the
   ring bridge, which `make formal` proves equivalent to the RTL (both revisions), a snoop
   that blocks the drain for a miss as well as a hit, which the specification allows (both),
