@@ -77,7 +77,7 @@ floorplan trial) or on copies of the routed databases:
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, frozen at f8fa89c, the self-checking testbench
-(eleven runs, passing on both revisions), coverage and mutants in CI, the constraints by
+(twelve runs, eleven of them passing on both revisions), coverage and mutants in CI, the constraints by
 mode, the flow from synthesis to GDS (`make gds`) with its floorplan check and early
 sign-off in CI, a routed database, a GDS and a whole sign-off run of both revisions, the
 scan shift simulation and the four-state check on the final netlists.
@@ -95,8 +95,11 @@ Open, each listed with its figure in signoff/pending:
 - Antennas were not repaired in this pass.
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
+- `test=scrub_drop` fails on both revisions: a stale store dropped in the arbiter stage still
+  keeps a scrub write-back to its bank group out, which the Interface document does not allow.
+  Coverage and mutants stop at that run, so CI gives no figure for them until it passes.
 - The mutant survivors (listed in the runs records): an inverted clear-toggle register in the
-  ring bridge whose effect shows only in the cycle after a reset (both revisions), a snoop
+  ring bridge, which `make formal` proves equivalent to the RTL (both revisions), a snoop
   that blocks the drain for a miss as well as a hit, which the specification allows (both),
   the response code of an idle update port, which the Interface document leaves free (base),
   and the order in which blocked ports are visited for a clean request, which the Interface
@@ -109,13 +112,14 @@ The design is not signed off.
 The project needs the `signoff` command, which is its sign-off, together with OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout, Python 3 and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`. `make model` also
-needs Debian's `rumur`.
+needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
 
 ## Use
 
     make ci                        # the landing checks, also run by .ci/run
     make bench VARIANT=final       # lock, design and bench checks of one revision
     make model                     # Murphi models, outside CI
+    make formal                    # formal checks of the RTL, outside CI (about 5 minutes)
     make place VARIANT=base        # synthesis, floorplan and placement
     make place VARIANT=final       # the same, starting from the base's floorplan
     make compare-frame             # macros and supply straps of the placed final revision against the base's
