@@ -200,6 +200,8 @@ snoop channel carries one snoop every four cycles and the scrubber runs at any i
 Responses leave each port in the order of the allocations they answer. CLEAN requests are
 not ordered against them. When an ALLOCATED or CANCELLED response and a CLEAN request fall
 into the same cycle on one port, the CLEAN request is delayed by one cycle.
+While ``upd<i>_rsp_valid`` is low, ``upd<i>_rsp_code`` and ``upd<i>_rsp_index`` carry no
+meaning and may take any value.
 
 Snoop channel
 -------------
@@ -484,6 +486,8 @@ pair partner is taken, and if both are lost, the other pair is searched the same
 all four ways are lost, no CLEAN is sent. A clean request stays outstanding until its way is
 released or marked lost. If an allocation still waits then, the next CLEAN follows the same
 rule.
+When allocations on several ports wait on full sets in the same cycle, the order in which
+their sets' CLEAN requests are sent is free.
 
 Requests that meet
 ------------------
