@@ -101,9 +101,9 @@ Open, each listed with its figure in signoff/pending:
 - The mutant survivors (listed in the runs records): an inverted clear-toggle register in the
   ring bridge, which `make formal` proves equivalent to the RTL (both revisions), a snoop
   that blocks the drain for a miss as well as a hit, which the specification allows (both),
-  the response code of an idle update port, which the Interface document leaves free (base),
-  and the order in which blocked ports are visited for a clean request, which the Interface
-  document leaves free (final).
+  the response code of an idle update port, and the order in which blocked ports are visited
+  for a clean request (final), both of which the Interface document states are free. Each is
+  a survivor that the mutants check will report again until the check reads those rules.
 
 The design is not signed off.
 
