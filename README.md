@@ -102,8 +102,7 @@ Open, each listed with its figure in signoff/pending:
   ring bridge, which `make formal` proves equivalent to the RTL (both revisions), a snoop
   that blocks the drain for a miss as well as a hit, which the specification allows (both),
   the response code of an idle update port, and the order in which blocked ports are visited
-  for a clean request (final), both of which the Interface document states are free. Each is
-  a survivor that the mutants check will report again until the check reads those rules.
+  for a clean request (final), both of which the Interface document states are free.
 
 The design is not signed off.
 
