@@ -198,3 +198,42 @@ not yet been seen in a routed pass.
      - minor
      - The enable runs about 1 mm on one weak driver; timing repair after routing fixes it.
      - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
+   * - T1
+     - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
+     - minor
+     - ``test=scrub_drop`` sweeps beat 0 of a new line over the write-back, 12 offsets; exactly
+       the two offsets at which the group holds the beat or the beat enters with it drop it.
+       Scratch copies with a rule of one spare entry, or of two that ignore the entering beat,
+       fail the run.
+     - ``test=scrub_drop``
+   * - T2
+     - A scrub write-back in a cycle in which a snoop releases an entry is dropped by the RTL,
+       but no bench traffic reaches that cycle.
+     - minor
+     - ``make formal`` proves by k-induction (depth 16) that a write-back never meets a
+       release; a copy without the scrub slot's stage-4 term gives a counterexample.
+     - ``make formal``, ``make formal-selftest``
+   * - T3
+     - The mutant survivor ``ring_bridge`` clear_delayed[2] was called equivalent without
+       proof.
+     - minor
+     - ``make formal`` proves the mutated bridge equivalent to the RTL from a start of zeros;
+       a copy with clear_last[2] inverted gives a counterexample at step 15.
+     - ``make formal``, ``make formal-selftest``
+   * - T4
+     - The pending-way trial with a data-error marker raised DATA_CORRECTED by one at offsets 3
+       and 5, unexplained.
+     - minor
+     - A trace shows the new line's beat to the same bank entering the buffer in the cycle
+       after the scrub read, which leaves one free entry at the write-back, and the
+       bank-group rule drops it. This agrees with the Interface document.
+     - ``test=scrub_ways``, comment of the pending-way trial
+   * - T5
+     - A stale store dropped in the arbiter stage still keeps a scrub write-back out of its
+       bank group at the three-free-entry threshold, where the Interface document counts only
+       a beat that enters.
+     - minor
+     - Open. Either the Interface states that a beat in the arbiter stage counts even when it
+       is dropped there, or the combining buffer tests the beat's acceptance. The RTL is
+       frozen, so the run stays failing and listed in signoff/pending.
+     - ``test=scrub_drop``, stale-store sweep
