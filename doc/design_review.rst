@@ -160,8 +160,10 @@ not yet been seen in a routed pass.
      - No timing repair ran after detailed routing; long routed nets on weak drivers took
        2.1 and 1.4 ns on the worst path.
      - serious
-     - A scripted ECO stage on the routed database (``make eco``, ``make final``).
-     - runs record ECO_RECORD
+     - Open. The ECO stage on the routed database (``make eco``, ``make final``) is to repair
+       setup, hold, slew and capacitance on extracted parasitics; it has not yet run to its
+       end on this design.
+     - none yet
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -177,8 +179,8 @@ not yet been seen in a routed pass.
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
-     - Repair with diodes after detailed routing in the ECO stage.
-     - runs record ECO_RECORD
+     - Open. Repair with diodes after detailed routing, in the ECO stage.
+     - none yet
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious
