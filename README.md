@@ -86,12 +86,16 @@ Open, each listed with its figure in signoff/pending:
 
 - Routing. Six passes of detailed routing leave 1,440 (base) and 2,687 (final) violations,
   most in the spine beside the top bank row, where bank 3's read data climb to the decoder
-  strip. These are the drc and lvs misses too.
+  strip. These are the drc and lvs misses too. Bank 3 now faces the strip, which has not yet
+  been routed in detail.
 - Timing. Routed setup misses by 2.7 ns (base) and 3.4 ns (final) on the snoop's cycle-3
   tag compare and the tag rewrite data, which run from the tag channel to logic placed far
   from it, and a few hold, slew, capacitance and clock-slew misses remain. No repair ran
   after detailed routing: the timing ECO stage (`make final`, `flow/eco.tcl`) has not run
-  on a routed database of this design.
+  to its end on a routed database of this design. With the fitted wire model, the placed base
+  reads -0.92 ns after the tree at a density of 0.50 and -0.02 ns at 0.62, and global route
+  then reads -2.56 and -0.72 ns after its repair; the denser placement overflows 304 gcells
+  (runs record Third floorplan trial).
 - Antennas were not repaired in this pass.
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
