@@ -735,8 +735,10 @@ Verification
 
 The self-checking testbench is written from this specification by someone other than the
 RTL's author. Its runs are ``test=workload``, ``test=ordering``, ``test=ecc``,
-``test=scrub``, ``test=full_set``, ``test=contract``, ``test=ring``, ``test=reset_alone``,
-``test=reset_both`` and ``test=reset_crossing``. The workload run offers full load on all
+``test=scrub``, ``test=scrub_ways``, ``test=scrub_drop``, ``test=full_set``,
+``test=contract``, ``test=ring``, ``test=reset_alone``, ``test=reset_both`` and
+``test=reset_crossing``. ``make formal`` adds two proofs outside CI, for the cases that
+no bench traffic reaches. The workload run offers full load on all
 ports and a snoop every four cycles, includes a one-field store stream with the scrubber at
 its shortest interval, and prints ``FIGURE update_beats_per_kcycle``,
 ``FIGURE snoops_per_kcycle`` and ``FIGURE uncontended_snoop_latency_cycles``. The review
