@@ -61,8 +61,13 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# The ECO starts from the routed database as it stands, so a newer source file does not rebuild
+# the block from synthesis. make route builds the database where it is missing.
+$(FLOW_RESULTS)/5_route.odb:
+	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
+
 # Timing ECO on the extracted routed block, then the final report, merged GDS and netlist
-eco: route
+eco: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep "^eco:" $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)/5_4_eco.log
 
