@@ -91,3 +91,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # route does not take the residual overflow that the first global route leaves.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
+
+# Timing ECO
+# The corners' capacitance is spread around the extracted value as in sign-off's parasitics,
+# up for slow and down for fast.
+export ECO_CORNER_RC = slow 1.12 fast 0.88
+export ECO_ANTENNA_ROUNDS = 3

@@ -59,6 +59,7 @@ route: cts
 
 # Fill, final report, merged GDS and netlist of the routed block, with no ECO
 gds: route
+	rm -f $(ECO_DONE)
 	$(ORFS) finish
 
 # The ECO starts from the routed database as it stands, so a newer source file does not rebuild
@@ -66,10 +67,16 @@ gds: route
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
 
-# Timing ECO on the extracted routed block, then the final report, merged GDS and netlist
-eco: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl
+# Timing ECO on the extracted routed block. The stamp keeps make final from running it again,
+# and make gds drops it, because the flow's own fill step writes 6_1_fill.odb without the ECO.
+ECO_DONE = $(FLOW_RESULTS)/6_1_fill.eco
+$(ECO_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/config.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep "^eco:" $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)/5_4_eco.log
+	touch $@
 
+eco: $(ECO_DONE)
+
+# Final report, merged GDS and netlist of the ECO database
 final: eco
 	$(ORFS) do-6_final.sdc do-6_report do-gds
