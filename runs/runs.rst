@@ -288,3 +288,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,687 router, 325 deck
      - 983,053 (56.8%)
      - Second routed pass at f8fa89c
+   * - 7bdc7a3 on the f8fa89c routing, base
+     - timing ECO, four sign-off groups
+     - -2.713 (sign-off)
+     - -2248
+     - met (+0.010)
+     - 884 (changed nets)
+     - 2,055 router
+     - 897,742 (53.7%)
+     - Timing ECO on the routed base at f8fa89c

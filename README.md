@@ -65,9 +65,10 @@ Open, each listed with its figure in signoff/pending:
   strip. These are the drc and lvs misses too.
 - Timing. Routed setup misses by 2.7 ns (base) and 3.4 ns (final) on the snoop's cycle-3
   tag compare and the tag rewrite data, which run from the tag channel to logic placed far
-  from it, and a few hold, slew, capacitance and clock-slew misses remain. No repair ran
-  after detailed routing: the timing ECO stage (`make final`, `flow/eco.tcl`) has not run
-  on a routed database of this design.
+  from it, and a few hold, slew, capacitance and clock-slew misses remain. One run of the
+  timing ECO stage (`make eco`) on routed base met hold, repaired every antenna and buffered
+  the bare ports, but left setup at -2.713 ns and raised the router violations to 2,055
+  (runs record Timing ECO on the routed base at f8fa89c). The figures above are from before it.
 - Antennas were not repaired in this pass.
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
@@ -96,7 +97,8 @@ needs Debian's `rumur`.
     make place-timing VARIANT=base # slow-corner slack before and after a repair pass
     make global-route VARIANT=base # congestion by region
     make gds VARIANT=base          # tree, routing, fill and GDS
-    make final VARIANT=base        # the same with the timing ECO stage, not yet run on this design
+    make eco VARIANT=base          # timing, slew and antenna ECO on the routed database
+    make final VARIANT=base        # report, merged GDS and netlist of the ECO database
     make handoff VARIANT=base      # LEF, Liberty, netlists, SPEF and SDC of the routed block
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
     make signoff                   # both revisions to GDS, every check, scan and four-state
