@@ -351,3 +351,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 849,342 after the tree (51.9%)
      - Third floorplan trial
+   * - 7bdc7a3 on the f8fa89c routing, base
+     - timing ECO, four sign-off groups
+     - -2.713 (sign-off)
+     - -2248
+     - met (+0.010)
+     - 884 (changed nets)
+     - 2,055 router
+     - 897,742 (53.7%)
+     - Timing ECO on the routed base at f8fa89c

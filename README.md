@@ -90,13 +90,14 @@ Open, each listed with its figure in signoff/pending:
   been routed in detail.
 - Timing. Routed setup misses by 2.7 ns (base) and 3.4 ns (final) on the snoop's cycle-3
   tag compare and the tag rewrite data, which run from the tag channel to logic placed far
-  from it, and a few hold, slew, capacitance and clock-slew misses remain. No repair ran
-  after detailed routing: the timing ECO stage (`make final`, `flow/eco.tcl`) has not run
-  to its end on a routed database of this design. With the fitted wire model, the placed base
-  reads -0.92 ns after the tree at a density of 0.50 and -0.02 ns at 0.62, and global route
-  then reads -2.56 and -0.72 ns after its repair; the denser placement overflows 304 gcells
-  (runs record Third floorplan trial).
-- Antennas were not repaired in this pass.
+  from it, and a few hold, slew, capacitance and clock-slew misses remain. One run of the
+  timing ECO stage (`make eco`) on routed base met hold, repaired every antenna and buffered
+  the bare ports, but left setup at -2.713 ns and raised the router violations to 2,055
+  (runs record Timing ECO on the routed base at f8fa89c). The figures above are from before it.
+  With the fitted wire model, the placed base reads -0.92 ns after the tree at a density of
+  0.50 and -0.02 ns at 0.62, and global route then reads -2.56 and -0.72 ns after its repair;
+  the denser placement overflows 304 gcells (runs record Third floorplan trial).
+- Antennas were not repaired in the routed pass; the ECO run repaired them on base only.
 - Utilization after routing is over the target on both revisions.
 - On base, the repair at global route removed the input buffers of ten `scan_in` ports.
 - `test=scrub_drop` fails on both revisions: a stale store dropped in the arbiter stage still
@@ -129,7 +130,8 @@ needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
     make place-timing VARIANT=base # slow-corner slack before and after a repair pass
     make global-route VARIANT=base # congestion by region
     make gds VARIANT=base          # tree, routing, fill and GDS
-    make final VARIANT=base        # the same with the timing ECO stage, not yet run on this design
+    make eco VARIANT=base          # timing, slew and antenna ECO on the routed database
+    make final VARIANT=base        # report, merged GDS and netlist of the ECO database
     make handoff VARIANT=base      # GDS, LEF, pin order, Liberty, netlists, SPEF and SDC of the routed block
     make views                     # hand-off of both revisions, small views copied into views/
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
