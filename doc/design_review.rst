@@ -160,10 +160,10 @@ not yet been seen in a routed pass.
      - No timing repair ran after detailed routing; long routed nets on weak drivers took
        2.1 and 1.4 ns on the worst path.
      - serious
-     - Open. The ECO stage on the routed database (``make eco``, ``make final``) is to repair
-       setup, hold, slew and capacitance on extracted parasitics; it has not yet run to its
-       end on this design.
-     - none yet
+     - A scripted ECO stage on the routed database (``make eco``, ``make final``). Its first
+       run on base met hold (+0.010 ns) and cut slew misses from 61 to 24 pins, but setup
+       stayed at -2.713 ns, because the rerouted nets detour through the crowded spine. Open.
+     - runs record Timing ECO on the routed base at f8fa89c
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -179,8 +179,9 @@ not yet been seen in a routed pass.
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
-     - Open. Repair with diodes after detailed routing, in the ECO stage.
-     - none yet
+     - Repair with diodes after detailed routing in the ECO stage: 357 nets to 0 on base in
+       three rounds (63 minutes), at the cost of router violations, 1,440 to 2,055.
+     - runs record Timing ECO on the routed base at f8fa89c
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious
