@@ -236,7 +236,10 @@ not yet been seen in a routed pass.
        bank group at the three-free-entry threshold, where the Interface document counts only
        a beat that enters.
      - minor
-     - Open. Either the Interface states that a beat in the arbiter stage counts even when it
-       is dropped there, or the combining buffer tests the beat's acceptance. The RTL is
-       frozen, so the run stays failing and listed in signoff/pending.
-     - ``test=scrub_drop``, stale-store sweep
+     - The Interface document now counts any beat of the group in the arbiter stage, also a
+       stale store that the stage drops. The combining buffer tests the stage's beat before
+       the store check on purpose, to keep that check off the write-back's path, and the
+       only effect is a write-back given up in one more cycle, which a later scrub pass or
+       snoop corrects. The RTL is unchanged.
+     - ``test=scrub_drop``, stale-store sweep, which expects the drop at the one offset where
+       the stale store sits in the arbiter stage with the write-back

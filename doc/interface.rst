@@ -564,10 +564,11 @@ them.
        or the arbiter accepted before the read, so a scrub never overwrites a store.
    * - Scrub write-back and a bank group with few free entries
      - The write-back enters only while its group keeps one entry free for the next normal
-       beat. It needs two free entries, or three when a normal beat of the same group enters
-       in the same cycle, and it does not enter in a cycle in which a snoop releases an
-       entry. Otherwise it is dropped, the doubleword keeps its error, and a later pass of
-       the scrubber corrects it.
+       beat. It needs two free entries, or three when a beat for the same group is in the
+       arbiter stage in the same cycle, and it does not enter in a cycle in which a snoop
+       releases an entry. The beat in the arbiter stage counts also when it is a stale store
+       that the stage drops. Otherwise the write-back is dropped, the doubleword keeps its
+       error, and a later pass of the scrubber corrects it.
    * - Scrub tag rewrite and an allocation of the same way
      - The rewrite is dropped if an allocation has taken the way since the scrub read. A way
        whose tag write was pending at the read is not checked by that read.

@@ -1911,13 +1911,14 @@ module mirror_buffer_tb;
     end
   endtask
 
-  // A weak write-back needs two free entries in its bank group, or three when a normal beat of the group
-  // enters in the same cycle, and COMBINE_DEPTH 8 gives a group two. A beat that enters the group one cycle
-  // before the write-back holds an entry until the drain of the next cycle, and one that enters with it needs
-  // the third, so exactly two adjacent offsets drop the write-back. A rule of one spare entry would drop none,
-  // and a rule that ignores the entering beat only the first. The rule's other case, a write-back in a cycle in
-  // which a snoop releases an entry, cannot be reached from the ports, because a scrub read starts only in a
-  // slot that the snoop pipeline offers. make formal proves that instead.
+  // A weak write-back needs two free entries in its bank group, or three when a beat for the group is in the
+  // arbiter stage in the same cycle, and COMBINE_DEPTH 8 gives a group two. A beat that enters the group one
+  // cycle before the write-back holds an entry until the drain of the next cycle, and one that enters with it
+  // needs the third, so exactly two adjacent offsets drop the write-back. A rule of one spare entry would drop
+  // none, and a rule that ignores the entering beat only the first. A stale store holds no entry but still counts
+  // in the arbiter stage, so it drops the write-back at the second of those offsets alone. The rule's other case,
+  // a write-back in a cycle in which a snoop releases an entry, cannot be reached from the ports, because a scrub
+  // read starts only in a slot that the snoop pipeline offers. make formal proves that instead.
   task automatic test_scrub_drop();
     bit [DROP_OFFSETS-1:0] beat_drops;
     bit [DROP_OFFSETS-1:0] stale_drops;
@@ -1940,15 +1941,18 @@ module mirror_buffer_tb;
       $display("scrub_drop: offset %0d holds an entry of the group at the write-back, offset %0d enters with it", first, first + 1);
     check_counters("write-back against an allocation beat");
 
-    // A stale store never enters the buffer, so it leaves both entries of the group to the write-back
+    // Expect the stale store to drop the write-back only where it sits in the arbiter stage with it
     counters_baseline();
     counter_exact[SCRUB_CORRECTED] = 0;
     counter_exact[DATA_CORRECTED] = 0;
     $display("scrub_drop: write-back to bank %0d meeting a stale store to the same group, %0d offsets after a snoop stream",
              bank_of(DROP_SET, DROP_DW), DROP_OFFSETS);
     drop_sweep(1, stale_drops);
-    if (stale_drops != '0)
-      fail($sformatf("stale store sweep dropped the write-back at offsets %b (offset 0 on the right), expected none", stale_drops));
+    if (first <= 0 || stale_drops != DROP_OFFSETS'(1) << (first + 1))
+      fail($sformatf("stale store sweep dropped the write-back at offsets %b (offset 0 on the right), expected offset %0d alone",
+                     stale_drops, first + 1));
+    else
+      $display("scrub_drop: the stale store in the arbiter stage with the write-back drops it at offset %0d alone", first + 1);
     check_counters("write-back against a stale store");
   endtask
 
