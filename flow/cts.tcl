@@ -2,6 +2,7 @@
 
 # Move the leaf buffers next to their registers
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_leaves.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] repair_ports.tcl]
 
 # Read the constraints again, since the port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -61,6 +61,8 @@ if {[info commands ::flow_global_route] eq ""} {
   }
 }
 
+source [file join [file dirname [info script]] repair_ports.tcl]
+
 # Repair only the worst tenth of the failing endpoints on the global routes. A repair of all of
 # them (1,900 endpoints on base) ran for more than 12 minutes and moved the worst slack by 0.4 ns.
 set ::env(TNS_END_PERCENT) 10
