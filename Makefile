@@ -30,11 +30,12 @@ model-test:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
 
-# Build both revisions to GDS and their hand-off views, then run every check, the own scan and
-# four-state checks, and the comparison of the final revision's macros and grid with the base's
+# Build both revisions to GDS through the timing ECO, and their hand-off views, then run every
+# check, the own scan and four-state checks, and the comparison of the final revision's macros
+# and grid with the base's
 signoff:
 	for variant in $(VARIANTS); do \
-	  $(MAKE) --no-print-directory gds handoff VARIANT=$$variant || exit 1; \
+	  $(MAKE) --no-print-directory final handoff VARIANT=$$variant || exit 1; \
 	done
 	status=0; \
 	for variant in $(VARIANTS); do \

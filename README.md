@@ -135,7 +135,7 @@ needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
     make handoff VARIANT=base      # GDS, LEF, pin order, Liberty, netlists, SPEF and SDC of the routed block
     make views                     # hand-off of both revisions, small views copied into views/
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
-    make signoff                   # both revisions to GDS, every check, scan and four-state
+    make signoff                   # both revisions through the ECO to GDS, every check, scan and four-state
 
 `build/` holds every result and can be a link to a cache folder. `views/` holds the committed
 hand-off views of both revisions, which sign-off holds to the ones just built. The documents
