@@ -509,7 +509,11 @@ the tree, so the spine stays open to logic (runs record Third floorplan trial).
 
 The two tag macros face each other across an 80 um channel at the north end of the west arm,
 T0 (R0, pins down) above T1 (MX, pins up), from x = 92.8 to 877.3. The tag channel opens east
-onto the snoop request pins and west toward the update ports. The snoop control, tag
+onto the snoop request pins and west toward the update ports. A soft blockage keeps logic out of
+the channel between the two bands of three rows beside the pin edges, as in the bank channels.
+Without it, cells of the tag compare were placed both in the channel and below T1, and each net
+between them ran round the end of T1, about 1 mm, up to three times on one path (runs record
+Third routed pass). The snoop control, tag
 correction and entry manager fill the west arm below the tags. The combining buffer sits west
 of the bank rows and feeds the write data into the channels from the west. The neck of the L
 around x = 600 to 960, y = 650 to 1000 carries the buffer's drain and merge data.
@@ -613,6 +617,14 @@ There is one tree for ``clk`` and one for ``ring_clk``, each rooted at its pin o
 edge, with clusters of at most 8 sinks, the kit's fanout limit. ``clock_gate`` (on
 sg13g2_slgcp_1, test enable from ``scan_en``) gates the buffer entries, the capture
 registers, the response register and the counters.
+
+The tree builder balances the SRAM clock pins against the registers with chains of delay
+buffers, and it left the tag macros clocked about 0.3 ns after the registers' mean arrival at
+fast_1p32V_m40C. Their write pins then needed delay cells for hold, which cost up to 3.7 ns of
+setup at slow on the tag write data after global route. After the tree, every delay buffer that
+serves SRAM clock pins alone is removed, nearest the pin first, until no SRAM is clocked after
+the mean arrival of the registers of ``clk``. An SRAM's inputs can give up setup margin, while its
+read data leave the macro 5.0 to 5.3 ns after the clock.
 
 Every tree buffer is sg13g2_buf_8. A tree buffer drives at most eight sinks or buffers, and the
 builder's own choice, sg13g2_buf_16 throughout, took 70,000 um2 on base for the same tree.

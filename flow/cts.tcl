@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Clock the SRAMs no later than the registers
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_macros.tcl]
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

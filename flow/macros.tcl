@@ -134,6 +134,12 @@ foreach bottom_row {0 2} {
   lappend screens [list $check_x [expr {$y0 + $band}] $core_x1 [expr {$y1 - $band}]]
 }
 
+# Keep logic out of the middle of the tag channel as well. Cells of the tag compare placed there
+# were joined to cells below the lower tag macro round its end, about 1 mm per crossing, and the
+# worst paths after global route crossed it up to three times.
+set tag_channel_y0 [expr {$tag_bottom_y + $tag_height}]
+lappend screens [list $tag_x [expr {$tag_channel_y0 + $band}] [expr {$tag_x + $tag_width}] [expr {$tag_top_y - $band}]]
+
 foreach screen $screens {
   lassign $screen x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
