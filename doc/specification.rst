@@ -632,10 +632,11 @@ The buffers that the flow puts at the ports after global placement are marked do
 so that no later repair removes or resizes them. The repair at global route had removed the
 input buffers of ten ``scan_in`` ports.
 
-Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on ``clk``,
-about 830 flops each, and chain 7 on ``ring_clk``, about 400 flops. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none ends on a
-synchronizer's first stage. At 25 MHz a chain of 830 flops loads in 33 us. ``scan_out`` is
+Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on ``clk``
+and chain 7 on ``ring_clk``. The ``clk`` flops are shared out evenly, 697 per chain (692 in
+chain 6) on base and 767 (762) on final, and chain 7 holds the 475 ring flops on both. Chain
+*k* runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none ends
+on a synchronizer's first stage. At 25 MHz a chain of 767 flops loads in 31 us. ``scan_out`` is
 held low in ``func`` by ``scan_mode``.
 
 Measured figures
