@@ -102,6 +102,17 @@ foreach port $bare_ports {
 }
 puts "eco: [llength $bare_ports] ports buffered with $port_cell: [join $bare_ports {, }]"
 
+# Repair slew, capacitance and fanout on the extracted wires. The port buffers, which placement
+# marked do-not-touch, are held only after it, because it stopped with RSZ-3006 when a port net
+# needed a buffer ahead of its held buffer, and it removes none.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+repair_design -verbose
+step_done "repair_design"
+
 # Keep the port buffers out of buffer removal
 set held {}
 foreach bterm [$block getBTerms] {
@@ -119,9 +130,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $held] port buffers held"
 
-# Repair slew, capacitance and fanout, then setup and hold, on the extracted wires
-repair_design -verbose
-step_done "repair_design"
+# Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 step_done "setup repair"
 
