@@ -497,6 +497,10 @@ pin then reaches its pin across a bank row. Before that, tie cells whose pins li
 cells on base.
 
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
+The SRAM abstracts leave gaps between their supply stripes on Metal2 and Metal4, and the global
+router used them for nets over the lower tag macro, where the detailed router could not finish
+them (runs record Third routed pass at 5e45af1). Global route therefore takes every track below
+Metal5 off the ten macros.
 Every wire between a channel and the decoder strip, or between the two channels, must
 therefore pass the spine or run west of the C column. The plan's 160 um spine has 333 tracks
 on each of Metal2 and Metal4, about 516 after the global router's adjustments, against 536

@@ -38,6 +38,21 @@ foreach box $arms {
   adjust_region $box $dbu 0.65 0.5
 }
 
+# Route nothing over the macros below Metal5. Their obstructions leave gaps between the supply
+# stripes on Metal2 and Metal4, and the global router sent the tag compare's nets over the lower
+# tag macro there, where the detailed router left 446 shorts and spacing faults against the
+# stripes (runs record Third routed pass).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $microns -layer $layer -adjustment 1.0
+  }
+}
+
 # Route the clock nets at default width and spacing. The router otherwise gives up the tree's
 # rules one net per round of congestion iterations, 93 nets here, which made the stage slow.
 foreach net [[ord::get_db_block] getNets] {
