@@ -138,8 +138,9 @@ not yet been seen in a routed pass.
      - Bank 3 faces the strip, so its data no longer pass the spine, and the global route
        takes 30 congestion iterations to send bank 2's data round through it. Keeping logic
        out of the spine moved the bank unscramble west of the stack (-5.9 ns), so the spine
-       stays open. Open until a routed pass.
-     - runs record Third floorplan trial
+       stays open. In the third routed pass the tile held 755 of base's 1,206 violations
+       after six passes. Open.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -153,22 +154,33 @@ not yet been seen in a routed pass.
        registers placed 800 um south.
      - serious
      - Holding those registers under the lower tag macro sent 250 gcells of overflow round
-       its end, so it was given up. Open: the tag macros sit between their channel and the
-       logic, and a registered stage or another tag arrangement is next.
-     - runs record Third floorplan trial
+       its end, so it was given up. A soft blockage in the middle of the tag channel keeps
+       the compare out of it, and the SRAMs are clocked no later than the registers, so the
+       tag write pins need no delay cells for hold. Base after global route went from -2.38 to
+       -1.18 ns. The compare's nets then crossed the lower tag macro on Metal4 between its
+       supply stripes, where 446 router violations were left, so global route now keeps
+       every route below Metal5 off the macros (judged at global route, not yet routed).
+     - runs records Third floorplan trial, Third routed pass at 5e45af1
    * - C4
      - No timing repair ran after detailed routing; long routed nets on weak drivers took
        2.1 and 1.4 ns on the worst path.
      - serious
      - A scripted ECO stage on the routed database (``make eco``, ``make final``). Its first
        run on base met hold (+0.010 ns) and cut slew misses from 61 to 24 pins, but setup
-       stayed at -2.713 ns, because the rerouted nets detour through the crowded spine. Open.
-     - runs record Timing ECO on the routed base at f8fa89c
+       stayed at -2.713 ns, because the rerouted nets detour through the crowded spine. In the
+       third pass it took base from -1.908 to -1.768 ns and from 33 to 10 hold endpoints, but
+       its reroutes raised the router violations from 1,206 to 2,404, most over the lower tag
+       macro. Open.
+     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
-     - Port buffers are marked do-not-touch after placement.
-     - runs record Third floorplan trial
+     - Port buffers are marked do-not-touch after placement and held through every setup
+       repair. Hold and slew repair run with them released, because both stopped on a port
+       whose buffer they could not pass (RSZ-3009, RSZ-3006), and neither removes buffers.
+       Twelve test ports of base still reached the ECO with no buffer, for a cause not yet
+       found, and the ECO buffered them.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1
    * - C6
      - Slot-clock leaves read 265 ps (base) and 246 ps (final) at typ against 150.
      - minor
@@ -180,14 +192,17 @@ not yet been seen in a routed pass.
      - Antenna repair was off (357 and 410 nets).
      - serious
      - Repair with diodes after detailed routing in the ECO stage: 357 nets to 0 on base in
-       three rounds (63 minutes), at the cost of router violations, 1,440 to 2,055.
-     - runs record Timing ECO on the routed base at f8fa89c
+       three rounds (63 minutes), at the cost of router violations, 1,440 to 2,055. In the
+       third pass 439 nets to 0 in two rounds, and sign-off's antenna check passes on base.
+       Final's whole sign-off after its ECO has not run.
+     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious
      - Shared tie cells (-26,000 um2) and a tree of sg13g2_buf_8 (-32,000 um2) on base. The
-       repair buffers rose with the fitted wire model, so the target is still open.
-     - runs record Third floorplan trial
+       repair buffers rose with the fitted wire model (138,406 um2 on routed base in the third
+       pass), which reads 52.8%, so the target is still open.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1
    * - C9
      - ``synth_cells`` is 52,962 on base and 93,532 on final against 40,406 and 43,974 logic
        cells.

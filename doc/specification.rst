@@ -642,8 +642,8 @@ held low in ``func`` by ``scan_mode``.
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis, CI's placement and the second routed pass
-of the frozen RTL, each named by its record in runs/. Placed figures are read at
+The figures below come from the trial synthesis, CI's placement and the second and third
+routed passes of the frozen RTL, each named by its record in runs/. Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -668,16 +668,16 @@ extracted layout.
      - 50.0% / 53.1% (CI floorplan check at e48ac3d)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 53.3% / 56.8% (Second routed pass at f8fa89c)
-   * - Worst setup slack after the tree and its repair (base, final)
+     - 52.8% (Third routed pass at 5e45af1) / 56.8% (Second routed pass at f8fa89c)
+   * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
-     - -0.034 / -0.371 ns (same record)
+     - -0.414 / -4.346 ns (Third routed pass at 5e45af1)
    * - Global-route overflow after the tree (base, final)
      - 0
-     - 75 / 595 (same record)
+     - 0 / 82 (same record)
    * - Routed setup slack at slow_1p08V_125C (base, final)
      - 0 or more
-     - -2.706 / -3.419 ns (same record)
+     - -1.768 ns (Third routed pass at 5e45af1) / -3.419 ns (Second routed pass at f8fa89c)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
      - 0.249 / 0.547 ns (same record)

@@ -360,3 +360,139 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,055 router
      - 897,742 (53.7%)
      - Timing ECO on the routed base at f8fa89c
+   * - 68c0f92, base
+     - global route with repair
+     - -2.383
+     - -277.3
+     - -
+     - 0
+     - -
+     - -
+     - Third routed pass at 5e45af1 (stopped)
+   * - 68c0f92, final
+     - global route, in repair
+     - -3.410 before repair
+     - -1045.5
+     - -
+     - -
+     - -
+     - -
+     - Third routed pass at 5e45af1 (stopped)
+   * - 440f294 to 5e45af1, base
+     - timing ECO and GDS
+     - -1.768 (ECO, slow x1.12)
+     - -360.8
+     - -0.062
+     - 0
+     - 2,404 router
+     - 874,352 (52.8%)
+     - Third routed pass at 5e45af1
+   * - 99f5020 to 5e45af1, final
+     - detailed routing, ECO running
+     - -4.700 (routed, before ECO)
+     - -3331.9
+     - met (+0.009)
+     - 82
+     - 1,870 router
+     - -
+     - Third routed pass at 5e45af1
+   * - trial4 on 5e45af1, base
+     - global route with repair
+     - -2.201
+     - -386.0
+     - -
+     - 0
+     - -
+     - -
+     - Third routed pass at 5e45af1 (Judged after this pass)
+
+Burn-down by class
+------------------
+
+One row per routed pass and revision, from the whole sign-off unless the row says otherwise.
+Router violations are sign-off's count of the router's rule faults, or the flow's own count
+where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failing endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Router violations
+     - DRC deck
+     - LVS shorts
+     - Antenna nets
+     - Setup WNS, endpoints
+     - Hold WNS, endpoints
+     - Slew, cap pins
+     - Clock slew pins
+     - Utilization after routing
+   * - First, 776b8b1, base
+     - 14,912
+     - 4,367
+     - 2,110
+     - 377
+     - -5.305, 1,969
+     - -0.211, 142
+     - 347, 184
+     - 0
+     - -
+   * - First, 776b8b1, final
+     - 19,213
+     - 4,819
+     - 2,252
+     - 366
+     - -4.529, 2,286
+     - -0.377, 36
+     - 186, 87
+     - 16
+     - -
+   * - Second, f8fa89c, base
+     - 1,440
+     - 207
+     - 45
+     - 357
+     - -2.706, 1,902
+     - -0.245, 8
+     - 61, 18
+     - 6
+     - 53.3%
+   * - Second, f8fa89c, final
+     - 2,687
+     - 325
+     - 41
+     - 410
+     - -3.419, 2,362
+     - -0.034, 8
+     - 163, 44
+     - 4
+     - 56.8%
+   * - Second with the ECO, 7bdc7a3, base (ECO's own figures)
+     - 2,055 (flow)
+     - -
+     - -
+     - 0
+     - -2.713, 1,625
+     - +0.010, 0
+     - 24, 21
+     - -
+     - 53.7%
+   * - Third, 5e45af1, base
+     - 876 and 190 shorts (2,404 by the flow)
+     - 80
+     - 10
+     - 0
+     - -1.768, 816
+     - -0.062, 10
+     - 15, 11
+     - 3
+     - 52.8%
+   * - Third, 5e45af1, final (flow's figures before the ECO)
+     - 1,870 (flow)
+     - -
+     - -
+     - 429
+     - -4.700, 2,633
+     - +0.009, 0
+     - 33, 31
+     - -
+     - -

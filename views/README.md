@@ -13,5 +13,8 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files here were written by `make views` with the
-scripts of commit 7dfbe7e from the databases of the second routed pass at f8fa89c.
+Integration notes describe every view. The files in `base/` were written by `make handoff
+VARIANT=base` and copied as `make views` does, with the scripts of commit 5e45af1, from the
+ECO database of the third routed pass. The files in `final/` were written by `make views` with
+the scripts of commit 7dfbe7e from the database of the second routed pass at f8fa89c, because
+the final revision's third pass has no sign-off yet.
