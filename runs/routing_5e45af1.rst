@@ -146,8 +146,8 @@ copy of its small views into views/base (about 45 minutes at four threads)::
    SIGNOFF FAIL mirror_buffer-base (not signed off): 22 passed; failed: antenna, record; open:
    routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, levels, faults
 
-The lock check reads the limits through a path that the worktree of this run did not have,
-and it passes from the main checkout (CI at 3e90742). Antenna failed only because it passed
+The lock check found no locked limits to compare from the checkout of this run and was not
+applicable, and it passes in CI at 3e90742. Antenna failed only because it passed
 under its pending row (``nothing fails under the pending row mirror_buffer:antenna``). Record
 failed because the figures of runs/signoff.csv were those of the second pass, and
 ``--only slack,power,constrained,exceptions --record`` renewed them.

@@ -396,7 +396,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 1,870 router
      - -
      - Third routed pass at 5e45af1
-   * - trial4 on 5e45af1, base
+   * - 5e45af1 with the macro adjustment and a blockage over the row gap, base
      - global route with repair
      - -2.201
      - -386.0
