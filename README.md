@@ -37,7 +37,7 @@ runs/runs.rst and one record per run).
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same run |
 | Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same run |
 | Logic cells, flow synthesis | planned 29,000, ceiling 58,000 | 40,406 | 43,974 | whole sign-off, f8fa89c |
-| Utilization over the L after placement | about 51% (base), at most 55% (final) | pass | pass | CI floorplan check at 3e90742 |
+| Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.1% | 53.5% | CI floorplan check at 3e90742 |
 | Utilization over the L after routing | same | 52.8% (missed) | 56.8% (missed) | base 5e45af1, final f8fa89c |
 | Setup after the tree and its repair, fitted wire model | none | -0.414 ns | -4.346 ns | third routed pass |
 | Global-route overflow after the tree | 0 | 0 | 82 | same pass |
