@@ -227,18 +227,25 @@ Two changes were judged at global route on base and are not routed yet.
 Not run
 -------
 
-* The final revision's ECO was still in its antenna rounds when this record was written, and
-  its whole sign-off, hand-off views, scan shift and four-state runs were not run in this
-  pass. Its figures here come from the flow's own logs: 1,870 router violations after six
-  passes, and before the ECO::
+* The final revision's whole sign-off, hand-off views, scan shift and four-state runs were not
+  run in this pass. Its figures here come from the flow's own logs: 1,870 router violations
+  after six passes, and before the ECO::
 
      eco: routed setup WNS -4.700 ns, TNS -3331.9 ns, 2633 endpoints
      eco: routed hold WNS 0.009 ns, TNS 0.000 ns, 0 endpoints
      eco: routed slew 33 pins, capacitance 31 pins
      eco: routed antenna 429 nets
 
-  Its detailed route of the changed nets took 35.1 minutes and its first antenna round 42.9
-  minutes (``eco: antenna round 1, 420 to 10 nets``).
+  Its detailed route of the changed nets took 35.1 minutes and its two antenna rounds 42.9
+  and 34.8 minutes. After it::
+
+     eco: after eco setup WNS -8.388 ns, TNS -3659.1 ns, 2427 endpoints
+     eco: after eco hold WNS 0.011 ns, TNS 0.000 ns, 0 endpoints
+     eco: after eco slew 25 pins, capacitance 25 pins
+     eco: after eco antenna 0 nets
+
+  with 3,522 router violations. The worst setup slack fell from -4.700 to -8.388 ns during the
+  ECO, and the path behind it was not read.
 
 * The base's views in views/base were rebuilt from this pass; views/final are still those of
   the second pass.

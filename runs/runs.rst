@@ -388,12 +388,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 874,352 (52.8%)
      - Third routed pass at 5e45af1
    * - 99f5020 to 5e45af1, final
-     - detailed routing, ECO running
-     - -4.700 (routed, before ECO)
-     - -3331.9
-     - met (+0.009)
+     - timing ECO
+     - -8.388 (ECO, slow x1.12; -4.700 before it)
+     - -3659.1
+     - met (+0.011)
      - 82
-     - 1,870 router
+     - 3,522 router
      - -
      - Third routed pass at 5e45af1
    * - 5e45af1 with the macro adjustment and a blockage over the row gap, base
@@ -486,13 +486,13 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 15, 11
      - 3
      - 52.8%
-   * - Third, 5e45af1, final (flow's figures before the ECO)
-     - 1,870 (flow)
+   * - Third, 5e45af1, final (ECO's own figures)
+     - 3,522 (flow)
      - -
      - -
-     - 429
-     - -4.700, 2,633
-     - +0.009, 0
-     - 33, 31
+     - 0
+     - -8.388, 2,427
+     - +0.011, 0
+     - 25, 25
      - -
      - -

@@ -87,8 +87,9 @@ Open, each listed with its figure in signoff/pending:
   data path from the bank capture flops and its cycle-4 compare into the held data. The tag
   compare, which led at -2.7 ns, is at -0.37 ns after the tag channel's blockage and the
   SRAM clock change. Ten hold endpoints miss by 0.06 ns at most. The final revision placed
-  its entry manager and combining buffer apart and reads -3.50 ns at global route, so its
-  third pass is far from closure, and its whole sign-off was not run.
+  its entry manager and combining buffer apart and reads -3.50 ns at global route, and its
+  ECO ended at -8.39 ns from -4.70 ns routed, for a cause not yet read, so its third pass is
+  far from closure, and its whole sign-off was not run.
 - Slew, capacitance and clock slew: 15, 11 and 3 pins on base, the clock slew on a bank
   capture clock leaf.
 - Utilization after routing is 52.8% on base against about 51%, and 56.8% on final at
