@@ -6,21 +6,30 @@ set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Find the logic arms and the bank stack
+# Find the logic arms below the tag macros, 10 um clear of the macros, the notch and each other
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set banks [lmap inst [$block getInsts] {
-  if {![string match "*256x*" [[$inst getMaster] getName]]} continue
-  $inst getBBox
-}]
+set clearance [expr {round(10.0 * $dbu)}]
+set banks {}
+set tags {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match "*256x*" $master]} {
+    lappend banks [$inst getBBox]
+  } elseif {[string match "*64x64*" $master]} {
+    lappend tags [$inst getBBox]
+  }
+}
 set stack_x [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
 set stack_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set tags_bottom [tcl::mathfunc::min {*}[lmap box $tags {$box yMin}]]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set arms [list \
-  [list [$core xMin] [$core yMin] $stack_x [$core yMax]] \
-  [list $stack_x $stack_top $notch_x [$core yMax]]]
+  [list [$core xMin] [$core yMin] [expr {$stack_x - $clearance}] [expr {$tags_bottom - $clearance}]] \
+  [list [expr {$stack_x + $clearance}] [expr {$stack_top + $clearance}] [expr {$notch_x - $clearance}] \
+    [expr {$tags_bottom - $clearance}]]]
 
 # Hold back most of Metal2 and half of Metal3 in the logic arms, where the cells' pins need both
 # layers. With a third held back everywhere, the detailed router met mostly Metal2 shorts there.
@@ -29,28 +38,19 @@ set arms [list \
 # more of them over the top bank row, where no vertical track exists. With the arms cut alone,
 # 457 gcells overflowed after the tree, against about 1,600 with a cut of 0.15 in the banks or
 # 0.65 in the strip.
-proc adjust_region {box dbu metal2 metal3} {
-  set microns [lmap value $box {expr {$value / double($dbu)}}]
-  set_global_routing_region_adjustment $microns -layer Metal2 -adjustment $metal2
-  set_global_routing_region_adjustment $microns -layer Metal3 -adjustment $metal3
-}
+#
+# The cut stays off the macros and the notch and never covers a gcell twice. Where a macro or the
+# notch has already taken a layer's capacity, or where two cut regions share an edge, the router
+# underflows (GRT-0113) and leaves 65,535 tracks in the gcell. The third pass had 214 of them and
+# counted 14.5 million Metal3 tracks instead of 0.7 million, so its global route ran the tag
+# compare's nets over the lower tag macro, where 446 of its router violations sat (runs record
+# Third routed pass at 5e45af1). The tag channel and the strips beside the tag macros are left
+# uncut.
 foreach box $arms {
-  adjust_region $box $dbu 0.65 0.5
-}
-
-# Route nothing over the macros below Metal5. Their obstructions leave gaps between the supply
-# stripes on Metal2 and Metal4, and the global router sent the tag compare's nets over the lower
-# tag macro there, where the detailed router left 446 shorts and spacing faults against the
-# stripes (runs record Third routed pass).
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $microns -layer $layer -adjustment 1.0
-  }
+  set microns [lmap value $box {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $microns -layer Metal2 -adjustment 0.65
+  set_global_routing_region_adjustment $microns -layer Metal3 -adjustment 0.5
+  puts "global_route: Metal2 and Metal3 cut in [format {%.1f %.1f %.1f %.1f} {*}$microns]"
 }
 
 # Route the clock nets at default width and spacing. The router otherwise gives up the tree's
