@@ -148,6 +148,18 @@ foreach screen $screens {
   puts "macros: soft blockage [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
 }
 
+# Keep every cell out of the gap between rows 1 and 2. No pin faces it, and a cell placed there
+# reaches either channel only round a bank row. In the third pass a clock buffer of the capture
+# flops sat there and drove 517 fF round bank 1 (668 ps of slew at the leaves), and a repair
+# buffer drove bank 1's write pins the same way.
+set gap_y0 [expr {[lindex $row_y 1] + $bank_height}]
+set gap_y1 [lindex $row_y 2]
+foreach {x0 x1} [list $check_x [expr {$check_x + $check_width}] $data_x $core_x1] {
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($gap_y1 * $dbu)}]
+  puts "macros: blockage [format {%.2f %.2f %.2f %.2f} $x0 $gap_y0 $x1 $gap_y1]"
+}
+
 # Keep cells a few sites off every macro edge for pin access
 set halo [expr {round(2.4 * $dbu)}]
 foreach name [concat $tags $data_banks $check_banks] {
