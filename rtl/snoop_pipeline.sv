@@ -74,8 +74,10 @@ module snoop_pipeline (
     logic         accept;
     logic [1:0]   gap;
     logic [1:0]   gap_next;
+    logic [1:0]   in_flight;
+    logic [1:0]   in_flight_next;
+    logic         line_load;
     logic         response_load;
-    logic         response_valid_next;
     logic [31:0]  address;
     logic [6:1]   stage;
 
@@ -114,11 +116,20 @@ module snoop_pipeline (
     logic [3:0]       merge_valid;
     logic [3:0][63:0] merge_data;
 
-    logic         response_clk;
+    logic [3:0]   decoded_poison;
+    logic [255:0] decoded_data;
+    logic [3:0]   decoded_corrected;
+    logic [3:0]   decoded_uncorrectable;
+
+    logic         line_clk;
+    logic         line_valid;
+    logic         line_hit;
     logic [3:0]   line_poison;
     logic [255:0] line_data;
-    logic [3:0]   line_corrected;
-    logic [3:0]   line_uncorrectable;
+    logic [5:0]   line_set;
+    logic [3:0]   line_ways;
+
+    logic         response_clk;
     logic [3:0]   tag_corrected_ways;
     logic [3:0]   tag_lost_ways;
     logic [3:0]   data_corrected_words;
@@ -134,19 +145,22 @@ module snoop_pipeline (
         return {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
     endfunction
 
-    // Accept one snoop in four cycles, never while a response waits
+    // Accept one snoop in four cycles, and only while at most two wait for their response transfer.
+    // The response register, the line register and cycle 6 then hold a snoop each while the bus
+    // stalls, and no snoop is left in cycles 1 to 5 behind a full cycle 6.
     assign accept = snp_req_valid & snp_req_ready;
-    assign response_load = stage[6] & (~snp_rsp_valid | snp_rsp_ready);
-    assign response_valid_next = response_load | (snp_rsp_valid & ~snp_rsp_ready);
     assign gap_next = snp_req_ready ? 2'd3 : (gap == 2'd0 ? 2'd0 : gap - 2'd1);
+    assign in_flight_next = in_flight + {1'b0, accept} - {1'b0, snp_rsp_valid & snp_rsp_ready};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gap <= 2'd0;
+            in_flight <= 2'd0;
             snp_req_ready <= 1'b0;
         end else begin
             gap <= gap_next;
-            snp_req_ready <= (gap_next == 2'd0) & ~response_valid_next;
+            in_flight <= in_flight_next;
+            snp_req_ready <= (gap_next == 2'd0) & (in_flight_next != 2'd3);
         end
     end
 
@@ -156,23 +170,31 @@ module snoop_pipeline (
         end
     end
 
-    // Advance stages, holding stage 6 while the response register is full
+    // Advance stages, holding the line register while the response register is full and
+    // stage 6 while the line register is held
+    assign response_load = line_valid & (~snp_rsp_valid | snp_rsp_ready);
+    assign line_load = stage[6] & (~line_valid | response_load);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= '0;
+            line_valid <= 1'b0;
         end else begin
             stage[1] <= accept;
             stage[2] <= stage[1];
             stage[3] <= stage[2];
             stage[4] <= stage[3];
             stage[5] <= stage[4];
-            stage[6] <= stage[5] | (stage[6] & ~response_load);
+            stage[6] <= stage[5] | (stage[6] & ~line_load);
+            line_valid <= line_load | (line_valid & ~response_load);
         end
     end
 
-    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6, and no
-    // release is under way, so the entry that the scrubber picks now stays valid through its read
-    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6] & ~release_valid;
+    // Offer the next cycle to the scrubber when no snoop will be in stage 1, 4, 5 or 6, none
+    // waits in the line register and no release is under way, so the entry that the scrubber
+    // picks now stays valid through its read and no release meets its write-back
+    assign slot_free = ~snp_req_ready & ~stage[3] & ~stage[4] & ~stage[5] & ~stage[6] & ~line_valid
+                     & ~release_valid;
 
     // Read the tags in cycle 1
     assign lookup_read = stage[1];
@@ -298,16 +320,33 @@ module snoop_pipeline (
 
         assign bank = dw[1:0] ^ entry_fold;
         assign stored_bad = bank_double[bank] | bank_mark[bank];
-        assign line_data[64*dw +: 64] = (entry_class != CLASS_HIT) ? 64'd0
-                                      : (held_valid[dw] ? held_data[dw] : bank_data[bank]);
-        assign line_poison[dw] = (entry_class == CLASS_POISON)
-                               | ((entry_class == CLASS_HIT) & held_missing[dw])
-                               | ((entry_class == CLASS_HIT) & ~held_valid[dw] & stored_bad);
+        assign decoded_data[64*dw +: 64] = (entry_class != CLASS_HIT) ? 64'd0
+                                         : (held_valid[dw] ? held_data[dw] : bank_data[bank]);
+        assign decoded_poison[dw] = (entry_class == CLASS_POISON)
+                                  | ((entry_class == CLASS_HIT) & held_missing[dw])
+                                  | ((entry_class == CLASS_HIT) & ~held_valid[dw] & stored_bad);
 
         // Count nothing for a doubleword whose allocation beat never came, since its stored copy is stale
-        assign line_corrected[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw]
-                                  & bank_single[bank] & ~bank_mark[bank];
-        assign line_uncorrectable[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw] & stored_bad;
+        assign decoded_corrected[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw]
+                                     & bank_single[bank] & ~bank_mark[bank];
+        assign decoded_uncorrectable[dw] = (entry_class == CLASS_HIT) & ~held_valid[dw] & ~held_missing[dw]
+                                         & stored_bad;
+    end
+
+    // Register the line at the end of cycle 6
+    clock_gate u_line_gate (
+        .clk(clk),
+        .enable(line_load),
+        .test_enable(test_enable),
+        .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+        line_hit <= entry_class != CLASS_MISS;
+        line_poison <= decoded_poison;
+        line_data <= decoded_data;
+        line_set <= entry_set;
+        line_ways <= entry_ways;
     end
 
     // Count errors a cycle later, away from the decoders
@@ -320,14 +359,14 @@ module snoop_pipeline (
         end else begin
             tag_corrected_ways <= stage[3] ? corrected_way : 4'd0;
             tag_lost_ways <= mark_lost;
-            data_counted <= response_load;
+            data_counted <= line_load;
             protocol_error <= contract_broken;
         end
     end
 
     always_ff @(posedge clk) begin
-        data_corrected_words <= line_corrected;
-        data_uncorrectable_words <= line_uncorrectable;
+        data_corrected_words <= decoded_corrected;
+        data_uncorrectable_words <= decoded_uncorrectable;
     end
 
     assign tag_corrected = count4(tag_corrected_ways);
@@ -335,7 +374,7 @@ module snoop_pipeline (
     assign data_corrected = data_counted ? count4(data_corrected_words) : 3'd0;
     assign data_uncorrectable = data_counted ? count4(data_uncorrectable_words) : 3'd0;
 
-    // Respond in cycle 7
+    // Respond in cycle 8
     clock_gate u_response_gate (
         .clk(clk),
         .enable(response_load),
@@ -348,7 +387,7 @@ module snoop_pipeline (
             snp_rsp_hit <= 1'b0;
             snp_rsp_poison <= 4'd0;
         end else begin
-            snp_rsp_hit <= entry_class != CLASS_MISS;
+            snp_rsp_hit <= line_hit;
             snp_rsp_poison <= line_poison;
         end
     end
@@ -361,7 +400,7 @@ module snoop_pipeline (
         if (!rst_n) begin
             snp_rsp_valid <= 1'b0;
         end else begin
-            snp_rsp_valid <= response_valid_next;
+            snp_rsp_valid <= response_load | (snp_rsp_valid & ~snp_rsp_ready);
         end
     end
 
@@ -371,13 +410,13 @@ module snoop_pipeline (
         if (!rst_n) begin
             release_valid <= 1'b0;
         end else begin
-            release_valid <= response_load & |entry_ways;
+            release_valid <= response_load & |line_ways;
         end
     end
 
     always_ff @(posedge clk) begin
-        release_set <= entry_set;
-        release_ways <= entry_ways;
+        release_set <= line_set;
+        release_ways <= line_ways;
     end
 
 endmodule
