@@ -118,7 +118,7 @@ Review of the routed design
 ---------------------------
 
 The second routed pass at f8fa89c was read against its sign-off run, and ten causes were
-found behind the misses (C1 to C10). Each has the run that judged it. A fix marked open has
+found behind the misses (C1 to C10). The third routed pass added C11. Each has the run that judged it. A fix marked open has
 not yet been seen in a routed pass.
 
 .. list-table::
@@ -216,6 +216,17 @@ not yet been seen in a routed pass.
      - minor
      - The enable runs about 1 mm on one weak driver; timing repair after routing fixes it.
      - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
+   * - C11
+     - The snoop's cycle 6 misses setup by 1.768 ns on routed base, from
+       ``u_data.captured_data[108]`` to ``u_snoop.snp_rsp_data[232]``, and final fails at the
+       same place (``u_snoop.data_uncorrectable_words``). The data cross about 2 mm and the
+       whole decode, bank-order undo, merge and poison in one cycle.
+     - serious
+     - Cycle 6 ends in a line register, which loads the response register in cycle 7, so the
+       response is valid in cycle 8, the limit. The line register and cycle 6 hold behind a
+       stalled response, and ``snp_req_ready`` is low while three snoops are outstanding, so
+       the channel keeps one snoop every four cycles. Not yet routed. Open.
+     - runs record Third routed pass at 5e45af1, pipeline model, ``test=workload``
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

@@ -314,7 +314,7 @@ own domain, so you may release it at any point of the clock. Each must be held l
 least 200 ns. The other domain sees a reset through
 a two-flop synchronizer on ``ring_clk``, which needs up to two 50 ns periods, and one more
 period captures the change. 200 ns covers that with one period to spare. At 137 MHz it is
-27 ``clk`` cycles, more than the core domain's synchronizer, the eight-cycle snoop pipeline
+27 ``clk`` cycles, more than the core domain's synchronizer, the nine-cycle snoop pipeline
 and a setting crossing in flight need.
 
 .. list-table::

@@ -208,12 +208,15 @@ Snoop channel
 
 Every snoop that hits releases the entry after the read, because a line on the snoop
 channel always stops being dirty in its L1 (writeback, downgrade or invalidation).
-``snp_req_ready`` is high in at most one cycle of any four. It stays low while a response
-waits for ``snp_rsp_ready``, so no more than one snoop response is held. Responses leave in
+``snp_req_ready`` is high in at most one cycle of any four. It is also low in every cycle
+that begins with three snoops outstanding, a snoop being outstanding from the cycle in which
+its request is accepted until the cycle in which its response is accepted. You may hold
+``snp_rsp_ready`` low for any number of cycles, and no snoop is lost. Responses leave in
 request order. A response stays valid, with its data unchanged, until it is accepted.
 
-If the request is accepted in cycle *t*, ``snp_rsp_valid`` is high from cycle *t* + 7 when
-the previous response has been accepted. The specification's limit is *t* + 8.
+If the request is accepted in cycle *t*, ``snp_rsp_valid`` is high from cycle *t* + 8 when
+the previous response has been accepted by cycle *t* + 7. This is the specification's limit.
+With ``snp_rsp_ready`` held high, the channel accepts one snoop every four cycles.
 
 .. list-table:: Response contents
    :header-rows: 1
@@ -494,7 +497,7 @@ Requests that meet
 
 The table gives the outcome wherever two requests meet on one entry, set, doubleword or
 resource. Cycle numbers count from the cycle in which the snoop request transfers, which is
-cycle 0, so the response is valid from cycle 7 without contention. An update is accepted
+cycle 0, so the response is valid from cycle 8 without contention. An update is accepted
 in the cycle in which its port's valid and ready are both high. Where the table says that
 the order is free, each outcome listed is complete and the testbench must accept either of
 them.
@@ -543,7 +546,7 @@ them.
      - The snoop never matches the new way, and its response does not change.
    * - Allocation and a snoop release of a way of its set in the same cycle
      - A releasing way counts as taken. The released way can be chosen from the cycle after
-       the response is valid (cycle 8).
+       the response is valid (cycle 9).
    * - Allocation against a full set, base revision
      - Beat 0 waits at the head of its port until a way of the set is released, and the
        other ports are served meanwhile. When several ports wait on one set, every release

@@ -231,17 +231,37 @@ end.
      - 320 bits leave the data SRAMs and are captured in flops at the macro pins.
    * - 6
      - Bank order undone, syndromes, correction, merge with the held doublewords, poison,
-       registered.
+       registered in the line register together with the hit, the entry's set and matching
+       ways. The capture and held registers are free from the end of this cycle.
    * - 7
-     - ``snp_rsp_valid`` is high. The entry is released, its held and consumed updates are
-       dropped, and the counters count. The release is
-       taken from flops loaded with the response, so it always falls in the cycle after the
-       response register is loaded, also when the response waited in cycle 6.
+     - The line register loads the response register. The data counters count.
+   * - 8
+     - ``snp_rsp_valid`` is high. The entry is released and its held and consumed updates
+       are dropped. The release is taken from flops loaded with the response, so it always
+       falls in the cycle after the response register is loaded, also when the response
+       waited.
 
-Seven cycles leave one of the eight allowed as margin, but that margin cannot split cycle 6
-at the full snoop rate. An eight-cycle response is valid in the cycle in which the snoop after
-next would be accepted, and ``snp_req_ready``, which leaves a flop, must be low in every cycle
-in which a response may wait, so the channel would take at most one snoop in about 4.5 cycles.
+Cycle 6 and the response register were one cycle until the routed base missed setup by
+1.768 ns from the bank capture flops to the response register, because the data crossed about
+2 mm of the die and the whole decode in that cycle (runs record Third routed pass at 5e45af1).
+The line register uses the eighth cycle of the limit for that split.
+
+While ``snp_rsp_ready`` is low with the response register full, the line register holds, and
+while the line register holds, a snoop in cycle 6 holds with its capture and held registers.
+Cycles 1 to 5 never wait, because they act on the tag macros, the entry flops and the updates
+in fixed cycles. A new snoop must therefore never reach cycle 4 while an older one holds cycle
+6. ``snp_req_ready`` leaves a flop and is high in at most one cycle of any four, and only when
+at most two accepted snoops are still waiting for their response transfer at the end of the
+cycle before. At most three snoops are then outstanding, one for each stage that can hold. A
+snoop holds cycle 6 only while the line and response registers are both full, so it is the
+third outstanding one and no later snoop has been accepted. With ``snp_rsp_ready`` high, the
+decision for cycle 8 is made in cycle 7 with the snoops of cycles 0 and 4 outstanding, and the
+channel keeps one snoop every four cycles.
+
+The scrubber is offered a cycle only when no snoop is in cycles 3 to 6 or the line register,
+no release is under way and ``snp_req_ready`` is low. A scrub read then never meets a held
+cycle 6 at the capture registers, and its write-back never falls in a release cycle.
+
 A snoop never waits for an update. By the ordering contract every update to its line has
 been accepted before the snoop, and the cycle-4 compare finds each one wherever it waits. The
 owner check in the skid buffer compare keeps a stale store of another core out of the
@@ -437,7 +457,7 @@ blockages against the bank-row overflow).
 
 The tree and timing repair add cell area after placement, so the figure after placement is
 kept below the limits. Flops are about half of the cell area, most of them in the entry state,
-the port skid buffers, the snoop capture and response registers and the ring bridge.
+the port skid buffers, the snoop capture, line and response registers and the ring bridge.
 
 The eight data macros form four rows of one check macro (C) and one data macro (B), placed
 flush against the east core edge. A row is 236.8 + 240 + 784.48 = 1261.3 um wide, the 240 um
