@@ -10,8 +10,13 @@ const
   SCRUB_WATCHES_BUFFER : true;
   SNOOP_MARKS_LOST : true;
   SCRUB_SKIPS_STALE_TAGS : true;
+  HOLD_BEHIND_RESPONSE : true;
 
   LINES : 2;
+
+  -- Let the bus stall a response also after the upset and the scrub read, which more than
+  -- doubles the run time
+  LATE_STALLS : false;
 
 type
   Port : 0..1;
@@ -21,7 +26,8 @@ type
   Version : 0..1;
   Data : 0..2 * LINES;
   TagValue : 0..LINES;
-  Stage : 0..7;
+  Stage : 0..9;
+  SnoopSlot : 0..2;
   Ecc : enum { CLEAN, SINGLE, DOUBLE };
   Kind : enum { FIRST, LAST, STORE };
   CoreState : enum { IDLE, ALLOCATING, OWNED, ANSWERED, SNOOPED };
@@ -95,10 +101,6 @@ type
     tagEcc : array [Way] of Ecc;
     outcome : Outcome;
     hitWay : Way;
-    held : array [Dw] of Held;
-    read : array [Dw] of Cell;
-    data : array [Dw] of Data;
-    poison : array [Dw] of boolean;
   end;
 
   Scrub : record
@@ -134,8 +136,12 @@ type
     buffer : array [Dw] of BufferEntry;
     cell : array [Way] of array [Dw] of Cell;
 
-    snoop : array [0..1] of Snoop;
+    snoop : array [SnoopSlot] of Snoop;
     sinceSnoop : 0..3;
+    held : array [Dw] of Held;
+    heldTaken : boolean;
+    capture : array [Dw] of Cell;
+    captureTaken : boolean;
     scrub : Scrub;
 
     scrubDone : boolean;
@@ -185,10 +191,40 @@ begin
   m.buffer[b].poison := false;
 end;
 
-procedure ClearSnoop(i : 0..1);
+procedure ClearSnoop(i : SnoopSlot);
 begin
   undefine m.snoop[i];
   m.snoop[i].stage := 0;
+end;
+
+-- Keep only the line of a released snoop whose response waits for the bus
+procedure KeepLine(i : SnoopSlot);
+var l : Line;
+begin
+  l := m.snoop[i].line;
+  undefine m.snoop[i];
+  m.snoop[i].stage := 9;
+  m.snoop[i].line := l;
+end;
+
+procedure FreeSnoopRegisters();
+begin
+  undefine m.held;
+  m.heldTaken := false;
+  undefine m.capture;
+  m.captureTaken := false;
+end;
+
+function SnoopsIn(st : Stage) : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  for i : SnoopSlot do
+    if m.snoop[i].stage = st then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 procedure ClearScrub();
@@ -201,7 +237,7 @@ end;
 function LineBusy(l : Line) : boolean;
 begin
   return (exists p : Port do m.core[p].state != IDLE & m.core[p].line = l endexists) |
-         (exists i : 0..1 do m.snoop[i].stage != 0 & m.snoop[i].line = l endexists);
+         (exists i : SnoopSlot do m.snoop[i].stage != 0 & m.snoop[i].line = l endexists);
 end;
 
 function Drained() : boolean;
@@ -210,7 +246,7 @@ begin
     (forall p : Port do m.core[p].state = IDLE & !m.skid[p].valid endforall) &
     (forall b : Dw do !m.buffer[b].valid endforall) &
     (forall w : Way do !m.pending[w] endforall) &
-    (forall i : 0..1 do m.snoop[i].stage = 0 endforall);
+    (forall i : SnoopSlot do m.snoop[i].stage = 0 endforall);
 end;
 
 -- Environment: L1 and bus inputs
@@ -278,17 +314,25 @@ begin
   end;
 end;
 
--- Snoop a line once its L1 has answered, and again while that first snoop is in flight
+-- Snoop a line once its L1 has answered, and again while that first snoop is in flight.
+-- At most two snoops may wait for their response transfer ahead of a new one.
 function SnoopLegal(s : 0..LINES) : boolean;
 begin
   if s = 0 then
     return true;
   end;
-  if m.sinceSnoop < 3 then
+  if m.sinceSnoop < 3 | !exists i : SnoopSlot do m.snoop[i].stage = 0 endexists then
     return false;
   end;
   return exists p : Port do
-    (m.core[p].state = ANSWERED | m.core[p].state = SNOOPED) & m.core[p].line = s - 1
+    (m.core[p].state = ANSWERED | m.core[p].state = SNOOPED) & m.core[p].line = s - 1 &
+    (m.core[p].state = ANSWERED |
+      !exists i : SnoopSlot do
+        exists j : SnoopSlot do
+          i != j & m.snoop[i].stage != 0 & m.snoop[j].stage != 0 &
+          m.snoop[i].line = s - 1 & m.snoop[j].line = s - 1
+        endexists
+      endexists)
   endexists;
 end;
 
@@ -310,7 +354,7 @@ end;
 
 function QuietSnoop() : 0..LINES;
 begin
-  if m.sinceSnoop = 3 then
+  if m.sinceSnoop = 3 & exists i : SnoopSlot do m.snoop[i].stage = 0 endexists then
     for p : Port do
       if m.core[p].state = ANSWERED then
         return m.core[p].line + 1;
@@ -321,7 +365,7 @@ begin
 end;
 
 -- Clock cycle
-procedure Cycle(a0 : 0..3; a1 : 0..3; s : 0..LINES; r : 0..2; g : Port);
+procedure Cycle(a0 : 0..3; a1 : 0..3; s : 0..LINES; r : 0..2; g : Port; ready : boolean);
 var o : Machine;
 var snoopRead : boolean;
 var tagRead : boolean;
@@ -333,7 +377,12 @@ var p : Port;
 var chosen : Way;
 var free : boolean;
 var matches : 0..2;
-var slot : 0..1;
+var slot : SnoopSlot;
+var transfer : boolean;
+var responseLoad : boolean;
+var lineLoad : boolean;
+var data : array [Dw] of Data;
+var poison : array [Dw] of boolean;
 var wrote : boolean;
 var granted : boolean;
 var newSnoop : boolean;
@@ -343,27 +392,31 @@ var enteredDw : Dw;
 begin
   entered := false;
   -- Compare cycle 4 against every undrained update, before anything moves
-  for i : 0..1 do
+  for i : SnoopSlot do
     if m.snoop[i].stage = 4 then
+      if m.heldTaken then
+        error "held doublewords overwritten before cycle 6 used them";
+      end;
+      m.heldTaken := true;
       for d : Dw do
-        m.snoop[i].held[d].valid := false;
-        undefine m.snoop[i].held[d].data;
+        m.held[d].valid := false;
+        undefine m.held[d].data;
       end;
       if m.snoop[i].outcome = HIT then
         w := m.snoop[i].hitWay;
         for d : Dw do
           if m.buffer[d].valid & !m.buffer[d].weak then
             if m.buffer[d].way = w then
-              m.snoop[i].held[d].valid := true;
-              m.snoop[i].held[d].data := m.buffer[d].data;
+              m.held[d].valid := true;
+              m.held[d].data := m.buffer[d].data;
               m.buffer[d].held := true;
             end;
           end;
         end;
         if m.arbiter.valid & !m.arbiter.consumed then
           if m.arbiter.way = w then
-            m.snoop[i].held[m.arbiter.dw].valid := true;
-            m.snoop[i].held[m.arbiter.dw].data := m.arbiter.data;
+            m.held[m.arbiter.dw].valid := true;
+            m.held[m.arbiter.dw].data := m.arbiter.data;
             m.arbiter.consumed := CONSUMED_MARKS;
           end;
         end;
@@ -375,8 +428,8 @@ begin
               end;
             elsif (m.skid[q].kind = STORE & m.skid[q].way = w) |
                   (m.skid[q].kind = LAST & m.openValid[q] & m.openWay[q] = w) then
-              m.snoop[i].held[m.skid[q].dw].valid := true;
-              m.snoop[i].held[m.skid[q].dw].data := m.skid[q].data;
+              m.held[m.skid[q].dw].valid := true;
+              m.held[m.skid[q].dw].data := m.skid[q].data;
               m.skid[q].consumed := CONSUMED_MARKS;
             end;
           end;
@@ -389,7 +442,7 @@ begin
 
   -- Find what owns the macros this cycle
   newSnoop := s != 0;
-  snoopRead := exists i : 0..1 do o.snoop[i].stage = 4 endexists;
+  snoopRead := exists i : SnoopSlot do o.snoop[i].stage = 4 endexists;
   tagRead := newSnoop | r != 0;
   drain := !snoopRead & r = 0;
 
@@ -549,8 +602,13 @@ begin
     end;
   end;
 
-  -- Advance the snoop pipeline
-  for i : 0..1 do
+  -- Advance the snoop pipeline. The response register is the one snoop in stage 8 or 9, and
+  -- the line register the one in stage 7.
+  transfer := ready & exists i : SnoopSlot do o.snoop[i].stage >= 8 endexists;
+  responseLoad := (exists i : SnoopSlot do o.snoop[i].stage = 7 endexists) &
+                  (!HOLD_BEHIND_RESPONSE | transfer | !exists i : SnoopSlot do o.snoop[i].stage >= 8 endexists);
+  lineLoad := !HOLD_BEHIND_RESPONSE | responseLoad | !exists i : SnoopSlot do o.snoop[i].stage = 7 endexists;
+  for i : SnoopSlot do
     switch o.snoop[i].stage
     case 2:
       for v : Way do
@@ -616,57 +674,93 @@ begin
           end;
         end;
       end;
+      undefine m.snoop[i].sample;
+      undefine m.snoop[i].tag;
+      undefine m.snoop[i].tagEcc;
       m.snoop[i].stage := 4;
 
     case 4:
       m.snoop[i].stage := 5;
 
     case 5:
+      if o.captureTaken then
+        error "capture registers overwritten before cycle 6 used them";
+      end;
+      m.captureTaken := true;
       if o.snoop[i].outcome = HIT then
         for d : Dw do
-          m.snoop[i].read[d] := o.cell[o.snoop[i].hitWay][d];
+          m.capture[d] := o.cell[o.snoop[i].hitWay][d];
         end;
       end;
       m.snoop[i].stage := 6;
 
+    -- Decode into the line register, or hold with the capture and held registers
     case 6:
-      for d : Dw do
-        m.snoop[i].poison[d] := false;
-        m.snoop[i].data[d] := 0;
-        if o.snoop[i].outcome = HIT then
-          if o.snoop[i].held[d].valid then
-            m.snoop[i].data[d] := o.snoop[i].held[d].data;
-          elsif o.snoop[i].read[d].ecc = DOUBLE | o.snoop[i].read[d].mark then
-            m.snoop[i].poison[d] := true;
-          else
-            m.snoop[i].data[d] := o.snoop[i].read[d].data;
-          end;
-        elsif o.snoop[i].outcome = POISON_ALL then
-          m.snoop[i].poison[d] := true;
-        end;
-      end;
-      m.snoop[i].stage := 7;
-
-    case 7:
-      -- Check the response against the L1
-      if o.snoop[i].expectHit then
-        p := o.snoop[i].expectPort;
-        if o.snoop[i].outcome = MISS then
-          error "snoop of a dirty line answered miss";
-        end;
-        if o.snoop[i].outcome = POISON_ALL then
-          assert o.lost[o.core[p].way] "poison for a line whose way is not lost";
-        else
-          assert o.snoop[i].hitWay = o.core[p].way "snoop hit another line's way";
-          for d : Dw do
-            if o.snoop[i].poison[d] then
-              assert o.doubleUpset "poison without an uncorrectable upset";
+      if lineLoad then
+        for d : Dw do
+          poison[d] := false;
+          data[d] := 0;
+          if o.snoop[i].outcome = HIT then
+            if o.held[d].valid then
+              data[d] := o.held[d].data;
+            elsif o.capture[d].ecc = DOUBLE | o.capture[d].mark then
+              poison[d] := true;
             else
-              assert o.snoop[i].data[d] = Encode(o.core[p].line, o.core[p].version[d])
-                "snoop did not return the last accepted store";
+              data[d] := o.capture[d].data;
+            end;
+          elsif o.snoop[i].outcome = POISON_ALL then
+            poison[d] := true;
+          end;
+        end;
+
+        -- Check the line against the L1, whose versions no longer change
+        if o.snoop[i].expectHit then
+          p := o.snoop[i].expectPort;
+          if o.snoop[i].outcome = MISS then
+            error "snoop of a dirty line answered miss";
+          end;
+          if o.snoop[i].outcome = POISON_ALL then
+            assert o.lost[o.core[p].way] "poison for a line whose way is not lost";
+          else
+            assert o.snoop[i].hitWay = o.core[p].way "snoop hit another line's way";
+            for d : Dw do
+              if poison[d] then
+                assert o.doubleUpset "poison without an uncorrectable upset";
+              else
+                assert data[d] = Encode(o.core[p].line, o.core[p].version[d])
+                  "snoop did not return the last accepted store";
+              end;
             end;
           end;
+        else
+          if o.snoop[i].outcome = HIT then
+            error "snoop hit a line that no L1 holds dirty";
+          end;
+          if o.snoop[i].outcome = POISON_ALL then
+            assert exists v : Way do o.lost[v] endexists "poison without a lost way";
+          end;
         end;
+        m.snoop[i].stage := 7;
+        FreeSnoopRegisters();
+      end;
+
+    -- Load the response register, or hold
+    case 7:
+      if responseLoad then
+        m.snoop[i].stage := 8;
+      end;
+
+    -- Transfer a released response
+    case 9:
+      if transfer then
+        ClearSnoop(i);
+      end;
+
+    -- Release in the first cycle of the response, and transfer it if the bus is ready
+    case 8:
+      -- The L1 gives the line up
+      if o.snoop[i].expectHit then
+        p := o.snoop[i].expectPort;
         m.core[p].state := IDLE;
         undefine m.core[p].line;
         undefine m.core[p].way;
@@ -674,13 +768,6 @@ begin
         m.core[p].issued := 0;
         undefine m.core[p].stored;
         undefine m.core[p].version;
-      else
-        if o.snoop[i].outcome = HIT then
-          error "snoop hit a line that no L1 holds dirty";
-        end;
-        if o.snoop[i].outcome = POISON_ALL then
-          assert exists v : Way do o.lost[v] endexists "poison without a lost way";
-        end;
       end;
 
       -- Release the entry and drop its held updates
@@ -706,8 +793,15 @@ begin
           end;
         end;
       end;
-      ClearSnoop(i);
+      if transfer then
+        ClearSnoop(i);
+      else
+        KeepLine(i);
+      end;
     end;
+  end;
+  if SnoopsIn(6) > 1 | SnoopsIn(7) > 1 | SnoopsIn(8) + SnoopsIn(9) > 1 then
+    error "snoop overran a held stage";
   end;
 
   -- Scrub pipeline
@@ -781,10 +875,12 @@ begin
   if newSnoop then
     if m.snoop[0].stage = 0 then
       slot := 0;
-    else
+    elsif m.snoop[1].stage = 0 then
       slot := 1;
+    else
+      slot := 2;
     end;
-    assert m.snoop[slot].stage = 0 "more than two snoops in flight";
+    assert m.snoop[slot].stage = 0 "more than three snoops in flight";
     m.snoop[slot].stage := 2;
     m.snoop[slot].line := s - 1;
     m.snoop[slot].expectHit := false;
@@ -844,9 +940,10 @@ begin
   for d : Dw do
     ClearBuffer(d);
   end;
-  for i : 0..1 do
+  for i : SnoopSlot do
     ClearSnoop(i);
   end;
+  FreeSnoopRegisters();
   m.sinceSnoop := 3;
   ClearScrub();
   m.scrubDone := false;
@@ -856,17 +953,20 @@ begin
 end;
 
 -- Clock with free inputs
-ruleset a0 : 0..3; a1 : 0..3; s : 0..LINES; r : 0..2; g : Port do
+ruleset a0 : 0..3; a1 : 0..3; s : 0..LINES; r : 0..2; g : Port; ready : boolean do
   rule "cycle"
     !m.quiet &
+    (g = 0 | (m.skid[0].valid & m.skid[1].valid)) &
+    (ready | ((LATE_STALLS | (!m.upsetDone & !m.scrubDone)) &
+              exists i : SnoopSlot do m.snoop[i].stage >= 8 endexists)) &
     PortActionLegal(0, a0) & PortActionLegal(1, a1) & SnoopLegal(s) &
     !(m.core[0].state = IDLE & m.core[1].state = IDLE & a0 != 0 & a0 = a1) &
     (r = 0 | (!m.scrubDone & s = 0 & m.valid[r - 1] & !m.lost[r - 1] &
               !m.fresh[r - 1][0] & !m.fresh[r - 1][1] & !m.pending[r - 1] &
-              !exists i : 0..1 do m.snoop[i].stage = 4 endexists))
+              !exists i : SnoopSlot do m.snoop[i].stage = 4 endexists))
   ==>
   begin
-    Cycle(a0, a1, s, r, g);
+    Cycle(a0, a1, s, r, g, ready);
   end;
 end;
 
@@ -875,7 +975,7 @@ rule "quiet cycle"
   m.quiet & !Drained()
 ==>
 begin
-  Cycle(QuietPort(0), QuietPort(1), QuietSnoop(), 0, 0);
+  Cycle(QuietPort(0), QuietPort(1), QuietSnoop(), 0, 0, true);
 end;
 
 rule "drained"
