@@ -78,11 +78,17 @@ registers, the consumed marks in the skid buffers and the arbiter stage, the buf
 with their hold and weak marks, and the scrubber's read and watch state. It has only the
 stalls and bypasses of the plan, together with the ones listed under Decisions.
 
-A snoop compares in cycle 3 and holds updates in cycle 4, and the entry is released in cycle
-7, as in the snoop path table of the specification. The response is checked against the L1:
-every doubleword that is not poisoned must carry the last store that the owner's port
-accepted, poison needs an uncorrectable upset, and a snoop of a line that no L1 holds dirty
-must miss, unless the set holds a lost way. A store that the owner check drops is an error,
+A snoop compares in cycle 3 and holds updates in cycle 4, decodes into the line register in
+cycle 6, loads the response register in cycle 7, and the entry is released in cycle 8, as in
+the snoop path table of the specification. The bus may hold ``snp_rsp_ready`` low for any
+number of cycles, and up to three snoops are then in flight. The capture and held registers
+are shared by all snoops, as in the RTL, and a write to either before cycle 6 has used it is
+an error, as is a snoop that moves into a stage that another snoop holds. The line is checked
+against the L1 as it enters the line register: every doubleword that is not poisoned must
+carry the last store that the owner's port accepted, poison needs an uncorrectable upset, and
+a snoop of a line that no L1 holds dirty must miss, unless the set holds a lost way. The L1
+gives the line up at the release, and the line stays busy for the bus until the response
+transfers. A store that the owner check drops is an error,
 because under the contract only consumed stores can arrive late. The ownership invariants
 are the same as in the message model, with lost ways left out. After the ``quiet`` step every
 L1 finishes and gives up its line and the bus snoops every answered line. The quiet model is
@@ -114,12 +120,16 @@ reported as a pipeline deadlock.
        uncorrectable tag is treated as lost by the same snoop, and its lost flop is set.
    * - ``SCRUB_SKIPS_STALE_TAGS``
      - A scrub read does not check a tag way whose tag write was pending at the read.
+   * - ``HOLD_BEHIND_RESPONSE``
+     - While the response register waits for the bus, the line register holds, and while
+       the line register holds, cycle 6 holds with the capture and held registers. A snoop
+       is accepted only while at most two others are in flight.
 
 Results
 -------
 
 Both models pass with every rule in place. The figures are from ``make model`` on four
-threads at commit 292eff7.
+threads, for the message model at commit 292eff7 and for the pipeline model at commit cb44b21.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +143,17 @@ threads at commit 292eff7.
      - 133,388,536
      - 225 s
    * - ``pipeline``
-     - 9,104,790
-     - 40,986,712
-     - 233 s
+     - 8,571,582
+     - 24,983,689
+     - 243 s
 
 Every cleared rule gives a counterexample. The message traces are found within 100,000
 states and the pipeline traces within 2.2 million, except the one without
-``SCRUB_SKIPS_STALE_TAGS``, found at 5.1 million states.
+``SCRUB_SKIPS_STALE_TAGS``, found at 5.1 million states. These counts are from the pipeline
+model before the line register was added. Of the pipeline rules, only ``HOLD_BEHIND_RESPONSE``
+has been cleared since (``make model-counterexamples PIPELINE_SWITCHES=HOLD_BEHIND_RESPONSE
+MESSAGES_SWITCHES=``). A copy that keeps the line register's hold but never holds cycle 6
+gives the same error.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +182,8 @@ states and the pipeline traces within 2.2 million, except the one without
      - snoop of a dirty line answered miss
    * - ``SCRUB_SKIPS_STALE_TAGS``
      - poison without a lost way
+   * - ``HOLD_BEHIND_RESPONSE``
+     - snoop overran a held stage
 
 What the checks found
 ---------------------
@@ -273,8 +289,13 @@ Both models were cut down to finish within five minutes, and the following are l
   cores, a snoop channel two deep whose responses the bus always accepts, and no reset.
 * Pipeline model: one set (so the bank is the doubleword number), two ways, two lines, two
   cores with one line each, one store per line per owner, a one-entry skid buffer, one scrub
-  read and one upset per run, no CLEAN requests, no ``snp_rsp_ready`` back-pressure, no
-  reset and no ring. Snoops are issued only for a line whose L1 has answered, once as the
-  owner's snoop and once more while that snoop is in flight.
+  read and one upset per run, no CLEAN requests, no reset and no ring. Snoops are issued
+  only for a line whose L1 has answered, once as the owner's snoop and once more while that
+  snoop is in flight. The bus holds a response only before the run's upset and scrub read.
+  Setting the constant ``LATE_STALLS`` lifts that cut for a longer run outside the time
+  limit of ``make model``.
+* The pipeline model accepts a snoop whenever fewer than three are in flight at the start
+  of its cycle 1, while the RTL decides a cycle earlier, with the response transfers of that
+  cycle. The model therefore admits every acceptance of the RTL and some more.
 * Neither model has the four-bank rotation, the scrub interval timer or the throughput
   targets, which the testbench covers.

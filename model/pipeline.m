@@ -14,8 +14,8 @@ const
 
   LINES : 2;
 
-  -- Let the bus stall a response also after the upset and the scrub read, which more than
-  -- doubles the run time
+  -- Let the bus stall a response also after the upset and the scrub read, for a run longer
+  -- than the five minutes of make model
   LATE_STALLS : false;
 
 type
