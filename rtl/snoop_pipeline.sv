@@ -345,8 +345,14 @@ module snoop_pipeline (
         line_hit <= entry_class != CLASS_MISS;
         line_poison <= decoded_poison;
         line_data <= decoded_data;
-        line_set <= entry_set;
-        line_ways <= entry_ways;
+    end
+
+    // Keep the release's set and ways on the free clock, so that the release stays off the gated clock
+    always_ff @(posedge clk) begin
+        if (line_load) begin
+            line_set <= entry_set;
+            line_ways <= entry_ways;
+        end
     end
 
     // Count errors a cycle later, away from the decoders
