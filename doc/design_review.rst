@@ -240,7 +240,8 @@ not yet been seen in a routed pass.
        but no bench traffic reaches that cycle.
      - minor
      - ``make formal`` proves by k-induction (depth 16) that a write-back never meets a
-       release; a copy without the scrub slot's stage-4 term gives a counterexample.
+       release; a copy without the scrub slot's stage-5 term gives a counterexample (the stage-4
+       term until the response moved to cycle 8).
      - ``make formal``, ``make formal-selftest``
    * - T3
      - The mutant survivor ``ring_bridge`` clear_delayed[2] was called equivalent without

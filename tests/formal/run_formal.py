@@ -31,16 +31,16 @@ CLEAR_MUTANT = {
 
 # The Interface drops a scrub write-back in a cycle in which a snoop releases an entry. The scrubber starts a
 # read only in a slot that the snoop pipeline offers, so no write-back can meet a release. Without the
-# stage-4 term of that slot, a read may start in cycle 4 of a hit and decode in its release cycle.
+# stage-5 term of that slot, a read may start in cycle 6 of a hit and decode in its release cycle.
 SCRUB_RELEASE = {
     "name": "scrub_release",
     "title": "scrub write-back never in a snoop release cycle",
-    "changed_title": "the same without the stage-4 term of the scrub slot",
+    "changed_title": "the same without the stage-5 term of the scrub slot",
     "kind": "property",
     "sources": ["rtl/snoop_pipeline.sv", "rtl/scrubber.sv", "rtl/clock_gate.sv"],
     "top": "scrub_release",
     "property": "tests/formal/scrub_release.sv",
-    "changed": ("rtl/snoop_pipeline.sv", " & ~stage[4]", ""),
+    "changed": ("rtl/snoop_pipeline.sv", " & ~stage[5]", ""),
     "engine": "smtbmc yices",
     "depth": 16,
     "timeout": 600,
