@@ -96,9 +96,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # Decap cells are left out of the fill, because placed after detailed routing they can break the
 # kit's Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Detailed routing is time-boxed to six passes, and the antenna rounds after it are left out,
-# because each pass took 15 to 25 minutes while thousands of violations were open.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing stops after 20 passes, and the antenna rounds after it are left out. The first
+# three passes take 6 to 8 minutes each on base, the later ones 2 to 4 minutes on the few hundred
+# violations left, which fell by 10 to 20% per pass at the sixth (runs record Fourth routed pass).
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
