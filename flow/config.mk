@@ -123,3 +123,6 @@ export SKIP_REPORT_METRICS = 1
 # up for slow and down for fast.
 export ECO_CORNER_RC = slow 1.12 fast 0.88
 export ECO_ANTENNA_ROUNDS = 3
+# Each antenna round reroutes its nets from the global routes, and its detailed route opened with
+# 11,588 violations on base in the fourth pass, so the ECO's routes stop after ten passes.
+export ECO_ROUTE_END_ITERATION = 10

@@ -205,7 +205,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS
 step_done "placement and global route"
 
 # Route the changes
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 step_done "detailed route"
