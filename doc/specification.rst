@@ -496,7 +496,10 @@ notch.
      - 666.46 to 960
 
 The C column spans x = 648.64 to 885.44, the spine 885.44 to 1125.44 and the B column
-1125.44 to 1909.92. Banks 0 and 1 face their pin edges across channel A, bank 2 faces
+1125.44 to 1909.92. No pin faces the 10 um gap between rows 1 and 2, so a hard placement blockage
+over the gap beside both columns keeps every cell out of it. A cell there reaches either
+channel only round a bank row, and in the third pass a clock buffer of the capture flops placed
+there drove 517 fF round bank 1. Banks 0 and 1 face their pin edges across channel A, bank 2 faces
 channel B, and bank 3 faces the decoder strip. Bank 3 faced channel B in the first two routed
 passes, and its read data then climbed the spine beside row 3 to the strip together with the
 reads of the three lower banks. That tile of the spine held most of the detailed router's
@@ -517,10 +520,14 @@ pin then reaches its pin across a bank row. Before that, tie cells whose pins li
 cells on base.
 
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
-The SRAM abstracts leave gaps between their supply stripes on Metal2 and Metal4, and the global
-router used them for nets over the lower tag macro, where the detailed router could not finish
-them (runs record Third routed pass at 5e45af1). Global route therefore takes every track below
-Metal5 off the ten macros.
+Global route holds back 65% of Metal2 and half of Metal3 in the two logic arms below the tag
+macros, in two rectangles kept 10 um clear of every macro, of the notch and of each other. A
+cut over a macro or along the notch, where the obstructions have already taken the layer's
+capacity, or a gcell covered by two cut regions, makes the global router underflow (GRT-0113):
+it then counts 65,535 tracks in the gcell. Until the fourth routed pass the cut covered the tag
+macros and the notch's edge, and the router counted 14.5 million Metal3 tracks instead of 0.47
+million and ran the tag compare's nets over the lower tag macro, where the detailed router
+could not finish them (runs record Fourth routed pass).
 Every wire between a channel and the decoder strip, or between the two channels, must
 therefore pass the spine or run west of the C column. The plan's 160 um spine has 333 tracks
 on each of Metal2 and Metal4, about 516 after the global router's adjustments, against 536
