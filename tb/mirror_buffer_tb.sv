@@ -306,6 +306,10 @@ module mirror_buffer_tb;
   endfunction
 
   function automatic void take_handshakes();
+    // Check the stall rule against the snoops outstanding as the cycle begins
+    if (snp_req_ready === 1'b1 && model.outstanding.size() >= 3)
+      fail($sformatf("snp_req_ready high with %0d snoops outstanding", model.outstanding.size()));
+
     // Snoop response transfer
     if (snp_rsp_valid === 1'b1 && rst_n && model.outstanding.size() > 0) begin
       if (snp_rsp_ready) begin
@@ -314,7 +318,6 @@ module mirror_buffer_tb;
         snoop_responses++;
       end else begin
         last_response_wait = cycle;
-        if (snp_req_ready === 1'b1) fail("snp_req_ready high while a response waits");
       end
     end
 
