@@ -1170,8 +1170,8 @@ module mirror_buffer_tb;
   endtask
 
   // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
-  // A snoop of its line then meets the read, and an allocation into the set is accepted seven cycles after
-  // that snoop, so that its choice falls in the first cycle in which the released way is free.
+  // A snoop of its line then meets the read, and an allocation into the set is accepted eight cycles after
+  // that snoop, so that its choice falls in cycle 9, the first in which the released way is free.
   task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
     int p = offset % PORTS;
     bit [31:0] value;
@@ -1203,7 +1203,7 @@ module mirror_buffer_tb;
     snoops_earlier = snoops_accepted;
     snoop_queue.push_back(model.allocations[id].addr);
     while (snoops_accepted == snoops_earlier) @(tick);
-    cycles(6 - int'(cycle - last_snoop_accept));
+    cycles(7 - int'(cycle - last_snoop_accept));
     queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
     wait_allocation(other);
     retaken = model.allocations[other].index == model.allocations[id].index;
