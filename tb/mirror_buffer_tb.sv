@@ -22,7 +22,7 @@ module mirror_buffer_tb;
   localparam int PENDING_WAY_OFFSETS = 12;
   localparam int REWRITE_SET = 4;
   localparam int REWRITE_OFFSETS = 16;
-  localparam int HELD_RESPONSE_CYCLES = 7;
+  localparam int PROBE_SLOT = 20;
   localparam int LOST_RACE_SET = 61;
   localparam int LOST_RACE_SLOTS = 4;
   localparam int LOST_RACE_OFFSETS = 16;
@@ -1622,26 +1622,27 @@ module mirror_buffer_tb;
                      offset, values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]));
   endtask
 
-  // Hold the stream's last response until offset cycles after it is due. The scrub read may start while
-  // snp_req_ready is held low, so the next snoop is accepted one cycle later per offset against the read.
-  task automatic hold_last_response(longint last, int offset);
-    while (cycle < last + 4) @(tick);
-    rsp_ready_mode = 2;
-    while (cycle < last + HELD_RESPONSE_CYCLES + offset) @(tick);
-  endtask
-
-  // Present one snoop as the held response leaves, and return its acceptance cycle
-  task automatic release_with_snoop(bit [31:0] addr, output longint accepted);
+  // Hold the stream's last two responses, one in the response register and one in the line register,
+  // and let them go in cycle last + release_after. The scrub read cannot start while the line register is
+  // full, and snp_req_ready keeps its phase meanwhile, so each cycle of release_after moves the read by about
+  // one cycle against a probe snoop presented for the acceptance slot at last + PROBE_SLOT.
+  task automatic probe_held_stream(longint last, int release_after, bit [31:0] addr, output longint accepted, output longint released);
+    int responses_earlier = snoop_responses;
     longint snoops_earlier = snoops_accepted;
-    snoop_queue.push_back(addr);
-    rsp_ready_mode = 0;
-    while (snoops_accepted == snoops_earlier) @(tick);
+    rsp_ready_mode = 2;
+    released = -1;
+    while (snoops_accepted == snoops_earlier || released < 0) begin
+      if (cycle == last + PROBE_SLOT - 1) snoop_queue.push_back(addr);
+      if (cycle == last + release_after - 1) rsp_ready_mode = 0;
+      @(tick);
+      if (released < 0 && snoop_responses > responses_earlier) released = cycle;
+    end
     accepted = last_snoop_accept;
   endtask
 
   // A corrected tag of way 0 waits for a free tag-write cycle while a snoop of the line in way 1 reads the
   // tag macros. Way 1 is allocated once the scrubber waits at way 0, so that every trial reads way 0.
-  task automatic rewrite_lookup_trial(int offset, output int lookup_rise, output int accept_offset);
+  task automatic rewrite_lookup_trial(int offset, output int lookup_rise, output int accept_offset, output int release_offset);
     int set = REWRITE_SET + offset;
     int held, companion;
     int start_values [COUNTERS];
@@ -1650,6 +1651,7 @@ module mirror_buffer_tb;
     longint start;
     longint last;
     longint accepted;
+    longint released;
 
     allocate_injected(0, line_in_set(set), 32'h1 << (offset + 2), held);
     if (model.allocations[held].index != 8'({6'(set), 2'd0}))
@@ -1668,10 +1670,10 @@ module mirror_buffer_tb;
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
     stop_snoop_stream(last);
 
-    // Snoop way 1 as the rewrite comes
-    hold_last_response(last, offset);
-    release_with_snoop(model.allocations[companion].addr, accepted);
+    // Snoop way 1 as the rewrite comes, the read moving one cycle earlier per offset
+    probe_held_stream(last, PROBE_SLOT + 3 - offset, model.allocations[companion].addr, accepted, released);
     accept_offset = int'(accepted - last);
+    release_offset = int'(released - last);
     wait_quiet();
     ring_write(REG_SCRUB_INTERVAL, 0);
     model.tag_single[model.allocations[held].index] = 0;
@@ -1684,8 +1686,8 @@ module mirror_buffer_tb;
     #(COUNTER_AGE_NS);
     read_counters(values);
     lookup_rise = lookup_values[TAG_CORRECTED] - start_values[TAG_CORRECTED];
-    $display("scrub_ways: rewrite offset %0d, snoop accepted %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it",
-             offset, accept_offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise,
+    $display("scrub_ways: rewrite offset %0d, held responses released %0d and snoop accepted %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it",
+             offset, release_offset, accept_offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise,
              values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]);
     if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
       fail($sformatf("rewrite offset %0d: scrubber corrected the tag %0d times, expected once",
@@ -1698,7 +1700,7 @@ module mirror_buffer_tb;
   endtask
 
   // A snoop lookup and a scrub read of one set find the same two-bit tag error. The first trials take the
-  // snoop slots after the stream, the others hold the stream's last response as the rewrite sweep does.
+  // snoop slots after the stream, the others hold the stream's last two responses as the rewrite sweep does.
   // The block is reset ahead of every trial, because a lost way stays valid until then.
   task automatic lost_race_trial(int offset);
     int id;
@@ -1709,6 +1711,7 @@ module mirror_buffer_tb;
     longint start;
     longint last;
     longint accepted;
+    longint released;
 
     ring_write(REG_SCRUB_INTERVAL, 0);
     reset_clk_domain_start();
@@ -1731,11 +1734,14 @@ module mirror_buffer_tb;
 
     // Snoop a missing line of the set as the read comes
     if (offset < LOST_RACE_SLOTS) begin
+      longint snoops_earlier = snoops_accepted;
       while (cycle < last + 4 * offset + 1) @(tick);
+      snoop_queue.push_back(line_in_set(LOST_RACE_SET));
+      while (snoops_accepted == snoops_earlier) @(tick);
+      accepted = last_snoop_accept;
     end else begin
-      hold_last_response(last, offset - LOST_RACE_SLOTS);
+      probe_held_stream(last, PROBE_SLOT + 3 - (offset - LOST_RACE_SLOTS), line_in_set(LOST_RACE_SET), accepted, released);
     end
-    release_with_snoop(line_in_set(LOST_RACE_SET), accepted);
     accept_offset = int'(accepted - last);
     wait_quiet();
     ring_write(REG_SCRUB_INTERVAL, 0);
@@ -1787,25 +1793,30 @@ module mirror_buffer_tb;
     check_counters("allocations pending at the read");
 
     // Lookups ahead of the rewrite count the error and later ones do not, so the sweep must see both.
-    // Acceptance one cycle apart puts one lookup in the first free tag-write cycle after the read.
+    // Releases one cycle apart put one lookup in the first free tag-write cycle after the read.
     counters_baseline();
     counter_exact[TAG_CORRECTED] = 0;
-    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d offsets of a held response", REWRITE_OFFSETS);
+    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d offsets of two held responses", REWRITE_OFFSETS);
     begin
       int lookup_rises [REWRITE_OFFSETS];
       int accept_offsets [REWRITE_OFFSETS];
+      int release_offsets [REWRITE_OFFSETS];
       for (int offset = 0; offset < REWRITE_OFFSETS; offset++) begin
-        rewrite_lookup_trial(offset, lookup_rises[offset], accept_offsets[offset]);
+        rewrite_lookup_trial(offset, lookup_rises[offset], accept_offsets[offset], release_offsets[offset]);
         model.expected_counts[SCRUB_CORRECTED]++;
       end
+      foreach (accept_offsets[offset])
+        if (accept_offsets[offset] != PROBE_SLOT)
+          fail($sformatf("rewrite sweep: the snoop of offset %0d was accepted %0d cycles after the stream, expected %0d",
+                         offset, accept_offsets[offset], PROBE_SLOT));
       if (lookup_rises[0] != 1 || lookup_rises[REWRITE_OFFSETS - 1] != 0)
         fail($sformatf("rewrite sweep: lookups counted %p, expected the first ahead of the rewrite and the last after it", lookup_rises));
       for (int offset = 1; offset < REWRITE_OFFSETS; offset++) begin
         if (lookup_rises[offset] > lookup_rises[offset - 1])
           fail($sformatf("rewrite sweep: the lookup of offset %0d counted the tag after offset %0d found it rewritten", offset, offset - 1));
-        if (accept_offsets[offset] != accept_offsets[offset - 1] + 1)
-          fail($sformatf("rewrite sweep: snoops accepted %0d and %0d cycles after the stream, expected one cycle apart",
-                         accept_offsets[offset - 1], accept_offsets[offset]));
+        if (release_offsets[offset] != release_offsets[offset - 1] - 1)
+          fail($sformatf("rewrite sweep: held responses released %0d and %0d cycles after the stream, expected one cycle apart",
+                         release_offsets[offset - 1], release_offsets[offset]));
       end
     end
     check_counters("tag rewrites meeting lookups");
