@@ -23,6 +23,8 @@ module mirror_buffer_tb;
   localparam int REWRITE_SET = 4;
   localparam int REWRITE_OFFSETS = 16;
   localparam int PROBE_SLOT = 20;
+  localparam int STALL_SET = 52;
+  localparam int STALL_CYCLES = 40;
   localparam int LOST_RACE_SET = 61;
   localparam int LOST_RACE_SLOTS = 4;
   localparam int LOST_RACE_OFFSETS = 16;
@@ -826,6 +828,42 @@ module mirror_buffer_tb;
     wait_quiet(5000);
   endtask
 
+  // Three hits wait with snp_rsp_ready low, one each in the response register, the line register and
+  // cycle 6, and a fourth snoop waits behind them. Each line gets stores just ahead of its snoop, so the
+  // three responses differ and a line register overwritten while it holds gives the wrong data.
+  task automatic stalled_responses_case();
+    int ids [3];
+    longint snoops_earlier;
+    int responses_earlier;
+
+    // Allocate three lines and queue a store to every doubleword of each
+    for (int k = 0; k < 3; k++) allocate(k, line_in_set(STALL_SET + k), ids[k]);
+    wait_quiet();
+    for (int k = 0; k < 3; k++)
+      for (int dw = 0; dw < 4; dw++) queue_store(k, ids[k], dw, random64());
+    for (int k = 0; k < 3; k++) wait_port_empty(k);
+
+    // Stall the response channel and present the three snoops and a fourth
+    rsp_ready_mode = 2;
+    snoops_earlier = snoops_accepted;
+    responses_earlier = snoop_responses;
+    for (int k = 0; k < 3; k++) snoop_queue.push_back(model.allocations[ids[k]].addr);
+    snoop_queue.push_back(line_in_set(STALL_SET + 3));
+    while (snoops_accepted < snoops_earlier + 3) @(tick);
+    $display("ordering: three snoops accepted by cycle %0d, response channel stalled", cycle);
+    cycles(STALL_CYCLES);
+    if (snoops_accepted != snoops_earlier + 3)
+      fail($sformatf("stalled channel: %0d snoops accepted, expected 3 until a response leaves", snoops_accepted - snoops_earlier));
+    if (snoop_responses != responses_earlier)
+      fail("stalled channel: a response transferred with snp_rsp_ready low");
+
+    // Release the channel and expect four responses in request order
+    rsp_ready_mode = 0;
+    wait_quiet();
+    if (snoop_responses != responses_earlier + 4)
+      fail($sformatf("stalled channel: %0d responses after the release, expected 4", snoop_responses - responses_earlier));
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -952,6 +990,9 @@ module mirror_buffer_tb;
       wait_quiet();
       if (trial % 2 == 0) snoop(model.allocations[other].addr);
     end
+
+    $display("ordering: three hits with merged stores held %0d cycles on a stalled response channel", STALL_CYCLES);
+    stalled_responses_case();
 
     // Each port owns every entry once, with no neighbour of its own, and meets the stores of a neighbour's owner
     $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
