@@ -22,7 +22,9 @@ module mirror_buffer_tb;
   localparam int PENDING_WAY_OFFSETS = 12;
   localparam int REWRITE_SET = 4;
   localparam int REWRITE_OFFSETS = 16;
-  localparam int HELD_RESPONSE_CYCLES = 7;
+  localparam int PROBE_SLOT = 20;
+  localparam int STALL_SET = 52;
+  localparam int STALL_CYCLES = 40;
   localparam int LOST_RACE_SET = 61;
   localparam int LOST_RACE_SLOTS = 4;
   localparam int LOST_RACE_OFFSETS = 16;
@@ -306,6 +308,10 @@ module mirror_buffer_tb;
   endfunction
 
   function automatic void take_handshakes();
+    // Check the stall rule against the snoops outstanding as the cycle begins
+    if (snp_req_ready === 1'b1 && model.outstanding.size() >= 3)
+      fail($sformatf("snp_req_ready high with %0d snoops outstanding", model.outstanding.size()));
+
     // Snoop response transfer
     if (snp_rsp_valid === 1'b1 && rst_n && model.outstanding.size() > 0) begin
       if (snp_rsp_ready) begin
@@ -314,7 +320,6 @@ module mirror_buffer_tb;
         snoop_responses++;
       end else begin
         last_response_wait = cycle;
-        if (snp_req_ready === 1'b1) fail("snp_req_ready high while a response waits");
       end
     end
 
@@ -823,6 +828,42 @@ module mirror_buffer_tb;
     wait_quiet(5000);
   endtask
 
+  // Three hits wait with snp_rsp_ready low, one each in the response register, the line register and
+  // cycle 6, and a fourth snoop waits behind them. Each line gets stores just ahead of its snoop, so the
+  // three responses differ and a line register overwritten while it holds gives the wrong data.
+  task automatic stalled_responses_case();
+    int ids [3];
+    longint snoops_earlier;
+    int responses_earlier;
+
+    // Allocate three lines and queue a store to every doubleword of each
+    for (int k = 0; k < 3; k++) allocate(k, line_in_set(STALL_SET + k), ids[k]);
+    wait_quiet();
+    for (int k = 0; k < 3; k++)
+      for (int dw = 0; dw < 4; dw++) queue_store(k, ids[k], dw, random64());
+    for (int k = 0; k < 3; k++) wait_port_empty(k);
+
+    // Stall the response channel and present the three snoops and a fourth
+    rsp_ready_mode = 2;
+    snoops_earlier = snoops_accepted;
+    responses_earlier = snoop_responses;
+    for (int k = 0; k < 3; k++) snoop_queue.push_back(model.allocations[ids[k]].addr);
+    snoop_queue.push_back(line_in_set(STALL_SET + 3));
+    while (snoops_accepted < snoops_earlier + 3) @(tick);
+    $display("ordering: three snoops accepted by cycle %0d, response channel stalled", cycle);
+    cycles(STALL_CYCLES);
+    if (snoops_accepted != snoops_earlier + 3)
+      fail($sformatf("stalled channel: %0d snoops accepted, expected 3 until a response leaves", snoops_accepted - snoops_earlier));
+    if (snoop_responses != responses_earlier)
+      fail("stalled channel: a response transferred with snp_rsp_ready low");
+
+    // Release the channel and expect four responses in request order
+    rsp_ready_mode = 0;
+    wait_quiet();
+    if (snoop_responses != responses_earlier + 4)
+      fail($sformatf("stalled channel: %0d responses after the release, expected 4", snoop_responses - responses_earlier));
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -949,6 +990,9 @@ module mirror_buffer_tb;
       wait_quiet();
       if (trial % 2 == 0) snoop(model.allocations[other].addr);
     end
+
+    $display("ordering: three hits with merged stores held %0d cycles on a stalled response channel", STALL_CYCLES);
+    stalled_responses_case();
 
     // Each port owns every entry once, with no neighbour of its own, and meets the stores of a neighbour's owner
     $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
@@ -1167,8 +1211,8 @@ module mirror_buffer_tb;
   endtask
 
   // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
-  // A snoop of its line then meets the read, and an allocation into the set is accepted seven cycles after
-  // that snoop, so that its choice falls in the first cycle in which the released way is free.
+  // A snoop of its line then meets the read, and an allocation into the set is accepted eight cycles after
+  // that snoop, so that its choice falls in cycle 9, the first in which the released way is free.
   task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
     int p = offset % PORTS;
     bit [31:0] value;
@@ -1200,7 +1244,7 @@ module mirror_buffer_tb;
     snoops_earlier = snoops_accepted;
     snoop_queue.push_back(model.allocations[id].addr);
     while (snoops_accepted == snoops_earlier) @(tick);
-    cycles(6 - int'(cycle - last_snoop_accept));
+    cycles(7 - int'(cycle - last_snoop_accept));
     queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
     wait_allocation(other);
     retaken = model.allocations[other].index == model.allocations[id].index;
@@ -1619,26 +1663,27 @@ module mirror_buffer_tb;
                      offset, values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]));
   endtask
 
-  // Hold the stream's last response until offset cycles after it is due. The scrub read may start while
-  // snp_req_ready is held low, so the next snoop is accepted one cycle later per offset against the read.
-  task automatic hold_last_response(longint last, int offset);
-    while (cycle < last + 4) @(tick);
-    rsp_ready_mode = 2;
-    while (cycle < last + HELD_RESPONSE_CYCLES + offset) @(tick);
-  endtask
-
-  // Present one snoop as the held response leaves, and return its acceptance cycle
-  task automatic release_with_snoop(bit [31:0] addr, output longint accepted);
+  // Hold the stream's last two responses, one in the response register and one in the line register,
+  // and let them go in cycle last + release_after. The scrub read cannot start while the line register is
+  // full, and snp_req_ready keeps its phase meanwhile, so each cycle of release_after moves the read by about
+  // one cycle against a probe snoop presented for the acceptance slot at last + PROBE_SLOT.
+  task automatic probe_held_stream(longint last, int release_after, bit [31:0] addr, output longint accepted, output longint released);
+    int responses_earlier = snoop_responses;
     longint snoops_earlier = snoops_accepted;
-    snoop_queue.push_back(addr);
-    rsp_ready_mode = 0;
-    while (snoops_accepted == snoops_earlier) @(tick);
+    rsp_ready_mode = 2;
+    released = -1;
+    while (snoops_accepted == snoops_earlier || released < 0) begin
+      if (cycle == last + PROBE_SLOT - 1) snoop_queue.push_back(addr);
+      if (cycle == last + release_after - 1) rsp_ready_mode = 0;
+      @(tick);
+      if (released < 0 && snoop_responses > responses_earlier) released = cycle;
+    end
     accepted = last_snoop_accept;
   endtask
 
   // A corrected tag of way 0 waits for a free tag-write cycle while a snoop of the line in way 1 reads the
   // tag macros. Way 1 is allocated once the scrubber waits at way 0, so that every trial reads way 0.
-  task automatic rewrite_lookup_trial(int offset, output int lookup_rise, output int accept_offset);
+  task automatic rewrite_lookup_trial(int offset, output int lookup_rise, output int accept_offset, output int release_offset);
     int set = REWRITE_SET + offset;
     int held, companion;
     int start_values [COUNTERS];
@@ -1647,6 +1692,7 @@ module mirror_buffer_tb;
     longint start;
     longint last;
     longint accepted;
+    longint released;
 
     allocate_injected(0, line_in_set(set), 32'h1 << (offset + 2), held);
     if (model.allocations[held].index != 8'({6'(set), 2'd0}))
@@ -1665,10 +1711,10 @@ module mirror_buffer_tb;
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
     stop_snoop_stream(last);
 
-    // Snoop way 1 as the rewrite comes
-    hold_last_response(last, offset);
-    release_with_snoop(model.allocations[companion].addr, accepted);
+    // Snoop way 1 as the rewrite comes, the read moving one cycle earlier per offset
+    probe_held_stream(last, PROBE_SLOT + 3 - offset, model.allocations[companion].addr, accepted, released);
     accept_offset = int'(accepted - last);
+    release_offset = int'(released - last);
     wait_quiet();
     ring_write(REG_SCRUB_INTERVAL, 0);
     model.tag_single[model.allocations[held].index] = 0;
@@ -1681,8 +1727,8 @@ module mirror_buffer_tb;
     #(COUNTER_AGE_NS);
     read_counters(values);
     lookup_rise = lookup_values[TAG_CORRECTED] - start_values[TAG_CORRECTED];
-    $display("scrub_ways: rewrite offset %0d, snoop accepted %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it",
-             offset, accept_offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise,
+    $display("scrub_ways: rewrite offset %0d, held responses released %0d and snoop accepted %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d at the lookup and +%0d after it",
+             offset, release_offset, accept_offset, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED], lookup_rise,
              values[TAG_CORRECTED] - lookup_values[TAG_CORRECTED]);
     if (values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED] != 1)
       fail($sformatf("rewrite offset %0d: scrubber corrected the tag %0d times, expected once",
@@ -1695,7 +1741,7 @@ module mirror_buffer_tb;
   endtask
 
   // A snoop lookup and a scrub read of one set find the same two-bit tag error. The first trials take the
-  // snoop slots after the stream, the others hold the stream's last response as the rewrite sweep does.
+  // snoop slots after the stream, the others hold the stream's last two responses as the rewrite sweep does.
   // The block is reset ahead of every trial, because a lost way stays valid until then.
   task automatic lost_race_trial(int offset);
     int id;
@@ -1706,6 +1752,7 @@ module mirror_buffer_tb;
     longint start;
     longint last;
     longint accepted;
+    longint released;
 
     ring_write(REG_SCRUB_INTERVAL, 0);
     reset_clk_domain_start();
@@ -1728,11 +1775,14 @@ module mirror_buffer_tb;
 
     // Snoop a missing line of the set as the read comes
     if (offset < LOST_RACE_SLOTS) begin
+      longint snoops_earlier = snoops_accepted;
       while (cycle < last + 4 * offset + 1) @(tick);
+      snoop_queue.push_back(line_in_set(LOST_RACE_SET));
+      while (snoops_accepted == snoops_earlier) @(tick);
+      accepted = last_snoop_accept;
     end else begin
-      hold_last_response(last, offset - LOST_RACE_SLOTS);
+      probe_held_stream(last, PROBE_SLOT + 3 - (offset - LOST_RACE_SLOTS), line_in_set(LOST_RACE_SET), accepted, released);
     end
-    release_with_snoop(line_in_set(LOST_RACE_SET), accepted);
     accept_offset = int'(accepted - last);
     wait_quiet();
     ring_write(REG_SCRUB_INTERVAL, 0);
@@ -1784,25 +1834,30 @@ module mirror_buffer_tb;
     check_counters("allocations pending at the read");
 
     // Lookups ahead of the rewrite count the error and later ones do not, so the sweep must see both.
-    // Acceptance one cycle apart puts one lookup in the first free tag-write cycle after the read.
+    // Releases one cycle apart put one lookup in the first free tag-write cycle after the read.
     counters_baseline();
     counter_exact[TAG_CORRECTED] = 0;
-    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d offsets of a held response", REWRITE_OFFSETS);
+    $display("scrub_ways: tag rewrite meeting a snoop lookup, %0d offsets of two held responses", REWRITE_OFFSETS);
     begin
       int lookup_rises [REWRITE_OFFSETS];
       int accept_offsets [REWRITE_OFFSETS];
+      int release_offsets [REWRITE_OFFSETS];
       for (int offset = 0; offset < REWRITE_OFFSETS; offset++) begin
-        rewrite_lookup_trial(offset, lookup_rises[offset], accept_offsets[offset]);
+        rewrite_lookup_trial(offset, lookup_rises[offset], accept_offsets[offset], release_offsets[offset]);
         model.expected_counts[SCRUB_CORRECTED]++;
       end
+      foreach (accept_offsets[offset])
+        if (accept_offsets[offset] != PROBE_SLOT)
+          fail($sformatf("rewrite sweep: the snoop of offset %0d was accepted %0d cycles after the stream, expected %0d",
+                         offset, accept_offsets[offset], PROBE_SLOT));
       if (lookup_rises[0] != 1 || lookup_rises[REWRITE_OFFSETS - 1] != 0)
         fail($sformatf("rewrite sweep: lookups counted %p, expected the first ahead of the rewrite and the last after it", lookup_rises));
       for (int offset = 1; offset < REWRITE_OFFSETS; offset++) begin
         if (lookup_rises[offset] > lookup_rises[offset - 1])
           fail($sformatf("rewrite sweep: the lookup of offset %0d counted the tag after offset %0d found it rewritten", offset, offset - 1));
-        if (accept_offsets[offset] != accept_offsets[offset - 1] + 1)
-          fail($sformatf("rewrite sweep: snoops accepted %0d and %0d cycles after the stream, expected one cycle apart",
-                         accept_offsets[offset - 1], accept_offsets[offset]));
+        if (release_offsets[offset] != release_offsets[offset - 1] - 1)
+          fail($sformatf("rewrite sweep: held responses released %0d and %0d cycles after the stream, expected one cycle apart",
+                         release_offsets[offset - 1], release_offsets[offset]));
       end
     end
     check_counters("tag rewrites meeting lookups");
