@@ -162,5 +162,74 @@ if {$chain_index != 8} {
   utl::error FLW 20 "scan: built $chain_index chains instead of 8"
 }
 
+# Buffer the test ports that the chains have just reached. The ports were still open when the
+# flow buffered its ports, so scan_in went straight to a flop's scan input, scan_out straight to
+# its gate, and the new gates' scan_mode pins sat on the port ahead of its buffer. The third pass
+# reached its ECO with twelve such bare ports.
+set buffer_master [$db findMaster sg13g2_buf_1]
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return $inst
+    }
+  }
+  return ""
+}
+proc place_at_port {inst bterm} {
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match "scan_in*" $name] && ![string match "scan_out*" $name] && $name ne "scan_mode"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [lindex [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+    if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inner [odb::dbNet_create $block "scan_port_inner_[regsub -all {\W+} $name _]"]
+    $driver disconnect
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_[regsub -all {\W+} $name _]"]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    place_at_port $buffer $bterm
+    incr buffered
+    continue
+  }
+  set buffer [port_buffer $net]
+  set added 0
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_[regsub -all {\W+} $name _]"]
+    set inner [odb::dbNet_create $block "scan_port_inner_[regsub -all {\W+} $name _]"]
+    [$buffer findITerm X] connect $inner
+    place_at_port $buffer $bterm
+    set added 1
+  } else {
+    set inner [[$buffer findITerm X] getNet]
+  }
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $inner
+      incr moved
+    }
+  }
+  if {$added} {
+    [$buffer findITerm A] connect $net
+  }
+  if {$added || $moved} {
+    incr buffered
+  }
+}
+puts "scan: $buffered test ports buffered"
+
 # Put the new gates and port buffers on the supplies
 global_connect
