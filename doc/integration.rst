@@ -351,9 +351,11 @@ Scan chains
 -----------
 
 Every flop is a scan flop, on eight chains stitched by placement. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain. The lengths are those of the scan stitch report of the second routed pass at f8fa89c
-(``make gds``), and ``make scan-sim STAGE=final`` shifted every chain of both final netlists
-of that pass.
+``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain. The lengths are those of
+the scan stitch report of the fourth routed pass (runs record Fourth routed pass at 8750276).
+``make scan-sim STAGE=final`` shifted every chain of the base's netlist of that pass. The final
+revision's netlist of that pass was not built, and its chains were last shifted on the
+second pass's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -362,27 +364,31 @@ of that pass.
      - Clock
      - Flops, base
      - Flops, final
-   * - 0 to 5
+   * - 0 to 2, 4, 5
      - ``clk``
-     - 697 each
-     - 767 each
+     - 736 each
+     - 806 each
+   * - 3
+     - ``clk``
+     - 737
+     - 806
    * - 6
      - ``clk``
-     - 692
-     - 762
+     - 731
+     - 802
    * - 7
      - ``ring_clk``
      - 475
      - 475
    * - all
      -
-     - 5,349
-     - 5,839
+     - 5,623
+     - 6,113
 
 To test the block, hold ``scan_mode`` at 1 and both resets high, and drive both clock pins at
 25 MHz. ``scan_en`` at 1 shifts every chain by one bit on each rising edge of its clock, and
 at 0 the next rising edge captures. ``scan_en`` also enables the clock gates, so that gated registers shift.
-The longest chain loads in 28 us (base) or 31 us (final). ``scan_out`` is held low while
+The longest chain loads in 30 us (base) or 32 us (final). ``scan_out`` is held low while
 ``scan_mode`` is 0.
 
 Register ring

@@ -660,14 +660,17 @@ read data leave the macro 5.0 to 5.3 ns after the clock.
 Every tree buffer is sg13g2_buf_8. A tree buffer drives at most eight sinks or buffers, and the
 builder's own choice, sg13g2_buf_16 throughout, took 70,000 um2 on base for the same tree.
 The buffers that the flow puts at the ports after global placement are marked do-not-touch,
-so that no later repair removes or resizes them. The repair at global route had removed the
-input buffers of ten ``scan_in`` ports.
+so that no later repair removes or resizes them. The test ports are reached only when the
+chains are stitched, after that, so the stitch buffers them itself: ``scan_in`` and
+``scan_out`` get an sg13g2_buf_1 each, and the new gates' ``scan_mode`` pins are moved behind
+its port buffer.
 
 Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on ``clk``
-and chain 7 on ``ring_clk``. The ``clk`` flops are shared out evenly, 697 per chain (692 in
-chain 6) on base and 767 (762) on final, and chain 7 holds the 475 ring flops on both. Chain
+and chain 7 on ``ring_clk``. The ``clk`` flops are shared out evenly, 736 per chain on base
+(737 in chain 3 and 731 in chain 6, because a chain never ends right after a glued flop) and
+806 on final (802 in chain 6), and chain 7 holds the 475 ring flops on both. Chain
 *k* runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none ends
-on a synchronizer's first stage. At 25 MHz a chain of 767 flops loads in 31 us. ``scan_out`` is
+on a synchronizer's first stage. At 25 MHz a chain of 806 flops loads in 32 us. ``scan_out`` is
 held low in ``func`` by ``scan_mode``.
 
 Measured figures
