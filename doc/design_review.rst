@@ -157,10 +157,12 @@ not yet been seen in a routed pass.
        its end, so it was given up. A soft blockage in the middle of the tag channel keeps
        the compare out of it, and the SRAMs are clocked no later than the registers, so the
        tag write pins need no delay cells for hold. Base after global route went from -2.38 to
-       -1.18 ns. The compare's nets then crossed the lower tag macro on Metal4 between its
-       supply stripes, where 446 router violations were left, so global route now keeps
-       every route below Metal5 off the macros (judged at global route, not yet routed).
-     - runs records Third floorplan trial, Third routed pass at 5e45af1
+       -1.18 ns. The compare's nets then crossed the lower tag macro, where 446 router
+       violations were left, because the global route's cut of the arms covered the tag macros
+       and underflowed there (GRT-0113), leaving 65,535 tracks per gcell. The cut now stays
+       clear of every macro and the notch, and no violation is left over the tag macros.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
+       at 8750276
    * - C4
      - No timing repair ran after detailed routing; long routed nets on weak drivers took
        2.1 and 1.4 ns on the worst path.
@@ -178,9 +180,13 @@ not yet been seen in a routed pass.
      - Port buffers are marked do-not-touch after placement and held through every setup
        repair. Hold and slew repair run with them released, because both stopped on a port
        whose buffer they could not pass (RSZ-3009, RSZ-3006), and neither removes buffers.
-       Twelve test ports of base still reached the ECO with no buffer, for a cause not yet
-       found, and the ECO buffered them.
-     - runs records Third floorplan trial, Third routed pass at 5e45af1
+       The test ports had no buffer to remove: they are reached only when the chains are
+       stitched, after the flow buffers its ports, so ``scan_in`` went straight to a scan
+       input and ``scan_out`` straight to its gate, and twelve of them reached the ECO bare.
+       The stitch now buffers them itself (after the fourth routed pass, so that pass's ECO
+       still buffered them).
+     - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
+       at 8750276
    * - C6
      - Slot-clock leaves read 265 ps (base) and 246 ps (final) at typ against 150.
      - minor
@@ -225,8 +231,12 @@ not yet been seen in a routed pass.
      - Cycle 6 ends in a line register, which loads the response register in cycle 7, so the
        response is valid in cycle 8, the limit. The line register and cycle 6 hold behind a
        stalled response, and ``snp_req_ready`` is low while three snoops are outstanding, so
-       the channel keeps one snoop every four cycles. Not yet routed. Open.
-     - runs record Third routed pass at 5e45af1, pipeline model, ``test=workload``
+       the channel keeps one snoop every four cycles. Base after global route went from
+       -1.810 to -1.265 ns before repair and from -1.165 to -0.578 ns after it, with the
+       blockage over the gap between rows 1 and 2. ``test=ordering`` stalls the bus over three
+       outstanding snoops.
+     - runs records Third routed pass at 5e45af1, Fourth routed pass at 8750276, pipeline
+       model, ``test=workload``, ``test=ordering``
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor
