@@ -405,6 +405,51 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Third routed pass at 5e45af1 (Judged after this pass)
+   * - dff4188 on the third pass's tree, base
+     - detailed route, six passes
+     - -1.888 (extracted, slow x1.12; -1.165 at global route)
+     - -868.6
+     - -0.130
+     - 0
+     - 580 router
+     - -
+     - Fourth routed pass at 8750276 (underflow removed)
+   * - dff4188 on the third pass's tree, final
+     - global route with repair
+     - -4.059
+     - -956.7
+     - met
+     - 0
+     - -
+     - -
+     - Fourth routed pass at 8750276 (underflow removed)
+   * - 9ff27e5, base
+     - global route with repair
+     - -0.824
+     - -109.0
+     - met
+     - 0
+     - -
+     - -
+     - Fourth routed pass at 8750276 (line register, no gap blockage)
+   * - 9ff27e5, final
+     - global route with repair
+     - -3.045
+     - -733.5
+     - -0.263
+     - 0
+     - -
+     - -
+     - Fourth routed pass at 8750276 (line register, no gap blockage)
+   * - 6ef57da, final
+     - global route with repair, stopped in detailed routing
+     - -1.574
+     - -487.0
+     - -0.376
+     - 0
+     - -
+     - -
+     - Fourth routed pass at 8750276
 
 Burn-down by class
 ------------------
