@@ -163,3 +163,16 @@ The final revision in this pass reached:
 
 Its worst paths after the repair at global route are the same cycle-4 compare into
 ``u_snoop.held_data``.
+
+The spine beside rows 2 and 3
+-----------------------------
+
+The router's violations of the trial above all sat in the spine between rows 2 and 3 and the
+strip. After this pass's global route, the spine beside row 3 (x 885 to 1125, y 547 to 666 um)
+holds 1,027 cells at 53% density, 304 of them repair buffers and 93 flops of the combining
+buffer's slots, and the spine beside row 2 holds 962 cells at 58%, 132 of them slot flops.
+Beside rows 0 and 1 the density is 32%. The read data of banks 0 to 2 climb through the
+same strip of the spine on Metal2 and Metal4, so their transit competes with the pin access of
+a cell area placed densest exactly there. A partial blockage that limits the cell density in
+the spine beside rows 2 and 3, which keeps the combining buffer's slots in the west arm as
+planned, is the next change to judge at global route; it has not been tried.
