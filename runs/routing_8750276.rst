@@ -173,6 +173,10 @@ holds 1,027 cells at 53% density, 304 of them repair buffers and 93 flops of the
 buffer's slots, and the spine beside row 2 holds 962 cells at 58%, 132 of them slot flops.
 Beside rows 0 and 1 the density is 32%. The read data of banks 0 to 2 climb through the
 same strip of the spine on Metal2 and Metal4, so their transit competes with the pin access of
-a cell area placed densest exactly there. A partial blockage that limits the cell density in
-the spine beside rows 2 and 3, which keeps the combining buffer's slots in the west arm as
-planned, is the next change to judge at global route; it has not been tried.
+a cell area placed densest exactly there. A soft blockage over the spine beside rows 2 and 3 (x 885 to 1125, y 359 to 666 um) was
+judged on the same RTL and flow, placed anew. The decode and merge cells left the spine, and
+timing fell back: -2.467 / -0.734 ns after the tree and -2.626 ns at global route before
+repair, against -1.995 / -0.727 and -1.265 ns, with the worst path from
+``u_snoop.hold_index`` into the held data. It is not kept. A limit on the density there,
+rather than a ban, and a place for the combining buffer's slots in the west arm, as planned,
+have not been tried.

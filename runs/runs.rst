@@ -450,6 +450,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Fourth routed pass at 8750276
+   * - 8750276 with a soft blockage over the spine beside rows 2 and 3, base
+     - global route, before repair
+     - -2.626 (-0.734 after the tree's repair)
+     - -382.6
+     - -
+     - 0
+     - -
+     - -
+     - Fourth routed pass at 8750276 (not kept)
 
 Burn-down by class
 ------------------
