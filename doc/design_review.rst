@@ -139,8 +139,12 @@ not yet been seen in a routed pass.
        takes 30 congestion iterations to send bank 2's data round through it. Keeping logic
        out of the spine moved the bank unscramble west of the stack (-5.9 ns), so the spine
        stays open. In the third routed pass the tile held 755 of base's 1,206 violations
-       after six passes. Open.
-     - runs records Third floorplan trial, Third routed pass at 5e45af1
+       after six passes. With the global router's underflow removed, the third pass's tree
+       routed to 580 violations in six passes, 577 of them in that stretch of the spine,
+       where cells stand at 53 to 58% density beside rows 2 and 3. A soft blockage there moved
+       the decode out and cost 1.4 ns at global route, so it was not kept. Open.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
+       at 8750276
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -192,8 +196,12 @@ not yet been seen in a routed pass.
      - minor
      - The leaf buffers of gated nets sat up to 479 um from their registers, because the
        branch points landed on the check macros. They are moved to their registers after the
-       tree; the worst placed slew fell from 147 to 62 ps on a copy.
-     - runs record Clock slew, snoop response gate and synthesized cells at f8fa89c
+       tree; the worst placed slew fell from 147 to 62 ps on a copy. The third pass's one
+       miss (668 ps) was a capture clock buffer placed in the gap between rows 1 and 2, which
+       reached its leaves only round the rows; a hard blockage now keeps the gap empty. Not
+       yet measured at sign-off.
+     - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
+       routed pass at 8750276
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
