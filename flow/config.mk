@@ -97,8 +97,8 @@ export SETUP_SLACK_MARGIN = 0.0
 # kit's Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Detailed routing stops after pass 11, and the antenna rounds after it are left out. On base the
-# passes after the sixth took 7 to 18 minutes each on one thread, because the violations left sit
-# in one stretch of the spine, and took them from 1,085 to 259 (runs record Fourth routed pass).
+# passes from the eighth on took 9 to 18 minutes each on one thread, because the violations left
+# sit in one stretch of the spine, and took them from 938 to 259 (runs record Fourth routed pass).
 export DETAILED_ROUTE_END_ITERATION = 11
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER = Metal2

@@ -1,20 +1,21 @@
 Fourth routed pass at 8750276
 =============================
 
-The base revision was built from synthesis to GDS through the timing ECO with three changes
-since the third pass, each found by reading that pass's reports: the snoop's cycle 6 ends in
-a new line register and the response moves to cycle 8 (RTL 23e3e57 and c199278), the global
-route's cut in the logic arms stays clear of the macros and the notch, and a hard placement
-blockage covers the gap between bank rows 1 and 2. Detailed routing runs up to 20 passes
-instead of six, and the ECO's routes up to ten. The run used seven threads::
+The base revision was started from synthesis toward GDS through the timing ECO with three
+changes since the third pass, each found by reading that pass's reports: the snoop's cycle 6
+ends in a new line register and the response moves to cycle 8 (RTL 23e3e57 and c199278), the
+global route's cut in the logic arms stays clear of the macros and the notch, and a hard
+placement blockage covers the gap between bank rows 1 and 2. Detailed routing was allowed up
+to 20 passes instead of six, and the ECO's routes up to ten. The run used seven threads::
 
    make final VARIANT=base FLOW_CORES=7
 
-The placement, tree, global and detailed route ran at 6ef57da and the ECO at 8750276, which
-changes only the ECO's own number of router passes. The final revision started beside it with
-six threads, reached detailed routing and was stopped there, because the two runs together
-would not have finished the base's ECO and sign-off within the working day. Its figures below
-stop at global route.
+The placement, tree, global route and detailed route ran at 6ef57da; 8750276 changes only the
+ECO's own number of router passes. Detailed routing had not finished when the working day
+ended (see Detailed routing below), so this pass has no routed database, no ECO and no
+sign-off. The final revision started beside it with six threads from the base's floorplan,
+reached detailed routing and was stopped there to leave the machine to the base, so its
+figures stop at global route.
 
 The global router's underflow
 -----------------------------
@@ -139,6 +140,34 @@ The worst endpoint after the repair at global route is now ``u_snoop.held_data``
 compare of the skid buffers along the west edge into the held data beside the strip. The
 tree's hold repair added about 200 delay cells at the line register's scan inputs, because the
 stitch interleaves it with the response register on another gated clock.
+
+Detailed routing
+----------------
+
+.. list-table:: Base, router violations after each pass
+   :header-rows: 1
+
+   * - Passes
+     - Violations
+     - Minutes per pass
+   * - 0 to 2
+     - 34,335, 15,317, 14,297
+     - 8, 8, 9, on seven threads
+   * - 3 to 7
+     - 2,610, 1,535, 1,265, 1,085, 938
+     - 12, 6, 7, 8, 4
+   * - 8 to 11
+     - 921, 823, 314, 259
+     - 9, 12, 16, 18, on one thread
+   * - 12 onward
+     - @LATE@
+     - @LATEMIN@
+
+From the eighth pass on, the router's log shows CPU time equal to elapsed time: the violations
+left sit in one stretch of the spine beside rows 2 and 3 (see The spine beside rows 2 and 3),
+and the router works that stretch on one thread. The passes still removed violations, most in
+the tenth, but 20 of them do not fit a working day, so the flow now stops after pass 11
+(``DETAILED_ROUTE_END_ITERATION = 11``); the ECO's own routes stop after ten.
 
 The final revision in this pass reached:
 
