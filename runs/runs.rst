@@ -459,6 +459,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Fourth routed pass at 8750276 (not kept)
+   * - 6ef57da, base
+     - detailed route, stopped after pass @PASS@
+     - -0.578 (global route after repair; -1.265 before)
+     - -74.1
+     - met
+     - 0
+     - @LATEST@ router
+     - -
+     - Fourth routed pass at 8750276
 
 Burn-down by class
 ------------------
@@ -548,5 +557,15 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - -8.388, 2,427
      - +0.011, 0
      - 25, 25
+     - -
+     - -
+   * - Fourth, 6ef57da, base (routing not finished, flow's count)
+     - @LATEST@ (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - -
