@@ -20,7 +20,7 @@ figures stop at global route.
 The global router's underflow
 -----------------------------
 
-The resource table of every earlier global route counted far more Metal3 than the die has::
+The resource table of the third pass's global route counted far more Metal3 than the die has::
 
    Layer     Direction    Original      Derated      Resource Reduction (%)
    Metal2     Vertical       549344       1933926        -252.04%
@@ -50,8 +50,8 @@ the other, and the cut over the macros is gone. The router then counts 320,511 M
 474,757 Metal3 tracks with no warning. The tag channel and the strips beside the tag macros are
 left uncut.
 
-The change was first routed on the third pass's base tree database at the RTL of 5e45af1
-(branch of this pass before the RTL change, six router passes):
+The change was first routed on the third pass's base tree database, at commit dff4188 with
+the RTL of 5e45af1 and six router passes:
 
 .. list-table:: Base, third pass's tree database, slow_1p08V_125C
    :header-rows: 1
@@ -76,9 +76,10 @@ The change was first routed on the third pass's base tree database at the RTL of
      - -1.888 ns, 1,819 endpoints
 
 The remaining violations sat in one spine tile beside rows 2 and 3, mostly Metal2 shorts
-(427 shorts and 153 spacing faults, 410 of them on Metal2). The ECO of that trial continued
-routing from 580 to 134 violations in four more passes before it was stopped, which is why the
-router now runs up to 20 passes. The final revision's third-pass tree database routed globally
+(427 shorts and 153 spacing faults, 410 of them on Metal2). The ECO of that trial rerouted its
+1,205 changed nets, and its own detailed route ended with 134 violations, so more passes still
+removed violations; that is why this pass allowed up to 20. Its first antenna round reopened
+11,588 violations at its first pass, and the trial was stopped there. The final revision's third-pass tree database routed globally
 with the same change with no overflow (82 gcells before) and read -4.662 ns before and
 -4.059 ns after repair, against -5.148 and -3.496 ns with the underflow, so the earlier figure
 rested on tracks that did not exist.

@@ -72,8 +72,9 @@ Changed by the fourth routed pass:
 
 - The global router had underflowed (GRT-0113) wherever its cut of the logic arms covered a
   macro or the notch's edge, and counted 14.5 million Metal3 tracks instead of 0.47 million.
-  Every global route before it, including the earlier judgements of zero overflow, rested on
-  those tracks, and the 446 router violations over the lower tag macro came from them. With
+  The third pass's global routes and the judgements after it, with their zero overflow,
+  rested on those tracks, and the 446 router violations over the lower tag macro came from
+  them. With
   the cut clear of the macros and the notch, the tag macro is free of violations, and the
   third pass's base tree routed to 580 violations in six passes instead of 1,206.
 - The snoop's cycle 6 ends in a line register, the response is valid in cycle 8, and the
