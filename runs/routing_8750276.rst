@@ -115,7 +115,7 @@ base (5,623).
 A first placement of the change, before the gap blockage, put the line register beside the
 response register, both in the decoder strip (mean (1394, 887) against (1409, 921)), so the
 decode still crossed from the bank channels to the strip in cycle 6. After the tree it read
--2.835 ns before repair, about as before, but the repairs got further on it:
+-2.835 ns before repair, against -2.351 ns, but the repairs got further on it:
 
 .. list-table:: Base, slow_1p08V_125C, fitted wire model
    :header-rows: 1
@@ -138,9 +138,10 @@ decode still crossed from the bank channels to the strip in cycle 6. After the t
      - 0
 
 The worst endpoint after the repair at global route is now ``u_snoop.held_data``, the cycle-4
-compare of the skid buffers along the west edge into the held data beside the strip. The
-tree's hold repair added about 200 delay cells at the line register's scan inputs, because the
-stitch interleaves it with the response register on another gated clock.
+compare of the skid buffers along the west edge into the held data beside the strip. In the
+first placement 256 of the tree's hold delay cells sat at the line register's scan inputs,
+because the stitch interleaves it with the response register, which has a gated clock of its
+own; this pass's tree added 206 hold delay cells in all.
 
 Detailed routing
 ----------------
@@ -189,7 +190,7 @@ The final revision in this pass reached:
      - -3.017 / -1.574 ns (1,952 endpoints); hold -0.376 ns left at a check macro's address pin
    * - Detailed routing
      - 1,870 violations after six passes
-     - stopped in its third pass (39,352, 17,185, 16,229 after passes 0 to 2)
+     - stopped after pass 2 (39,352, 17,185, 16,229)
 
 Its worst paths after the repair at global route are the same cycle-4 compare into
 ``u_snoop.held_data``.
