@@ -676,8 +676,9 @@ held low in ``func`` by ``scan_mode``.
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis, CI's placement and the second and third
-routed passes of the frozen RTL, each named by its record in runs/. Placed figures are read at
+The figures below come from the trial synthesis, CI's placement and the second to fourth
+routed passes, each named by its record in runs/. The fourth pass has the line register of
+snoop cycle 6; its detailed routing did not finish, so its routed figures are not yet given. Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -692,23 +693,26 @@ extracted layout.
      - 40,406 / 43,974 (Second routed pass at f8fa89c)
    * - Flops (base, final)
      - 5,800
-     - 5,349 / 5,839 (same record)
+     - 5,623 / 6,113 with the line register (Fourth routed pass at 8750276)
    * - ``COMBINE_DEPTH``
      - 16
      - 8, the legal depth nearest the planned size (Trial synthesis and combining-buffer
        depth)
    * - Utilization over the L after placement (base, final)
      - 51% / 53%
-     - 50.0% / 53.1% (CI floorplan check at e48ac3d)
+     - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
      - 52.8% (Third routed pass at 5e45af1) / 56.8% (Second routed pass at f8fa89c)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
-     - -0.414 / -4.346 ns (Third routed pass at 5e45af1)
+     - -0.727 / -1.507 ns (Fourth routed pass at 8750276)
    * - Global-route overflow after the tree (base, final)
      - 0
-     - 0 / 82 (same record)
+     - 0 / 0 (same record)
+   * - Setup slack at global route after its repair (base, final)
+     - within about 5% of the period
+     - -0.578 / -1.574 ns (same record)
    * - Routed setup slack at slow_1p08V_125C (base, final)
      - 0 or more
      - -1.768 ns (Third routed pass at 5e45af1) / -3.419 ns (Second routed pass at f8fa89c)
