@@ -161,15 +161,16 @@ Detailed routing
    * - 8 to 11
      - 921, 823, 314, 259
      - 9, 12, 16, 18, on one thread
-   * - 12 onward
-     - @LATE@
-     - @LATEMIN@
+   * - 12, 13
+     - 167, 144
+     - 20, 30, on one thread
 
 From the eighth pass on, the router's log shows CPU time equal to elapsed time: the violations
 left sit in one stretch of the spine beside rows 2 and 3 (see The spine beside rows 2 and 3),
 and the router works that stretch on one thread. The passes still removed violations, most in
-the tenth, but 20 of them do not fit a working day, so the flow now stops after pass 11
-(``DETAILED_ROUTE_END_ITERATION = 11``); the ECO's own routes stop after ten.
+the tenth, but each took longer than the one before, and the run was still in pass 14 when
+the working day ended. Twenty passes do not fit a working day, so the flow now stops after
+pass 11 (``DETAILED_ROUTE_END_ITERATION = 11``); the ECO's own routes stop after ten.
 
 The final revision in this pass reached:
 

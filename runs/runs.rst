@@ -460,12 +460,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - Fourth routed pass at 8750276 (not kept)
    * - 6ef57da, base
-     - detailed route, stopped after pass @PASS@
+     - detailed route, stopped after pass 13
      - -0.578 (global route after repair; -1.265 before)
      - -74.1
      - met
      - 0
-     - @LATEST@ router
+     - 144 router
      - -
      - Fourth routed pass at 8750276
 
@@ -560,7 +560,7 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - -
      - -
    * - Fourth, 6ef57da, base (routing not finished, flow's count)
-     - @LATEST@ (flow)
+     - 144 (flow)
      - -
      - -
      - -

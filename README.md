@@ -42,7 +42,7 @@ its figures are the flow's own, and its sign-off has not run. The runs are recor
 | Setup after the tree and its repair, fitted wire model | none | -0.727 ns | -1.507 ns | fourth routed pass |
 | Global-route overflow after the tree | 0 | 0 | 0 | same pass |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.578 ns (missed) | -1.574 ns (missed) | same pass |
-| Router violations in detailed routing (flow's count) | 0 | @LATEST@ (routing not finished) | not routed | same pass |
+| Router violations in detailed routing (flow's count) | 0 | 144 (routing not finished) | not routed | same pass |
 | Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -1.768 ns, 816 endpoints (missed) | -3.419 ns, 2,362 endpoints (missed) | base 5e45af1, final f8fa89c |
 | Routed hold, worst corner, sign-off | WNS at least 0 | -0.062 ns, 10 endpoints (missed) | -0.034 ns at fast, 8 endpoints (missed) | same runs |
 | Slew and capacitance | Liberty and SDC limits | 15 and 11 pins over (missed) | 163 and 44 pins over (missed) | same runs |
@@ -84,10 +84,10 @@ Changed by the fourth routed pass:
 Open, each listed with its figure in signoff/pending (the rows there are those of the last
 whole sign-off of each revision):
 
-- Routing. The fourth pass's detailed routing of base went from 34,335 violations to @LATEST@
-  and had not finished when the working day ended, because from the eighth pass on the router
+- Routing. The fourth pass's detailed routing of base went from 34,335 violations to 144
+  after pass 13 and had not finished when the working day ended, because from the eighth pass on the router
   works the last violations, all in one stretch of the spine beside rows 2 and 3, on one
-  thread (9 to 18 minutes per pass). The flow now stops after pass 11. The cells stand at 53
+  thread (9 to 30 minutes per pass). The flow now stops after pass 11. The cells stand at 53
   to 58% density there, many of them repair buffers and slots of the combining buffer; a soft
   blockage over that stretch cost 1.4 ns at global route and was not kept. The last measured
   sign-off counts (base at 5e45af1: 876 rule faults and 190 shorts, 80 DRC, 10 LVS shorts) are
