@@ -61,7 +61,7 @@ its figures are the flow's own, and its sign-off has not run. The runs are recor
 
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
-complete RTL of both revisions at full size, the self-checking testbench (sixteen runs, all
+complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
 synthesis through the timing ECO to GDS (`make final`) with its floorplan check and early
 sign-off in CI, the hand-off views (`make views`), routed databases, GDS and whole sign-off
