@@ -16,18 +16,20 @@ for the bus controller at the north-east, the tag macros at the north of the wes
 four bank rows at the south-east, and the TopMetal1 supply straps. White crosses mark the 2,404
 routing violations then open, over the lower tag macro and in the spine beside the top bank
 row. The fourth routed pass has no picture of its own yet.
-``runs/placement_base.png`` shows an earlier placement of the same RTL with its cell groups.
+``runs/placement_base.png`` shows an earlier placement, before the line register, with its cell
+groups.
 
 ## Targets and results
 
 The RTL was frozen at commit f8fa89c. After the third routed pass one register stage was added
-to the snoop's cycle 6, as the specification allows for a path that crosses the die in one
-cycle (commits 23e3e57 and c199278): the response is now valid in cycle 8, the limit. Each
+to the snoop's cycle 6, whose path crossed the die in one cycle, using the one cycle of margin
+under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid in cycle 8. Each
 figure names the commit and the run that gave it. The last whole sign-off of base is the
 third routed pass's (runs record Third routed pass at 5e45af1, RTL before the line register),
 and that of final the second pass's (runs record Second routed pass at f8fa89c). The fourth
-routed pass (runs record Fourth routed pass at 8750276) routed base with the line register;
-its figures are the flow's own, and its sign-off has not run. The runs are recorded in runs/
+routed pass (runs record Fourth routed pass at 8750276) took base with the line register
+through global route, and its detailed routing had not finished; its figures are the flow's
+own, and its sign-off has not run. The runs are recorded in runs/
 (the table in runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
