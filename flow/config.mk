@@ -126,3 +126,8 @@ export ECO_ANTENNA_ROUNDS = 3
 # Each antenna round reroutes its nets from the global routes, and its detailed route opened with
 # 11,588 violations on base in the fourth pass, so the ECO's routes stop after ten passes.
 export ECO_ROUTE_END_ITERATION = 10
+# The nets of the router's last violations are then rerouted from new global routes, in rounds
+# that end when a round removes none. On the fourth pass's ECO database of base this took 134
+# violations to 10 in one round (runs record Fifth routed pass).
+export ECO_CLEANUP_ROUNDS = 4
+export ECO_CLEANUP_END_ITERATION = 10

@@ -206,7 +206,8 @@ step_done "placement and global route"
 
 # Route the changes
 set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route {*}$route_args -output_drc $drc_report
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 step_done "detailed route"
 
@@ -217,7 +218,8 @@ set antennas [check_antennas]
 puts "eco: after routing antenna $antennas nets"
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
   repair_antennas -diode_only -allow_congestion
-  detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_antenna_drc_$round.rpt
+  set drc_report $::env(REPORTS_DIR)/eco_antenna_drc_$round.rpt
+  detailed_route {*}$route_args -output_drc $drc_report
   set count [check_antennas]
   puts "eco: antenna round $round, $antennas to $count nets"
   step_done "antenna round $round"
@@ -227,6 +229,15 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr 
   }
   set antennas $count
 }
+
+# Reroute the nets of the router's last violations from new global routes
+source $flow_dir/drc_cleanup.tcl
+set drc_report [drc_cleanup $drc_report $::env(REPORTS_DIR)/eco_cleanup $::env(ECO_CLEANUP_ROUNDS) \
+  [list -droute_end_iter $::env(ECO_CLEANUP_END_ITERATION) -verbose 1]]
+puts "eco: after cleanup [drc_report_count $drc_report] violations in [file tail $drc_report]"
+set antennas [check_antennas]
+puts "eco: after cleanup antenna $antennas nets"
+step_done "cleanup"
 
 # Fill, reconnect the supplies and save
 filler_placement $::env(FILL_CELLS)

@@ -86,7 +86,7 @@ $(FLOW_RESULTS)/5_route.odb:
 # Timing ECO on the extracted routed block. The stamp keeps make final from running it again,
 # and make gds drops it, because the flow's own fill step writes 6_1_fill.odb without the ECO.
 ECO_DONE = $(FLOW_RESULTS)/6_1_fill.eco
-$(ECO_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/config.mk
+$(ECO_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep "^eco:" $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)/5_4_eco.log
 	touch $@
