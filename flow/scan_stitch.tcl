@@ -10,6 +10,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move the held data before the chains are stitched by location
+source [file join [file dirname [info script]] held_flops.tcl]
+
 proc net_of_pin {inst pin_name} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm $pin_name]
