@@ -519,6 +519,13 @@ pin then reaches its pin across a bank row. Before that, tie cells whose pins li
 (the reset pins of flops that have no reset, and the SRAMs' test pins), which was over 5,000
 cells on base.
 
+The snoop's held data (``u_snoop.held_*``, 264 flops) close cycle 4, the merge of the update
+ports' skid buffers, the arbiter's stage and the combining buffer, and are read only at the
+end of cycle 6, by the line register. Global placement put them beside their readers in the
+decoder strip, about 1 mm from the merge, and the path into them was the worst at global route.
+After global placement each held flop is moved onto the cell that drives its data input, and
+legalization puts it beside that cell, before the chains are stitched (``flow/held_flops.tcl``).
+
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
 Global route holds back 65% of Metal2 and half of Metal3 in the two logic arms below the tag
 macros, in two rectangles kept 10 um clear of every macro, of the notch and of each other. A
@@ -672,6 +679,24 @@ and chain 7 on ``ring_clk``. The ``clk`` flops are shared out evenly, 736 per ch
 *k* runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none ends
 on a synchronizer's first stage. At 25 MHz a chain of 806 flops loads in 32 us. ``scan_out`` is
 held low in ``func`` by ``scan_mode``.
+
+Routing and timing ECO
+----------------------
+
+Detailed routing stops after pass 11. The timing ECO (``make eco``, ``flow/eco.tcl``) then works
+on the routed database: it extracts the database per corner, buffers every port that meets
+logic directly, repairs slew, capacitance and fanout, then setup and hold on the extracted
+wires, legalizes the new and resized cells, takes the wires off every net whose pins changed
+or whose cells moved, and routes those nets globally and in detail (ten passes). Antennas are
+repaired with diodes in up to three rounds while their count falls. Each round reroutes its
+nets from the global routes.
+
+The detailed router's own passes stay inside the global route's guides, so a net whose guide
+runs through a crowded stretch keeps meeting the same neighbours there. The ECO therefore ends
+with up to four cleanup rounds (``flow/drc_cleanup.tcl``): each takes the wires off every
+signal net named in the router's last report of violations, routes those nets globally again
+around the wires that stay, and routes them in detail. The rounds stop when no violation is
+left or when a round removes none. Fill cells follow, and the result is ``6_1_fill.odb``.
 
 Measured figures
 ----------------
