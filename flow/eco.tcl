@@ -42,6 +42,16 @@ proc is_buffer {inst} {
   expr {$cell ne "" && [get_property $cell is_buffer]}
 }
 
+# A diode has an input and no output
+proc is_diode {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      return 0
+    }
+  }
+  expr {![is_tie $inst]}
+}
+
 proc is_tie {inst} {
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
@@ -88,7 +98,7 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
       dict incr port_cells [[$inst getMaster] getName]
-    } elseif {![is_tie $inst]} {
+    } elseif {![is_tie $inst] && ![is_diode $inst]} {
       set logic 1
     }
   }
