@@ -140,9 +140,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $held] port buffers held"
 
-# Repair setup, then hold
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-step_done "setup repair"
+# Repair setup, then hold. Setup repair is left out where ECO_SETUP_REPAIR is 0: the nets that it
+# changes are routed again from new global routes, which on base's fifth pass ran longer than the
+# wires that the repair had timed, and setup after the ECO was worse than before it.
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  step_done "setup repair"
+}
 
 # Release the port buffers before hold repair, which stops with RSZ-3009 when it cannot place a
 # delay cell between a port and its held buffer
