@@ -468,6 +468,42 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 144 router
      - -
      - Fourth routed pass at 8750276
+   * - Fourth pass's global-route database with a cut at bank 3's corner, base
+     - global route only
+     - -
+     - -
+     - -
+     - 0 (after extra iterations)
+     - -
+     - wire +2.3%
+     - Fifth routed pass at a95cf94 (not kept)
+   * - 5dd384e (ECO at 56a3ca6), base A
+     - whole sign-off after the ECO
+     - -1.478 (-0.572 at global route after repair, -0.782 routed before the ECO)
+     - -632.8
+     - met
+     - 0
+     - 0
+     - 884,880, 53.2%
+     - Fifth routed pass at a95cf94
+   * - a95cf94, base B (held data moved)
+     - ECO (its own figures)
+     - -3.136 (-0.216 at global route after repair, -0.776 routed before the ECO)
+     - -783.9
+     - -0.010
+     - 0
+     - 0 router (flow)
+     - -
+     - Fifth routed pass at a95cf94
+   * - 5dd384e, final
+     - detailed route (ECO's first timing)
+     - -3.560 (-2.336 at global route after repair)
+     - -
+     - -0.322
+     - 0
+     - 346 router (flow)
+     - -
+     - Fifth routed pass at a95cf94
 
 Burn-down by class
 ------------------
@@ -567,5 +603,35 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - -
      - -
      - -
+     - -
+     - -
+   * - Fifth, 5dd384e with the ECO of 56a3ca6, base A
+     - 0 (1 by the flow)
+     - 0
+     - 0
+     - 0
+     - -1.478, 852
+     - met
+     - 21, 13
+     - 1
+     - 53.2%
+   * - Fifth, a95cf94, base B (ECO's own figures)
+     - 0 (flow)
+     - -
+     - -
+     - 0
+     - -3.136, 660
+     - -0.010, 1
+     - 69, 33
+     - -
+     - -
+   * - Fifth, 5dd384e, final (routed, before its ECO)
+     - 346 (flow)
+     - -
+     - -
+     - 366
+     - -3.560, 2,692
+     - -0.322, 2
+     - 87, 24
      - -
      - -
