@@ -14,7 +14,7 @@ run `make views` and commit the result whenever a routed database changes.
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
 Integration notes describe every view. The files in `base/` were written by `make handoff
-VARIANT=base` and copied as `make views` does, with the scripts of commit 5e45af1, from the
-ECO database of the third routed pass. The files in `final/` were written by `make views` with
+VARIANT=base` and copied as `make views` does, with the scripts of commit 56a3ca6, from the
+ECO database of the fifth routed pass's base A (placed and routed at 5dd384e). The files in `final/` were written by `make views` with
 the scripts of commit 7dfbe7e from the database of the second routed pass at f8fa89c, because
-the final revision's third pass has no sign-off yet.
+the final revision's later passes have no sign-off yet.
