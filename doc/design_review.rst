@@ -142,9 +142,15 @@ not yet been seen in a routed pass.
        after six passes. With the global router's underflow removed, the third pass's tree
        routed to 580 violations in six passes, 577 of them in that stretch of the spine,
        where cells stand at 53 to 58% density beside rows 2 and 3. A soft blockage there moved
-       the decode out and cost 1.4 ns at global route, so it was not kept. Open.
+       the decode out and cost 1.4 ns at global route, so it was not kept. The stretch is the
+       corner of bank 3 where bank 2's read data leave the spine, and a global-route cut there
+       cost 2.3% of wire, so it was not kept either. The ECO now reroutes the nets of the
+       router's last violations from new global routes, which took the fourth pass's 134 to 0
+       in one round; in the fifth pass the ECO's own reroute of every repaired net already took
+       base from 311 to 1, and signoff's routing, DRC and LVS checks pass on base. Closed for
+       base; final's fifth-pass database is not yet signed off.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
-       at 8750276
+       at 8750276, Fifth routed pass at a95cf94
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -176,8 +182,13 @@ not yet been seen in a routed pass.
        stayed at -2.713 ns, because the rerouted nets detour through the crowded spine. In the
        third pass it took base from -1.908 to -1.768 ns and from 33 to 10 hold endpoints, but
        its reroutes raised the router violations from 1,206 to 2,404, most over the lower tag
-       macro. Open.
-     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1
+       macro. In the fifth pass it met hold on base (+0.025 ns; signoff's hold passes) and took
+       the router violations from 311 to 1, but setup went from -0.782 to -1.478 ns, and from
+       -0.776 to -3.136 ns with the held data moved: the nets that its setup repair changed
+       were routed again on longer wires than it had timed. An ECO without setup repair was
+       started and had not finished. Open.
+     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
+       routed pass at a95cf94
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -187,10 +198,10 @@ not yet been seen in a routed pass.
        The test ports had no buffer to remove: they are reached only when the chains are
        stitched, after the flow buffers its ports, so ``scan_in`` went straight to a scan
        input and ``scan_out`` straight to its gate, and twelve of them reached the ECO bare.
-       The stitch now buffers them itself (after the fourth routed pass, so that pass's ECO
-       still buffered them).
+       The stitch now buffers them itself, and the fifth pass's ECO found no bare port on
+       either base build. Closed.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
-       at 8750276
+       at 8750276, Fifth routed pass at a95cf94
    * - C6
      - Slot-clock leaves read 265 ps (base) and 246 ps (final) at typ against 150.
      - minor
@@ -198,25 +209,33 @@ not yet been seen in a routed pass.
        branch points landed on the check macros. They are moved to their registers after the
        tree; the worst placed slew fell from 147 to 62 ps on a copy. The third pass's one
        miss (668 ps) was a capture clock buffer placed in the gap between rows 1 and 2, which
-       reached its leaves only round the rows; a hard blockage now keeps the gap empty. Not
-       yet measured at sign-off.
+       reached its leaves only round the rows; a hard blockage now keeps the gap empty. In the
+       fifth pass the same flop's clock pin still reads 303.7 ps at typ, the one pin over:
+       the capture tree's third-level buffer for channel A's east half now sits in channel B
+       at (1697, 484) um, and besides five leaf buffers in channel A it drives this one flop
+       directly, over 0.25 pF of wire round the bank rows. The leaf-buffer move passes over
+       nets that drive buffers as well as registers. Open.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
-       routed pass at 8750276
+       routed pass at 8750276, Fifth routed pass at a95cf94
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
      - Repair with diodes after detailed routing in the ECO stage: 357 nets to 0 on base in
        three rounds (63 minutes), at the cost of router violations, 1,440 to 2,055. In the
        third pass 439 nets to 0 in two rounds, and sign-off's antenna check passes on base.
-       Final's whole sign-off after its ECO has not run.
-     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1
+       In the fifth pass 371 nets to 0 in two rounds (17 minutes), and the check passes on
+       base again. Final's whole sign-off after its ECO has not run.
+     - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
+       routed pass at a95cf94
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious
      - Shared tie cells (-26,000 um2) and a tree of sg13g2_buf_8 (-32,000 um2) on base. The
        repair buffers rose with the fitted wire model (138,406 um2 on routed base in the third
-       pass), which reads 52.8%, so the target is still open.
-     - runs records Third floorplan trial, Third routed pass at 5e45af1
+       pass), which reads 52.8%, and 53.2% in the fifth pass, inside the own check's band for
+       base but above the plan's 51%, so the target is still open.
+     - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
+       routed pass at a95cf94
    * - C9
      - ``synth_cells`` is 52,962 on base and 93,532 on final against 40,406 and 43,974 logic
        cells.
@@ -242,9 +261,12 @@ not yet been seen in a routed pass.
        the channel keeps one snoop every four cycles. Base after global route went from
        -1.810 to -1.265 ns before repair and from -1.165 to -0.578 ns after it, with the
        blockage over the gap between rows 1 and 2. ``test=ordering`` stalls the bus over three
-       outstanding snoops.
-     - runs records Third routed pass at 5e45af1, Fourth routed pass at 8750276, pipeline
-       model, ``test=workload``, ``test=ordering``
+       outstanding snoops. The worst path was then the cycle-4 merge into the held data, placed
+       1 mm away beside their readers; moved onto their drivers after global placement, base
+       read -0.216 ns after the repair at global route (8 endpoints), against -0.572 ns (76).
+       Routed setup is still open (C4).
+     - runs records Third routed pass at 5e45af1, Fourth routed pass at 8750276, Fifth routed
+       pass at a95cf94, pipeline model, ``test=workload``, ``test=ordering``
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

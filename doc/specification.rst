@@ -689,7 +689,10 @@ logic directly, repairs slew, capacitance and fanout, then setup and hold on the
 wires, legalizes the new and resized cells, takes the wires off every net whose pins changed
 or whose cells moved, and routes those nets globally and in detail (ten passes). Antennas are
 repaired with diodes in up to three rounds while their count falls. Each round reroutes its
-nets from the global routes.
+nets from the global routes. ``ECO_SETUP_REPAIR`` at 0 leaves the setup repair out, because
+the nets that it changes are routed again on wires longer than it timed, and in the fifth
+routed pass that made setup worse on base; it is still on until a run without it has been
+measured.
 
 The detailed router's own passes stay inside the global route's guides, so a net whose guide
 runs through a crowded stretch keeps meeting the same neighbours there. The ECO therefore ends
@@ -701,9 +704,11 @@ left or when a round removes none. Fill cells follow, and the result is ``6_1_fi
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis, CI's placement and the second to fourth
-routed passes, each named by its record in runs/. The fourth pass has the line register of
-snoop cycle 6; its detailed routing did not finish, so its routed figures are not yet given. Placed figures are read at
+The figures below come from the trial synthesis, CI's placement and the second to fifth
+routed passes, each named by its record in runs/. The fourth and fifth passes have the line
+register of snoop cycle 6. In the fifth pass base A was placed and routed by the flow of 5dd384e
+and signed off after the ECO of 56a3ca6, and base B by the flow of a95cf94, with the held data
+moved; the final revision's fifth pass stops before its ECO. Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -728,31 +733,35 @@ extracted layout.
      - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 52.8% (Third routed pass at 5e45af1) / 56.8% (Second routed pass at f8fa89c)
+     - 53.2% (Fifth routed pass at a95cf94, base A) / 56.8% (Second routed pass at f8fa89c)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
-     - -0.727 / -1.507 ns (Fourth routed pass at 8750276)
+     - -0.769 (A), -0.485 (B) / -1.584 ns (Fifth routed pass at a95cf94)
    * - Global-route overflow after the tree (base, final)
      - 0
      - 0 / 0 (same record)
    * - Setup slack at global route after its repair (base, final)
      - within about 5% of the period
-     - -0.578 / -1.574 ns (same record)
-   * - Routed setup slack at slow_1p08V_125C (base, final)
+     - -0.572 (A), -0.216 (B) / -2.336 ns (same record)
+   * - Routed setup slack at slow_1p08V_125C, sign-off (base, final)
      - 0 or more
-     - -1.768 ns (Third routed pass at 5e45af1) / -3.419 ns (Second routed pass at f8fa89c)
+     - -1.478 ns (Fifth routed pass at a95cf94, base A) / -3.419 ns (Second routed pass at
+       f8fa89c)
+   * - Routed hold slack, worst corner, sign-off (base, final)
+     - 0 or more
+     - +0.025 ns (Fifth routed pass, base A) / -0.034 ns (Second routed pass)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
-     - 0.249 / 0.547 ns (same record)
+     - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass)
    * - Static IR drop, worst rail (base, final)
      - under 2 mV
-     - 1.02 / 1.14 mV (same record)
+     - 0.93 mV (Fifth routed pass, base A) / 1.14 mV (Second routed pass)
    * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - 75.4 / 83.5 mW (same record)
+     - 65.3 mW (Fifth routed pass, base A) / 83.5 mW (Second routed pass)
 
-The power is nearly four times the early estimate, because clocks take 28.8 mW of the base's
-75.4 mW and the flops 23.6 mW. The grid was sized for 40 mW and still drops less than 0.1%.
+The power is over three times the early estimate, because clocks take 17.9 mW of the base's
+65.3 mW and the flops 24.0 mW. The grid was sized for 40 mW and still drops less than 0.1%.
 
 Protocol model checking
 -----------------------
