@@ -8,56 +8,60 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision with its open routing violations](runs/routed_base.png)
+![Routed base revision after the timing ECO, fifth routed pass](runs/routed_base.png)
 
-The picture shows the base revision after the third routed pass and its timing ECO (flow
-commit 5e45af1, before the line register), as the flow draws it: the L outline with the notch
-for the bus controller at the north-east, the tag macros at the north of the west arm, the
-four bank rows at the south-east, and the TopMetal1 supply straps. White crosses mark the 2,404
-routing violations then open, over the lower tag macro and in the spine beside the top bank
-row. The fourth routed pass has no picture of its own yet.
-``runs/placement_base.png`` shows an earlier placement, before the line register, with its cell
-groups.
+The picture shows the base revision after the fifth routed pass and its timing ECO (placement
+to detailed routing at 5dd384e, ECO at 56a3ca6), as the flow draws it: the L outline with the
+notch for the bus controller at the north-east, the tag macros at the north of the west arm,
+the four bank rows at the south-east, and the TopMetal1 supply straps. The one white cross,
+beside the top bank row, is the flow router's last open short, a Metal2 wire against a VSS via;
+sign-off's routing, DRC and LVS checks pass on this database.
 
 ## Targets and results
 
 The RTL was frozen at commit f8fa89c. After the third routed pass one register stage was added
 to the snoop's cycle 6, whose path crossed the die in one cycle, using the one cycle of margin
-under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid in cycle 8. Each
-figure names the commit and the run that gave it. The last whole sign-off of base is the
-third routed pass's (runs record Third routed pass at 5e45af1, RTL before the line register),
-and that of final the second pass's (runs record Second routed pass at f8fa89c). The fourth
-routed pass (runs record Fourth routed pass at 8750276) took base with the line register
-through global route, and its detailed routing had not finished; its figures are the flow's
-own, and its sign-off has not run. The runs are recorded in runs/
-(the table in runs/runs.rst and one record per run).
+under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid in cycle 8.
+Each figure names the commit and the run that gave it. The base column's layout figures are
+those of the whole sign-off of the fifth routed pass's base A (runs record Fifth routed pass at
+a95cf94, with `--record`, so runs/signoff.csv holds them). That database was placed and routed
+by the flow of 5dd384e and went through the ECO of 56a3ca6; main has since moved the snoop's held
+data after global placement (a95cf94), whose own routed build is in the same record. The final
+column's layout figures are still those of its last whole sign-off (runs record Second routed
+pass at f8fa89c, before the line register); the final revision's fifth-pass figures stop before
+its ECO and are given below the table. The runs are recorded in runs/ (the table in
+runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | CI at 3896989 |
-| Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same run |
-| Uncontended snoop latency | at most 8 cycles | 8 | 8 | same run |
-| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | same run |
-| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same run |
-| Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same run |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | CI at 374ca30; base also whole sign-off, fifth pass |
+| Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same runs |
+| Uncontended snoop latency | at most 8 cycles | 8 | 8 | same runs |
+| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | same runs |
+| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same runs |
+| Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 3896989 |
-| Setup after the tree and its repair, fitted wire model | none | -0.727 ns | -1.507 ns | fourth routed pass |
-| Global-route overflow after the tree | 0 | 0 | 0 | same pass |
-| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.578 ns (missed) | -1.574 ns (missed) | same pass |
-| Router violations in detailed routing (flow's count) | 0 | 144 (routing not finished) | not routed | same pass |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -1.768 ns, 816 endpoints (missed) | -3.419 ns, 2,362 endpoints (missed) | base 5e45af1, final f8fa89c |
-| Routed hold, worst corner, sign-off | WNS at least 0 | -0.062 ns, 10 endpoints (missed) | -0.034 ns at fast, 8 endpoints (missed) | same runs |
-| Slew and capacitance | Liberty and SDC limits | 15 and 11 pins over (missed) | 163 and 44 pins over (missed) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | 3 pins, 668 ps (missed) | 4 pins, 246 ps (missed) | same runs |
-| Router's rule faults and shorts, kit DRC deck, LVS shorts | 0 | 876 and 190, 80, 10 (missed) | 2,687 and 663, 325, 41 (missed) | same runs |
-| Antenna nets | 0 | 0 (met) | 410 (missed) | same runs |
-| Utilization over the L after routing | same as placement | 52.8% (missed) | 56.8% (missed) | same runs |
-| Static IR drop per rail | at most 3% | 0.084% (1.00 mV) | 0.095% (1.14 mV) | same runs |
+| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.572 ns (A, missed); -0.216 ns (B, held data moved, met) | -2.336 ns (missed) | fifth routed pass |
+| Router violations, sign-off | 0 | 0 | 2,687 and 663 shorts (missed) | base fifth pass (A), final f8fa89c |
+| Kit DRC deck, LVS shorts | 0 | 0, 0 | 325, 41 (missed) | same runs |
+| Antenna nets | 0 | 0 | 410 (missed) | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -1.478 ns, 852 endpoints (missed) | -3.419 ns, 2,362 endpoints (missed) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | +0.025 ns at fast (met) | -0.034 ns at fast, 8 endpoints (missed) | same runs |
+| Slew and capacitance | Liberty and SDC limits | 21 and 13 pins over (missed) | 163 and 44 pins over (missed) | same runs |
+| Clock slew at typ_1p20V_25C | 150 ps | 1 pin, 303.7 ps (missed) | 4 pins, 246 ps (missed) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.2% (inside the own check's 46 to 55%, above the plan's 51%) | 56.8% (missed) | same runs |
+| Static IR drop per rail | at most 3% | 0.077% (0.93 mV) | 0.095% (1.14 mV) | same runs |
 | Power, `test=workload` at typ_1p20V_25C | none | 65.3 mW | 83.5 mW | same runs |
-| Scan shift through all eight chains, final netlist | every chain | pass, 5,349 flops | pass, 5,839 flops | `make scan-sim STAGE=final`, same runs |
-| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, same runs |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | `signoff run --only lock,goals,bench,placement`, 7934928 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 22 passed; routing, drc, lvs, slack, clocks, electrical open | FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks, electrical failed | base 5e45af1, final f8fa89c |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops (fifth pass, A) | pass, 5,839 flops (f8fa89c) | `make scan-sim STAGE=final` |
+| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles (fifth pass, A) | pass, 1,000 cycles (f8fa89c) | `make four-state STAGE=final` |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off, fifth pass |
+| Whole sign-off | SIGNOFF PASS | FAIL: slack, clocks and electrical open; every other check passes | FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks, electrical failed | base fifth pass (A), final f8fa89c |
+
+The final revision in the fifth pass (routed with base A's flow) read -3.257 / -1.584 ns after
+the tree and its repair, no overflow and -3.625 / -2.336 ns at global route, 346 router
+violations after detailed routing, and -3.560 ns setup, -0.322 ns hold and 366 antenna nets
+routed, before its ECO. Its worst path is the cycle-6 poison, whose logic is placed beside the
+held valid and missing flags, far from the decoders.
 
 ## Status
 
@@ -68,52 +72,50 @@ passing on both revisions), coverage and mutants in CI, the constraints by mode,
 synthesis through the timing ECO to GDS (`make final`) with its floorplan check and early
 sign-off in CI, the hand-off views (`make views`), routed databases, GDS and whole sign-off
 runs of both revisions, and the scan shift simulation and the four-state check on the final
-netlists. On routed base at 5e45af1, antennas, IR drop and 22 other checks pass.
+netlists (base in the fifth pass, final at f8fa89c). On routed base in the fifth pass, routing, DRC, LVS, antenna, hold,
+IR drop and every other check but slack, clocks and electrical pass.
 
-Changed by the fourth routed pass:
+Changed by the fifth routed pass:
 
-- The global router had underflowed (GRT-0113) wherever its cut of the logic arms covered a
-  macro or the notch's edge, and counted 14.5 million Metal3 tracks instead of 0.47 million.
-  The third pass's global routes and the judgements after it, with their zero overflow,
-  rested on those tracks, and the 446 router violations over the lower tag macro came from
-  them. With
-  the cut clear of the macros and the notch, the tag macro is free of violations, and the
-  third pass's base tree routed to 580 violations in six passes instead of 1,206.
-- The snoop's cycle 6 ends in a line register, the response is valid in cycle 8, and the
-  channel keeps one snoop in four cycles with a stalling bus (pipeline model, `test=ordering`).
-- A hard blockage keeps cells out of the gap between bank rows 1 and 2.
+- The ECO ends with cleanup rounds that reroute the nets of the detailed router's last
+  violations from new global routes (56a3ca6). On the fourth pass's ECO database one round took
+  134 violations to 0. In the fifth pass the ECO's own reroute of every repaired net already
+  took base from 311 violations to 1, and sign-off's routing, DRC, LVS and antenna checks pass
+  on base for the first time. The flow's router still counts one short against a VSS via.
+- The snoop's held data are moved onto the cells that drive them after global placement
+  (a95cf94): setup at global route after repair went from -0.572 ns (76 endpoints) to
+  -0.216 ns (8), within 5% of the period.
+- No port reached the ECO without its buffer (C5 closed).
+- The ECO no longer takes antenna diodes for logic on a port net (7bf3384).
 
-Open, each listed with its figure in signoff/pending (the rows there are those of the last
-whole sign-off of each revision):
+Open, each listed with its figure in signoff/pending:
 
-- Routing. The fourth pass's detailed routing of base went from 34,335 violations to 144
-  after pass 13 and had not finished when the working day ended, because from the eighth pass on the router
-  works the last violations, all in one stretch of the spine beside rows 2 and 3, on one
-  thread (9 to 30 minutes per pass). The flow now stops after pass 11. The cells stand at 53
-  to 58% density there, many of them repair buffers and slots of the combining buffer; a soft
-  blockage over that stretch cost 1.4 ns at global route and was not kept. The last measured
-  sign-off counts (base at 5e45af1: 876 rule faults and 190 shorts, 80 DRC, 10 LVS shorts) are
-  the drc and lvs misses too.
-- Timing. After the line register, base reads -0.578 ns at global route after repair, led by
-  the cycle-4 compare of the skid buffers along the west edge into the held data beside the
-  strip. The final revision reads -1.574 ns at global route with a hold miss of
-  0.376 ns at a check macro's address pin, and its detailed routing was stopped for time.
-- Slew, capacitance and clock slew: 15, 11 and 3 pins on base at 5e45af1, the clock slew on
-  the capture clock buffer that sat in the gap between rows 1 and 2, which the blockage now
-  keeps empty.
-- Utilization after routing is 52.8% on base at 5e45af1 against about 51%, and 56.8% on final
-  at f8fa89c against 55%.
-- The whole sign-off, hand-off views, scan shift and four-state runs of the fourth pass have
-  not run. views/ still holds the third pass's base views and the second pass's final views.
+- Setup. The ECO made it worse: base A went from -0.782 ns routed to -1.478 ns after the ECO,
+  and base B (held data moved) from -0.776 to -3.136 ns, because the nets that its setup repair
+  changed were routed again on longer wires than it had timed, and nothing repaired them
+  afterwards. An ECO without setup repair was started on base B (the switch
+  `ECO_SETUP_REPAIR`, added in 502c345, at 0; main keeps it at 1) and had not finished. Base B's routed database has no whole sign-off.
+- Slew, capacitance and clock slew on base: 21, 13 and 1 pins. The clock-slew pin is a capture
+  flop that the capture tree's third-level buffer, placed in channel B, drives round the bank
+  rows beside five leaf buffers; the leaf-buffer move passes over such mixed nets.
+- The final revision: no whole sign-off since f8fa89c; its fifth pass stops before the ECO with
+  -3.560 ns routed. Its worst paths are the cycle-6 poison and the held data.
+- Utilization after routing: 53.2% on base (own check's band 46 to 55%, plan 51%) and 56.8% on
+  final at f8fa89c against 55%. The own floorplan check (`scripts/check_floorplan.py`) cannot
+  read a routed database: its wire dump calls a method (`getShapes`) that this OpenROAD's
+  dbWire does not have, and it stops with an error on base A's `6_final.odb`. The 53.2% is
+  computed from sign-off's cell and macro areas over the L (2,764,800 um2), not by that check.
+- views/ holds base A's fifth-pass views and the second pass's final views.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
   `make formal` proves equivalent to the RTL (both revisions); a snoop that reads the data
   macros for a miss as well as a hit, whose read nothing uses and which only holds the drain
   off the macros for a cycle, so it is treated as equivalent but has no proof (both); the
   response code of an idle update port, and the order in which blocked ports are visited for
   a clean request (final), both of which the Interface document states are free.
-- In `test=scrub`, the tag race's slot 3 now counts both a scrub correction and a tag
-  correction, and the check accepts any scrub count there without looking at the tag count.
-  Whether the Interface allows both counts has not been read.
+- In `test=scrub`, the tag race's slot 3 counts both a scrub correction and a tag correction.
+  The Interface's counter rules allow both (``TAG_CORRECTED`` counts every lookup until the
+  scrubber's rewrite lands, ``SCRUB_CORRECTED`` counts at the read), but the check accepts any
+  tag count once the scrub count is one, so a wrong tag count there would pass.
 
 The design is not signed off.
 
