@@ -230,7 +230,12 @@ hand-off views were copied into views/base, with signoff/pending narrowed to wha
 
    signoff run signoff/mirror_buffer.toml -D variant=base -j 5 --record --out build/signoff/record-base
 
-Routing (0 router violations), DRC (0), LVS, antenna, hold (+0.025 ns at fast_1p32V_m40C,
+The recorded run ended::
+
+   SIGNOFF OPEN mirror_buffer-base (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: lock, frozen, levels, faults, record
+
+in 36 minutes on five threads. Routing (0 router violations), DRC (0), LVS, antenna, hold (+0.025 ns at fast_1p32V_m40C,
 +0.171 ns at slow), IR drop (0.93 mV, 0.077%) and the rest pass. Open: setup -1.478 ns at
 slow_1p08V_125C (852 of 11,947 endpoints, 632.8 ns in all, from ``u_data.captured_data[137]``
 to ``u_snoop.line_poison[0]``), slew 21 and capacitance 13 pins at slow (worst 0.930 ns at bank
