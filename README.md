@@ -34,13 +34,13 @@ runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | CI at 374ca30; base also whole sign-off, fifth pass |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | CI at 6538c5a; base also whole sign-off, fifth pass |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same runs |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | same runs |
 | Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | same runs |
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same runs |
 | Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same runs |
-| Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 3896989 |
+| Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 6538c5a |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.572 ns (A, missed); -0.216 ns (B, held data moved, met) | -2.336 ns (missed) | fifth routed pass |
 | Router violations, sign-off | 0 | 0 | 2,687 and 663 shorts (missed) | base fifth pass (A), final f8fa89c |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 | 325, 41 (missed) | same runs |
