@@ -126,11 +126,17 @@ export ECO_ANTENNA_ROUNDS = 3
 # Each antenna round reroutes its nets from the global routes, and its detailed route opened with
 # 11,588 violations on base in the fourth pass, so the ECO's routes stop after ten passes.
 export ECO_ROUTE_END_ITERATION = 10
-# Setup repair in the ECO made setup worse on base in the fifth pass (runs record Fifth routed pass):
-# -0.782 to -1.478 ns, and -0.776 to -3.136 ns with the held data moved, because the nets that it
-# changed were routed again on longer wires than it had timed. A run with it left out (0) had not
-# finished when that record was written, so it stays on until one has been measured.
+# Setup repair in the ECO with new buffers made setup worse on base in the fifth pass (runs record
+# Fifth routed pass): -0.782 to -1.478 ns, and -0.776 to -3.136 ns with the held data moved,
+# because the new nets were routed on longer wires than it had timed. It now sizes cells and swaps
+# pins only, and repeats on the extracted wires of each round.
 export ECO_SETUP_REPAIR = 1
+export ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Each round after the first times the last round's extracted wires and repairs again
+export ECO_ROUNDS = 3
+export ECO_DRIVE_CELL = sg13g2_buf_8
+# Rerouted nets keep their old global routes, with bridges to moved and new pins
+export ECO_KEEP_GUIDES = 1
 # The nets of the router's last violations are then rerouted from new global routes, in rounds
 # that end when a round removes none. On the fourth pass's ECO database of base this took 134
 # violations to 10 in one round (runs record Fifth routed pass).

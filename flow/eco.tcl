@@ -61,22 +61,208 @@ proc is_tie {inst} {
   return 1
 }
 
-# Note every cell and the pins of every net, to find what the repair changes
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Note every cell and the pins of every net, to find what a repair changes
 proc net_pins {net} {
   lsort [concat [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
     [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
+proc note_cells {} {
+  set ::before {}
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::pins_before {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
   }
 }
+
+# Legalize only the new and resized cells, then take the wires off every net whose pins changed
+# or whose cells moved or were resized, and count what the repair changed
+proc unwire_changes {label} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set added 0
+  set resized 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr added
+    } elseif {[lindex [dict get $::before $name] 1] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $::before] + $added - [llength [$::block getInsts]]}]
+
+  set touched 0
+  set ::kept_guides {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      set changed [expr {![dict exists $::before $cell]
+        || [dict get $::before $cell] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
+    }
+    if {$changed} {
+      incr touched
+      if {$::env(ECO_KEEP_GUIDES) && [dict exists $::pins_before $name] && [$net getSigType] ne "CLOCK"} {
+        lappend ::kept_guides $net [lmap guide [$net getGuides] {
+          list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
+        }]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: $label $added cells added, $resized resized, $removed removed, $touched nets rerouted"
+  return $touched
+}
+
+# Give each rerouted net that existed before the repair its old global route again, with a
+# bridge to every pin that the old route does not reach. On base's fifth pass, nets routed afresh
+# around the wires that stayed detoured through the crowded spine (bank 2's captured data gained
+# 0.4 pF each), so the repair's gain turned into a loss of up to 3 ns.
+proc gcell_box {x y} {
+  set grid [$::block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$::block getDieArea]
+  set i [lsearch -sorted -integer -bisect $xs $x]
+  set j [lsearch -sorted -integer -bisect $ys $y]
+  set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+  set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+  list [lindex $xs $i] [lindex $ys $j] $x1 $y1
+}
+
+proc add_guide {net layer_name box} {
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+}
+
+proc restore_guides {} {
+  set bridges 0
+  foreach {net guides} $::kept_guides {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via box
+      odb::dbGuide_create $net $layer $via $box 0
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set distance -1
+      foreach guide $guides {
+        lassign $guide layer via box
+        set near_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set near_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+        set gap [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$distance < 0 || $gap < $distance} {
+          set distance $gap
+          set nearest [list $near_x $near_y [[lindex $guide 0] getRoutingLevel]]
+        }
+      }
+      if {$distance == 0 || $nearest eq ""} {
+        continue
+      }
+      lassign $nearest near_x near_y level
+      lassign [gcell_box $x $y] px0 py0 px1 py1
+      lassign [gcell_box $near_x $near_y] nx0 ny0 nx1 ny1
+      set bridge [list [expr {min($px0, $nx0)}] [expr {min($py0, $ny0)}] [expr {max($px1, $nx1)}] [expr {max($py1, $ny1)}]]
+      add_guide $net Metal1 [list $px0 $py0 $px1 $py1]
+      add_guide $net Metal2 $bridge
+      add_guide $net Metal3 $bridge
+      for {set up 4} {$up <= $level} {incr up} {
+        add_guide $net [[[ord::get_db_tech] findRoutingLayer $up] getName] [list $nx0 $ny0 $nx1 $ny1]
+      }
+      incr bridges
+    }
+  }
+  puts "eco: [expr {[llength $::kept_guides] / 2}] nets keep their global routes, $bridges pins bridged"
+}
+
+# Route the unwired nets globally, with the routing stage's settings, and then in detail. The
+# global router passes over every net that keeps its detailed wires. An incremental route is not
+# used, because one opened on the loaded database holds no routes: setup repair stopped on it
+# (GRT-0703) and it rerouted no net.
+proc route_changes {label} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+  restore_guides
+  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+  puts "eco: $label routed with [drc_report_count $report] violations"
+  return $report
+}
+
+# Give every net over a slew or capacitance limit on its extracted wires a buffer beside its
+# driver, which then drives the whole wire. The repair_design step sizes these nets on estimated
+# wires, and on base's fifth pass 22 slew and 13 capacitance pins were left after it (bank inputs
+# driven from the decoder strip, the tag macros' outputs with their 64 fF limit).
+proc buffer_drivers {label} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match eco_drive* [[$iterm getInst] getName]]} {
+        dict set drivers [$db_net getName] [list $net $iterm]
+      }
+    }
+  }
+  foreach {name driver} $drivers {
+    lassign $driver net iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+  }
+  puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver"
+}
+
+source $flow_dir/drc_cleanup.tcl
+remove_fillers
+note_cells
 
 # Time the routed block on its own wires. New and changed nets are estimated from placement.
 estimate_parasitics -placement
@@ -84,6 +270,50 @@ read_parasitics $::env(RESULTS_DIR)/5_route.odb eco_before
 report_state routed
 puts "eco: routed antenna [check_antennas] nets"
 step_done "extraction and timing before"
+
+# Give a register its own leaf buffer where the tree left it on a branch net, among the leaf
+# buffers, farther than the tree's buffer distance from the branch buffer. Such a register broke
+# the clock slew limit at typ_1p20V_25C (403 ps on base, 472 um from its branch buffer), and a
+# leaf buffer beside it gives it the latency of its neighbours, which sit behind leaf buffers.
+set reach [ord::microns_to_dbu $::env(CTS_BUF_DISTANCE)]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set branches 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      incr branches
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || $branches == 0} {
+    continue
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {[$box xMin] + [$box getDX] / 2}]
+  set driver_y [expr {[$box yMin] + [$box getDY] / 2}]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$offset <= $reach} {
+      continue
+    }
+    insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_leaf_eco -net_name clknet_leaf_eco
+    incr leaf_buffers
+    puts "eco: leaf buffer for [$iterm getName], [format %.0f [ord::dbu_to_microns $offset]] um from [$driver getName]"
+  }
+}
+puts "eco: $leaf_buffers registers given a leaf buffer"
 
 # Buffer every port that meets logic directly, with the cell that most port buffers use
 set port_cells {}
@@ -121,6 +351,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -verbose
+buffer_drivers "round 1"
 step_done "repair_design"
 
 # Keep the port buffers out of buffer removal
@@ -140,11 +371,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $held] port buffers held"
 
-# Repair setup, then hold. Setup repair is left out where ECO_SETUP_REPAIR is 0: the nets that it
-# changes are routed again from new global routes, which on base's fifth pass ran longer than the
-# wires that the repair had timed, and setup after the ECO was worse than before it.
+# Repair setup, then hold. ECO_SETUP_ARGS keeps the setup repair to sizing and pin swaps: a new
+# buffer or a cloned gate needs new nets, whose global routes through the crowded spine ran longer
+# than the repair had timed, and setup after the ECO was worse than before it on base's fifth pass.
+# Resizing a cell reroutes only its own nets, and each later round times the new wires.
 if {$::env(ECO_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_SETUP_ARGS) -verbose
   step_done "setup repair"
 }
 
@@ -156,78 +388,46 @@ foreach inst $held {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 step_done "hold repair"
 
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Count the changed cells
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
-
-# Take the wires off every net whose pins changed or whose cells moved or were resized
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
-    }
-    set inst [$iterm getInst]
-    set cell [$inst getName]
-    set changed [expr {![dict exists $before $cell]
-      || [dict get $before $cell] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
-  }
-  if {$changed} {
-    lappend touched $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "eco: $added cells added, $resized resized, $removed removed, [llength $touched] nets rerouted"
-
-# Route the unwired nets globally, with the routing stage's settings. The router passes over every
-# net that keeps its detailed wires. An incremental route is not used, because one opened on the
-# loaded database holds no routes: setup repair stopped on it (GRT-0703) and it rerouted no net.
+unwire_changes "round 1"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-step_done "placement and global route"
+set drc_report [route_changes round_1]
+step_done "route of round 1"
 
-# Route the changes
-set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route {*}$route_args -output_drc $drc_report
+# Repair again on the extracted wires of the last round while anything fails and rounds are left.
+# The port buffers stay held.
+for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
+  estimate_parasitics -placement
+  read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
+  report_state "before round $round"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  note_cells
+  buffer_drivers "round $round"
+  if {$::env(ECO_SETUP_REPAIR)} {
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_SETUP_ARGS) -verbose
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {[unwire_changes "round $round"] == 0} {
+    break
+  }
+  set drc_report [route_changes round_$round]
+  step_done "round $round"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
-step_done "detailed route"
 
 # Repair antennas with diodes while the count falls. The repair reroutes its nets globally, and
 # without -allow_congestion the detailed router refuses the result (DRT-0352), as the arms' held
 # back tracks leave a few gcells over.
+set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 set antennas [check_antennas]
 puts "eco: after routing antenna $antennas nets"
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
@@ -245,7 +445,6 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr 
 }
 
 # Reroute the nets of the router's last violations from new global routes
-source $flow_dir/drc_cleanup.tcl
 set drc_report [drc_cleanup $drc_report $::env(REPORTS_DIR)/eco_cleanup $::env(ECO_CLEANUP_ROUNDS) \
   [list -droute_end_iter $::env(ECO_CLEANUP_END_ITERATION) -verbose 1]]
 puts "eco: after cleanup [drc_report_count $drc_report] violations in [file tail $drc_report]"
