@@ -135,6 +135,9 @@ export ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Each round after the first times the last round's extracted wires and repairs again
 export ECO_ROUNDS = 3
 export ECO_DRIVE_CELL = sg13g2_buf_8
+# A driver on one of the worst failing paths whose output slews slower than this gets a buffer
+export ECO_SLOW_PATHS = 1000
+export ECO_SLOW_SLEW = 0.5
 # Rerouted nets keep their old global routes, with bridges to moved and new pins
 export ECO_KEEP_GUIDES = 1
 # The nets of the router's last violations are then rerouted from new global routes, in rounds

@@ -260,6 +260,39 @@ proc buffer_drivers {label} {
   puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver"
 }
 
+# Drive every slow wire on a failing setup path from a buffer beside its driver. Many of the
+# decoder's gates exist only in the smallest size (sg13g2_nand4_1, sg13g2_a22oi_1, sg13g2_o21ai_1,
+# sg13g2_xnor2_1), so sizing cannot speed a long wire behind one of them, and a buffer that the
+# timing repair places along the wire splits the net, whose far part is then routed afresh.
+proc buffer_slow_stages {label} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(ECO_SLOW_PATHS) \
+                  -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slew_max] < $::env(ECO_SLOW_SLEW)} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set db_net [$iterm getNet]
+      if {[$db_net getSigType] eq "CLOCK" || [string match eco_drive* [[$iterm getInst] getName]]} {
+        continue
+      }
+      dict set drivers [$db_net getName] [list [get_nets -of_objects $pin] $iterm]
+    }
+  }
+  foreach {name driver} $drivers {
+    lassign $driver net iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+  }
+  puts "eco: $label [dict size $drivers] slow wires on failing paths given a buffer beside their driver"
+}
+
 source $flow_dir/drc_cleanup.tcl
 remove_fillers
 note_cells
@@ -342,17 +375,18 @@ foreach port $bare_ports {
 }
 puts "eco: [llength $bare_ports] ports buffered with $port_cell: [join $bare_ports {, }]"
 
-# Repair slew, capacitance and fanout on the extracted wires. The port buffers, which placement
-# marked do-not-touch, are held only after it, because it stopped with RSZ-3006 when a port net
-# needed a buffer ahead of its held buffer, and it removes none.
+# Repair slew and capacitance on the extracted wires. The repair_design step is not used here,
+# because its buffers split a long net in the middle and the far part was routed afresh: on base
+# in the first trial of this ECO one such part ran 0.48 pF to bank 2's A_DIN[43] (-1.62 ns).
+# The port buffers, which placement marked do-not-touch, are released first and held again after.
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   }
 }
-repair_design -verbose
 buffer_drivers "round 1"
-step_done "repair_design"
+buffer_slow_stages "round 1"
+step_done "buffers beside drivers"
 
 # Keep the port buffers out of buffer removal
 set held {}
@@ -406,6 +440,7 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   note_cells
   buffer_drivers "round $round"
+  buffer_slow_stages "round $round"
   if {$::env(ECO_SETUP_REPAIR)} {
     foreach inst $held {
       $inst setDoNotTouch 1
