@@ -123,9 +123,11 @@ export SKIP_REPORT_METRICS = 1
 # up for slow and down for fast.
 export ECO_CORNER_RC = slow 1.12 fast 0.88
 export ECO_ANTENNA_ROUNDS = 3
-# Each antenna round reroutes its nets from the global routes, and its detailed route opened with
-# 11,588 violations on base in the fourth pass, so the ECO's routes stop after ten passes.
-export ECO_ROUTE_END_ITERATION = 10
+# The ECO's routes stop after five passes. With ten, passes 6 to 10 of a round took 45 minutes on
+# one thread in the spine and went from 761 to 541 violations. With five, the violations left in
+# the spine corner grew from round to round on base (800, 1,540, 2,276; runs record Timing ECO in
+# rounds on base B), so neither setting clears that corner yet.
+export ECO_ROUTE_END_ITERATION = 5
 # Setup repair in the ECO with new buffers made setup worse on base in the fifth pass (runs record
 # Fifth routed pass): -0.782 to -1.478 ns, and -0.776 to -3.136 ns with the held data moved,
 # because the new nets were routed on longer wires than it had timed. It now sizes cells and swaps
@@ -144,4 +146,4 @@ export ECO_KEEP_GUIDES = 1
 # that end when a round removes none. On the fourth pass's ECO database of base this took 134
 # violations to 10 in one round (runs record Fifth routed pass).
 export ECO_CLEANUP_ROUNDS = 4
-export ECO_CLEANUP_END_ITERATION = 10
+export ECO_CLEANUP_END_ITERATION = 5
