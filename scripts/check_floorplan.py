@@ -49,6 +49,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -65,7 +66,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] { puts "WIRE [$net getName] [[$shape getTechLayer] getName]" }
+    $decoder begin $wire
+    set layers {}
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} { dict set layers [$layer getName] 1 }
+    }
+    foreach layer [dict keys $layers] { puts "WIRE [$net getName] $layer" }
   }
 }
 puts "END"
