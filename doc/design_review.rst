@@ -148,9 +148,12 @@ not yet been seen in a routed pass.
        router's last violations from new global routes, which took the fourth pass's 134 to 0
        in one round; in the fifth pass the ECO's own reroute of every repaired net already took
        base from 311 to 1, and signoff's routing, DRC and LVS checks pass on base. Closed for
-       base; final's fifth-pass database is not yet signed off.
+       base; final's fifth-pass database is not yet signed off. The ECO rounds on base B, which
+       keep rerouted nets on their old global routes, left 2,276 violations after their third
+       round, 2,179 of them in the same corner (x 960 to 1200 um, y 600 to 720 um). Open for
+       the ECO rounds.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
-       at 8750276, Fifth routed pass at a95cf94
+       at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -185,10 +188,14 @@ not yet been seen in a routed pass.
        macro. In the fifth pass it met hold on base (+0.025 ns; signoff's hold passes) and took
        the router violations from 311 to 1, but setup went from -0.782 to -1.478 ns, and from
        -0.776 to -3.136 ns with the held data moved: the nets that its setup repair changed
-       were routed again on longer wires than it had timed. An ECO without setup repair was
-       started and had not finished. Open.
+       were routed again on longer wires than it had timed. The ECO now works in rounds on
+       the extracted wires, keeps each rerouted net on its old global route, drives slow wires
+       from a buffer beside their driver, and repairs setup by sizing only (runs record Timing
+       ECO in rounds on base B). On base B it took setup from -0.776 to -0.168 ns in sign-off's
+       timing check (27 endpoints), but each round's route left more router violations in the
+       spine corner (800, 1,540, 2,276), so that database is not signed off whole. Open.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
-       routed pass at a95cf94
+       routed pass at a95cf94, Timing ECO in rounds on base B
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -214,9 +221,13 @@ not yet been seen in a routed pass.
        the capture tree's third-level buffer for channel A's east half now sits in channel B
        at (1697, 484) um, and besides five leaf buffers in channel A it drives this one flop
        directly, over 0.25 pF of wire round the bank rows. The leaf-buffer move passes over
-       nets that drive buffers as well as registers. Open.
+       nets that drive buffers as well as registers. The ECO now gives such a register its
+       own leaf buffer when it lies more than 100 um from its branch buffer (three on base B).
+       On base B after three ECO rounds the clock check passes (142.4 ps worst, at
+       ``u_data.captured_data[158]``, sign-off run with ``--only clocks``), but that database is
+       not signed off whole. Open for final.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
-       routed pass at 8750276, Fifth routed pass at a95cf94
+       routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
@@ -267,6 +278,18 @@ not yet been seen in a routed pass.
        Routed setup is still open (C4).
      - runs records Third routed pass at 5e45af1, Fourth routed pass at 8750276, Fifth routed
        pass at a95cf94, pipeline model, ``test=workload``, ``test=ordering``
+   * - C12
+     - The final revision's repair after the tree strings chains of single-load rebuffer
+       cells (28, 24, 16 and 10 ``sg13g2_buf_1``) on its worst path into ``u_snoop.line_data``,
+       3.8 ns in all, and its repair at global route stayed at -2.493 ns.
+     - serious
+     - Removing every chain of three or more after the tree took the final's worst path from
+       -1.90 to -1.46 ns (placement parasitics); the repair that followed built 140 chained
+       cells again and ended at -1.229 ns. The worst path then runs from the snoop's
+       ``hold_owner`` to the update ports' compare at the west edge (x = 100 um) and back to
+       ``u_snoop.held_data[232]`` at x = 1279 um. Base's tree database has one chain of 19.
+       Not yet in the flow. Open.
+     - runs record Timing ECO in rounds on base B (final revision)
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

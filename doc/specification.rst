@@ -684,15 +684,25 @@ Routing and timing ECO
 ----------------------
 
 Detailed routing stops after pass 11. The timing ECO (``make eco``, ``flow/eco.tcl``) then works
-on the routed database: it extracts the database per corner, buffers every port that meets
-logic directly, repairs slew, capacitance and fanout, then setup and hold on the extracted
-wires, legalizes the new and resized cells, takes the wires off every net whose pins changed
-or whose cells moved, and routes those nets globally and in detail (ten passes). Antennas are
-repaired with diodes in up to three rounds while their count falls. Each round reroutes its
-nets from the global routes. ``ECO_SETUP_REPAIR`` at 0 leaves the setup repair out, because
-the nets that it changes are routed again on wires longer than it timed, and in the fifth
-routed pass that made setup worse on base; it is still on until a run without it has been
-measured.
+on the routed database in rounds. Each round extracts the database per corner and repairs on
+the extracted wires, and only the first round buffers bare ports and the clock:
+
+- A register that the tree left on a branch net, among the leaf buffers and farther than the
+  tree's buffer distance (100 um) from the branch buffer, gets a leaf buffer beside it.
+- Every net over a slew or capacitance limit, and every wire on a failing setup path whose driver
+  slews slower than 0.5 ns, gets an ``sg13g2_buf_8`` beside its driver, which then drives the
+  whole wire. Many of the decoder's gates exist only in the smallest size, so sizing alone cannot
+  speed such a wire.
+- Setup is repaired by sizing and pin swaps only, and hold by delay cells.
+
+The new and resized cells are then legalized, the wires come off every net whose pins changed or
+whose cells moved, and those nets are routed globally and in detail (five passes). A net that
+existed before the round keeps its old global route, with a bridge to each pin that the route
+does not reach. Rerouting such nets afresh around the wires that stay sent them round the
+crowded spine (bank 2's captured data gained 0.4 pF each), and repair buffers that split a net
+in the middle had the same effect on the far part, so the timing repair neither inserts buffers
+along a wire nor uses ``repair_design``. The rounds end after three or when nothing fails.
+Antennas are then repaired with diodes in up to three rounds while their count falls.
 
 The detailed router's own passes stay inside the global route's guides, so a net whose guide
 runs through a crowded stretch keeps meeting the same neighbours there. The ECO therefore ends

@@ -504,6 +504,42 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 346 router (flow)
      - -
      - Fifth routed pass at a95cf94
+   * - a95cf94 routed, ECO trial 1 (sizing, fresh global routes), base B
+     - ECO round 1 (its own figures)
+     - -3.707
+     - -
+     - +0.042
+     - -
+     - 0 router (flow)
+     - -
+     - Timing ECO in rounds on base B
+   * - a95cf94 routed, ECO trial 3 (old global routes kept), base B
+     - ECO round 1 (its own figures)
+     - -1.617
+     - -32.7
+     - +0.050
+     - -
+     - 541 router (flow)
+     - -
+     - Timing ECO in rounds on base B
+   * - a95cf94 routed, ECO of 585bb50 (trial 6, three rounds), base B
+     - ECO rounds, sign-off's slack, clocks and electrical groups
+     - -0.168
+     - -1.579
+     - +0.051
+     - -
+     - 2,276 router (flow)
+     - 53.2% (own check)
+     - Timing ECO in rounds on base B
+   * - a475f6b, final
+     - global route repair (stopped)
+     - -2.493 (-1.406 after the tree's repair)
+     - -1,015
+     - -
+     - -
+     - -
+     - -
+     - Timing ECO in rounds on base B
 
 Burn-down by class
 ------------------
@@ -635,3 +671,14 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 87, 24
      - -
      - -
+   * - Fifth, a95cf94, base B after three ECO rounds of 585bb50 (sign-off's slack, clocks and
+       electrical groups; the flow's router count)
+     - 2,276 (flow)
+     - -
+     - -
+     - 365 (before the antenna rounds)
+     - -0.168, 27
+     - +0.051, 0
+     - 10, 1
+     - 0
+     - 53.2%

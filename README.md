@@ -26,10 +26,12 @@ Each figure names the commit and the run that gave it. The base column's layout 
 those of the whole sign-off of the fifth routed pass's base A (runs record Fifth routed pass at
 a95cf94, with `--record`, so runs/signoff.csv holds them). That database was placed and routed
 by the flow of 5dd384e and went through the ECO of 56a3ca6; main has since moved the snoop's held
-data after global placement (a95cf94), whose own routed build is in the same record. The final
+data after global placement (a95cf94). Figures marked "base B after the ECO rounds" come from
+the routed database of a95cf94's flow after three rounds of the ECO of 585bb50, timed by
+sign-off's slack, clocks and electrical groups only (runs record Timing ECO in rounds on base
+B): that database still has 2,276 router violations, so it has no whole sign-off. The final
 column's layout figures are still those of its last whole sign-off (runs record Second routed
-pass at f8fa89c, before the line register); the final revision's fifth-pass figures stop before
-its ECO and are given below the table. The runs are recorded in runs/ (the table in
+pass at f8fa89c, before the line register). The runs are recorded in runs/ (the table in
 runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
@@ -45,11 +47,11 @@ runs/runs.rst and one record per run).
 | Router violations, sign-off | 0 | 0 | 2,687 and 663 shorts (missed) | base fifth pass (A), final f8fa89c |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 | 325, 41 (missed) | same runs |
 | Antenna nets | 0 | 0 | 410 (missed) | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -1.478 ns, 852 endpoints (missed) | -3.419 ns, 2,362 endpoints (missed) | same runs |
-| Routed hold, worst corner, sign-off | WNS at least 0 | +0.025 ns at fast (met) | -0.034 ns at fast, 8 endpoints (missed) | same runs |
-| Slew and capacitance | Liberty and SDC limits | 21 and 13 pins over (missed) | 163 and 44 pins over (missed) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | 1 pin, 303.7 ps (missed) | 4 pins, 246 ps (missed) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.2% (inside the own check's 46 to 55%, above the plan's 51%) | 56.8% (missed) | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -1.478 ns, 852 endpoints (missed); -0.168 ns, 27 endpoints on base B after three ECO rounds (missed, timing groups only) | -3.419 ns, 2,362 endpoints (missed) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | +0.025 ns at fast (met); +0.051 ns on base B after the ECO rounds | -0.034 ns at fast, 8 endpoints (missed) | same runs |
+| Slew and capacitance | Liberty and SDC limits | 21 and 13 pins over (missed); 10 and 1 on base B after the ECO rounds (missed) | 163 and 44 pins over (missed) | same runs |
+| Clock slew at typ_1p20V_25C | 150 ps | 1 pin, 303.7 ps (missed); 142.4 ps, none over, on base B after the ECO rounds (met there) | 4 pins, 246 ps (missed) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.2% (inside the own check's 46 to 55%, above the plan's 51%; the own check gives 53.2% on base B after the ECO rounds) | 56.8% (missed) | same runs |
 | Static IR drop per rail | at most 3% | 0.077% (0.93 mV) | 0.095% (1.14 mV) | same runs |
 | Power, `test=workload` at typ_1p20V_25C | none | 65.3 mW | 83.5 mW | same runs |
 | Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops (fifth pass, A) | pass, 5,839 flops (f8fa89c) | `make scan-sim STAGE=final` |
@@ -75,36 +77,37 @@ runs of both revisions, and the scan shift simulation and the four-state check o
 netlists (base in the fifth pass, final at f8fa89c). On routed base in the fifth pass, routing, DRC, LVS, antenna, hold,
 IR drop and every other check but slack, clocks and electrical pass.
 
-Changed by the fifth routed pass:
+Changed since the fifth routed pass (runs record Timing ECO in rounds on base B):
 
-- The ECO ends with cleanup rounds that reroute the nets of the detailed router's last
-  violations from new global routes (56a3ca6). On the fourth pass's ECO database one round took
-  134 violations to 0. In the fifth pass the ECO's own reroute of every repaired net already
-  took base from 311 violations to 1, and sign-off's routing, DRC, LVS and antenna checks pass
-  on base for the first time. The flow's router still counts one short against a VSS via.
-- The snoop's held data are moved onto the cells that drive them after global placement
-  (a95cf94): setup at global route after repair went from -0.572 ns (76 endpoints) to
-  -0.216 ns (8), within 5% of the period.
-- No port reached the ECO without its buffer (C5 closed).
-- The ECO no longer takes antenna diodes for logic on a port net (7bf3384).
+- The timing ECO works in rounds on extracted wires. A net that it reroutes keeps its old
+  global route, so bank 2's data no longer detour round the spine after a repair (trial 1 of the
+  record: +0.4 pF on each of those nets). Slow wires on failing paths and nets over a slew or
+  capacitance limit get a buffer beside their driver, setup is repaired by sizing only, and
+  `repair_design` is no longer run there, because its buffers split nets in the middle. On base
+  B sign-off's timing went from -0.776 ns (282 endpoints) routed to -0.168 ns (27) after three
+  rounds, with hold met.
+- A register left on a branch clock net more than 100 um from its branch buffer gets its own
+  leaf buffer in the ECO; sign-off's clock check passes on base B after the rounds (142.4 ps).
+- `scripts/check_floorplan.py` reads routed databases (a wire decoder replaces `getShapes`),
+  and on a copy with one signal wire on TopMetal1 it fails.
 
 Open, each listed with its figure in signoff/pending:
 
-- Setup. The ECO made it worse: base A went from -0.782 ns routed to -1.478 ns after the ECO,
-  and base B (held data moved) from -0.776 to -3.136 ns, because the nets that its setup repair
-  changed were routed again on longer wires than it had timed, and nothing repaired them
-  afterwards. An ECO without setup repair was started on base B (the switch
-  `ECO_SETUP_REPAIR`, added in 502c345, at 0; main keeps it at 1) and had not finished. Base B's routed database has no whole sign-off.
-- Slew, capacitance and clock slew on base: 21, 13 and 1 pins. The clock-slew pin is a capture
-  flop that the capture tree's third-level buffer, placed in channel B, drives round the bank
-  rows beside five leaf buffers; the leaf-buffer move passes over such mixed nets.
-- The final revision: no whole sign-off since f8fa89c; its fifth pass stops before the ECO with
-  -3.560 ns routed. Its worst paths are the cycle-6 poison and the held data.
+- Router violations in the ECO rounds. Each round's route left more in the spine corner at
+  bank 3 (800, 1,540 and 2,276 after rounds 1 to 3), and the first antenna round's route rose
+  to 3,145, so that run was stopped before its antenna, cleanup and fill steps. Base A's
+  database (routing, DRC, LVS and antenna passing) stays the signed-off one.
+- Setup on base: -0.168 ns after the ECO rounds, from bank 2's capture flops through the decode
+  to `u_snoop.line_data`; -1.478 ns on base A.
+- Slew on base: 10 pins, bank 2's write data and read enable over 0.38 pF of routed wire round
+  the spine, which a buffer at the driver cannot speed; capacitance 1 pin (64.72 fF on a tag
+  macro output against 64).
+- The final revision: no whole sign-off since f8fa89c. At a475f6b its repair at global route
+  stayed at -2.493 ns, and its tree stage strings chains of up to 28 single-load rebuffer cells
+  (C12 in the design review); removing them helped (-1.90 to -1.46 ns after the tree) but the
+  repair built them again, and the removal is not in the flow.
 - Utilization after routing: 53.2% on base (own check's band 46 to 55%, plan 51%) and 56.8% on
-  final at f8fa89c against 55%. The own floorplan check (`scripts/check_floorplan.py`) cannot
-  read a routed database: its wire dump calls a method (`getShapes`) that this OpenROAD's
-  dbWire does not have, and it stops with an error on base A's `6_final.odb`. The 53.2% is
-  computed from sign-off's cell and macro areas over the L (2,764,800 um2), not by that check.
+  final at f8fa89c against 55%.
 - views/ holds base A's fifth-pass views and the second pass's final views.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
   `make formal` proves equivalent to the RTL (both revisions); a snoop that reads the data
