@@ -150,8 +150,9 @@ not yet been seen in a routed pass.
        base from 311 to 1, and signoff's routing, DRC and LVS checks pass on base. Closed for
        base; final's fifth-pass database is not yet signed off. The ECO rounds on base B, which
        keep rerouted nets on their old global routes, left 2,276 violations after their third
-       round, 2,179 of them in the same corner (x 960 to 1200 um, y 600 to 720 um). Open for
-       the ECO rounds.
+       round, 2,179 of them in the same corner (x 960 to 1200 um, y 600 to 720 um). A cleanup
+       round that routed the 331 nets named there afresh left 9 violations but took setup to
+       -3.063 ns, so the corner holds those nets either with violations or on detours. Open.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
        at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
    * - C2

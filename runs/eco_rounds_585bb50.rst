@@ -4,8 +4,9 @@ Timing ECO in rounds on base B
 The fifth routed pass left base B (placement to detailed routing by the flow of a95cf94, the
 held data moved onto their drivers) at -0.776 ns routed (282 endpoints), and its ECO with
 setup repair took it to -3.136 ns. This record follows the ECO on that same routed database
-(``5_route.odb``) through six trials, each copied into its own build folder and run with
-``make -f mk/flow.mk eco VARIANT=base FLOW_WORK=...``, and sign-off's timing of the last one.
+(``5_route.odb``) through seven trials. Trials 1 to 6 each ran on a copy in a build folder of its own, with
+``make -f mk/flow.mk eco VARIANT=base FLOW_WORK=...``, and trial 7 continued trial 6's database.
+The last databases were timed by sign-off's slack, clocks and electrical groups.
 
 Why rerouted nets grew
 ----------------------
@@ -187,11 +188,29 @@ extraction, with the slack, clocks and electrical groups only::
      - 53.2%, ``scripts/check_floorplan.py`` on the same database
 
 The clock check passed every item, and failed only because signoff/pending still held a row
-for it. The slew pins left are bank 2's write data and read enable, driven by a buffer beside
+for it; with that row narrowed to the final revision, the same check passed (16 of 16 items). The slew pins left are bank 2's write data and read enable, driven by a buffer beside
 their driver in the strip over 0.38 pF of routed wire round the spine: the wire itself is too
 long for any driver at its start, and a repeater in its middle would split the net, whose far
 part would be routed afresh. Routing, DRC, LVS and antenna were not judged on this database,
 whose router violations are open.
+
+The spine corner after the rounds
+---------------------------------
+
+Trial 7 took the rounds' database through the ECO's cleanup step alone (``drc_cleanup`` with
+five detailed-route passes a round, six threads), which takes the wires off every net named in
+the router's last report and routes those nets afresh::
+
+   drc_cleanup: round 1, 2276 violations, 331 nets rerouted
+   drc_cleanup: round 2, 9 to 9 violations
+
+Sign-off's slack and electrical groups on the result then read setup -3.063 ns (519 endpoints,
+``u_data.captured_data[125]`` to ``u_snoop.line_data[180]``), hold -0.337 ns at
+fast_1p32V_m40C (19 endpoints, a combining-buffer flop into a capture flop's scan input), 80
+slew pins (2.41 ns at bank 2's ``A_DIN[46]``) and 19 capacitance pins (646 fF on a repair
+buffer). The corner cannot hold those 331 nets on short routes: kept on their old routes they
+leave router violations, and routed afresh they go round and lose the timing. Its antenna and
+fill steps were stopped. This is C1 of the design review, and the ECO cannot remove it.
 
 Floorplan check after routing
 -----------------------------
@@ -222,4 +241,5 @@ What was not run
 
 No whole sign-off, scan-shift or four-state run was made on a database of this record, and
 base A's recorded sign-off stays the base column of the README. The final revision was not
-routed.
+routed. Trials 2, 4 and 5 were stopped after their first or second round, trial 3 after its
+first, and trial 6 in its first antenna round.

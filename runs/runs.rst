@@ -531,6 +531,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 2,276 router (flow)
      - 53.2% (own check)
      - Timing ECO in rounds on base B
+   * - a95cf94 routed, ECO of 585bb50 with a cleanup round (trial 7), base B
+     - cleanup, sign-off's slack and electrical groups
+     - -3.063
+     - -750.8
+     - -0.337
+     - -
+     - 9 router (flow)
+     - -
+     - Timing ECO in rounds on base B
    * - a475f6b, final
      - global route repair (stopped)
      - -2.493 (-1.406 after the tree's repair)

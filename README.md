@@ -95,8 +95,11 @@ Open, each listed with its figure in signoff/pending:
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
   bank 3 (800, 1,540 and 2,276 after rounds 1 to 3), and the first antenna round's route rose
-  to 3,145, so that run was stopped before its antenna, cleanup and fill steps. Base A's
-  database (routing, DRC, LVS and antenna passing) stays the signed-off one.
+  to 3,145, so that run was stopped before its antenna, cleanup and fill steps. A cleanup round
+  on the rounds' database, which routes the 331 nets of those violations afresh, left 9, but
+  setup fell to -3.063 ns and hold to -0.337 ns: the corner cannot hold those nets on short
+  routes (C1). Base A's database (routing, DRC, LVS and antenna passing) stays the signed-off
+  one.
 - Setup on base: -0.168 ns after the ECO rounds, from bank 2's capture flops through the decode
   to `u_snoop.line_data`; -1.478 ns on base A.
 - Slew on base: 10 pins, bank 2's write data and read enable over 0.38 pF of routed wire round
