@@ -287,8 +287,8 @@ not yet been seen in a routed pass.
      - Removing every chain of three or more after the tree took the final's worst path from
        -1.90 to -1.46 ns (placement parasitics); the repair that followed built 140 chained
        cells again and ended at -1.229 ns. The worst path then runs from the snoop's
-       ``hold_owner`` to the update ports' compare at the west edge (x = 100 um) and back to
-       ``u_snoop.held_data[232]`` at x = 1279 um. Base's tree database has one chain of 19.
+       ``hold_owner`` to the update ports' skid-buffer compare at the west edge (x = 100 um),
+       the cycle-4 compare of R2, and back to ``u_snoop.held_data[232]`` at x = 1279 um. Base's tree database has one chain of 19.
        Not yet in the flow. Open.
      - runs record Timing ECO in rounds on base B (final revision)
    * - T1
