@@ -79,22 +79,22 @@ and ``u_data.captured_check[22]`` at 307 um).
      - sizing, repair_design, hold
      - 865, none
      - -3.707 ns, 565
-     - 0
+     - 0 (15 minutes)
    * - 2, fresh global routes
      - buffering and sizing, repair_design, hold
      - 941, none
      - -3.186 ns, 695
-     - not read
+     - 0 (15 minutes)
    * - 3, old routes kept, ten passes
      - buffers on nets over a limit, repair_design, sizing, hold
      - 922, 728
      - -1.617 ns, 173 (TNS -32.7 ns)
      - 541 (91 minutes)
-   * - 4, old routes kept
+   * - 4, old routes kept, ten passes
      - buffers on nets over a limit, repair_design, buffering and sizing, hold
      - 1,013, 688
      - -3.190 ns, 375
-     - not read
+     - 240 (62 minutes)
    * - 5, as trial 3 with five passes
      - buffers on nets over a limit, repair_design, sizing, hold
      - 922, 728
