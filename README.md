@@ -95,7 +95,7 @@ Open, each listed with its figure in signoff/pending:
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
   bank 3 (800, 1,540 and 2,276 after rounds 1 to 3), and the first antenna round's route rose
-  to 3,145, so that run was stopped before its antenna, cleanup and fill steps. A cleanup round
+  to 3,145, so that run was stopped in that round, before its cleanup and fill. A cleanup round
   on the rounds' database, which routes the 331 nets of those violations afresh, left 9, but
   setup fell to -3.063 ns and hold to -0.337 ns: the corner cannot hold those nets on short
   routes (C1). Base A's database (routing, DRC, LVS and antenna passing) stays the signed-off
