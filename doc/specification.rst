@@ -512,7 +512,13 @@ channels at the west end of the C column, so that their tracks serve the write d
 enter there, and out of the middle of each channel. Bands of three rows beside each pin edge
 stay open for the capture flops, the write-data buffers and the tie cells of the SRAM test
 pins. The spine is open to logic, and the bank decoders are placed there, on the way from the
-channels to the strip. Every tie cell is moved beside the pin that it drives before detailed
+channels to the strip. From the foot of row 3 to 100 um above its top, every second 10 um
+column of the spine is a soft blockage (twelve lanes, x = 895.44 to 1125.44 in steps of 20 um).
+Every read and write bit of the lower banks climbs the spine there, and with the decoders at
+about half the area beside row 3 and in the strip's corner above it, their pins took the
+Metal2 tracks that the transit needed: every violation of base's routed pass at a95cf94 lay in
+that corner. The lanes keep half of the spine's columns free of pins there, so the decoders
+spread north into the strip (runs record Spine lanes at the top bank row). Every tie cell is moved beside the pin that it drives before detailed
 placement, because the placer spreads these one-pin cells freely and a tie of an SRAM test
 pin then reaches its pin across a bank row. Before that, tie cells whose pins lie within one
 30 um square share one tie, up to eight pins each. The flow gives every tied pin its own tie
@@ -543,7 +549,9 @@ design. The spine is therefore 240 um wide. The rows still fit the south arm, an
 above row 3 is 294 um tall. The spine beside the rows was also tried as a transit area with
 logic kept out by soft blockages. The bank unscramble of snoop cycle 6, which needs the data of
 all four banks, was then placed west of the stack, and the snoop's data path read -5.9 ns after
-the tree, so the spine stays open to logic (runs record Third floorplan trial).
+the tree, so the spine stays open to logic (runs record Third floorplan trial). Blocking the
+spine from row 1 to row 3 gave the same result again (-5.9 ns with placement parasitics), which
+is why the top of the spine has lanes rather than one blockage.
 
 The two tag macros face each other across an 80 um channel at the north end of the west arm,
 T0 (R0, pins down) above T1 (MX, pins up), from x = 92.8 to 877.3. The tag channel opens east

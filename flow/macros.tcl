@@ -134,6 +134,19 @@ foreach bottom_row {0 2} {
   lappend screens [list $check_x [expr {$y0 + $band}] $core_x1 [expr {$y1 - $band}]]
 }
 
+# Keep every second 10 um column of the spine free of logic beside row 3 and up to 100 um above
+# it. Every read and write bit of the lower banks climbs the spine there, and the bank decoders
+# placed there at half the area took the Metal2 tracks of the transit with their pins: every
+# router violation of base's routed pass sat in that corner (runs record Spine lanes at the top
+# bank row). One blockage over the whole spine moved the decoders west of the stack instead.
+set lane 10.0
+set spine_x0 [expr {$check_x + $check_width}]
+set lanes_y0 [lindex $row_y 3]
+set lanes_y1 [expr {$lanes_y0 + $bank_height + 100.0}]
+for {set x [expr {$spine_x0 + $lane}]} {$x + $lane <= $data_x} {set x [expr {$x + 2 * $lane}]} {
+  lappend screens [list $x $lanes_y0 [expr {$x + $lane}] $lanes_y1]
+}
+
 # Keep logic out of the middle of the tag channel as well. Cells of the tag compare placed there
 # were joined to cells below the lower tag macro round its end, about 1 mm per crossing, and the
 # worst paths after global route crossed it up to three times.
