@@ -162,6 +162,8 @@ module mirror_buffer_tb;
   int rsp_ready_mode = 0;
   longint last_snoop_ready = -100;
   longint last_snoop_accept = -100;
+  bit ready_logging = 0;
+  longint ready_log [$];
   bit snoop_stream = 0;
   bit [31:0] snoop_stream_line = 0;
   longint last_response_wait = -100;
@@ -328,6 +330,7 @@ module mirror_buffer_tb;
       if (!rst_n) fail("snp_req_ready high during reset");
       if (cycle - last_snoop_ready < 4) fail($sformatf("snp_req_ready high again after %0d cycles", cycle - last_snoop_ready));
       last_snoop_ready = cycle;
+      if (ready_logging) ready_log.push_back(cycle);
       if (snp_req_valid) begin
         if (verbose) $display("cycle %0d: snoop of line %h accepted", cycle, snp_req_addr);
         void'(model.snoop_accepted(snp_req_addr, cycle));
@@ -1213,7 +1216,8 @@ module mirror_buffer_tb;
   // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
   // A snoop of its line then meets the read, and an allocation into the set is accepted eight cycles after
   // that snoop, so that its choice falls in cycle 9, the first in which the released way is free.
-  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
+  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken,
+                                output int accept_offset, output bit phase_kept);
     int p = offset % PORTS;
     bit [31:0] value;
     longint start = cycle;
@@ -1240,10 +1244,18 @@ module mirror_buffer_tb;
     // Present the snoop after the stream's last one, skipping offset acceptance slots
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
     stop_snoop_stream(last);
+    ready_log.delete();
+    ready_logging = 1;
     while (cycle < last + 4 * offset - 3) @(tick);
     snoops_earlier = snoops_accepted;
     snoop_queue.push_back(model.allocations[id].addr);
     while (snoops_accepted == snoops_earlier) @(tick);
+    ready_logging = 0;
+    accept_offset = int'(last_snoop_accept - last);
+
+    // Expect snp_req_ready in every fourth cycle after the stream, also in the slots that no snoop takes
+    phase_kept = ready_log.size() == offset;
+    foreach (ready_log[k]) if (ready_log[k] != last + 4 * (k + 1)) phase_kept = 0;
     cycles(7 - int'(cycle - last_snoop_accept));
     queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
     wait_allocation(other);
@@ -1508,13 +1520,21 @@ module mirror_buffer_tb;
     end
 
     // A tag correction is counted at the read, whether its rewrite lands or an allocation of the way drops it.
-    // A snoop that releases the way before the read leaves the tag to the snoop's own count.
+    // A snoop that releases the way before the read decides leaves the tag to the snoop's own count. In the first
+    // slot whose read decides first, the snoop one slot earlier decided in its cycle 3, ahead of the read's decision
+    // two cycles after the read, so this read came at most three cycles before this snoop. A read three cycles
+    // before it would have been chosen in the earlier slot's cycle, in which snp_req_ready is high and no scrub
+    // read is offered. The rewrite follows the decision and cannot use this snoop's cycle 1, which takes the tag
+    // macros for the lookup, so the lookup finds the old tag and counts it too. One slot later the rewrite has had
+    // a free tag-write cycle ahead of the lookup.
     $display("scrub: tag rewrite against a release and reallocation of its way, %0d snoop slots after a snoop stream", TAG_RACE_OFFSETS);
     begin
       int scrub_counts [TAG_RACE_OFFSETS + 1];
       int tag_counts [TAG_RACE_OFFSETS + 1];
       bit retaken [TAG_RACE_OFFSETS];
-      int read_first = 0;
+      int accept_offsets [TAG_RACE_OFFSETS];
+      bit phase_kept [TAG_RACE_OFFSETS];
+      int boundary = 0;
       real settled = $realtime;
       bit [31:0] value;
       for (int e = 0; e < ENTRIES; e++)
@@ -1522,24 +1542,42 @@ module mirror_buffer_tb;
       snoop_stream_line = line_in_set(RACE_STREAM_SET);
       ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
       for (int offset = 1; offset <= TAG_RACE_OFFSETS; offset++)
-        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1]);
+        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1], accept_offsets[offset - 1],
+                       phase_kept[offset - 1]);
       ring_write(REG_SCRUB_INTERVAL, 0);
       #(COUNTER_AGE_NS);
       ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
       scrub_counts[TAG_RACE_OFFSETS] = int'(value);
       ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
       tag_counts[TAG_RACE_OFFSETS] = int'(value);
-      for (int k = 0; k < TAG_RACE_OFFSETS; k++) begin
-        int scrubbed = scrub_counts[k + 1] - scrub_counts[k];
-        int snooped = tag_counts[k + 1] - tag_counts[k];
-        $display("scrub: tag race slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s", k + 1, scrubbed, snooped,
-                 retaken[k] ? "taken again by the allocation" : "not taken again");
-        if (!retaken[k]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", k + 1));
-        if (scrubbed == 1) read_first++;
-        else if (scrubbed != 0 || snooped != 1)
-          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected one correction by either", k + 1, scrubbed, snooped));
+
+      // Find the first slot whose read decides ahead of the snoop
+      for (int slot = 1; slot <= TAG_RACE_OFFSETS; slot++) begin
+        int scrubbed = scrub_counts[slot] - scrub_counts[slot - 1];
+        int snooped = tag_counts[slot] - tag_counts[slot - 1];
+        $display("scrub: tag race slot %0d, snoop %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s",
+                 slot, accept_offsets[slot - 1], scrubbed, snooped, retaken[slot - 1] ? "taken again by the allocation" : "not taken again");
+        if (!retaken[slot - 1]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", slot));
+        if (!phase_kept[slot - 1] || accept_offsets[slot - 1] != 4 * slot)
+          fail($sformatf("tag race slot %0d: snp_req_ready not high in every fourth cycle up to the snoop, accepted %0d cycles after the stream",
+                         slot, accept_offsets[slot - 1]));
+        if (boundary == 0 && scrubbed == 1) boundary = slot;
       end
-      if (read_first == 0) fail("no tag race slot put the scrub read ahead of the release");
+      if (boundary < 2 || boundary >= TAG_RACE_OFFSETS)
+        fail($sformatf("tag race: the read decides first from slot %0d, outside the sweep", boundary));
+      else
+        $display("scrub: the read decides first from slot %0d, whose lookup still counts the tag", boundary);
+
+      // Check each slot against the count derived for it
+      for (int slot = 1; slot <= TAG_RACE_OFFSETS; slot++) begin
+        int scrubbed = scrub_counts[slot] - scrub_counts[slot - 1];
+        int snooped = tag_counts[slot] - tag_counts[slot - 1];
+        int scrub_wanted = boundary > 0 && slot >= boundary ? 1 : 0;
+        int tag_wanted = boundary == 0 || slot <= boundary ? 1 : 0;
+        if (scrubbed != scrub_wanted || snooped != tag_wanted)
+          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected +%0d and +%0d",
+                         slot, scrubbed, snooped, scrub_wanted, tag_wanted));
+      end
       check_counters("tag race");
     end
 
