@@ -334,3 +334,35 @@ not yet been seen in a routed pass.
        snoop corrects. The RTL is unchanged.
      - ``test=scrub_drop``, stale-store sweep, which expects the drop at the one offset where
        the stale store sits in the arbiter stage with the write-back
+   * - T6
+     - In the tag race of ``test=scrub`` the third slot counts the tag in both
+       ``SCRUB_CORRECTED`` and ``TAG_CORRECTED``, and the check took any ``TAG_CORRECTED``
+       count once ``SCRUB_CORRECTED`` rose by one, so a wrong tag count there passed.
+     - minor
+     - Every slot is now held to the counts that the Interface's counter rules and decision
+       cycles give. A slot whose snoop decides first counts the tag in ``TAG_CORRECTED``
+       alone. In the first slot whose read decides first, the read came at most two cycles
+       before the snoop, so its rewrite cannot land before the lookup in snoop cycle 1 and
+       both counters count. Later slots count it in ``SCRUB_CORRECTED`` alone. The bench also
+       requires ``snp_req_ready`` in every fourth cycle after the stream, because the
+       derivation uses it. A scratch copy of 87349f9 whose lookups stop counting a tag once
+       the scrubber has decided its correction fails slot 3 (``TAG_CORRECTED`` +0, expected
+       +1) in ``signoff run signoff/mirror_buffer.toml -D variant=base --only design,bench``,
+       and the same copy with the bench of 3f46c50 passes. The RTL is unchanged.
+     - ``test=scrub``, tag race
+   * - T7
+     - The mutant survivor in ``u_snoop.data_read_next`` (the hit term stuck at 1) was treated
+       as equivalent without proof. It holds the combining buffer's drain off the data macros
+       in cycle 4 of a snoop that hits no way, which the RTL does only for a hit.
+     - minor
+     - The mutant is not equivalent. A scratch copy of 87349f9 with the mutant and a bench
+       that prints every beat refused by a port, run with ``signoff run
+       signoff/mirror_buffer.toml -D variant=base --only design,bench``, passes every run, and
+       its ``test=workload`` sees ``upd<i>_req_ready`` differ from the RTL's from cycle 1,226
+       on, at the same throughput (994 beats per kcycle). No rule of the
+       Interface or the specification fixes the drain in that cycle. The specification lets
+       each bank write in every cycle that no snoop or scrub read owns the data macros, gives
+       each snoop one such cycle, and sends the row index to the data SRAMs in cycle 4 without
+       naming a hit, so both behaviours conform. A test that killed the mutant would take the
+       RTL's choice as the rule, so the survivor stays. The RTL is unchanged.
+     - mutants check, both revisions

@@ -91,6 +91,10 @@ Changed since the fifth routed pass (runs record Timing ECO in rounds on base B)
 - `scripts/check_floorplan.py` reads routed databases (a wire decoder replaces `getShapes`),
   and on a copy with one signal wire on TopMetal1 it fails.
 
+The tag race of `test=scrub` now holds every slot to the counts that the Interface's counter
+rules give, so a wrong ``TAG_CORRECTED`` count in the slot where both counters count fails the
+run (design review T6).
+
 Open, each listed with its figure in signoff/pending:
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
@@ -113,15 +117,12 @@ Open, each listed with its figure in signoff/pending:
   final at f8fa89c against 55%.
 - views/ holds base A's fifth-pass views and the second pass's final views.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
-  `make formal` proves equivalent to the RTL (both revisions); a snoop that reads the data
-  macros for a miss as well as a hit, whose read nothing uses and which only holds the drain
-  off the macros for a cycle, so it is treated as equivalent but has no proof (both); the
-  response code of an idle update port, and the order in which blocked ports are visited for
-  a clean request (final), both of which the Interface document states are free.
-- In `test=scrub`, the tag race's slot 3 counts both a scrub correction and a tag correction.
-  The Interface's counter rules allow both (``TAG_CORRECTED`` counts every lookup until the
-  scrubber's rewrite lands, ``SCRUB_CORRECTED`` counts at the read), but the check accepts any
-  tag count once the scrub count is one, so a wrong tag count there would pass.
+  `make formal` proves equivalent to the RTL (both revisions); a snoop that holds the
+  combining buffer's drain off the data macros after a miss as well as a hit (both), which
+  is not equivalent, since port ready changes, but which no rule of the Interface or the
+  specification lets the bench tell from the RTL (design review T7); the response code of an
+  idle update port, and the order in which blocked ports are visited for a clean request
+  (final), both of which the Interface document states are free.
 
 The design is not signed off.
 
