@@ -180,17 +180,19 @@ at row = index. A line's four doublewords still sit in four banks at one row, an
 stores to one doubleword position of consecutive lines spreads over all four banks.
 
 In every cycle that no snoop or scrub read owns the data macros, each bank writes its oldest
-buffered doubleword to its data and check SRAM together. The check bits are encoded on the
-way out of the buffer, and the check word is written whole, so no update reads the SRAM.
+buffered doubleword to its data and check SRAM together. A snoop that hits one way owns them
+in its cycle 4, when it reads the line. A snoop that matches no way, or more than one, reads
+no data, and the banks drain in its cycle 4 as in any other cycle. The check bits are encoded
+on the way out of the buffer, and the check word is written whole, so no update reads the
+SRAM.
 
 The required rate is three beats every four cycles (750 per 1,000 cycles) while a snoop
-arrives every four cycles. The buffer takes one beat per cycle. Each snoop owns the data
-macros for one cycle, so every bank can write in three cycles of four, which is 3,000
-doublewords per 1,000 cycles over four banks against the 750 required. A one-field stream of
-consecutive lines puts 188 per 1,000 cycles on each bank. The worst stream puts every beat
-in one bank and needs exactly that bank's 750. A scrub read therefore waits while any bank
-group is full, so the scrubber yields to saturating traffic instead of taking a write cycle
-from it.
+arrives every four cycles. The buffer takes one beat per cycle. When each snoop hits, a bank
+can still write in three cycles of four, which is 3,000 doublewords per 1,000 cycles over four
+banks against the 750 required. A one-field stream of consecutive lines puts 188 per 1,000
+cycles on each bank. The worst stream puts every beat in one bank and needs exactly that
+bank's 750. A scrub read therefore waits while any bank group is full, so the scrubber yields
+to saturating traffic instead of taking a write cycle from it.
 
 Snoop path
 ----------
@@ -223,7 +225,7 @@ end.
        read sets at the end of cycle 2. If no way matches, a held beat 0 is cancelled, and
        its port answers CANCELLED in the next cycle. Otherwise it is let go.
    * - 4
-     - The row index goes to all eight data SRAMs. The hit entry is compared with every
+     - On a hit the row index goes to all eight data SRAMs. The hit entry is compared with every
        accepted update not yet drained: the skid buffers (stores and open-allocation beats
        of the owner's port only), the arbiter stage and the buffer entries. The matches are
        held, marked consumed and registered, newest first.
