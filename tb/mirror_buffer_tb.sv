@@ -35,6 +35,17 @@ module mirror_buffer_tb;
   localparam int DROP_BEAT_SET = 2;
   localparam int DROP_STALE_SET = 8;
   localparam int DROP_OFFSETS = 12;
+  localparam int DRAIN_BANK = 2;
+  localparam int DRAIN_LINES = 6;
+  localparam int DRAIN_STORES = 16;
+  localparam int DRAIN_START = 150;
+  localparam int DRAIN_SNOOP_LEAD = 12;
+  localparam int DRAIN_SLOTS = 4;
+  localparam int DRAIN_TRACE_CYCLES = 110;
+  localparam int DRAIN_SNOOP_SET = 40;
+  localparam int DRAIN_NONE = 0;
+  localparam int DRAIN_MISS = 1;
+  localparam int DRAIN_HIT = 2;
 
   // Clocks and resets
   logic clk = 0;
@@ -164,6 +175,9 @@ module mirror_buffer_tb;
   longint last_snoop_accept = -100;
   bit ready_logging = 0;
   longint ready_log [$];
+  bit port_trace_logging = 0;
+  longint port_trace_first = 0;
+  bit [2 * PORTS - 1:0] port_trace [$];
   bit snoop_stream = 0;
   bit [31:0] snoop_stream_line = 0;
   longint last_response_wait = -100;
@@ -351,6 +365,17 @@ module mirror_buffer_tb;
         port_accepted[p] = cycle;
         beats_accepted++;
       end
+    end
+
+    // Sample ready in the low bits and accepted beats in the high bits
+    if (port_trace_logging) begin
+      bit [2 * PORTS - 1:0] sample;
+      for (int p = 0; p < PORTS; p++) begin
+        sample[p] = upd_req_ready[p] === 1'b1;
+        sample[PORTS + p] = upd_req_valid[p] && upd_req_ready[p] === 1'b1;
+      end
+      if (port_trace.size() == 0) port_trace_first = cycle;
+      port_trace.push_back(sample);
     end
   endfunction
 
@@ -867,6 +892,136 @@ module mirror_buffer_tb;
       fail($sformatf("stalled channel: %0d responses after the release, expected 4", snoop_responses - responses_earlier));
   endtask
 
+  // Reset the clk domain, allocate the given lines and run one store stream to one bank from ports 0 to 2,
+  // tracing the update ports from a fixed cycle after the reset. A snoop of the given kind is presented in
+  // the given slot of the stream, and its acceptance is returned as a cycle of the trace.
+  task automatic drain_window(int kind, int slot, bit [31:0] lines [PORTS][DRAIN_LINES], bit [31:0] miss_line,
+                              output bit [2 * PORTS - 1:0] trace [$], output int accept_offset);
+    int ids [PORTS][DRAIN_LINES];
+    longint start;
+    longint snoops_earlier;
+
+    // Reset the clk domain and count from its release
+    reset_clk_domain_start();
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    @(tick);
+    start = cycle + DRAIN_START;
+
+    // Allocate the stream's lines on ports 0 to 2 and the line to hit on port 3
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < (p < 3 ? DRAIN_LINES : 1); n++) begin
+        queue_allocation(p, lines[p][n], ids[p][n]);
+        owned[p].push_back(ids[p][n]);
+      end
+    end
+    wait_quiet();
+    if (cycle >= start) fail($sformatf("drain window: allocations still busy %0d cycles after the reset", DRAIN_START));
+    while (cycle < start) @(tick);
+
+    // Queue every store at once, one doubleword of each line, all in one bank
+    for (int n = 0; n < DRAIN_STORES; n++) begin
+      for (int p = 0; p < 3; p++) begin
+        bit [31:0] line = lines[p][n % DRAIN_LINES];
+        queue_store(p, ids[p][n % DRAIN_LINES], bank_of(line[5:0], 0) ^ DRAIN_BANK, random64());
+      end
+    end
+    port_trace.delete();
+    port_trace_logging = 1;
+
+    // Present the snoop in its slot
+    accept_offset = -1;
+    if (kind != DRAIN_NONE) begin
+      while (cycle < start + DRAIN_SNOOP_LEAD + 4 * slot) @(tick);
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(kind == DRAIN_HIT ? lines[3][0] : miss_line);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      accept_offset = int'(last_snoop_accept - port_trace_first);
+      if (kind == DRAIN_HIT) owned[3].delete();
+    end
+
+    // Stop the trace well after the stream and let the snoop finish
+    while (cycle < start + DRAIN_TRACE_CYCLES) @(tick);
+    port_trace_logging = 0;
+    trace = port_trace;
+    for (int p = 0; p < 3; p++)
+      if (port_queue[p].size() > 0) fail($sformatf("drain window: port %0d still holds %0d stores at the end of the trace", p, port_queue[p].size()));
+    wait_quiet();
+  endtask
+
+  // Return the first cycle in which two traces differ, or -1 when they agree
+  function automatic int trace_difference(bit [2 * PORTS - 1:0] first [$], bit [2 * PORTS - 1:0] second [$]);
+    for (int k = 0; k < first.size() && k < second.size(); k++)
+      if (first[k] != second[k]) return k;
+    if (first.size() != second.size()) return first.size() < second.size() ? first.size() : second.size();
+    return -1;
+  endfunction
+
+  function automatic int count_accepted(bit [2 * PORTS - 1:0] trace [$]);
+    int beats = 0;
+    foreach (trace[k]) beats += $countones(trace[k][2 * PORTS - 1:PORTS]);
+    return beats;
+  endfunction
+
+  // A snoop that matches no way reads no data, so the ports must see the trace of the same window without a
+  // snoop. The stream puts every store in one bank, so the ports wait on that bank's group, and a drain cycle
+  // lost while the group holds an entry delays a grant and every later ready. A hit of a line without updates
+  // loses that cycle, and it must change the trace in some slot, which shows that the window sees it.
+  task automatic drain_after_miss_case();
+    bit [31:0] lines [PORTS][DRAIN_LINES];
+    bit [31:0] miss_line;
+    bit [2 * PORTS - 1:0] quiet_trace [$];
+    bit [2 * PORTS - 1:0] trace [$];
+    int quiet_offset, miss_offset, hit_offset;
+    int difference, miss_difference, hit_difference;
+    int changed_slots = 0;
+
+    // Pick the lines once, so that every window allocates the same entries
+    for (int p = 0; p < 3; p++)
+      for (int n = 0; n < DRAIN_LINES; n++) lines[p][n] = line_in_set(p * DRAIN_LINES + n);
+    lines[3][0] = line_in_set(DRAIN_SNOOP_SET);
+    do miss_line = line_in_set(DRAIN_SNOOP_SET); while (miss_line == lines[3][0]);
+
+    // Check that the window repeats from the reset
+    drain_window(DRAIN_NONE, 0, lines, miss_line, quiet_trace, quiet_offset);
+    drain_window(DRAIN_NONE, 0, lines, miss_line, trace, quiet_offset);
+    difference = trace_difference(quiet_trace, trace);
+    if (difference >= 0)
+      fail($sformatf("two drain windows without a snoop differ in cycle %0d of the trace, so the window does not repeat", difference));
+    else
+      $display("ordering: the window without a snoop repeats, %0d beats in %0d cycles", count_accepted(quiet_trace), quiet_trace.size());
+
+    for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
+      drain_window(DRAIN_MISS, slot, lines, miss_line, trace, miss_offset);
+      if (miss_offset < 0 || miss_offset + 4 >= quiet_trace.size()) begin
+        fail($sformatf("drain slot %0d: snoop accepted in cycle %0d, outside the trace", slot, miss_offset));
+        continue;
+      end
+
+      // Expect a port held back in the snoop's cycle 4, so that the bank's group is loaded there
+      if (&quiet_trace[miss_offset + 4][PORTS - 1:0])
+        fail($sformatf("drain slot %0d: every port ready in cycle 4 of the snoop, so the stream does not load the group there", slot));
+      miss_difference = trace_difference(quiet_trace, trace);
+      if (miss_difference >= 0)
+        fail($sformatf("drain slot %0d: a snoop that misses, accepted in cycle %0d, changed the update ports in cycle %0d (ready %b, accepted %b; without the snoop %b, %b)",
+                       slot, miss_offset, miss_difference, trace[miss_difference][PORTS - 1:0], trace[miss_difference][2 * PORTS - 1:PORTS],
+                       quiet_trace[miss_difference][PORTS - 1:0], quiet_trace[miss_difference][2 * PORTS - 1:PORTS]));
+
+      // Hit a line with no updates in the same slot
+      drain_window(DRAIN_HIT, slot, lines, miss_line, trace, hit_offset);
+      if (hit_offset != miss_offset)
+        fail($sformatf("drain slot %0d: the hit was accepted in cycle %0d and the miss in cycle %0d", slot, hit_offset, miss_offset));
+      hit_difference = trace_difference(quiet_trace, trace);
+      if (hit_difference >= 0) changed_slots++;
+      $display("ordering: drain slot %0d, snoop accepted in cycle %0d, the miss %s, the hit %s", slot, miss_offset,
+               miss_difference < 0 ? "leaves the ports as without a snoop" : $sformatf("changes them from cycle %0d", miss_difference),
+               hit_difference < 0 ? "leaves them too" : $sformatf("changes them from cycle %0d", hit_difference));
+    end
+    if (changed_slots == 0)
+      fail("no hit changed the update ports in any drain slot, so the windows cannot see a lost drain cycle");
+    snoop_all_owned();
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -1001,6 +1156,9 @@ module mirror_buffer_tb;
     $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
     for (int round = 0; round < PORTS; round++) owner_round(round);
     check_counters("ordering");
+
+    $display("ordering: snoops in a one-bank store stream, a miss against no snoop and a hit, %0d slots after a clk reset each", DRAIN_SLOTS);
+    drain_after_miss_case();
   endtask
 
   // Injected errors in data, check bits, poison marks and tags
