@@ -355,14 +355,17 @@ not yet been seen in a routed pass.
        as equivalent without proof. It holds the combining buffer's drain off the data macros
        in cycle 4 of a snoop that hits no way, which the RTL does only for a hit.
      - minor
-     - The mutant is not equivalent. A scratch copy of 87349f9 with the mutant and a bench
-       that prints every beat refused by a port, run with ``signoff run
-       signoff/mirror_buffer.toml -D variant=base --only design,bench``, passes every run, and
-       its ``test=workload`` sees ``upd<i>_req_ready`` differ from the RTL's from cycle 1,226
-       on, at the same throughput (994 beats per kcycle). No rule of the
-       Interface or the specification fixes the drain in that cycle. The specification lets
-       each bank write in every cycle that no snoop or scrub read owns the data macros, gives
-       each snoop one such cycle, and sends the row index to the data SRAMs in cycle 4 without
-       naming a hit, so both behaviours conform. A test that killed the mutant would take the
-       RTL's choice as the rule, so the survivor stays. The RTL is unchanged.
-     - mutants check, both revisions
+     - The mutant is not equivalent. With it, ``test=workload`` sees ``upd<i>_req_ready``
+       differ from the RTL's from cycle 1,226 on, at the same throughput (994 beats per
+       kcycle). The specification gave each snoop one cycle of the data macros, which both
+       behaviours met. It now gives that cycle only to a snoop that hits one way, and a snoop
+       that matches no way or more than one leaves it to the drain. ``test=ordering`` checks
+       the rule at the ports without a cycle model of the drain. After a ``clk`` reset, ports 0
+       to 2 stream stores into one bank, and every port's ready and accepted beats are traced
+       per cycle. A miss in each of four snoop slots must leave the trace of the window without
+       a snoop, and a hit of a line without updates changes it in slots 0, 2 and 3. A scratch
+       copy of e68b8ce with the mutant fails the miss in those three slots in ``signoff run
+       signoff/mirror_buffer.toml -D variant=base --only design,bench``, and in the same run of
+       the final revision. The mutants check now kills it with ``test=ordering`` on both
+       revisions. The RTL is unchanged.
+     - ``test=ordering``, drain windows, mutants check, both revisions

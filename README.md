@@ -40,8 +40,8 @@ runs/runs.rst and one record per run).
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same runs |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | same runs |
 | Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | same runs |
-| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | same runs |
-| Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | 95% (19 of 20) | same runs |
+| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | mutants check at e68b8ce, both revisions |
+| Mutants caught, control logic | at least 70% of 20 | 95% (19 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 6538c5a |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.572 ns (A, missed); -0.216 ns (B, held data moved, met) | -2.336 ns (missed) | fifth routed pass |
 | Router violations, sign-off | 0 | 0 | 2,687 and 663 shorts (missed) | base fifth pass (A), final f8fa89c |
@@ -95,6 +95,11 @@ The tag race of `test=scrub` now holds every slot to the counts that the Interfa
 rules give, so a wrong ``TAG_CORRECTED`` count in the slot where both counters count fails the
 run (design review T6).
 
+The specification now states that a snoop that matches no way, or more than one, leaves its
+cycle 4 to the drain, and `test=ordering` checks at the ports that such a snoop changes no
+port's ready or accepted beats. The drain mutant of `data_read_next` is now caught on both
+revisions (design review T7).
+
 Open, each listed with its figure in signoff/pending:
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
@@ -117,12 +122,9 @@ Open, each listed with its figure in signoff/pending:
   final at f8fa89c against 55%.
 - views/ holds base A's fifth-pass views and the second pass's final views.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
-  `make formal` proves equivalent to the RTL (both revisions); a snoop that holds the
-  combining buffer's drain off the data macros after a miss as well as a hit (both), which
-  is not equivalent, since port ready changes, but which no rule of the Interface or the
-  specification lets the bench tell from the RTL (design review T7); the response code of an
-  idle update port, and the order in which blocked ports are visited for a clean request
-  (final), both of which the Interface document states are free.
+  `make formal` proves equivalent to the RTL (both revisions), the response code of an idle
+  update port (base), and the order in which blocked ports are visited for a clean request
+  (final). The Interface document states that the last two are free.
 
 The design is not signed off.
 
