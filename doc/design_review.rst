@@ -334,3 +334,38 @@ not yet been seen in a routed pass.
        snoop corrects. The RTL is unchanged.
      - ``test=scrub_drop``, stale-store sweep, which expects the drop at the one offset where
        the stale store sits in the arbiter stage with the write-back
+   * - T6
+     - In the tag race of ``test=scrub`` the third slot counts the tag in both
+       ``SCRUB_CORRECTED`` and ``TAG_CORRECTED``, and the check took any ``TAG_CORRECTED``
+       count once ``SCRUB_CORRECTED`` rose by one, so a wrong tag count there passed.
+     - minor
+     - Every slot is now held to the counts that the Interface's counter rules and decision
+       cycles give. A slot whose snoop decides first counts the tag in ``TAG_CORRECTED``
+       alone. In the first slot whose read decides first, the read came at most two cycles
+       before the snoop, so its rewrite cannot land before the lookup in snoop cycle 1 and
+       both counters count. Later slots count it in ``SCRUB_CORRECTED`` alone. The bench also
+       requires ``snp_req_ready`` in every fourth cycle after the stream, because the
+       derivation uses it. A scratch copy of 87349f9 whose lookups stop counting a tag once
+       the scrubber has decided its correction fails slot 3 (``TAG_CORRECTED`` +0, expected
+       +1) in ``signoff run signoff/mirror_buffer.toml -D variant=base --only design,bench``,
+       and the same copy with the bench of 3f46c50 passes. The RTL is unchanged.
+     - ``test=scrub``, tag race
+   * - T7
+     - The mutant survivor in ``u_snoop.data_read_next`` (the hit term stuck at 1) was treated
+       as equivalent without proof. It holds the combining buffer's drain off the data macros
+       in cycle 4 of a snoop that hits no way, which the RTL does only for a hit.
+     - minor
+     - The mutant is not equivalent. With it, ``test=workload`` sees ``upd<i>_req_ready``
+       differ from the RTL's from cycle 1,226 on, at the same throughput (994 beats per
+       kcycle). The specification gave each snoop one cycle of the data macros, which both
+       behaviours met. It now gives that cycle only to a snoop that hits one way, and a snoop
+       that matches no way or more than one leaves it to the drain. ``test=ordering`` checks
+       the rule at the ports without a cycle model of the drain. After a ``clk`` reset, ports 0
+       to 2 stream stores into one bank, and every port's ready and accepted beats are traced
+       per cycle. A miss in each of four snoop slots must leave the trace of the window without
+       a snoop, and a hit of a line without updates changes it in slots 0, 2 and 3. A scratch
+       copy of e68b8ce with the mutant fails the miss in those three slots in ``signoff run
+       signoff/mirror_buffer.toml -D variant=base --only design,bench``, and in the same run of
+       the final revision. The mutants check now kills it with ``test=ordering`` on both
+       revisions. The RTL is unchanged.
+     - ``test=ordering``, drain windows, mutants check, both revisions

@@ -35,6 +35,17 @@ module mirror_buffer_tb;
   localparam int DROP_BEAT_SET = 2;
   localparam int DROP_STALE_SET = 8;
   localparam int DROP_OFFSETS = 12;
+  localparam int DRAIN_BANK = 2;
+  localparam int DRAIN_LINES = 6;
+  localparam int DRAIN_STORES = 16;
+  localparam int DRAIN_START = 150;
+  localparam int DRAIN_SNOOP_LEAD = 12;
+  localparam int DRAIN_SLOTS = 4;
+  localparam int DRAIN_TRACE_CYCLES = 110;
+  localparam int DRAIN_SNOOP_SET = 40;
+  localparam int DRAIN_NONE = 0;
+  localparam int DRAIN_MISS = 1;
+  localparam int DRAIN_HIT = 2;
 
   // Clocks and resets
   logic clk = 0;
@@ -162,6 +173,11 @@ module mirror_buffer_tb;
   int rsp_ready_mode = 0;
   longint last_snoop_ready = -100;
   longint last_snoop_accept = -100;
+  bit ready_logging = 0;
+  longint ready_log [$];
+  bit port_trace_logging = 0;
+  longint port_trace_first = 0;
+  bit [2 * PORTS - 1:0] port_trace [$];
   bit snoop_stream = 0;
   bit [31:0] snoop_stream_line = 0;
   longint last_response_wait = -100;
@@ -328,6 +344,7 @@ module mirror_buffer_tb;
       if (!rst_n) fail("snp_req_ready high during reset");
       if (cycle - last_snoop_ready < 4) fail($sformatf("snp_req_ready high again after %0d cycles", cycle - last_snoop_ready));
       last_snoop_ready = cycle;
+      if (ready_logging) ready_log.push_back(cycle);
       if (snp_req_valid) begin
         if (verbose) $display("cycle %0d: snoop of line %h accepted", cycle, snp_req_addr);
         void'(model.snoop_accepted(snp_req_addr, cycle));
@@ -348,6 +365,17 @@ module mirror_buffer_tb;
         port_accepted[p] = cycle;
         beats_accepted++;
       end
+    end
+
+    // Sample ready in the low bits and accepted beats in the high bits
+    if (port_trace_logging) begin
+      bit [2 * PORTS - 1:0] sample;
+      for (int p = 0; p < PORTS; p++) begin
+        sample[p] = upd_req_ready[p] === 1'b1;
+        sample[PORTS + p] = upd_req_valid[p] && upd_req_ready[p] === 1'b1;
+      end
+      if (port_trace.size() == 0) port_trace_first = cycle;
+      port_trace.push_back(sample);
     end
   endfunction
 
@@ -864,6 +892,136 @@ module mirror_buffer_tb;
       fail($sformatf("stalled channel: %0d responses after the release, expected 4", snoop_responses - responses_earlier));
   endtask
 
+  // Reset the clk domain, allocate the given lines and run one store stream to one bank from ports 0 to 2,
+  // tracing the update ports from a fixed cycle after the reset. A snoop of the given kind is presented in
+  // the given slot of the stream, and its acceptance is returned as a cycle of the trace.
+  task automatic drain_window(int kind, int slot, bit [31:0] lines [PORTS][DRAIN_LINES], bit [31:0] miss_line,
+                              output bit [2 * PORTS - 1:0] trace [$], output int accept_offset);
+    int ids [PORTS][DRAIN_LINES];
+    longint start;
+    longint snoops_earlier;
+
+    // Reset the clk domain and count from its release
+    reset_clk_domain_start();
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    @(tick);
+    start = cycle + DRAIN_START;
+
+    // Allocate the stream's lines on ports 0 to 2 and the line to hit on port 3
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < (p < 3 ? DRAIN_LINES : 1); n++) begin
+        queue_allocation(p, lines[p][n], ids[p][n]);
+        owned[p].push_back(ids[p][n]);
+      end
+    end
+    wait_quiet();
+    if (cycle >= start) fail($sformatf("drain window: allocations still busy %0d cycles after the reset", DRAIN_START));
+    while (cycle < start) @(tick);
+
+    // Queue every store at once, one doubleword of each line, all in one bank
+    for (int n = 0; n < DRAIN_STORES; n++) begin
+      for (int p = 0; p < 3; p++) begin
+        bit [31:0] line = lines[p][n % DRAIN_LINES];
+        queue_store(p, ids[p][n % DRAIN_LINES], bank_of(line[5:0], 0) ^ DRAIN_BANK, random64());
+      end
+    end
+    port_trace.delete();
+    port_trace_logging = 1;
+
+    // Present the snoop in its slot
+    accept_offset = -1;
+    if (kind != DRAIN_NONE) begin
+      while (cycle < start + DRAIN_SNOOP_LEAD + 4 * slot) @(tick);
+      snoops_earlier = snoops_accepted;
+      snoop_queue.push_back(kind == DRAIN_HIT ? lines[3][0] : miss_line);
+      while (snoops_accepted == snoops_earlier) @(tick);
+      accept_offset = int'(last_snoop_accept - port_trace_first);
+      if (kind == DRAIN_HIT) owned[3].delete();
+    end
+
+    // Stop the trace well after the stream and let the snoop finish
+    while (cycle < start + DRAIN_TRACE_CYCLES) @(tick);
+    port_trace_logging = 0;
+    trace = port_trace;
+    for (int p = 0; p < 3; p++)
+      if (port_queue[p].size() > 0) fail($sformatf("drain window: port %0d still holds %0d stores at the end of the trace", p, port_queue[p].size()));
+    wait_quiet();
+  endtask
+
+  // Return the first cycle in which two traces differ, or -1 when they agree
+  function automatic int trace_difference(bit [2 * PORTS - 1:0] first [$], bit [2 * PORTS - 1:0] second [$]);
+    for (int k = 0; k < first.size() && k < second.size(); k++)
+      if (first[k] != second[k]) return k;
+    if (first.size() != second.size()) return first.size() < second.size() ? first.size() : second.size();
+    return -1;
+  endfunction
+
+  function automatic int count_accepted(bit [2 * PORTS - 1:0] trace [$]);
+    int beats = 0;
+    foreach (trace[k]) beats += $countones(trace[k][2 * PORTS - 1:PORTS]);
+    return beats;
+  endfunction
+
+  // A snoop that matches no way reads no data, so the ports must see the trace of the same window without a
+  // snoop. The stream puts every store in one bank, so the ports wait on that bank's group, and a drain cycle
+  // lost while the group holds an entry delays a grant and every later ready. A hit of a line without updates
+  // loses that cycle, and it must change the trace in some slot, which shows that the window sees it.
+  task automatic drain_after_miss_case();
+    bit [31:0] lines [PORTS][DRAIN_LINES];
+    bit [31:0] miss_line;
+    bit [2 * PORTS - 1:0] quiet_trace [$];
+    bit [2 * PORTS - 1:0] trace [$];
+    int quiet_offset, miss_offset, hit_offset;
+    int difference, miss_difference, hit_difference;
+    int changed_slots = 0;
+
+    // Pick the lines once, so that every window allocates the same entries
+    for (int p = 0; p < 3; p++)
+      for (int n = 0; n < DRAIN_LINES; n++) lines[p][n] = line_in_set(p * DRAIN_LINES + n);
+    lines[3][0] = line_in_set(DRAIN_SNOOP_SET);
+    do miss_line = line_in_set(DRAIN_SNOOP_SET); while (miss_line == lines[3][0]);
+
+    // Check that the window repeats from the reset
+    drain_window(DRAIN_NONE, 0, lines, miss_line, quiet_trace, quiet_offset);
+    drain_window(DRAIN_NONE, 0, lines, miss_line, trace, quiet_offset);
+    difference = trace_difference(quiet_trace, trace);
+    if (difference >= 0)
+      fail($sformatf("two drain windows without a snoop differ in cycle %0d of the trace, so the window does not repeat", difference));
+    else
+      $display("ordering: the window without a snoop repeats, %0d beats in %0d cycles", count_accepted(quiet_trace), quiet_trace.size());
+
+    for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
+      drain_window(DRAIN_MISS, slot, lines, miss_line, trace, miss_offset);
+      if (miss_offset < 0 || miss_offset + 4 >= quiet_trace.size()) begin
+        fail($sformatf("drain slot %0d: snoop accepted in cycle %0d, outside the trace", slot, miss_offset));
+        continue;
+      end
+
+      // Expect a port held back in the snoop's cycle 4, so that the bank's group is loaded there
+      if (&quiet_trace[miss_offset + 4][PORTS - 1:0])
+        fail($sformatf("drain slot %0d: every port ready in cycle 4 of the snoop, so the stream does not load the group there", slot));
+      miss_difference = trace_difference(quiet_trace, trace);
+      if (miss_difference >= 0)
+        fail($sformatf("drain slot %0d: a snoop that misses, accepted in cycle %0d, changed the update ports in cycle %0d (ready %b, accepted %b; without the snoop %b, %b)",
+                       slot, miss_offset, miss_difference, trace[miss_difference][PORTS - 1:0], trace[miss_difference][2 * PORTS - 1:PORTS],
+                       quiet_trace[miss_difference][PORTS - 1:0], quiet_trace[miss_difference][2 * PORTS - 1:PORTS]));
+
+      // Hit a line with no updates in the same slot
+      drain_window(DRAIN_HIT, slot, lines, miss_line, trace, hit_offset);
+      if (hit_offset != miss_offset)
+        fail($sformatf("drain slot %0d: the hit was accepted in cycle %0d and the miss in cycle %0d", slot, hit_offset, miss_offset));
+      hit_difference = trace_difference(quiet_trace, trace);
+      if (hit_difference >= 0) changed_slots++;
+      $display("ordering: drain slot %0d, snoop accepted in cycle %0d, the miss %s, the hit %s", slot, miss_offset,
+               miss_difference < 0 ? "leaves the ports as without a snoop" : $sformatf("changes them from cycle %0d", miss_difference),
+               hit_difference < 0 ? "leaves them too" : $sformatf("changes them from cycle %0d", hit_difference));
+    end
+    if (changed_slots == 0)
+      fail("no hit changed the update ports in any drain slot, so the windows cannot see a lost drain cycle");
+    snoop_all_owned();
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -998,6 +1156,9 @@ module mirror_buffer_tb;
     $display("ordering: stores by owner and by a neighbour's owner, every entry held, four owner rounds");
     for (int round = 0; round < PORTS; round++) owner_round(round);
     check_counters("ordering");
+
+    $display("ordering: snoops in a one-bank store stream, a miss against no snoop and a hit, %0d slots after a clk reset each", DRAIN_SLOTS);
+    drain_after_miss_case();
   endtask
 
   // Injected errors in data, check bits, poison marks and tags
@@ -1213,7 +1374,8 @@ module mirror_buffer_tb;
   // A way with a one-bit tag error waits for its scrub read behind a snoop stream, like the store race.
   // A snoop of its line then meets the read, and an allocation into the set is accepted eight cycles after
   // that snoop, so that its choice falls in cycle 9, the first in which the released way is free.
-  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken);
+  task automatic tag_race_trial(int offset, inout real settled, output int scrub_count, output int tag_count, output bit retaken,
+                                output int accept_offset, output bit phase_kept);
     int p = offset % PORTS;
     bit [31:0] value;
     longint start = cycle;
@@ -1240,10 +1402,18 @@ module mirror_buffer_tb;
     // Present the snoop after the stream's last one, skipping offset acceptance slots
     while (cycle < start + RACE_STREAM_CYCLES) @(tick);
     stop_snoop_stream(last);
+    ready_log.delete();
+    ready_logging = 1;
     while (cycle < last + 4 * offset - 3) @(tick);
     snoops_earlier = snoops_accepted;
     snoop_queue.push_back(model.allocations[id].addr);
     while (snoops_accepted == snoops_earlier) @(tick);
+    ready_logging = 0;
+    accept_offset = int'(last_snoop_accept - last);
+
+    // Expect snp_req_ready in every fourth cycle after the stream, also in the slots that no snoop takes
+    phase_kept = ready_log.size() == offset;
+    foreach (ready_log[k]) if (ready_log[k] != last + 4 * (k + 1)) phase_kept = 0;
     cycles(7 - int'(cycle - last_snoop_accept));
     queue_allocation((p + 1) % PORTS, line_in_set(TAG_RACE_SET), other);
     wait_allocation(other);
@@ -1508,13 +1678,21 @@ module mirror_buffer_tb;
     end
 
     // A tag correction is counted at the read, whether its rewrite lands or an allocation of the way drops it.
-    // A snoop that releases the way before the read leaves the tag to the snoop's own count.
+    // A snoop that releases the way before the read decides leaves the tag to the snoop's own count. In the first
+    // slot whose read decides first, the snoop one slot earlier decided in its cycle 3, ahead of the read's decision
+    // two cycles after the read, so this read came at most three cycles before this snoop. A read three cycles
+    // before it would have been chosen in the earlier slot's cycle, in which snp_req_ready is high and no scrub
+    // read is offered. The rewrite follows the decision and cannot use this snoop's cycle 1, which takes the tag
+    // macros for the lookup, so the lookup finds the old tag and counts it too. One slot later the rewrite has had
+    // a free tag-write cycle ahead of the lookup.
     $display("scrub: tag rewrite against a release and reallocation of its way, %0d snoop slots after a snoop stream", TAG_RACE_OFFSETS);
     begin
       int scrub_counts [TAG_RACE_OFFSETS + 1];
       int tag_counts [TAG_RACE_OFFSETS + 1];
       bit retaken [TAG_RACE_OFFSETS];
-      int read_first = 0;
+      int accept_offsets [TAG_RACE_OFFSETS];
+      bit phase_kept [TAG_RACE_OFFSETS];
+      int boundary = 0;
       real settled = $realtime;
       bit [31:0] value;
       for (int e = 0; e < ENTRIES; e++)
@@ -1522,24 +1700,42 @@ module mirror_buffer_tb;
       snoop_stream_line = line_in_set(RACE_STREAM_SET);
       ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
       for (int offset = 1; offset <= TAG_RACE_OFFSETS; offset++)
-        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1]);
+        tag_race_trial(offset, settled, scrub_counts[offset - 1], tag_counts[offset - 1], retaken[offset - 1], accept_offsets[offset - 1],
+                       phase_kept[offset - 1]);
       ring_write(REG_SCRUB_INTERVAL, 0);
       #(COUNTER_AGE_NS);
       ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
       scrub_counts[TAG_RACE_OFFSETS] = int'(value);
       ring_read(REG_COUNTER_BASE + 8'(4 * TAG_CORRECTED), value);
       tag_counts[TAG_RACE_OFFSETS] = int'(value);
-      for (int k = 0; k < TAG_RACE_OFFSETS; k++) begin
-        int scrubbed = scrub_counts[k + 1] - scrub_counts[k];
-        int snooped = tag_counts[k + 1] - tag_counts[k];
-        $display("scrub: tag race slot %0d, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s", k + 1, scrubbed, snooped,
-                 retaken[k] ? "taken again by the allocation" : "not taken again");
-        if (!retaken[k]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", k + 1));
-        if (scrubbed == 1) read_first++;
-        else if (scrubbed != 0 || snooped != 1)
-          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected one correction by either", k + 1, scrubbed, snooped));
+
+      // Find the first slot whose read decides ahead of the snoop
+      for (int slot = 1; slot <= TAG_RACE_OFFSETS; slot++) begin
+        int scrubbed = scrub_counts[slot] - scrub_counts[slot - 1];
+        int snooped = tag_counts[slot] - tag_counts[slot - 1];
+        $display("scrub: tag race slot %0d, snoop %0d cycles after the stream, SCRUB_CORRECTED +%0d, TAG_CORRECTED +%0d, way %s",
+                 slot, accept_offsets[slot - 1], scrubbed, snooped, retaken[slot - 1] ? "taken again by the allocation" : "not taken again");
+        if (!retaken[slot - 1]) fail($sformatf("tag race slot %0d: the allocation did not take the released way", slot));
+        if (!phase_kept[slot - 1] || accept_offsets[slot - 1] != 4 * slot)
+          fail($sformatf("tag race slot %0d: snp_req_ready not high in every fourth cycle up to the snoop, accepted %0d cycles after the stream",
+                         slot, accept_offsets[slot - 1]));
+        if (boundary == 0 && scrubbed == 1) boundary = slot;
       end
-      if (read_first == 0) fail("no tag race slot put the scrub read ahead of the release");
+      if (boundary < 2 || boundary >= TAG_RACE_OFFSETS)
+        fail($sformatf("tag race: the read decides first from slot %0d, outside the sweep", boundary));
+      else
+        $display("scrub: the read decides first from slot %0d, whose lookup still counts the tag", boundary);
+
+      // Check each slot against the count derived for it
+      for (int slot = 1; slot <= TAG_RACE_OFFSETS; slot++) begin
+        int scrubbed = scrub_counts[slot] - scrub_counts[slot - 1];
+        int snooped = tag_counts[slot] - tag_counts[slot - 1];
+        int scrub_wanted = boundary > 0 && slot >= boundary ? 1 : 0;
+        int tag_wanted = boundary == 0 || slot <= boundary ? 1 : 0;
+        if (scrubbed != scrub_wanted || snooped != tag_wanted)
+          fail($sformatf("tag race slot %0d: SCRUB_CORRECTED +%0d and TAG_CORRECTED +%0d, expected +%0d and +%0d",
+                         slot, scrubbed, snooped, scrub_wanted, tag_wanted));
+      end
       check_counters("tag race");
     end
 
