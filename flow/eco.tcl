@@ -128,9 +128,13 @@ proc unwire_changes {label} {
     if {$changed} {
       incr touched
       if {$::env(ECO_KEEP_GUIDES) && [dict exists $::pins_before $name] && [$net getSigType] ne "CLOCK"} {
-        lappend ::kept_guides $net [lmap guide [$net getGuides] {
-          list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
-        }]
+        if {[dict exists $::guide_snapshot $name]} {
+          lappend ::kept_guides $net [dict get $::guide_snapshot $name]
+        } else {
+          lappend ::kept_guides $net [lmap guide [$net getGuides] {
+            list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
+          }]
+        }
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -162,6 +166,21 @@ proc add_guide {net layer_name box} {
   set tech [ord::get_db_tech]
   set layer [$tech findLayer $layer_name]
   odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+}
+
+# Note the global route of every signal net before a repair that routes its own changes
+# globally, as the antenna repair does
+set ::guide_snapshot [dict create]
+proc snapshot_guides {} {
+  set ::guide_snapshot [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set ::guide_snapshot [$net getName] [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
+    }]
+  }
 }
 
 proc restore_guides {} {
@@ -459,16 +478,20 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 
-# Repair antennas with diodes while the count falls. The repair reroutes its nets globally, and
-# without -allow_congestion the detailed router refuses the result (DRT-0352), as the arms' held
-# back tracks leave a few gcells over.
-set route_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+# Repair antennas with diodes while the count falls. The repair routes its nets globally again,
+# and on base at 0355548 those routes ran through the corner of the spine beside row 3, where
+# three rounds left 92, 162 and 232 router violations and setup fell from -0.085 to -0.635 ns.
+# Each net given a diode therefore keeps its global route from before the repair, with a bridge
+# to the diode, as in the timing rounds. Without -allow_congestion the repair stops with
+# DRT-0352, because the arms' held back tracks leave a few gcells over.
 set antennas [check_antennas]
 puts "eco: after routing antenna $antennas nets"
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
+  note_cells
+  snapshot_guides
   repair_antennas -diode_only -allow_congestion
-  set drc_report $::env(REPORTS_DIR)/eco_antenna_drc_$round.rpt
-  detailed_route {*}$route_args -output_drc $drc_report
+  unwire_changes "antenna round $round"
+  set drc_report [route_changes antenna_$round]
   set count [check_antennas]
   puts "eco: antenna round $round, $antennas to $count nets"
   step_done "antenna round $round"
@@ -478,6 +501,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr 
   }
   set antennas $count
 }
+set ::guide_snapshot [dict create]
 
 # Reroute the nets of the router's last violations from new global routes
 set drc_report [drc_cleanup $drc_report $::env(REPORTS_DIR)/eco_cleanup $::env(ECO_CLEANUP_ROUNDS) \
