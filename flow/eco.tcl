@@ -274,7 +274,7 @@ proc buffer_drivers {label} {
     lassign $driver net iterm
     lassign [$iterm getAvgXY] found x y
     insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
   }
   puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver"
 }
@@ -307,7 +307,7 @@ proc buffer_slow_stages {label} {
     lassign $driver net iterm
     lassign [$iterm getAvgXY] found x y
     insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
   }
   puts "eco: $label [dict size $drivers] slow wires on failing paths given a buffer beside their driver"
 }
@@ -446,35 +446,43 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set drc_report [route_changes round_1]
 step_done "route of round 1"
 
-# Repair again on the extracted wires of the last round while anything fails and rounds are left.
-# The port buffers stay held.
-for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# Time the last round's extracted wires and repair again: buffers beside slow drivers, setup by
+# sizing with the port buffers held, then hold. Returns 0 when nothing fails or nothing changed.
+proc timing_round {label name} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
   estimate_parasitics -placement
   read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
-  report_state "before round $round"
+  report_state "before $label"
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
       && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    break
+    return 0
   }
   note_cells
-  buffer_drivers "round $round"
-  buffer_slow_stages "round $round"
+  buffer_drivers $label
+  buffer_slow_stages $label
   if {$::env(ECO_SETUP_REPAIR)} {
-    foreach inst $held {
+    foreach inst $::held {
       $inst setDoNotTouch 1
     }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_SETUP_ARGS) -verbose
-    foreach inst $held {
+    foreach inst $::held {
       $inst setDoNotTouch 0
     }
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  if {[unwire_changes "round $round"] == 0} {
+  if {[unwire_changes $label] == 0} {
+    return 0
+  }
+  set ::drc_report [route_changes $name]
+  step_done $label
+  return 1
+}
+
+# Repair again on the extracted wires of the last round while anything fails and rounds are left
+for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {![timing_round "round $round" round_$round]} {
     break
   }
-  set drc_report [route_changes round_$round]
-  step_done "round $round"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 
@@ -510,6 +518,14 @@ puts "eco: after cleanup [drc_report_count $drc_report] violations in [file tail
 set antennas [check_antennas]
 puts "eco: after cleanup antenna $antennas nets"
 step_done "cleanup"
+
+# Repair once more after the diodes and the cleanup. On the lanes' base the diodes and the
+# cleanup's fresh routes took setup from -0.085 to -0.394 ns and slew from 6 to 16 pins, three
+# buffers of the placement driving 0.33 to 0.48 pF from beside row 1 to the strip.
+if {[timing_round "closing round" closing]} {
+  set antennas [check_antennas]
+  puts "eco: after the closing round [drc_report_count $drc_report] violations, antenna $antennas nets"
+}
 
 # Fill, reconnect the supplies and save
 filler_placement $::env(FILL_CELLS)
