@@ -152,9 +152,18 @@ not yet been seen in a routed pass.
        keep rerouted nets on their old global routes, left 2,276 violations after their third
        round, 2,179 of them in the same corner (x 960 to 1200 um, y 600 to 720 um). A cleanup
        round that routed the 331 nets named there afresh left 9 violations but took setup to
-       -3.063 ns, so the corner holds those nets either with violations or on detours. Open.
+       -3.063 ns, so the corner holds those nets either with violations or on detours. Base
+       B's own routed pass had left all of its 395 violations in that corner, mostly on the
+       decoders' own short nets, placed there at half the area. Every second 10 um column of
+       the spine is now kept free of logic from the foot of row 3 to 100 um above it (twelve
+       soft lanes): base then routed to 1 violation in 30 minutes (2 h 11 min and 395 before),
+       and the ECO's timing rounds routed cleanly (1 to 3 violations). One blockage over the
+       whole spine split the syndrome trees between its open foot and the strip (-5.9 ns),
+       as in the third trial. Closed for base; the final revision on the lanes was judged at
+       global route only.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
-       at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
+       at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes
+       at the top bank row
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -194,9 +203,12 @@ not yet been seen in a routed pass.
        from a buffer beside their driver, and repairs setup by sizing only (runs record Timing
        ECO in rounds on base B). On base B it took setup from -0.776 to -0.168 ns in sign-off's
        timing check (27 endpoints), but each round's route left more router violations in the
-       spine corner (800, 1,540, 2,276), so that database is not signed off whole. Open.
+       spine corner (800, 1,540, 2,276), so that database is not signed off whole. On the
+       lanes' base its rounds took -1.208 to -0.085 ns with 3 router violations, the antenna
+       rounds then cost 0.3 ns, and one closing round after them ended at -0.133 ns (12
+       endpoints) with 8 slew pins. Open.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
-       routed pass at a95cf94, Timing ECO in rounds on base B
+       routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -236,9 +248,13 @@ not yet been seen in a routed pass.
        three rounds (63 minutes), at the cost of router violations, 1,440 to 2,055. In the
        third pass 439 nets to 0 in two rounds, and sign-off's antenna check passes on base.
        In the fifth pass 371 nets to 0 in two rounds (17 minutes), and the check passes on
-       base again. Final's whole sign-off after its ECO has not run.
+       base again. On the lanes' base the repair's own global routes ran the repaired nets
+       through the spine corner (92, 162 and 232 router violations in three rounds, setup
+       -0.085 to -0.635 ns), so each net given a diode now keeps its global route from before
+       the repair: 376 nets to 0 in two rounds with 3 violations. Final's whole sign-off after
+       its ECO has not run.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
-       routed pass at a95cf94
+       routed pass at a95cf94, Spine lanes at the top bank row
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious

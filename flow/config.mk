@@ -126,7 +126,8 @@ export ECO_ANTENNA_ROUNDS = 3
 # The ECO's routes stop after five passes. With ten, passes 6 to 10 of a round took 45 minutes on
 # one thread in the spine and went from 761 to 541 violations. With five, the violations left in
 # the spine corner grew from round to round on base (800, 1,540, 2,276; runs record Timing ECO in
-# rounds on base B), so neither setting clears that corner yet.
+# rounds on base B). With the spine's lanes each round leaves 1 to 3 (runs record Spine lanes at
+# the top bank row).
 export ECO_ROUTE_END_ITERATION = 5
 # Setup repair in the ECO with new buffers made setup worse on base in the fifth pass (runs record
 # Fifth routed pass): -0.782 to -1.478 ns, and -0.776 to -3.136 ns with the held data moved,

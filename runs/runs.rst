@@ -549,6 +549,69 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Timing ECO in rounds on base B
+   * - 3f46c50 with the spine blocked beside rows 1 to 3, base
+     - tree (stopped in its repair)
+     - -6.180 (before repair)
+     - -598.9
+     - -
+     - -
+     - -
+     - -
+     - Spine lanes at the top bank row
+   * - 3f46c50 with the spine blocked and 40 um of the strip, base
+     - tree (stopped in its repair)
+     - -4.104 (before repair)
+     - -636.4
+     - -
+     - -
+     - -
+     - -
+     - Spine lanes at the top bank row
+   * - 0355548 (spine lanes) with a Metal2 cut beside row 3, base
+     - global route
+     - -1.263
+     - -42.5
+     - met
+     - 0
+     - -
+     - -
+     - Spine lanes at the top bank row
+   * - 0355548 (spine lanes), base
+     - detailed route
+     - -1.208 (-0.514 at global route)
+     - -230.9
+     - -0.195
+     - 0
+     - 1 router (flow)
+     - -
+     - Spine lanes at the top bank row
+   * - 0355548 routed, ECO of e50970c, base
+     - ECO, whole sign-off (netlist not read)
+     - -0.394
+     - -7.3
+     - -0.001
+     - -
+     - 3 router (flow)
+     - -
+     - Spine lanes at the top bank row
+   * - 0355548 routed, ECO of 0d4a7da, base
+     - ECO
+     - -0.133 (ECO's own)
+     - -0.5
+     - -0.000
+     - -
+     - 3 router (flow)
+     - -
+     - Spine lanes at the top bank row
+   * - 0355548 (spine lanes), final
+     - global route repair (not routed)
+     - -2.478 (-1.013 after the tree's repair)
+     - -583.8
+     - -0.035
+     - 0
+     - -
+     - -
+     - Spine lanes at the top bank row
 
 Burn-down by class
 ------------------
