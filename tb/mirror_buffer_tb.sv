@@ -46,6 +46,12 @@ module mirror_buffer_tb;
   localparam int DRAIN_NONE = 0;
   localparam int DRAIN_MISS = 1;
   localparam int DRAIN_HIT = 2;
+  localparam int ONE_BANK = 1;
+  localparam int ONE_BANK_LINES = 6;
+  localparam int ONE_BANK_STORES = 200;
+  localparam int ONE_BANK_HIT_LINES = 136;
+  localparam int ONE_BANK_WARMUP = 40;
+  localparam int ONE_BANK_CYCLES = 480;
 
   // Clocks and resets
   logic clk = 0;
@@ -1022,6 +1028,83 @@ module mirror_buffer_tb;
     snoop_all_owned();
   endtask
 
+  // Run the one-bank stream of ports 0 to 2 for a warm-up and a counted window, with or without a hit of
+  // another line in every snoop slot, and hold the window to three beats every four cycles
+  task automatic one_bank_window(bit snooping, int stream_ids [3][ONE_BANK_LINES], ref int hit_ids [$]);
+    longint beats_start, snoops_start;
+    int beats, snoops, beats_rate;
+    string load = "without snoops";
+
+    // Queue every store at once, one doubleword of each line, all in one bank
+    for (int n = 0; n < ONE_BANK_STORES; n++) begin
+      for (int p = 0; p < 3; p++) begin
+        int id = stream_ids[p][n % ONE_BANK_LINES];
+        queue_store(p, id, bank_of(model.allocations[id].addr[5:0], 0) ^ ONE_BANK, random64());
+      end
+    end
+
+    // Keep a snoop waiting while the channel takes one, and count from the end of the warm-up
+    for (int k = 0; k < ONE_BANK_WARMUP + ONE_BANK_CYCLES; k++) begin
+      if (k == ONE_BANK_WARMUP) begin
+        beats_start = beats_accepted;
+        snoops_start = snoops_accepted;
+      end
+      if (snooping && snoop_queue.size() == 0) begin
+        if (hit_ids.size() == 0) fail("one-bank stream: no line left to snoop");
+        else snoop_queue.push_back(model.allocations[hit_ids.pop_front()].addr);
+      end
+      @(tick);
+    end
+    beats = int'(beats_accepted - beats_start);
+    snoops = int'(snoops_accepted - snoops_start);
+    beats_rate = beats * 1000 / ONE_BANK_CYCLES;
+
+    // Stop the stream, keeping a beat that is already presented
+    for (int p = 0; p < 3; p++) begin
+      if (port_queue[p].size() == 0) fail($sformatf("one-bank stream: port %0d ran out of stores in the window", p));
+      while (port_queue[p].size() > (port_presented[p] ? 1 : 0)) void'(port_queue[p].pop_back());
+    end
+    wait_quiet();
+
+    if (snooping) load = "with a hit every four cycles";
+    $display("ordering: one-bank stream %s, %0d beats and %0d snoops in %0d cycles, %0d beats per kcycle",
+             load, beats, snoops, ONE_BANK_CYCLES, beats_rate);
+    if (snooping && snoops * 4 < ONE_BANK_CYCLES - 4)
+      fail($sformatf("one-bank stream: %0d snoops in %0d cycles, so the channel did not carry one every four cycles", snoops, ONE_BANK_CYCLES));
+    if (beats * 4 < 3 * ONE_BANK_CYCLES)
+      fail($sformatf("one-bank stream %s: %0d beats in %0d cycles (%0d per kcycle), below three every four cycles",
+                     load, beats, ONE_BANK_CYCLES, beats_rate));
+  endtask
+
+  // Ports 0 to 2 store into one bank, the worst stream for the drain, with the scrubber stopped
+  task automatic one_bank_stream();
+    int stream_ids [3][ONE_BANK_LINES];
+    int hit_ids [$];
+
+    ring_write(REG_SCRUB_INTERVAL, 0);
+
+    // Allocate six lines per stream port in sets 0 to 17, and the lines to hit three to a set above them
+    for (int p = 0; p < 3; p++) begin
+      for (int n = 0; n < ONE_BANK_LINES; n++) begin
+        queue_allocation(p, line_in_set(p * ONE_BANK_LINES + n), stream_ids[p][n]);
+        owned[p].push_back(stream_ids[p][n]);
+      end
+    end
+    for (int n = 0; n < ONE_BANK_HIT_LINES; n++) begin
+      int id;
+      queue_allocation(n % PORTS, line_in_set(3 * ONE_BANK_LINES + n / 3), id);
+      hit_ids.push_back(id);
+    end
+    wait_quiet(5000);
+
+    one_bank_window(0, stream_ids, hit_ids);
+    one_bank_window(1, stream_ids, hit_ids);
+
+    // Snoop the lines left over, so that the scoreboard checks them
+    foreach (hit_ids[k]) owned[model.allocations[hit_ids[k]].port].push_back(hit_ids[k]);
+    snoop_all_owned();
+  endtask
+
   task automatic test_ordering();
     int id, other;
     counters_baseline();
@@ -1159,6 +1242,9 @@ module mirror_buffer_tb;
 
     $display("ordering: snoops in a one-bank store stream, a miss against no snoop and a hit, %0d slots after a clk reset each", DRAIN_SLOTS);
     drain_after_miss_case();
+
+    $display("ordering: ports 0 to 2 store into one bank for %0d cycles, without snoops and with a hit every four cycles", ONE_BANK_CYCLES);
+    one_bank_stream();
   endtask
 
   // Injected errors in data, check bits, poison marks and tags
