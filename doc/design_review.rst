@@ -369,3 +369,26 @@ not yet been seen in a routed pass.
        the final revision. The mutants check now kills it with ``test=ordering`` on both
        revisions. The RTL is unchanged.
      - ``test=ordering``, drain windows, mutants check, both revisions
+   * - T8
+     - In the drain windows of ``test=ordering`` a store stream of ports 0 to 2 into one bank
+       was accepted at about two beats every three cycles with no snoop at all (40 beats in
+       cycles 4 to 63 of a window). The specification's worst stream puts every beat in one
+       bank and needs that bank's 750 per 1,000 cycles, and the Interface gives all ports
+       together three beats every four cycles while a snoop arrives every four cycles.
+     - serious
+     - Open, the RTL is unchanged. ``test=ordering`` now ends with a one-bank stream of 480
+       cycles, first without snoops and then with a hit of another line every four cycles, with
+       the scrubber stopped. It reads 320 beats (666 per kcycle) and 240 beats (500) on both
+       revisions in ``signoff run signoff/mirror_buffer.toml -D variant=base --only design,bench``
+       at 05030b2, and in the same run of the final revision.
+       The room check of ``update_arbiter`` reserves a slot for the beat in its stage, but takes
+       the group's free count from before the drain of the same cycle. At ``COMBINE_DEPTH`` 8 a
+       group holds two entries, so after two grants the next one waits a cycle for the slot
+       that the drain frees at that same edge, and grants come in two cycles of three. A snoop's
+       data read in every fourth cycle also leaves the group full in the cycle after it, which
+       gives two grants in four. A per-cycle trace of the arbiter in that window shows room low
+       in every cycle in which the stage holds a beat of the bank and the group holds one entry
+       that drains. A scratch copy whose room check adds the group's ``drain_valid`` reads 480
+       and 360 beats (1,000 and 750 per kcycle) and passes every run of that bench on base, so
+       the group depth is enough once the check counts the drain.
+     - ``test=ordering``, one-bank stream

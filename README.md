@@ -37,6 +37,7 @@ runs/runs.rst and one record per run).
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
 | Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | CI at 6538c5a; base also whole sign-off, fifth pass |
+| Update throughput, one-bank store stream of ports 0 to 2, `test=ordering` | at least 750 beats per kcycle | 666 without snoops, 500 with a hit every four cycles (missed) | 666, 500 (missed) | bench at 05030b2, both revisions |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same runs |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | same runs |
 | Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | same runs |
@@ -70,7 +71,7 @@ held valid and missing flags, far from the decoders.
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
-passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
+passing on both revisions except `test=ordering`, whose one-bank stream is open), coverage and mutants in CI, the constraints by mode, the flow from
 synthesis through the timing ECO to GDS (`make final`) with its floorplan check and early
 sign-off in CI, the hand-off views (`make views`), routed databases, GDS and whole sign-off
 runs of both revisions, and the scan shift simulation and the four-state check on the final
@@ -100,7 +101,16 @@ cycle 4 to the drain, and `test=ordering` checks at the ports that such a snoop 
 port's ready or accepted beats. The drain mutant of `data_read_next` is now caught on both
 revisions (design review T7).
 
+`test=ordering` ends with a one-bank store stream of ports 0 to 2, held to the
+specification's three beats every four cycles for 480 cycles without snoops and 480 with a hit
+every four cycles. Both revisions fail it (design review T8).
+
 Open, each listed with its figure in signoff/pending:
+
+- The one-bank store stream of `test=ordering`: 320 beats in 480 cycles (666 per kcycle)
+  without snoops and 240 (500) with a hit every four cycles, against 360 (750). The arbiter's
+  room check does not count the slot that the bank drains in the same cycle, so a bank group of
+  two entries takes a beat in two cycles of three (T8). The RTL is unchanged.
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
   bank 3 (800, 1,540 and 2,276 after rounds 1 to 3), and the first antenna round's route rose
