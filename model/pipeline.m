@@ -440,9 +440,10 @@ begin
 
   o := m;
 
-  -- Find what owns the macros this cycle
+  -- Find what owns the macros this cycle. Only a snoop that hits one way reads the data macros in
+  -- its cycle 4, and after a miss or a poisoned answer the banks drain as usual.
   newSnoop := s != 0;
-  snoopRead := exists i : SnoopSlot do o.snoop[i].stage = 4 endexists;
+  snoopRead := exists i : SnoopSlot do o.snoop[i].stage = 4 & o.snoop[i].outcome = HIT endexists;
   tagRead := newSnoop | r != 0;
   drain := !snoopRead & r = 0;
 
