@@ -80,7 +80,9 @@ stalls and bypasses of the plan, together with the ones listed under Decisions.
 
 A snoop compares in cycle 3 and holds updates in cycle 4, decodes into the line register in
 cycle 6, loads the response register in cycle 7, and the entry is released in cycle 8, as in
-the snoop path table of the specification. The bus may hold ``snp_rsp_ready`` low for any
+the snoop path table of the specification. A snoop that hits one way holds the drain off the
+data macros in its cycle 4, and one that misses or answers poison for the whole line leaves
+that cycle to the drain. The bus may hold ``snp_rsp_ready`` low for any
 number of cycles, and up to three snoops are then in flight. The capture and held registers
 are shared by all snoops, as in the RTL, and a write to either before cycle 6 has used it is
 an error, as is a snoop that moves into a stage that another snoop holds. The line is checked
@@ -128,8 +130,13 @@ reported as a pipeline deadlock.
 Results
 -------
 
-Both models pass with every rule in place. The figures are from ``make model`` on four
-threads, for the message model at commit 292eff7 and for the pipeline model at commit cb44b21.
+Both models pass with every rule in place. The message model's figures are from ``make
+model`` on four threads at commit 292eff7. The pipeline model's are from ``make model
+MODEL_THREADS=2 MODEL_SECONDS=1200`` on two threads at commit 70a2cf2, in which the message model
+took 405 s. The time limit was raised there because two threads take longer than the five
+minutes that hold for four. The same command with ``MODEL_NAMES=pipeline`` at the commit
+before gave the pipeline model 8,571,582 states in 469 s, the states of the four-thread run at
+cb44b21 (243 s). The pipeline model has not been timed on four threads since 70a2cf2.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +150,9 @@ threads, for the message model at commit 292eff7 and for the pipeline model at c
      - 133,388,536
      - 225 s
    * - ``pipeline``
-     - 8,571,582
-     - 24,983,689
-     - 243 s
+     - 8,529,822
+     - 24,881,529
+     - 456 s (two threads)
 
 Every cleared rule gives a counterexample. The message traces are found within 100,000
 states and the pipeline traces within 2.2 million, except the one without
