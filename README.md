@@ -110,7 +110,10 @@ Open, each listed with its figure in signoff/pending:
 - The one-bank store stream of `test=ordering`: 320 beats in 480 cycles (666 per kcycle)
   without snoops and 240 (500) with a hit every four cycles, against 360 (750). The arbiter's
   room check does not count the slot that the bank drains in the same cycle, so a bank group of
-  two entries takes a beat in two cycles of three (T8). The RTL is unchanged.
+  two entries takes a beat in two cycles of three (T8). The RTL is unchanged. Coverage and the
+  mutants need every run to pass, so both checks stay open with it. A copy of 3a98842 whose
+  one-bank windows only print their rate gives the figures of e68b8ce in the table on both
+  revisions.
 
 - Router violations in the ECO rounds. Each round's route left more in the spine corner at
   bank 3 (800, 1,540 and 2,276 after rounds 1 to 3), and the first antenna round's route rose
