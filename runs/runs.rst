@@ -595,13 +595,13 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - Spine lanes at the top bank row
    * - 0355548 routed, ECO of 0d4a7da, base
-     - ECO
-     - -0.133 (ECO's own)
-     - -0.5
-     - -0.000
+     - ECO, whole sign-off at 03fee4c (SIGNOFF OPEN)
+     - -0.133
+     - -0.460
+     - -0.0005
      - -
-     - 3 router (flow)
-     - -
+     - 0 (sign-off; 3 by the flow's router)
+     - 890,731, 53.4%
      - Spine lanes at the top bank row
    * - 0355548 (spine lanes), final
      - global route repair (not routed)
@@ -754,3 +754,13 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 10, 1
      - 0
      - 53.2%
+   * - Sixth, 0355548 (spine lanes) with the ECO of 0d4a7da, base
+     - 0
+     - 0
+     - 0
+     - 0
+     - -0.133, 12
+     - -0.0005, 1
+     - 8, 1
+     - 0
+     - 53.4%

@@ -170,3 +170,62 @@ after the antenna rounds and the cleanup (0d4a7da):
      - 8, 0
      - 3
      - 0
+
+Whole sign-off
+--------------
+
+The views were then built from that database (``make handoff VARIANT=base``, copied into
+views/base at 03fee4c), and sign-off ran whole at 03fee4c with ``signoff run
+signoff/mirror_buffer.toml -D variant=base -j 5 --record`` in about 25 minutes::
+
+   OPEN  electrical   11 of 19 items passed, 369 s
+   OPEN  slack        36 of 39 items passed, 370 s
+   PASS  clocks       16 of 16 items passed, 629 s
+   PASS  drc          3 of 3 items passed, 1444 s
+   SIGNOFF OPEN mirror_buffer-base (not signed off): 27 passed; open: slack, electrical;
+   not applicable: lock, frozen, levels, faults, record
+
+.. list-table:: Base A's whole sign-off (fifth routed pass) and the lanes' base
+   :header-rows: 1
+
+   * - Check
+     - Base A
+     - Lanes, ECO of 0d4a7da
+   * - Setup at slow_1p08V_125C
+     - -1.478 ns, 852 endpoints
+     - -0.133 ns, 12 endpoints
+   * - Hold at fast_1p32V_m40C
+     - +0.025 ns
+     - -0.0005 ns, 1 endpoint (a scan input of ``u_entries.owner[43][0]``)
+   * - Slew, capacitance pins at slow_1p08V_125C
+     - 21, 13
+     - 8, 1
+   * - Clock slew at typ_1p20V_25C
+     - 1 pin, 303.7 ps
+     - none over, 126.5 ps worst
+   * - Routing, DRC, LVS, antenna
+     - pass
+     - pass
+   * - IR drop, power
+     - 0.077%, 65.3 mW
+     - 0.072% (0.862 mV on VDD), 65.8 mW
+   * - Cell area, wire length
+     - 884,881 um2, 4.99 m
+     - 890,731 um2, 5.16 m
+   * - Utilization after routing (``scripts/check_floorplan.py``)
+     - 53.2%
+     - 53.4%
+
+The scan shift simulation (``make scan-sim STAGE=final``: 5,623 flops on eight chains, the
+longest 737) and the four-state run (``make four-state STAGE=final``: 1,000 cycles) pass on
+its netlist, and the floorplan check passes on its ``6_final.odb``. The worst setup path runs
+from bank 2's capture flop ``u_data.captured_data[129]`` through the syndrome tree to
+``u_snoop.data_uncorrectable_words[2]``. The slew pins are bank 3's ``A_REN`` (0.800 ns) and
+bank 2's write data ``A_DIN[40..47]`` behind routed wire round the spine, and the capacitance
+pin is a tag macro's ``A_DOUT[59]`` (64.43 fF against 64).
+
+Not done here: the final revision on the lanes was judged at global route only (-2.478 ns
+after the repair, 2,124 endpoints, no overflow), which is outside the rule for detailed
+routing, so it was not routed. Its worst path with placement parasitics ran from
+``u_data.captured_data[118]`` through the syndrome gates at x = 1,800 um to
+``u_snoop.data_uncorrectable_words[2]`` placed at x = 523 um.
