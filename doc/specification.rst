@@ -165,7 +165,11 @@ allocation could reuse the entry.
 
 A full set leaves beat 0 at the head of its port, and the arbiter serves the other ports
 meanwhile. The same applies to a beat whose bank group in the combining buffer is full and
-which would need a new entry.
+which would need a new entry. The arbiter keeps one entry of the group for the beat in its
+stage, and counts an entry that the group's bank drains in the same cycle as free, because
+the granted beat enters the buffer a cycle after the stage's beat. At the default depth a
+group holds two entries, and without that count a one-bank stream was granted in only two
+cycles of three.
 
 Combining buffer and drain
 --------------------------

@@ -329,6 +329,7 @@ module mirror_buffer #(
         .free_way(free_way),
         .pending_room(pending_room),
         .free_count(free_count),
+        .drain_valid(drain_valid),
         .alloc_valid(alloc_valid),
         .alloc_grant(alloc_grant),
         .alloc_port(alloc_port),

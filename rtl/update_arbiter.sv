@@ -20,6 +20,7 @@ module update_arbiter (
     input  logic [3:0][1:0]  free_way,
     input  logic             pending_room,
     input  logic [3:0][2:0]  free_count,
+    input  logic [3:0]       drain_valid,
 
     output logic             alloc_valid,
     output logic [3:0]       alloc_grant,
@@ -66,11 +67,13 @@ module update_arbiter (
         return set[1:0] ^ set[3:2] ^ set[5:4];
     endfunction
 
-    // Reserve a buffer slot for the beat already in the stage
+    // Reserve a buffer slot for the beat already in the stage. The entry that the bank drains
+    // in this cycle is free again before the granted beat enters, one cycle after the stage's beat.
     assign stage_bank = stage_dw ^ fold(stage_index[7:2]);
 
     for (genvar group = 0; group < 4; group++) begin : g_room
-        assign room[group] = free_count[group] > {2'd0, stage_valid & (stage_bank == group[1:0])};
+        assign room[group] = {1'b0, free_count[group]} + {3'd0, drain_valid[group]}
+                           > {3'd0, stage_valid & (stage_bank == group[1:0])};
     end
 
     // Decide which heads may go
