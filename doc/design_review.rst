@@ -392,7 +392,11 @@ not yet been seen in a routed pass.
        bank and needs that bank's 750 per 1,000 cycles, and the Interface gives all ports
        together three beats every four cycles while a snoop arrives every four cycles.
      - serious
-     - Open, the RTL is unchanged. ``test=ordering`` now ends with a one-bank stream of 480
+     - Fixed in the RTL at 2733c6c, after the sixth routed pass: the room check of
+       ``update_arbiter`` now counts the entry that the group's bank drains in the same cycle.
+       ``test=ordering`` then reads 480 and 360 beats (1,000 and 750 per kcycle) on both
+       revisions, and ``test=workload`` 1,000 beats per kcycle. Before the fix:
+       ``test=ordering`` ends with a one-bank stream of 480
        cycles, first without snoops and then with a hit of another line every four cycles, with
        the scrubber stopped. It reads 320 beats (666 per kcycle) and 240 beats (500) on both
        revisions in ``signoff run signoff/mirror_buffer.toml -D variant=base --only design,bench``

@@ -21,7 +21,10 @@ routing, DRC, LVS and antenna checks pass on this database.
 The RTL was frozen at commit f8fa89c. After the third routed pass one register stage was added
 to the snoop's cycle 6, whose path crossed the die in one cycle, using the one cycle of margin
 under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid in cycle 8.
-Each figure names the commit and the run that gave it. The base column's layout figures are
+After the sixth routed pass the arbiter's room check was corrected (2733c6c), because a
+one-bank store stream missed the stated rate (design review T8); the sixth pass's database
+was built from the RTL before that change, and the bench figures below for 2733c6c come from
+its own bench runs. Each figure names the commit and the run that gave it. The base column's layout figures are
 those of the whole sign-off of the sixth routed pass, run at 03fee4c with `--record`, so
 runs/signoff.csv holds them (runs record Spine lanes at the top bank row). That database was
 placed and routed by the flow of 0355548 and went through the ECO of 0d4a7da. The final
@@ -31,12 +34,12 @@ runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 994 | 994 | base: whole sign-off at 03fee4c; final: CI at 6538c5a |
-| Update throughput, one-bank store stream of ports 0 to 2, `test=ordering` | at least 750 beats per kcycle | 666 without snoops, 500 with a hit every four cycles (missed) | 666, 500 (missed) | bench at 05030b2, both revisions |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 1,000 (994 before 2733c6c) | 1,000 | CI at 2733c6c, both revisions |
+| Update throughput, one-bank store stream of ports 0 to 2, `test=ordering` | at least 750 beats per kcycle | 1,000 without snoops, 750 with a hit every four cycles (666 and 500 before 2733c6c) | 1,000, 750 | same runs |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | as the update throughput |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | as the update throughput |
-| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | base: whole sign-off at 03fee4c; final: CI at 6538c5a |
-| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | mutants check at e68b8ce, both revisions |
+| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | CI at 2733c6c, both revisions |
+| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at 2733c6c, both revisions |
 | Mutants caught, control logic | at least 70% of 20 | 95% (19 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 0355548 |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.514 ns, 503 endpoints (missed) | -2.478 ns, 2,124 endpoints (missed) | sixth pass at 0355548, both revisions |
@@ -56,15 +59,15 @@ runs/runs.rst and one record per run).
 | Whole sign-off | SIGNOFF PASS | OPEN: 27 passed; slack and electrical open, each on signoff/pending | FAIL: 22 passed; routing, antenna, drc, lvs, slack, clocks, electrical failed | base: whole sign-off at 03fee4c; final: f8fa89c |
 
 The whole sign-off of base at 03fee4c ran before the one-bank stream was added to
-`test=ordering` (05030b2), so its bench, coverage and mutants checks passed; with that test the
-bench fails on both revisions, and coverage and mutants cannot run (see Open below).
+`test=ordering` (05030b2) and before the RTL change of 2733c6c, so its layout figures belong to
+the RTL of 03fee4c; `make signoff` at 2733c6c rebuilds both revisions from the changed RTL.
 
 ## Status
 
 Closed: the specification, interface and integration notes, the design review table with
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
-passing on both revisions except `test=ordering`, whose one-bank stream is open), the
+passing on both revisions), coverage and mutants in CI, the
 constraints by mode, the flow from synthesis through the timing ECO to GDS (`make final`) with
 its floorplan check and early sign-off in CI, the hand-off views (`make views`), routed
 databases, GDS and whole sign-off runs of both revisions, and the scan shift simulation and
@@ -90,17 +93,14 @@ or more than one, leaves its cycle 4 to the drain, `test=ordering` checks at the
 such a snoop changes no port's ready or accepted beats, and the drain mutant of
 `data_read_next` is now caught on both revisions (T7). The pipeline model follows the same
 rule. `test=ordering` ends with a one-bank store stream of ports 0 to 2, held to the
-specification's three beats every four cycles, which both revisions fail (T8).
+specification's three beats every four cycles. Both revisions failed it (666 and 500 beats
+per kcycle) until the arbiter's room check counted the entry that the bank drains in the same
+cycle (2733c6c, T8); they now read 1,000 and 750.
 
 Open, each listed with its figure in signoff/pending:
 
-- The one-bank store stream of `test=ordering`: 320 beats in 480 cycles (666 per kcycle)
-  without snoops and 240 (500) with a hit every four cycles, against 360 (750). The arbiter's
-  room check does not count the slot that the bank drains in the same cycle, so a bank group of
-  two entries takes a beat in two cycles of three (T8). The RTL is unchanged. Coverage and the
-  mutants need every run to pass, so both checks stay open with it. A copy of 3a98842 whose
-  one-bank windows only print their rate gives the figures of e68b8ce in the table on both
-  revisions.
+- The sixth pass's database and views come from the RTL before 2733c6c, so base needs a
+  routed pass of the changed RTL; the final revision needs one as well.
 - Setup on base: -0.133 ns (12 endpoints), from bank 2's capture flops through the syndrome
   tree to `u_snoop.data_uncorrectable_words`; hold -0.0005 ns at one scan input of
   `u_entries.owner[43][0]`.
