@@ -79,3 +79,6 @@ foreach bank_y [lsort -integer [dict keys $banks]] {
 if {$placed < 300} {
   utl::error FLW 21 "capture_flops.tcl: placed $placed capture flops, expected at least 300"
 }
+
+# Hold the decode flags in the strip
+source [file join [file dirname [info script]] decode_flops.tcl]
