@@ -26,6 +26,27 @@ proc read_parasitics {odb name} {
   }
 }
 
+# Slew and capacitance violators as the checks report them. On the routed lanes' base a tag
+# macro's A_DOUT[59] read 64.4 fF against 64, but sta::max_capacitance_violation_count gave 0
+# and report_check_types -max_capacitance -violators listed nothing, so the capacitance check
+# is read from its plain report, which names the worst pin, and a round fixes one such pin.
+proc electrical_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+    report_check_types -max_capacitance
+  }
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # The fanout count is left out, because sta::max_fanout_violation_count crashes on this design
 proc report_state {label} {
   puts [format "eco: %s setup WNS %.3f ns, TNS %.1f ns, %d endpoints" $label \
@@ -34,7 +55,7 @@ proc report_state {label} {
   puts [format "eco: %s hold WNS %.3f ns, TNS %.3f ns, %d endpoints" $label \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
     [sta::endpoint_violation_count min]]
-  puts "eco: $label slew [sta::max_slew_violation_count] pins, capacitance [sta::max_capacitance_violation_count] pins"
+  puts "eco: $label slew or capacitance [llength [electrical_violators]] pins"
 }
 
 proc is_buffer {inst} {
@@ -242,26 +263,34 @@ proc route_changes {label} {
 # Give every net over a slew or capacitance limit on its extracted wires a buffer beside its
 # driver, which then drives the whole wire. The repair_design step sizes these nets on estimated
 # wires, and on base's fifth pass 22 slew and 13 capacitance pins were left after it (bank inputs
-# driven from the decoder strip, the tag macros' outputs with their 64 fF limit).
+# driven from the decoder strip, the tag macros' outputs with their 64 fF limit). A macro input
+# over its slew limit, or a load on a wire that such a buffer already drives, gets a buffer
+# beside it instead: on the lanes' base bank 3's A_REN read 0.800 ns against 0.595 behind a
+# drive buffer, at the end of 0.42 pF of wire from channel A round the spine, so the wire's own
+# resistance sets the slew there. The wire then ends in a standard cell input, whose limit is
+# 2.5 ns.
 proc buffer_drivers {label} {
-  sta::with_output_to_variable report {
-    report_check_types -max_slew -max_capacitance -violators
-  }
   set drivers {}
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
+  set loads {}
+  foreach pin [electrical_violators] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin_iterm [sta::sta_to_db_pin $pin]
+    set driven 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match eco_drive* [[$iterm getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {$pin_iterm ne "NULL" && [$pin_iterm isInputSignal]
+        && ([[[$pin_iterm getInst] getMaster] isBlock] || $driven)} {
+      dict set loads [get_full_name $pin] [list $pin $pin_iterm]
       continue
     }
     foreach iterm [$db_net getITerms] {
@@ -276,7 +305,48 @@ proc buffer_drivers {label} {
     insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
   }
-  puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver"
+  foreach {name load} $loads {
+    lassign $load pin iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_load -net_name eco_load_net
+  }
+  puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver, [dict size $loads] loads a buffer beside them"
+}
+
+# Delay each remaining hold miss at its own load pin where the pin has setup slack to spare. The
+# hold repair leaves a miss whose driver also feeds a failing setup path: on the lanes' base one
+# tag capture flop drove both the tag compare and the scan input of an entry flop, which ended
+# 0.5 ps short at fast.
+set hold_cell sg13g2_dlygate4sd1_1
+proc delay_hold_loads {label} {
+  # Collect the endpoints first, since a setup query invalidates the found paths
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]] {
+    lappend endpoints [get_property [lindex [get_property $path points] end] pin]
+  }
+  set pins {}
+  foreach pin $endpoints {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    dict set pins [get_full_name $pin] [list $pin $iterm]
+  }
+  foreach {name load} $pins {
+    lassign $load pin iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell $::hold_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold_net
+  }
+  puts "eco: $label [dict size $pins] hold misses given a delay cell beside their load"
 }
 
 # Drive every slow wire on a failing setup path from a buffer beside its driver. Many of the
@@ -439,6 +509,7 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+delay_hold_loads "round 1"
 step_done "hold repair"
 
 unwire_changes "round 1"
@@ -453,8 +524,7 @@ proc timing_round {label name} {
   estimate_parasitics -placement
   read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
   report_state "before $label"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0} {
     return 0
   }
   note_cells
@@ -470,6 +540,7 @@ proc timing_round {label name} {
     }
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  delay_hold_loads $label
   if {[unwire_changes $label] == 0} {
     return 0
   }
@@ -519,12 +590,16 @@ set antennas [check_antennas]
 puts "eco: after cleanup antenna $antennas nets"
 step_done "cleanup"
 
-# Repair once more after the diodes and the cleanup. On the lanes' base the diodes and the
-# cleanup's fresh routes took setup from -0.085 to -0.394 ns and slew from 6 to 16 pins, three
-# buffers of the placement driving 0.33 to 0.48 pF from beside row 1 to the strip.
-if {[timing_round "closing round" closing]} {
+# Repair again after the diodes and the cleanup, in up to two closing rounds. On the lanes' base
+# the diodes and the cleanup's fresh routes took setup from -0.085 to -0.394 ns and slew from 6 to
+# 16 pins, three buffers of the placement driving 0.33 to 0.48 pF from beside row 1 to the strip,
+# and one closing round left -0.133 ns, 8 slew pins and one capacitance pin.
+for {set round 1} {$round <= 2} {incr round} {
+  if {![timing_round "closing round $round" closing_$round]} {
+    break
+  }
   set antennas [check_antennas]
-  puts "eco: after the closing round [drc_report_count $drc_report] violations, antenna $antennas nets"
+  puts "eco: after closing round $round [drc_report_count $drc_report] violations, antenna $antennas nets"
 }
 
 # Fill, reconnect the supplies and save
