@@ -538,6 +538,16 @@ decoder strip, about 1 mm from the merge, and the path into them was the worst a
 After global placement each held flop is moved onto the cell that drives its data input, and
 legalization puts it beside that cell, before the chains are stitched (``flow/held_flops.tcl``).
 
+The decode flags of cycle 6 (``u_snoop.data_uncorrectable_words``, ``data_corrected_words``,
+``line_poison``) and of the scrub decode (``u_scrubber.marked_q``, ``corrected_q``), 20 flops,
+end the syndrome trees of all four banks, but their only readers are the error counters and
+the scrubber in the south-west. Left free, global placement put them beside those readers and
+drew the last gates of the decode with them, so that the syndrome paths crossed the block
+twice in one cycle, and on the base of 2733c6c it put one bank's syndrome tree south of row 0.
+They are therefore held FIRM through global placement in two rows 15 rows above the top bank
+row, centred 100 um west of the mean position of the capture flops, and released after it
+(``flow/decode_flops.tcl``). Their readers have the next cycle for the wire.
+
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
 Global route holds back 65% of Metal2 and half of Metal3 in the two logic arms below the tag
 macros, in two rectangles kept 10 um clear of every macro, of the notch and of each other. A
@@ -707,7 +717,13 @@ the extracted wires, and only the first round buffers bare ports and the clock:
   slews slower than 0.5 ns, gets an ``sg13g2_buf_8`` beside its driver, which then drives the
   whole wire. Many of the decoder's gates exist only in the smallest size, so sizing alone cannot
   speed such a wire.
-- Setup is repaired by sizing and pin swaps only, and hold by delay cells.
+- A macro input over its slew limit (0.595 ns on the SRAMs), or a load on a wire that such a
+  buffer already drives, gets the buffer beside the load instead. Behind a long wire the slew
+  at the far end is set by the wire's own resistance, and the wire then ends in a standard
+  cell input, whose limit is 2.5 ns.
+- Setup is repaired by sizing and pin swaps only, and hold by delay cells. A hold miss that the
+  repair leaves, at a pin with at least 1 ns of setup slack, gets an ``sg13g2_dlygate4sd1_1``
+  beside that pin.
 
 The new and resized cells are then legalized, the wires come off every net whose pins changed or
 whose cells moved, and those nets are routed globally and in detail (five passes). A net that
@@ -723,7 +739,14 @@ runs through a crowded stretch keeps meeting the same neighbours there. The ECO 
 with up to four cleanup rounds (``flow/drc_cleanup.tcl``): each takes the wires off every
 signal net named in the router's last report of violations, routes those nets globally again
 around the wires that stay, and routes them in detail. The rounds stop when no violation is
-left or when a round removes none. Fill cells follow, and the result is ``6_1_fill.odb``.
+left or when a round removes none. Up to two closing rounds of timing repair, as above, follow
+the diodes and the cleanup, whose fresh routes cost setup and slew again. Fill cells follow, and
+the result is ``6_1_fill.odb``.
+
+The slew and capacitance misses are read from the reports of ``report_check_types``. On the
+routed lanes' base the capacitance check's own violator count and its ``-violators`` list both
+missed a tag macro's ``A_DOUT[59]`` at 64.4 fF against 64 fF, which the plain report names, so
+the ECO reads the plain report and fixes one capacitance pin per round.
 
 Measured figures
 ----------------

@@ -13,8 +13,8 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files in `base/` were written by `make handoff
-VARIANT=base` and copied as `make views` does, with the scripts of commit 56a3ca6, from the
-ECO database of the fifth routed pass's base A (placed and routed at 5dd384e). The files in `final/` were written by `make views` with
+Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` and copied as `make views`
+does, with the scripts of commit c14dc6e, from the ECO database of the seventh routed pass
+(RTL of 2733c6c, placement of 419312f). The files in `final/` were written by `make views` with
 the scripts of commit 7dfbe7e from the database of the second routed pass at f8fa89c, because
 the final revision's later passes have no sign-off yet.
