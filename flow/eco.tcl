@@ -269,10 +269,37 @@ proc route_changes {label} {
 # drive buffer, at the end of 0.42 pF of wire from channel A round the spine, so the wire's own
 # resistance sets the slew there. The wire then ends in a standard cell input, whose limit is
 # 2.5 ns.
+# The SRAM outputs whose nets come within 10% of the macros' 64 fF limit. The plain capacitance
+# report names only the worst pin, and on the seventh pass sign-off found 19 tag outputs over
+# (up to 81 fF, with antenna diodes) where the ECO had fixed one a round.
+set macro_cap_limit 64e-15
+proc macro_outputs_near_limit {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set cap 0.0
+      foreach scene [sta::scenes] {
+        set cap [expr {max($cap, [$net capacitance $scene max])}]
+      }
+      if {$cap > 0.9 * $::macro_cap_limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 proc buffer_drivers {label} {
   set drivers {}
   set loads {}
-  foreach pin [electrical_violators] {
+  foreach pin [concat [electrical_violators] [macro_outputs_near_limit]] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
@@ -590,16 +617,33 @@ set antennas [check_antennas]
 puts "eco: after cleanup antenna $antennas nets"
 step_done "cleanup"
 
-# Repair again after the diodes and the cleanup, in up to two closing rounds. On the lanes' base
-# the diodes and the cleanup's fresh routes took setup from -0.085 to -0.394 ns and slew from 6 to
-# 16 pins, three buffers of the placement driving 0.33 to 0.48 pF from beside row 1 to the strip,
-# and one closing round left -0.133 ns, 8 slew pins and one capacitance pin.
-for {set round 1} {$round <= 2} {incr round} {
-  if {![timing_round "closing round $round" closing_$round]} {
-    break
-  }
+# Repair again after the diodes and the cleanup, in up to four closing rounds, each followed by
+# diodes for the nets that it rerouted. On the lanes' base the diodes and the cleanup's fresh
+# routes took setup from -0.085 to -0.394 ns and slew from 6 to 16 pins, three buffers of the
+# placement driving 0.33 to 0.48 pF from beside row 1 to the strip, and one closing round left
+# -0.133 ns. On the seventh pass two closing rounds took base from -0.479 to -0.057 ns and left
+# two nets over the antenna ratio.
+proc closing_antennas {label} {
+  note_cells
+  snapshot_guides
+  repair_antennas -diode_only -allow_congestion
+  unwire_changes $label
+  set ::drc_report [route_changes [string map {" " _} $label]]
+  set ::guide_snapshot [dict create]
+  set count [check_antennas]
+  puts "eco: after $label antenna $count nets"
+  return $count
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set repaired [timing_round "closing round $round" closing_$round]
   set antennas [check_antennas]
   puts "eco: after closing round $round [drc_report_count $drc_report] violations, antenna $antennas nets"
+  if {$antennas > 0} {
+    set antennas [closing_antennas "closing antenna round $round"]
+  }
+  if {!$repaired} {
+    break
+  }
 }
 
 # Fill, reconnect the supplies and save
