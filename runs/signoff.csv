@@ -1,21 +1,21 @@
 name,figure,value
-mirror_buffer-base,bench_cycles,6808
+mirror_buffer-base,bench_cycles,6822
 mirror_buffer-base,bench_snoops_per_kcycle,250
 mirror_buffer-base,bench_uncontended_snoop_latency_cycles,8
-mirror_buffer-base,bench_update_beats_per_kcycle,994
-mirror_buffer-base,cell_area_um2,890731
+mirror_buffer-base,bench_update_beats_per_kcycle,1000
+mirror_buffer-base,cell_area_um2,912868
 mirror_buffer-base,core_area_um2,3.60506e+06
 mirror_buffer-base,die_area_um2,3.6864e+06
-mirror_buffer-base,excepted_endpoints,15726
+mirror_buffer-base,excepted_endpoints,15732
 mirror_buffer-base,exceptions,17
-mirror_buffer-base,hold_slack_ns,-0.000475
+mirror_buffer-base,hold_slack_ns,0.014464
 mirror_buffer-base,max_delays_ns,47.299
 mirror_buffer-base,period_ns,7.299
-mirror_buffer-base,power_mw,65.8338
-mirror_buffer-base,setup_slack_ns,-0.13345
-mirror_buffer-base,synth_cells,52868
-mirror_buffer-base,timed_endpoints,33574
-mirror_buffer-base,wire_length_um,5.16317e+06
+mirror_buffer-base,power_mw,67.5531
+mirror_buffer-base,setup_slack_ns,-0.056696
+mirror_buffer-base,synth_cells,53287
+mirror_buffer-base,timed_endpoints,33577
+mirror_buffer-base,wire_length_um,5.38749e+06
 mirror_buffer-final,bench_cycles,6815
 mirror_buffer-final,bench_snoops_per_kcycle,250
 mirror_buffer-final,bench_uncontended_snoop_latency_cycles,7
