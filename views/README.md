@@ -15,6 +15,6 @@ run `make views` and commit the result whenever a routed database changes.
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
 Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` and copied as `make views`
 does, with the scripts of commit c14dc6e, from the ECO database of the seventh routed pass
-(RTL of 2733c6c, placement of 419312f). The files in `final/` were written by `make views` with
-the scripts of commit 7dfbe7e from the database of the second routed pass at f8fa89c, because
-the final revision's later passes have no sign-off yet.
+(RTL of 2733c6c, placement of 419312f). The files in `final/` were written by `make handoff
+VARIANT=final` and copied as `make views` does, with the scripts of commit c14dc6e, from the ECO
+database of the final revision's seventh routed pass.
