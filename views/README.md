@@ -14,7 +14,7 @@ run `make views` and commit the result whenever a routed database changes.
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
 Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` and copied as `make views`
-does, with the scripts of commit c14dc6e, from the ECO database of the seventh routed pass
-(RTL of 2733c6c, placement of 419312f). The files in `final/` were written by `make handoff
+does, with the scripts of commit 8bb2e82, from the ECO database of the seventh routed pass
+(RTL of 2733c6c, placement of 419312f, ECO of 8bb2e82). The files in `final/` were written by `make handoff
 VARIANT=final` and copied as `make views` does, with the scripts of commit c14dc6e, from the ECO
 database of the final revision's seventh routed pass.
