@@ -206,7 +206,12 @@ not yet been seen in a routed pass.
        spine corner (800, 1,540, 2,276), so that database is not signed off whole. On the
        lanes' base its rounds took -1.208 to -0.085 ns with 3 router violations, the antenna
        rounds then cost 0.3 ns, and one closing round after them ended at -0.133 ns (12
-       endpoints) with 8 slew pins. Open.
+       endpoints) with 8 slew pins. In the seventh pass macro inputs over their slew
+       limit get the buffer beside the load, every SRAM output near its capacitance limit a
+       drive buffer, a remaining hold miss a delay cell at its own pin, and up to four closing
+       rounds end with diodes: base went from -1.784 to -0.172 ns at sign-off with capacitance,
+       slew, hold and antenna passing, but the reroutes left two Metal3 spacing faults at port
+       pins. Open.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row
    * - C5
@@ -238,7 +243,8 @@ not yet been seen in a routed pass.
        own leaf buffer when it lies more than 100 um from its branch buffer (three on base B).
        On base B after three ECO rounds the clock check passes (142.4 ps worst, at
        ``u_data.captured_data[158]``, sign-off run with ``--only clocks``), but that database is
-       not signed off whole. Open for final.
+       not signed off whole. In the seventh pass base passes the clock check and final has 6
+       slot-clock pins at 282 ps. Open for final.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
    * - C7
@@ -251,8 +257,9 @@ not yet been seen in a routed pass.
        base again. On the lanes' base the repair's own global routes ran the repaired nets
        through the spine corner (92, 162 and 232 router violations in three rounds, setup
        -0.085 to -0.635 ns), so each net given a diode now keeps its global route from before
-       the repair: 376 nets to 0 in two rounds with 3 violations. Final's whole sign-off after
-       its ECO has not run.
+       the repair: 376 nets to 0 in two rounds with 3 violations. In the seventh pass the
+       closing rounds left 2 nets on base and 12 on final; each closing round now ends with
+       diodes, which took base to 0 at sign-off. Open for final.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Spine lanes at the top bank row
    * - C8
@@ -261,7 +268,8 @@ not yet been seen in a routed pass.
      - Shared tie cells (-26,000 um2) and a tree of sg13g2_buf_8 (-32,000 um2) on base. The
        repair buffers rose with the fitted wire model (138,406 um2 on routed base in the third
        pass), which reads 52.8%, and 53.2% in the fifth pass, inside the own check's band for
-       base but above the plan's 51%, so the target is still open.
+       base but above the plan's 51%, so the target is still open. The seventh pass reads
+       54.4% on base and 58.1% on final, which misses its 55%.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94
    * - C9
@@ -305,8 +313,33 @@ not yet been seen in a routed pass.
        cells again and ended at -1.229 ns. The worst path then runs from the snoop's
        ``hold_owner`` to the update ports' skid-buffer compare at the west edge (x = 100 um),
        the cycle-4 compare of R2, and back to ``u_snoop.held_data[232]`` at x = 1279 um. Base's tree database has one chain of 19.
-       Not yet in the flow. Open.
+       Not yet in the flow. On the base of 2733c6c after the tree, removing the 42 chained
+       rebuffer cells took -1.115 to -1.105 ns only, because its worst paths were the decode's,
+       so the removal was not pursued further. Open.
      - runs record Timing ECO in rounds on base B (final revision)
+   * - C13
+     - The decode flags of snoop cycle 6 and of the scrub decode were placed beside their
+       readers, the error counters and the scrubber in the south-west, and drew the last gates of
+       the decode with them: on the base of 2733c6c one bank's syndrome tree lay south of row 0
+       and 41 register families failed after the tree (711 endpoints).
+     - serious
+     - The 20 flag flops are FIRM in the strip above the top bank row through global placement.
+       Base after the tree then had 12 failing families (186 endpoints), the decode's at -0.037
+       ns, and final went from -1.013 to -0.649 ns after the tree and from -2.478 to -1.587 ns
+       at global route. Closed for the decode; the held data of cycle 4 are the worst base family
+       left (-1.202 ns after the tree), which the ECO repairs.
+     - runs record Seventh routed pass with the decode flags held in the strip
+   * - C14
+     - On the seventh pass of base sign-off found 19 tag macro outputs over their 64 fF limit
+       (up to 81 fF) at slow. Most of the tag capture flops of the lower tag macro were placed
+       south of it, at y = 1,660 to 1,680 um, while its pins face north into the tag channel, so
+       each read bit runs round the 784 um macro. The ECO saw one pin a round, because the
+       capacitance check's plain report names only the worst pin.
+     - serious
+     - The ECO now gives a drive buffer to every SRAM output within 10% of the limit (32 tag
+       outputs on that database). The cause is the capture flops' place: the tag capture flops
+       are to be held at the pin edges in the channel, as the bank capture flops are. Open.
+     - runs record Seventh routed pass with the decode flags held in the strip
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

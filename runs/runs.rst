@@ -612,6 +612,42 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Spine lanes at the top bank row
+   * - 4f57d7b (RTL of 2733c6c), base
+     - global route repair, stopped in detailed routing
+     - -0.846 (-1.089 after the tree's repair)
+     - -91.4
+     - +0.042
+     - 0
+     - -
+     - -
+     - Seventh routed pass with the decode flags held in the strip
+   * - 419312f routed, ECO of c14dc6e, base
+     - ECO, whole sign-off at 7ea8858 (SIGNOFF FAIL)
+     - -0.057 (-1.048 at global route, -1.191 after the tree's repair)
+     - -0.177
+     - +0.014
+     - 0
+     - 0 (sign-off; 38 by the flow's router)
+     - 912,868, 54.2%
+     - Seventh routed pass with the decode flags held in the strip
+   * - 419312f routed, ECO of 8bb2e82, base
+     - ECO, whole sign-off at d16c787 (SIGNOFF FAIL)
+     - -0.172
+     - -1.033
+     - met
+     - 0
+     - 2 (M3.b at port pins; 136 by the flow's router)
+     - 917,470, 54.4%
+     - Seventh routed pass with the decode flags held in the strip
+   * - 419312f, final
+     - ECO of c14dc6e, whole sign-off at fb68fb9 (SIGNOFF FAIL)
+     - -1.463 (-1.587 at global route, -0.649 after the tree's repair)
+     - -627.3
+     - met
+     - 0
+     - 0 (1 short; 686 by the flow's router)
+     - 1,018,900, 58.1%
+     - Seventh routed pass with the decode flags held in the strip
 
 Burn-down by class
 ------------------
@@ -764,3 +800,33 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 8, 1
      - 0
      - 53.4%
+   * - Seventh, 419312f with the ECO of c14dc6e, base
+     - 0 (38 by the flow)
+     - 0
+     - 0
+     - 2
+     - -0.057, 5
+     - met (+0.014)
+     - 0, 19
+     - 0
+     - 54.2%
+   * - Seventh, 419312f with the ECO of 8bb2e82, base
+     - 2 (136 by the flow)
+     - 2
+     - 0
+     - 0
+     - -0.172, 18
+     - met
+     - 0, 0
+     - 0
+     - 54.4%
+   * - Seventh, 419312f with the ECO of c14dc6e, final
+     - 1 short (686 by the flow)
+     - 0
+     - 1
+     - 12
+     - -1.463, 1,192
+     - met (+0.035)
+     - 0, 6
+     - 6
+     - 58.1%
