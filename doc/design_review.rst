@@ -337,8 +337,10 @@ not yet been seen in a routed pass.
        capacitance check's plain report names only the worst pin.
      - serious
      - The ECO now gives a drive buffer to every SRAM output within 10% of the limit (32 tag
-       outputs on that database). The cause is the capture flops' place: the tag capture flops
-       are to be held at the pin edges in the channel, as the bank capture flops are. Open.
+       outputs on that database), and capacitance then passes on base. At the cause, the tag
+       capture flops are now held at the pin edges in the channel, as the bank capture flops
+       are; placed base then had 22 failing families against 57 and -0.931 ns against -2.608 ns
+       with ideal clocks. Not yet routed, so open.
      - runs record Seventh routed pass with the decode flags held in the strip
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.

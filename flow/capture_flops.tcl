@@ -1,4 +1,4 @@
-# Capture flops beside the bank pins
+# Capture flops beside the macro pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,21 +8,23 @@ set site_width 0.48
 set row_height 3.78
 set halo_width 2.4
 
-# Find the bank macros, one data and one check macro a row
+# Find the macro rows: one data and one check macro for each bank, and each tag macro alone
 set banks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match "RM_IHPSG13_1P_256x*" $master]} {
+  if {[string match "RM_IHPSG13_1P_*" $master]} {
     dict lappend banks [[$inst getBBox] yMin] $inst
   }
 }
-if {[dict size $banks] != 4} {
-  utl::error FLW 20 "capture_flops.tcl: expected 4 bank rows, found [dict size $banks]"
+if {[dict size $banks] != 6} {
+  utl::error FLW 20 "capture_flops.tcl: expected 4 bank rows and 2 tag macros, found [dict size $banks]"
 }
 
-# Put each bank's capture flops in the rows next to its pin edge, in the order of the pins. They
+# Put each row's capture flops in the rows next to its pin edge, in the order of the pins. They
 # are FIRM through global placement and released after it, because the placer otherwise pulls
-# them north over the bank rows, where no vertical track is free.
+# them over the macros: the bank captures north over the bank rows, where no vertical track is
+# free, and 83 of the 128 tag captures south of the lower tag macro, whose pins face north, so
+# that its outputs ran round the macro at up to 81 fF against 64.
 set placed 0
 foreach bank_y [lsort -integer [dict keys $banks]] {
   set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $banks $bank_y]]
@@ -74,10 +76,10 @@ foreach bank_y [lsort -integer [dict keys $banks]] {
     $inst setPlacementStatus FIRM
     incr placed
   }
-  puts "capture_flops: [dict size $flops] flops beside the bank row at y [format %.2f $bottom], pins [expr {$pins_up ? "up" : "down"}]"
+  puts "capture_flops: [dict size $flops] flops beside the macro row at y [format %.2f $bottom], pins [expr {$pins_up ? "up" : "down"}]"
 }
-if {$placed < 300} {
-  utl::error FLW 21 "capture_flops.tcl: placed $placed capture flops, expected at least 300"
+if {$placed < 420} {
+  utl::error FLW 21 "capture_flops.tcl: placed $placed capture flops, expected at least 420"
 }
 
 # Hold the decode flags in the strip

@@ -230,8 +230,41 @@ Sign-off
      - pass (6,113 flops), pass
 
 Not run: the scan shift and four-state scripts on the database of the ECO of c14dc6e for base,
-the ECO of 8bb2e82 on the final revision, and a routed pass with the tag capture flops held at
-their pins, which is the fix at the cause of the capacitance class.
+and the ECO of 8bb2e82 on the final revision.
+
+Tag capture flops at their pins
+-------------------------------
+
+``flow/capture_flops.tcl`` now holds the 64 capture flops of each tag macro in the rows beside
+its pin edge through global placement, as it does for the banks. Base was placed again from the
+same synthesis and floorplan (``make -f mk/flow.mk place VARIANT=base FLOW_CORES=8``), and both
+placements were timed with placement parasitics and ideal clocks:
+
+.. list-table:: Placed base at slow_1p08V_125C, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass (419312f)
+     - Tag captures held
+   * - Tag capture flops in the tag channel
+     - 45 of 128
+     - 128 of 128
+   * - Worst setup path
+     - -2.608 ns, ``u_snoop.held_data[36]``
+     - -0.931 ns, scan enable of ``u_snoop.held_missing[0]``
+   * - Failing register families, endpoints
+     - 57, 1,517
+     - 22, 210
+   * - ``u_snoop.held_data``
+     - -2.608 ns, 263 endpoints
+     - -0.403 ns, 37
+   * - ``u_tags.pending_tag``, ``g_port[*].u_port.rsp_index``
+     - -0.524 ns, -0.725 ns
+     - -0.140 ns, -0.011 ns
+
+The change is in the flow from the commit that adds this section on. It was judged at placement
+on base only; the tree, the routes and the final revision have not been run with it, so the
+seventh pass's databases and figures are those of 419312f.
 
 Both failing DRC verdicts of the later runs include a pending row that no longer applied
 (``mirror_buffer:electrical`` for base, ``mirror_buffer-final:drc`` for final): sign-off fails
