@@ -331,9 +331,9 @@ not yet been seen in a routed pass.
      - runs record Seventh routed pass with the decode flags held in the strip
    * - C14
      - On the seventh pass of base sign-off found 19 tag macro outputs over their 64 fF limit
-       (up to 81 fF) at slow. Most of the tag capture flops of the lower tag macro were placed
-       south of it, at y = 1,660 to 1,680 um, while its pins face north into the tag channel, so
-       each read bit runs round the 784 um macro. The ECO saw one pin a round, because the
+       (up to 81 fF) at slow. 66 tag capture flops were placed south of the lower tag
+       macro, mostly at y = 1,660 to 1,680 um, and 29 of the 128 in the tag channel, while
+       the lower macro's pins face north into the channel, so each of their read bits runs round the 784 um macro. The ECO saw one pin a round, because the
        capacitance check's plain report names only the worst pin.
      - serious
      - The ECO now gives a drive buffer to every SRAM output within 10% of the limit (32 tag

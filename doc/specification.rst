@@ -514,8 +514,8 @@ data reach the decoders without passing the spine, and channel B, which serves o
 alone, is 70 um tall. The 75 capture flops of each bank (64 data bits, 8 check bits and the three
 poison copies) are placed in the rows next to its pins before global placement, in pin order,
 and are legalized with the rest. The 64 capture flops of each tag macro are placed the same way
-in the tag channel, beside the macro's pin edge. Left to global placement, 83 of the 128 lay
-south of the lower tag macro, whose pins face north, and 19 of its outputs were over their 64 fF
+in the tag channel, beside the macro's pin edge. Left to global placement, 66 of them lay
+south of the lower tag macro, whose pins face north, and 29 in the channel, and 19 of its outputs were over their 64 fF
 limit at sign-off (runs record Seventh routed pass with the decode flags held in the strip). Soft blockages keep logic out of the 40 um mouths of the
 channels at the west end of the C column, so that their tracks serve the write data that
 enter there, and out of the middle of each channel. Bands of three rows beside each pin edge

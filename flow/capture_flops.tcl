@@ -23,7 +23,7 @@ if {[dict size $banks] != 6} {
 # Put each row's capture flops in the rows next to its pin edge, in the order of the pins. They
 # are FIRM through global placement and released after it, because the placer otherwise pulls
 # them over the macros: the bank captures north over the bank rows, where no vertical track is
-# free, and 83 of the 128 tag captures south of the lower tag macro, whose pins face north, so
+# free, and 66 tag captures south of the lower tag macro, whose pins face north, so
 # that its outputs ran round the macro at up to 81 fF against 64.
 set placed 0
 foreach bank_y [lsort -integer [dict keys $banks]] {

@@ -165,8 +165,8 @@ their 64 fF limit at slow, up to 81 fF::
    u_tags.g_macro[1].u_sram.macro/A_DOUT[36] 81.11 fF (at most 64)
 
 The ECO had seen one of them a round, because ``report_check_types -max_capacitance`` names
-only the worst pin. 83 of the 128 tag capture flops were placed south of the lower tag macro
-(y = 1,660 to 1,680 um), while its pins face north into the tag channel, so each of those read
+only the worst pin. 66 tag capture flops were placed south of the lower tag macro (mostly at y
+= 1,660 to 1,680 um) and only 29 of the 128 in the tag channel, while its pins face north, so each of those read
 bits runs round the 784 um macro (``A_DOUT[36]`` drives 77.5 fF of wire to a buffer 274 um
 away). The ECO of 8bb2e82 gives every SRAM output within 10% of its limit a drive buffer (32
 tag outputs on round 1), and each of up to four closing rounds ends with diodes for the nets
@@ -247,7 +247,7 @@ placements were timed with placement parasitics and ideal clocks:
      - Seventh pass (419312f)
      - Tag captures held
    * - Tag capture flops in the tag channel
-     - 45 of 128
+     - 29 of 128 (66 south of the lower tag macro)
      - 128 of 128
    * - Worst setup path
      - -2.608 ns, ``u_snoop.held_data[36]``

@@ -104,8 +104,8 @@ Open, each listed with its figure in signoff/pending:
   a port skew of 1.232 ns in shift against 1.2. It was routed outside the rule of global route
   within 5% of the period, after three attempts at global route, so that it has current views
   and a sign-off.
-- The cause of the tag outputs' capacitance: 83 of the 128 tag capture flops lay south of the
-  lower tag macro while its pins face north (C14). The ECO's buffers pass the check on base.
+- The cause of the tag outputs' capacitance: 66 tag capture flops lay south of the lower tag
+  macro, and 29 of the 128 in the tag channel, while its pins face north (C14). The ECO's buffers pass the check on base.
   The flow now holds the tag capture flops at their pin edge, which on placed base cut the
   failing register families from 57 to 22 with ideal clocks, but no routed pass has used it
   yet, so `make final` at this commit builds a placement that differs from the seventh pass.
