@@ -551,6 +551,16 @@ They are therefore held FIRM through global placement in two rows 15 rows above 
 row, centred 100 um west of the mean position of the capture flops, and released after it
 (``flow/decode_flops.tcl``). Their readers have the next cycle for the wire.
 
+Each port buffer is moved onto its pin after global placement, and detailed placement legalizes
+it there (``flow/port_buffers.tcl``). Global placement pulls a port buffer to the logic that it
+serves, so that the port's own net, which no cell inside the block drives, ran along the die
+edge to it: on placed base the west edge's 480 port buffers lay a median 237 um and up to
+1,433 um from their pins. Such a net needs antenna diodes, and the ECO put them and its hold
+cells on it; the reroute of two of these nets after the ECO left the two Metal3 spacing faults
+at the pins of base's seventh pass (runs record Eighth routed pass with the port buffers at
+their pins). With the buffer at the pin, the buffer drives the long wire, and the repair after
+placement sizes and buffers it.
+
 Over a data or check macro there is no vertical track, and only Metal5 runs horizontally.
 Global route holds back 65% of Metal2 and half of Metal3 in the two logic arms below the tag
 macros, in two rectangles kept 10 um clear of every macro, of the notch and of each other. A

@@ -236,3 +236,6 @@ puts "scan: $buffered test ports buffered"
 
 # Put the new gates and port buffers on the supplies
 global_connect
+
+# Move the port buffers onto their pins
+source [file join [file dirname [info script]] port_buffers.tcl]
