@@ -530,6 +530,12 @@ if {$::env(ECO_SETUP_REPAIR)} {
   step_done "setup repair"
 }
 
+# Delay the hold misses with setup slack to spare at their loads first. The hold repair puts its
+# delay cell at the driver, which for an input port is on the port's own net: on base's seventh
+# pass it put one on upd2_req_data[26], and the reroute of that net left a Metal3 spacing fault
+# at the pin.
+delay_hold_loads "round 1 before the repair"
+
 # Release the port buffers before hold repair, which stops with RSZ-3009 when it cannot place a
 # delay cell between a port and its held buffer
 foreach inst $held {
@@ -566,6 +572,7 @@ proc timing_round {label name} {
       $inst setDoNotTouch 0
     }
   }
+  delay_hold_loads "$label before the repair"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   delay_hold_loads $label
   if {[unwire_changes $label] == 0} {
