@@ -160,10 +160,14 @@ not yet been seen in a routed pass.
        and the ECO's timing rounds routed cleanly (1 to 3 violations). One blockage over the
        whole spine split the syndrome trees between its open foot and the strip (-5.9 ns),
        as in the third trial. Closed for base; the final revision on the lanes was judged at
-       global route only.
+       global route only. The seventh pass left 51 violations at the north-west corner of bank
+       3 and the eighth 126, where cells fill 97% of the rows at the lanes' north-east end;
+       sign-off found none of them on the seventh pass, but every route of the ECO works on
+       them again, which made each take 16 to 18 minutes on the eighth pass. Open for run time.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
        at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes
-       at the top bank row
+       at the top bank row, Eighth routed pass with the port buffers at their
+       pins
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -340,8 +344,27 @@ not yet been seen in a routed pass.
        outputs on that database), and capacitance then passes on base. At the cause, the tag
        capture flops are now held at the pin edges in the channel, as the bank capture flops
        are; placed base then had 22 failing families against 57 and -0.931 ns against -2.608 ns
-       with ideal clocks. Not yet routed, so open.
-     - runs record Seventh routed pass with the decode flags held in the strip
+       with ideal clocks. Not yet routed, so open. Routed in the eighth pass: base after the
+       tree had no failing endpoint (12 families before), and routed setup read -0.754 ns
+       against -1.784 ns; its ECO had not finished and sign-off has not run on it, so the tag
+       outputs' capacitance at the cause is not yet measured. Final read worse at global route
+       (-2.251 against -1.587 ns), on the allocation path of set-pressure cleaning.
+     - runs records Seventh routed pass with the decode flags held in the strip, Eighth
+       routed pass with the port buffers at their pins
+   * - C15
+     - The port buffers were placed beside the logic that they serve, so that the ports' own
+       nets, which no cell drives inside the block, ran along the west edge: a median of 237
+       um and up to 1,433 um from pin to buffer on placed base, and up to 2,465 um of wire
+       when routed. The ECO put antenna diodes and a hold delay cell on such nets, and the
+       reroute of two of them left the two Metal3 spacing faults at the pins of base's seventh
+       pass.
+     - serious
+     - Each port buffer is moved onto its pin after global placement (811 buffers; the four
+       ``rsp_code[1]`` outputs are tied in base). Routed base's port nets then have a median
+       of 13.8 um of wire and at most 34.1 um. The ECO also delays a hold miss with 1 ns of
+       setup slack at its load before the hold repair, which would put its cell on an input
+       port's net. Open until a sign-off of a routed pass with it shows the pins clean.
+     - runs record Eighth routed pass with the port buffers at their pins
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

@@ -648,6 +648,34 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 0 (1 short; 686 by the flow's router)
      - 1,018,900, 58.1%
      - Seventh routed pass with the decode flags held in the strip
+   * - 3f17eb4 (tag captures held), base
+     - global route repair; detailed routing stopped
+     - -0.441 (0.000 after the tree's repair)
+     - -24.8
+     - +0.051
+     - 0
+     - -
+     - -
+     - Eighth routed pass with the port buffers at their pins
+   * - 3f17eb4 (tag captures held), final
+     - global route repair (stopped)
+     - -2.251 (-1.489 after the tree's repair)
+     - -444.5
+     - +0.050
+     - 0
+     - -
+     - -
+     - Eighth routed pass with the port buffers at their pins
+   * - 6d0d8be (port buffers at their pins), base
+     - detailed routing; ECO of 3e34538 not finished
+     - -0.391 at global route (0.000 after the tree's repair), -0.754 routed, -0.148 after two
+       ECO rounds
+     - -7.3
+     - +0.050
+     - 0
+     - 126 router (flow)
+     - -
+     - Eighth routed pass with the port buffers at their pins
 
 Burn-down by class
 ------------------

@@ -90,6 +90,27 @@ in the strip):
 - Both revisions were rebuilt from the RTL of 2733c6c, and views/base and views/final hold the
   seventh pass's views; the final revision has its first whole sign-off since f8fa89c.
 
+Changed after the seventh pass (runs record Eighth routed pass with the port buffers at their
+pins), in the flow from 6d0d8be and 3e34538 on:
+
+- The tag capture flops are held at their macros' pin edges through global placement (0843a24,
+  design review C14). Base after the tree then had no failing endpoint (12 register families
+  on the seventh pass), and routed setup before the ECO read -0.754 ns against -1.784 ns.
+- Every port buffer is moved onto its pin after global placement (design review C15). The west
+  edge's port buffers had lain a median 237 um and up to 1,433 um from their pins, so the
+  ports' own nets ran along the edge, took antenna diodes and an ECO hold cell, and their
+  reroute made the two Metal3 faults at the pins. Routed base's port nets now have at most
+  34.1 um of wire.
+- The ECO delays a hold miss with setup slack to spare at its load before the hold repair,
+  which would put its cell on an input port's net.
+- Base was routed with these changes (-0.391 ns at global route, 126 router violations in the
+  corner at bank 3's north-west, -0.148 ns after two ECO rounds), but its ECO, whose routes
+  took 16 to 18 minutes each there, had not finished, and no sign-off has run on it. The
+  figures above therefore remain the seventh pass's, and `make final` at this commit builds
+  the eighth pass's placement, not the seventh's.
+- The final revision with the tag captures held read -2.251 ns at global route (-1.587 ns on
+  the seventh pass) and was not routed.
+
 Open, each listed with its figure in signoff/pending:
 
 - Setup on base: -0.172 ns (18 endpoints) on the cycle-4 merge into `u_snoop.held_data`, from
@@ -97,7 +118,8 @@ Open, each listed with its figure in signoff/pending:
   of c14dc6e, which left capacitance and antenna open).
 - Routing and DRC on base: two Metal3 spacing faults at the update port pins
   `upd1_req_data[55]` and `upd2_req_data[26]` on the west edge, which the second ECO's
-  reroutes made.
+  reroutes made. The flow now moves the port buffers onto their pins (C15); no routed pass
+  with it has been signed off.
 - The final revision after the ECO of c14dc6e: setup -1.463 ns (1,192 endpoints; the
   allocation path of set-pressure cleaning, the snoop's line register and the tag write), 1
   short (routing and LVS), 12 antenna nets, 6 capacitance pins, 6 clock slew pins at 282 ps and
@@ -107,8 +129,16 @@ Open, each listed with its figure in signoff/pending:
 - The cause of the tag outputs' capacitance: 66 tag capture flops lay south of the lower tag
   macro, and 29 of the 128 in the tag channel, while its pins face north (C14). The ECO's buffers pass the check on base.
   The flow now holds the tag capture flops at their pin edge, which on placed base cut the
-  failing register families from 57 to 22 with ideal clocks, but no routed pass has used it
-  yet, so `make final` at this commit builds a placement that differs from the seventh pass.
+  failing register families from 57 to 22 with ideal clocks; the eighth pass routed base with
+  it, but has no sign-off yet.
+- The final revision's allocation and response path of set-pressure cleaning: 25 to 30 levels
+  of logic from the tag compare to `u_entries` and the ports' response registers, up to 1.5 mm
+  apart, which three placement changes have not closed (-2.251 ns at global route on the
+  eighth pass). A registered stage in that path is the next step.
+- Run time: the detailed router leaves 51 (seventh pass) to 126 (eighth) violations at bank
+  3's north-west corner, where cells fill 97% of the rows at the spine lanes' north-east end.
+  Sign-off found none of them on the seventh pass, but each route of the ECO works on them
+  again.
 - Utilization after routing: 54.4% on base (own check's band 46 to 55%, plan 51%) and 58.1% on
   final against 55%.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
