@@ -764,11 +764,10 @@ the ECO reads the plain report and fixes one capacitance pin per round.
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis, CI's placement and the second to fifth
-routed passes, each named by its record in runs/. The fourth and fifth passes have the line
-register of snoop cycle 6. In the fifth pass base A was placed and routed by the flow of 5dd384e
-and signed off after the ECO of 56a3ca6, and base B by the flow of a95cf94, with the held data
-moved; the final revision's fifth pass stops before its ECO. Placed figures are read at
+The figures below come from the trial synthesis, CI's placement and the second to seventh
+routed passes, each named by its record in runs/. In the seventh pass both revisions were
+placed and routed at the RTL of 2733c6c with the decode flags held in the strip; base was signed
+off after the ECO of 8bb2e82 and final after the ECO of c14dc6e. Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -793,35 +792,34 @@ extracted layout.
      - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 53.2% (Fifth routed pass at a95cf94, base A) / 56.8% (Second routed pass at f8fa89c)
+     - 54.4% / 58.1% (Seventh routed pass with the decode flags held in the strip)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
-     - -0.769 (A), -0.485 (B) / -1.584 ns (Fifth routed pass at a95cf94)
+     - -1.191 / -0.649 ns (Seventh routed pass with the decode flags held in the strip)
    * - Global-route overflow after the tree (base, final)
      - 0
      - 0 / 0 (same record)
    * - Setup slack at global route after its repair (base, final)
      - within about 5% of the period
-     - -0.572 (A), -0.216 (B) / -2.336 ns (same record)
+     - -1.048 / -1.587 ns (same record)
    * - Routed setup slack at slow_1p08V_125C, sign-off (base, final)
      - 0 or more
-     - -1.478 ns (Fifth routed pass at a95cf94, base A) / -3.419 ns (Second routed pass at
-       f8fa89c)
+     - -0.172 / -1.463 ns (Seventh routed pass with the decode flags held in the strip)
    * - Routed hold slack, worst corner, sign-off (base, final)
      - 0 or more
-     - +0.025 ns (Fifth routed pass, base A) / -0.034 ns (Second routed pass)
+     - +0.050 / +0.035 ns (same record)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
      - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass)
    * - Static IR drop, worst rail (base, final)
      - under 2 mV
-     - 0.93 mV (Fifth routed pass, base A) / 1.14 mV (Second routed pass)
+     - 1.55 / 0.88 mV (same record)
    * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - 65.3 mW (Fifth routed pass, base A) / 83.5 mW (Second routed pass)
+     - 67.7 / 77.7 mW (same record)
 
 The power is over three times the early estimate, because clocks take 17.9 mW of the base's
-65.3 mW and the flops 24.0 mW. The grid was sized for 40 mW and still drops less than 0.1%.
+65.3 mW and the flops 24.0 mW (fifth routed pass, base A). The grid was sized for 40 mW and still drops less than 0.1%.
 
 Protocol model checking
 -----------------------

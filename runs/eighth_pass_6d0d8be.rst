@@ -107,8 +107,11 @@ All but two of the 126 violations that detailed routing left on base lie north-w
 data macro (x = 1,060 to 1,145 um, y = 660 to 690 um, Metal2 to Metal5, most of them shorts
 between signal nets at the macro's pin edge and over its corner on Metal5) and at the north-east
 end of the spine lanes (x = 1,100 to 1,150 um, y = 740 to 775 um), where cells fill 97% of the
-rows against about 50% around them and stand at 18 signal pins per 100 um2. The other two are a
-Metal2 short to VSS at (401, 367). The sixth pass, with the same floorplan, had left 1 violation,
+rows against about 50% around them and stand at 18 signal pins per 100 um2. The dense end of the lanes holds
+13 of the snoop's held data flops (``u_snoop.held_data``), which the flow moves onto the merge
+gates that drive them, with those gates, between the two easternmost lanes (soft blockages at
+x = 1,095 to 1,105 and 1,115 to 1,125 um, up to y = 766 um). The other two are a Metal2 short
+to VSS at (401, 367). The sixth pass, with the same floorplan, had left 1 violation,
 and the seventh 51, in the same corner. Every route of the ECO starts again from these: each
 takes about 3 minutes of pin access and 13 to 14 minutes of passes, of which 3 to 6 minutes a
 pass run on one thread in the corner, against 6 to 9 minutes on the seventh pass. Sign-off's
