@@ -143,8 +143,13 @@ export ECO_SLOW_PATHS = 1000
 export ECO_SLOW_SLEW = 0.5
 # Rerouted nets keep their old global routes, with bridges to moved and new pins
 export ECO_KEEP_GUIDES = 1
-# The nets of the router's last violations are then rerouted from new global routes, in rounds
-# that end when a round removes none. On the fourth pass's ECO database of base this took 134
-# violations to 10 in one round (runs record Fifth routed pass).
-export ECO_CLEANUP_ROUNDS = 4
+# The nets of the router's last violations can then be rerouted from new global routes, in
+# rounds that end when a round removes none. On the fourth pass's ECO database of base this took
+# 134 violations to 10 in one round (runs record Fifth routed pass), but since the spine lanes
+# the violations sit in bank 3's north-west corner, and the round removes none there: 126 to
+# 126 on the seventh pass and 415 to 417 report lines on the eighth, where the new global routes
+# of 94 nets around the corner gave three of them 0.64 to 0.76 pF and took setup from -0.148 to
+# -6.809 ns (runs record Eighth routed pass with the port buffers at their pins). The cleanup is
+# therefore off.
+export ECO_CLEANUP_ROUNDS = 0
 export ECO_CLEANUP_END_ITERATION = 5
