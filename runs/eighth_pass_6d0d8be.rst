@@ -151,3 +151,30 @@ FLOW_CORES=7``:
      - -
      - -
      - 316, 17.9 min
+   * - Antenna rounds 1 to 3 (diodes; 299 nets to 11, 2 and 1)
+     - -
+     - -
+     - -
+     - 368, 398, 415; 14.0, 8.2, 6.2 min
+   * - Cleanup (94 nets named in the router's report routed from new global routes)
+     - -6.809 ns, 563
+     - -1.359 ns, 101
+     - 54
+     - 417, 6.9 min
+
+The report's lines count each marker several times: round 1's 103 lines name 108 distinct
+boxes with round 2's, and round 3's 316 lines 119. The cleanup removed none of the router's
+violations, and after its new global routes nets near the corner at bank 3 ran round it:
+between the database after the timing rounds and the one after the diodes and the cleanup, ``net28041`` (driven by an
+``sg13g2_buf_1``) grew from 213 to 3,694 um of wire (0.757 pF), ``net31081`` from 593 to
+3,445 um (0.752 pF), and the capture tree's clock net ``clknet_3_3_0_u_data.capture_clk`` from
+1,184 to 3,608 um (0.779 pF). The first two were named in the report that the cleanup read; the
+clock net was not, and which step rerouted it (the cleanup's global route of every net, or the
+detailed router's repair of the corner) was not traced. The worst setup path then took 2.87 ns in that ``sg13g2_buf_1`` alone
+(``u_data.captured_data[116]`` to ``u_buffer.g_group[1].g_slot[1].data_q[43]``, -6.809 ns),
+and the clock net made the hold misses (-1.359 ns, ``u_snoop.held_data[215]`` to
+``u_data.captured_data[195]``, whose clock arrived 1.59 ns late behind it).
+The seventh pass's cleanup had also removed none (126 to 126) while setup went from -0.222 to
+-0.780 ns across the diodes and the cleanup. The ECO was stopped in its first closing round,
+the cleanup was turned off (dfe4d9f, ``ECO_CLEANUP_ROUNDS = 0``), and the ECO was started again
+on the same routed database.
