@@ -103,9 +103,13 @@ pins), in the flow from 6d0d8be and 3e34538 on:
   34.1 um of wire.
 - The ECO delays a hold miss with setup slack to spare at its load before the hold repair,
   which would put its cell on an input port's net.
+- The ECO's cleanup of the router's last violations is off (dfe4d9f). On the eighth pass it
+  removed none of them, and after the diodes and the cleanup three nets at bank 3's corner,
+  one of them a clock net, had grown to 3.4 to 3.7 mm, taking setup from -0.148 to -6.809 ns.
 - Base was routed with these changes (-0.391 ns at global route, 126 router violations in the
-  corner at bank 3's north-west, -0.148 ns after two ECO rounds), but its ECO, whose routes
-  took 16 to 18 minutes each there, had not finished, and no sign-off has run on it. The
+  corner at bank 3's north-west, -0.148 ns after two ECO rounds), but its ECO without the
+  cleanup, whose routes take 14 to 18 minutes each there, had not finished, and no sign-off has
+  run on it. The
   figures above therefore remain the seventh pass's, and `make final` at this commit builds
   the eighth pass's placement, not the seventh's.
 - The final revision with the tag captures held read -2.251 ns at global route (-1.587 ns on
