@@ -88,7 +88,10 @@ route is 0.026 ns outside the rule of 5% of the period (0.365 ns). It was routed
 seventh pass, 0.683 ns outside the rule, closed to -0.057 ns in its ECO.
 
 The final revision read worse with the tag captures held than in the seventh pass (-2.251
-against -1.587 ns at global route), and its run was stopped before detailed routing. Its
+against -1.587 ns at global route), and its run was stopped before detailed routing. Placed
+again with the flow of dfe4d9f (the port buffers moved as well), it read -1.564 ns after the
+tree (1,815 endpoints) and -2.894 ns at global route after its repair (2,425 endpoints, hold
+-0.068 ns, 7.03 m of wire, no overflow), and was stopped there too. Its
 failing families cover the whole allocation and response path of set-pressure cleaning: after
 the tree ``u_entries.releasing`` (252 endpoints, -0.974 ns), ``u_entries.valid`` (253),
 ``u_entries.clean_way`` (128), ``g_port[*].u_port.rsp_index`` (-1.114 ns), and the snoop's

@@ -666,6 +666,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - -
      - Eighth routed pass with the port buffers at their pins
+   * - dfe4d9f (port buffers at their pins, ECO cleanup off), final
+     - global route repair (stopped)
+     - -2.894 (-1.564 after the tree's repair)
+     - -482.8
+     - -0.068
+     - 0
+     - -
+     - -
+     - Eighth routed pass with the port buffers at their pins
    * - 6d0d8be (port buffers at their pins), base
      - detailed routing; ECO of 3e34538 not finished
      - -0.391 at global route (0.000 after the tree's repair), -0.754 routed, -0.148 after two

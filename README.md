@@ -113,7 +113,8 @@ pins), in the flow from 6d0d8be and 3e34538 on:
   figures above therefore remain the seventh pass's, and `make final` at this commit builds
   the eighth pass's placement, not the seventh's.
 - The final revision with the tag captures held read -2.251 ns at global route (-1.587 ns on
-  the seventh pass) and was not routed.
+  the seventh pass), and -2.894 ns with the port buffers moved as well (dfe4d9f); it was not
+  routed.
 
 Open, each listed with its figure in signoff/pending:
 
