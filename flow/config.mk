@@ -147,10 +147,9 @@ export ECO_KEEP_GUIDES = 1
 # rounds that end when a round removes none. On the fourth pass's ECO database of base this took
 # 134 violations to 10 in one round (runs record Fifth routed pass), but since the spine lanes
 # the violations sit in bank 3's north-west corner, and the round removes none there: 126 to
-# 126 on the seventh pass and 415 to 417 report lines on the eighth. On the eighth, after the
-# diodes and the cleanup, three nets at the corner had grown to 3.4 to 3.7 mm (0.75 to 0.78 pF,
-# one of them a clock net of the capture tree), two of them named in the report that the cleanup
-# read, and setup had gone from -0.148 to -6.809 ns (runs record Eighth routed pass with the port
-# buffers at their pins). The cleanup is therefore off.
+# 126 on the seventh pass and 415 to 417 report lines on the eighth. On the eighth its new
+# global routes took two nets named in the report that it read from 213 and 593 um to 3.7 and
+# 3.4 mm (0.76 and 0.75 pF), and setup from -2.889 ns after the diodes to -6.809 ns (runs
+# record Eighth routed pass with the port buffers at their pins). The cleanup is therefore off.
 export ECO_CLEANUP_ROUNDS = 0
 export ECO_CLEANUP_END_ITERATION = 5

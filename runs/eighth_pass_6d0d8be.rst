@@ -167,17 +167,45 @@ FLOW_CORES=7``:
 
 The report's lines count each marker several times: round 1's 103 lines name 108 distinct
 boxes with round 2's, and round 3's 316 lines 119. The cleanup removed none of the router's
-violations, and after its new global routes nets near the corner at bank 3 ran round it:
-between the database after the timing rounds and the one after the diodes and the cleanup, ``net28041`` (driven by an
-``sg13g2_buf_1``) grew from 213 to 3,694 um of wire (0.757 pF), ``net31081`` from 593 to
-3,445 um (0.752 pF), and the capture tree's clock net ``clknet_3_3_0_u_data.capture_clk`` from
-1,184 to 3,608 um (0.779 pF). The first two were named in the report that the cleanup read; the
-clock net was not, and which step rerouted it (the cleanup's global route of every net, or the
-detailed router's repair of the corner) was not traced. The worst setup path then took 2.87 ns in that ``sg13g2_buf_1`` alone
-(``u_data.captured_data[116]`` to ``u_buffer.g_group[1].g_slot[1].data_q[43]``, -6.809 ns),
-and the clock net made the hold misses (-1.359 ns, ``u_snoop.held_data[215]`` to
-``u_data.captured_data[195]``, whose clock arrived 1.59 ns late behind it).
-The seventh pass's cleanup had also removed none (126 to 126) while setup went from -0.222 to
--0.780 ns across the diodes and the cleanup. The ECO was stopped in its first closing round,
-the cleanup was turned off (dfe4d9f, ``ECO_CLEANUP_ROUNDS = 0``), and the ECO was started again
-on the same routed database.
+violations. The ECO was stopped in its first closing round, the cleanup was turned off
+(dfe4d9f, ``ECO_CLEANUP_ROUNDS = 0``), and the ECO was started again on the same routed
+database with seven threads. It repeated the first run exactly up to the cleanup (the same
+cells, nets and report lines in every round), so the two runs separate the diodes from the
+cleanup:
+
+.. list-table:: Before the first closing round, the ECO's extraction at slow_1p08V_125C
+   :header-rows: 1
+
+   * - Figure
+     - After the diodes (second run)
+     - After the diodes and the cleanup (first run)
+   * - Setup
+     - -2.889 ns, 541 endpoints
+     - -6.809 ns, 563
+   * - Hold
+     - -1.308 ns, 100 endpoints
+     - -1.359 ns, 101
+   * - Slew or capacitance pins
+     - 26
+     - 54
+   * - ``net28041``, ``net31081`` (named in the cleanup's report)
+     - 213 um, 593 um of wire
+     - 3,694 um (0.757 pF), 3,445 um (0.752 pF)
+   * - Clock net ``clknet_3_3_0_u_data.capture_clk``
+     - 3,608 um (0.779 pF; 1,184 um after the timing rounds)
+     - 3,608 um
+
+The cleanup's new global routes sent the two signal nets round bank 3's corner: the worst setup
+path then took 2.87 ns in the ``sg13g2_buf_1`` that drives ``net28041``
+(``u_data.captured_data[116]`` to ``u_buffer.g_group[1].g_slot[1].data_q[43]``). The clock net
+of the capture tree, which no diode round named, had already grown by 2.4 mm in the diode rounds,
+and its clock reached ``u_data.captured_data[195]`` 1.59 ns late, which makes the hold misses
+(``u_snoop.held_data[215]`` to ``u_data.captured_data[195]``, -1.308 ns). Which of the diode
+rounds' routes moved it (a global route of every net, whose new guides the detailed router then
+follows in the corner's repair, is the likely one) was not traced; the diode rounds keep the
+old global routes only for the nets that they give a diode. The second run went on into its
+first closing round (322 cells added, 396 resized, 1,526 nets rerouted) and had not finished it
+when this record was written.
+
+The seventh pass's cleanup had also removed none (126 to 126), while setup went from -0.222 to
+-0.780 ns across the diodes and the cleanup.

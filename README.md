@@ -104,8 +104,10 @@ pins), in the flow from 6d0d8be and 3e34538 on:
 - The ECO delays a hold miss with setup slack to spare at its load before the hold repair,
   which would put its cell on an input port's net.
 - The ECO's cleanup of the router's last violations is off (dfe4d9f). On the eighth pass it
-  removed none of them, and after the diodes and the cleanup three nets at bank 3's corner,
-  one of them a clock net, had grown to 3.4 to 3.7 mm, taking setup from -0.148 to -6.809 ns.
+  removed none of them, and its new global routes took two nets at bank 3's corner to 3.4 and
+  3.7 mm, and setup from -2.889 ns after the diodes to -6.809 ns. The diode rounds themselves
+  took a clock net of the capture tree there from 1.2 to 3.6 mm (hold -1.308 ns), which is
+  open.
 - Base was routed with these changes (-0.391 ns at global route, 126 router violations in the
   corner at bank 3's north-west, -0.148 ns after two ECO rounds), but its ECO without the
   cleanup, whose routes take 14 to 18 minutes each there, had not finished, and no sign-off has
