@@ -265,8 +265,9 @@ not yet been seen in a routed pass.
        closing rounds left 2 nets on base and 12 on final; each closing round now ends with
        diodes, which took base to 0 at sign-off. Open for final. In the eighth pass the
        three diode rounds took base from 299 nets to 1, but a clock net of the capture tree,
-       which got no diode, grew from 1,184 to 3,608 um at bank 3's corner (hold -1.308 ns,
-       setup -0.148 to -2.889 ns): only the nets given a diode keep their old global routes.
+       which got no diode, grew from 1,184 to 3,608 um at bank 3's corner (hold -1.308 ns;
+       setup -0.148 ns before the third timing round, -2.889 ns after the diodes): only the
+       nets given a diode keep their old global routes.
        Open for base too.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Spine lanes at the top bank row, Eighth routed pass with the port
