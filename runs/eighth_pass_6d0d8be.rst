@@ -203,9 +203,11 @@ and its clock reached ``u_data.captured_data[195]`` 1.59 ns late, which makes th
 (``u_snoop.held_data[215]`` to ``u_data.captured_data[195]``, -1.308 ns). Which of the diode
 rounds' routes moved it (a global route of every net, whose new guides the detailed router then
 follows in the corner's repair, is the likely one) was not traced; the diode rounds keep the
-old global routes only for the nets that they give a diode. The second run went on into its
-first closing round (322 cells added, 396 resized, 1,526 nets rerouted) and had not finished it
-when this record was written.
+old global routes only for the nets that they give a diode. The second run's first closing round
+(322 cells added, 396 resized, 1,526 nets rerouted, 12.5 min) and its diodes (11 nets to 0)
+left setup at -1.200 ns (462 endpoints), hold met (+0.014 ns), 1 slew or capacitance pin, no
+antenna net and 431 report lines; the run was in its second closing round, and had not
+finished, when this record was written.
 
 The seventh pass's cleanup had also removed none (126 to 126), while setup went from -0.222 to
 -0.780 ns across the diodes and the cleanup.

@@ -107,7 +107,7 @@ pins), in the flow from 6d0d8be and 3e34538 on:
   removed none of them, and its new global routes took two nets at bank 3's corner to 3.4 and
   3.7 mm, and setup from -2.889 ns after the diodes to -6.809 ns. The diode rounds themselves
   took a clock net of the capture tree there from 1.2 to 3.6 mm (hold -1.308 ns), which is
-  open.
+  open; the first closing round then met hold and left setup at -1.200 ns.
 - Base was routed with these changes (-0.391 ns at global route, 126 router violations in the
   corner at bank 3's north-west, -0.148 ns after two ECO rounds), but its ECO without the
   cleanup, whose routes take 14 to 18 minutes each there, had not finished, and no sign-off has
