@@ -148,7 +148,8 @@ proc unwire_changes {label} {
     }
     if {$changed} {
       incr touched
-      if {$::env(ECO_KEEP_GUIDES) && [dict exists $::pins_before $name] && [$net getSigType] ne "CLOCK"} {
+      if {$::env(ECO_KEEP_GUIDES) && [dict exists $::pins_before $name]
+          && ([$net getSigType] ne "CLOCK" || [dict exists $::guide_snapshot $name])} {
         if {[dict exists $::guide_snapshot $name]} {
           lappend ::kept_guides $net [dict get $::guide_snapshot $name]
         } else {
@@ -189,13 +190,16 @@ proc add_guide {net layer_name box} {
   odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
 }
 
-# Note the global route of every signal net before a repair that routes its own changes
-# globally, as the antenna repair does
+# Note the global route of every signal and clock net before a repair that routes its own
+# changes globally, as the antenna repair does. Clock nets are included since the eighth pass:
+# without them the first diode round gave three clock nets fresh global routes, and one of them,
+# clknet_3_3_0_u_data.capture_clk at bank 3's corner, went from 1,184 to 3,608 um (hold -1.308 ns).
+# In the timing rounds a clock net whose pins changed (a leaf buffer) is still routed afresh.
 set ::guide_snapshot [dict create]
 proc snapshot_guides {} {
   set ::guide_snapshot [dict create]
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    if {[$net isSpecial]} {
       continue
     }
     dict set ::guide_snapshot [$net getName] [lmap guide [$net getGuides] {
@@ -251,9 +255,47 @@ proc restore_guides {} {
 # global router passes over every net that keeps its detailed wires. An incremental route is not
 # used, because one opened on the loaded database holds no routes: setup repair stopped on it
 # (GRT-0703) and it rerouted no net.
+#
+# Every net that keeps its detailed wires also gets its global route from before the global
+# route back, so that where the detailed router rips up and reroutes such a net near a violation
+# it follows the route that the net had. The count of nets whose guides the global route had
+# changed is reported.
+proc guide_list {net} {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 proc route_changes {label} {
+  set wired {}
+  if {$::env(ECO_KEEP_GUIDES)} {
+    foreach net [$::block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend wired $net [guide_list $net]
+      }
+    }
+  }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
   restore_guides
+  set tech [ord::get_db_tech]
+  set given_back 0
+  foreach {net guides} $wired {
+    if {[lsort [guide_list $net]] eq [lsort $guides]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr given_back
+  }
+  puts "eco: $label [expr {[llength $wired] / 2}] wired nets, $given_back given their global routes back"
   set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
   detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
   puts "eco: $label routed with [drc_report_count $report] violations"
