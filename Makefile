@@ -5,7 +5,7 @@ VARIANTS := base final
 SIGNOFF_CONFIG := signoff/mirror_buffer.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench bench-all mutants model-test signoff early
+.PHONY: all ci bench bench-all mutants model-test signoff release early
 all: ci
 
 include $(wildcard mk/*.mk)
@@ -30,19 +30,21 @@ model-test:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early-$(VARIANT)
 
-# Build both revisions to GDS through the timing ECO, and their hand-off views, then run every
-# check, the own scan and four-state checks, and the comparison of the final revision's macros
-# and grid with the base's
+# Build both revisions to GDS through the timing ECO, and their hand-off views, side by side, then
+# run every check of both with --record, the own scan and four-state checks, and the comparison of
+# the final revision's macros and grid with the base's (scripts/signoff_all.sh)
 signoff:
-	for variant in $(VARIANTS); do \
-	  $(MAKE) --no-print-directory final handoff VARIANT=$$variant || exit 1; \
-	done
+	scripts/signoff_all.sh
+
+# The release bars on both revisions, after make signoff: nothing may be open
+release:
+	mkdir -p build/release
 	status=0; \
 	for variant in $(VARIANTS); do \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_OUT)/full-$$variant || status=1; \
-	  $(MAKE) --no-print-directory scan-sim four-state VARIANT=$$variant STAGE=final || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_OUT)/release-$$variant \
+	    >build/release/release-$$variant.log 2>&1 || status=1; \
+	  grep -E "^SIGNOFF " build/release/release-$$variant.log || { echo "release: no verdict for $$variant"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory compare-frame FRAME_STAGE=6_final || status=1; \
 	exit $$status
 
 # Place one revision and hold it to the floorplan and constraints. Detailed placement is included
