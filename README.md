@@ -180,7 +180,7 @@ needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
     make views                     # hand-off of both revisions, small views copied into views/
     make port-skew VARIANT=base    # clock arrival at the port registers after the tree
     make signoff                   # both revisions side by side through the ECO to GDS and their views, every
-                                   # check with --record, scan shift, four-state and frame (about 6 h, 14 threads)
+                                   # check with --record, scan shift, four-state and frame (two flows of 7 threads)
     make release                   # the release bars of sign-off on both revisions, after make signoff
 
 `build/` holds every result and can be a link to a cache folder. `views/` holds the committed
