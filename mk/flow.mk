@@ -83,12 +83,25 @@ gds: route
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
 
-# Timing ECO on the extracted routed block. The stamp keeps make final from running it again,
-# and make gds drops it, because the flow's own fill step writes 6_1_fill.odb without the ECO.
+# Timing ECO on the extracted routed block, in two stages with a saved database between them:
+# flow/eco.tcl (leaf and drive buffers, setup and hold rounds, 5_4_eco_route.odb) and
+# flow/eco_closing.tcl (antenna diodes, closing rounds and fill, 6_1_fill.odb), so that a change to
+# the second stage repeats only that stage. The stamps keep make final from running them again,
+# and make gds drops the last one, because the flow's own fill step writes 6_1_fill.odb without
+# the ECO.
+ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
+ECO_TIMING_DONE = $(FLOW_RESULTS)/5_4_eco_route.eco
 ECO_DONE = $(FLOW_RESULTS)/6_1_fill.eco
-$(ECO_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
+ECO_LOGS = $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)
+$(ECO_TIMING_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(ECO_COMMON)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep "^eco:" $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)/5_4_eco.log
+	grep "^eco:" $(ECO_LOGS)/5_4_eco.log
+	test -s $(FLOW_RESULTS)/5_4_eco_route.odb
+	touch $@
+
+$(ECO_DONE): $(ECO_TIMING_DONE) flow/eco_closing.tcl $(ECO_COMMON)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_closing.tcl RUN_LOG_NAME_STEM=5_5_eco_closing
+	grep "^eco:" $(ECO_LOGS)/5_5_eco_closing.log
 	touch $@
 
 eco: $(ECO_DONE)

@@ -1,0 +1,489 @@
+# Procedures and settings shared by the two stages of the timing ECO (flow/eco.tcl and
+# flow/eco_closing.tcl). The stage loads its database first and then sources this file.
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set flow_dir [file dirname [file normalize [info script]]]
+
+set ::step_start [clock seconds]
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "eco: %s took %.1f min" $name [expr {($now - $::step_start) / 60.0}]]
+  set ::step_start $now
+}
+
+# Extract a saved database in a session of its own and read the result per corner. Extraction
+# drops the router's patches from the wires it reads, so it never runs on the database that this
+# session routes and writes.
+proc read_parasitics {odb name} {
+  set prefix $::env(RESULTS_DIR)/$name
+  exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix EXTRACT_CORNERS=$::env(ECO_CORNER_RC) \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $::flow_dir/extract.tcl \
+    >$::env(LOG_DIR)/${name}_extract.log 2>@1
+  foreach {corner factor} $::env(ECO_CORNER_RC) {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Slew and capacitance violators as the checks report them. On the routed lanes' base a tag
+# macro's A_DOUT[59] read 64.4 fF against 64, but sta::max_capacitance_violation_count gave 0
+# and report_check_types -max_capacitance -violators listed nothing, so the capacitance check
+# is read from its plain report, which names the worst pin, and a round fixes one such pin.
+proc electrical_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+    report_check_types -max_capacitance
+  }
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# The fanout count is left out, because sta::max_fanout_violation_count crashes on this design
+proc report_state {label} {
+  puts [format "eco: %s setup WNS %.3f ns, TNS %.1f ns, %d endpoints" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [sta::endpoint_violation_count max]]
+  puts [format "eco: %s hold WNS %.3f ns, TNS %.3f ns, %d endpoints" $label \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::endpoint_violation_count min]]
+  puts "eco: $label slew or capacitance [llength [electrical_violators]] pins"
+}
+
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+
+# A diode has an input and no output
+proc is_diode {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      return 0
+    }
+  }
+  expr {![is_tie $inst]}
+}
+
+proc is_tie {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Note every cell and the pins of every net, to find what a repair changes
+proc net_pins {net} {
+  lsort [concat [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+proc note_cells {} {
+  set ::before {}
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::pins_before {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# Legalize only the new and resized cells, then take the wires off every net whose pins changed
+# or whose cells moved or were resized, and count what the repair changed
+proc unwire_changes {label} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set added 0
+  set resized 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr added
+    } elseif {[lindex [dict get $::before $name] 1] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $::before] + $added - [llength [$::block getInsts]]}]
+
+  set touched 0
+  set ::kept_guides {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      set changed [expr {![dict exists $::before $cell]
+        || [dict get $::before $cell] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
+    }
+    if {$changed} {
+      incr touched
+      if {$::env(ECO_KEEP_GUIDES) && [dict exists $::pins_before $name]
+          && ([$net getSigType] ne "CLOCK" || [dict exists $::guide_snapshot $name])} {
+        if {[dict exists $::guide_snapshot $name]} {
+          lappend ::kept_guides $net [dict get $::guide_snapshot $name]
+        } else {
+          lappend ::kept_guides $net [guide_list $net]
+        }
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: $label $added cells added, $resized resized, $removed removed, $touched nets rerouted"
+  return $touched
+}
+
+# A net's global route as a list of guides, each with its layer, via layer and box in database
+# units, and the reverse
+proc guide_list {net} {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+proc set_guides {net guides} {
+  set tech [ord::get_db_tech]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+
+# Give each rerouted net that existed before the repair its old global route again, with a
+# bridge to every pin that the old route does not reach. On base's fifth pass, nets routed afresh
+# around the wires that stayed detoured through the crowded spine (bank 2's captured data gained
+# 0.4 pF each), so the repair's gain turned into a loss of up to 3 ns.
+proc gcell_box {x y} {
+  set grid [$::block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$::block getDieArea]
+  set i [lsearch -sorted -integer -bisect $xs $x]
+  set j [lsearch -sorted -integer -bisect $ys $y]
+  set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+  set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+  list [lindex $xs $i] [lindex $ys $j] $x1 $y1
+}
+
+proc add_guide {net layer_name box} {
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+}
+
+# Note the global route of every signal and clock net before a repair that routes nets globally
+# itself, as the antenna repair does. The repair routes again not only the nets that it gives a
+# diode: in the eighth pass's third ECO run on base its first round left 56,849 of some 58,000
+# nets with detailed wires where it had given 299 a diode, and nets without a diode came out of
+# it with new global routes round bank 3's corner and their wires 1.6 to 2.5 mm longer, among them
+# bank capture data and the capture tree's clknet_3_3_0_u_data.capture_clk, from 1,184 to 3,608
+# um (hold -1.292 ns, setup -2.838 ns before the closing rounds). So every net gets the global
+# route that it had before the repair back, and the ones given a diode also a bridge to it.
+set ::guide_snapshot [dict create]
+proc snapshot_guides {} {
+  set ::guide_snapshot [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set ::guide_snapshot [$net getName] [guide_list $net]
+  }
+}
+
+proc restore_guides {label} {
+  set bridges 0
+  set tech [ord::get_db_tech]
+  set kept [dict create]
+  foreach {net guides} $::kept_guides {
+    dict set kept [$net getName] 1
+    set_guides $net $guides
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set distance -1
+      foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1
+        set near_x [expr {min(max($x, $x0), $x1 - 1)}]
+        set near_y [expr {min(max($y, $y0), $y1 - 1)}]
+        set gap [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$distance < 0 || $gap < $distance} {
+          set distance $gap
+          set nearest [list $near_x $near_y [[$tech findLayer $layer] getRoutingLevel]]
+        }
+      }
+      if {$distance == 0 || $nearest eq ""} {
+        continue
+      }
+      lassign $nearest near_x near_y level
+      lassign [gcell_box $x $y] px0 py0 px1 py1
+      lassign [gcell_box $near_x $near_y] nx0 ny0 nx1 ny1
+      set bridge [list [expr {min($px0, $nx0)}] [expr {min($py0, $ny0)}] [expr {max($px1, $nx1)}] [expr {max($py1, $ny1)}]]
+      add_guide $net Metal1 [list $px0 $py0 $px1 $py1]
+      add_guide $net Metal2 $bridge
+      add_guide $net Metal3 $bridge
+      for {set up 4} {$up <= $level} {incr up} {
+        add_guide $net [[$tech findRoutingLayer $up] getName] [list $nx0 $ny0 $nx1 $ny1]
+      }
+      incr bridges
+    }
+  }
+  puts "eco: $label [dict size $kept] nets keep their global routes, $bridges pins bridged"
+
+  # Every other net that a repair routed globally gets its old route back
+  if {[dict size $::guide_snapshot] == 0} {
+    return
+  }
+  set regained 0
+  set unwired 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $kept $name] || ![dict exists $::guide_snapshot $name]} {
+      continue
+    }
+    set guides [dict get $::guide_snapshot $name]
+    if {[lsort [guide_list $net]] ne [lsort $guides]} {
+      set_guides $net $guides
+      incr regained
+      if {[$net getWire] eq "NULL"} {
+        incr unwired
+      }
+    }
+  }
+  puts "eco: $label $regained more nets given their global routes from before the repair back, $unwired of them without wires"
+}
+
+# Route the unwired nets globally, with the routing stage's settings, and then in detail. The
+# global router passes over every net that keeps its detailed wires, and leaves their global
+# routes as they were (in every route of the eighth pass's third ECO run on base, none of some
+# 57,000 wired nets had new guides after it). An incremental route is not used, because one
+# opened on the loaded database holds no routes: setup repair stopped on it (GRT-0703) and it
+# rerouted no net.
+proc route_changes {label} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+  restore_guides $label
+  set report $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $report
+  puts "eco: $label routed with [drc_report_count $report] violations"
+  return $report
+}
+
+# Give every net over a slew or capacitance limit on its extracted wires a buffer beside its
+# driver, which then drives the whole wire. The repair_design step sizes these nets on estimated
+# wires, and on base's fifth pass 22 slew and 13 capacitance pins were left after it (bank inputs
+# driven from the decoder strip, the tag macros' outputs with their 64 fF limit). A macro input
+# over its slew limit, or a load on a wire that such a buffer already drives, gets a buffer
+# beside it instead: on the lanes' base bank 3's A_REN read 0.800 ns against 0.595 behind a
+# drive buffer, at the end of 0.42 pF of wire from channel A round the spine, so the wire's own
+# resistance sets the slew there. The wire then ends in a standard cell input, whose limit is
+# 2.5 ns.
+# The SRAM outputs whose nets come within 10% of the macros' 64 fF limit. The plain capacitance
+# report names only the worst pin, and on the seventh pass sign-off found 19 tag outputs over
+# (up to 81 fF, with antenna diodes) where the ECO had fixed one a round.
+set macro_cap_limit 64e-15
+proc macro_outputs_near_limit {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set cap 0.0
+      foreach scene [sta::scenes] {
+        set cap [expr {max($cap, [$net capacitance $scene max])}]
+      }
+      if {$cap > 0.9 * $::macro_cap_limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc buffer_drivers {label} {
+  set drivers {}
+  set loads {}
+  foreach pin [concat [electrical_violators] [macro_outputs_near_limit]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin_iterm [sta::sta_to_db_pin $pin]
+    set driven 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match eco_drive* [[$iterm getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {$pin_iterm ne "NULL" && [$pin_iterm isInputSignal]
+        && ([[[$pin_iterm getInst] getMaster] isBlock] || $driven)} {
+      dict set loads [get_full_name $pin] [list $pin $pin_iterm]
+      continue
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match eco_drive* [[$iterm getInst] getName]]} {
+        dict set drivers [$db_net getName] [list $net $iterm]
+      }
+    }
+  }
+  foreach {name driver} $drivers {
+    lassign $driver net iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
+  }
+  foreach {name load} $loads {
+    lassign $load pin iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_load -net_name eco_load_net
+  }
+  puts "eco: $label [dict size $drivers] nets over a slew or capacitance limit given a buffer beside their driver, [dict size $loads] loads a buffer beside them"
+}
+
+# Delay each remaining hold miss at its own load pin where the pin has setup slack to spare. The
+# hold repair leaves a miss whose driver also feeds a failing setup path: on the lanes' base one
+# tag capture flop drove both the tag compare and the scan input of an entry flop, which ended
+# 0.5 ps short at fast.
+set hold_cell sg13g2_dlygate4sd1_1
+proc delay_hold_loads {label} {
+  # Collect the endpoints first, since a setup query invalidates the found paths
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]] {
+    lappend endpoints [get_property [lindex [get_property $path points] end] pin]
+  }
+  set pins {}
+  foreach pin $endpoints {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    dict set pins [get_full_name $pin] [list $pin $iterm]
+  }
+  foreach {name load} $pins {
+    lassign $load pin iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell $::hold_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold_net
+  }
+  puts "eco: $label [dict size $pins] hold misses given a delay cell beside their load"
+}
+
+# Drive every slow wire on a failing setup path from a buffer beside its driver. Many of the
+# decoder's gates exist only in the smallest size (sg13g2_nand4_1, sg13g2_a22oi_1, sg13g2_o21ai_1,
+# sg13g2_xnor2_1), so sizing cannot speed a long wire behind one of them, and a buffer that the
+# timing repair places along the wire splits the net, whose far part is then routed afresh.
+proc buffer_slow_stages {label} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(ECO_SLOW_PATHS) \
+                  -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slew_max] < $::env(ECO_SLOW_SLEW)} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set db_net [$iterm getNet]
+      if {[$db_net getSigType] eq "CLOCK" || [string match eco_drive* [[$iterm getInst] getName]]} {
+        continue
+      }
+      dict set drivers [$db_net getName] [list [get_nets -of_objects $pin] $iterm]
+    }
+  }
+  foreach {name driver} $drivers {
+    lassign $driver net iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
+  }
+  puts "eco: $label [dict size $drivers] slow wires on failing paths given a buffer beside their driver"
+}
+
+source $flow_dir/drc_cleanup.tcl
+
+# Time the last round's extracted wires and repair again: buffers beside slow drivers, setup by
+# sizing with the port buffers held, then hold. Returns 0 when nothing fails or nothing changed.
+proc timing_round {label name} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
+  estimate_parasitics -placement
+  read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
+  report_state "before $label"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0} {
+    return 0
+  }
+  note_cells
+  buffer_drivers $label
+  buffer_slow_stages $label
+  if {$::env(ECO_SETUP_REPAIR)} {
+    foreach inst $::held {
+      $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_SETUP_ARGS) -verbose
+    foreach inst $::held {
+      $inst setDoNotTouch 0
+    }
+  }
+  delay_hold_loads "$label before the repair"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  delay_hold_loads $label
+  if {[unwire_changes $label] == 0} {
+    return 0
+  }
+  set ::drc_report [route_changes $name]
+  step_done $label
+  return 1
+}
