@@ -153,3 +153,10 @@ export ECO_KEEP_GUIDES = 1
 # record Eighth routed pass with the port buffers at their pins). The cleanup is therefore off.
 export ECO_CLEANUP_ROUNDS = 0
 export ECO_CLEANUP_END_ITERATION = 5
+# The closing rounds delay the clock of a register that still misses setup after the sizing, with
+# one delay cell per leaf clock net, where the register's outputs have ECO_SKEW_OUT ns of setup
+# slack and its inputs ECO_SKEW_HOLD ns of hold slack (flow/eco_common.tcl, delay_capture_clocks)
+export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
+export ECO_SKEW_OUT = 1.0
+export ECO_SKEW_HOLD = 0.25
+export ECO_SKEW_ENDPOINTS = 100

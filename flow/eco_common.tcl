@@ -457,7 +457,68 @@ source $flow_dir/drc_cleanup.tcl
 
 # Time the last round's extracted wires and repair again: buffers beside slow drivers, setup by
 # sizing with the port buffers held, then hold. Returns 0 when nothing fails or nothing changed.
-proc timing_round {label name} {
+# Delay the clock of a register that still misses setup after the sizing, where its own outputs
+# have setup slack to spare and its inputs hold slack: one delay cell between its leaf clock net
+# and the clock pins of such registers on that net. After the diodes of the eighth pass's closing
+# stage on base, nine registers of the snoop's cycle-6 decode missed by up to 0.147 ns on the
+# syndrome paths from bank 0, which sizing no longer shortened, while their outputs had 3.7 to
+# 6.3 ns to spare and their inputs 0.32 to 0.53 ns of hold slack; one sg13g2_dlygate4sd1_1 before
+# four of them delayed their clock by 0.227 ns at slow_1p08V_125C with a slew of 88 ps.
+proc slack_of {args} {
+  set ::eco_slack_args $args
+  sta::with_output_to_variable ::eco_slack_report {
+    report_checks {*}$::eco_slack_args -format end -group_path_count 1
+  }
+  foreach line [split $::eco_slack_report \n] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> value]} {
+      return $value
+    }
+  }
+  return ""
+}
+proc delay_capture_clocks {label} {
+  sta::with_output_to_variable report {
+    report_checks -path_delay max -group_path_count $::env(ECO_SKEW_ENDPOINTS) -endpoint_path_count 1 \
+      -slack_max 0 -format end
+  }
+  set groups [dict create]
+  set skipped 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/D \(sg13g2_\S*df\S*\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$cell eq "" || $clock_pin eq ""} {
+      continue
+    }
+    set out [slack_of -from $cell -path_delay max]
+    set hold [slack_of -to $cell -path_delay min]
+    if {$out eq "" || $hold eq "" || $out < $::env(ECO_SKEW_OUT) || $hold < $::env(ECO_SKEW_HOLD)} {
+      incr skipped
+      continue
+    }
+    set net [get_nets -of_objects $clock_pin]
+    dict lappend groups [get_full_name $net] $clock_pin
+    puts "eco: $label clock of $name delayed (setup $slack ns, outputs $out ns, hold $hold ns)"
+  }
+  dict for {net pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_SKEW_CELL) \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name eco_skew -net_name eco_skew_net
+  }
+  puts "eco: $label [dict size $groups] clock nets given a delay cell, $skipped failing registers left as they were"
+}
+
+proc timing_round {label name {skew 0}} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
   estimate_parasitics -placement
   read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
@@ -476,6 +537,9 @@ proc timing_round {label name} {
     foreach inst $::held {
       $inst setDoNotTouch 0
     }
+  }
+  if {$skew} {
+    delay_capture_clocks $label
   }
   delay_hold_loads "$label before the repair"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
