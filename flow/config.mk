@@ -158,5 +158,5 @@ export ECO_CLEANUP_END_ITERATION = 5
 # slack and its inputs ECO_SKEW_HOLD ns of hold slack (flow/eco_common.tcl, delay_capture_clocks)
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
-export ECO_SKEW_HOLD = 0.25
+export ECO_SKEW_HOLD = 0.15
 export ECO_SKEW_ENDPOINTS = 100

@@ -477,13 +477,17 @@ proc slack_of {args} {
   return ""
 }
 proc delay_capture_clocks {label} {
-  sta::with_output_to_variable report {
+  sta::with_output_to_variable ::eco_late_report {
     report_checks -path_delay max -group_path_count $::env(ECO_SKEW_ENDPOINTS) -endpoint_path_count 1 \
       -slack_max 0 -format end
   }
   set groups [dict create]
   set skipped 0
-  foreach line [split $report \n] {
+  set failing 0
+  foreach line [split $::eco_late_report \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr failing
+    }
     if {![regexp {^(\S+)/D \(sg13g2_\S*df\S*\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
       continue
     }
@@ -496,6 +500,7 @@ proc delay_capture_clocks {label} {
     set hold [slack_of -to $cell -path_delay min]
     if {$out eq "" || $hold eq "" || $out < $::env(ECO_SKEW_OUT) || $hold < $::env(ECO_SKEW_HOLD)} {
       incr skipped
+      puts "eco: $label clock of $name left (setup $slack ns, outputs $out ns, hold $hold ns)"
       continue
     }
     set net [get_nets -of_objects $clock_pin]
@@ -515,7 +520,7 @@ proc delay_capture_clocks {label} {
       -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
       -buffer_name eco_skew -net_name eco_skew_net
   }
-  puts "eco: $label [dict size $groups] clock nets given a delay cell, $skipped failing registers left as they were"
+  puts "eco: $label [dict size $groups] clock nets given a delay cell, $skipped failing registers left as they were, $failing failing endpoints read"
 }
 
 proc timing_round {label name {skew 0}} {
