@@ -532,6 +532,11 @@ proc timing_round {label name {skew 0}} {
     return 0
   }
   note_cells
+  # The clock delays are chosen on the extracted wires, before any repair: after the sizing, whose
+  # nets are then estimated from placement, the closing stage's first run read no failing endpoint
+  if {$skew} {
+    delay_capture_clocks $label
+  }
   buffer_drivers $label
   buffer_slow_stages $label
   if {$::env(ECO_SETUP_REPAIR)} {
@@ -542,9 +547,6 @@ proc timing_round {label name {skew 0}} {
     foreach inst $::held {
       $inst setDoNotTouch 0
     }
-  }
-  if {$skew} {
-    delay_capture_clocks $label
   }
   delay_hold_loads "$label before the repair"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
