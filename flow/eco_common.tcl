@@ -27,10 +27,13 @@ proc read_parasitics {odb name} {
 # Slew and capacitance violators as the checks report them. On the routed lanes' base a tag
 # macro's A_DOUT[59] read 64.4 fF against 64, but sta::max_capacitance_violation_count gave 0
 # and report_check_types -max_capacitance -violators listed nothing, so the capacitance check
-# is read from its plain report, which names the worst pin, and a round fixes one such pin.
+# is also read from its plain report, which names the worst pin. On the eighth pass the
+# violator list named all four pins over 0.30 pF (three port buffers at their pins and one
+# held data flop), where the plain report named one a round.
 proc electrical_violators {} {
   sta::with_output_to_variable report {
     report_check_types -max_slew -violators
+    report_check_types -max_capacitance -violators
     report_check_types -max_capacitance
   }
   set pins {}
