@@ -163,11 +163,16 @@ not yet been seen in a routed pass.
        global route only. The seventh pass left 51 violations at the north-west corner of bank
        3 and the eighth 126, where cells fill 97% of the rows at the lanes' north-east end;
        sign-off found none of them on the seventh pass, but every route of the ECO works on
-       them again, which made each take 16 to 18 minutes on the eighth pass. Open for run time.
+       them again, which made each take 16 to 18 minutes on the eighth pass. After the staged
+       ECO (25ead7b) the router's own report had 328 lines there, and sign-off found 156 rule
+       faults and 80 shorts there (16 faults of the kit's deck, 18 LVS shorts): the cluster
+       now fails routing, DRC and LVS on base. The detailed route's count was still falling in
+       its last passes (484, 222, 126 after passes 9 to 11), and the ECO's routes end after five.
+       Open.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
        at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes
        at the top bank row, Eighth routed pass with the port buffers at their
-       pins
+       pins, ECO in stages on the eighth routed pass
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -215,9 +220,15 @@ not yet been seen in a routed pass.
        drive buffer, a remaining hold miss a delay cell at its own pin, and up to four closing
        rounds end with diodes: base went from -1.784 to -0.172 ns at sign-off with capacitance,
        slew, hold and antenna passing, but the reroutes left two Metal3 spacing faults at port
-       pins. Open.
+       pins. The ECO now runs as three stages with a saved database each (timing rounds,
+       diodes, closing rounds), and a closing round delays the clock of a register that
+       sizing cannot close where its outputs and inputs have slack to spare. On the eighth
+       pass base went from -0.754 ns routed to +0.002 ns at sign-off (hold +0.014 ns, no slew,
+       capacitance or antenna fault), the first routed base with setup met. Closed for base's
+       timing; the router's cluster at bank 3's corner is under C1.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
-       routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row
+       routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row,
+       ECO in stages on the eighth routed pass
    * - C5
      - The repair at global route removed the input buffers of ten ``scan_in`` ports.
      - minor
@@ -248,9 +259,12 @@ not yet been seen in a routed pass.
        On base B after three ECO rounds the clock check passes (142.4 ps worst, at
        ``u_data.captured_data[158]``, sign-off run with ``--only clocks``), but that database is
        not signed off whole. In the seventh pass base passes the clock check and final has 6
-       slot-clock pins at 282 ps. Open for final.
+       slot-clock pins at 282 ps. In the eighth pass base has one pin over again, 181 ps at
+       ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate,
+       which the ECO's leaf-buffer step (branch nets of the tree only) does not reach. Open.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
-       routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B
+       routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
+       ECO in stages on the eighth routed pass
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious
@@ -266,12 +280,16 @@ not yet been seen in a routed pass.
        diodes, which took base to 0 at sign-off. Open for final. In the eighth pass the
        three diode rounds took base from 299 nets to 1, but a clock net of the capture tree,
        which got no diode, grew from 1,184 to 3,608 um at bank 3's corner (hold -1.308 ns;
-       setup -0.148 ns before the third timing round, -2.889 ns after the diodes): only the
-       nets given a diode keep their old global routes.
-       Open for base too.
+       setup -0.148 ns before the third timing round, -2.889 ns after the diodes). A third run
+       kept clock nets' global routes as well and found the cause: in the session of the timing
+       rounds the repair took some 900 nets without a diode off their wires and routed them
+       again, 1.6 to 2.5 mm longer; in a session of its own it changed no other net. The diodes
+       now run as a stage of their own, and every net gets its global route from before the
+       repair back: 299 nets to 0 in two rounds with setup unchanged (-0.147 ns), and sign-off's
+       antenna check passes on base.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Spine lanes at the top bank row, Eighth routed pass with the port
-       buffers at their pins
+       buffers at their pins, ECO in stages on the eighth routed pass
    * - C8
      - Cells cover 53.3% (base) and 56.8% (final) of the L after routing.
      - serious
@@ -279,9 +297,11 @@ not yet been seen in a routed pass.
        repair buffers rose with the fitted wire model (138,406 um2 on routed base in the third
        pass), which reads 52.8%, and 53.2% in the fifth pass, inside the own check's band for
        base but above the plan's 51%, so the target is still open. The seventh pass reads
-       54.4% on base and 58.1% on final, which misses its 55%.
+       54.4% on base and 58.1% on final, which misses its 55%. The eighth pass reads 53.4% on
+       base after the staged ECO.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
-       routed pass at a95cf94
+       routed pass at a95cf94, Seventh routed pass with the decode flags held in the strip, ECO
+       in stages on the eighth routed pass
    * - C9
      - ``synth_cells`` is 52,962 on base and 93,532 on final against 40,406 and 43,974 logic
        cells.
@@ -369,8 +389,10 @@ not yet been seen in a routed pass.
        ``rsp_code[1]`` outputs are tied in base). Routed base's port nets then have a median
        of 13.8 um of wire and at most 34.1 um. The ECO also delays a hold miss with 1 ns of
        setup slack at its load before the hold repair, which would put its cell on an input
-       port's net. Open until a sign-off of a routed pass with it shows the pins clean.
-     - runs record Eighth routed pass with the port buffers at their pins
+       port's net. The eighth pass's sign-off after the staged ECO found no fault at a port
+       pin. Closed.
+     - runs records Eighth routed pass with the port buffers at their pins, ECO in stages on
+       the eighth routed pass
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

@@ -745,29 +745,44 @@ does not reach. Rerouting such nets afresh around the wires that stay sent them 
 crowded spine (bank 2's captured data gained 0.4 pF each), and repair buffers that split a net
 in the middle had the same effect on the far part, so the timing repair neither inserts buffers
 along a wire nor uses ``repair_design``. The rounds end after three or when nothing fails.
-Antennas are then repaired with diodes in up to three rounds while their count falls.
+
+The ECO runs as three stages, each a make target with a saved database: the timing rounds
+(``flow/eco.tcl``, ``5_4_eco_route.odb``), the antenna diodes (``flow/eco_antenna.tcl``,
+``5_5_eco_antenna.odb``) and the closing rounds with fill (``flow/eco_closing.tcl``,
+``6_1_fill.odb``), with their shared procedures in ``flow/eco_common.tcl``. Antennas are
+repaired with diodes in up to three rounds while their count falls. The repair routes its diode
+connections with the global router, and in the same session as the timing rounds it took some
+900 more nets off their wires and routed them again round bank 3's corner, 1.6 to 2.5 mm longer
+(setup from -0.148 to -2.838 ns on the eighth pass); in a session of its own it changed no
+other net. After each repair every net also gets the global route that it had before the repair
+back, and each net given a diode a bridge to it.
 
 The detailed router's own passes stay inside the global route's guides, so a net whose guide
-runs through a crowded stretch keeps meeting the same neighbours there. The ECO therefore ends
-with up to four cleanup rounds (``flow/drc_cleanup.tcl``): each takes the wires off every
-signal net named in the router's last report of violations, routes those nets globally again
-around the wires that stay, and routes them in detail. The rounds stop when no violation is
-left or when a round removes none. Up to two closing rounds of timing repair, as above, follow
-the diodes and the cleanup, whose fresh routes cost setup and slew again. Fill cells follow, and
-the result is ``6_1_fill.odb``.
+runs through a crowded stretch keeps meeting the same neighbours there. A cleanup
+(``flow/drc_cleanup.tcl``, ``ECO_CLEANUP_ROUNDS``) can take the wires off every signal net named
+in the router's last report of violations and route those nets globally again around the wires
+that stay; it is off, because on the seventh and eighth passes it removed none of the
+violations and its fresh routes cost up to 3.9 ns of setup. Up to four closing rounds of timing
+repair follow the diodes, each ending with diodes for what it rerouted. A closing round first
+delays the clock of a register that misses setup where its outputs have 1 ns of setup slack and
+its inputs 0.15 ns of hold slack: one ``sg13g2_dlygate4sd1_1`` (0.227 ns at slow_1p08V_125C,
+0.106 ns at fast_1p32V_m40C) between its leaf clock net and the clock pins of such registers on
+that net. Fill cells follow.
 
 The slew and capacitance misses are read from the reports of ``report_check_types``. On the
 routed lanes' base the capacitance check's own violator count and its ``-violators`` list both
-missed a tag macro's ``A_DOUT[59]`` at 64.4 fF against 64 fF, which the plain report names, so
-the ECO reads the plain report and fixes one capacitance pin per round.
+missed a tag macro's ``A_DOUT[59]`` at 64.4 fF against 64 fF, which the plain report names; on
+the eighth pass the list named four pins where the plain report named one. The ECO reads both.
 
 Measured figures
 ----------------
 
-The figures below come from the trial synthesis, CI's placement and the second to seventh
+The figures below come from the trial synthesis, CI's placement and the second to eighth
 routed passes, each named by its record in runs/. In the seventh pass both revisions were
 placed and routed at the RTL of 2733c6c with the decode flags held in the strip; base was signed
-off after the ECO of 8bb2e82 and final after the ECO of c14dc6e. Placed figures are read at
+off after the ECO of 8bb2e82 and final after the ECO of c14dc6e. In the eighth pass base was
+placed with the tag captures held and the port buffers at their pins, and signed off after the
+staged ECO of 25ead7b (runs record ECO in stages on the eighth routed pass). Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -792,7 +807,8 @@ extracted layout.
      - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 54.4% / 58.1% (Seventh routed pass with the decode flags held in the strip)
+     - 53.4% (ECO in stages on the eighth routed pass) / 58.1% (Seventh routed pass with the
+       decode flags held in the strip)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
      - -1.191 / -0.649 ns (Seventh routed pass with the decode flags held in the strip)
@@ -804,19 +820,20 @@ extracted layout.
      - -1.048 / -1.587 ns (same record)
    * - Routed setup slack at slow_1p08V_125C, sign-off (base, final)
      - 0 or more
-     - -0.172 / -1.463 ns (Seventh routed pass with the decode flags held in the strip)
+     - +0.002 ns (ECO in stages on the eighth routed pass) / -1.463 ns (Seventh routed pass with
+       the decode flags held in the strip)
    * - Routed hold slack, worst corner, sign-off (base, final)
      - 0 or more
-     - +0.050 / +0.035 ns (same record)
+     - +0.014 / +0.035 ns (same records)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
      - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass)
    * - Static IR drop, worst rail (base, final)
      - under 2 mV
-     - 1.55 / 0.88 mV (same record)
+     - 1.29 / 0.88 mV (same records)
    * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - 67.7 / 77.7 mW (same record)
+     - 66.4 / 77.7 mW (same records)
 
 The power is over three times the early estimate, because clocks take 17.9 mW of the base's
 65.3 mW and the flops 24.0 mW (fifth routed pass, base A). The grid was sized for 40 mW and still drops less than 0.1%.

@@ -685,6 +685,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 126 router (flow)
      - -
      - Eighth routed pass with the port buffers at their pins
+   * - 6d0d8be (port buffers at their pins), base, staged ECO of 25ead7b
+     - ECO; whole sign-off at 437bfea (SIGNOFF FAIL: routing, drc, lvs, clocks)
+     - +0.002 (-0.754 routed before the ECO, -0.147 after the diodes)
+     - 0.0
+     - +0.014
+     - 0
+     - 156 router, 80 shorts (328 by the flow)
+     - 890,065, 53.4%
+     - ECO in stages on the eighth routed pass
 
 Burn-down by class
 ------------------
@@ -867,3 +876,13 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0, 6
      - 6
      - 58.1%
+   * - Eighth, 6d0d8be with the staged ECO of 25ead7b, base
+     - 156, 80 shorts (328 by the flow)
+     - 16
+     - 18
+     - 0
+     - met (+0.002)
+     - met (+0.014)
+     - 0, 0
+     - 1
+     - 53.4%
