@@ -100,19 +100,9 @@ buffer_slow_stages "round 1"
 step_done "buffers beside drivers"
 
 # Keep the port buffers out of buffer removal
-set held {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
+set held [port_buffers]
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 puts "eco: [llength $held] port buffers held"
 

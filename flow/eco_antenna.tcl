@@ -8,19 +8,7 @@ load_design 5_4_eco_route.odb 5_route.sdc
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 note_cells
 
-# The first stage's last violation report, and the global router's settings. The global route
-# here routes no net, since every net has its detailed wires, and sets the router up for the
-# antenna repair as the first stage's last route left it.
-set handoff [open $::env(RESULTS_DIR)/5_4_eco_route.drc]
-set drc_report [string trim [read $handoff]]
-close $handoff
-if {![file exists $drc_report]} {
-  utl::error FLW 42 "eco_antenna.tcl: the first stage's violation report $drc_report is missing"
-}
-puts "eco: first stage left [drc_report_count $drc_report] violations in [file tail $drc_report]"
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_antenna_start.rpt
-step_done "loading"
+set drc_report [stage_start 5_4_eco_route.drc eco_antenna.tcl]
 
 # Repair antennas with diodes while the count falls. The repair routes its nets globally again,
 # and on base at 0355548 those routes ran through the corner of the spine beside row 3, where

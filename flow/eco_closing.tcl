@@ -8,34 +8,9 @@ source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 note_cells
 
 # The port buffers, which the closing rounds hold during setup repair as the first stage does
-set held {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend held $inst
-    }
-  }
-}
+set held [port_buffers]
 puts "eco: [llength $held] port buffers"
-
-# The second stage's last violation report, and the global router's settings. The global route
-# here routes no net, since every net has its detailed wires, and sets the router up for the
-# antenna repair of the closing rounds.
-set handoff [open $::env(RESULTS_DIR)/5_5_eco_antenna.drc]
-set drc_report [string trim [read $handoff]]
-close $handoff
-if {![file exists $drc_report]} {
-  utl::error FLW 43 "eco_closing.tcl: the second stage's violation report $drc_report is missing"
-}
-puts "eco: second stage left [drc_report_count $drc_report] violations in [file tail $drc_report]"
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_closing_start.rpt
-step_done "loading"
+set drc_report [stage_start 5_5_eco_antenna.drc eco_closing.tcl]
 
 set antennas [check_antennas]
 puts "eco: after the second stage antenna $antennas nets"

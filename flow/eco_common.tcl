@@ -307,6 +307,17 @@ proc route_changes {label} {
   return $report
 }
 
+# A buffer of ECO_DRIVE_CELL beside each named driver, which then drives the driver's whole net.
+# drivers: a dict of net name to the net and the driver's pin in the database.
+proc buffer_beside_drivers {drivers} {
+  foreach {name driver} $drivers {
+    lassign $driver net iterm
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
+  }
+}
+
 # Give every net over a slew or capacitance limit on its extracted wires a buffer beside its
 # driver, which then drives the whole wire. The repair_design step sizes these nets on estimated
 # wires, and on base's fifth pass 22 slew and 13 capacitance pins were left after it (bank inputs
@@ -373,12 +384,7 @@ proc buffer_drivers {label} {
       }
     }
   }
-  foreach {name driver} $drivers {
-    lassign $driver net iterm
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
-  }
+  buffer_beside_drivers $drivers
   foreach {name load} $loads {
     lassign $load pin iterm
     lassign [$iterm getAvgXY] found x y
@@ -447,12 +453,7 @@ proc buffer_slow_stages {label} {
       dict set drivers [$db_net getName] [list [get_nets -of_objects $pin] $iterm]
     }
   }
-  foreach {name driver} $drivers {
-    lassign $driver net iterm
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net $net -buffer_cell $::env(ECO_DRIVE_CELL) \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive_net
-  }
+  buffer_beside_drivers $drivers
   puts "eco: $label [dict size $drivers] slow wires on failing paths given a buffer beside their driver"
 }
 
@@ -560,4 +561,38 @@ proc timing_round {label name {skew 0}} {
   set ::drc_report [route_changes $name]
   step_done $label
   return 1
+}
+
+# The port buffers, which the setup repairs hold and every other repair may change
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+# Start a later stage: read the last violation report that the stage before named, and set the
+# global router up. The global route here routes no net, since every net has its detailed wires.
+proc stage_start {handoff_name stage} {
+  set handoff [open $::env(RESULTS_DIR)/$handoff_name]
+  set report [string trim [read $handoff]]
+  close $handoff
+  if {![file exists $report]} {
+    utl::error FLW 42 "$stage: the last stage's violation report $report is missing"
+  }
+  puts "eco: the last stage left [drc_report_count $report] violations in [file tail $report]"
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_[file rootname $handoff_name].rpt
+  step_done "loading"
+  return $report
 }
