@@ -188,3 +188,40 @@ The seventh pass's sign-off found none of the router's 51 to 136 markers in this
 ECO's routes took them from 126 to 328 lines here, and sign-off now finds them. Setup passes on
 a routed base for the first time, with hold, slew, capacitance and antenna. What is open on base is the router's cluster at bank 3's corner (design review
 C1) and one clock pin behind a slot's clock gate (C6).
+
+Final revision with the same flow
+---------------------------------
+
+The final revision, placed with the flow of dfe4d9f (tag captures held, port buffers at their
+pins; -2.894 ns at global route), was routed as well, to measure it with this flow: detailed
+routing took 47 minutes and left 3 violations (base: 1 h 29 min and 126). Routed, the ECO read
+-4.343 ns (2,759 endpoints) and hold -0.114 ns. Its timing rounds ran in the one-session ECO of
+ef92d6a (-2.884 ns before round 2, -2.513 ns before round 3); the diode stage then ran at 500e7e8
+(the same diode code as 25ead7b) and took 243 nets to 0 in two rounds, its second round giving
+6 other nets their old global routes back, which shows that a session of its own lessens the
+repair's side effect on other nets but does not remove it. The closing stage at 25ead7b delayed
+the clocks of 40 to 43 leaf nets a round:
+
+.. list-table:: Final revision, the ECO's own extraction at slow_1p08V_125C
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+     - Slew or capacitance pins
+   * - Before closing round 1
+     - -1.895 ns, 1,204
+     - -0.111 ns, 2
+     - 18
+   * - Before closing round 2
+     - -1.337 ns, 1,143
+     - -0.110 ns, 3
+     - 0
+   * - Before closing round 3
+     - -1.172 ns, 1,113
+     - -0.111 ns, 2
+     - 0
+
+The stage was in its third closing round when this record was written, and the final revision
+has no sign-off with this flow; its recorded figures remain the seventh pass's.
+

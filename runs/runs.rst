@@ -694,6 +694,15 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 156 router, 80 shorts (328 by the flow)
      - 890,065, 53.4%
      - ECO in stages on the eighth routed pass
+   * - dfe4d9f (port buffers at their pins), final, staged ECO (timing rounds at ef92d6a, diodes at 500e7e8, closing rounds at 25ead7b)
+     - ECO's third closing round (not finished when recorded); no sign-off
+     - -1.172 before the third closing round (-4.343 routed, -2.513 after two timing rounds, -1.895 after the diodes)
+     - -357.5
+     - -0.111
+     - 0
+     - 3 router (flow) after detailed routing, 47 min
+     - -
+     - ECO in stages on the eighth routed pass
 
 Burn-down by class
 ------------------

@@ -99,8 +99,10 @@ pins, and ECO in stages on the eighth routed pass):
 - Base's sign-off at 437bfea: setup +0.002 ns and hold +0.014 ns, the first routed base with
   setup met; 25 checks pass. views/base hold this build's views.
 - The final revision with the tag captures held and the port buffers moved read -2.894 ns at
-  global route (dfe4d9f; -1.587 ns on the seventh pass). Its figures above remain the seventh
-  pass's.
+  global route (dfe4d9f; -1.587 ns on the seventh pass). Routed with this flow (3 router
+  violations, 47 minutes) it read -4.343 ns before the ECO and -1.172 ns before the staged
+  ECO's third closing round, with the clocks of 40 to 43 leaf nets a round delayed; that run
+  had not finished and has no sign-off, so its figures above remain the seventh pass's.
 
 Open, each listed with its figure in signoff/pending:
 
