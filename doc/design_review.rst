@@ -260,8 +260,10 @@ not yet been seen in a routed pass.
        ``u_data.captured_data[158]``, sign-off run with ``--only clocks``), but that database is
        not signed off whole. In the seventh pass base passes the clock check and final has 6
        slot-clock pins at 282 ps. In the eighth pass base has one pin over again, 181 ps at
-       ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate,
-       which the ECO's leaf-buffer step (branch nets of the tree only) does not reach. Open.
+       ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate:
+       the slot tree's leaf buffer at (640, 393) um drives six registers on both sides of bank
+       2's check macro over 985 um of wire, and this one lies at (927, 444) um. The ECO's
+       leaf-buffer step looks only at nets that drive branch buffers as well. Open.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
        ECO in stages on the eighth routed pass

@@ -162,8 +162,9 @@ ones this build wrote, with ``signoff run signoff/mirror_buffer.toml -D variant=
      - pass (no slew, capacitance or antenna fault)
    * - clocks
      - 1 clock pin over 150 ps at typ_1p20V_25C: 181 ps at
-       ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate
-       (design review C6)
+       ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate,
+       whose leaf buffer at (640, 393) um drives six registers on both sides of bank 2's check
+       macro over 985 um of wire (design review C6)
    * - routing
      - 156 faults by the router's rules (18 spacing, 138 short) and 80 shorts between nets, all
        but two north-west of bank 3's data macro (x = 1,040

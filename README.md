@@ -114,8 +114,9 @@ Open, each listed with its figure in signoff/pending:
   (401, 367) um. The router's count was still falling in its last passes (484, 222 and 126
   after passes 9 to 11), and each of the ECO's routes ends after five passes (C1).
 - Clock slew on base: 181 ps at typ_1p20V_25C against 150 at one register behind a slot clock
-  gate (`u_buffer.g_group[1].g_slot[0].data_q[45]`), which the ECO's leaf-buffer step, made for
-  the tree's branch nets, does not reach (C6).
+  gate (`u_buffer.g_group[1].g_slot[0].data_q[45]`): its leaf buffer drives six registers on
+  both sides of bank 2's check macro over 985 um of wire, and the ECO's leaf-buffer step looks
+  only at nets that also drive branch buffers (C6).
 - The final revision after the ECO of c14dc6e (seventh pass): setup -1.463 ns (1,192 endpoints;
   the allocation path of set-pressure cleaning, the snoop's line register and the tag write), 1
   short (routing and LVS), 12 antenna nets, 6 capacitance pins, 6 clock slew pins at 282 ps and
