@@ -156,6 +156,24 @@ export ECO_CLEANUP_END_ITERATION = 5
 # The closing rounds delay the clock of a register that still misses setup after the sizing, with
 # one delay cell per leaf clock net, where the register's outputs have ECO_SKEW_OUT ns of setup
 # slack and its inputs ECO_SKEW_HOLD ns of hold slack (flow/eco_common.tcl, delay_capture_clocks)
+# Register clock pins over ECO_CLOCK_SLEW ns at slow on the ECO's extraction get a leaf buffer with
+# the loads within ECO_CLOCK_GROUP um (flow/eco_repair.tcl). The limit is sign-off's 150 ps at
+# typ_1p20V_25C: on the eighth pass the worst register clock pins read 1.38 to 1.62 times their
+# typ slew at slow (181.0 to 249.5 ps on the slot clock's far register, 122.8 to 198.7 ps on the
+# snoop's line_poison), so 0.20 ns at slow covers 145 ps at typ and more.
+export ECO_CLOCK_SLEW = 0.20
+export ECO_CLOCK_GROUP = 30
+# The fourth stage routes the nets of the last route's violations again, in up to
+# ECO_REPAIR_ROUNDS rounds of ECO_REPAIR_END_ITERATION passes, each followed by a closing round:
+# a net whose driver has more than ECO_REPAIR_SLACK ns of setup slack on a new global route, any
+# other on its old one widened by ECO_REPAIR_GROW gcells (flow/eco_repair.tcl). On the eighth
+# pass's 78 nets of bank 3's corner, widened routes alone stayed at 158 to 251 violations after
+# eight to ten passes, 26 new routes (slack over 1 ns) at 123, and 43 (over 0.5 ns) went to 71
+# after four passes, where all 78 on new routes cleared in five but took setup to -3.980 ns.
+export ECO_REPAIR_ROUNDS = 2
+export ECO_REPAIR_SLACK = 0.5
+export ECO_REPAIR_GROW = 3
+export ECO_REPAIR_END_ITERATION = 20
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
 export ECO_SKEW_HOLD = 0.15

@@ -1,6 +1,6 @@
 # Timing ECO on the routed block, third stage: up to four closing rounds of repair on extracted
-# wires, each followed by diodes for the nets that it rerouted, then fill. It starts from the second
-# stage's database (flow/eco_antenna.tcl).
+# wires, each followed by diodes for the nets that it rerouted. It starts from the second stage's
+# database (flow/eco_antenna.tcl) and writes 5_6_eco_closing.odb for the fourth (flow/eco_repair.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_antenna.odb 5_route.sdc
@@ -21,17 +21,6 @@ puts "eco: after the second stage antenna $antennas nets"
 # placement driving 0.33 to 0.48 pF from beside row 1 to the strip, and one closing round left
 # -0.133 ns. On the seventh pass two closing rounds took base from -0.479 to -0.057 ns and left
 # two nets over the antenna ratio.
-proc closing_antennas {label} {
-  note_cells
-  snapshot_guides
-  repair_antennas -diode_only -allow_congestion
-  unwire_changes $label
-  set ::drc_report [route_changes [string map {" " _} $label]]
-  set ::guide_snapshot [dict create]
-  set count [check_antennas]
-  puts "eco: after $label antenna $count nets"
-  return $count
-}
 for {set round 1} {$round <= 4} {incr round} {
   set repaired [timing_round "closing round $round" closing_$round 1]
   set antennas [check_antennas]
@@ -44,15 +33,9 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Fill, reconnect the supplies and save
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Time the saved block on its new wires
-read_parasitics $::env(RESULTS_DIR)/6_1_fill.odb eco_after
-report_state "after eco"
-puts "eco: after eco antenna $antennas nets"
-step_done "extraction and timing after"
+# Save the database and name the last route's violation report for the fourth stage
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_closing.odb
+set handoff [open $::env(RESULTS_DIR)/5_6_eco_closing.drc w]
+puts $handoff $drc_report
+close $handoff
+puts "eco: after the closing rounds [drc_report_count $drc_report] violations, antenna $antennas nets"

@@ -563,6 +563,19 @@ proc timing_round {label name {skew 0}} {
   return 1
 }
 
+# Antenna diodes for the nets that a closing round rerouted, each net keeping its global route
+proc closing_antennas {label} {
+  note_cells
+  snapshot_guides
+  repair_antennas -diode_only -allow_congestion
+  unwire_changes $label
+  set ::drc_report [route_changes [string map {" " _} $label]]
+  set ::guide_snapshot [dict create]
+  set count [check_antennas]
+  puts "eco: after $label antenna $count nets"
+  return $count
+}
+
 # The port buffers, which the setup repairs hold and every other repair may change
 proc port_buffers {} {
   set buffers {}

@@ -83,15 +83,17 @@ gds: route
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
 
-# Timing ECO on the extracted routed block, in three stages with a saved database after each:
+# Timing ECO on the extracted routed block, in four stages with a saved database after each:
 # flow/eco.tcl (leaf and drive buffers, setup and hold rounds, 5_4_eco_route.odb),
-# flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb) and flow/eco_closing.tcl (closing
-# rounds and fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and the
+# flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb), flow/eco_closing.tcl (closing
+# rounds, 5_6_eco_closing.odb) and flow/eco_repair.tcl (clock leaves, repair of the router's last
+# violations, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and the
 # ones after it. The stamps keep make final from running them again, and make gds drops the last
 # one, because the flow's own fill step writes 6_1_fill.odb without the ECO.
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
 ECO_TIMING_DONE = $(FLOW_RESULTS)/5_4_eco_route.eco
 ECO_ANTENNA_DONE = $(FLOW_RESULTS)/5_5_eco_antenna.eco
+ECO_CLOSING_DONE = $(FLOW_RESULTS)/5_6_eco_closing.eco
 ECO_DONE = $(FLOW_RESULTS)/6_1_fill.eco
 ECO_LOGS = $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/mirror_buffer/$(VARIANT)
 $(ECO_TIMING_DONE): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(ECO_COMMON)
@@ -106,9 +108,16 @@ $(ECO_ANTENNA_DONE): $(ECO_TIMING_DONE) flow/eco_antenna.tcl $(ECO_COMMON)
 	test -s $(FLOW_RESULTS)/5_5_eco_antenna.odb
 	touch $@
 
-$(ECO_DONE): $(ECO_ANTENNA_DONE) flow/eco_closing.tcl $(ECO_COMMON)
+$(ECO_CLOSING_DONE): $(ECO_ANTENNA_DONE) flow/eco_closing.tcl $(ECO_COMMON)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_closing.tcl RUN_LOG_NAME_STEM=5_6_eco_closing
 	grep "^eco:" $(ECO_LOGS)/5_6_eco_closing.log
+	test -s $(FLOW_RESULTS)/5_6_eco_closing.odb
+	touch $@
+
+$(ECO_DONE): $(ECO_CLOSING_DONE) flow/eco_repair.tcl $(ECO_COMMON)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_repair
+	grep "^eco:" $(ECO_LOGS)/5_7_eco_repair.log
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	touch $@
 
 eco: $(ECO_DONE)

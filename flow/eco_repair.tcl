@@ -1,0 +1,174 @@
+# Timing ECO on the routed block, fourth stage: leaf buffers for register clock pins over the
+# clock slew limit, and the repair of the last route's violations, each followed by a closing
+# round, then fill. It starts from the third stage's database (flow/eco_closing.tcl) and writes
+# 6_1_fill.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco_closing.odb 5_route.sdc
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+remove_fillers
+note_cells
+set held [port_buffers]
+puts "eco: [llength $held] port buffers"
+set drc_report [stage_start 5_6_eco_closing.drc eco_repair.tcl]
+
+# Give a register whose clock pin is over ECO_CLOCK_SLEW at slow on the extracted wires a leaf
+# buffer beside it, which takes the loads of its net within ECO_CLOCK_GROUP of it as well (its
+# diodes among them, which would otherwise keep the long wire). The first stage does this only on
+# branch nets; on the eighth pass one slot clock's leaf buffer drove six registers on both sides
+# of bank 2's check macro over 985 um of wire, and sign-off read 181 ps at typ_1p20V_25C
+# (against 150) at the far register, 249.5 ps at slow on the ECO's extraction.
+proc clock_leaf_buffers {label} {
+  set limit $::env(ECO_CLOCK_SLEW)
+  set group [ord::microns_to_dbu $::env(ECO_CLOCK_GROUP)]
+  set done [dict create]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      puts "eco: $label [$iterm getName] at [format %.1f [expr {$slew * 1e3}]] ps has no tree buffer as driver"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      if {abs($ox - $x) + abs($oy - $y) <= $group} {
+        lappend loads [$other getName]
+      }
+    }
+    dict set done [$net getName] 1
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_leaf_eco -net_name clknet_leaf_eco
+    incr count
+    puts "eco: $label [$iterm getName] at [format %.1f [expr {$slew * 1e3}]] ps, leaf buffer for [llength $loads] loads of [$net getName]"
+  }
+  return $count
+}
+# The new leaf nets are routed with the first repair's route below, since every route of this
+# stage works on bank 3's corner as long as the router's cluster stays there.
+estimate_parasitics -placement
+read_parasitics $::env(RESULTS_DIR)/5_6_eco_closing.odb eco_clock
+note_cells
+set leaves [clock_leaf_buffers "clock leaves"]
+if {$leaves > 0} {
+  unwire_changes "clock leaves"
+}
+step_done "clock leaves"
+
+# Route again the nets that the last route left with violations. Each gets its old global route
+# widened by ECO_REPAIR_GROW gcells and copied to the layers beside it, so that the detailed router
+# can move it off its neighbours without a detour, and a net whose driver has more than
+# ECO_REPAIR_SLACK ns of setup slack gets a new global route round the crowded gcells instead.
+# On the eighth pass the router's cluster north-west of bank 3's data macro stayed at 164 through
+# six further passes of the router in the old guides, and new global routes for all of its 78
+# nets cleared it in five passes but took their guides to two to nine times their size and setup
+# to -3.980 ns (one buffer's net to 0.59 pF); the cleanup of the first stage had done the same.
+proc repair_route_faults {label} {
+  set name [string map {" " _} $label]
+  set nets {}
+  foreach net_name [drc_report_nets $::drc_report] {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 43 "$label: net $net_name of $::drc_report is not in the design"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  set old [dict create]
+  set slack [dict create]
+  foreach net $nets {
+    set worst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set worst [get_property [get_pins [$iterm getName]] slack_max]
+      }
+    }
+    dict set slack [$net getName] [expr {$worst eq "" || $worst eq "INF" ? 1e9 : $worst}]
+    dict set old [$net getName] [guide_list $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set_guides $net {}
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt
+  set tech [ord::get_db_tech]
+  set die [$::block getDieArea]
+  set xs [[$::block getGCellGrid] getGridX]
+  set grow [expr {([lindex $xs 2] - [lindex $xs 1]) * $::env(ECO_REPAIR_GROW)}]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set fresh 0
+  foreach net $nets {
+    if {[dict get $slack [$net getName]] > $::env(ECO_REPAIR_SLACK)} {
+      incr fresh
+      continue
+    }
+    set wide {}
+    foreach guide [dict get $old [$net getName]] {
+      lassign $guide layer via x0 y0 x1 y1
+      set box [list [expr {max([$die xMin], $x0 - $grow)}] [expr {max([$die yMin], $y0 - $grow)}] \
+        [expr {min([$die xMax], $x1 + $grow)}] [expr {min([$die yMax], $y1 + $grow)}]]
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      for {set next [expr {max(1, $level - 1)}]} {$next <= min($top, $level + 1)} {incr next} {
+        set next_name [[$tech findRoutingLayer $next] getName]
+        lappend wide [list $next_name $next_name {*}$box]
+      }
+    }
+    set_guides $net [lsort -unique $wide]
+  }
+  puts "eco: $label [llength $nets] nets of [file tail $::drc_report] rerouted, $fresh of them on new global routes"
+  set report $::env(REPORTS_DIR)/eco_route_drc_$name.rpt
+  detailed_route -droute_end_iter $::env(ECO_REPAIR_END_ITERATION) -verbose 1 -output_drc $report
+  set ::drc_report $report
+  puts "eco: $label routed with [drc_report_count $report] violations"
+  return [llength $nets]
+}
+for {set pass 1} {$pass <= $::env(ECO_REPAIR_ROUNDS)} {incr pass} {
+  if {[drc_report_count $drc_report] == 0 && ($pass > 1 || $leaves == 0)} {
+    break
+  }
+  repair_route_faults "route repair $pass"
+  timing_round "closing round after route repair $pass" repair_closing_$pass 1
+  if {[check_antennas] > 0} {
+    closing_antennas "antenna round after route repair $pass"
+  }
+  step_done "route repair $pass"
+}
+set antennas [check_antennas]
+puts "eco: the last route left [drc_report_count $drc_report] violations in [file tail $drc_report], antenna $antennas nets"
+
+# Fill, reconnect the supplies and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Time the saved block on its new wires
+read_parasitics $::env(RESULTS_DIR)/6_1_fill.odb eco_after
+report_state "after eco"
+puts "eco: after eco antenna $antennas nets"
+step_done "extraction and timing after"
