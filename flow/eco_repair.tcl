@@ -85,6 +85,22 @@ step_done "clock leaves"
 # six further passes of the router in the old guides, and new global routes for all of its 78
 # nets cleared it in five passes but took their guides to two to nine times their size and setup
 # to -3.980 ns (one buffer's net to 0.59 pF); the cleanup of the first stage had done the same.
+# The layer and box in database units of every violation in a report of the detailed router
+proc drc_report_boxes {report} {
+  set boxes {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend boxes $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    }
+  }
+  close $file
+  if {[llength $boxes] / 5 != [drc_report_count $report]} {
+    utl::error FLW 44 "drc_report_boxes: [expr {[llength $boxes] / 5}] boxes read for [drc_report_count $report] violations in $report"
+  }
+  return $boxes
+}
+
 proc repair_route_faults {label} {
   set name [string map {" " _} $label]
   set nets {}
@@ -96,6 +112,43 @@ proc repair_route_faults {label} {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       lappend nets $net
     }
+  }
+  # A short or spacing fault that a route repair left can sit between two nets that cross there
+  # on their way elsewhere (on the eighth pass two vertical wires on Metal2 at the foot of row 3's
+  # lanes, which new global routes for both brought back): with at most ECO_REPAIR_NEIGHBOURS
+  # violations left, the nets whose global routes cross each violation on its layer are routed
+  # again with them.
+  set count [drc_report_count $::drc_report]
+  if {$count > 0 && $count <= $::env(ECO_REPAIR_NEIGHBOURS)} {
+    set named [dict create]
+    foreach net $nets {
+      dict set named [$net getName] 1
+    }
+    set boxes [drc_report_boxes $::drc_report]
+    set added 0
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $named [$net getName]]} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        set hit 0
+        foreach {fault_layer x0 y0 x1 y1} $boxes {
+          if {$layer eq $fault_layer && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          lappend nets $net
+          dict set named [$net getName] 1
+          incr added
+          break
+        }
+      }
+    }
+    puts "eco: $label $added nets whose global routes cross the [expr {[llength $boxes] / 5}] violations added"
   }
   set old [dict create]
   set slack [dict create]
@@ -146,16 +199,24 @@ proc repair_route_faults {label} {
   puts "eco: $label routed with [drc_report_count $report] violations"
   return [llength $nets]
 }
+# Each round repairs the route if the last one left violations (or new leaf nets wait for their
+# route), and then runs a closing round; the rounds end when neither changes anything. On the
+# eighth pass the new global routes of the first repair took setup to -3.813 ns, and the closing
+# rounds after it to -0.692 ns and on.
 for {set pass 1} {$pass <= $::env(ECO_REPAIR_ROUNDS)} {incr pass} {
-  if {[drc_report_count $drc_report] == 0 && ($pass > 1 || $leaves == 0)} {
-    break
+  set rerouted 0
+  if {[drc_report_count $drc_report] > 0 || ($pass == 1 && $leaves > 0)} {
+    repair_route_faults "route repair $pass"
+    set rerouted 1
   }
-  repair_route_faults "route repair $pass"
-  timing_round "closing round after route repair $pass" repair_closing_$pass 1
+  set repaired [timing_round "closing round after route repair $pass" repair_closing_$pass 1]
   if {[check_antennas] > 0} {
     closing_antennas "antenna round after route repair $pass"
   }
   step_done "route repair $pass"
+  if {!$rerouted && !$repaired} {
+    break
+  }
 }
 set antennas [check_antennas]
 puts "eco: the last route left [drc_report_count $drc_report] violations in [file tail $drc_report], antenna $antennas nets"
