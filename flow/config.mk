@@ -177,5 +177,5 @@ export ECO_REPAIR_END_ITERATION = 20
 export ECO_REPAIR_NEIGHBOURS = 20
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
-export ECO_SKEW_HOLD = 0.15
+export ECO_SKEW_HOLD = 0.2
 export ECO_SKEW_ENDPOINTS = 100

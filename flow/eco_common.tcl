@@ -520,9 +520,14 @@ proc delay_capture_clocks {label} {
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $pins]
-    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_SKEW_CELL) \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_SKEW_CELL) -location $location \
       -buffer_name eco_skew -net_name eco_skew_net
+    # The delay cell drives a tree buffer, which drives the registers: on the eighth pass's repair
+    # stage the delay cells that drove registers themselves left 30 register clock pins over
+    # 0.2 ns at slow, up to 457 ps
+    insert_buffer -load_pins $pins -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -location $location \
+      -buffer_name clkbuf_skew_eco -net_name clknet_skew_eco
   }
   puts "eco: $label [dict size $groups] clock nets given a delay cell, $skipped failing registers left as they were, $failing failing endpoints read"
 }

@@ -17,7 +17,8 @@ set drc_report [stage_start 5_6_eco_closing.drc eco_repair.tcl]
 # diodes among them, which would otherwise keep the long wire). The first stage does this only on
 # branch nets; on the eighth pass one slot clock's leaf buffer drove six registers on both sides
 # of bank 2's check macro over 985 um of wire, and sign-off read 181 ps at typ_1p20V_25C
-# (against 150) at the far register, 249.5 ps at slow on the ECO's extraction.
+# (against 150) at the far register, 249.5 ps at slow on the ECO's extraction. A register driven
+# by a closing round's clock delay cell gets one as well.
 proc clock_leaf_buffers {label} {
   set limit $::env(ECO_CLOCK_SLEW)
   set group [ord::microns_to_dbu $::env(ECO_CLOCK_GROUP)]
@@ -33,7 +34,7 @@ proc clock_leaf_buffers {label} {
       continue
     }
     set net [$iterm getNet]
-    if {[dict exists $done [$net getName]]} {
+    if {[dict exists $done [$iterm getName]]} {
       continue
     }
     set driver ""
@@ -42,9 +43,8 @@ proc clock_leaf_buffers {label} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-      puts "eco: $label [$iterm getName] at [format %.1f [expr {$slew * 1e3}]] ps has no tree buffer as driver"
-      continue
+    if {$driver eq ""} {
+      utl::error FLW 45 "$label: the clock net [$net getName] of [$iterm getName] has no driver"
     }
     lassign [$iterm getAvgXY] found x y
     set loads {}
@@ -57,7 +57,9 @@ proc clock_leaf_buffers {label} {
         lappend loads [$other getName]
       }
     }
-    dict set done [$net getName] 1
+    foreach load $loads {
+      dict set done $load 1
+    }
     insert_buffer -load_pins [get_pins $loads] -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_leaf_eco -net_name clknet_leaf_eco
