@@ -60,9 +60,14 @@ proc clock_leaf_buffers {label} {
     foreach load $loads {
       dict set done $load 1
     }
-    insert_buffer -load_pins [get_pins $loads] -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
+    # Each pin is found by its own name: a list of names whose instances carry escaped brackets
+    # found no pin (RSZ-3015, no loads) on the delay cells' nets
+    insert_buffer -load_pins [lmap load $loads {get_pins $load}] -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_leaf_eco -net_name clknet_leaf_eco
+    if {[$iterm getNet] eq $net} {
+      utl::error FLW 46 "$label: [$iterm getName] is still on [$net getName] after its leaf buffer"
+    }
     incr count
     puts "eco: $label [$iterm getName] at [format %.1f [expr {$slew * 1e3}]] ps, leaf buffer for [llength $loads] loads of [$net getName]"
   }
