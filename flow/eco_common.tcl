@@ -500,8 +500,20 @@ proc delay_capture_clocks {label} {
     if {$cell eq "" || $clock_pin eq ""} {
       continue
     }
+    # Hold is read at the register's inputs other than its scan data pin: a hold miss there after
+    # the delay is repaired by a delay cell at that pin, which has the setup slack of the scan
+    # path (6 ns on the eighth pass), and it had limited 18 of the repair stage's failing registers
     set out [slack_of -from $cell -path_delay max]
-    set hold [slack_of -to $cell -path_delay min]
+    set hold ""
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {CLK SCD RESET_B SET_B}} {
+        continue
+      }
+      set value [slack_of -to $input -path_delay min]
+      if {$value ne "" && ($hold eq "" || $value < $hold)} {
+        set hold $value
+      }
+    }
     if {$out eq "" || $hold eq "" || $out < $::env(ECO_SKEW_OUT) || $hold < $::env(ECO_SKEW_HOLD)} {
       incr skipped
       puts "eco: $label clock of $name left (setup $slack ns, outputs $out ns, hold $hold ns)"
