@@ -480,6 +480,31 @@ proc slack_of {args} {
   }
   return ""
 }
+# The registers behind a clock gate, through the tree's buffers
+proc gated_registers {name} {
+  set registers {}
+  set nets [list [[sta::sta_to_db_pin [get_pins $name/GCLK]] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers [get_cells [$inst getName]]
+      }
+    }
+  }
+  return $registers
+}
+
 proc delay_capture_clocks {label} {
   sta::with_output_to_variable ::eco_late_report {
     report_checks -path_delay max -group_path_count $::env(ECO_SKEW_ENDPOINTS) -endpoint_path_count 1 \
@@ -492,7 +517,11 @@ proc delay_capture_clocks {label} {
     if {[string match "*(VIOLATED)*" $line]} {
       incr failing
     }
-    if {![regexp {^(\S+)/D \(sg13g2_\S*df\S*\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+    if {[regexp {^(\S+)/D \(sg13g2_\S*df\S*\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+      set gate 0
+    } elseif {[regexp {^(\S+)/GATE \(sg13g2_slgcp\S*\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+      set gate 1
+    } else {
       continue
     }
     set cell [get_cells -quiet $name]
@@ -500,19 +529,35 @@ proc delay_capture_clocks {label} {
     if {$cell eq "" || $clock_pin eq ""} {
       continue
     }
+    # A clock gate's enable is closed the same way: its clock is delayed, and with it every
+    # register behind the gate, whose outputs and inputs are then read instead. On the eighth
+    # pass's repair stage the last three misses were two slot clock gates' enables and one
+    # register (-0.247 ns at sign-off).
+    set registers [expr {$gate ? [gated_registers $name] : [list $cell]}]
     # Hold is read at the register's inputs other than its scan data pin: a hold miss there after
     # the delay is repaired by a delay cell at that pin, which has the setup slack of the scan
     # path (6 ns on the eighth pass), and it had limited 18 of the repair stage's failing registers
-    set out [slack_of -from $cell -path_delay max]
+    set out ""
     set hold ""
-    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[get_property $input lib_pin_name] in {CLK SCD RESET_B SET_B}} {
-        continue
+    foreach register $registers {
+      set value [slack_of -from $register -path_delay max]
+      if {$value ne "" && ($out eq "" || $value < $out)} {
+        set out $value
       }
-      set value [slack_of -to $input -path_delay min]
-      if {$value ne "" && ($hold eq "" || $value < $hold)} {
-        set hold $value
+    }
+    foreach register [concat $registers [expr {$gate ? [list $cell] : {}}]] {
+      foreach input [get_pins -quiet -of_objects $register -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {CLK SCD RESET_B SET_B}} {
+          continue
+        }
+        set value [slack_of -to $input -path_delay min]
+        if {$value ne "" && ($hold eq "" || $value < $hold)} {
+          set hold $value
+        }
       }
+    }
+    if {$gate && [llength $registers] == 0} {
+      set out ""
     }
     if {$out eq "" || $hold eq "" || $out < $::env(ECO_SKEW_OUT) || $hold < $::env(ECO_SKEW_HOLD)} {
       incr skipped
