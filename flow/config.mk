@@ -179,3 +179,9 @@ export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
 export ECO_SKEW_HOLD = 0.2
 export ECO_SKEW_ENDPOINTS = 100
+# A clock gate's clock is delayed with less output slack behind the gate and less hold slack, since
+# the delay and its buffer take 0.33 ns at slow and 0.16 ns at fast and the hold repair of the same
+# round repairs what the fast delay leaves: on the eighth pass's repair stage the two slot gates
+# left at -0.25 and -0.14 ns had 0.52 ns of output slack behind them and 0.11 to 0.12 ns of hold.
+export ECO_SKEW_GATE_OUT = 0.5
+export ECO_SKEW_GATE_HOLD = 0.1

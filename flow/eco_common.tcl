@@ -559,7 +559,9 @@ proc delay_capture_clocks {label} {
     if {$gate && [llength $registers] == 0} {
       set out ""
     }
-    if {$out eq "" || $hold eq "" || $out < $::env(ECO_SKEW_OUT) || $hold < $::env(ECO_SKEW_HOLD)} {
+    set need_out [expr {$gate ? $::env(ECO_SKEW_GATE_OUT) : $::env(ECO_SKEW_OUT)}]
+    set need_hold [expr {$gate ? $::env(ECO_SKEW_GATE_HOLD) : $::env(ECO_SKEW_HOLD)}]
+    if {$out eq "" || $hold eq "" || $out < $need_out || $hold < $need_hold} {
       incr skipped
       puts "eco: $label clock of $name left (setup $slack ns, outputs $out ns, hold $hold ns)"
       continue
