@@ -155,7 +155,9 @@ export ECO_CLEANUP_ROUNDS = 0
 export ECO_CLEANUP_END_ITERATION = 5
 # The closing rounds delay the clock of a register that still misses setup after the sizing, with
 # one delay cell per leaf clock net, where the register's outputs have ECO_SKEW_OUT ns of setup
-# slack and its inputs ECO_SKEW_HOLD ns of hold slack (flow/eco_common.tcl, delay_capture_clocks)
+# slack and its inputs ECO_SKEW_HOLD ns of hold slack (flow/eco_common.tcl, delay_capture_clocks),
+# a little over the delay cell's 0.106 ns at fast and its buffer's; 0.2 had kept u_snoop.line_data[48]
+# (hold 0.19 ns at its data pin) at -0.105 ns in the repair stage on the eighth pass
 # Register clock pins over ECO_CLOCK_SLEW ns at slow on the ECO's extraction get a leaf buffer with
 # the loads within ECO_CLOCK_GROUP um (flow/eco_repair.tcl). The limit is sign-off's 150 ps at
 # typ_1p20V_25C: on the eighth pass the worst register clock pins read 1.38 to 1.62 times their
@@ -177,7 +179,7 @@ export ECO_REPAIR_END_ITERATION = 20
 export ECO_REPAIR_NEIGHBOURS = 20
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
-export ECO_SKEW_HOLD = 0.2
+export ECO_SKEW_HOLD = 0.17
 export ECO_SKEW_ENDPOINTS = 100
 # A clock gate's clock is delayed with less output slack behind the gate and less hold slack, since
 # the delay and its buffer take 0.33 ns at slow and 0.16 ns at fast and the hold repair of the same
