@@ -168,11 +168,22 @@ not yet been seen in a routed pass.
        faults and 80 shorts there (16 faults of the kit's deck, 18 LVS shorts): the cluster
        now fails routing, DRC and LVS on base. The detailed route's count was still falling in
        its last passes (484, 222, 126 after passes 9 to 11), and the ECO's routes end after five.
-       Open.
+       Six further passes of the router in the old guides left 164; new global routes for all
+       of the cluster's nets cleared it in five passes but grew their guides two to nine times
+       (setup -3.980 ns). The ECO's fourth stage (``flow/eco_repair.tcl``) gives new global
+       routes only to the nets with over 0.5 ns of setup slack and widens the others' old
+       routes by three gcells; its first route repair took the 95 nets from 328 report lines
+       to 0, and a leftover pair of shorts at the foot of the lanes cleared when the nets
+       crossing it were routed with them. Sign-off at 30faa0e and 0b5a01b: routing, DRC and
+       LVS pass on base. The price is setup: the new routes' detours (``net33286``, 0.667 pF
+       behind its drive buffer) left two slot clock gates' enables and one register at -0.247
+       ns after the closing rounds (30faa0e); with the gates' clocks delayed too, setup is
+       +0.034 ns at 0b5a01b, but the port registers' clock arrival in shift then spreads 1.297
+       ns against 1.2. Closed for routing on base; final is not yet routed with this stage.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
        at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes
        at the top bank row, Eighth routed pass with the port buffers at their
-       pins, ECO in stages on the eighth routed pass
+       pins, ECO in stages on the eighth routed pass, Repair stage on the eighth routed pass
    * - C2
      - After the tree base read -0.03 ns with placement parasitics, -2.2 ns at global route
        and -2.7 ns at sign-off; the repairs after placement added 11% of cell area.
@@ -263,10 +274,15 @@ not yet been seen in a routed pass.
        ``u_buffer.g_group[1].g_slot[0].data_q[45]``, a register behind a slot's clock gate:
        the slot tree's leaf buffer at (640, 393) um drives six registers on both sides of bank
        2's check macro over 985 um of wire, and this one lies at (927, 444) um. The ECO's
-       leaf-buffer step looks only at nets that drive branch buffers as well. Open.
+       leaf-buffer step looks only at nets that drive branch buffers as well. The ECO's repair
+       stage now gives every register clock pin over 0.20 ns at slow on the extracted wires a
+       leaf buffer with its loads within 30 um, whatever drives it, and a closing round's clock
+       delay cell drives a tree buffer (the delay cells alone had left 30 pins at up to 457 ps
+       at slow). Sign-off at 30faa0e and 0b5a01b: no clock slew pin on base. Final's slot-clock
+       pins (seventh pass) are not yet routed with this stage. Closed for base.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
-       ECO in stages on the eighth routed pass
+       ECO in stages on the eighth routed pass, Repair stage on the eighth routed pass
    * - C7
      - Antenna repair was off (357 and 410 nets).
      - serious

@@ -746,9 +746,10 @@ crowded spine (bank 2's captured data gained 0.4 pF each), and repair buffers th
 in the middle had the same effect on the far part, so the timing repair neither inserts buffers
 along a wire nor uses ``repair_design``. The rounds end after three or when nothing fails.
 
-The ECO runs as three stages, each a make target with a saved database: the timing rounds
+The ECO runs as four stages, each a make target with a saved database: the timing rounds
 (``flow/eco.tcl``, ``5_4_eco_route.odb``), the antenna diodes (``flow/eco_antenna.tcl``,
-``5_5_eco_antenna.odb``) and the closing rounds with fill (``flow/eco_closing.tcl``,
+``5_5_eco_antenna.odb``), the closing rounds (``flow/eco_closing.tcl``,
+``5_6_eco_closing.odb``) and the repair stage with fill (``flow/eco_repair.tcl``,
 ``6_1_fill.odb``), with their shared procedures in ``flow/eco_common.tcl``. Antennas are
 repaired with diodes in up to three rounds while their count falls. The repair routes its diode
 connections with the global router, and in the same session as the timing rounds it took some
@@ -765,9 +766,29 @@ that stay; it is off, because on the seventh and eighth passes it removed none o
 violations and its fresh routes cost up to 3.9 ns of setup. Up to four closing rounds of timing
 repair follow the diodes, each ending with diodes for what it rerouted. A closing round first
 delays the clock of a register that misses setup where its outputs have 1 ns of setup slack and
-its inputs 0.15 ns of hold slack: one ``sg13g2_dlygate4sd1_1`` (0.227 ns at slow_1p08V_125C,
+its inputs other than the scan data pin 0.2 ns of hold slack (a hold miss at the scan data pin
+is repaired there, where the scan path has setup slack to spare): one ``sg13g2_dlygate4sd1_1`` (0.227 ns at slow_1p08V_125C,
 0.106 ns at fast_1p32V_m40C) between its leaf clock net and the clock pins of such registers on
-that net. Fill cells follow.
+that net, followed by an ``sg13g2_buf_8`` that drives them, since the delay cell driving the
+registers itself left their clock pins at up to 457 ps of slew at slow.
+
+The repair stage first gives every register whose clock pin slews slower than 0.20 ns at
+slow_1p08V_125C on the extracted wires a leaf buffer beside it, which also takes the loads of
+its clock net within 30 um (its diodes among them), whatever drives the net. Sign-off's limit is 150 ps at typ_1p20V_25C,
+and on the eighth pass the worst register clock pins read 1.38 to 1.62 times their typical slew
+at slow. The first stage gives leaf buffers only on branch nets, and on the eighth pass one slot
+clock's leaf buffer drove six registers on both sides of bank 2's check macro over 985 um.
+
+It then works in up to four rounds, each a route repair when the last route left violations
+and a closing round, until neither changes anything. A route repair routes the nets named in the
+last route's violations again with 20 passes of the detailed router; with at most 20 violations
+left, the nets whose global routes cross a violation on its layer are routed with them. A net whose driver has more
+than 0.5 ns of setup slack gets a new global route round the crowded gcells; any other keeps its
+old global route, widened by three gcells (21.6 um) and copied to the layers beside each of its
+layers, so that the detailed router can move it off its neighbours without a detour. On the
+eighth pass the router's cluster north-west of bank 3's data macro stayed at 164 violations
+through six more passes of the router in the old guides, and new global routes for all its nets
+cleared it but took their guides to two to nine times their size. Fill cells follow.
 
 The slew and capacitance misses are read from the reports of ``report_check_types``. On the
 routed lanes' base the capacitance check's own violator count and its ``-violators`` list both
@@ -782,7 +803,8 @@ routed passes, each named by its record in runs/. In the seventh pass both revis
 placed and routed at the RTL of 2733c6c with the decode flags held in the strip; base was signed
 off after the ECO of 8bb2e82 and final after the ECO of c14dc6e. In the eighth pass base was
 placed with the tag captures held and the port buffers at their pins, and signed off after the
-staged ECO of 25ead7b (runs record ECO in stages on the eighth routed pass). Placed figures are read at
+staged ECO of 25ead7b and its repair stage at 0b5a01b (runs record Repair stage on the eighth
+routed pass). Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -807,7 +829,7 @@ extracted layout.
      - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 53.4% (ECO in stages on the eighth routed pass) / 58.1% (Seventh routed pass with the
+     - 53.6% (Repair stage on the eighth routed pass) / 58.1% (Seventh routed pass with the
        decode flags held in the strip)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
@@ -820,11 +842,11 @@ extracted layout.
      - -1.048 / -1.587 ns (same record)
    * - Routed setup slack at slow_1p08V_125C, sign-off (base, final)
      - 0 or more
-     - +0.002 ns (ECO in stages on the eighth routed pass) / -1.463 ns (Seventh routed pass with
+     - +0.034 ns (Repair stage on the eighth routed pass) / -1.463 ns (Seventh routed pass with
        the decode flags held in the strip)
    * - Routed hold slack, worst corner, sign-off (base, final)
      - 0 or more
-     - +0.014 / +0.035 ns (same records)
+     - +0.033 / +0.035 ns (same records)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
      - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass)
@@ -833,7 +855,7 @@ extracted layout.
      - 1.29 / 0.88 mV (same records)
    * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - 66.4 / 77.7 mW (same records)
+     - 66.8 / 77.7 mW (same records)
 
 The power is over three times the early estimate, because clocks take 17.9 mW of the base's
 65.3 mW and the flops 24.0 mW (fifth routed pass, base A). The grid was sized for 40 mW and still drops less than 0.1%.

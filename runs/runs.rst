@@ -703,6 +703,24 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 3 router (flow) after detailed routing, 47 min
      - -
      - ECO in stages on the eighth routed pass
+   * - 6d0d8be (port buffers at their pins), base, repair stage (runs at 08df1e2, 9060948 and 56528ca on the staged ECO's database)
+     - ECO repair stage; whole sign-off at 30faa0e (SIGNOFF FAIL: slack; routing, drc, lvs and clocks only on rows that no longer applied)
+     - -0.247 (-3.813 after the first route repair, -0.421 after the first run, -0.346 after the second)
+     - -0.5
+     - +0.028
+     - 0
+     - 0 (0 by the flow)
+     - 895,290, 53.6%
+     - Repair stage on the eighth routed pass
+   * - 6d0d8be (port buffers at their pins), base, repair stage (five runs, code up to cbecb79, on the staged ECO's database)
+     - ECO repair stage; whole sign-off at 0b5a01b (SIGNOFF FAIL: clocks, port registers' arrival in shift 1.297 ns against 1.2)
+     - +0.034 (-0.247 at 30faa0e; -0.105 after the fourth run)
+     - 0.0
+     - +0.033
+     - 0
+     - 0 (0 by the flow)
+     - 896,735, 53.6%
+     - Repair stage on the eighth routed pass
 
 Burn-down by class
 ------------------
@@ -895,3 +913,23 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0, 0
      - 1
      - 53.4%
+   * - Eighth, 6d0d8be with the repair stage, base (sign-off at 30faa0e)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - -0.247, 3
+     - met (+0.028)
+     - 0, 0
+     - 0
+     - 53.6%
+   * - Eighth, 6d0d8be with the repair stage, base (sign-off at 0b5a01b; port skew in shift 1.297 ns against 1.2)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - met (+0.034)
+     - met (+0.033)
+     - 0, 0
+     - 0
+     - 53.6%

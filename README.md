@@ -8,14 +8,13 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision after the staged timing ECO, eighth routed pass](runs/routed_base.png)
+![Routed base revision after the timing ECO and its repair stage, eighth routed pass](runs/routed_base.png)
 
-The picture shows the base revision after the eighth routed pass and its staged timing ECO
-(placement of 6d0d8be, ECO of 25ead7b), as the flow draws it: the L outline with the notch for
-the bus controller at the north-east, the tag macros at the north of the west arm, the four bank
-rows at the south-east, and the TopMetal1 supply straps. The white crosses at the north-west
-corner of bank 3 are the router's violations there, which sign-off finds as routing, DRC and LVS
-faults (design review C1).
+The picture shows the base revision after the eighth routed pass, its staged timing ECO and the
+ECO's repair stage (placement of 6d0d8be, ECO of 25ead7b, repair stage runs up to cbecb79), as
+the flow draws it: the L outline with the notch for the bus controller at the north-east, the
+tag macros at the north of the west arm, the four bank rows at the south-east, and the
+TopMetal1 supply straps. No router violation is left to mark.
 
 ## Targets and results
 
@@ -26,8 +25,9 @@ After the sixth routed pass the arbiter's room check was corrected (2733c6c), be
 one-bank store stream missed the stated rate (design review T8). Each figure names the commit
 and the run that gave it. The base column's layout figures come from the eighth routed pass:
 base placed with the tag captures held and the port buffers at their pins (6d0d8be), its ECO run
-in stages (25ead7b), and its whole sign-off with `--record` at 437bfea (runs record ECO in stages
-on the eighth routed pass). The final column's come from the seventh pass's whole sign-off at
+in stages (25ead7b) and then through the ECO's repair stage (five runs, code up to cbecb79), and
+its whole sign-off with `--record` at 0b5a01b (runs record Repair stage on the eighth routed
+pass). The final column's come from the seventh pass's whole sign-off at
 fb68fb9 (ECO of c14dc6e; runs record Seventh routed pass with the decode flags held in the
 strip). runs/signoff.csv holds both. The runs are recorded in runs/ (the table in runs/runs.rst
 and one record per run).
@@ -43,20 +43,21 @@ and one record per run).
 | Mutants caught, control logic | at least 70% of 20 | 95% (19 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 0355548 |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.391 ns, 448 endpoints (missed) | -1.587 ns, 1,727 endpoints (missed) | base: eighth pass at 6d0d8be; final: seventh pass at 419312f |
-| Router violations, sign-off | 0 | 156 rule faults and 80 shorts at bank 3's north-west corner, 2 elsewhere (missed) | 1 short (missed) | whole sign-off: base at 437bfea (eighth pass), final at fb68fb9 (seventh pass) |
-| Kit DRC deck, LVS shorts | 0 | 16, 18, all at the same corner (missed) | 0, 1 (missed) | same runs |
+| Router violations, sign-off | 0 | 0 (met; 156 rule faults and 80 shorts before the repair stage) | 1 short (missed) | whole sign-off: base at 0b5a01b (eighth pass, repair stage), final at fb68fb9 (seventh pass) |
+| Kit DRC deck, LVS shorts | 0 | 0, 0 (met; 16 and 18 at bank 3's corner before the repair stage) | 0, 1 (missed) | same runs |
 | Antenna nets | 0 | 0 | 12 (missed) | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.002 ns (met; -0.172 ns on the seventh pass) | -1.463 ns, 1,192 endpoints (missed) | same runs |
-| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.014 ns) | met (+0.035 ns) | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.034 ns (met; -0.247 ns at 30faa0e, before the clock gates were delayed) | -1.463 ns, 1,192 endpoints (missed) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.033 ns) | met (+0.035 ns) | same runs |
 | Slew and capacitance | Liberty and SDC limits | none over (met) | 0 slew and 6 capacitance pins over (missed) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | 1 pin, 181 ps, behind a slot clock gate (missed) | 6 pins, 282 ps (missed) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.4% (inside the own check's 46 to 55%, above the plan's 51%) | 58.1% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base's eighth pass and final's seventh |
-| Static IR drop per rail | at most 3% | 0.11% (1.29 mV, VDD) | 0.07% (0.88 mV, VDD) | whole sign-off: base at 437bfea, final at fb68fb9 |
-| Power, `test=workload` at typ_1p20V_25C | none | 66.4 mW | 77.7 mW | same runs |
-| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops | pass, 6,113 flops | `make scan-sim STAGE=final`: base eighth pass, final seventh |
-| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`: base eighth pass, final seventh |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off: base at 437bfea, final at fb68fb9 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 25 passed; routing, drc, lvs (bank 3's corner) and clocks (one pin) failed | FAIL: 23 passed; drc failed only on a pending row that no longer applied, routing, antenna, lvs, slack, clocks and electrical open | whole sign-off: base at 437bfea, final at fb68fb9 |
+| Clock slew at typ_1p20V_25C | 150 ps | none over (met) | 6 pins, 282 ps (missed) | same runs |
+| Clock arrival at the port registers, every mode and corner | at most 1.2 ns from their mean, as sign-off reads it | 1.297 ns in shift at slow_1p08V_125C, 5 of 5,148 port registers, the slot registers behind delayed clocks (missed) | 1.232 ns in shift (missed) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.6% (inside the own check's 46 to 55%, above the plan's 51%) | 58.1% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base's eighth pass after the repair stage and final's seventh |
+| Static IR drop per rail | at most 3% | 0.11% (1.29 mV, VDD) | 0.07% (0.88 mV, VDD) | whole sign-off: base at 0b5a01b, final at fb68fb9 |
+| Power, `test=workload` at typ_1p20V_25C | none | 66.8 mW | 77.7 mW | same runs |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops | pass, 6,113 flops | `make scan-sim STAGE=final`: base eighth pass after the repair stage, final seventh |
+| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`: base eighth pass after the repair stage, final seventh |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off: base at 0b5a01b, final at fb68fb9 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 28 passed; clocks failed on the port registers' clock arrival in shift (5 registers) | FAIL: 23 passed; drc failed only on a pending row that no longer applied, routing, antenna, lvs, slack, clocks and electrical open | whole sign-off: base at 0b5a01b, final at fb68fb9 |
 
 The final revision's `[frozen]` check (pins, pin order and outline against the routed base)
 passes in its run. Both runs passed the bench, coverage, mutants, equivalence, gate-level
@@ -68,12 +69,12 @@ Closed: the specification, interface and integration notes, the design review ta
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
-synthesis through the staged timing ECO to GDS (`make final`) with its floorplan check and early
-sign-off in CI, the hand-off views of both revisions (`make views`; base from the eighth pass,
-final from the seventh), routed databases, GDS and whole sign-off runs of both revisions, and the
-scan shift simulation and the four-state check on both final netlists. On routed base (eighth
-pass) setup, hold, slew, capacitance, antenna, IR drop, power and every check of function and
-logic pass; routing, DRC and LVS fail at one corner and the clock check at one pin.
+synthesis through the staged timing ECO and its repair stage to GDS (`make final`) with its
+floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
+base from the eighth pass after the repair stage, final from the seventh), routed databases, GDS
+and whole sign-off runs of both revisions, and the scan shift simulation and the four-state
+check on both final netlists. On routed base (eighth pass after the repair stage, sign-off at
+0b5a01b) every check passes but the port registers' clock arrival in shift (5 registers).
 
 Changed in the eighth routed pass (runs records Eighth routed pass with the port buffers at their
 pins, and ECO in stages on the eighth routed pass):
@@ -97,26 +98,38 @@ pins, and ECO in stages on the eighth routed pass):
   report named one a round). The ECO's cleanup of the router's last violations is off
   (dfe4d9f).
 - Base's sign-off at 437bfea: setup +0.002 ns and hold +0.014 ns, the first routed base with
-  setup met; 25 checks pass. views/base hold this build's views.
+  setup met; 25 checks pass.
 - The final revision with the tag captures held and the port buffers moved read -2.894 ns at
   global route (dfe4d9f; -1.587 ns on the seventh pass). Routed with this flow (3 router
   violations, 47 minutes) it read -4.343 ns before the ECO and -1.172 ns before the staged
   ECO's third closing round, with the clocks of 40 to 43 leaf nets a round delayed; that run
   had not finished and has no sign-off, so its figures above remain the seventh pass's.
 
+Changed by the ECO's repair stage (runs record Repair stage on the eighth routed pass):
+
+- A fourth ECO stage (`flow/eco_repair.tcl`, 08df1e2 to cbecb79) gives every register clock pin
+  over 0.20 ns at slow a leaf buffer, and routes the nets of the router's last violations again:
+  new global routes for nets with more than 0.5 ns of setup slack, the old ones widened by three
+  gcells for the rest, and with at most 20 violations left the nets crossing them too; each
+  repair is followed by a closing round. On the eighth pass it took bank 3's corner from 328
+  report lines to 0, and sign-off then found no routing, DRC or LVS fault and no clock slew pin
+  (design review C1, C6). The new routes cost up to 3.8 ns of setup at first; the closing
+  rounds' clock delays took it back, now with a tree buffer behind each delay cell, the hold
+  slack read at the data pins rather than the scan data pin, and clock gates delayed as well.
+- The database was made in five runs of the stage, each from the last one's database with its
+  make stamps set by hand, as the closing rounds' choice of clock delays was corrected between
+  them; a whole run from an empty build does this in one run, and that has not been run.
+- Base's whole sign-off at 0b5a01b: setup +0.034 ns and hold met, routing, DRC, LVS, antenna,
+  slew, capacitance and clock slew pass; the one failure is the port registers' clock arrival in
+  shift (1.297 ns against 1.2 at 5 port registers), which the closing rounds' clock delays
+  caused.
+
 Open, each listed with its figure in signoff/pending:
 
-- Routing, DRC and LVS on base: the detailed router leaves a cluster north-west of bank 3's data
-  macro (126 lines of its report after routing, 328 after the ECO's routes), where the spine's
-  transit turns over the macro's pin edge on Metal5 and the cells of the combining buffer's
-  group 2 and the snoop's merge crowd the Metal2 tracks. Sign-off finds 156 rule faults and 80
-  shorts there, 16 faults of the kit's deck and 18 LVS shorts, and two Metal2 shorts to VSS at
-  (401, 367) um. The router's count was still falling in its last passes (484, 222 and 126
-  after passes 9 to 11), and each of the ECO's routes ends after five passes (C1).
-- Clock slew on base: 181 ps at typ_1p20V_25C against 150 at one register behind a slot clock
-  gate (`u_buffer.g_group[1].g_slot[0].data_q[45]`): its leaf buffer drives six registers on
-  both sides of bank 2's check macro over 985 um of wire, and the ECO's leaf-buffer step looks
-  only at nets that also drive branch buffers (C6).
+- Port register clock arrival on base: the closing rounds delayed the clocks of combining-buffer
+  slot registers and of two slot clock gates to close setup, and 5 of the 5,148 port registers
+  now arrive up to 1.297 ns from the mean in shift at slow_1p08V_125C, against 1.2. The clock
+  delays do not yet look at the port registers' arrival; that is the next step.
 - The final revision after the ECO of c14dc6e (seventh pass): setup -1.463 ns (1,192 endpoints;
   the allocation path of set-pressure cleaning, the snoop's line register and the tag write), 1
   short (routing and LVS), 12 antenna nets, 6 capacitance pins, 6 clock slew pins at 282 ps and
@@ -130,13 +143,12 @@ Open, each listed with its figure in signoff/pending:
   flags held, tag captures held, port buffers at their pins) have not closed it; a registered
   stage in the cleaning path, which the Requirements allow after freeze with a report, is the
   next step.
-- Utilization after routing: 53.4% on base (own check's band 46 to 55%, plan 51%) and 58.1% on
+- Utilization after routing: 53.6% on base (own check's band 46 to 55%, plan 51%) and 58.1% on
   final against 55%.
-- Run time: each route of the ECO works on the router's cluster at bank 3's corner again (15 to
-  25 minutes a route on the eighth pass). Base's eighth pass took 32 minutes from synthesis to
-  global route, 1 h 29 min of detailed routing, 55, 45 and 47 minutes for the ECO's three
-  stages and 26 minutes of sign-off, at seven or eight threads: about five hours for base
-  alone from an empty build folder.
+- Run time: base's eighth pass took 32 minutes from synthesis to global route, 1 h 29 min of
+  detailed routing, 55, 45 and 47 minutes for the ECO's first three stages, and the repair
+  stage's five runs together about 2 h 20 min at eight threads, with 26 minutes of sign-off:
+  about seven hours for base alone from an empty build folder, not measured as one run.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
   `make formal` proves equivalent to the RTL (both revisions), the response code of an idle
   update port (base), and the order in which blocked ports are visited for a clean request

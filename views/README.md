@@ -13,8 +13,8 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` and copied as `make views`
-does, with the scripts of commit 8bb2e82, from the ECO database of the seventh routed pass
-(RTL of 2733c6c, placement of 419312f, ECO of 8bb2e82). The files in `final/` were written by `make handoff
+Integration notes describe every view. The files in `base/` were written by `make views` with the scripts of commit cbecb79 from the
+database of the eighth routed pass after the staged ECO and its repair stage (placement of
+6d0d8be, runs record Repair stage on the eighth routed pass) and committed in 0b5a01b. The files in `final/` were written by `make handoff
 VARIANT=final` and copied as `make views` does, with the scripts of commit c14dc6e, from the ECO
 database of the final revision's seventh routed pass.
