@@ -187,3 +187,13 @@ export ECO_SKEW_ENDPOINTS = 100
 # left at -0.25 and -0.14 ns had 0.52 ns of output slack behind them and 0.11 to 0.12 ns of hold.
 export ECO_SKEW_GATE_OUT = 0.5
 export ECO_SKEW_GATE_HOLD = 0.1
+# A delay and its buffer add about 0.33 ns at slow (above): a clock is delayed only where every
+# register behind it then stays ECO_SKEW_BAR_MARGIN inside sign-off's bar on the mean clock
+# arrival, ECO_SKEW_BAR_FUNC for a register on a functional port path and ECO_SKEW_BAR_SHIFT for
+# any other, since in shift every scan register is on scan_en's path (flow/eco_common.tcl,
+# clock_bar_excess). The test pins ECO_TEST_PORTS make no functional port path.
+export ECO_SKEW_STEP = 0.35
+export ECO_SKEW_BAR_FUNC = 0.5
+export ECO_SKEW_BAR_SHIFT = 1.2
+export ECO_SKEW_BAR_MARGIN = 0.1
+export ECO_TEST_PORTS = scan_mode scan_en

@@ -505,6 +505,121 @@ proc gated_registers {name} {
   return $registers
 }
 
+# Sign-off holds the registers on port paths within a bar of the mean clock arrival at every
+# corner: 0.5 ns in func (3% of 7.299 ns, or 0.5 ns with macros) and 1.2 ns in shift (3% of 40 ns),
+# where scan_en is free, so that every scan register is on a port path. The repair stage's
+# delays on two slot clock gates and on slot registers of the eighth pass put
+# u_buffer.g_group[1].g_slot[1].data_q[45] 1.297 ns after the mean in shift at slow (sign-off at
+# 0b5a01b). A clock is delayed only where every register that it clocks stays ECO_SKEW_STEP ns
+# later within its bar less ECO_SKEW_BAR_MARGIN at slow, the bar of func for a register on a
+# functional port path: a port in the fanin of an input other than clock, scan and reset pins,
+# in the fanout of an output, or in the fanin of a clock gate's enable ahead of its clock pin.
+# The scan data pin counts: sign-off times it in func too, so a chain's head is on scan_in's path
+# (u_snoop.held_data[58], the func item's worst register at 0b5a01b, is chain 2's head).
+proc clock_means {} {
+  set ::eco_clock_of [dict create]
+  set ::eco_clock_mean [dict create]
+  set ::eco_free_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ::eco_free_ports [get_full_name $source]
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        continue
+      }
+      dict set ::eco_clock_of [get_full_name $pin] [get_name $clock]
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set ::eco_clock_mean [get_name $clock] [expr {$sum / $count}]
+    }
+  }
+  foreach port [get_ports $::env(ECO_TEST_PORTS)] {
+    lappend ::eco_free_ports [get_full_name $port]
+  }
+}
+
+proc functional_port_in_fanin {pin} {
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    set name [get_full_name $start]
+    if {[string first / $name] < 0 && [get_ports -quiet $name] ne "" && $name ni $::eco_free_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc functional_port_register {register} {
+  foreach pin [get_pins -quiet -of_objects $register] {
+    set name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] eq "output"} {
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        set end_name [get_full_name $end]
+        if {[string first / $end_name] < 0 && [get_ports -quiet $end_name] ne ""} {
+          return 1
+        }
+      }
+    } elseif {$name ni {CLK SCE RESET_B SET_B} && [functional_port_in_fanin $pin]} {
+      return 1
+    }
+  }
+  # Up the clock pin's tree to the port, through buffers and clock gates
+  set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {$clock_pin eq ""} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver NULL
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set iterm NULL
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      if {[functional_port_in_fanin [get_pins [$inst getName]/GATE]]} {
+        return 1
+      }
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_buffer $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set iterm $input
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The latest arrival, after the delay, less its bar, for the registers of a clock pin to delay
+proc clock_bar_excess {registers} {
+  set worst ""
+  foreach register $registers {
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin eq "" || ![dict exists $::eco_clock_of [get_full_name $pin]]} {
+      continue
+    }
+    set mean [dict get $::eco_clock_mean [dict get $::eco_clock_of [get_full_name $pin]]]
+    set bar [expr {[functional_port_register $register] ? $::env(ECO_SKEW_BAR_FUNC) : $::env(ECO_SKEW_BAR_SHIFT)}]
+    set excess [expr {[get_property $pin arrival_max_rise] + $::env(ECO_SKEW_STEP) - $mean - $bar + $::env(ECO_SKEW_BAR_MARGIN)}]
+    if {$worst eq "" || $excess > $worst} {
+      set worst $excess
+    }
+  }
+  return $worst
+}
+
 proc delay_capture_clocks {label} {
   sta::with_output_to_variable ::eco_late_report {
     report_checks -path_delay max -group_path_count $::env(ECO_SKEW_ENDPOINTS) -endpoint_path_count 1 \
@@ -513,6 +628,7 @@ proc delay_capture_clocks {label} {
   set groups [dict create]
   set skipped 0
   set failing 0
+  clock_means
   foreach line [split $::eco_late_report \n] {
     if {[string match "*(VIOLATED)*" $line]} {
       incr failing
@@ -564,6 +680,12 @@ proc delay_capture_clocks {label} {
     if {$out eq "" || $hold eq "" || $out < $need_out || $hold < $need_hold} {
       incr skipped
       puts "eco: $label clock of $name left (setup $slack ns, outputs $out ns, hold $hold ns)"
+      continue
+    }
+    set excess [clock_bar_excess $registers]
+    if {$excess eq "" || $excess > 0} {
+      incr skipped
+      puts "eco: $label clock of $name left (setup $slack ns, $excess ns over the arrival bar)"
       continue
     }
     set net [get_nets -of_objects $clock_pin]
