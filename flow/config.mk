@@ -172,7 +172,9 @@ export ECO_CLOCK_GROUP = 30
 # pass's 78 nets of bank 3's corner, widened routes alone stayed at 158 to 251 violations after
 # eight to ten passes, 26 new routes (slack over 1 ns) at 123, and 43 (over 0.5 ns) went to 71
 # after four passes, where all 78 on new routes cleared in five but took setup to -3.980 ns.
-export ECO_REPAIR_ROUNDS = 4
+# The eighth pass's base took twelve closing rounds after its repair, in five runs of up to four,
+# from -3.813 ns after the new routes to +0.024 ns, so a run has room for twelve.
+export ECO_REPAIR_ROUNDS = 12
 export ECO_REPAIR_SLACK = 0.5
 export ECO_REPAIR_GROW = 3
 export ECO_REPAIR_END_ITERATION = 20
