@@ -198,4 +198,7 @@ export ECO_SKEW_STEP = 0.35
 export ECO_SKEW_BAR_FUNC = 0.5
 export ECO_SKEW_BAR_SHIFT = 1.2
 export ECO_SKEW_BAR_MARGIN = 0.1
+# A closing round first takes a register that arrives later than its bar less
+# ECO_SKEW_BAR_REPAIR_MARGIN off the nearest clock delay above it (clock_bar_repair)
+export ECO_SKEW_BAR_REPAIR_MARGIN = 0.0
 export ECO_TEST_PORTS = scan_mode scan_en

@@ -620,6 +620,137 @@ proc clock_bar_excess {registers} {
   return $worst
 }
 
+# Registers whose clock arrives later than their bar at slow, less ECO_SKEW_BAR_REPAIR_MARGIN, as
+# {pin excess}. The ECO's extraction read the mean 0.022 ns and the worst register 0.05 ns later
+# than sign-off at 0b5a01b, so a margin of 0 still finds every register that sign-off finds, and
+# a larger one would take delays off registers that pass (the snoop's line_data and line_poison
+# at 0.4 to 0.46 ns after the mean, against the func bar of 0.5 ns).
+proc clock_bar_over {} {
+  clock_means
+  set over {}
+  foreach clock [all_clocks] {
+    if {![dict exists $::eco_clock_mean [get_name $clock]]} {
+      continue
+    }
+    set mean [dict get $::eco_clock_mean [get_name $clock]]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival - $mean <= $::env(ECO_SKEW_BAR_FUNC) - $::env(ECO_SKEW_BAR_REPAIR_MARGIN)} {
+        continue
+      }
+      set register [get_cells -of_objects $pin]
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set bar [expr {[functional_port_register $register] ? $::env(ECO_SKEW_BAR_FUNC) : $::env(ECO_SKEW_BAR_SHIFT)}]
+      set excess [expr {$arrival - $mean - $bar + $::env(ECO_SKEW_BAR_REPAIR_MARGIN)}]
+      if {$excess > 0} {
+        lappend over [list $pin $excess]
+      }
+    }
+  }
+  return $over
+}
+
+# Take a register over its bar off the nearest clock delay of the closing rounds above it, below
+# any clock gate: its clock pin joins the delay cell's input net. The delay cells, their tree
+# buffers and the leaf buffers of the repair stage that are left without a load are removed, with
+# the diodes on their nets. At 0b5a01b five slot registers behind a delayed slot clock gate and
+# their own delay arrived up to 1.297 ns after the mean in shift at slow (sign-off).
+proc clock_bar_repair {label over} {
+  set taken 0
+  foreach entry $over {
+    lassign $entry pin excess
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set delay NULL
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq $::env(ECO_SKEW_CELL) && [string match eco_skew* [$inst getName]]} {
+        set delay $inst
+        break
+      }
+      if {![is_buffer $inst]} {
+        break
+      }
+      set net NULL
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+    if {$delay eq "NULL"} {
+      puts [format "eco: %s clock of %s left %.3f ns over its bar, with no delay of the closing rounds below a gate" \
+        $label [get_full_name $pin] $excess]
+      continue
+    }
+    set before [[$delay findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $before
+    incr taken
+    puts [format "eco: %s clock of %s taken off %s (%.3f ns over its bar)" $label [get_full_name $pin] [$delay getName] $excess]
+  }
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set unloaded {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![string match eco_skew* $name] && ![string match clkbuf_skew_eco* $name] && ![string match clkbuf_leaf_eco* $name]} {
+        continue
+      }
+      set out NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set out [$iterm getNet]
+        }
+      }
+      set loads 0
+      set diodes {}
+      if {$out ne "NULL"} {
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            if {[is_diode [$iterm getInst]]} {
+              lappend diodes [$iterm getInst]
+            } else {
+              incr loads
+            }
+          }
+        }
+        incr loads [llength [$out getBTerms]]
+      }
+      if {$loads == 0} {
+        lappend unloaded [list $inst $out $diodes]
+      }
+    }
+    foreach entry $unloaded {
+      lassign $entry inst out diodes
+      foreach diode $diodes {
+        odb::dbInst_destroy $diode
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "eco: $label $taken register clocks taken off a delay, $removed delay and tree cells removed"
+  return $taken
+}
+
 proc delay_capture_clocks {label} {
   sta::with_output_to_variable ::eco_late_report {
     report_checks -path_delay max -group_path_count $::env(ECO_SKEW_ENDPOINTS) -endpoint_path_count 1 \
@@ -718,13 +849,20 @@ proc timing_round {label name {skew 0}} {
   estimate_parasitics -placement
   read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
   report_state "before $label"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0} {
+  set over {}
+  if {$skew} {
+    set over [clock_bar_over]
+  }
+  puts "eco: $label [llength $over] register clocks over their arrival bar"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0
+      && [llength $over] == 0} {
     return 0
   }
   note_cells
   # The clock delays are chosen on the extracted wires, before any repair: after the sizing, whose
   # nets are then estimated from placement, the closing stage's first run read no failing endpoint
   if {$skew} {
+    clock_bar_repair $label $over
     delay_capture_clocks $label
   }
   buffer_drivers $label
