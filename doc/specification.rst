@@ -766,11 +766,22 @@ that stay; it is off, because on the seventh and eighth passes it removed none o
 violations and its fresh routes cost up to 3.9 ns of setup. Up to four closing rounds of timing
 repair follow the diodes, each ending with diodes for what it rerouted. A closing round first
 delays the clock of a register that misses setup where its outputs have 1 ns of setup slack and
-its inputs other than the scan data pin 0.2 ns of hold slack (a hold miss at the scan data pin
+its inputs other than the scan data pin 0.17 ns of hold slack (a hold miss at the scan data pin
 is repaired there, where the scan path has setup slack to spare): one ``sg13g2_dlygate4sd1_1`` (0.227 ns at slow_1p08V_125C,
 0.106 ns at fast_1p32V_m40C) between its leaf clock net and the clock pins of such registers on
 that net, followed by an ``sg13g2_buf_8`` that drives them, since the delay cell driving the
 registers itself left their clock pins at up to 457 ps of slew at slow.
+A clock gate whose enable misses setup has its clock delayed the same way, with 0.5 ns of
+setup slack at the registers behind it and 0.1 ns of hold slack. No clock is delayed where a
+register that it clocks would then arrive later than the mean clock arrival of its clock by more
+than sign-off's bar less 0.1 ns, with 0.35 ns taken for the delay and its buffer at slow: 0.5 ns
+for a register on a functional port path (a port, other than the clocks, ``scan_mode`` and
+``scan_en``, in the fanin of any input but the clock, scan enable and reset pins, in the fanout
+of an output, or in the fanin of the enable of a clock gate ahead of its clock pin), and 1.2 ns
+for any other, since in shift every scan register is on ``scan_en``'s path. Without it, the
+repair stage's delays on two slot clock gates and on slot registers put
+``u_buffer.g_group[1].g_slot[1].data_q[45]`` 1.297 ns after the mean in shift at slow
+(sign-off at 0b5a01b).
 
 The repair stage first gives every register whose clock pin slews slower than 0.20 ns at
 slow_1p08V_125C on the extracted wires a leaf buffer beside it, which also takes the loads of
@@ -779,7 +790,7 @@ and on the eighth pass the worst register clock pins read 1.38 to 1.62 times the
 at slow. The first stage gives leaf buffers only on branch nets, and on the eighth pass one slot
 clock's leaf buffer drove six registers on both sides of bank 2's check macro over 985 um.
 
-It then works in up to four rounds, each a route repair when the last route left violations
+It then works in up to twelve rounds, each a route repair when the last route left violations
 and a closing round, until neither changes anything. A route repair routes the nets named in the
 last route's violations again with 20 passes of the detailed router; with at most 20 violations
 left, the nets whose global routes cross a violation on its layer are routed with them. A net whose driver has more

@@ -849,20 +849,34 @@ proc timing_round {label name {skew 0}} {
   estimate_parasitics -placement
   read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
   report_state "before $label"
-  set over {}
+  # Registers over their arrival bar are taken off a delay first, and the changed nets routed and
+  # extracted again: the repair edits the database directly, and the resizer stopped on the
+  # parasitics read before it (EST-0104)
+  set bar_routed 0
   if {$skew} {
     set over [clock_bar_over]
+    puts "eco: $label [llength $over] register clocks over their arrival bar"
+    if {[llength $over] > 0} {
+      note_cells
+      if {[clock_bar_repair $label $over] > 0} {
+        estimate_parasitics -placement
+        unwire_changes "$label arrival bar"
+        set ::drc_report [route_changes ${name}_bar]
+        orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
+        estimate_parasitics -placement
+        read_parasitics $::env(RESULTS_DIR)/5_4_eco_round.odb eco_round
+        report_state "before $label after the arrival bar"
+        set bar_routed 1
+      }
+    }
   }
-  puts "eco: $label [llength $over] register clocks over their arrival bar"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0
-      && [llength $over] == 0} {
-    return 0
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength [electrical_violators]] == 0} {
+    return $bar_routed
   }
   note_cells
   # The clock delays are chosen on the extracted wires, before any repair: after the sizing, whose
   # nets are then estimated from placement, the closing stage's first run read no failing endpoint
   if {$skew} {
-    clock_bar_repair $label $over
     delay_capture_clocks $label
   }
   buffer_drivers $label
@@ -880,7 +894,7 @@ proc timing_round {label name {skew 0}} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   delay_hold_loads $label
   if {[unwire_changes $label] == 0} {
-    return 0
+    return $bar_routed
   }
   set ::drc_report [route_changes $name]
   step_done $label
