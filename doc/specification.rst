@@ -782,6 +782,11 @@ for any other, since in shift every scan register is on ``scan_en``'s path. With
 repair stage's delays on two slot clock gates and on slot registers put
 ``u_buffer.g_group[1].g_slot[1].data_q[45]`` 1.297 ns after the mean in shift at slow
 (sign-off at 0b5a01b).
+Before that, a closing round takes every register that already arrives later than its bar
+(read on the ECO's extraction, which read the mean 0.022 ns and that register 0.05 ns later
+than sign-off) off the nearest closing-round delay above it and below any clock gate: its clock
+pin joins the delay cell's input net, delay cells and tree buffers left without a load are
+removed, and the changed nets are routed and extracted again before the round's other repairs.
 
 The repair stage first gives every register whose clock pin slews slower than 0.20 ns at
 slow_1p08V_125C on the extracted wires a leaf buffer beside it, which also takes the loads of

@@ -193,11 +193,50 @@ of 2.922 ns). That register sits behind a slot clock gate whose clock the fourth
 and has its own delay from the first runs: the closing rounds' clock delays do not look at the
 port registers' arrival. runs/signoff.csv holds this run's figures.
 
+The arrival bar
+---------------
+
+The closing rounds now delay a clock only where every register behind it stays inside
+sign-off's bar on the mean clock arrival, less 0.1 ns, with 0.35 ns taken for the delay and its
+buffer at slow (5e60037): 0.5 ns for a register on a functional port path, 1.2 ns for any other.
+A round first takes a register that already arrives later than its bar off the nearest
+closing-round delay above it, removes what is left without a load, and routes and extracts the
+changed nets again (1fc88a1, cd0bd12). On the fifth run's database the own reading found the
+same five slot registers that sign-off found, and no other.
+
+Whole stage in one run (code of fc0f5f3, up to twelve rounds), from the closing rounds'
+database in a copy of the build, stopped after its fourth round:
+
+- Route repair 1: 95 nets, 53 on new global routes, 0 violations; setup -3.895 ns (407
+  endpoints).
+- Closing round 1: 0 violations; setup -0.761 ns (135 endpoints).
+- Closing round 2 left 10 violations, all but two of them Metal2 shorts and spacing faults
+  between ``eco_skew_net38755`` (a clock delay cell at (1087.2, 699.3) um and its tree buffer at
+  (1093.4, 699.3) um, for two ``u_snoop.held_data`` registers 48 um apart) and the vertical
+  nets that cross the spine there. Route repairs 3 and 4 put 36 and 14 nets on new global
+  routes and left the same 10; setup went to -1.389 and -1.026 ns. The run was stopped. The
+  delay cell stood in the cell column between two spine lanes just north of bank 3's data macro,
+  where the spine's vertical nets fill Metal2.
+
+Sixth run (code of cd0bd12), from the fifth run's database: the first closing round took the
+five slot registers (``u_buffer.g_group[1].g_slot[1].data_q[36, 37, 40, 42, 45]``, 0.07 to
+0.16 ns over the bar on the ECO's extraction) off their own delays, which removed eight cells,
+and routed the three changed nets with 0 violations; setup stayed +0.024 ns and hold +0.047 ns,
+since the slot clock gate's delay still covers those registers. The next round found nothing
+to do. The first start of this run stopped in the resizer on the parasitics read before the
+direct edits (EST-0104), which is why the changed nets are now routed and extracted first.
+
+On this database make final, make views (views/base of this commit), the scan shift simulation
+(8 chains, 5,623 flops, PASS), the four-state run (PASS) and the own utilization check (53.6%
+over the L) ran.
+
 Next
 ----
 
-- The closing rounds' clock delays are to keep every port register within the port skew
-  bar in every mode and corner.
+- A whole run of the stage from the closing rounds' database, which stalled at a delay cell in
+  the spine's crowded column: keep the closing rounds' new cells out of the columns where the
+  spine's vertical nets fill Metal2, or route the nets of a violation at a new cell again after
+  moving the cell.
 - The repair stage has not run as one run from the closing rounds' database; a whole build does
   that, and its result may differ from these five runs.
 - The corner stays the cause: the new global routes' detours cost up to 3.8 ns before the
