@@ -118,7 +118,7 @@ Review of the routed design
 ---------------------------
 
 The second routed pass at f8fa89c was read against its sign-off run, and ten causes were
-found behind the misses (C1 to C10). The third routed pass added C11. Each has the run that judged it. A fix marked open has
+found behind the misses (C1 to C10). The third routed pass added C11, and later passes C12 to C16. Each has the run that judged it. A fix marked open has
 not yet been seen in a routed pass.
 
 .. list-table::
@@ -179,7 +179,9 @@ not yet been seen in a routed pass.
        behind its drive buffer) left two slot clock gates' enables and one register at -0.247
        ns after the closing rounds (30faa0e); with the gates' clocks delayed too, setup is
        +0.034 ns at 0b5a01b, but the port registers' clock arrival in shift then spreads 1.297
-       ns against 1.2. Closed for routing on base; final is not yet routed with this stage.
+       ns against 1.2 (C16). Base signs off at 47461a9. Final's repair stage on the eighth pass
+       took its 655 report lines to 0, and final's sign-off at 47461a9 passes routing, DRC and
+       LVS too. Closed.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fourth routed pass
        at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes
        at the top bank row, Eighth routed pass with the port buffers at their
@@ -278,8 +280,12 @@ not yet been seen in a routed pass.
        stage now gives every register clock pin over 0.20 ns at slow on the extracted wires a
        leaf buffer with its loads within 30 um, whatever drives it, and a closing round's clock
        delay cell drives a tree buffer (the delay cells alone had left 30 pins at up to 457 ps
-       at slow). Sign-off at 30faa0e and 0b5a01b: no clock slew pin on base. Final's slot-clock
-       pins (seventh pass) are not yet routed with this stage. Closed for base.
+       at slow). Sign-off at 30faa0e, 0b5a01b and 47461a9: no clock slew pin on base. Final
+       after the repair stage (eighth pass, sign-off at 47461a9) has one pin over, 158.1 ps at
+       ``u_buffer.g_group[0].g_slot[1].data_q[54]``, on the slot tree's own leaf buffer at
+       (751.7, 540.5) um with four registers, which the stage gave no leaf buffer, so that the
+       ECO's extraction read it under 0.20 ns at slow when the stage began. Closed for base;
+       open for final.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
        ECO in stages on the eighth routed pass, Repair stage on the eighth routed pass
@@ -295,7 +301,7 @@ not yet been seen in a routed pass.
        -0.085 to -0.635 ns), so each net given a diode now keeps its global route from before
        the repair: 376 nets to 0 in two rounds with 3 violations. In the seventh pass the
        closing rounds left 2 nets on base and 12 on final; each closing round now ends with
-       diodes, which took base to 0 at sign-off. Open for final. In the eighth pass the
+       diodes, which took base to 0 at sign-off; final stayed open then. In the eighth pass the
        three diode rounds took base from 299 nets to 1, but a clock net of the capture tree,
        which got no diode, grew from 1,184 to 3,608 um at bank 3's corner (hold -1.308 ns;
        setup -0.148 ns before the third timing round, -2.889 ns after the diodes). A third run
@@ -304,7 +310,8 @@ not yet been seen in a routed pass.
        again, 1.6 to 2.5 mm longer; in a session of its own it changed no other net. The diodes
        now run as a stage of their own, and every net gets its global route from before the
        repair back: 299 nets to 0 in two rounds with setup unchanged (-0.147 ns), and sign-off's
-       antenna check passes on base.
+       antenna check passes on base. Final after the repair stage (eighth pass, sign-off at
+       47461a9) passes it too. Closed.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Spine lanes at the top bank row, Eighth routed pass with the port
        buffers at their pins, ECO in stages on the eighth routed pass
@@ -316,7 +323,7 @@ not yet been seen in a routed pass.
        pass), which reads 52.8%, and 53.2% in the fifth pass, inside the own check's band for
        base but above the plan's 51%, so the target is still open. The seventh pass reads
        54.4% on base and 58.1% on final, which misses its 55%. The eighth pass reads 53.4% on
-       base after the staged ECO.
+       base after the staged ECO, and 53.6% on base and 58.3% on final after the repair stage.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Seventh routed pass with the decode flags held in the strip, ECO
        in stages on the eighth routed pass
@@ -411,6 +418,21 @@ not yet been seen in a routed pass.
        pin. Closed.
      - runs records Eighth routed pass with the port buffers at their pins, ECO in stages on
        the eighth routed pass
+   * - C16
+     - The closing rounds' clock delays, which closed base's last setup misses, looked only at
+       setup and hold. After the repair stage's fourth and fifth runs, five combining-buffer
+       slot registers behind a delayed slot clock gate and their own delay arrived up to
+       1.297 ns after the mean clock arrival in shift at slow_1p08V_125C, against sign-off's
+       bar of 1.2 ns (sign-off at 0b5a01b), since in shift every scan register is on
+       ``scan_en``'s path.
+     - serious
+     - A clock is delayed only where every register behind it stays inside the bar less
+       0.1 ns with 0.35 ns for the delay: 0.5 ns on a functional port path (the scan data pin
+       counted), 1.2 ns otherwise. A register already over its bar is taken off the nearest
+       delay above it. The repair stage's sixth run took the five registers off their delays
+       with setup and hold unchanged, and base's whole sign-off at 47461a9 read 1.054 ns in
+       shift and 0.412 ns in func at slow: SIGNOFF PASS. Closed for base.
+     - runs record Repair stage on the eighth routed pass
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

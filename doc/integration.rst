@@ -419,23 +419,23 @@ by ``scripts/feed_points.py`` (``make feed-points``).
 The block's own limit is 3% per rail from those feed points. The chip's own grid down to TopMetal2 and
 the package add to this drop, so the chip must keep its share within the rest of its budget.
 
-.. list-table:: Measured at typ_1p20V_25C (whole sign-off: base in the fifth routed pass at a95cf94, base A; final in the second routed pass at f8fa89c)
+.. list-table:: Measured at typ_1p20V_25C (whole sign-off of both at 47461a9, eighth routed pass after the ECO's repair stage; runs record Repair stage on the eighth routed pass)
    :header-rows: 1
 
    * - Figure
      - Base
      - Final
    * - Power, ``test=workload`` activity
-     - 65.3 mW
-     - 83.5 mW
+     - 66.8 mW
+     - 79.3 mW
    * - Supply current
-     - 54 mA
-     - 70 mA
+     - 56 mA
+     - 66 mA
    * - Static IR drop, worst rail
-     - 0.93 mV (0.077%)
-     - 1.14 mV (0.095%)
+     - 1.29 mV (0.11%)
+     - 1.35 mV (0.11%)
 
-Clocks take 17.9 mW of the base revision's power. The grid was sized for 40 mW and still
+Clocks took 17.9 mW of the base revision's 65.3 mW in the fifth routed pass (base A). The grid was sized for 40 mW and still
 drops less than 0.1% at the measured power.
 
 Notch
@@ -474,11 +474,11 @@ grid, so their abstracts and pin order files are equal. They differ in behaviour
      - the cores answer CLEAN by writing the named line back
 
 Take the GDS, netlists, Liberty and SDC of one revision together, because the trees and the
-port timing differ. Neither revision is signed off yet. Base passes routing, DRC, LVS,
-antenna and hold but misses setup by 1.5 ns at slow_1p08V_125C, with a few slew, capacitance
-and clock-slew pins over (runs record Fifth routed pass at a95cf94); final misses setup by 3.4
-ns and still has routing violations (runs record Second routed pass at f8fa89c). The current
-views serve floorplanning and early chip timing only.
+port timing differ. Base is signed off (SIGNOFF PASS at 47461a9, eighth routed pass after the
+ECO's repair stage), and its views are the ones to integrate. Final passes routing, DRC, LVS,
+antenna, electrical and IR but misses setup by 0.943 ns at slow_1p08V_125C and hold by 0.107
+ns at fast_1p32V_m40C, with one clock slew pin over (sign-off at 47461a9, runs record Repair
+stage on the eighth routed pass); its views serve floorplanning and early chip timing only.
 
 Hand-off views
 --------------

@@ -819,8 +819,9 @@ routed passes, each named by its record in runs/. In the seventh pass both revis
 placed and routed at the RTL of 2733c6c with the decode flags held in the strip; base was signed
 off after the ECO of 8bb2e82 and final after the ECO of c14dc6e. In the eighth pass base was
 placed with the tag captures held and the port buffers at their pins, and signed off after the
-staged ECO of 25ead7b and its repair stage at 0b5a01b (runs record Repair stage on the eighth
-routed pass). Placed figures are read at
+staged ECO of 25ead7b and its repair stage at 47461a9 (SIGNOFF PASS); final was placed with the
+same flow and signed off after its repair stage at 47461a9 as well (runs record Repair stage on
+the eighth routed pass). Placed figures are read at
 slow_1p08V_125C with placement parasitics, and routed figures by the sign-off run on the
 extracted layout.
 
@@ -845,8 +846,7 @@ extracted layout.
      - 50.9% / 54.1% (CI floorplan check at 3896989)
    * - Utilization over the L after routing (base, final)
      - 51% / 55% at most
-     - 53.6% (Repair stage on the eighth routed pass) / 58.1% (Seventh routed pass with the
-       decode flags held in the strip)
+     - 53.6% / 58.3% (Repair stage on the eighth routed pass)
    * - Worst setup slack after the tree and its repair, fitted wire model (base, final)
      - within the period
      - -1.191 / -0.649 ns (Seventh routed pass with the decode flags held in the strip)
@@ -858,20 +858,21 @@ extracted layout.
      - -1.048 / -1.587 ns (same record)
    * - Routed setup slack at slow_1p08V_125C, sign-off (base, final)
      - 0 or more
-     - +0.034 ns (Repair stage on the eighth routed pass) / -1.463 ns (Seventh routed pass with
-       the decode flags held in the strip)
+     - +0.034 / -0.943 ns (Repair stage on the eighth routed pass)
    * - Routed hold slack, worst corner, sign-off (base, final)
      - 0 or more
-     - +0.033 / +0.035 ns (same records)
+     - +0.032 / -0.107 ns (same record)
    * - Spread of clock arrival at the port registers, sign-off (base, final)
      - none planned
-     - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass)
+     - 0.505 ns (Fifth routed pass, base A) / 0.547 ns (Second routed pass); furthest register
+       from the mean at slow, func and shift: 0.412 and 1.054 ns / 0.486 and 1.071 ns (Repair
+       stage on the eighth routed pass)
    * - Static IR drop, worst rail (base, final)
      - under 2 mV
-     - 1.29 / 0.88 mV (same records)
+     - 1.29 / 1.35 mV (Repair stage on the eighth routed pass)
    * - Power, ``test=workload`` activity at typ_1p20V_25C (base, final)
      - 20 mW
-     - 66.8 / 77.7 mW (same records)
+     - 66.8 / 79.3 mW (same record)
 
 The power is over three times the early estimate, because clocks take 17.9 mW of the base's
 65.3 mW and the flops 24.0 mW (fifth routed pass, base A). The grid was sized for 40 mW and still drops less than 0.1%.

@@ -230,6 +230,48 @@ On this database make final, make views (views/base of this commit), the scan sh
 (8 chains, 5,623 flops, PASS), the four-state run (PASS) and the own utilization check (53.6%
 over the L) ran.
 
+Whole sign-off of base with ``--record`` at 47461a9 on the sixth run's database (``signoff run
+signoff/mirror_buffer.toml -D variant=base -j 8 --record``, 31 minutes): SIGNOFF PASS, 29 checks
+passed (lock, frozen, levels, faults and record not applicable; lock is compared from the main
+checkout). Setup +0.034 ns at slow_1p08V_125C, hold +0.032 ns; the port registers' clock arrival
+0.412 ns from the mean in func and 1.054 ns in shift at slow (5,148 registers); clock slew 118.4
+ps at typ; routing, DRC (density not checked), LVS, antenna and electrical pass; IR drop 1.29 mV
+(0.11%), power 66.84 mW, cell area 896,582 um2, wire 5.29 m. runs/signoff.csv holds this run's
+figures.
+
+The final revision
+------------------
+
+Final's closing rounds at 08df1e2, on its eighth-pass database (placement of dfe4d9f), ended at
+-1.037 ns (922 endpoints) with 655 lines in the router's last report. Its repair stage ran once
+with the code of 5e60037 (four rounds) from that database:
+
+- 11 leaf buffers for register clock pins over 0.20 ns at slow.
+- Route repair 1: 142 nets, 68 on new global routes, 0 violations; setup -3.250 ns (768
+  endpoints).
+- Four closing rounds, each routed with 0 violations, with -0.990, -0.972 and -0.983 ns before
+  the second to fourth. They delayed 55, 44, 37 and 32 clock nets and left 23, 41, 50 and 60
+  failing registers undelayed: 128 of those 174 for the arrival bar (``u_snoop.line_data`` 60,
+  the update ports' ``rsp_index`` 47, ``u_snoop.data_uncorrectable_words`` 10), the rest for
+  their outputs' or inputs' slack. On final the bar now limits what the clock delays can close.
+- After the stage: setup -0.944 ns (548 endpoints), hold -0.107 ns (2), no slew, capacitance or
+  antenna fault, no router violation (ECO's extraction).
+
+On this database make final, make views (views/final of 47461a9), the scan shift simulation (8
+chains, 6,113 flops, PASS), the four-state run (PASS) and the own utilization check (58.3% over
+the L against at most 55%, FAIL) ran.
+
+Whole sign-off of final with ``--record`` at 47461a9 (``-D variant=final -j 6``, 33 minutes):
+SIGNOFF FAIL, 27 checks passed. Routing, DRC, LVS, antenna, electrical, IR (1.35 mV) and power
+(79.27 mW) pass, and the port registers' clock arrival too (0.486 ns in func, 1.071 ns in
+shift). Open: setup -0.943 ns at slow_1p08V_125C (574 of 12,927 endpoints,
+``u_data.captured_data[97]`` to ``u_snoop.line_data[31]``), hold -0.107 ns at fast_1p32V_m40C
+(2 endpoints, ``u_ring_bridge.inject_data_mask[34]`` to bank 0's ``A_DIN[34]``) and clock slew
+158.1 ps at typ on one pin (``u_buffer.g_group[0].g_slot[1].data_q[54]``). The frozen check
+failed in that run because the final's build had no base database to compare with; run on its
+own (``--only frozen``) with base's signed-off routed database in place, it passed, and so did
+the own comparison of macros and supply straps (``make compare-frame FRAME_STAGE=6_final``).
+
 Next
 ----
 

@@ -721,6 +721,33 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 0 (0 by the flow)
      - 896,735, 53.6%
      - Repair stage on the eighth routed pass
+   * - 6d0d8be (port buffers at their pins), base, repair stage in one run (code of fc0f5f3) from the closing rounds' database
+     - ECO repair stage, stopped after its fourth round; no sign-off
+     - -1.026 before the fourth closing round (-3.895 after the first route repair, -0.761 after the first closing round)
+     - -23.3
+     - +0.016
+     - 0
+     - 10 (flow), at a clock delay cell in the spine
+     - -
+     - Repair stage on the eighth routed pass
+   * - 6d0d8be (port buffers at their pins), base, repair stage's sixth run (code of cd0bd12) on the fifth run's database
+     - ECO repair stage; whole sign-off at 47461a9 (SIGNOFF PASS, 29 checks)
+     - +0.034
+     - 0.0
+     - +0.032
+     - 0
+     - 0 (0 by the flow)
+     - 896,582, 53.6%
+     - Repair stage on the eighth routed pass
+   * - dfe4d9f (port buffers at their pins), final, closing rounds at 08df1e2 and repair stage in one run (code of 5e60037)
+     - ECO repair stage; whole sign-off at 47461a9 (SIGNOFF FAIL: slack, clocks; frozen only for lack of base's database in that build, passed in its own run)
+     - -0.943 (-1.037 after the closing rounds, -3.250 after the first route repair)
+     - -107.5
+     - -0.107
+     - 0
+     - 0 (0 by the flow; 655 after the closing rounds)
+     - 1,026,174, 58.3%
+     - Repair stage on the eighth routed pass
 
 Burn-down by class
 ------------------
@@ -933,3 +960,23 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0, 0
      - 0
      - 53.6%
+   * - Eighth, 6d0d8be with the repair stage's sixth run, base (sign-off at 47461a9, SIGNOFF PASS)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - met (+0.034)
+     - met (+0.032)
+     - 0, 0
+     - 0
+     - 53.6%
+   * - Eighth, dfe4d9f with the repair stage, final (sign-off at 47461a9)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - -0.943, 574
+     - -0.107, 2
+     - 0, 0
+     - 1
+     - 58.3%

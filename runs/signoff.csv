@@ -3,33 +3,33 @@ mirror_buffer-base,bench_cycles,6822
 mirror_buffer-base,bench_snoops_per_kcycle,250
 mirror_buffer-base,bench_uncontended_snoop_latency_cycles,8
 mirror_buffer-base,bench_update_beats_per_kcycle,1000
-mirror_buffer-base,cell_area_um2,896735
+mirror_buffer-base,cell_area_um2,896582
 mirror_buffer-base,core_area_um2,3.60506e+06
 mirror_buffer-base,die_area_um2,3.6864e+06
 mirror_buffer-base,excepted_endpoints,15726
 mirror_buffer-base,exceptions,17
-mirror_buffer-base,hold_slack_ns,0.032505
+mirror_buffer-base,hold_slack_ns,0.032178
 mirror_buffer-base,max_delays_ns,47.299
 mirror_buffer-base,period_ns,7.299
-mirror_buffer-base,power_mw,66.8445
+mirror_buffer-base,power_mw,66.8386
 mirror_buffer-base,setup_slack_ns,0.033612
 mirror_buffer-base,synth_cells,53287
 mirror_buffer-base,timed_endpoints,33574
-mirror_buffer-base,wire_length_um,5.29305e+06
+mirror_buffer-base,wire_length_um,5.29281e+06
 mirror_buffer-final,bench_cycles,6822
 mirror_buffer-final,bench_snoops_per_kcycle,250
 mirror_buffer-final,bench_uncontended_snoop_latency_cycles,8
 mirror_buffer-final,bench_update_beats_per_kcycle,1000
-mirror_buffer-final,cell_area_um2,1.01889e+06
+mirror_buffer-final,cell_area_um2,1.02617e+06
 mirror_buffer-final,core_area_um2,3.60506e+06
 mirror_buffer-final,die_area_um2,3.6864e+06
 mirror_buffer-final,excepted_endpoints,17340
 mirror_buffer-final,exceptions,17
-mirror_buffer-final,hold_slack_ns,0.034703
+mirror_buffer-final,hold_slack_ns,-0.107288
 mirror_buffer-final,max_delays_ns,47.299
 mirror_buffer-final,period_ns,7.299
-mirror_buffer-final,power_mw,77.7399
-mirror_buffer-final,setup_slack_ns,-1.46322
+mirror_buffer-final,power_mw,79.2718
+mirror_buffer-final,setup_slack_ns,-0.943467
 mirror_buffer-final,synth_cells,93772
 mirror_buffer-final,timed_endpoints,36667
-mirror_buffer-final,wire_length_um,5.87599e+06
+mirror_buffer-final,wire_length_um,5.77074e+06

@@ -8,11 +8,11 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision after the timing ECO and its repair stage, eighth routed pass](runs/routed_base.png)
+![Routed base revision after the timing ECO and its repair stage, eighth routed pass, signed off at 47461a9](runs/routed_base.png)
 
 The picture shows the base revision after the eighth routed pass, its staged timing ECO and the
-ECO's repair stage (placement of 6d0d8be, ECO of 25ead7b, repair stage runs up to cbecb79), as
-the flow draws it: the L outline with the notch for the bus controller at the north-east, the
+ECO's repair stage (placement of 6d0d8be, ECO of 25ead7b, repair stage runs up to cd0bd12), the
+database that signed off at 47461a9, as the flow draws it: the L outline with the notch for the bus controller at the north-east, the
 tag macros at the north of the west arm, the four bank rows at the south-east, and the
 TopMetal1 supply straps. No router violation is left to mark.
 
@@ -25,11 +25,12 @@ After the sixth routed pass the arbiter's room check was corrected (2733c6c), be
 one-bank store stream missed the stated rate (design review T8). Each figure names the commit
 and the run that gave it. The base column's layout figures come from the eighth routed pass:
 base placed with the tag captures held and the port buffers at their pins (6d0d8be), its ECO run
-in stages (25ead7b) and then through the ECO's repair stage (five runs, code up to cbecb79), and
-its whole sign-off with `--record` at 0b5a01b (runs record Repair stage on the eighth routed
-pass). The final column's come from the seventh pass's whole sign-off at
-fb68fb9 (ECO of c14dc6e; runs record Seventh routed pass with the decode flags held in the
-strip). runs/signoff.csv holds both. The runs are recorded in runs/ (the table in runs/runs.rst
+in stages (25ead7b) and then through the ECO's repair stage (six runs, code up to cd0bd12), and
+its whole sign-off with `--record` at 47461a9, SIGNOFF PASS (runs record Repair stage on the
+eighth routed pass). The final column's come from the eighth pass as well: final placed with the
+flow of dfe4d9f, its ECO's first three stages (closing rounds at 08df1e2), its repair stage in one
+run (code of 5e60037), and its whole sign-off with `--record` at 47461a9 (same record).
+runs/signoff.csv holds both. The runs are recorded in runs/ (the table in runs/runs.rst
 and one record per run).
 
 | Target | Limit | Base | Final | Run |
@@ -42,22 +43,22 @@ and one record per run).
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at 2733c6c, both revisions |
 | Mutants caught, control logic | at least 70% of 20 | 95% (19 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 0355548 |
-| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.391 ns, 448 endpoints (missed) | -1.587 ns, 1,727 endpoints (missed) | base: eighth pass at 6d0d8be; final: seventh pass at 419312f |
-| Router violations, sign-off | 0 | 0 (met; 156 rule faults and 80 shorts before the repair stage) | 1 short (missed) | whole sign-off: base at 0b5a01b (eighth pass, repair stage), final at fb68fb9 (seventh pass) |
-| Kit DRC deck, LVS shorts | 0 | 0, 0 (met; 16 and 18 at bank 3's corner before the repair stage) | 0, 1 (missed) | same runs |
-| Antenna nets | 0 | 0 | 12 (missed) | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.034 ns (met; -0.247 ns at 30faa0e, before the clock gates were delayed) | -1.463 ns, 1,192 endpoints (missed) | same runs |
-| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.033 ns) | met (+0.035 ns) | same runs |
-| Slew and capacitance | Liberty and SDC limits | none over (met) | 0 slew and 6 capacitance pins over (missed) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | none over (met) | 6 pins, 282 ps (missed) | same runs |
-| Clock arrival at the port registers, every mode and corner | at most 1.2 ns from their mean, as sign-off reads it | 1.297 ns in shift at slow_1p08V_125C, 5 of 5,148 port registers, the slot registers behind delayed clocks (missed) | 1.232 ns in shift (missed) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.6% (inside the own check's 46 to 55%, above the plan's 51%) | 58.1% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base's eighth pass after the repair stage and final's seventh |
-| Static IR drop per rail | at most 3% | 0.11% (1.29 mV, VDD) | 0.07% (0.88 mV, VDD) | whole sign-off: base at 0b5a01b, final at fb68fb9 |
-| Power, `test=workload` at typ_1p20V_25C | none | 66.8 mW | 77.7 mW | same runs |
-| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops | pass, 6,113 flops | `make scan-sim STAGE=final`: base eighth pass after the repair stage, final seventh |
-| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`: base eighth pass after the repair stage, final seventh |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off: base at 0b5a01b, final at fb68fb9 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 28 passed; clocks failed on the port registers' clock arrival in shift (5 registers) | FAIL: 23 passed; drc failed only on a pending row that no longer applied, routing, antenna, lvs, slack, clocks and electrical open | whole sign-off: base at 0b5a01b, final at fb68fb9 |
+| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.391 ns, 448 endpoints (missed) | -2.894 ns, 2,425 endpoints (missed) | eighth pass: base at 6d0d8be, final at dfe4d9f |
+| Router violations, sign-off | 0 | 0 (met; 156 rule faults and 80 shorts before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | whole sign-off of both at 47461a9 (eighth pass, repair stage) |
+| Kit DRC deck, LVS shorts | 0 | 0, 0 (met) | 0, 0 (met) | same runs |
+| Antenna nets | 0 | 0 | 0 | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.034 ns (met) | -0.943 ns, 574 endpoints (missed) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.032 ns) | -0.107 ns at fast_1p32V_m40C, 2 endpoints (missed) | same runs |
+| Slew and capacitance | Liberty and SDC limits | none over (met) | none over (met) | same runs |
+| Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 118.4 ps) | 1 pin, 158.1 ps (missed) | same runs |
+| Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.412 ns in func and 1.054 ns in shift at slow_1p08V_125C (met) | 0.486 ns and 1.071 ns (met) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.6% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of both, eighth pass after the repair stage |
+| Static IR drop per rail | at most 3% | 0.11% (1.29 mV, VDD) | 0.11% (1.35 mV, VDD) | whole sign-off of both at 47461a9 |
+| Power, `test=workload` at typ_1p20V_25C | none | 66.8 mW | 79.3 mW | same runs |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops | pass, 6,113 flops | `make scan-sim STAGE=final` on both, eighth pass after the repair stage |
+| Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, same databases |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off of both at 47461a9 |
+| Whole sign-off | SIGNOFF PASS | PASS: 29 passed | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | whole sign-off of both at 47461a9 |
 
 The final revision's `[frozen]` check (pins, pin order and outline against the routed base)
 passes in its run. Both runs passed the bench, coverage, mutants, equivalence, gate-level
@@ -71,10 +72,12 @@ complete RTL of both revisions at full size, the self-checking testbench (twelve
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
 synthesis through the staged timing ECO and its repair stage to GDS (`make final`) with its
 floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
-base from the eighth pass after the repair stage, final from the seventh), routed databases, GDS
+both from the eighth pass after the repair stage), routed databases, GDS
 and whole sign-off runs of both revisions, and the scan shift simulation and the four-state
-check on both final netlists. On routed base (eighth pass after the repair stage, sign-off at
-0b5a01b) every check passes but the port registers' clock arrival in shift (5 registers).
+check on both final netlists. Base signs off: SIGNOFF PASS at 47461a9 (eighth pass after the
+repair stage), every check passing with `--record`. On routed final (eighth pass after the
+repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna, electrical, IR and the port
+registers' clock arrival pass, and setup, hold and one clock slew pin remain.
 
 Changed in the eighth routed pass (runs records Eighth routed pass with the port buffers at their
 pins, and ECO in stages on the eighth routed pass):
@@ -103,7 +106,8 @@ pins, and ECO in stages on the eighth routed pass):
   global route (dfe4d9f; -1.587 ns on the seventh pass). Routed with this flow (3 router
   violations, 47 minutes) it read -4.343 ns before the ECO and -1.172 ns before the staged
   ECO's third closing round, with the clocks of 40 to 43 leaf nets a round delayed; that run
-  had not finished and has no sign-off, so its figures above remain the seventh pass's.
+  had not finished; the closing rounds were run again at 08df1e2 and ended at -1.037 ns, and
+  its repair stage followed (below).
 
 Changed by the ECO's repair stage (runs record Repair stage on the eighth routed pass):
 
@@ -116,26 +120,37 @@ Changed by the ECO's repair stage (runs record Repair stage on the eighth routed
   (design review C1, C6). The new routes cost up to 3.8 ns of setup at first; the closing
   rounds' clock delays took it back, now with a tree buffer behind each delay cell, the hold
   slack read at the data pins rather than the scan data pin, and clock gates delayed as well.
-- The database was made in five runs of the stage, each from the last one's database with its
-  make stamps set by hand, as the closing rounds' choice of clock delays was corrected between
-  them; a whole run from an empty build does this in one run, and that has not been run.
 - Base's whole sign-off at 0b5a01b: setup +0.034 ns and hold met, routing, DRC, LVS, antenna,
-  slew, capacitance and clock slew pass; the one failure is the port registers' clock arrival in
-  shift (1.297 ns against 1.2 at 5 port registers), which the closing rounds' clock delays
-  caused.
+  slew, capacitance and clock slew pass; the one failure was the port registers' clock arrival
+  in shift (1.297 ns against 1.2 at 5 port registers), which the closing rounds' clock delays
+  caused (design review C16).
+- The closing rounds now delay a clock only where every register behind it stays inside
+  sign-off's bar on the mean clock arrival (0.5 ns on a functional port path, 1.2 ns otherwise,
+  less 0.1 ns), and first take a register already over its bar off the nearest delay above it
+  (5e60037, 1fc88a1, cd0bd12). A sixth run of the stage took the five slot registers off their
+  own delays with setup and hold unchanged, and base's whole sign-off at 47461a9 ended in
+  SIGNOFF PASS: setup +0.034 ns, hold +0.032 ns, port registers' arrival 1.054 ns in shift.
+- Base's database was made in six runs of the stage, each from the last one's database with its
+  make stamps set by hand, as the closing rounds' choice of clock delays was corrected between
+  them. A whole run in one go, from the closing rounds' database with the code of fc0f5f3, was
+  stopped after its fourth round: a clock delay cell that its second closing round put in the
+  spine's crowded column north of bank 3's data macro left 10 Metal2 violations that three
+  route repairs did not clear (setup -1.026 ns). A make from an empty build therefore does not
+  yet reproduce base's signed-off database.
+- Final's repair stage, in one run (code of 5e60037, four rounds) from its closing rounds'
+  database: 655 report lines of the router to 0, setup -1.037 to -0.944 ns at the ECO's
+  extraction. Its whole sign-off at 47461a9: routing, DRC, LVS, antenna, electrical and IR pass,
+  and the port registers' arrival too (1.071 ns in shift); setup -0.943 ns (574 endpoints),
+  hold -0.107 ns (2 endpoints, the ring bridge's `inject_data_mask[34]` to bank 0's
+  `A_DIN[34]`) and one clock slew pin (158.1 ps) remain.
 
 Open, each listed with its figure in signoff/pending:
 
-- Port register clock arrival on base: the closing rounds delayed the clocks of combining-buffer
-  slot registers and of two slot clock gates to close setup, and 5 of the 5,148 port registers
-  now arrive up to 1.297 ns from the mean in shift at slow_1p08V_125C, against 1.2. The clock
-  delays do not yet look at the port registers' arrival; that is the next step.
-- The final revision after the ECO of c14dc6e (seventh pass): setup -1.463 ns (1,192 endpoints;
-  the allocation path of set-pressure cleaning, the snoop's line register and the tag write), 1
-  short (routing and LVS), 12 antenna nets, 6 capacitance pins, 6 clock slew pins at 282 ps and
-  a port skew of 1.232 ns in shift against 1.2. It was routed outside the rule of global route
-  within 5% of the period, after three attempts at global route, so that it has current views
-  and a sign-off.
+- The final revision after the repair stage (eighth pass, sign-off at 47461a9): setup
+  -0.943 ns (574 endpoints), hold -0.107 ns (2 endpoints) and one clock slew pin at 158.1 ps.
+  It was routed outside the rule of global route within 5% of the period (-2.894 ns), so that it
+  has current views and a sign-off.
+- Reproducing base's signed-off database with one run of the repair stage (above).
 - The final revision's timing: the allocation and response path of set-pressure cleaning runs 25
   to 30 levels of logic from the tag compare to `u_entries` and the ports' response registers,
   up to 1.5 mm apart, and the snoop's decode paths that base meets by tens of picoseconds miss
@@ -143,18 +158,18 @@ Open, each listed with its figure in signoff/pending:
   flags held, tag captures held, port buffers at their pins) have not closed it; a registered
   stage in the cleaning path, which the Requirements allow after freeze with a report, is the
   next step.
-- Utilization after routing: 53.6% on base (own check's band 46 to 55%, plan 51%) and 58.1% on
+- Utilization after routing: 53.6% on base (own check's band 46 to 55%, plan 51%) and 58.3% on
   final against 55%.
 - Run time: base's eighth pass took 32 minutes from synthesis to global route, 1 h 29 min of
   detailed routing, 55, 45 and 47 minutes for the ECO's first three stages, and the repair
-  stage's five runs together about 2 h 20 min at eight threads, with 26 minutes of sign-off:
+  stage's six runs together about 2 h 35 min at eight threads, with 31 minutes of sign-off:
   about seven hours for base alone from an empty build folder, not measured as one run.
 - The mutant survivors: an inverted clear-toggle register in the ring bridge, which
   `make formal` proves equivalent to the RTL (both revisions), the response code of an idle
   update port (base), and the order in which blocked ports are visited for a clean request
   (final). The Interface document states that the last two are free.
 
-The design is not signed off, and release 1.0 has not been made. The figures come from the
+Base is signed off (47461a9); the final revision is not, so release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.
 

@@ -13,8 +13,9 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files in `base/` were written by `make views` with the scripts of commit cbecb79 from the
-database of the eighth routed pass after the staged ECO and its repair stage (placement of
-6d0d8be, runs record Repair stage on the eighth routed pass) and committed in 0b5a01b. The files in `final/` were written by `make handoff
-VARIANT=final` and copied as `make views` does, with the scripts of commit c14dc6e, from the ECO
-database of the final revision's seventh routed pass.
+Integration notes describe every view. The files in `base/` were written by `make views` with the scripts of commit cd0bd12 from the
+database of the eighth routed pass after the staged ECO and the sixth run of its repair stage
+(placement of 6d0d8be, runs record Repair stage on the eighth routed pass), which signed off at
+47461a9, and committed in 47461a9. The files in `final/` were written by `make views` with the
+scripts of commit 5e60037 from the final revision's database of the eighth routed pass after its
+repair stage (placement of dfe4d9f, same record) and committed in 47461a9.
