@@ -776,9 +776,12 @@ setup slack at the registers behind it and 0.1 ns of hold slack. No clock is del
 register that it clocks would then arrive later than the mean clock arrival of its clock by more
 than sign-off's bar less 0.1 ns, with 0.35 ns taken for the delay and its buffer at slow: 0.5 ns
 for a register on a functional port path (a port, other than the clocks, ``scan_mode`` and
-``scan_en``, in the fanin of any input but the clock, scan enable and reset pins, in the fanout
-of an output, or in the fanin of the enable of a clock gate ahead of its clock pin), and 1.2 ns
-for any other, since in shift every scan register is on ``scan_en``'s path. Without it, the
+``scan_en``, in the fanin of any input but the clock, scan enable and reset pins, or in the
+fanout of an output) and for a clock gate whose enable has a port in its fanin, and 1.2 ns for
+any other, since in shift every scan register is on ``scan_en``'s path. The registers behind
+such a gate are not on its port path: sign-off read final's functional arrival within 0.486 ns
+of the mean while the snoop's line register behind ``u_snoop.u_line_gate`` (enable from
+``snp_rsp_ready``) arrived up to 1.0 ns after it on the ECO's extraction. Without it, the
 repair stage's delays on two slot clock gates and on slot registers put
 ``u_buffer.g_group[1].g_slot[1].data_q[45]`` 1.297 ns after the mean in shift at slow
 (sign-off at 0b5a01b).

@@ -513,7 +513,11 @@ proc gated_registers {name} {
 # 0b5a01b). A clock is delayed only where every register that it clocks stays ECO_SKEW_STEP ns
 # later within its bar less ECO_SKEW_BAR_MARGIN at slow, the bar of func for a register on a
 # functional port path: a port in the fanin of an input other than clock, scan and reset pins,
-# in the fanout of an output, or in the fanin of a clock gate's enable ahead of its clock pin.
+# or in the fanout of an output. A clock gate whose enable has a port in its fanin is held to
+# the func bar itself; the registers behind it are not on that port path. Sign-off at 47461a9
+# read final's func arrival within 0.486 ns of the mean, while the snoop's line register behind its
+# gate u_snoop.u_line_gate, whose enable comes from snp_rsp_ready, arrived up to 1.0 ns
+# after it on the ECO's extraction, so that counting them held 60 of them back without cause.
 # The scan data pin counts: sign-off times it in func too, so a chain's head is on scan_in's path
 # (u_snoop.held_data[58], the func item's worst register at 0b5a01b, is chain 2's head).
 proc clock_means {} {
@@ -568,43 +572,14 @@ proc functional_port_register {register} {
       return 1
     }
   }
-  # Up the clock pin's tree to the port, through buffers and clock gates
-  set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-  if {$clock_pin eq ""} {
-    return 0
-  }
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    set driver NULL
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set iterm NULL
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-      if {[functional_port_in_fanin [get_pins [$inst getName]/GATE]]} {
-        return 1
-      }
-      set iterm [$inst findITerm CLK]
-    } elseif {[is_buffer $inst]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          set iterm $input
-        }
-      }
-    }
-  }
   return 0
 }
 
-# The latest arrival, after the delay, less its bar, for the registers of a clock pin to delay
-proc clock_bar_excess {registers} {
+# The latest arrival, after the delay, less its bar, for the registers of a clock pin to delay,
+# and for the clock gate if one is delayed
+proc clock_bar_excess {registers {gate ""}} {
   set worst ""
+  set mean ""
   foreach register $registers {
     set pin [get_pins -quiet [get_full_name $register]/CLK]
     if {$pin eq "" || ![dict exists $::eco_clock_of [get_full_name $pin]]} {
@@ -613,6 +588,13 @@ proc clock_bar_excess {registers} {
     set mean [dict get $::eco_clock_mean [dict get $::eco_clock_of [get_full_name $pin]]]
     set bar [expr {[functional_port_register $register] ? $::env(ECO_SKEW_BAR_FUNC) : $::env(ECO_SKEW_BAR_SHIFT)}]
     set excess [expr {[get_property $pin arrival_max_rise] + $::env(ECO_SKEW_STEP) - $mean - $bar + $::env(ECO_SKEW_BAR_MARGIN)}]
+    if {$worst eq "" || $excess > $worst} {
+      set worst $excess
+    }
+  }
+  if {$gate ne "" && $mean ne "" && [functional_port_in_fanin [get_pins [get_full_name $gate]/GATE]]} {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    set excess [expr {[get_property $pin arrival_max_rise] + $::env(ECO_SKEW_STEP) - $mean - $::env(ECO_SKEW_BAR_FUNC) + $::env(ECO_SKEW_BAR_MARGIN)}]
     if {$worst eq "" || $excess > $worst} {
       set worst $excess
     }
@@ -813,7 +795,7 @@ proc delay_capture_clocks {label} {
       puts "eco: $label clock of $name left (setup $slack ns, outputs $out ns, hold $hold ns)"
       continue
     }
-    set excess [clock_bar_excess $registers]
+    set excess [clock_bar_excess $registers [expr {$gate ? $cell : ""}]]
     if {$excess eq "" || $excess > 0} {
       incr skipped
       puts "eco: $label clock of $name left (setup $slack ns, $excess ns over the arrival bar)"

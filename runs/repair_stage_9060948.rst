@@ -272,6 +272,19 @@ failed in that run because the final's build had no base database to compare wit
 own (``--only frozen``) with base's signed-off routed database in place, it passed, and so did
 the own comparison of macros and supply straps (``make compare-frame FRAME_STAGE=6_final``).
 
+A second run of final's repair stage (one round, code of 47461a9) from that database gave four
+register clock pins leaf buffers, among them a register on the leaf net of the one slow pin,
+and its closing round took 14 registers of the snoop's line register off their clock delays
+for the arrival bar, which its reading of a functional port path then counted for every
+register behind a clock gate whose enable has a port in its fanin (here ``u_snoop.u_line_gate``,
+enabled from ``snp_rsp_ready``). Setup went from -0.944 to -0.984 ns on the ECO's extraction,
+hold stayed at -0.108 ns, and no router violation was left; it was not signed off. Sign-off at
+47461a9 had read final's functional arrival within 0.486 ns of the mean with those registers
+up to 1.0 ns after it on the ECO's extraction, so it does not count them: a gate whose enable
+has a port in its fanin is now held to the func bar itself, and the registers behind it are
+not (ac3d871). On that run's database the corrected reading finds no register
+over its bar.
+
 Next
 ----
 
