@@ -282,7 +282,7 @@ hold stayed at -0.108 ns, and no router violation was left; it was not signed of
 47461a9 had read final's functional arrival within 0.486 ns of the mean with those registers
 up to 1.0 ns after it on the ECO's extraction, so it does not count them: a gate whose enable
 has a port in its fanin is now held to the func bar itself, and the registers behind it are
-not (ac3d871). On that run's database the corrected reading finds no register
+not (6add524). On that run's database the corrected reading finds no register
 over its bar.
 
 Next
