@@ -127,7 +127,9 @@ Changed by the ECO's repair stage (runs record Repair stage on the eighth routed
 - The closing rounds now delay a clock only where every register behind it stays inside
   sign-off's bar on the mean clock arrival (0.5 ns on a functional port path, 1.2 ns otherwise,
   less 0.1 ns), and first take a register already over its bar off the nearest delay above it
-  (5e60037, 1fc88a1, cd0bd12). A sixth run of the stage took the five slot registers off their
+  (5e60037, 1fc88a1, cd0bd12; since 6add524 a clock gate whose enable comes from a port is held
+  to the bar itself, and the registers behind it no longer are, which had held back 60 of the
+  snoop's line register on final). A sixth run of the stage took the five slot registers off their
   own delays with setup and hold unchanged, and base's whole sign-off at 47461a9 ended in
   SIGNOFF PASS: setup +0.034 ns, hold +0.032 ns, port registers' arrival 1.054 ns in shift.
 - Base's database was made in six runs of the stage, each from the last one's database with its
