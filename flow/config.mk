@@ -202,3 +202,7 @@ export ECO_SKEW_BAR_MARGIN = 0.1
 # ECO_SKEW_BAR_REPAIR_MARGIN off the nearest clock delay above it (clock_bar_repair)
 export ECO_SKEW_BAR_REPAIR_MARGIN = 0.0
 export ECO_TEST_PORTS = scan_mode scan_en
+# The closing rounds' clock delays and their buffers and the leaf buffers stay out of the spine's
+# lanes, the box of the soft blockages ECO_SPINE_LANE um wide (flow/eco_common.tcl,
+# clock_cells_out_of_lanes)
+export ECO_SPINE_LANE = 10.0

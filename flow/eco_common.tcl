@@ -101,6 +101,113 @@ proc note_cells {} {
   }
 }
 
+# The box of the spine's lanes beside the top bank row: the soft blockages ECO_SPINE_LANE um wide
+# that the floorplan lays over every second column there (flow/macros.tcl). Every read and write
+# bit of the lower banks climbs the spine through it on Metal2.
+proc spine_lanes_box {} {
+  if {[info exists ::spine_lanes_box]} {
+    return $::spine_lanes_box
+  }
+  set width [ord::microns_to_dbu $::env(ECO_SPINE_LANE)]
+  set box {}
+  foreach blockage [$::block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {![$blockage isSoft] || [$bbox getDX] != $width} {
+      continue
+    }
+    if {$box eq ""} {
+      set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+        [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+    }
+  }
+  if {$box eq ""} {
+    utl::error FLW 47 "spine_lanes_box: no soft blockage $::env(ECO_SPINE_LANE) um wide in the block"
+  }
+  set ::spine_lanes_box $box
+  return $box
+}
+
+# A clock cell that an ECO round adds (a closing round's clock delay and its buffer, a leaf buffer)
+# is kept out of the spine's lanes: the router cannot give its pins access through the transit
+# that a late cell finds there. On the eighth pass a whole run of the repair stage stalled twice
+# at 10 and 11 Metal2 violations, at a clock delay and its buffer that the legalizer had put in a
+# free column of the lanes north of bank 3 for two of the snoop's held_data registers, and three
+# route repairs, on widened and on new global routes, left them. Such a cell is moved to the
+# nearest side of the lanes' box that is not over a macro and legalized there with a hard
+# blockage over the box, which is then removed.
+proc clock_cells_out_of_lanes {label} {
+  lassign [spine_lanes_box] x0 y0 x1 y1
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] || ![regexp {^(eco_skew|clkbuf_skew_eco|clkbuf_leaf_eco)} $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set dx [$box getDX]
+    set dy [$box getDY]
+    set cx [$box xMin]
+    set cy [$box yMin]
+    set best ""
+    foreach spot [list [list [expr {$x0 - $dx}] $cy] [list $x1 $cy] [list $cx [expr {$y0 - $dy}]] [list $cx $y1]] {
+      lassign $spot sx sy
+      set over 0
+      foreach macro $macros {
+        if {$sx + $dx > [$macro xMin] && $sx < [$macro xMax] && $sy + $dy > [$macro yMin] && $sy < [$macro yMax]} {
+          set over 1
+          break
+        }
+      }
+      set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+      if {!$over && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $sx $sy]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 48 "$label: no side of the spine's lanes beside $name is free of macros"
+    }
+    lassign $best distance sx sy
+    $inst setLocation $sx $sy
+    lappend moved $inst
+    puts "eco: $label $name moved [format %.1f [ord::dbu_to_microns $distance]] um out of the spine's lanes"
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockage [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
+  detailed_placement
+  odb::dbBlockage_destroy $blockage
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moved {
+    set box [$inst getBBox]
+    if {!([$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1)} {
+      utl::error FLW 49 "$label: [$inst getName] is still in the spine's lanes after its move"
+    }
+  }
+  return [llength $moved]
+}
+
 # Legalize only the new and resized cells, then take the wires off every net whose pins changed
 # or whose cells moved or were resized, and count what the repair changed
 proc unwire_changes {label} {
@@ -117,6 +224,7 @@ proc unwire_changes {label} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  clock_cells_out_of_lanes $label
 
   set added 0
   set resized 0
