@@ -736,7 +736,8 @@ the extracted wires, and only the first round buffers bare ports and the clock:
   cell input, whose limit is 2.5 ns.
 - Setup is repaired by sizing and pin swaps only, and hold by delay cells. A hold miss that the
   repair leaves, at a pin with at least 1 ns of setup slack, gets an ``sg13g2_dlygate4sd1_1``
-  beside that pin.
+  beside that pin, also at a macro's input (final's one hold miss at sign-off at 47461a9, bank
+  0's ``A_DIN[34]`` at -0.107 ns, had been left because macro pins were skipped).
 
 The new and resized cells are then legalized, the wires come off every net whose pins changed or
 whose cells moved, and those nets are routed globally and in detail (five passes). A net that
@@ -790,6 +791,14 @@ Before that, a closing round takes every register that already arrives later tha
 than sign-off) off the nearest closing-round delay above it and below any clock gate: its clock
 pin joins the delay cell's input net, delay cells and tree buffers left without a load are
 removed, and the changed nets are routed and extracted again before the round's other repairs.
+A clock cell that an ECO round adds (a closing round's delay and its buffer, a leaf buffer) and
+that the legalizer puts in the box of the spine's lanes beside the top bank row is moved to the
+nearest side of that box clear of the macros and legalized there under a hard blockage, which
+is then removed. The router cannot give such a late cell's pins access through the transit that
+climbs the spine on Metal2 there: a whole run of base's repair stage on the eighth pass stalled
+twice at 10 and 11 Metal2 violations at a delay and its buffer that had been placed in a free
+column of the lanes for two of the snoop's ``held_data`` registers, and three route repairs
+left them.
 
 The repair stage first gives every register whose clock pin slews slower than 0.20 ns at
 slow_1p08V_125C on the extracted wires a leaf buffer beside it, which also takes the loads of

@@ -505,7 +505,10 @@ proc buffer_drivers {label} {
 # Delay each remaining hold miss at its own load pin where the pin has setup slack to spare. The
 # hold repair leaves a miss whose driver also feeds a failing setup path: on the lanes' base one
 # tag capture flop drove both the tag compare and the scan input of an entry flop, which ended
-# 0.5 ps short at fast.
+# 0.5 ps short at fast. A macro's input gets its delay cell at its pin too, which the legalizer
+# puts beside the macro, as a load buffer is: final's one hold miss at sign-off at 47461a9 was bank
+# 0's A_DIN[34] (-0.107 ns at fast_1p32V_m40C, 2.73 ns of setup slack at slow), which the hold
+# repair left and this procedure had skipped as a macro pin.
 set hold_cell sg13g2_dlygate4sd1_1
 proc delay_hold_loads {label} {
   # Collect the endpoints first, since a setup query invalidates the found paths
@@ -520,7 +523,7 @@ proc delay_hold_loads {label} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL"} {
       continue
     }
     if {[get_property $pin slack_max] < 1.0} {
