@@ -806,6 +806,11 @@ its clock net within 30 um (its diodes among them), whatever drives the net. Sig
 and on the eighth pass the worst register clock pins read 1.38 to 1.62 times their typical slew
 at slow. The first stage gives leaf buffers only on branch nets, and on the eighth pass one slot
 clock's leaf buffer drove six registers on both sides of bank 2's check macro over 985 um.
+The same check runs again when a round of the stage changes nothing, on that round's extraction,
+and a leaf buffer it adds is routed by one more round: the rounds' clock delays and their
+arrival-bar repair change clock nets after the stage's start, and on final's repair stage at
+47461a9 ``u_buffer.g_group[0].g_slot[1].data_q[54]`` ended at 269.6 ps at slow (158.1 ps at
+typ_1p20V_25C at sign-off).
 
 It then works in up to twelve rounds, each a route repair when the last route left violations
 and a closing round, until neither changes anything. A route repair routes the nets named in the

@@ -210,11 +210,18 @@ proc repair_route_faults {label} {
 # route), and then runs a closing round; the rounds end when neither changes anything. On the
 # eighth pass the new global routes of the first repair took setup to -3.813 ns, and the closing
 # rounds after it to -0.692 ns and on.
+# When a round changes nothing, it has read the extracted wires of the routed database as it
+# stands, and a register clock pin that the rounds' clock delays and their arrival-bar repair left
+# over ECO_CLOCK_SLEW gets a leaf buffer then, which the next round routes: on the eighth pass
+# final's u_buffer.g_group[0].g_slot[1].data_q[54] read 269.6 ps at slow on the stage's result
+# and 158.1 ps at typ_1p20V_25C at sign-off (47461a9), after the leaf buffers of the stage's start.
+set leaves_pending [expr {$leaves > 0}]
 for {set pass 1} {$pass <= $::env(ECO_REPAIR_ROUNDS)} {incr pass} {
   set rerouted 0
-  if {[drc_report_count $drc_report] > 0 || ($pass == 1 && $leaves > 0)} {
+  if {[drc_report_count $drc_report] > 0 || $leaves_pending} {
     repair_route_faults "route repair $pass"
     set rerouted 1
+    set leaves_pending 0
   }
   set repaired [timing_round "closing round after route repair $pass" repair_closing_$pass 1]
   if {[check_antennas] > 0} {
@@ -222,7 +229,12 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_ROUNDS)} {incr pass} {
   }
   step_done "route repair $pass"
   if {!$rerouted && !$repaired} {
-    break
+    note_cells
+    if {$pass == $::env(ECO_REPAIR_ROUNDS) || [clock_leaf_buffers "clock leaves after round $pass"] == 0} {
+      break
+    }
+    unwire_changes "clock leaves after round $pass"
+    set leaves_pending 1
   }
 }
 set antennas [check_antennas]
