@@ -798,7 +798,10 @@ is then removed. The router cannot give such a late cell's pins access through t
 climbs the spine on Metal2 there: a whole run of base's repair stage on the eighth pass stalled
 twice at 10 and 11 Metal2 violations at a delay and its buffer that had been placed in a free
 column of the lanes for two of the snoop's ``held_data`` registers, and three route repairs
-left them.
+left them. With those cells kept out of the lanes, the next whole run stalled at 4 Metal2
+violations beside a clock buffer that had been moved to the lanes' north side, through a route
+repair on new global routes, which is why the repair stage also moves its own cells off a small
+cluster of violations (below).
 
 The repair stage first gives every register whose clock pin slews slower than 0.20 ns at
 slow_1p08V_125C on the extracted wires a leaf buffer beside it, which also takes the loads of
@@ -815,7 +818,10 @@ typ_1p20V_25C at sign-off).
 It then works in up to twelve rounds, each a route repair when the last route left violations
 and a closing round, until neither changes anything. A route repair routes the nets named in the
 last route's violations again with 20 passes of the detailed router; with at most 20 violations
-left, the nets whose global routes cross a violation on its layer are routed with them. A net whose driver has more
+left, the nets whose global routes cross a violation on its layer are routed with them, and
+a cell that the stage added (no diode) within 5 um of a violation is first moved at least
+15 um off it, legalized under hard blockages over the violations that are then removed, and its
+nets get new global routes. A net whose driver has more
 than 0.5 ns of setup slack gets a new global route round the crowded gcells; any other keeps its
 old global route, widened by three gcells (21.6 um) and copied to the layers beside each of its
 layers, so that the detailed router can move it off its neighbours without a detour. On the

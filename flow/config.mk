@@ -179,6 +179,11 @@ export ECO_REPAIR_SLACK = 0.5
 export ECO_REPAIR_GROW = 3
 export ECO_REPAIR_END_ITERATION = 20
 export ECO_REPAIR_NEIGHBOURS = 20
+# With at most ECO_REPAIR_NEIGHBOURS violations left, a cell that the repair stage added within
+# ECO_REPAIR_MOVE_NEAR um of one is moved ECO_REPAIR_MOVE_AWAY um off it first
+# (flow/eco_repair.tcl, move_cells_off_faults)
+export ECO_REPAIR_MOVE_NEAR = 5.0
+export ECO_REPAIR_MOVE_AWAY = 15.0
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1
 export ECO_SKEW_OUT = 1.0
 export ECO_SKEW_HOLD = 0.17

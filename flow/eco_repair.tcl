@@ -8,6 +8,8 @@ load_design 5_6_eco_closing.odb 5_route.sdc
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 remove_fillers
 note_cells
+# The cells that the stage starts with; the ones it adds may be moved off a route's violations
+set stage_cells $::before
 set held [port_buffers]
 puts "eco: [llength $held] port buffers"
 set drc_report [stage_start 5_6_eco_closing.drc eco_repair.tcl]
@@ -108,6 +110,71 @@ proc drc_report_boxes {report} {
   return $boxes
 }
 
+# Move every cell that this stage added (no diode) within ECO_REPAIR_MOVE_NEAR um of a violation
+# at least ECO_REPAIR_MOVE_AWAY um from each, legalized under hard blockages over the violations,
+# which are then removed, and return the nets of the moved cells. Such a cell's pins take tracks
+# that the nets crossing there cannot give up: on the eighth pass a whole run of the repair stage
+# stalled at 10 Metal2 violations at a clock delay and its buffer in the spine north of bank 3, and
+# with those kept out of the lanes, at 4 beside a clock buffer that had been moved to the lanes'
+# north side (1110.7, 782.5 um), through a route repair on new global routes for 32 nets.
+proc move_cells_off_faults {label boxes} {
+  set near [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_NEAR)]
+  set away [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_AWAY)]
+  set moved {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::stage_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" || [is_diode $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {layer x0 y0 x1 y1} $boxes {
+      if {[$box xMax] >= $x0 - $near && [$box xMin] <= $x1 + $near && [$box yMax] >= $y0 - $near && [$box yMin] <= $y1 + $near} {
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  if {[llength $moved] == 0} {
+    return {}
+  }
+  set die [$::block getDieArea]
+  set blockages {}
+  foreach {layer x0 y0 x1 y1} $boxes {
+    lappend blockages [odb::dbBlockage_create $::block [expr {max([$die xMin], $x0 - $away)}] [expr {max([$die yMin], $y0 - $away)}] \
+      [expr {min([$die xMax], $x1 + $away)}] [expr {min([$die yMax], $y1 + $away)}]]
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set from [dict create]
+  foreach inst $moved {
+    dict set from [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $moved {
+    lassign [dict get $from [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    puts "eco: $label [$inst getName] moved [format %.1f [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]] um off the violations"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
 proc repair_route_faults {label} {
   set name [string map {" " _} $label]
   set nets {}
@@ -126,6 +193,7 @@ proc repair_route_faults {label} {
   # violations left, the nets whose global routes cross each violation on its layer are routed
   # again with them.
   set count [drc_report_count $::drc_report]
+  set fresh_nets [dict create]
   if {$count > 0 && $count <= $::env(ECO_REPAIR_NEIGHBOURS)} {
     set named [dict create]
     foreach net $nets {
@@ -156,6 +224,14 @@ proc repair_route_faults {label} {
       }
     }
     puts "eco: $label $added nets whose global routes cross the [expr {[llength $boxes] / 5}] violations added"
+    # The nets of a moved cell get new global routes, since their old ones end where it was
+    foreach net [move_cells_off_faults $label $boxes] {
+      dict set fresh_nets [$net getName] 1
+      if {![dict exists $named [$net getName]]} {
+        lappend nets $net
+        dict set named [$net getName] 1
+      }
+    }
   }
   set old [dict create]
   set slack [dict create]
@@ -182,7 +258,7 @@ proc repair_route_faults {label} {
   set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   set fresh 0
   foreach net $nets {
-    if {[dict get $slack [$net getName]] > $::env(ECO_REPAIR_SLACK)} {
+    if {[dict get $slack [$net getName]] > $::env(ECO_REPAIR_SLACK) || [dict exists $fresh_nets [$net getName]]} {
       incr fresh
       continue
     }
