@@ -238,7 +238,12 @@ not yet been seen in a routed pass.
        sizing cannot close where its outputs and inputs have slack to spare. On the eighth
        pass base went from -0.754 ns routed to +0.002 ns at sign-off (hold +0.014 ns, no slew,
        capacitance or antenna fault), the first routed base with setup met. Closed for base's
-       timing; the router's cluster at bank 3's corner is under C1.
+       timing; the router's cluster at bank 3's corner is under C1. Final's one hold miss at
+       sign-off at 47461a9 (bank 0's ``A_DIN[34]``, -0.107 ns at fast, 2.73 ns of setup slack
+       at slow) was left because the remaining-miss delay cells skipped macro pins; they now
+       take a macro's input as well (367978d), and on that database the procedure puts the
+       cells for bank 0's and bank 1's ``A_DIN[34]`` in channel A beside their pins. Not yet
+       run on final.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row,
        ECO in stages on the eighth routed pass
@@ -284,8 +289,13 @@ not yet been seen in a routed pass.
        after the repair stage (eighth pass, sign-off at 47461a9) has one pin over, 158.1 ps at
        ``u_buffer.g_group[0].g_slot[1].data_q[54]``, on the slot tree's own leaf buffer at
        (751.7, 540.5) um with four registers, which the stage gave no leaf buffer, so that the
-       ECO's extraction read it under 0.20 ns at slow when the stage began. Closed for base;
-       open for final.
+       ECO's extraction read it under 0.20 ns at slow when the stage began. On an own
+       extraction of that signed-off database (slow capacitance x1.12, typ x1.0) the pin reads
+       269.6 ps at slow and 158.1 ps at typ, so it went over after the stage's start, when the
+       closing rounds' clock delays and their arrival-bar repair changed its net. The stage
+       now checks the clock pins again whenever a round changes nothing, and routes the new
+       leaf buffers in one more round (6f50e96); that has not yet run on final. Closed for
+       base; open for final.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
        ECO in stages on the eighth routed pass, Repair stage on the eighth routed pass

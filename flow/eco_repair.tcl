@@ -10,6 +10,7 @@ remove_fillers
 note_cells
 # The cells that the stage starts with; the ones it adds may be moved off a route's violations
 set stage_cells $::before
+set last_fault_boxes {}
 set held [port_buffers]
 puts "eco: [llength $held] port buffers"
 set drc_report [stage_start 5_6_eco_closing.drc eco_repair.tcl]
@@ -117,19 +118,33 @@ proc drc_report_boxes {report} {
 # stalled at 10 Metal2 violations at a clock delay and its buffer in the spine north of bank 3, and
 # with those kept out of the lanes, at 4 beside a clock buffer that had been moved to the lanes'
 # north side (1110.7, 782.5 um), through a route repair on new global routes for 32 nets.
-proc move_cells_off_faults {label boxes} {
+# A violation that a route repair left where it was (persistent, the same layer and box as in
+# the report that the repair worked on) also moves any other cell that it lies on, other than a
+# port buffer, tie, tap or diode: with that buffer moved 23.3 um off, the same run kept a Metal2
+# short between net29329 and VDD at (1107.3, 786.1 um), over the B2 pin of an unchanged decoder
+# gate of the stage's start, through a route repair of 16 nets on new global routes.
+proc move_cells_off_faults {label boxes persistent} {
   set near [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_NEAR)]
   set away [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_AWAY)]
   set moved {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::stage_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" || [is_diode $inst]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [is_diode $inst] || [is_tie $inst]} {
       continue
     }
     set box [$inst getBBox]
-    foreach {layer x0 y0 x1 y1} $boxes {
-      if {[$box xMax] >= $x0 - $near && [$box xMin] <= $x1 + $near && [$box yMax] >= $y0 - $near && [$box yMin] <= $y1 + $near} {
-        lappend moved $inst
-        break
+    if {![dict exists $::stage_cells [$inst getName]]} {
+      foreach {layer x0 y0 x1 y1} $boxes {
+        if {[$box xMax] >= $x0 - $near && [$box xMin] <= $x1 + $near && [$box yMax] >= $y0 - $near && [$box yMin] <= $y1 + $near} {
+          lappend moved $inst
+          break
+        }
+      }
+    } elseif {$inst ni $::held} {
+      foreach {layer x0 y0 x1 y1} $persistent {
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          lappend moved $inst
+          break
+        }
       }
     }
   }
@@ -225,13 +240,26 @@ proc repair_route_faults {label} {
     }
     puts "eco: $label $added nets whose global routes cross the [expr {[llength $boxes] / 5}] violations added"
     # The nets of a moved cell get new global routes, since their old ones end where it was
-    foreach net [move_cells_off_faults $label $boxes] {
+    set persistent {}
+    foreach {layer x0 y0 x1 y1} $boxes {
+      foreach {last_layer lx0 ly0 lx1 ly1} $::last_fault_boxes {
+        if {$layer eq $last_layer && $x0 == $lx0 && $y0 == $ly0 && $x1 == $lx1 && $y1 == $ly1} {
+          lappend persistent $layer $x0 $y0 $x1 $y1
+          break
+        }
+      }
+    }
+    set ::last_fault_boxes $boxes
+    puts "eco: $label [expr {[llength $persistent] / 5}] of the violations where the last route repair left them"
+    foreach net [move_cells_off_faults $label $boxes $persistent] {
       dict set fresh_nets [$net getName] 1
       if {![dict exists $named [$net getName]]} {
         lappend nets $net
         dict set named [$net getName] 1
       }
     }
+  } else {
+    set ::last_fault_boxes {}
   }
   set old [dict create]
   set slack [dict create]
