@@ -443,6 +443,22 @@ not yet been seen in a routed pass.
        with setup and hold unchanged, and base's whole sign-off at 47461a9 read 1.054 ns in
        shift and 0.412 ns in func at slow: SIGNOFF PASS. Closed for base.
      - runs record Repair stage on the eighth routed pass
+   * - C17
+     - Base's signed-off database came from six runs of the repair stage, each from the last
+       one's database. Run once from the closing rounds' database, as a make from an empty
+       build runs it, the stage stalled at 10 and 11 Metal2 violations at a clock delay cell
+       and its buffer that the legalizer had put in a free column of the spine's lanes north
+       of bank 3, which three route repairs did not clear.
+     - serious
+     - The closing rounds' clock cells are kept out of the lanes' box (a2d15e8); the next run
+       stalled at 4 violations beside a clock buffer moved to the box's north side. A cell
+       that the stage added near a small cluster of violations is now moved 15 um off it
+       (c4ab6f9); the next run kept 1 short over an unchanged decoder gate's pin. A violation
+       that a route repair left where it was now also moves the cell under it (79be170); on
+       that database the rule moves the gate 22.7 um, and the run of the stage from there had
+       not ended at this commit. Open: no whole run of the stage has ended since, and base's
+       signed-off database is not reproduced by one.
+     - runs record Whole runs of the repair stage, and final's last misses
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor

@@ -748,6 +748,24 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 0 (0 by the flow; 655 after the closing rounds)
      - 1,026,174, 58.3%
      - Repair stage on the eighth routed pass
+   * - 6d0d8be (port buffers at their pins), base, repair stage in one run (code of a2d15e8, clock cells kept out of the spine's lanes) from the closing rounds' database
+     - ECO repair stage, stopped in its third closing round; no sign-off
+     - -0.787 before the third closing round (-3.895 after the first route repair, -0.761 after the first closing round)
+     - -12.1
+     - -0.662
+     - 0
+     - 4 (flow), beside a clock buffer moved to the lanes' north side
+     - -
+     - Whole runs of the repair stage, and final's last misses
+   * - 6d0d8be (port buffers at their pins), base, repair stage in one run (code of c4ab6f9, 4 threads, new cells moved off a small cluster) from the same database
+     - ECO repair stage, stopped in its third closing round; no sign-off
+     - -0.828 before the third closing round
+     - -18.7
+     - -0.134
+     - 0
+     - 1 (flow), a short to VDD over an unchanged decoder gate's pin
+     - -
+     - same record
 
 Burn-down by class
 ------------------

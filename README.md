@@ -146,22 +146,48 @@ Changed by the ECO's repair stage (runs record Repair stage on the eighth routed
   hold -0.107 ns (2 endpoints, the ring bridge's `inject_data_mask[34]` to bank 0's
   `A_DIN[34]`) and one clock slew pin (158.1 ps) remain.
 
+Changed since 47461a9 (runs record Whole runs of the repair stage, and final's last misses):
+
+- A whole run of the repair stage from base's closing-rounds database, as a make from an empty
+  build runs it, stalls where an ECO round leaves a few Metal2 violations in the spine's columns
+  north of bank 3 (design review C17). The closing rounds' clock cells are now kept out of the
+  spine's lanes (a2d15e8), a cell that the stage added near a small cluster of violations is
+  moved 15 um off it (c4ab6f9), and a violation that a route repair left where it was moves the
+  cell under it as well (79be170). The runs with the first two changes stalled at 4 and at 1
+  violation; the last change moved the gate under that one violation when run by hand on its
+  database, and a run of the stage from there had not ended at this commit.
+- Final's one hold miss at sign-off (bank 0's `A_DIN[34]`) was left because the ECO's
+  remaining-miss delay cells skipped macro pins; they now take a macro's input (367978d). Its
+  one clock slew pin went over after the repair stage's leaf-buffer check, when the closing
+  rounds changed its net; the stage now checks again whenever a round changes nothing
+  (6f50e96). Neither change has run on final's whole flow yet.
+- A release build of both revisions (`make signoff` from a clean clone of c4ab6f9 with an empty
+  build folder) was started; it had not ended at this commit, and release 1.0 has not been
+  made. 79be170 changes only the repair stage, which that build had not reached.
+
 Open, each listed with its figure in signoff/pending:
 
 - The final revision after the repair stage (eighth pass, sign-off at 47461a9): setup
   -0.943 ns (574 endpoints), hold -0.107 ns (2 endpoints) and one clock slew pin at 158.1 ps.
   It was routed outside the rule of global route within 5% of the period (-2.894 ns), so that it
   has current views and a sign-off.
-- Reproducing base's signed-off database with one run of the repair stage (above).
-- The final revision's timing: the allocation and response path of set-pressure cleaning runs 25
-  to 30 levels of logic from the tag compare to `u_entries` and the ports' response registers,
-  up to 1.5 mm apart, and the snoop's decode paths that base meets by tens of picoseconds miss
-  by up to 1.6 ns after the tree on final's denser placement. Three placement changes (decode
-  flags held, tag captures held, port buffers at their pins) have not closed it; a registered
-  stage in the cleaning path, which the Requirements allow after freeze with a report, is the
-  next step.
+- Reproducing base's signed-off database with one run of the repair stage (above, design
+  review C17).
+- The final revision's timing. At sign-off (47461a9) 142 of the 574 failing endpoints are the
+  snoop's line register fed from the banks' captured data through the SEC-DED decode
+  (`u_snoop.line_data`, worst -0.943 ns, whose path runs about 2.3 mm between channel A, the
+  strip and the spine), and some 330 are set-pressure cleaning's allocation from the tag
+  capture (`u_entries.clean_way`, `releasing`, `clean_pending`, the ports' responses, worst
+  -0.544 ns). Three placement changes (decode flags held, tag captures held, port buffers at
+  their pins) and the ECO's closing rounds have not closed it. The cycle between the line
+  register and the response register holds no logic: registering the syndromes and the raw
+  data at the end of cycle 6 and taking the syndrome decode, correction and merge into cycle 7
+  would keep the 8-cycle response and move about 3.8 ns of the worst path (read from sign-off's
+  report of that path) into the empty cycle. It is an RTL change of both revisions, not made.
 - Utilization after routing: 53.6% on base (own check's band 46 to 55%, plan 51%) and 58.3% on
-  final against 55%.
+  final against 55%. Final's cells take 54.2% of the L already at placement, 4.5% more than
+  base's, and the tree, the route and the ECO add 4.1% (2.3% on base); a trial of the resizer's
+  power recovery saved 0.5% of the cell area at a large cost in slack and was not taken.
 - Run time: base's eighth pass took 32 minutes from synthesis to global route, 1 h 29 min of
   detailed routing, 55, 45 and 47 minutes for the ECO's first three stages, and the repair
   stage's six runs together about 2 h 35 min at eight threads, with 31 minutes of sign-off:
@@ -171,7 +197,7 @@ Open, each listed with its figure in signoff/pending:
   update port (base), and the order in which blocked ports are visited for a clean request
   (final). The Interface document states that the last two are free.
 
-Base is signed off (47461a9); the final revision is not, so release 1.0 has not been made. The figures come from the
+Base is signed off (47461a9); the final revision is not, and release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.
 
