@@ -819,9 +819,10 @@ It then works in up to twelve rounds, each a route repair when the last route le
 and a closing round, until neither changes anything. A route repair routes the nets named in the
 last route's violations again with 20 passes of the detailed router; with at most 20 violations
 left, the nets whose global routes cross a violation on its layer are routed with them, and
-a cell that the stage added (no diode) within 5 um of a violation is first moved at least
-15 um off it, legalized under hard blockages over the violations that are then removed, and its
-nets get new global routes. A net whose driver has more
+a cell that the stage added (no diode) within 5 um of a violation on Metal1 or Metal2 is first
+moved at least 15 um off it, legalized under hard blockages over the violations that are then
+removed, and its nets get new global routes; so is any cell, other than a port buffer, tie, tap
+or diode, under such a violation that the last route repair left where it was. A net whose driver has more
 than 0.5 ns of setup slack gets a new global route round the crowded gcells; any other keeps its
 old global route, widened by three gcells (21.6 um) and copied to the layers beside each of its
 layers, so that the detailed router can move it off its neighbours without a detour. On the

@@ -123,7 +123,25 @@ proc drc_report_boxes {report} {
 # port buffer, tie, tap or diode: with that buffer moved 23.3 um off, the same run kept a Metal2
 # short between net29329 and VDD at (1107.3, 786.1 um), over the B2 pin of an unchanged decoder
 # gate of the stage's start, through a route repair of 16 nets on new global routes.
-proc move_cells_off_faults {label boxes persistent} {
+# Only violations on the layers where the cells' pins are reached count: a fault between two
+# nets on Metal4 or Metal5 lies over cells that have nothing to do with it.
+set move_layers {Metal1 Metal2}
+proc move_cells_off_faults {label all_boxes all_persistent} {
+  set boxes {}
+  foreach {layer x0 y0 x1 y1} $all_boxes {
+    if {$layer in $::move_layers} {
+      lappend boxes $layer $x0 $y0 $x1 $y1
+    }
+  }
+  set persistent {}
+  foreach {layer x0 y0 x1 y1} $all_persistent {
+    if {$layer in $::move_layers} {
+      lappend persistent $layer $x0 $y0 $x1 $y1
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return {}
+  }
   set near [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_NEAR)]
   set away [ord::microns_to_dbu $::env(ECO_REPAIR_MOVE_AWAY)]
   set moved {}
