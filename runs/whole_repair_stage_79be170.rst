@@ -57,9 +57,13 @@ Runs
      - A violation that the last route repair left where it was also moves any cell that it
        lies on, other than a port buffer, tie, tap or diode. On the database of the c4ab6f9
        run after its route repair 3 the rule moves ``_59381_`` and ``_59425_`` below it 22.7
-       and 22.3 um (the procedure run by hand on that database and its reports, outside the flow). A
-       run of the stage from that database (its second part) had not ended when this record
-       was written.
+       and 22.3 um (the procedure run by hand on that database and its reports, outside the
+       flow). A run of the stage from that database (a second part, its start's cells counted
+       as the stage's own): route repair 1 cleared the short without a move, setup -0.649 ns;
+       closing round 1 left 3 violations; route repair 2 moved a hold delay cell 25.1 um and
+       left 3, two Metal4 spacing faults and a Metal5 short between nets at (1160, 785) um, over
+       which no cell move can help (cells move only off Metal1 and Metal2 faults since
+       4893337); setup -0.365 ns and hold -0.257 ns before closing round 2.
 
 The cause is the same in every run: the spine's columns north of bank 3 carry every read and
 write bit of the lower banks on Metal2, and a cell that an ECO round adds there, or a net whose
@@ -126,5 +130,6 @@ Release build
 
 A release build of both revisions was started from a clean clone of c4ab6f9 with an empty
 build folder (``make signoff``, two flows of 7 threads); it had not ended when this record was
-written. The
-change after it (79be170) touches only the repair stage, which that build had not reached.
+written. The commits after it (79be170, 4893337) change only the repair stage among the flow's
+inputs, and the build's clone was brought to them before that build reached the repair stage,
+so every stage it runs has the inputs of the later commit.

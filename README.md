@@ -153,7 +153,7 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   north of bank 3 (design review C17). The closing rounds' clock cells are now kept out of the
   spine's lanes (a2d15e8), a cell that the stage added near a small cluster of violations is
   moved 15 um off it (c4ab6f9), and a violation that a route repair left where it was moves the
-  cell under it as well (79be170). The runs with the first two changes stalled at 4 and at 1
+  cell under it as well (79be170; only violations on Metal1 and Metal2 move cells since 4893337). The runs with the first two changes stalled at 4 and at 1
   violation; the last change moved the gate under that one violation when run by hand on its
   database, and a run of the stage from there had not ended at this commit.
 - Final's one hold miss at sign-off (bank 0's `A_DIN[34]`) was left because the ECO's
@@ -163,7 +163,8 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   (6f50e96). Neither change has run on final's whole flow yet.
 - A release build of both revisions (`make signoff` from a clean clone of c4ab6f9 with an empty
   build folder) was started; it had not ended at this commit, and release 1.0 has not been
-  made. 79be170 changes only the repair stage, which that build had not reached.
+  made. The commits after c4ab6f9 change only the repair stage among the flow's inputs, and the
+  build's clone was brought to them before that build reached the repair stage.
 
 Open, each listed with its figure in signoff/pending:
 
