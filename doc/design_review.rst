@@ -456,7 +456,9 @@ not yet been seen in a routed pass.
        (c4ab6f9); the next run kept 1 short over an unchanged decoder gate's pin. A violation
        that a route repair left where it was now also moves the cell under it (79be170), for
        faults on Metal1 and Metal2 only (4893337); on that database the rule moves the gate
-       22.7 um, and the run of the stage from there had not ended at this commit. Open: no whole run of the stage has ended since, and base's
+       22.7 um, and the run of the stage from there cleared that short and then kept three
+       faults between nets on Metal4 and Metal5 through two route repairs on new global routes;
+       it had not ended at this commit. Open: no whole run of the stage has ended since, and base's
        signed-off database is not reproduced by one.
      - runs record Whole runs of the repair stage, and final's last misses
    * - T1

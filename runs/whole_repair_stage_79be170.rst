@@ -63,7 +63,12 @@ Runs
        closing round 1 left 3 violations; route repair 2 moved a hold delay cell 25.1 um and
        left 3, two Metal4 spacing faults and a Metal5 short between nets at (1160, 785) um, over
        which no cell move can help (cells move only off Metal1 and Metal2 faults since
-       4893337); setup -0.365 ns and hold -0.257 ns before closing round 2.
+       4893337); setup -0.365 ns and hold -0.257 ns before closing round 2. Route repairs 3
+       and 4 (14 and 10 nets, the 7 crossing the faults among them, all on new global routes)
+       left the same 3 faults, each route ending in under half a minute; setup -0.357 ns and
+       hold +0.039 ns before closing round 3. Still running when this record was written: a
+       net-to-net fault on Metal4 and Metal5 that new global routes keep is the next stall to
+       read.
 
 The cause is the same in every run: the spine's columns north of bank 3 carry every read and
 write bit of the lower banks on Metal2, and a cell that an ECO round adds there, or a net whose

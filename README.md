@@ -155,7 +155,9 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   moved 15 um off it (c4ab6f9), and a violation that a route repair left where it was moves the
   cell under it as well (79be170; only violations on Metal1 and Metal2 move cells since 4893337). The runs with the first two changes stalled at 4 and at 1
   violation; the last change moved the gate under that one violation when run by hand on its
-  database, and a run of the stage from there had not ended at this commit.
+  database. A run of the stage from there (a second part) cleared that short, and then kept 3
+  faults between nets on Metal4 and Metal5 at (1160, 785) um through two route repairs on new
+  global routes (setup -0.357 ns); it had not ended at this commit.
 - Final's one hold miss at sign-off (bank 0's `A_DIN[34]`) was left because the ECO's
   remaining-miss delay cells skipped macro pins; they now take a macro's input (367978d). Its
   one clock slew pin went over after the repair stage's leaf-buffer check, when the closing
