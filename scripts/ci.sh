@@ -36,6 +36,11 @@ step "reference model"
 python3 model/test_model.py >build/ci/model.log 2>&1 || failed="$failed model"
 tail -n 1 build/ci/model.log
 
+# Cross the injection settings and arms through the ring bridge at every clk phase
+step "ring bridge"
+make --no-print-directory bridge-test >build/ci/bridge.log 2>&1 || failed="$failed bridge"
+grep -vE "^bridge: phase |^bridge:   (after reset|running): " build/ci/bridge.log
+
 # Run lock, design, bench, coverage and mutants on both revisions
 for variant in base final; do
   step "bench, coverage and mutants on $variant"
