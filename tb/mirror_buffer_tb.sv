@@ -52,6 +52,23 @@ module mirror_buffer_tb;
   localparam int ONE_BANK_HIT_LINES = 136;
   localparam int ONE_BANK_WARMUP = 40;
   localparam int ONE_BANK_CYCLES = 480;
+  localparam int POISON_SET = 20;
+  localparam int POISON_LINES = 6;
+  localparam int POISON_SCRUB_INTERVAL = 4;
+  localparam real POISON_SCRUB_NS = 8000.0;
+  localparam int AGE_SET = 40;
+  localparam int AGE_OTHER_SET = 41;
+  localparam int AGE_OFFSETS = 3;
+  localparam int AGE_GAP = 70;
+  localparam int ALL_LOST_SET = 44;
+  localparam int ALL_LOST_OTHER_SET = 45;
+  localparam int CANCEL_LIMIT = 20;
+  localparam int ARM_SET = 3;
+  localparam int ARM_OFFSETS = 11;
+  localparam real ARM_FIRST_NS = 20.0;
+  localparam real ARM_STEP_NS = 25.0;
+  localparam real ARM_RESET_NS = 400.0;
+  localparam real ARM_READ_NS = 2000.0;
 
   // Clocks and resets
   logic clk = 0;
@@ -1510,6 +1527,66 @@ module mirror_buffer_tb;
     settled = $realtime;
   endtask
 
+  // Allocate a line and store one doubleword with the given injection into it
+  task automatic poisoned_line(int set, bit [63:0] data_mask, bit [15:0] check_mask, output int id);
+    allocate(set % PORTS, line_in_set(set), id);
+    wait_quiet();
+    store_injected(set % PORTS, id, set % 4, data_mask, check_mask);
+  endtask
+
+  // Six doublewords carry a poison mark that reads set: two or three mark copies, alone or with a one-bit
+  // code-word error. The scrubber must leave them alone and count none of them. A seventh line with a
+  // plain one-bit error is scrubbed in the same window, which shows that the walk passed the others.
+  task automatic poisoned_scrub_case();
+    bit [63:0] data_masks [POISON_LINES] = '{64'h0, 64'h0, 64'h0, 64'h0, 64'h0000_0000_0000_0400, 64'h0};
+    bit [15:0] check_masks [POISON_LINES] = '{16'h0300, 16'h0500, 16'h0600, 16'h0700, 16'h0300, 16'h0510};
+    int ids [POISON_LINES];
+    int control;
+    int values [COUNTERS];
+    int scrubbed, marked;
+
+    // Start from an empty block, so that no other entry is scrubbed
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    reset_clk_domain_start();
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    cycles(20);
+    counters_baseline();
+
+    $display("scrub: poisoned doublewords snooped with the scrubber stopped");
+    for (int k = 0; k < POISON_LINES; k++) begin
+      poisoned_line(POISON_SET + k, data_masks[k], check_masks[k], ids[k]);
+      snoop(model.allocations[ids[k]].addr);
+    end
+    check_counters("poisoned doublewords without the scrubber");
+
+    $display("scrub: poisoned doublewords and a one-bit control error, SCRUB_INTERVAL %0d for %0.0f ns",
+             POISON_SCRUB_INTERVAL, POISON_SCRUB_NS);
+    for (int k = 0; k < POISON_LINES; k++) poisoned_line(POISON_SET + POISON_LINES + k, data_masks[k], check_masks[k], ids[k]);
+    poisoned_line(POISON_SET + 2 * POISON_LINES, 64'h0000_0000_0002_0000, 16'h0, control);
+    counters_baseline();
+    ring_write(REG_SCRUB_INTERVAL, POISON_SCRUB_INTERVAL);
+    #(POISON_SCRUB_NS);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    scrubbed = counter_rise(values, SCRUB_CORRECTED);
+    marked = counter_rise(values, SCRUB_UNCORRECTABLE);
+    $display("scrub: SCRUB_CORRECTED +%0d (the control's one-bit error counts 1), SCRUB_UNCORRECTABLE +%0d", scrubbed, marked);
+    if (scrubbed != 1)
+      fail($sformatf("scrubber counted %0d corrections with six poisoned doublewords and one one-bit error held, expected 1 for the one-bit error alone",
+                     scrubbed));
+    if (marked != 0)
+      fail($sformatf("scrubber marked %0d doublewords poisoned whose poison mark already read set, expected 0", marked));
+
+    // Expect the control corrected in place and every poisoned doubleword still poisoned
+    model.single[model.allocations[control].index][(POISON_SET + 2 * POISON_LINES) % 4] = 0;
+    model.expected_counts[SCRUB_CORRECTED]++;
+    for (int k = 0; k < POISON_LINES; k++) snoop(model.allocations[ids[k]].addr);
+    snoop(model.allocations[control].addr);
+    check_counters("poisoned doublewords after the scrubber");
+  endtask
+
   // Scrubber racing stores and allocations while single-bit errors are pending
   task automatic test_scrub();
     int id, other;
@@ -1826,6 +1903,9 @@ module mirror_buffer_tb;
     end
 
     clear_each_counter("scrub", 7'b011_0000);
+
+    $display("scrub: doublewords whose poison mark reads set, before and under the scrubber");
+    poisoned_scrub_case();
   endtask
 
   // Each scrub read covers the four tag ways of its set, so a way still filling is checked by the read of
@@ -2511,6 +2591,138 @@ module mirror_buffer_tb;
       end
     end
     check_counters("full_set");
+
+    if (final_revision) begin
+      counters_baseline();
+      $display("full_set: store to way 0 of set %0d and beat 0 of set %0d, %0d to %0d cycles apart, then a clean request",
+               AGE_SET, AGE_OTHER_SET, -AGE_OFFSETS, AGE_OFFSETS);
+      for (int offset = -AGE_OFFSETS; offset <= AGE_OFFSETS; offset++) store_age_round(offset);
+      check_counters("store ages");
+    end
+
+    $display("full_set: allocation into a set whose four ways are lost");
+    all_lost_case();
+  endtask
+
+  // Ways 0 to 3 of a set are taken in order, which leaves way 0 the oldest. A store touches way 0 while
+  // beat 0 of another set's allocation is presented offset cycles later (earlier when negative), so that
+  // the store's touch and the allocation's touch meet in one cycle at some offset. The store must still
+  // count, and the clean request for the set then names way 2.
+  task automatic store_age_round(int offset);
+    int ids [4];
+    int other, waiting;
+    int responses_earlier = response_log_code[0].size();
+    int cleans = 0;
+    int named = -1;
+    longint store_cycle;
+
+    // Fill the set from port 0, one way every AGE_GAP cycles
+    for (int way = 0; way < WAYS; way++) begin
+      allocate(0, line_in_set(AGE_SET), ids[way]);
+      owned[0].push_back(ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(AGE_SET), 2'(way)}))
+        fail($sformatf("age offset %0d: allocation %0d took entry %h", offset, way, model.allocations[ids[way]].index));
+      cycles(AGE_GAP);
+    end
+
+    // Present the store on port 0 and beat 0 on port 1, both ports idle
+    if (offset < 0) begin
+      queue_allocation(1, line_in_set(AGE_OTHER_SET), other);
+      cycles(-offset);
+      queue_store(0, ids[0], 1, random64());
+    end else begin
+      queue_store(0, ids[0], 1, random64());
+      cycles(offset);
+      queue_allocation(1, line_in_set(AGE_OTHER_SET), other);
+    end
+    owned[1].push_back(other);
+    wait_allocation(other);
+    wait_port_empty(0);
+    store_cycle = port_accepted[0];
+    if (model.allocations[other].beat0_cycle - store_cycle != offset)
+      fail($sformatf("age offset %0d: store accepted in cycle %0d and beat 0 in cycle %0d", offset, store_cycle,
+                     model.allocations[other].beat0_cycle));
+    cycles(AGE_GAP);
+
+    // Let port 2 wait on the full set, and answer the clean request by a writeback
+    queue_allocation(2, line_in_set(AGE_SET), waiting);
+    owned[2].push_back(waiting);
+    wait_allocation(waiting, 600);
+    wait_quiet();
+    for (int k = responses_earlier; k < response_log_code[0].size(); k++) begin
+      if (response_log_code[0][k] != CLEAN || response_log_index[0][k][7:2] != AGE_SET) continue;
+      cleans++;
+      named = response_log_index[0][k][1:0];
+    end
+    $display("full_set: beat 0 %0d cycles after the store, CLEAN named way %0d of set %0d", offset, named, AGE_SET);
+    if (cleans != 1 || named != 2)
+      fail($sformatf("age offset %0d: %0d CLEAN requests on port 0, the last naming way %0d, expected one naming way 2 after the store to way 0",
+                     offset, cleans, named));
+    snoop_all_owned();
+  endtask
+
+  // All four ways of a set hold two-bit tag errors and a snoop marks them lost. An allocation into the set
+  // must be cancelled without a count or a clean request, and its port must go on with the next allocation.
+  task automatic all_lost_case();
+    int ids [4];
+    int id, other;
+    int responses_earlier [PORTS];
+    int delay;
+    counters_baseline();
+
+    // Fill the set with four lines whose tags take two-bit errors
+    for (int way = 0; way < WAYS; way++) begin
+      allocate_injected(0, line_in_set(ALL_LOST_SET), 32'h3 << (6 * way), ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(ALL_LOST_SET), 2'(way)}))
+        fail($sformatf("lost set: allocation %0d took entry %h", way, model.allocations[ids[way]].index));
+    end
+
+    // Lose all four ways at one snoop lookup, then store to one of them from its owner
+    snoop(line_in_set(ALL_LOST_SET));
+    $display("full_set: store of port 0 to lost entry %h", model.allocations[ids[1]].index);
+    queue_store(0, ids[1], 2, random64());
+    wait_port_empty(0);
+    cycles(10);
+    check_counters("four ways lost and a store to one");
+
+    $display("full_set: port 1 allocates into set %0d, then into set %0d", ALL_LOST_SET, ALL_LOST_OTHER_SET);
+    for (int p = 0; p < PORTS; p++) responses_earlier[p] = response_log_code[p].size();
+    queue_allocation(1, line_in_set(ALL_LOST_SET), id);
+    model.allocations[id].cancel_expected = 1;
+    queue_allocation(1, line_in_set(ALL_LOST_OTHER_SET), other);
+    wait_allocation(id);
+    if (model.allocations[id].state == DROPPED) begin
+      delay = int'(model.allocations[id].response_cycle - model.allocations[id].beat0_cycle);
+      $display("full_set: CANCELLED %0d cycles after beat 0 was accepted", delay);
+      if (delay > CANCEL_LIMIT) fail($sformatf("lost set: CANCELLED came %0d cycles after beat 0, expected at most %0d", delay, CANCEL_LIMIT));
+    end
+    wait_allocation(other);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = responses_earlier[p]; k < response_log_code[p].size(); k++)
+        if (response_log_code[p][k] == CLEAN && response_log_index[p][k][7:2] == ALL_LOST_SET)
+          fail($sformatf("lost set: CLEAN for entry %h on port %0d, whose set has no way left to clean", 8'(response_log_index[p][k]), p));
+
+    // Free the port by a reset when it stalls, since nothing else drains it
+    if (model.allocations[other].state != GRANTED) begin
+      fail($sformatf("lost set: port 1 accepted %0d of the 8 beats of its two allocations and stalls", 8 - port_queue[1].size()));
+      reset_clk_domain_start();
+      #(RESET_MIN_NS);
+      rst_n = 1;
+      cycles(20);
+      return;
+    end
+
+    // Store to the line of the other set and snoop it
+    queue_store(1, other, 0, random64());
+    queue_store(1, other, 3, random64());
+    wait_port_empty(1);
+    snoop(model.allocations[other].addr);
+
+    $display("full_set: lines of set %0d still answer poison 1111", ALL_LOST_SET);
+    snoop(model.allocations[id].addr);
+    snoop(model.allocations[ids[2]].addr);
+    snoop(line_in_set(ALL_LOST_SET));
+    check_counters("allocation into a set of lost ways");
   endtask
 
   // Broken ordering contract
@@ -3055,6 +3267,76 @@ module mirror_buffer_tb;
     $display("reset_crossing: ring reset in each cycle of a setting transfer");
     for (int offset = 0; offset < 40; offset++) crossing_trial(1, offset);
     check_counters("reset_crossing");
+
+    $display("reset_crossing: injection armed by a frame that ends %0.0f to %0.0f ns after rst_n falls",
+             ARM_FIRST_NS, ARM_FIRST_NS + (ARM_OFFSETS - 1) * ARM_STEP_NS);
+    for (int tag = 0; tag < 2; tag++)
+      for (int k = 0; k < ARM_OFFSETS; k++) arm_in_reset_trial(tag, k);
+  endtask
+
+  // Send a write of INJECT_CONTROL whose sixth byte arrives offset ns after rst_n falls, and hold rst_n low
+  // for ARM_RESET_NS. The injection must read armed after the reset and land on the next doubleword or
+  // tag way written. A data injection is checked on beat 0 alone, which is then the only doubleword written.
+  task automatic arm_in_reset_trial(bit tag, int k);
+    real offset = ARM_FIRST_NS + k * ARM_STEP_NS;
+    int p = k % PORTS;
+    bit [31:0] mask = 32'h1 << ((7 * k + 3 * int'(tag)) % 32);
+    bit [1:0] wanted = tag ? 2'b10 : 2'b01;
+    string kind = tag ? "tag" : "data";
+    string label = $sformatf("%s arm %0.0f ns into rst_n", kind, offset);
+    bit [31:0] armed;
+    bit [31:0] addr = line_in_set(ARM_SET);
+    bit [3:0][63:0] values;
+    real released;
+    int id;
+
+    // Set the masks while the clk domain runs
+    ring_write(REG_INJECT_DATA_LO, tag ? 32'h0 : mask);
+    ring_write(REG_INJECT_DATA_HI, 32'h0);
+    ring_write(REG_INJECT_CHECK, 32'h0);
+    ring_write(REG_INJECT_TAG, tag ? mask : 32'h0);
+    expect_register(REG_INJECT_CONTROL, 32'h0);
+
+    // Both branches start at the same ring_clk falling edge, and the sixth byte is sampled 5.5 periods later
+    fork
+      ring_write(REG_INJECT_CONTROL, {30'd0, wanted});
+      begin
+        @(negedge ring_clk);
+        #(5.5 * RING_PERIOD_NS - offset);
+        rst_n = 0;
+        forget_traffic();
+        #(ARM_RESET_NS);
+        rst_n = 1;
+        released = $realtime;
+      end
+    join
+
+    // Read the armed state 2 us after the release
+    #(released + ARM_READ_NS - $realtime);
+    ring_read(REG_INJECT_CONTROL, armed);
+    $display("reset_crossing: %s, INJECT_CONTROL reads %b after the reset", label, armed[1:0]);
+    if (armed[1:0] !== wanted)
+      fail($sformatf("%s: INJECT_CONTROL reads %b 2 us after rst_n rises, expected %b", label, armed[1:0], wanted));
+    counters_baseline();
+
+    // Write the next tag way, or the next doubleword alone
+    if (tag) begin
+      allocate(p, addr, id);
+      wait_quiet();
+      model.inject_tag(model.allocations[id].index, mask);
+    end else begin
+      for (int dw = 0; dw < 4; dw++) values[dw] = random64();
+      id = model.new_allocation(p, addr, values);
+      port_queue[p].push_back('{1'b1, 2'd0, addr, 8'd0, values[0], id});
+      wait_allocation(id);
+      cycles(10);
+      model.inject_data(model.allocations[id].index, 0, {32'h0, mask}, 16'h0);
+      for (int dw = 1; dw < 4; dw++) port_queue[p].push_back('{1'b1, 2'(dw), addr, 8'd0, values[dw], id});
+      wait_quiet();
+    end
+    wait_injection_state(2'b00);
+    snoop(addr);
+    check_counters(label);
   endtask
 
   // Test selection
