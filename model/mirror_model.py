@@ -199,6 +199,9 @@ class MirrorModel:
         set_number = beat.addr & (SETS - 1)
         ways = self.ways[set_number]
         free = [w for w in range(WAYS) if not ways[w].valid]
+        if not free and all(way.lost for way in ways):
+            self.cancel_lost_set(number, port)
+            return True
         if not free:
             self.request_clean(set_number)
             return False
@@ -224,6 +227,17 @@ class MirrorModel:
         self.enter_buffer(index, 0, beat.data, True)
         port.queue.pop(0)
         return True
+
+    def cancel_lost_set(self, number, port):
+        # No release can free a lost way, so the allocation is cancelled without a count
+        end = 1
+        while end < len(port.queue) and port.queue[end].alloc and port.queue[end].dw != 0:
+            end += 1
+        tail_beats = end - 1
+        at_tail = end == len(port.queue)
+        del port.queue[0:end]
+        port.discard = 3 - tail_beats if at_tail else 0
+        self.responses[number].append((CANCELLED, None))
 
     # Combining buffer and drain
 

@@ -318,6 +318,26 @@ def full_set_final_all_lost():
     check(all(r[0] != CLEAN for r in sum(model.responses, [])), "no CLEAN to a lost way")
 
 
+@case
+def all_lost_set_cancels_allocation():
+    for final in (False, True):
+        model = MirrorModel(final=final)
+        indexes = fill_set(model, 15)
+        for index in indexes:
+            model.way_of(index).lost = True
+        errors = model.counter("protocol_errors")
+        model.allocate(1, address(15, 0x73), line_of(6))
+        check(model.responses[1][-1] == (CANCELLED, None), "allocation into a lost set must be cancelled")
+        check(model.counter("protocol_errors") == errors, "a cancel of a lost set is not counted")
+        check(not model.ports[1].queue, "every beat of the cancelled allocation is discarded")
+        allocate(model, 1, address(16, 0x74), line_of(7))
+        check(model.responses[1][-1][0] == ALLOCATED, "the port goes on after the cancel")
+        hit, data, poison = model.snoop(address(15, 0x73))
+        check(hit == 1 and poison == [1] * 4, "a snoop of the lost set still answers poison")
+        check(all(model.way_of(index).valid and model.way_of(index).lost for index in indexes),
+              "the lost ways stay valid and lost")
+
+
 # Scrubber
 
 @case

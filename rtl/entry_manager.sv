@@ -14,6 +14,7 @@ module entry_manager (
     input  logic [3:0][7:0] first_low,
     output logic [3:0]      has_free,
     output logic [3:0][1:0] free_way,
+    output logic [3:0]      first_lost,
 
     input  logic            alloc_valid,
     input  logic [3:0]      alloc_grant,
@@ -81,6 +82,13 @@ module entry_manager (
         end
     end
 
+    // Mark sets whose four ways are lost, which no release can free until reset
+    logic [63:0] set_lost;
+
+    for (genvar set = 0; set < 64; set++) begin : g_set_lost
+        assign set_lost[set] = &lost[4 * set +: 4];
+    end
+
     for (genvar port = 0; port < 4; port++) begin : g_free
         for (genvar set = 0; set < 64; set++) begin : g_set
             assign request_set[port][set] = first_high[port][set / 8] & first_low[port][set % 8];
@@ -89,6 +97,7 @@ module entry_manager (
             assign request_valid[port][way] = |(request_set[port] & way_valid[way]);
         end
         assign has_free[port] = ~&request_valid[port];
+        assign first_lost[port] = |(request_set[port] & set_lost);
         assign free_way[port] = ~request_valid[port][0] ? 2'd0
                               : (~request_valid[port][1] ? 2'd1
                               : (~request_valid[port][2] ? 2'd2 : 2'd3));

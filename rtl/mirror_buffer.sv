@@ -130,6 +130,7 @@ module mirror_buffer #(
     logic [25:0]       alloc_tag;
     logic [3:0]        has_free;
     logic [3:0][1:0]   free_way;
+    logic [3:0]        first_lost;
     logic              stage_valid;
     logic              stage_alloc;
     logic [7:0]        stage_index;
@@ -300,6 +301,7 @@ module mirror_buffer #(
             .first_arrived(first_arrived[port]),
             .block_first(block_first[port]),
             .cancel(cancel[port]),
+            .first_lost(first_lost[port]),
             .hold_enable(port_hold_enable[port]),
             .hold_index(hold_index),
             .hold_hit(port_hold_hit[port]),
@@ -362,6 +364,7 @@ module mirror_buffer #(
         .first_low(head_low),
         .has_free(has_free),
         .free_way(free_way),
+        .first_lost(first_lost),
         .alloc_valid(alloc_valid),
         .alloc_grant(alloc_grant),
         .alloc_port(alloc_port),

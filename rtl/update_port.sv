@@ -38,6 +38,7 @@ module update_port (
     output logic         first_arrived,
     input  logic         block_first,
     input  logic         cancel,
+    input  logic         first_lost,
 
     input  logic         hold_enable,
     input  logic [7:0]   hold_index,
@@ -75,6 +76,8 @@ module update_port (
     logic [1:0]        count_next;
 
     logic              cancel_armed;
+    logic              head_lost;
+    logic              lost_drop;
     logic [3:0]        beats_missing;
 
     logic [1:0]        slot_first;
@@ -150,9 +153,22 @@ module update_port (
     assign head_consumed = slot_consumed[read_pointer] | slot_hold[read_pointer];
     assign head_last = head_alloc & (head_dw == 2'd3);
 
+    // Note a beat 0 whose set has every way lost, from its second cycle at the head, which keeps
+    // the set compare off the grant. Lost marks stay until reset, so the note cannot go stale.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_lost <= 1'b0;
+        end else begin
+            head_lost <= head_present & head_first & first_lost & ~head_reload;
+        end
+    end
+
+    // Cancel it unless a snoop holds it, since that snoop may cancel it as well
+    assign lost_drop = head_first & head_lost & ~block_first & ~cancel_armed;
+
     // Drop a cancelled beat 0, then every later beat of that allocation, which finds no open entry
     assign drop_head = head_present
-                     & ((head_first & cancel_armed) | (head_alloc & ~head_first & ~alloc_open));
+                     & ((head_first & cancel_armed) | lost_drop | (head_alloc & ~head_first & ~alloc_open));
     assign head_valid = head_present & ~drop_head & ~(head_first & block_first);
     assign pop = grant | drop_head;
 
@@ -269,7 +285,7 @@ module update_port (
     logic       clean_send;
 
     // Hold a clean request for one cycle behind an allocation response
-    assign clean_send = clean_pending & ~allocated_response & ~cancel;
+    assign clean_send = clean_pending & ~allocated_response & ~cancel & ~lost_drop;
     assign clean_busy = clean_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -290,11 +306,11 @@ module update_port (
             rsp_code <= RSP_ALLOCATED;
             rsp_index <= 8'd0;
         end else begin
-            rsp_valid <= allocated_response | cancel | clean_send;
+            rsp_valid <= allocated_response | cancel | lost_drop | clean_send;
             if (allocated_response) begin
                 rsp_code <= RSP_ALLOCATED;
                 rsp_index <= grant_index;
-            end else if (cancel) begin
+            end else if (cancel | lost_drop) begin
                 rsp_code <= RSP_CANCELLED;
                 rsp_index <= 8'd0;
             end else if (clean_send) begin
@@ -312,11 +328,11 @@ module update_port (
             rsp_code <= RSP_ALLOCATED;
             rsp_index <= 8'd0;
         end else begin
-            rsp_valid <= allocated_response | cancel;
+            rsp_valid <= allocated_response | cancel | lost_drop;
             if (allocated_response) begin
                 rsp_code <= RSP_ALLOCATED;
                 rsp_index <= grant_index;
-            end else if (cancel) begin
+            end else if (cancel | lost_drop) begin
                 rsp_code <= RSP_CANCELLED;
                 rsp_index <= 8'd0;
             end

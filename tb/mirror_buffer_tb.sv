@@ -2415,12 +2415,15 @@ module mirror_buffer_tb;
 
     for (int p = 0; p < PORTS; p++) responses_earlier[p] = response_log_code[p].size();
     queue_allocation(waiting_port, line_in_set(set), id);
-    owned[waiting_port].push_back(id);
     if (expected >= 0) begin
+      owned[waiting_port].push_back(id);
       wait_allocation(id, 600);
     end else begin
-      expect_waiting(id, 200);
-      snoop_queue.push_back(model.allocations[id].addr);
+      // Expect a set whose four ways are lost to cancel the allocation at once
+      model.allocations[id].cancel_expected = 1;
+      wait_allocation(id, 200);
+      if (model.allocations[id].state != DROPPED)
+        fail($sformatf("set %0d, lost ways %b: allocation was not cancelled", set, lost));
     end
     wait_quiet();
 
