@@ -246,7 +246,8 @@ module entry_manager (
     logic [2:0]      age [64];
     logic            store_touch;
     logic [7:0]      store_index;
-    logic [7:0]      touch_index;
+    logic            shared_touch;
+    logic [2:0]      owner_age;
     logic [63:0]     clean_pending;
     logic [1:0]      clean_way [64];
     logic [255:0]    clean_end;
@@ -301,15 +302,23 @@ module entry_manager (
         store_index <= check_index;
     end
 
-    assign touch_index = owner_write ? owner_index : store_index;
+    // Apply both touches when they meet, the store's after the allocation's in a shared set
+    assign shared_touch = owner_write & store_touch & (owner_index[7:2] == store_index[7:2]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int set = 0; set < 64; set++) begin
                 age[set] <= 3'd0;
             end
-        end else if (owner_write | store_touch) begin
-            age[touch_index[7:2]] <= touch(age[touch_index[7:2]], touch_index[1:0]);
+        end else if (shared_touch) begin
+            age[store_index[7:2]] <= touch(touch(age[store_index[7:2]], owner_index[1:0]), store_index[1:0]);
+        end else begin
+            if (owner_write) begin
+                age[owner_index[7:2]] <= touch(age[owner_index[7:2]], owner_index[1:0]);
+            end
+            if (store_touch) begin
+                age[store_index[7:2]] <= touch(age[store_index[7:2]], store_index[1:0]);
+            end
         end
     end
 
@@ -333,8 +342,10 @@ module entry_manager (
     // Name the oldest way that is neither lost nor releasing, in a full set that frees no way by itself
     // Read the ages as the next edge leaves them, because an allocation touches them a cycle
     // after it marks its way valid, so a set can look full while its ages are still stale
-    assign select_age = ((owner_write | store_touch) & (touch_index[7:2] == select_set))
-                      ? touch(age[select_set], touch_index[1:0]) : age[select_set];
+    assign owner_age = (owner_write & (owner_index[7:2] == select_set))
+                     ? touch(age[select_set], owner_index[1:0]) : age[select_set];
+    assign select_age = (store_touch & (store_index[7:2] == select_set))
+                      ? touch(owner_age, store_index[1:0]) : owner_age;
     assign oldest_way = select_age[0] ? {1'b1, select_age[2]} : {1'b0, select_age[1]};
     assign open_ways = lookup_valid & ~lookup_lost & ~lookup_releasing;
     assign partner_way = oldest_way ^ 2'd1;
