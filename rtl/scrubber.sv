@@ -167,12 +167,15 @@ module scrubber (
     assign entry_open = decoding & open_q[way] & ~lost_q[way];
     assign skip = held_at_read | inserted | insert_now;
 
+    // Leave a doubleword whose poison mark reads set alone, uncounted
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        assign weak_valid[bank] = entry_open & ~skip[bank] & (bank_single[bank] | bank_double[bank] | bank_mark_mixed[bank]);
+        assign weak_valid[bank] = entry_open & ~skip[bank] & ~bank_mark[bank]
+                                & (bank_single[bank] | bank_double[bank] | bank_mark_mixed[bank]);
         assign weak_data[bank] = bank_data[bank];
-        assign weak_poison[bank] = bank_mark[bank] | bank_double[bank];
+        assign weak_poison[bank] = bank_double[bank];
         // Count at the read, also when a later update drops the write-back
-        assign corrected[bank] = entry_open & ~held_at_read[bank] & ~bank_double[bank] & (bank_single[bank] | bank_mark_mixed[bank]);
+        assign corrected[bank] = entry_open & ~held_at_read[bank] & ~bank_double[bank] & ~bank_mark[bank]
+                               & (bank_single[bank] | bank_mark_mixed[bank]);
         assign marked[bank] = entry_open & ~held_at_read[bank] & bank_double[bank] & ~bank_mark[bank];
     end
 
