@@ -35,8 +35,13 @@ module ring_bridge (
     logic         settings_send;
     logic         request_toggle;
     logic         acknowledge_sync;
+    logic         settings_idle;
     logic         data_arm_pending;
     logic         tag_arm_pending;
+    logic         data_arm_send;
+    logic         tag_arm_send;
+    logic [3:0]   data_arm_recent;
+    logic [3:0]   tag_arm_recent;
     logic         data_arm_toggle;
     logic         tag_arm_toggle;
     logic [6:0]   clear_toggle;
@@ -114,19 +119,33 @@ module ring_bridge (
         end
     end
 
-    // Send arms and clears
+    // Send an arm only once the core side has loaded every setting, so that its masks are in place
+    assign settings_idle = ring_link && clk_alive_sync && request_toggle == acknowledge_sync && !resend
+                        && ring_settings == held_settings;
+    assign data_arm_send = settings_idle && data_arm_pending;
+    assign tag_arm_send = settings_idle && tag_arm_pending;
+
+    // Keep an arm until it is sent, and send it again after link-up if the core side shows a reset
+    // within four cycles of the send. The ring side learns of an rst_n assertion up to three
+    // cycles late, so an arm sent meanwhile may have met the core side in reset.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             data_arm_pending <= 1'b0;
             tag_arm_pending <= 1'b0;
+            data_arm_recent <= 4'd0;
+            tag_arm_recent <= 4'd0;
             data_arm_toggle <= 1'b0;
             tag_arm_toggle <= 1'b0;
             clear_toggle <= 7'd0;
         end else begin
-            data_arm_pending <= (data_arm_pending || ring_inject_data_arm) && !ring_link;
-            tag_arm_pending <= (tag_arm_pending || ring_inject_tag_arm) && !ring_link;
-            data_arm_toggle <= data_arm_toggle ^ (ring_link && (data_arm_pending || ring_inject_data_arm));
-            tag_arm_toggle <= tag_arm_toggle ^ (ring_link && (tag_arm_pending || ring_inject_tag_arm));
+            data_arm_pending <= (data_arm_pending && !data_arm_send) || ring_inject_data_arm
+                             || (!clk_alive_sync && |data_arm_recent);
+            tag_arm_pending <= (tag_arm_pending && !tag_arm_send) || ring_inject_tag_arm
+                            || (!clk_alive_sync && |tag_arm_recent);
+            data_arm_recent <= {data_arm_recent[2:0], data_arm_send};
+            tag_arm_recent <= {tag_arm_recent[2:0], tag_arm_send};
+            data_arm_toggle <= data_arm_toggle ^ data_arm_send;
+            tag_arm_toggle <= tag_arm_toggle ^ tag_arm_send;
             clear_toggle <= clear_toggle ^ ({7{ring_link}} & ring_counter_clear);
         end
     end
