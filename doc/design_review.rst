@@ -114,6 +114,63 @@ were fixed as below. Bench runs are named by their plusargs.
        poison.
      - ``test=contract``, snoop meets an uncorrectable tag
 
+Verification of the RTL from its ports
+--------------------------------------
+
+Verification of the finished RTL from its ports found five defects (V1 to V5). Each has a
+test that fails on the RTL before its fix, and the fix was made in the RTL of both revisions
+at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Four lines of one set take two-bit tag upsets, and a snoop marks the four ways lost.
+       An allocation into the set then waits for ever, because a lost way is never released
+       and no CLEAN names one, and its port accepts nothing more once its skid buffer is full.
+     - serious
+     - An allocation whose set has all four ways lost is cancelled without a count, in both
+       revisions. The lost ways stay valid until reset, so no other line takes their entries
+       and their owners' stores still land in them.
+     - ``test=full_set``, allocation into a set whose four ways are lost, both revisions, and the model case ``all_lost_set_cancels_allocation``
+   * - V2
+     - A store applied in one cycle and an allocation chosen in the same cycle both touch the
+       ages a cycle later, and only the allocation's touch was taken, so CLEAN named the
+       stored way as the oldest.
+     - minor
+     - Both touches are applied, the store's second when they share a set, in the update
+       and in the ages that the clean choice reads.
+     - ``test=full_set``, store and beat 0 of another set three to one cycles apart either way (final)
+   * - V3
+     - The scrubber counted in ``SCRUB_CORRECTED`` and rewrote a doubleword whose poison mark
+       already read set, when its mark copies disagreed or its code word had a one-bit error.
+     - minor
+     - The scrubber passes over a doubleword whose mark reads set.
+     - ``test=scrub``, doublewords whose poison mark reads set, with a one-bit error as control
+   * - V4
+     - An injection armed over the ring in the first 100 ns of an ``rst_n`` assertion was not
+       armed after the reset. The ring side sends the arm before it learns of the reset, and
+       the core side drops it while in reset.
+     - minor
+     - The ring side sends an arm again after link-up when it sees the reset within four
+       cycles of the send. An arm written less than 300 ns before ``rst_n`` falls may be armed
+       after the reset or not, as the Interface document states.
+     - ``test=reset_crossing``, data and tag arms 20 to 270 ns into ``rst_n``
+   * - V5
+     - At link-up after ``rst_n`` the settings and the arm crossed on separate toggles, so a
+       skew of the two paths could arm an injection for a cycle with a zero mask.
+     - minor
+     - The ring side sends an arm only once the core side has acknowledged the current
+       settings.
+     - ``make bridge-test`` (in CI), which delays one crossing path by up to 7 ns at 24
+       ``clk`` phases
+
 Review of the routed design
 ---------------------------
 

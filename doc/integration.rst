@@ -64,7 +64,8 @@ The block sends CLEAN when beat 0 of an allocation finds its set full, no way of
 releasing, and no clean request is outstanding for the set. It names the oldest way of the
 set by the set's pseudo-LRU age, passing over lost ways as the Interface document gives under
 Clean requests, and it goes to that way's owner. The owner can be the core whose allocation
-waits. No CLEAN is sent when all four ways are lost.
+waits. No CLEAN is sent when all four ways are lost, and the allocation is then cancelled. The
+Interface document bounds the cycle in which CLEAN leaves.
 
 The request stays outstanding until its way is released or marked lost, so at most one is
 outstanding for a set. If an allocation still waits then, the next CLEAN is chosen by the
@@ -98,7 +99,8 @@ Progress
 
 The waiting allocation takes the first way of its set that is released, which need not be
 the cleaned one, and the other ports are served meanwhile. The allocation is guaranteed to
-proceed as long as the cores and the bus keep the contract:
+proceed as long as the cores and the bus keep the contract, with ALLOCATED, or with
+CANCELLED when all four ways of its set are lost:
 
 * C3 lets a core write back a line whose store is stuck behind its own stalled allocation.
   Without it that set deadlocks (design review finding S1).
@@ -109,6 +111,12 @@ proceed as long as the cores and the bus keep the contract:
 The message model checks this progress with every clause in place and finds the deadlock
 when C3 is left out (Model checking document, What the checks found). No time bound is
 given, and the allocation waits for as long as the L1 and the bus take.
+
+A lost way (an uncorrectable tag) stays valid and owned until ``rst_n``, because its line
+cannot be found by a snoop and its owner may still store to it. A set whose four ways are lost
+can therefore take no allocation until ``rst_n``. Each allocation into it is answered
+CANCELLED in both revisions, and a snoop of any line of the set answers with all four poison
+bits. After CANCELLED the line has no copy in the block, and the core sends no store for it.
 
 ``rst_n`` clears every clean request together with the ages.
 
@@ -331,7 +339,8 @@ and a setting crossing in flight need.
    * - ``ring_rst_n``
      - drops every ring frame, and returns the settings to their reset values in both domains,
        which stops the scrubber and disarms injections. Updates, snoops and counters go on.
-     - frames served from the fifth ``ring_clk`` cycle after ``ring_rst_n`` rises
+     - frames served from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, with
+       ``ring_in_valid`` low before it
 
 A snoop or allocation in flight when ``rst_n`` falls is lost without a response, so the
 cores and the bus must be reset with the block or treat such transfers as lost. The table of

@@ -180,9 +180,13 @@ line address in ``req_addr``. The four beats of an allocation must not be interl
 any other beat of the same port, but ``req_valid`` may drop between them. When beat 0 is
 served, the block takes the lowest free way of the line's set and answers ALLOCATED with the
 entry index on ``upd<i>_rsp_index``. Without contention the response comes within four
-cycles of the cycle in which beat 0 was accepted. If the set has no free way, beat 0 waits at
-the head of its port until a way of the set is released. The other ports are served
-meanwhile. The core must not issue a store to the new entry before it has seen ALLOCATED.
+cycles of the cycle in which beat 0 was accepted. With contention, the ports whose head beat
+can enter the buffer are served round robin. If the set has no free way, beat 0 waits at the
+head of its port until a way of the set is released. The other ports are served meanwhile.
+If all four ways of the set are lost (see Scrubber walk), no release can free one, so the
+allocation is cancelled instead: its beats are discarded, its port answers CANCELLED within
+the same four cycles, nothing is counted, and the port goes on. The core must not issue a
+store to the new entry before it has seen ALLOCATED.
 
 A store copies one doubleword that the core has just written into a line that is already
 dirty. It is one beat with ``req_alloc`` low, the entry index from the allocation in
@@ -214,8 +218,9 @@ its request is accepted until the cycle in which its response is accepted. You m
 ``snp_rsp_ready`` low for any number of cycles, and no snoop is lost. Responses leave in
 request order. A response stays valid, with its data unchanged, until it is accepted.
 
-If the request is accepted in cycle *t*, ``snp_rsp_valid`` is high from cycle *t* + 8 when
-the previous response has been accepted by cycle *t* + 7. This is the specification's limit.
+If the request is accepted in cycle *t*, ``snp_rsp_valid`` is high from cycle *t* + 8, or
+from the cycle after the previous response is accepted if that is later. Cycle *t* + 8 is the
+specification's limit.
 With ``snp_rsp_ready`` held high, the channel accepts one snoop every four cycles.
 
 .. list-table:: Response contents
@@ -325,7 +330,8 @@ names no register is served as a read of zero, and a write to it has no effect.
      - ``INJECT_CONTROL``
      - read, write
      - 0
-     - writing 1 to bit 0 arms a data injection, to bit 1 a tag injection; reading gives the armed state
+     - writing 1 to bit 0 arms a data injection, to bit 1 a tag injection, and writing 0 has
+       no effect; reading gives the armed state
    * - 0x20
      - ``DATA_CORRECTED``
      - read, write clears
@@ -360,16 +366,23 @@ names no register is served as a read of zero, and a write to it has no effect.
      - ``PROTOCOL_ERRORS``
      - read, write clears
      - 0
-     - dropped stores, cancelled allocations and multiple matches
+     - dropped stores, allocations cancelled by a snoop, and multiple matches
+
+Bits that a row does not name read as zero, and writes to them have no effect. A setting or
+an arm written while the ``clk`` domain runs takes effect there within 2 us of the sixth byte
+of its frame.
 
 The counters are 16 bits wide and stop at 0xFFFF. They count in the ``clk`` domain and are
 copied to the ring domain continuously, so a read returns a value at most 2 us old. After
-a write that clears a counter, wait 2 us before you rely on a read of it.
+a write that clears a counter, wait 2 us before you rely on a read of it, and events in
+those 2 us may or may not be counted.
 
 An armed data injection inverts the masked bits of the next doubleword that the block
-writes to a data bank, in its 64 data bits and its 16-bit check word. If several banks
-write in that cycle, the lowest-numbered bank takes it. An armed tag injection inverts the
-masked bits of the next tag way written. Each injection disarms itself once applied.
+writes to a data bank, with the masks as they stand in that write, in its 64 data bits and
+its 16-bit check word. If several banks write in that cycle, the lowest-numbered bank takes
+it. An armed tag injection inverts the masked bits of the next tag way written, with the mask
+as it stands in that write. Each injection disarms itself once applied. An arm never takes
+effect before the masks written ahead of it.
 
 Stored check word
 -----------------
@@ -434,12 +447,12 @@ can predict every count from the traffic, the injected errors and the scrubber's
      - each doubleword of a scrub read whose poison mark reads clear and whose code word is
        uncorrectable, counted at the read
    * - ``PROTOCOL_ERRORS``
-     - each dropped store or dropped allocation beat 1 to 3, each cancelled allocation (once,
-       not per beat), and each snoop that matches more than one way
+     - each dropped store or dropped allocation beat 1 to 3, each allocation that a snoop
+       cancels (once, not per beat), and each snoop that matches more than one way
 
 Updates that a snoop has merged and beats of a cancelled allocation are dropped without a
 count. A doubleword whose poison mark already reads set is left alone by the scrubber and is
-not counted again. The data of a poisoned doubleword on ``snp_rsp_data`` is not specified,
+not counted again. On a hit of one way, the data of a poisoned doubleword is not specified,
 and the bus must not use it.
 
 A code word with one flipped bit, in its 64 data bits or its 8 check bits, is corrected. A
@@ -451,7 +464,10 @@ Scrubber walk
 -------------
 
 The scrubber handles one entry at a time, in increasing index order, wrapping from 255 to 0.
-It visits every entry that is valid and not lost, and passes over the others. The entry is chosen
+It visits every entry that is valid and not lost, and passes over the others. The walk starts
+at entry 0 after ``rst_n`` and goes on from where it stopped when the scrubber is started
+again. The first read comes at least ``SCRUB_INTERVAL`` cycles after the setting takes
+effect. The entry is chosen
 in the cycle before its read, and no lost mark can be set between the choice and the read.
 A way that a snoop marks lost in snoop cycle 3 in the read cycle or the cycle after it counts
 as lost for that read. Its tag is not checked, and if it is the read entry's own way, the
@@ -486,7 +502,14 @@ When beat 0 of an allocation finds its set full, no way of the set is releasing 
 request is outstanding for the set, the block sends CLEAN with the oldest way's index to that
 way's owner. The oldest way is found by following the age bits. If that way is lost, its
 pair partner is taken, and if both are lost, the other pair is searched the same way. When
-all four ways are lost, no CLEAN is sent. A clean request stays outstanding until its way is
+all four ways are lost, no CLEAN is sent and the allocation is cancelled (see Update ports).
+When an allocation takes a way and a store is applied in the same cycle, both touch the ages,
+the store last.
+
+While the set stays full with nothing releasing, the CLEAN leaves at most 16 cycles after
+beat 0 finds its set full with nothing releasing and no request outstanding, plus 20 cycles
+for each other port whose allocation waits on a full set, and its cycle within that bound is
+free. A clean request stays outstanding until its way is
 released or marked lost. If an allocation still waits then, the next CLEAN follows the same
 rule.
 When allocations on several ports wait on full sets in the same cycle, the order in which
@@ -551,6 +574,10 @@ them.
      - Beat 0 waits at the head of its port until a way of the set is released, and the
        other ports are served meanwhile. When several ports wait on one set, every release
        serves one of them, and the order among them is free.
+   * - Allocation against a set whose four ways are lost, either revision
+     - The allocation is cancelled without a count: its beats are discarded and its port
+       answers CANCELLED. If a snoop finds the waiting beat 0 at the end of its cycle 1, the
+       snoop's row above applies instead, and the port answers CANCELLED once.
    * - Allocation against a full set, final revision
      - As in the base revision, and a CLEAN request is sent as given under Clean requests. A
        CLEAN that meets ALLOCATED or CANCELLED on one port leaves one cycle later. The
@@ -579,6 +606,7 @@ them.
      - Every checked way of the read set with an uncorrectable tag is marked lost and counted
        once. It stays valid until reset, its owner's
        stores still land in it, a clean request naming it ends, and CLEAN never names it.
+       When all four ways of a set are lost, allocations into the set are cancelled.
        A snoop that matches no way of that set answers ``hit`` 1, data 0, ``poison`` 1111.
    * - Snoop lookup that finds an uncorrectable tag in a way that is valid, not releasing,
        not lost and has no pending tag
@@ -599,8 +627,10 @@ them.
        order, and the order between ports is free. Scrub reads wait while any group is full.
    * - Ring write while ``rst_n`` is low
      - The frame is served. Settings written then take effect once the ``clk`` domain has
-       left reset. An injection armed then is armed after the reset. A counter clear has no
-       effect, because the counters are zero.
+       left reset. An injection armed then is armed after the reset, with the masks written
+       before it. An arm whose frame ends less than 300 ns before ``rst_n`` falls may or may
+       not be armed after the reset. A counter clear has no effect, because the counters are
+       zero.
    * - ``rst_n`` low alone
      - Every entry is freed, the buffer, skid buffers and snoop pipeline are emptied, and
        no response is given for them (no CANCELLED). Counters, ages, lost marks and clean
@@ -609,9 +639,10 @@ them.
    * - ``ring_rst_n`` low alone
      - The ring drops every frame. The settings return to their reset values in both
        domains, so the scrubber stops and injections are disarmed. Counters keep counting
-       and keep their values. Updates and snoops go on. Frames that start more than four
-       ``ring_clk`` cycles after ``ring_rst_n`` rises are served, and earlier ones may be
-       dropped. A counter read within 2 us of the release may return zero.
+       and keep their values. Updates and snoops go on. ``ring_in_valid`` must be low at the
+       first four rising edges of ``ring_clk`` after ``ring_rst_n`` rises, and frames that
+       start after them are served. A counter read within 2 us of the release may return
+       zero.
    * - ``rst_n`` and ``ring_rst_n`` low together
      - Both of the above. The domains may leave reset in either order, and the ``clk``
        domain takes the settings from the ring once both have.

@@ -98,6 +98,13 @@ reset pin drives the flops directly. Paths between the two domains exist only in
 ``ring_bridge``, through ``sync_cell`` synchronizers and held data, and are the only
 asynchronous clock-group exception.
 
+Settings cross as one held word with a request toggle and its acknowledge, and are sent again
+after every link-up, when the core domain has left reset. An injection arm crosses on a toggle
+of its own, which the ring side sends only once the core side has acknowledged the current
+settings, so that an arm never takes effect before its masks. The ring side learns of an
+``rst_n`` assertion up to three ``ring_clk`` cycles late, so it sends again after link-up an
+arm that it sent in the four cycles before it saw the reset.
+
 Units
 -----
 
@@ -164,7 +171,11 @@ is served in order, so its own stale store always reaches the arbiter before its
 allocation could reuse the entry.
 
 A full set leaves beat 0 at the head of its port, and the arbiter serves the other ports
-meanwhile. The same applies to a beat whose bank group in the combining buffer is full and
+meanwhile. A set whose four ways are all lost can never free one, so its beat 0 is cancelled
+instead, and the port answers CANCELLED and discards the allocation's later beats as for a
+snoop's cancel, without a count. The port takes the set's lost state from the beat's second
+cycle at the head, which keeps the set compare off the grant, and not while a snoop holds the
+beat, because that snoop may cancel it as well. The same applies to a beat whose bank group in the combining buffer is full and
 which would need a new entry. The arbiter keeps one entry of the group for the beat in its
 stage, and counts an entry that the group's bank drains in the same cycle as free, because
 the granted beat enters the buffer a cycle after the stage's beat. At the default depth a
@@ -301,20 +312,33 @@ allocations of that way. The tag store holds the corrections of one read and wri
 in each free tag-write cycle, lowest way first, and the next scrub read waits until they are
 written or dropped. An uncorrectable doubleword
 is written back with its poison mark set, under the weak rule, so that a later upset cannot
-turn it into a wrong correction. An uncorrectable tag in a checked way marks the way lost. A
-lost way stays valid until reset, so its owner's stores still land in it and never in
+turn it into a wrong correction. A doubleword whose poison mark already reads set is passed
+over, neither written back nor counted. An uncorrectable tag in a checked way marks the way
+lost. A lost way stays valid until reset, so its owner's stores still land in it and never in
 another line.
 
 Final revision
 --------------
 
 The final revision keeps a 3-bit pseudo-LRU age for each set, touched by allocations and by
-applied stores. An allocation that finds its set full waits as in the base revision and, in
+applied stores. Both touches are taken a cycle late, and when an allocation's and a store's
+fall into one cycle both are applied, the store's second. An allocation that finds its set full waits as in the base revision and, in
 addition, sends CLEAN with the oldest way's index to that way's owner, on the owner's response
 port. At most one clean request is outstanding for a set. It ends when its way is released
 or marked lost, and the choice never names a lost way. The owner then writes the line back
 over the bus, and that writeback on the snoop channel releases the way. The age encoding and
 the choice are given under Clean requests in the Interface document.
+
+The entry manager visits the ports in turn, one cycle for a port that does not wait and at
+most four for one that waits on a full set: one to find it, one to read its set (two when a
+snoop owns the set read in that cycle) and one to send. A request leaves the port three
+cycles after it is sent, or four when it meets an ALLOCATED or CANCELLED response, and the
+port's flag that waits on a full set is set a cycle after beat 0 finds the set full. So a
+CLEAN leaves at most 14 + 3\ *n* cycles after that, where *n* is the number of other ports
+that wait on full sets. A visit can fail once for each of them, when the previous visit sent a
+request to the same owner whose port still holds it, and each failed visit costs one more
+turn of at most 7 + 3\ *n* cycles. For *n* = 3 this gives at most 71 cycles, within the
+Interface document's 16 + 20\ *n*.
 
 This adds about 8% of logic, on the allocation path: 192 age flops, one outstanding way per
 set (192 flops with its valid bit), the oldest-way choice and the response merge.
