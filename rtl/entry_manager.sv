@@ -246,7 +246,6 @@ module entry_manager (
     logic [2:0]      age [64];
     logic            store_touch;
     logic [7:0]      store_index;
-    logic            shared_touch;
     logic [2:0]      owner_age;
     logic [63:0]     clean_pending;
     logic [1:0]      clean_way [64];
@@ -302,22 +301,21 @@ module entry_manager (
         store_index <= check_index;
     end
 
-    // Apply both touches when they meet, the store's after the allocation's in a shared set
-    assign shared_touch = owner_write & store_touch & (owner_index[7:2] == store_index[7:2]);
+    // Touch each set in place, the allocation first and then the store when both meet in one cycle
+    for (genvar set = 0; set < 64; set++) begin : g_age
+        logic       owner_hit;
+        logic       store_hit;
+        logic [2:0] owner_touched;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int set = 0; set < 64; set++) begin
+        assign owner_hit = owner_write & (owner_index[7:2] == set[5:0]);
+        assign store_hit = store_touch & (store_index[7:2] == set[5:0]);
+        assign owner_touched = owner_hit ? touch(age[set], owner_index[1:0]) : age[set];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
                 age[set] <= 3'd0;
-            end
-        end else if (shared_touch) begin
-            age[store_index[7:2]] <= touch(touch(age[store_index[7:2]], owner_index[1:0]), store_index[1:0]);
-        end else begin
-            if (owner_write) begin
-                age[owner_index[7:2]] <= touch(age[owner_index[7:2]], owner_index[1:0]);
-            end
-            if (store_touch) begin
-                age[store_index[7:2]] <= touch(age[store_index[7:2]], store_index[1:0]);
+            end else if (owner_hit | store_hit) begin
+                age[set] <= store_hit ? touch(owner_touched, store_index[1:0]) : owner_touched;
             end
         end
     end
