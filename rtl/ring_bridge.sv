@@ -32,6 +32,7 @@ module ring_bridge (
     logic [127:0] ring_settings;
     logic [127:0] held_settings;
     logic         resend;
+    logic         settings_changed;
     logic         settings_send;
     logic         request_toggle;
     logic         acknowledge_sync;
@@ -100,7 +101,8 @@ module ring_bridge (
     );
 
     assign ring_settings = {ring_scrub_interval, ring_inject_data_mask, ring_inject_check_mask, ring_inject_tag_mask};
-    assign settings_send = ring_link && request_toggle == acknowledge_sync && (resend || ring_settings != held_settings);
+    assign settings_changed = ring_settings != held_settings;
+    assign settings_send = ring_link && request_toggle == acknowledge_sync && (resend || settings_changed);
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -121,7 +123,7 @@ module ring_bridge (
 
     // Send an arm only once the core side has loaded every setting, so that its masks are in place
     assign settings_idle = ring_link && clk_alive_sync && request_toggle == acknowledge_sync && !resend
-                        && ring_settings == held_settings;
+                        && !settings_changed;
     assign data_arm_send = settings_idle && data_arm_pending;
     assign tag_arm_send = settings_idle && tag_arm_pending;
 
