@@ -2668,7 +2668,7 @@ module mirror_buffer_tb;
   // must be cancelled without a count or a clean request, and its port must go on with the next allocation.
   task automatic all_lost_case();
     int ids [4];
-    int id, other;
+    int id, other, second;
     int responses_earlier [PORTS];
     int delay;
     counters_baseline();
@@ -2720,6 +2720,17 @@ module mirror_buffer_tb;
     queue_store(1, other, 3, random64());
     wait_port_empty(1);
     snoop(model.allocations[other].addr);
+
+    // Cancel an allocation into the set from every other port as well
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 1) continue;
+      $display("full_set: port %0d allocates into set %0d", p, ALL_LOST_SET);
+      queue_allocation(p, line_in_set(ALL_LOST_SET), second);
+      model.allocations[second].cancel_expected = 1;
+      wait_allocation(second);
+      if (model.allocations[second].state != DROPPED)
+        fail($sformatf("lost set: allocation of port %0d into set %0d was not cancelled", p, ALL_LOST_SET));
+    end
 
     $display("full_set: lines of set %0d still answer poison 1111", ALL_LOST_SET);
     snoop(model.allocations[id].addr);
