@@ -63,6 +63,9 @@ module mirror_buffer_tb;
   localparam int ALL_LOST_SET = 44;
   localparam int ALL_LOST_OTHER_SET = 45;
   localparam int CANCEL_LIMIT = 20;
+  localparam int CLEAN_HEAD_CYCLES = 4;
+  localparam int CLEAN_LIMIT = 16;
+  localparam int CLEAN_LIMIT_PER_PORT = 20;
   localparam int ARM_SET = 3;
   localparam int ARM_OFFSETS = 11;
   localparam real ARM_FIRST_NS = 20.0;
@@ -223,6 +226,22 @@ module mirror_buffer_tb;
   int clean_waiting_entry [$];
   longint clean_waiting_since [$];
 
+  // Clean request timing
+  typedef struct {
+    int allocation;
+    bit steady;
+  } beat0_wait_t;
+  beat0_wait_t beat0_waiting [$];
+  int clean_open_entry [SETS];
+  int clean_open_sets [$];
+  longint clean_open_cycle [SETS];
+  longint clean_ended [SETS];
+  longint port_full_wait [PORTS];
+  int cleans_checked = 0;
+  int cleans_skipped = 0;
+  int clean_latency_max = -1;
+  int clean_latency_ports = 0;
+
   // Ring state
   bit ring_monitor_enabled = 1;
   longint ring_mute_until = 0;
@@ -276,10 +295,12 @@ module mirror_buffer_tb;
   end
 
   function automatic void observe_outputs();
+    int clean_index [$];
     for (int p = 0; p < PORTS; p++) begin
       if (upd_rsp_valid[p] === 1'b1) begin
         if (!rst_n) fail($sformatf("port %0d response during reset", p));
         else begin
+          if (upd_rsp_code[p] == CLEAN) clean_index.push_back(int'(upd_rsp_index[p]));
           model.response(p, upd_rsp_code[p], upd_rsp_index[p], cycle);
           response_log_code[p].push_back(int'(upd_rsp_code[p]));
           response_log_index[p].push_back(int'(upd_rsp_index[p]));
@@ -309,6 +330,10 @@ module mirror_buffer_tb;
       end else if (snp_rsp_data !== response_data_held || snp_rsp_poison !== response_poison_held || snp_rsp_hit !== response_hit_held) begin
         fail("snoop response changed while waiting for snp_rsp_ready");
       end
+    end
+    if (final_revision) begin
+      track_clean_sets();
+      foreach (clean_index[k]) check_clean_cycle(clean_index[k]);
     end
   endfunction
 
@@ -384,6 +409,7 @@ module mirror_buffer_tb;
         beat_t beat = port_queue[p].pop_front();
         if (verbose) $display("cycle %0d: port %0d accepted %s dw %0d", cycle, p, beat.alloc ? "allocation beat" : "store", beat.dw);
         model.beat_accepted(p, beat, cycle);
+        if (final_revision && beat.alloc && beat.dw == 0) beat0_waiting.push_back('{beat.allocation, set_full_quiet(beat.addr[5:0])});
         port_presented[p] = 0;
         port_accepted[p] = cycle;
         beats_accepted++;
@@ -447,6 +473,108 @@ module mirror_buffer_tb;
     end
     clean_waiting_entry = keep_entry;
     clean_waiting_since = keep_since;
+  endfunction
+
+  // A way counts as taken here from its ALLOCATED response and as releasing from the snoop's
+  // acceptance, so a set that looks full and quiet here is also full and quiet inside the block
+  function automatic bit set_full_quiet(int set);
+    for (int way = 0; way < WAYS; way++)
+      if (!model.held[set * 4 + way] || model.releasing[set * 4 + way]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void track_clean_sets();
+    // Drop answered allocations, and note a set that has not stayed full and quiet since beat 0
+    for (int k = beat0_waiting.size() - 1; k >= 0; k--) begin
+      int id = beat0_waiting[k].allocation;
+      if (model.allocations[id].state != WAITING) beat0_waiting.delete(k);
+      else if (beat0_waiting[k].steady && !set_full_quiet(model.allocations[id].addr[5:0])) beat0_waiting[k].steady = 0;
+    end
+
+    // Note every port whose beat 0 may wait on a full set
+    foreach (beat0_waiting[k]) begin
+      int set = model.allocations[beat0_waiting[k].allocation].addr[5:0];
+      int load = 0;
+      for (int way = 0; way < WAYS; way++) load += model.held[set * 4 + way];
+      foreach (beat0_waiting[j]) if (model.allocations[beat0_waiting[j].allocation].addr[5:0] == set) load++;
+      if (load > WAYS) port_full_wait[model.allocations[beat0_waiting[k].allocation].port] = cycle;
+    end
+
+    // Close clean requests whose way was released or marked lost
+    for (int k = clean_open_sets.size() - 1; k >= 0; k--) begin
+      int set = clean_open_sets[k];
+      int e = clean_open_entry[set];
+      if (model.released_at[e] >= clean_open_cycle[set]) begin
+        clean_ended[set] = model.released_at[e];
+      end else if (model.lost_counted[e]) begin
+        // The model marks the way lost at the snoop's acceptance, and the block decides in cycle 3
+        clean_ended[set] = cycle + 3;
+      end else continue;
+      clean_open_entry[set] = -1;
+      clean_open_sets.delete(k);
+    end
+  endfunction
+
+  // Hold a CLEAN to 16 cycles after beat 0 finds its set full, plus 20 for each other waiting port.
+  // Beat 0 reaches the head of an idle port a few cycles after its acceptance. The check runs only
+  // where that acceptance is the latest start, because the cycles in which the block fills a set or
+  // ends a clean request are known here only as upper bounds.
+  function automatic void check_clean_cycle(int index);
+    int set = index[7:2];
+    int cause = -1;
+    int others = 0;
+    int latency, limit;
+    longint start;
+    bit known = clean_open_entry[set] < 0;
+
+    // Take the earliest beat 0 still waiting on the set
+    foreach (beat0_waiting[k]) begin
+      int id = beat0_waiting[k].allocation;
+      if (model.allocations[id].addr[5:0] != set) continue;
+      if (cause < 0 || model.allocations[id].beat0_cycle < start) begin
+        cause = id;
+        start = model.allocations[id].beat0_cycle;
+        known = clean_open_entry[set] < 0 && beat0_waiting[k].steady && start >= clean_ended[set];
+      end
+    end
+    if (clean_open_entry[set] < 0) clean_open_sets.push_back(set);
+    clean_open_entry[set] = index;
+    clean_open_cycle[set] = cycle;
+    if (cause < 0) known = 0;
+    if (!known) begin
+      cleans_skipped++;
+      return;
+    end
+
+    // Count the other ports that waited on a full set since the start
+    for (int p = 0; p < PORTS; p++)
+      if (p != model.allocations[cause].port && port_full_wait[p] >= start) others++;
+    latency = int'(cycle - start);
+    limit = CLEAN_HEAD_CYCLES + CLEAN_LIMIT + CLEAN_LIMIT_PER_PORT * others;
+    cleans_checked++;
+    if (latency > clean_latency_max) begin
+      clean_latency_max = latency;
+      clean_latency_ports = others;
+    end
+    if (latency > limit)
+      fail($sformatf("CLEAN for entry %h left %0d cycles after beat 0 of line %h on port %0d, with %s waiting, limit %0d",
+                     8'(index), latency, model.allocations[cause].addr, model.allocations[cause].port, other_ports(others), limit));
+  endfunction
+
+  function automatic string other_ports(int count);
+    if (count == 1) return "1 other port";
+    return $sformatf("%0d other ports", count);
+  endfunction
+
+  function automatic void clear_clean_sets();
+    for (int set = 0; set < SETS; set++) begin
+      clean_open_entry[set] = -1;
+      clean_open_cycle[set] = cycle;
+      clean_ended[set] = cycle;
+    end
+    for (int p = 0; p < PORTS; p++) port_full_wait[p] = -1;
+    beat0_waiting.delete();
+    clean_open_sets.delete();
   endfunction
 
   function automatic void forget_line(int p, int e);
@@ -604,6 +732,7 @@ module mirror_buffer_tb;
     clean_waiting_since.delete();
     response_first = 1;
     model.reset();
+    clear_clean_sets();
   endfunction
 
   // Ring access
@@ -3384,6 +3513,14 @@ module mirror_buffer_tb;
   // Summary and verdict
   task automatic finish_run();
     if (latency_max >= 0) $display("FIGURE uncontended_snoop_latency_cycles %0d", latency_max);
+    if (final_revision) begin
+      if (clean_latency_max >= 0)
+        $display("clean cycle: %0d CLEAN requests checked, %0d skipped, longest %0d cycles after beat 0 with %s waiting",
+                 cleans_checked, cleans_skipped, clean_latency_max, other_ports(clean_latency_ports));
+      else
+        $display("clean cycle: %0d CLEAN requests checked, %0d skipped", cleans_checked, cleans_skipped);
+      if (test_name == "full_set" && cleans_checked == 0) fail("no CLEAN request had a known start, so the clean cycle went unchecked");
+    end
     errors += model.errors;
     $display("test %s: %0d snoop responses, %0d update beats, %0d ring frames, %0d mismatches",
              test_name, snoop_responses, beats_accepted, ring_frames, errors);
@@ -3415,6 +3552,7 @@ module mirror_buffer_tb;
     verbose = $test$plusargs("verbose");
     foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
     void'($urandom(seed));
+    clear_clean_sets();
     run_test();
     finish_run();
   end
