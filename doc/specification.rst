@@ -338,7 +338,9 @@ CLEAN leaves at most 14 + 3\ *n* cycles after that, where *n* is the number of o
 that wait on full sets. A visit can fail once for each of them, when the previous visit sent a
 request to the same owner whose port still holds it, and each failed visit costs one more
 turn of at most 7 + 3\ *n* cycles. For *n* = 3 this gives at most 71 cycles, within the
-Interface document's 16 + 20\ *n*.
+Interface document's 16 + 20\ *n*. ``test=full_set`` and ``test=contract`` hold every CLEAN
+whose start is known from the ports to that bound. At 6f3158b the largest of the 83 checked
+took 10 cycles from beat 0's acceptance, with no other port waiting.
 
 This adds about 8% of logic, on the allocation path: 192 age flops, one outstanding way per
 set (192 flops with its valid bit), the oldest-way choice and the response merge.

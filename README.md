@@ -22,8 +22,11 @@ The RTL was frozen at commit f8fa89c. After the third routed pass one register s
 to the snoop's cycle 6, whose path crossed the die in one cycle, using the one cycle of margin
 under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid in cycle 8.
 After the sixth routed pass the arbiter's room check was corrected (2733c6c), because a
-one-bank store stream missed the stated rate (design review T8). Each figure names the commit
-and the run that gave it. The base column's layout figures come from the eighth routed pass:
+one-bank store stream missed the stated rate (design review T8). After the eighth routed pass
+the RTL of both revisions was mended for five defects that verification from the ports found
+(design review V1 to V5, commits 769c33f to f43c457). The layout and sign-off figures below
+come from the RTL before these mends, and the mended RTL has not yet been laid out to the end
+(see Status). Each figure names the commit and the run that gave it. The base column's layout figures come from the eighth routed pass:
 base placed with the tag captures held and the port buffers at their pins (6d0d8be), its ECO run
 in stages (25ead7b) and then through the ECO's repair stage (six runs, code up to cd0bd12), and
 its whole sign-off with `--record` at 47461a9, SIGNOFF PASS (runs record Repair stage on the
@@ -74,8 +77,9 @@ synthesis through the staged timing ECO and its repair stage to GDS (`make final
 floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
 both from the eighth pass after the repair stage), routed databases, GDS
 and whole sign-off runs of both revisions, and the scan shift simulation and the four-state
-check on both final netlists. Base signs off: SIGNOFF PASS at 47461a9 (eighth pass after the
-repair stage), every check passing with `--record`. On routed final (eighth pass after the
+check on both final netlists, and the ring bridge's own testbench (`make bridge-test`). Base
+signed off on the RTL before the mends of 769c33f to f43c457: SIGNOFF PASS at 47461a9 (eighth
+pass after the repair stage), every check passing with `--record`. On routed final (eighth pass after the
 repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna, electrical, IR and the port
 registers' clock arrival pass, and setup, hold and one clock slew pin remain.
 
@@ -168,8 +172,32 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   made. The commits after c4ab6f9 change only the repair stage among the flow's inputs, and the
   build's clone was brought to them before that build reached the repair stage.
 
+Changed since ca750c4 (design review V1 to V5):
+
+- An allocation whose set has all four ways lost is answered CANCELLED without a count, in
+  both revisions, where it waited for ever and stopped its port (769c33f). A store's age touch
+  is no longer lost when an allocation touches the ages in the same cycle (658f2cf, final).
+  The scrubber leaves a doubleword whose poison mark reads set alone (0d479e9). An injection
+  arm is sent only once the core side has loaded its masks, and again after a reset that the
+  ring side sees late (0938f50). Each mend has a test that fails on the RTL before it: four
+  in the bench (`test=full_set`, `test=scrub`, `test=reset_crossing`) and `make bridge-test`,
+  a testbench of the ring bridge alone with a delay on one crossing path, in CI.
+- The first form of the age fix placed the final revision at 55.1% of the L, over the floorplan
+  check's 55%. The ages are now touched in place (4798348) and the ring bridge shares its
+  settings compare (f43c457): 54.8% for final and 51.4% for base after placement (release
+  build at f43c457, runs record Layout of the mended RTL).
+- The bench also holds every CLEAN request whose start is known from the ports to the
+  Interface's bound (6f3158b; 83 checked, largest 10 cycles).
+- The Interface document and the integration notes give the new outcomes, the bound on a
+  CLEAN request's cycle, the quiet ring edges after `ring_rst_n`, and ten rules that were
+  missing for verification from the ports.
+- A layout of both revisions from the mended RTL (`make signoff` from a clean clone with an
+  empty build folder) was started at f43c457; it had not ended at this commit.
+
 Open, each listed with its figure in signoff/pending:
 
+- The mended RTL (f43c457) is not laid out or signed off yet. The layout and sign-off figures
+  in the table, and base's SIGNOFF PASS, are of the RTL before it (47461a9).
 - The final revision after the repair stage (eighth pass, sign-off at 47461a9): setup
   -0.943 ns (574 endpoints), hold -0.107 ns (2 endpoints) and one clock slew pin at 158.1 ps.
   It was routed outside the rule of global route within 5% of the period (-2.894 ns), so that it
@@ -200,7 +228,8 @@ Open, each listed with its figure in signoff/pending:
   update port (base), and the order in which blocked ports are visited for a clean request
   (final). The Interface document states that the last two are free.
 
-Base is signed off (47461a9); the final revision is not, and release 1.0 has not been made. The figures come from the
+Base was signed off at 47461a9, on the RTL before the mends of 769c33f to f43c457; the
+mended RTL of neither revision is signed off yet, and release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.
 
@@ -215,6 +244,7 @@ needs Debian's `rumur`, and `make formal` needs SymbiYosys (`sby`) with Yices.
 
     make ci                        # the landing checks, also run by .ci/run
     make bench VARIANT=final       # lock, design and bench checks of one revision
+    make bridge-test               # the ring bridge alone, settings and arms crossed at 24 clk phases
     make model                     # Murphi models, outside CI
     make formal                    # formal checks of the RTL, outside CI (about 5 minutes)
     make place VARIANT=base        # synthesis, floorplan and placement
