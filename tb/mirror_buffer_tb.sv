@@ -2730,6 +2730,16 @@ module mirror_buffer_tb;
                AGE_SET, AGE_OTHER_SET, -AGE_OFFSETS, AGE_OFFSETS);
       for (int offset = -AGE_OFFSETS; offset <= AGE_OFFSETS; offset++) store_age_round(offset);
       check_counters("store ages");
+
+      // Start from an empty block, because earlier cases leave lost ways until reset
+      reset_clk_domain_start();
+      #(RESET_MIN_NS);
+      rst_n = 1;
+      cycles(20);
+      counters_baseline();
+      $display("full_set: a store's touch and an allocation's touch in the ages of every set");
+      for (int set = 0; set < SETS; set++) every_set_age_round(set);
+      check_counters("ages of every set");
     end
 
     $display("full_set: allocation into a set whose four ways are lost");
@@ -2790,6 +2800,58 @@ module mirror_buffer_tb;
     if (cleans != 1 || named != 2)
       fail($sformatf("age offset %0d: %0d CLEAN requests on port 0, the last naming way %0d, expected one naming way 2 after the store to way 0",
                      offset, cleans, named));
+    snoop_all_owned();
+  endtask
+
+  // Collect the clean requests for one set that arrived since the given response counts
+  task automatic clean_requests_since(int set, int earlier [PORTS], output int cleans, output int named);
+    cleans = 0;
+    named = -1;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = earlier[p]; k < response_log_code[p].size(); k++)
+        if (response_log_code[p][k] == CLEAN && response_log_index[p][k][7:2] == set) begin
+          cleans++;
+          named = response_log_index[p][k][1:0];
+        end
+  endtask
+
+  // Ways 0 to 3 taken in order leave the ages at zero. A store to way 0 then makes way 2 the oldest.
+  // Once the clean request for way 2 has freed it and a waiting allocation has taken it, way 1 is
+  // the oldest. Each set's age logic is its own, so every set is run.
+  task automatic every_set_age_round(int set);
+    int ids [4];
+    int first, second;
+    int earlier [PORTS];
+    int cleans, named;
+
+    for (int way = 0; way < WAYS; way++) begin
+      allocate(0, line_in_set(set), ids[way]);
+      owned[0].push_back(ids[way]);
+      if (model.allocations[ids[way]].index != 8'({6'(set), 2'(way)}))
+        fail($sformatf("ages of set %0d: allocation %0d took entry %h", set, way, model.allocations[ids[way]].index));
+    end
+    queue_store(0, ids[0], 1, random64());
+    wait_quiet();
+
+    for (int p = 0; p < PORTS; p++) earlier[p] = response_log_code[p].size();
+    queue_allocation(2, line_in_set(set), first);
+    owned[2].push_back(first);
+    wait_allocation(first, 600);
+    wait_quiet();
+    clean_requests_since(set, earlier, cleans, named);
+    if (cleans != 1 || named != 2)
+      fail($sformatf("ages of set %0d: %0d CLEAN requests after the store to way 0, the last naming way %0d, expected one naming way 2",
+                     set, cleans, named));
+
+    for (int p = 0; p < PORTS; p++) earlier[p] = response_log_code[p].size();
+    queue_allocation(3, line_in_set(set), second);
+    owned[3].push_back(second);
+    wait_allocation(second, 600);
+    wait_quiet();
+    clean_requests_since(set, earlier, cleans, named);
+    if (cleans != 1 || named != 1)
+      fail($sformatf("ages of set %0d: %0d CLEAN requests after way 2 was taken again, the last naming way %0d, expected one naming way 1",
+                     set, cleans, named));
     snoop_all_owned();
   endtask
 
