@@ -506,11 +506,10 @@ all four ways are lost, no CLEAN is sent and the allocation is cancelled (see Up
 When an allocation takes a way and a store is applied in the same cycle, both touch the ages,
 the store last.
 
-While the set stays full with nothing releasing, the CLEAN leaves at most 16 cycles after
-beat 0 finds its set full with nothing releasing and no request outstanding, plus 20 cycles
-for each other port whose allocation waits on a full set, and its cycle within that bound is
-free. A clean request stays outstanding until its way is
-released or marked lost. If an allocation still waits then, the next CLEAN follows the same
+While the set stays full, with nothing releasing and no way newly marked lost, the CLEAN
+leaves at most 16 cycles after beat 0 finds the set so with no request outstanding, plus 20
+cycles for each other port whose allocation waits on a full set. Its cycle within that bound
+is free. A clean request stays outstanding until its way is released or marked lost. If an allocation still waits then, the next CLEAN follows the same
 rule.
 When allocations on several ports wait on full sets in the same cycle, the order in which
 their sets' CLEAN requests are sent is free.
