@@ -175,12 +175,12 @@ meanwhile. A set whose four ways are all lost can never free one, so its beat 0 
 instead, and the port answers CANCELLED and discards the allocation's later beats as for a
 snoop's cancel, without a count. The port takes the set's lost state from the beat's second
 cycle at the head, which keeps the set compare off the grant, and not while a snoop holds the
-beat, because that snoop may cancel it as well. The same applies to a beat whose bank group in the combining buffer is full and
-which would need a new entry. The arbiter keeps one entry of the group for the beat in its
-stage, and counts an entry that the group's bank drains in the same cycle as free, because
-the granted beat enters the buffer a cycle after the stage's beat. At the default depth a
-group holds two entries, and without that count a one-bank stream was granted in only two
-cycles of three.
+beat, because that snoop may cancel it as well. The same applies to a beat whose bank group in
+the combining buffer is full and which would need a new entry. The arbiter keeps one entry of
+the group for the beat in its stage, and counts an entry that the group's bank drains in the
+same cycle as free, because the granted beat enters the buffer a cycle after the stage's beat.
+At the default depth a group holds two entries, and without that count a one-bank stream was
+granted in only two cycles of three.
 
 Combining buffer and drain
 --------------------------
@@ -322,12 +322,13 @@ Final revision
 
 The final revision keeps a 3-bit pseudo-LRU age for each set, touched by allocations and by
 applied stores. Both touches are taken a cycle late, and when an allocation's and a store's
-fall into one cycle both are applied, the store's second. An allocation that finds its set full waits as in the base revision and, in
-addition, sends CLEAN with the oldest way's index to that way's owner, on the owner's response
-port. At most one clean request is outstanding for a set. It ends when its way is released
-or marked lost, and the choice never names a lost way. The owner then writes the line back
-over the bus, and that writeback on the snoop channel releases the way. The age encoding and
-the choice are given under Clean requests in the Interface document.
+fall into one cycle both are applied, the store's second. An allocation that finds its set
+full waits as in the base revision and, in addition, sends CLEAN with the oldest way's index
+to that way's owner, on the owner's response port. At most one clean request is outstanding
+for a set. It ends when its way is released or marked lost, and the choice never names a lost
+way. The owner then writes the line back over the bus, and that writeback on the snoop channel
+releases the way. The age encoding and the choice are given under Clean requests in the
+Interface document.
 
 The entry manager visits the ports in turn, one cycle for a port that does not wait and at
 most four for one that waits on a full set: one to find it, one to read its set (two when a
