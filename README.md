@@ -24,9 +24,11 @@ under the 8-cycle limit (commits 23e3e57 and c199278): the response is now valid
 After the sixth routed pass the arbiter's room check was corrected (2733c6c), because a
 one-bank store stream missed the stated rate (design review T8). After the eighth routed pass
 the RTL of both revisions was mended for five defects that verification from the ports found
-(design review V1 to V5, commits 769c33f to f43c457). The layout and sign-off figures below
-come from the RTL before these mends, and the mended RTL has not yet been laid out to the end
-(see Status). Each figure names the commit and the run that gave it. The base column's layout figures come from the eighth routed pass:
+(design review V1 to V5, commits 769c33f to f43c457). The bench, coverage, mutant and
+placement rows below come from CI at a084cdc on the mended RTL. The routed layout and
+sign-off figures come from the RTL before these mends, and the mended RTL has not yet been
+laid out to the end (see Status). Each figure names the commit and the run that gave it.
+The base column's layout figures come from the eighth routed pass:
 base placed with the tag captures held and the port buffers at their pins (6d0d8be), its ECO run
 in stages (25ead7b) and then through the ECO's repair stage (six runs, code up to cd0bd12), and
 its whole sign-off with `--record` at 47461a9, SIGNOFF PASS (runs record Repair stage on the
@@ -38,14 +40,14 @@ and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 1,000 (994 before 2733c6c) | 1,000 | CI at 2733c6c, both revisions |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 1,000 (994 before 2733c6c) | 1,000 | CI at a084cdc, both revisions |
 | Update throughput, one-bank store stream of ports 0 to 2, `test=ordering` | at least 750 beats per kcycle | 1,000 without snoops, 750 with a hit every four cycles (666 and 500 before 2733c6c) | 1,000, 750 | same runs |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | as the update throughput |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | as the update throughput |
-| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.7%, 99.2% | CI at 2733c6c, both revisions |
-| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at 2733c6c, both revisions |
-| Mutants caught, control logic | at least 70% of 20 | 95% (19 of 20) | 100% (20 of 20) | same runs |
-| Utilization over the L after placement | about 51% (base), at most 55% (final) | 50.9% | 54.1% | CI floorplan check at 0355548 |
+| Lines and branches covered by the bench | at least 90% each | 99.7%, 99.1% | 99.8%, 99.2% | CI at a084cdc, both revisions |
+| Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at a084cdc, both revisions |
+| Mutants caught, control logic | at least 70% of 20 | 100% (20 of 20) | 100% (20 of 20) | same runs |
+| Utilization over the L after placement | about 51% (base), at most 55% (final) | 51.4% (50.9% at 0355548) | 54.8% (54.1% at 0355548) | CI floorplan check at a084cdc |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.391 ns, 448 endpoints (missed) | -2.894 ns, 2,425 endpoints (missed) | eighth pass: base at 6d0d8be, final at dfe4d9f |
 | Router violations, sign-off | 0 | 0 (met; 156 rule faults and 80 shorts before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | whole sign-off of both at 47461a9 (eighth pass, repair stage) |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 (met) | 0, 0 (met) | same runs |
@@ -223,10 +225,10 @@ Open, each listed with its figure in signoff/pending:
   detailed routing, 55, 45 and 47 minutes for the ECO's first three stages, and the repair
   stage's six runs together about 2 h 35 min at eight threads, with 31 minutes of sign-off:
   about seven hours for base alone from an empty build folder, not measured as one run.
-- The mutant survivors: an inverted clear-toggle register in the ring bridge, which
-  `make formal` proves equivalent to the RTL (both revisions), the response code of an idle
-  update port (base), and the order in which blocked ports are visited for a clean request
-  (final). The Interface document states that the last two are free.
+- The mutant survivors at a084cdc: an inverted clear-toggle register in the ring bridge, which
+  `make formal` proves equivalent to the RTL (both revisions, run on the mended RTL), and the
+  order in which blocked ports are visited for a clean request (final), which the Interface
+  document states is free.
 
 Base was signed off at 47461a9, on the RTL before the mends of 769c33f to f43c457; the
 mended RTL of neither revision is signed off yet, and release 1.0 has not been made. The figures come from the
