@@ -170,9 +170,8 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   rounds changed its net; the stage now checks again whenever a round changes nothing
   (6f50e96). Neither change has run on final's whole flow yet.
 - A release build of both revisions (`make signoff` from a clean clone of c4ab6f9 with an empty
-  build folder) was started; it had not ended at this commit, and release 1.0 has not been
-  made. The commits after c4ab6f9 change only the repair stage among the flow's inputs, and the
-  build's clone was brought to them before that build reached the repair stage.
+  build folder) was started and did not end. It is superseded by the layout of the mended RTL
+  below, and release 1.0 has not been made.
 
 Changed since ca750c4 (design review V1 to V5):
 
