@@ -766,6 +766,33 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 1 (flow), a short to VDD over an unchanged decoder gate's pin
      - -
      - same record
+   * - fee4b94 (first form of the RTL mends), final, CI placement
+     - placement; floorplan check failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 937,820, 55.1%
+     - Layout of the mended RTL
+   * - f43c457 (mended RTL), base, clean clone with an empty build folder (make signoff, 7 threads)
+     - ECO closing rounds, in closing round 2 when this row was written (17:00); no sign-off
+     - -0.921 before closing round 2 (-1.096 at global route, -1.676 routed)
+     - -195.9
+     - +0.038
+     - 0
+     - 278 (flow, after closing round 1; 21 after detailed routing)
+     - 54,143 cells, 51.4% after placement
+     - Layout of the mended RTL
+   * - f43c457 (mended RTL), final, same build
+     - ECO antenna stage when this row was written; no sign-off
+     - -1.784 before the third timing round (-2.340 at global route, -2.776 routed)
+     - -784.1
+     - +0.011
+     - 0
+     - 360 (flow, after the third timing round; 55 after detailed routing)
+     - 928,164, 54.8% after placement
+     - same record
 
 Burn-down by class
 ------------------
