@@ -192,8 +192,11 @@ Changed since ca750c4 (design review V1 to V5):
 - The Interface document and the integration notes give the new outcomes, the bound on a
   CLEAN request's cycle, the quiet ring edges after `ring_rst_n`, and ten rules that were
   missing for verification from the ports.
-- A layout of both revisions from the mended RTL (`make signoff` from a clean clone with an
-  empty build folder) was started at f43c457; it had not ended at this commit.
+- A layout of both revisions from the mended RTL (`make signoff` from a clean clone of f43c457
+  with an empty build folder) had not ended at this commit. Base had reached the ECO's closing
+  rounds (setup -0.921 ns before its second closing round, -1.096 ns at global route) and
+  final the ECO's antenna stage (-1.784 ns before its third timing round, -2.340 ns at global
+  route). Neither has a sign-off (runs record Layout of the mended RTL).
 
 Open, each listed with its figure in signoff/pending:
 
