@@ -66,7 +66,7 @@ The build started at 13:35 from a clean clone of f43c457 with an empty build fol
 (``SIGNOFF_CORES=7 SIGNOFF_JOBS=7 make signoff``). An earlier build at the first form was
 stopped in detailed routing when the area was found. Setup is at slow_1p08V_125C, from the
 flow's repair tables up to global route and from the ECO's own extraction after routing.
-Router violations are the flow's counts. The build was still running at 17:00, when
+Router violations are the flow's counts. The build was still running at 16:57, when
 this record was written, and it has no sign-off.
 
 .. list-table::
@@ -92,9 +92,9 @@ this record was written, and it has no sign-off.
      - three rounds, -1.784 ns (1,536 endpoints) before round 3, hold +0.011 ns, 360 violations after round 3
    * - ECO antenna stage
      - 209 antenna nets to 0, 155 violations
-     - 295 antenna nets before the diodes, running at 17:00
+     - 295 antenna nets before the diodes, running at 16:57
    * - ECO closing rounds
-     - -1.138 ns before closing round 1, -0.921 ns (447 endpoints) before closing round 2, hold +0.038 ns, 278 violations after closing round 1, running at 17:00
+     - -1.138 ns before closing round 1, -0.921 ns (447 endpoints) before closing round 2, hold +0.038 ns, 278 violations after closing round 1, running at 16:57
      - not reached
    * - Global route, first form (stopped build)
      - -0.415 ns, overflow 0

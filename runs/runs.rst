@@ -776,7 +776,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 937,820, 55.1%
      - Layout of the mended RTL
    * - f43c457 (mended RTL), base, clean clone with an empty build folder (make signoff, 7 threads)
-     - ECO closing rounds, in closing round 2 when this row was written (17:00); no sign-off
+     - ECO closing rounds, in closing round 2 when this row was written (16:57); no sign-off
      - -0.921 before closing round 2 (-1.096 at global route, -1.676 routed)
      - -195.9
      - +0.038
