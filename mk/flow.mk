@@ -75,7 +75,7 @@ route: cts
 
 # Fill, final report, merged GDS and netlist of the routed block, with no ECO
 gds: route
-	rm -f $(ECO_DONE)
+	rm -f $(ECO_DONE) $(ECO_CHAINS_DONE)
 	$(ORFS) finish
 
 # The ECO starts from the routed database as it stands, so a newer source file does not rebuild
@@ -83,13 +83,14 @@ gds: route
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
 
-# Timing ECO on the extracted routed block, in four stages with a saved database after each:
+# Timing ECO on the extracted routed block, in five stages with a saved database after each:
 # flow/eco.tcl (leaf and drive buffers, setup and hold rounds, 5_4_eco_route.odb),
 # flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb), flow/eco_closing.tcl (closing
-# rounds, 5_6_eco_closing.odb) and flow/eco_repair.tcl (clock leaves, repair of the router's last
-# violations, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and the
-# ones after it. The stamps keep make final from running them again, and make gds drops the last
-# one, because the flow's own fill step writes 6_1_fill.odb without the ECO.
+# rounds, 5_6_eco_closing.odb), flow/eco_repair.tcl (clock leaves, repair of the router's last
+# violations, fill, 6_1_fill.odb) and flow/eco_chains.tcl (buffer chains on the failing paths,
+# closing rounds, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and
+# the ones after it. The stamps keep make final from running them again, and make gds drops the
+# last two, because the flow's own fill step writes 6_1_fill.odb without the ECO.
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
 ECO_TIMING_DONE = $(FLOW_RESULTS)/5_4_eco_route.eco
 ECO_ANTENNA_DONE = $(FLOW_RESULTS)/5_5_eco_antenna.eco
@@ -120,7 +121,18 @@ $(ECO_DONE): $(ECO_CLOSING_DONE) flow/eco_repair.tcl $(ECO_COMMON)
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	touch $@
 
-eco: $(ECO_DONE)
+# Fifth stage (flow/eco_chains.tcl): the repair stage's database is kept as 5_7_eco_repair.odb
+# whenever that stage has run since the last copy, and the stage writes 6_1_fill.odb from it.
+ECO_CHAINS_DONE = $(FLOW_RESULTS)/6_1_fill.chains
+$(ECO_CHAINS_DONE): $(ECO_DONE) flow/eco_chains.tcl $(ECO_COMMON)
+	if [ ! -f $(FLOW_RESULTS)/5_7_eco_repair.odb ] || [ $(ECO_DONE) -nt $(FLOW_RESULTS)/5_7_eco_repair.odb ]; then \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_7_eco_repair.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=5_8_eco_chains
+	grep "^eco:" $(ECO_LOGS)/5_8_eco_chains.log
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	touch $@
+
+eco: $(ECO_CHAINS_DONE)
 
 # Final report, merged GDS and netlist of the ECO database
 final: eco
