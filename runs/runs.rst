@@ -775,23 +775,32 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - -
      - 937,820, 55.1%
      - Layout of the mended RTL
-   * - f43c457 (mended RTL), base, clean clone with an empty build folder (make signoff, 7 threads)
-     - ECO closing rounds, in closing round 2 when this row was written (16:57); no sign-off
-     - -0.921 before closing round 2 (-1.096 at global route, -1.676 routed)
-     - -195.9
-     - +0.038
+   * - f43c457 (mended RTL), base, clean clone with an empty build folder (make signoff, 7 threads, stopped at 17:16 and resumed at 17:27)
+     - ECO repair stage, 12 rounds; whole sign-off at 9f5ff1b, SIGNOFF FAIL (slack)
+     - -0.336 at sign-off, 124 endpoints (-0.337 on the ECO's extraction; -1.096 at global route, -1.676 routed)
+     - -12.6
+     - +0.052
      - 0
-     - 278 (flow, after closing round 1; 21 after detailed routing)
-     - 54,143 cells, 51.4% after placement
+     - 0 (sign-off; 764 by the flow before the repair stage)
+     - 918,000 (sign-off's cell area), 54.4% after routing
      - Layout of the mended RTL
    * - f43c457 (mended RTL), final, same build
-     - ECO antenna stage when this row was written; no sign-off
-     - -1.784 before the third timing round (-2.340 at global route, -2.776 routed)
-     - -784.1
-     - +0.011
+     - ECO repair stage, stopped in its fifth round; no sign-off
+     - -1.243 before the fifth round (-2.340 at global route, -2.776 routed)
+     - -316.2
+     - +0.035
      - 0
-     - 360 (flow, after the third timing round; 55 after detailed routing)
+     - 0 (flow, after the first route repair; 598 before it)
      - 928,164, 54.8% after placement
+     - same record
+   * - 802144a (chain stage), base, from the repair stage's database of the row above, on a copy of its build folder
+     - ECO chain stage, four rounds
+     - -0.193 on the ECO's extraction, 19 endpoints
+     - -0.7
+     - +0.052
+     - 0
+     - 0 (flow)
+     - -
      - same record
 
 Burn-down by class
@@ -1025,3 +1034,13 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0, 0
      - 1
      - 58.3%
+   * - Mended RTL (f43c457), base, make signoff from a clean clone through the repair stage (sign-off at 9f5ff1b)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - -0.336, 124
+     - met (+0.052)
+     - 0, 0
+     - 0
+     - 54.4%

@@ -8,13 +8,14 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision after the timing ECO and its repair stage, eighth routed pass, signed off at 47461a9](runs/routed_base.png)
+![Routed base revision of the mended RTL after the timing ECO's repair stage, sign-off at 9f5ff1b](runs/routed_base.png)
 
-The picture shows the base revision after the eighth routed pass, its staged timing ECO and the
-ECO's repair stage (placement of 6d0d8be, ECO of 25ead7b, repair stage runs up to cd0bd12), the
-database that signed off at 47461a9, as the flow draws it: the L outline with the notch for the bus controller at the north-east, the
-tag macros at the north of the west arm, the four bank rows at the south-east, and the
-TopMetal1 supply straps. No router violation is left to mark.
+The picture shows the base revision of the mended RTL (f43c457) after the ECO's repair stage,
+from `make signoff` on a clean clone with an empty build folder, the database of the whole
+sign-off at 9f5ff1b (setup -0.336 ns, every other check passing), as the flow draws it: the L
+outline with the notch for the bus controller at the north-east, the tag macros at the north of
+the west arm, the four bank rows at the south-east, and the TopMetal1 supply straps. No router
+violation is left to mark.
 
 ## Targets and results
 
@@ -25,18 +26,17 @@ After the sixth routed pass the arbiter's room check was corrected (2733c6c), be
 one-bank store stream missed the stated rate (design review T8). After the eighth routed pass
 the RTL of both revisions was mended for five defects that verification from the ports found
 (design review V1 to V5, commits 769c33f to f43c457). The bench, coverage, mutant and
-placement rows below come from CI at a084cdc on the mended RTL. The routed layout and
-sign-off figures come from the RTL before these mends, and the mended RTL has not yet been
-laid out to the end (see Status). Each figure names the commit and the run that gave it.
-The base column's layout figures come from the eighth routed pass:
-base placed with the tag captures held and the port buffers at their pins (6d0d8be), its ECO run
-in stages (25ead7b) and then through the ECO's repair stage (six runs, code up to cd0bd12), and
-its whole sign-off with `--record` at 47461a9, SIGNOFF PASS (runs record Repair stage on the
-eighth routed pass). The final column's come from the eighth pass as well: final placed with the
-flow of dfe4d9f, its ECO's first three stages (closing rounds at 08df1e2), its repair stage in one
-run (code of 5e60037), and its whole sign-off with `--record` at 47461a9 (same record).
-runs/signoff.csv holds both. The runs are recorded in runs/ (the table in runs/runs.rst
-and one record per run).
+placement rows below come from CI at a084cdc on the mended RTL. Each figure names the commit
+and the run that gave it. The base column's layout and sign-off figures come from the mended
+RTL: `make signoff` from a clean clone of f43c457 with an empty build folder, through the
+ECO's repair stage, and a whole sign-off with `--record` at 9f5ff1b, which fails on setup
+alone (runs record Layout of the mended RTL). The final column's layout and sign-off figures
+are still those of the RTL before the mends, from the eighth routed pass: final placed with
+the flow of dfe4d9f, its ECO's first three stages (closing rounds at 08df1e2), its repair stage
+in one run (code of 5e60037), and its whole sign-off with `--record` at 47461a9 (runs record
+Repair stage on the eighth routed pass); final's layout of the mended RTL was stopped in the
+ECO's repair stage. runs/signoff.csv holds base's rows from 9f5ff1b and final's from 47461a9.
+The runs are recorded in runs/ (the table in runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
@@ -48,26 +48,26 @@ and one record per run).
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at a084cdc, both revisions |
 | Mutants caught, control logic | at least 70% of 20 | 100% (20 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 51.4% (50.9% at 0355548) | 54.8% (54.1% at 0355548) | CI floorplan check at a084cdc |
-| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -0.391 ns, 448 endpoints (missed) | -2.894 ns, 2,425 endpoints (missed) | eighth pass: base at 6d0d8be, final at dfe4d9f |
-| Router violations, sign-off | 0 | 0 (met; 156 rule faults and 80 shorts before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | whole sign-off of both at 47461a9 (eighth pass, repair stage) |
+| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.096 ns (missed; -0.391 ns on the eighth pass) | -2.894 ns, 2,425 endpoints (missed) | base: layout of the mended RTL at f43c457; final: eighth pass at dfe4d9f |
+| Router violations, sign-off | 0 | 0 (met; 764 by the flow before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | base: whole sign-off at 9f5ff1b (mended RTL); final: whole sign-off at 47461a9 (eighth pass, RTL before the mends) |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 (met) | 0, 0 (met) | same runs |
 | Antenna nets | 0 | 0 | 0 | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.034 ns (met) | -0.943 ns, 574 endpoints (missed) | same runs |
-| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.032 ns) | -0.107 ns at fast_1p32V_m40C, 2 endpoints (missed) | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -0.336 ns, 124 endpoints (missed) | -0.943 ns, 574 endpoints (missed) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.052 ns at fast_1p32V_m40C) | -0.107 ns at fast_1p32V_m40C, 2 endpoints (missed) | same runs |
 | Slew and capacitance | Liberty and SDC limits | none over (met) | none over (met) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 118.4 ps) | 1 pin, 158.1 ps (missed) | same runs |
-| Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.412 ns in func and 1.054 ns in shift at slow_1p08V_125C (met) | 0.486 ns and 1.071 ns (met) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 53.6% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of both, eighth pass after the repair stage |
-| Static IR drop per rail | at most 3% | 0.11% (1.29 mV, VDD) | 0.11% (1.35 mV, VDD) | whole sign-off of both at 47461a9 |
-| Power, `test=workload` at typ_1p20V_25C | none | 66.8 mW | 79.3 mW | same runs |
-| Scan shift through all eight chains, final netlist | every chain | pass, 5,623 flops | pass, 6,113 flops | `make scan-sim STAGE=final` on both, eighth pass after the repair stage |
+| Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 139.8 ps) | 1 pin, 158.1 ps (missed) | same runs |
+| Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.380 ns in func and 0.797 ns in shift at slow_1p08V_125C (met) | 0.486 ns and 1.071 ns (met) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 54.4% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base of the mended RTL after the repair stage, and of final on the eighth pass after the repair stage |
+| Static IR drop per rail | at most 3% | 0.12% (1.43 mV, VDD) | 0.11% (1.35 mV, VDD) | base: whole sign-off at 9f5ff1b; final: at 47461a9 |
+| Power, `test=workload` at typ_1p20V_25C | none | 67.7 mW | 79.3 mW | same runs |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,635 flops | pass, 6,113 flops | `make scan-sim STAGE=final` on the databases of the routed rows |
 | Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, same databases |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | whole sign-off of both at 47461a9 |
-| Whole sign-off | SIGNOFF PASS | PASS: 29 passed | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | whole sign-off of both at 47461a9 |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | base: whole sign-off at 9f5ff1b; final: at 47461a9 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 29 passed; slack open (setup) | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | base: at 9f5ff1b (mended RTL); final: at 47461a9 (RTL before the mends) |
 
 The final revision's `[frozen]` check (pins, pin order and outline against the routed base)
-passes in its run. Both runs passed the bench, coverage, mutants, equivalence, gate-level
-simulation, crossings, IR drop and power.
+passed in its own run at 47461a9. Both sign-off runs passed the bench, coverage, mutants,
+equivalence, gate-level simulation, crossings, IR drop and power.
 
 ## Status
 
@@ -75,15 +75,18 @@ Closed: the specification, interface and integration notes, the design review ta
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
-synthesis through the staged timing ECO and its repair stage to GDS (`make final`) with its
+synthesis through the staged timing ECO to GDS (`make final`) with its
 floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
-both from the eighth pass after the repair stage), routed databases, GDS
-and whole sign-off runs of both revisions, and the scan shift simulation and the four-state
-check on both final netlists, and the ring bridge's own testbench (`make bridge-test`). Base
-signed off on the RTL before the mends of 769c33f to f43c457: SIGNOFF PASS at 47461a9 (eighth
-pass after the repair stage), every check passing with `--record`. On routed final (eighth pass after the
-repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna, electrical, IR and the port
-registers' clock arrival pass, and setup, hold and one clock slew pin remain.
+base's from the mended RTL after the repair stage, 9f5ff1b; final's from the eighth pass after
+the repair stage), routed databases, GDS and whole sign-off runs of both revisions, the scan
+shift simulation and the four-state check on both final netlists, and the ring bridge's own
+testbench (`make bridge-test`). Base of the mended RTL, laid out by `make signoff` from a
+clean clone of f43c457 with an empty build folder through the ECO's repair stage, passes every
+check of its whole sign-off at 9f5ff1b but setup (-0.336 ns, 124 endpoints). Base signed off
+on the RTL before the mends: SIGNOFF PASS at 47461a9. On routed final of the RTL before the
+mends (eighth pass after the repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna,
+electrical, IR and the port registers' clock arrival pass, and setup, hold and one clock slew
+pin remain.
 
 Changed in the eighth routed pass (runs records Eighth routed pass with the port buffers at their
 pins, and ECO in stages on the eighth routed pass):
@@ -192,22 +195,37 @@ Changed since ca750c4 (design review V1 to V5):
 - The Interface document and the integration notes give the new outcomes, the bound on a
   CLEAN request's cycle, the quiet ring edges after `ring_rst_n`, and ten rules that were
   missing for verification from the ports.
-- A layout of both revisions from the mended RTL (`make signoff` from a clean clone of f43c457
-  with an empty build folder) had not ended at this commit. Base had reached the ECO's closing
-  rounds (setup -0.921 ns before its second closing round, -1.096 ns at global route) and
-  final the ECO's antenna stage (-1.784 ns before its third timing round, -2.340 ns at global
-  route). Neither has a sign-off (runs record Layout of the mended RTL).
+- Both revisions of the mended RTL were built by `make signoff` from a clean clone of f43c457
+  with an empty build folder (runs record Layout of the mended RTL). Base went through the
+  ECO's repair stage in one run of twelve rounds, which took bank 3's corner from 764 router
+  violations to 0 and setup from -0.725 to -0.337 ns; its whole sign-off at 9f5ff1b fails on
+  setup alone (-0.336 ns, 124 endpoints, nearly all the entry manager's valid flops). Final's
+  repair stage was stopped in its fifth round, at -1.243 ns for three rounds running, so final
+  of the mended RTL has no routed database or sign-off.
+- A fifth ECO stage (`flow/eco_chains.tcl`, 802144a) removes each `rebuffer*` cell on a failing
+  path that a buffer drives alone, routes the changed nets and follows with closing rounds. Run
+  outside make on a copy of base's build folder, from the repair stage's database, it removed
+  five buffers and left -0.193 ns (19 endpoints) with no router violation. Its database has not
+  been through sign-off; the signed-off base database above was made without the stage, which
+  `make final` now runs after the repair stage.
 
 Open, each listed with its figure in signoff/pending:
 
-- The mended RTL (f43c457) is not laid out or signed off yet. The layout and sign-off figures
-  in the table, and base's SIGNOFF PASS, are of the RTL before it (47461a9).
+- Base of the mended RTL: setup -0.336 ns at sign-off (9f5ff1b, 124 endpoints, from the
+  ports' head registers through the free-way choice and the grant to the valid flops), and
+  -0.193 ns after the chain stage on the ECO's extraction. Its SIGNOFF PASS at 47461a9 is of the
+  RTL before the mends.
+- Final of the mended RTL: not laid out to the end and not signed off. Its repair stage stayed
+  at -1.24 ns (the allocation of set-pressure cleaning, the ports' responses and heads, the
+  valid flops). The final column's layout figures, views and sign-off are of the RTL before the
+  mends (47461a9).
 - The final revision after the repair stage (eighth pass, sign-off at 47461a9): setup
   -0.943 ns (574 endpoints), hold -0.107 ns (2 endpoints) and one clock slew pin at 158.1 ps.
   It was routed outside the rule of global route within 5% of the period (-2.894 ns), so that it
   has current views and a sign-off.
-- Reproducing base's signed-off database with one run of the repair stage (above, design
-  review C17).
+- Reproducing a signed-off base with one make from an empty build folder. On the mended RTL the
+  repair stage ran in one go to 0 router violations (design review C17's stall did not recur),
+  but setup was not met.
 - The final revision's timing. At sign-off (47461a9) 142 of the 574 failing endpoints are the
   snoop's line register fed from the banks' captured data through the SEC-DED decode
   (`u_snoop.line_data`, worst -0.943 ns, whose path runs about 2.3 mm between channel A, the
@@ -219,8 +237,8 @@ Open, each listed with its figure in signoff/pending:
   data at the end of cycle 6 and taking the syndrome decode, correction and merge into cycle 7
   would keep the 8-cycle response and move about 3.8 ns of the worst path (read from sign-off's
   report of that path) into the empty cycle. It is an RTL change of both revisions, not made.
-- Utilization after routing: 53.6% on base (own check's band 46 to 55%, plan 51%) and 58.3% on
-  final against 55%. Final's cells take 54.2% of the L already at placement, 4.5% more than
+- Utilization after routing: 54.4% on base of the mended RTL (own check's band 46 to 55%, plan
+  51%; 53.6% on the eighth pass) and 58.3% on final of the eighth pass against 55%. Final's cells take 54.2% of the L already at placement, 4.5% more than
   base's, and the tree, the route and the ECO add 4.1% (2.3% on base); a trial of the resizer's
   power recovery saved 0.5% of the cell area at a large cost in slack and was not taken.
 - Run time: base's eighth pass took 32 minutes from synthesis to global route, 1 h 29 min of
@@ -233,7 +251,8 @@ Open, each listed with its figure in signoff/pending:
   document states is free.
 
 Base was signed off at 47461a9, on the RTL before the mends of 769c33f to f43c457; the
-mended RTL of neither revision is signed off yet, and release 1.0 has not been made. The figures come from the
+mended RTL of neither revision is signed off yet (base's sign-off at 9f5ff1b fails on setup),
+and release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.
 
