@@ -187,6 +187,20 @@ same database: 5,635 flops on eight chains shift, and 1,000 cycles after reset l
 control output unknown. The floorplan check on its 6_final.odb reads 54.4% of the L (46 to 55%
 band; 53.6% on the eighth pass).
 
-Not run: a sign-off of the chain stage's database, and the final revision's repair stage to
-its end, its hand-off views and its sign-off.
+The chain stage's database (the run from the repair stage's result, above) then went through
+the flow's final report and GDS and the hand-off views in the same copy of the build folder
+(views at daebe9e), and its whole sign-off with ``--record`` at daebe9e (8 threads, 31
+minutes)::
+
+    SIGNOFF FAIL mirror_buffer-base (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.19298 ns (at least 0), g_port[0].u_port.head_high[7]$_SDFFCE_PN0P_/Q to u_entries.valid[180]$_DFF_PN0_/D; 19 of 11971 endpoints miss, by 0.7021 ns in all
+
+Hold (+0.052 ns), clock slew (139.75 ps), the port registers' arrival (0.380 and 0.797 ns),
+IR drop (0.119%) and power (67.7 mW) read as at 9f5ff1b, and every other check passed. Scan
+shift (5,635 flops) and the four-state run pass on its netlist, and the floorplan check reads
+54.4%. In that copy the stage had run outside make, so its stamp and the repair stage's were
+set by hand there before the final report, since the copy's checkout was newer than its
+results.
+
+Not run: the final revision's repair stage to its end, its hand-off views and its sign-off.
 

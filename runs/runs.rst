@@ -794,8 +794,8 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 928,164, 54.8% after placement
      - same record
    * - 802144a (chain stage), base, from the repair stage's database of the row above, on a copy of its build folder
-     - ECO chain stage, four rounds
-     - -0.193 on the ECO's extraction, 19 endpoints
+     - ECO chain stage, four rounds; whole sign-off at daebe9e, SIGNOFF FAIL (slack)
+     - -0.193 at sign-off, 19 endpoints (the same on the ECO's extraction)
      - -0.7
      - +0.052
      - 0
@@ -1040,6 +1040,16 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0
      - 0
      - -0.336, 124
+     - met (+0.052)
+     - 0, 0
+     - 0
+     - 54.4%
+   * - Mended RTL (f43c457), base, then the chain stage of 802144a (sign-off at daebe9e)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - -0.193, 19
      - met (+0.052)
      - 0, 0
      - 0

@@ -3,19 +3,19 @@ mirror_buffer-base,bench_cycles,6822
 mirror_buffer-base,bench_snoops_per_kcycle,250
 mirror_buffer-base,bench_uncontended_snoop_latency_cycles,8
 mirror_buffer-base,bench_update_beats_per_kcycle,1000
-mirror_buffer-base,cell_area_um2,918005
+mirror_buffer-base,cell_area_um2,918094
 mirror_buffer-base,core_area_um2,3.60506e+06
 mirror_buffer-base,die_area_um2,3.6864e+06
 mirror_buffer-base,excepted_endpoints,15776
 mirror_buffer-base,exceptions,17
-mirror_buffer-base,hold_slack_ns,0.051869
+mirror_buffer-base,hold_slack_ns,0.051935
 mirror_buffer-base,max_delays_ns,47.299
 mirror_buffer-base,period_ns,7.299
-mirror_buffer-base,power_mw,67.6673
-mirror_buffer-base,setup_slack_ns,-0.336367
+mirror_buffer-base,power_mw,67.6802
+mirror_buffer-base,setup_slack_ns,-0.192978
 mirror_buffer-base,synth_cells,87953
 mirror_buffer-base,timed_endpoints,33659
-mirror_buffer-base,wire_length_um,5.14273e+06
+mirror_buffer-base,wire_length_um,5.14239e+06
 mirror_buffer-final,bench_cycles,6822
 mirror_buffer-final,bench_snoops_per_kcycle,250
 mirror_buffer-final,bench_uncontended_snoop_latency_cycles,8

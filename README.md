@@ -8,11 +8,12 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision of the mended RTL after the timing ECO's repair stage, sign-off at 9f5ff1b](runs/routed_base.png)
+![Routed base revision of the mended RTL after the timing ECO's chain stage, sign-off at daebe9e](runs/routed_base.png)
 
 The picture shows the base revision of the mended RTL (f43c457) after the ECO's repair stage,
-from `make signoff` on a clean clone with an empty build folder, the database of the whole
-sign-off at 9f5ff1b (setup -0.336 ns, every other check passing), as the flow draws it: the L
+from `make signoff` on a clean clone with an empty build folder, and the ECO's chain stage
+(802144a), run on a copy of that build folder: the database of the whole sign-off at daebe9e
+(setup -0.193 ns, every other check passing), as the flow draws it: the L
 outline with the notch for the bus controller at the north-east, the tag macros at the north of
 the west arm, the four bank rows at the south-east, and the TopMetal1 supply straps. No router
 violation is left to mark.
@@ -29,13 +30,15 @@ the RTL of both revisions was mended for five defects that verification from the
 placement rows below come from CI at a084cdc on the mended RTL. Each figure names the commit
 and the run that gave it. The base column's layout and sign-off figures come from the mended
 RTL: `make signoff` from a clean clone of f43c457 with an empty build folder, through the
-ECO's repair stage, and a whole sign-off with `--record` at 9f5ff1b, which fails on setup
-alone (runs record Layout of the mended RTL). The final column's layout and sign-off figures
+ECO's repair stage, then the ECO's chain stage (802144a) on a copy of that build folder, and a
+whole sign-off with `--record` at daebe9e, which fails on setup alone (runs record Layout of
+the mended RTL; the repair stage's database without the chain stage read -0.336 ns at
+9f5ff1b). The final column's layout and sign-off figures
 are still those of the RTL before the mends, from the eighth routed pass: final placed with
 the flow of dfe4d9f, its ECO's first three stages (closing rounds at 08df1e2), its repair stage
 in one run (code of 5e60037), and its whole sign-off with `--record` at 47461a9 (runs record
 Repair stage on the eighth routed pass); final's layout of the mended RTL was stopped in the
-ECO's repair stage. runs/signoff.csv holds base's rows from 9f5ff1b and final's from 47461a9.
+ECO's repair stage. runs/signoff.csv holds base's rows from daebe9e and final's from 47461a9.
 The runs are recorded in runs/ (the table in runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
@@ -49,21 +52,21 @@ The runs are recorded in runs/ (the table in runs/runs.rst and one record per ru
 | Mutants caught, control logic | at least 70% of 20 | 100% (20 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 51.4% (50.9% at 0355548) | 54.8% (54.1% at 0355548) | CI floorplan check at a084cdc |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.096 ns (missed; -0.391 ns on the eighth pass) | -2.894 ns, 2,425 endpoints (missed) | base: layout of the mended RTL at f43c457; final: eighth pass at dfe4d9f |
-| Router violations, sign-off | 0 | 0 (met; 764 by the flow before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | base: whole sign-off at 9f5ff1b (mended RTL); final: whole sign-off at 47461a9 (eighth pass, RTL before the mends) |
+| Router violations, sign-off | 0 | 0 (met; 764 by the flow before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | base: whole sign-off at daebe9e (mended RTL, after the chain stage); final: whole sign-off at 47461a9 (eighth pass, RTL before the mends) |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 (met) | 0, 0 (met) | same runs |
 | Antenna nets | 0 | 0 | 0 | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -0.336 ns, 124 endpoints (missed) | -0.943 ns, 574 endpoints (missed) | same runs |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -0.193 ns, 19 endpoints (missed; -0.336 ns, 124 endpoints at 9f5ff1b before the chain stage) | -0.943 ns, 574 endpoints (missed) | same runs |
 | Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.052 ns at fast_1p32V_m40C) | -0.107 ns at fast_1p32V_m40C, 2 endpoints (missed) | same runs |
 | Slew and capacitance | Liberty and SDC limits | none over (met) | none over (met) | same runs |
 | Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 139.8 ps) | 1 pin, 158.1 ps (missed) | same runs |
 | Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.380 ns in func and 0.797 ns in shift at slow_1p08V_125C (met) | 0.486 ns and 1.071 ns (met) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 54.4% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base of the mended RTL after the repair stage, and of final on the eighth pass after the repair stage |
-| Static IR drop per rail | at most 3% | 0.12% (1.43 mV, VDD) | 0.11% (1.35 mV, VDD) | base: whole sign-off at 9f5ff1b; final: at 47461a9 |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 54.4% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base of the mended RTL after the chain stage, and of final on the eighth pass after the repair stage |
+| Static IR drop per rail | at most 3% | 0.12% (1.43 mV, VDD) | 0.11% (1.35 mV, VDD) | base: whole sign-off at daebe9e; final: at 47461a9 |
 | Power, `test=workload` at typ_1p20V_25C | none | 67.7 mW | 79.3 mW | same runs |
 | Scan shift through all eight chains, final netlist | every chain | pass, 5,635 flops | pass, 6,113 flops | `make scan-sim STAGE=final` on the databases of the routed rows |
 | Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, same databases |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | base: whole sign-off at 9f5ff1b; final: at 47461a9 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 29 passed; slack open (setup) | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | base: at 9f5ff1b (mended RTL); final: at 47461a9 (RTL before the mends) |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | base: whole sign-off at daebe9e; final: at 47461a9 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 29 passed; slack open (setup) | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | base: at daebe9e (mended RTL); final: at 47461a9 (RTL before the mends) |
 
 The final revision's `[frozen]` check (pins, pin order and outline against the routed base)
 passed in its own run at 47461a9. Both sign-off runs passed the bench, coverage, mutants,
@@ -77,12 +80,13 @@ complete RTL of both revisions at full size, the self-checking testbench (twelve
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
 synthesis through the staged timing ECO to GDS (`make final`) with its
 floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
-base's from the mended RTL after the repair stage, 9f5ff1b; final's from the eighth pass after
+base's from the mended RTL after the chain stage, daebe9e; final's from the eighth pass after
 the repair stage), routed databases, GDS and whole sign-off runs of both revisions, the scan
 shift simulation and the four-state check on both final netlists, and the ring bridge's own
 testbench (`make bridge-test`). Base of the mended RTL, laid out by `make signoff` from a
-clean clone of f43c457 with an empty build folder through the ECO's repair stage, passes every
-check of its whole sign-off at 9f5ff1b but setup (-0.336 ns, 124 endpoints). Base signed off
+clean clone of f43c457 with an empty build folder through the ECO's repair stage and then the
+chain stage, passes every check of its whole sign-off at daebe9e but setup (-0.193 ns, 19
+endpoints; -0.336 ns at 9f5ff1b without the chain stage). Base signed off
 on the RTL before the mends: SIGNOFF PASS at 47461a9. On routed final of the RTL before the
 mends (eighth pass after the repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna,
 electrical, IR and the port registers' clock arrival pass, and setup, hold and one clock slew
@@ -205,15 +209,15 @@ Changed since ca750c4 (design review V1 to V5):
 - A fifth ECO stage (`flow/eco_chains.tcl`, 802144a) removes each `rebuffer*` cell on a failing
   path that a buffer drives alone, routes the changed nets and follows with closing rounds. Run
   outside make on a copy of base's build folder, from the repair stage's database, it removed
-  five buffers and left -0.193 ns (19 endpoints) with no router violation. Its database has not
-  been through sign-off; the signed-off base database above was made without the stage, which
-  `make final` now runs after the repair stage.
+  five buffers and left -0.193 ns (19 endpoints) with no router violation; its whole sign-off at
+  daebe9e read the same -0.193 ns and passed everything else. `make final` runs the stage after
+  the repair stage; a make from an empty build folder has not yet run it.
 
 Open, each listed with its figure in signoff/pending:
 
-- Base of the mended RTL: setup -0.336 ns at sign-off (9f5ff1b, 124 endpoints, from the
-  ports' head registers through the free-way choice and the grant to the valid flops), and
-  -0.193 ns after the chain stage on the ECO's extraction. Its SIGNOFF PASS at 47461a9 is of the
+- Base of the mended RTL: setup -0.193 ns at sign-off (daebe9e, 19 endpoints, from the ports'
+  head registers through the free-way choice and the grant to the valid flops; -0.336 ns at
+  9f5ff1b before the chain stage). Its SIGNOFF PASS at 47461a9 is of the
   RTL before the mends.
 - Final of the mended RTL: not laid out to the end and not signed off. Its repair stage stayed
   at -1.24 ns (the allocation of set-pressure cleaning, the ports' responses and heads, the
@@ -251,7 +255,7 @@ Open, each listed with its figure in signoff/pending:
   document states is free.
 
 Base was signed off at 47461a9, on the RTL before the mends of 769c33f to f43c457; the
-mended RTL of neither revision is signed off yet (base's sign-off at 9f5ff1b fails on setup),
+mended RTL of neither revision is signed off yet (base's sign-off at daebe9e fails on setup),
 and release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.

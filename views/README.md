@@ -13,9 +13,11 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files in `base/` were written by `make views` with the scripts of commit cd0bd12 from the
-database of the eighth routed pass after the staged ECO and the sixth run of its repair stage
-(placement of 6d0d8be, runs record Repair stage on the eighth routed pass), which signed off at
-47461a9, and committed in 47461a9. The files in `final/` were written by `make views` with the
+Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` (the step that `make views`
+runs for each revision) with the scripts of commit 802144a, from base's database of the mended
+RTL (f43c457) after the ECO's repair stage and its chain stage (runs record Layout of the
+mended RTL), copied here and committed in daebe9e; that database's sign-off at daebe9e fails on
+setup alone. The files in `final/` were written by `make views` with the
 scripts of commit 5e60037 from the final revision's database of the eighth routed pass after its
-repair stage (placement of dfe4d9f, same record) and committed in 47461a9.
+repair stage (placement of dfe4d9f, runs record Repair stage on the eighth routed pass), of the
+RTL before the mends, and committed in 47461a9.
