@@ -198,9 +198,10 @@ minutes)::
 Hold (+0.052 ns), clock slew (139.75 ps), the port registers' arrival (0.380 and 0.797 ns),
 IR drop (0.119%) and power (67.7 mW) read as at 9f5ff1b, and every other check passed. Scan
 shift (5,635 flops) and the four-state run pass on its netlist, and the floorplan check reads
-54.4%. In that copy the stage had run outside make, so its stamp and the repair stage's were
-set by hand there before the final report, since the copy's checkout was newer than its
-results.
+54.4%. In that copy the stage had run outside make, so the final report, the GDS and the views
+were run there by their own targets (the flow's do-6_final.sdc, do-6_report and do-gds, then
+make handoff) rather than by make final, whose dates would have rebuilt the copy from
+synthesis, since its checkout was newer than its results.
 
 Not run: the final revision's repair stage to its end, its hand-off views and its sign-off.
 
