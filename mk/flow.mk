@@ -87,8 +87,8 @@ $(FLOW_RESULTS)/5_route.odb:
 # flow/eco.tcl (leaf and drive buffers, setup and hold rounds, 5_4_eco_route.odb),
 # flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb), flow/eco_closing.tcl (closing
 # rounds, 5_6_eco_closing.odb), flow/eco_repair.tcl (clock leaves, repair of the router's last
-# violations, fill, 6_1_fill.odb) and flow/eco_chains.tcl (buffer chains on the failing paths,
-# closing rounds, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and
+# violations, fill, 6_1_fill.odb) and flow/eco_chains.tcl (buffer chains, long wires and weak
+# gates on the failing paths, closing rounds, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and
 # the ones after it. The stamps keep make final from running them again, and make gds drops the
 # last two, because the flow's own fill step writes 6_1_fill.odb without the ECO.
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
