@@ -75,7 +75,7 @@ route: cts
 
 # Fill, final report, merged GDS and netlist of the routed block, with no ECO
 gds: route
-	rm -f $(ECO_DONE) $(ECO_CHAINS_DONE)
+	rm -f $(ECO_DONE) $(ECO_CHAINS_DONE) $(ECO_SIZING_DONE)
 	$(ORFS) finish
 
 # The ECO starts from the routed database as it stands, so a newer source file does not rebuild
@@ -83,14 +83,16 @@ gds: route
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) -f mk/flow.mk route VARIANT=$(VARIANT)
 
-# Timing ECO on the extracted routed block, in five stages with a saved database after each:
+# Timing ECO on the extracted routed block, in six stages with a saved database after each:
 # flow/eco.tcl (leaf and drive buffers, setup and hold rounds, 5_4_eco_route.odb),
 # flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb), flow/eco_closing.tcl (closing
 # rounds, 5_6_eco_closing.odb), flow/eco_repair.tcl (clock leaves, repair of the router's last
-# violations, fill, 6_1_fill.odb) and flow/eco_chains.tcl (buffer chains, long wires and weak
-# gates on the failing paths, closing rounds, fill, 6_1_fill.odb), so that a change to one stage repeats only that stage and
-# the ones after it. The stamps keep make final from running them again, and make gds drops the
-# last two, because the flow's own fill step writes 6_1_fill.odb without the ECO.
+# violations, fill, 6_1_fill.odb), flow/eco_chains.tcl (buffer chains, long wires and weak
+# gates on the failing paths, closing rounds, fill, 6_1_fill.odb) and flow/eco_sizing.tcl
+# (larger buffers on the failing paths, closing rounds, fill, 6_1_fill.odb), so that a change to
+# one stage repeats only that stage and the ones after it. The stamps keep make final from
+# running them again, and make gds drops the last three, because the flow's own fill step writes
+# 6_1_fill.odb without the ECO.
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
 ECO_TIMING_DONE = $(FLOW_RESULTS)/5_4_eco_route.eco
 ECO_ANTENNA_DONE = $(FLOW_RESULTS)/5_5_eco_antenna.eco
@@ -132,7 +134,18 @@ $(ECO_CHAINS_DONE): $(ECO_DONE) flow/eco_chains.tcl $(ECO_COMMON)
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	touch $@
 
-eco: $(ECO_CHAINS_DONE)
+# Sixth stage (flow/eco_sizing.tcl): the chain stage's database is kept as 5_8_eco_chains.odb in
+# the same way, and the stage writes 6_1_fill.odb from it.
+ECO_SIZING_DONE = $(FLOW_RESULTS)/6_1_fill.sizes
+$(ECO_SIZING_DONE): $(ECO_CHAINS_DONE) flow/eco_sizing.tcl $(ECO_COMMON)
+	if [ ! -f $(FLOW_RESULTS)/5_8_eco_chains.odb ] || [ $(ECO_CHAINS_DONE) -nt $(FLOW_RESULTS)/5_8_eco_chains.odb ]; then \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_8_eco_chains.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_sizing.tcl RUN_LOG_NAME_STEM=5_9_eco_sizing
+	grep "^eco:" $(ECO_LOGS)/5_9_eco_sizing.log
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	touch $@
+
+eco: $(ECO_SIZING_DONE)
 
 # Final report, merged GDS and netlist of the ECO database
 final: eco
