@@ -299,8 +299,14 @@ not yet been seen in a routed pass.
        sign-off at 47461a9 (bank 0's ``A_DIN[34]``, -0.107 ns at fast, 2.73 ns of setup slack
        at slow) was left because the remaining-miss delay cells skipped macro pins; they now
        take a macro's input as well (367978d), and on that database the procedure puts the
-       cells for bank 0's and bank 1's ``A_DIN[34]`` in channel A beside their pins. Not yet
-       run on final.
+       cells for bank 0's and bank 1's ``A_DIN[34]`` in channel A beside their pins. On the
+       mended RTL final's hold passes at sign-off (+0.032 ns, cbb0070). On the mended RTL base
+       read -0.336 ns after the repair stage, where buffer chains that setup repair had strung,
+       long detoured wires and slow buffers that the closing rounds hold or do not size were
+       left. Two further stages (``flow/eco_chains.tcl``, ``flow/eco_sizing.tcl``) remove the
+       chains, buffer the long wires half way along their routes, delay clocks with 0.45 ns of
+       output slack and size the slow buffers: base's sign-off at fe259c3 reads +0.010 ns and
+       ends in SIGNOFF PASS.
      - runs records Timing ECO on the routed base at f8fa89c, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Timing ECO in rounds on base B, Spine lanes at the top bank row,
        ECO in stages on the eighth routed pass
@@ -351,8 +357,8 @@ not yet been seen in a routed pass.
        269.6 ps at slow and 158.1 ps at typ, so it went over after the stage's start, when the
        closing rounds' clock delays and their arrival-bar repair changed its net. The stage
        now checks the clock pins again whenever a round changes nothing, and routes the new
-       leaf buffers in one more round (6f50e96); that has not yet run on final. Closed for
-       base; open for final.
+       leaf buffers in one more round (6f50e96). On the mended RTL final's sign-off at cbb0070
+       has no pin over (worst 101.3 ps). Closed.
      - runs records Clock slew, snoop response gate and synthesized cells at f8fa89c, Fourth
        routed pass at 8750276, Fifth routed pass at a95cf94, Timing ECO in rounds on base B,
        ECO in stages on the eighth routed pass, Repair stage on the eighth routed pass
@@ -391,6 +397,8 @@ not yet been seen in a routed pass.
        base but above the plan's 51%, so the target is still open. The seventh pass reads
        54.4% on base and 58.1% on final, which misses its 55%. The eighth pass reads 53.4% on
        base after the staged ECO, and 53.6% on base and 58.3% on final after the repair stage.
+       The mended RTL reads 54.4% on base after the sizing stage and 59.3% on final after the
+       repair stage.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Seventh routed pass with the decode flags held in the strip, ECO
        in stages on the eighth routed pass

@@ -5,7 +5,8 @@ Five defects found by verification from the ports were mended in the RTL of both
 (design review V1 to V5, commits 769c33f to 0938f50). This record covers the area that the
 mends cost, the second form of the age fix that this led to (4798348, f43c457), and the
 layout of both revisions from that RTL by ``make signoff`` from a clean clone with an empty
-build folder, with two flows of 7 threads.
+build folder, with two flows of 7 threads, and the ECO's chain and sizing stages that closed
+base's timing in that build folder.
 
 Area of the mends
 -----------------
@@ -74,7 +75,8 @@ each stage up again from the last one whose stamp had been written, so base's cl
 and final's antenna stage ran again from their start; base's first two closing rounds repeated
 the figures of the stopped run exactly. Final's repair stage was stopped at 20:22, in its fifth
 round, because its setup had stayed at -1.24 ns for three rounds and the stage could not have
-ended in time for a sign-off; final has no routed database from this build.
+ended in time for a sign-off. It was run again whole the next day by ``make eco`` at 7ff8a90 in
+the same build folder, from the closing rounds' database, and ended after its twelve rounds.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +107,7 @@ ended in time for a sign-off; final has no routed database from this build.
      - -1.785 ns (1,053) before round 1, -1.237 ns (869) before round 4, hold +0.017 ns; 598 violations after round 4
    * - ECO repair stage
      - 12 rounds (2 h 15 min): the first route repair took 764 violations to 0 (90 nets, 54 on new global routes), setup -0.725 ns after it, -0.392 ns before round 5 and between -0.322 and -0.439 ns before rounds 5 to 12; after the stage -0.337 ns (124 endpoints), hold +0.050 ns, 0 violations, 0 antenna nets
-     - stopped in round 5: the first route repair took 598 violations to 0 (76 nets, 42 on new global routes), setup -2.497 ns after it, then -1.242, -1.242, -1.239 and -1.243 ns before rounds 2 to 5
+     - stopped in round 5, then run again whole by make eco at 7ff8a90 from the closing rounds' database (7 threads, 2 h 55 min): the first route repair took 598 violations to 0 (76 nets, 42 on new global routes), setup -2.497 ns after it, then -1.242, -1.242, -1.239 and -1.243 ns before rounds 2 to 5 in both runs, -1.240 to -1.271 ns before rounds 6 to 10, -1.399 and -1.464 ns before rounds 11 and 12; after the stage -1.576 ns (850 endpoints), hold +0.039 ns, 0 violations, 0 antenna nets, 2 slew or capacitance pins
    * - Global route, first form (stopped build)
      - -0.415 ns, overflow 0
      - -2.227 ns, overflow 0
@@ -203,5 +205,157 @@ were run there by their own targets (the flow's do-6_final.sdc, do-6_report and 
 make handoff) rather than by make final, whose dates would have rebuilt the copy from
 synthesis, since its checkout was newer than its results.
 
-Not run: the final revision's repair stage to its end, its hand-off views and its sign-off.
+Chain stage, second form, and sizing stage
+------------------------------------------
 
+The paths left after the first form of the chain stage (daebe9e) were read on its database with
+the ECO's slow extraction. Three kinds of slow stage were left that the closing rounds, which
+only size cells and swap pins, cannot shorten:
+
+- the chain ``place25723`` (``sg13g2_buf_4``), ``rebuffer37087`` and ``place25722`` (both
+  ``sg13g2_buf_1``) on the worst path into ``u_entries.valid[180]`` (0.50 ns), which the rule
+  of ``rebuffer*`` cells alone had left;
+- long wires on the snoop's path from ``u_data.captured_data[119]`` to
+  ``u_snoop.line_data[231]`` (-0.182 ns): 0.81 ns from ``place31680`` north of bank 3 to the
+  syndrome gates west of bank 2, on a global route that detours through the west arm, and
+  0.57 ns after them;
+- the valid flops' clocks, which the closing rounds left because their outputs had 0.48 to
+  0.63 ns of slack, under the 1.0 ns that the stage asks for.
+
+The stage now removes every placement, fanout, wire and repair buffer (``place*``,
+``fanout*``, ``wire*``, ``rebuffer*``) on the failing paths that a buffer drives alone, gives a
+load behind a long wire (over 0.1 ns and 100 um) a buffer half way along the net's global route,
+together with the net's other loads within 100 um of it, buffers a gate that exists in one size
+only when it takes over 0.3 ns, and lets its closing rounds delay a register clock with 0.45 ns
+of output slack (a26ffba). The nets of a removed buffer keep both their old global routes.
+
+Two trials on a copy of base's build folder came first, each stopped in its first rounds. In the
+first, a long wire's buffer at the straight midpoint of its pins was legalized between banks 2
+and 3, and its bridge to the old route crossed bank 3: 23 Metal4 shorts of ``net31679`` to the
+macro's supply pins, 46 after the closing round, while setup read -0.162 ns on wires that ran
+through the macro. In the second, with the buffer on the route, the buffer took only the path's
+load, so the net still ran the whole detour to two loads beside it, and setup read -0.811 ns
+(373 endpoints) after round 1's route.
+
+The stage as committed then ran by make in the build folder of the clean clone, from the repair
+stage's result (4 threads, 71 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Removed, buffered
+     - Setup after the edits' route
+     - Setup after the closing round
+   * - 1
+     - 14 buffers removed, 10 long wires buffered
+     - -0.180 ns, 65 endpoints, 0 violations
+     - -0.077 ns, 2 endpoints (18 clock nets delayed)
+   * - 2
+     - 2 long wires buffered
+     - -0.077 ns, 2 endpoints
+     - -0.086 ns, 1 endpoint
+   * - 3
+     - none
+     - -
+     - -0.118 ns, 2 endpoints
+   * - 4
+     - none
+     - -
+     - -0.096 ns, 1 endpoint (one clock net delayed)
+
+The stage ended with 0 router violations and 0 antenna nets, and hold at +0.051 ns.
+
+Its last misses were ``g_port[0].u_port.head_bank[0]``, a port register whose clock is held at
+the arrival bar, behind the input buffer ``input5437`` (``sg13g2_buf_1``, 0.42 ns into three
+loads 280 um away) and a ``sg13g2_nand2_2`` that took 0.33 ns into 250 um, and in round 2 a slot's
+clock gate enable behind three placement buffers of 0.26 to 0.36 ns. The closing rounds hold the
+port buffers during setup repair, and their sizing had left the placement buffers. A sixth ECO
+stage (``flow/eco_sizing.tcl``, 9235506) gives each buffer on the failing paths slower than
+0.25 ns the next size, port buffers included, and each gate there as slow at its largest size a
+buffer beside it. A trial on the chain stage's state after round 2 went from -0.077 ns (2
+endpoints) to +0.009 ns. By make on the chain stage's result it resized ``input5437`` and
+``place25411`` and buffered ``_158395_``: +0.010 ns with no failing endpoint, hold +0.051 ns,
+0 router violations (16 minutes).
+
+Sign-off of base after the sizing stage
+---------------------------------------
+
+The sizing stage's database went through the flow's final report and GDS and the hand-off views
+by ``make final handoff`` in the same build folder (views at a6f2266). Its whole sign-off with
+``--record`` at a6f2266 read no failing setup endpoint, and failed only because the pending row
+for base's setup no longer had anything to hold; that run was stopped in its DRC step once the
+row was found. With the row removed, the whole sign-off with ``--record`` at fe259c3 (8
+threads, 30 minutes)::
+
+    SIGNOFF PASS mirror_buffer-base: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.010 ns at slow_1p08V_125C (``u_data.captured_check[49]`` to
+``u_buffer.g_group[3].g_slot[1].data_q[42]``), hold +0.051 ns at fast_1p32V_m40C, clock slew
+139.75 ps at typ_1p20V_25C, the port registers' clock arrival 0.379 ns in func and 0.796 ns
+in shift at slow_1p08V_125C, IR drop 0.119% (1.43 mV on VDD), power 67.96 mW, 0 router
+violations, 0 DRC, LVS on 175,039 instances, cell area 919,039 um2, wire 5.15 m. ``make
+scan-sim four-state VARIANT=base STAGE=final`` on the same database: 5,635 flops on eight chains
+shift, and 1,000 cycles after reset leave no control output unknown. The floorplan check reads
+54.4% of the L after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base, mended RTL
+     - Setup at sign-off
+     - Endpoints
+     - Hold
+   * - Repair stage (9f5ff1b)
+     - -0.336 ns
+     - 124
+     - +0.052 ns
+   * - Chain stage, first form (daebe9e)
+     - -0.193 ns
+     - 19
+     - +0.052 ns
+   * - Chain stage, second form, and sizing stage (fe259c3)
+     - +0.010 ns
+     - 0
+     - +0.051 ns
+
+No make from an empty build folder has run the chain and sizing stages after the repair stage in
+one go: here they ran by make in the clean clone's build folder, from the repair stage's result
+of the day before, whose stamps make found current once the checkout's files were dated before
+that build's results.
+
+Final after the repair stage
+----------------------------
+
+Final's repair stage, run again whole by ``make eco`` at 7ff8a90 (7 threads, 23:16 to 02:12),
+repeated the stopped run's first five rounds to the picosecond, and its later rounds wandered
+between -1.240 and -1.464 ns; it ended at -1.576 ns (850 endpoints), hold +0.039 ns, 0 router
+violations and 2 slew or capacitance pins. Its chain and sizing stages were not run by make,
+because they could not have ended in time for a sign-off. The flow's own targets
+(do-6_final.sdc, do-6_report, do-gds) and ``make handoff VARIANT=final`` made its final report,
+GDS and views from the repair stage's database (views at cbb0070), and its whole sign-off with
+``--record`` at cbb0070 (8 threads, 36 minutes) read::
+
+    SIGNOFF FAIL mirror_buffer-final (not signed off): 28 passed; failed: clocks, electrical; open: slack; not applicable: levels, faults, record
+    fail setup/func/slow_1p08V_125C: -1.5764 ns (at least 0), u_buffer.g_group[1].slot_valid[0]$_DFFE_PN0P_/Q to u_data.g_bank[2].u_data.macro/A_DIN[59]; 880 of 12951 endpoints miss, by 307 ns in all
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_load47323/A 3.608 ns (at most 2.507), eco_load47324/A 3.052 ns (at most 2.507)
+    fail pending/*: nothing fails under the pending row mirror_buffer-final:clocks: remove the row
+
+Clock slew (worst 101.3 ps) and hold (+0.032 ns at fast_1p32V_m40C), which failed on the
+eighth pass, now pass, so the pending row for final's clocks is removed and one for its two slew
+pins added. The port registers' clock arrival reads 0.369 ns in func and 1.068 ns in shift,
+IR drop 0.18% (2.12 mV), power 83.7 mW, cell area 1,053,134 um2, wire 6.26 m; routing, DRC,
+LVS (178,908 instances), antenna and the ``[frozen]`` check against base's routed database
+pass. Scan shift (6,125 flops on eight chains) and the four-state run pass on its netlist, and
+the floorplan check reads 59.3% of the L after routing, against 55%.
+
+A timing report on final's database with the ECO's slow extraction counts the failing endpoints
+by family: the valid flops 231, ``u_entries.releasing`` 225, ``clean_way`` 128,
+``clean_pending`` 64, the ports' ``rsp_index`` and ``rsp_code`` 40, ``u_snoop.line_data`` 31,
+and fewer than 20 in each other family.
+
+The chain and sizing stages were also started on a copy of final's build folder from the same
+database (4 threads, from 02:14). The chain stage's first round removed buffers and buffered
+long wires, -1.576 to -1.194 ns after their route, and its closing round took it to -1.157 ns
+(786 endpoints); the second round's edits read -1.239 ns (753 endpoints). The run had not
+ended at this commit.

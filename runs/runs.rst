@@ -802,6 +802,33 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 0 (flow)
      - -
      - same record
+   * - a26ffba (chain stage, second form), base, trials on a copy of the build folder from the repair stage's result
+     - ECO chain stage, stopped in round 1 (two trials)
+     - -0.162 after round 1's route (straight-midpoint buffers, wires through bank 3), -0.811 after it (buffers on the route with the path's load alone)
+     - -
+     - +0.050
+     - 0
+     - 23 Metal4 shorts to bank 3's supply pins (first trial), 0 (second)
+     - -
+     - same record
+   * - a26ffba and 9235506 (chain and sizing stages), base, by make final in the clean clone's build folder (4 threads)
+     - ECO chain stage, four rounds, then sizing stage, two rounds; whole sign-off at fe259c3, SIGNOFF PASS
+     - +0.010 at sign-off, 0 endpoints (-0.096 after the chain stage; +0.010 on the ECO's extraction)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off)
+     - 919,039 (sign-off's cell area), 54.4% after routing
+     - same record
+   * - 7ff8a90, final, the repair stage again whole by make eco from the closing rounds' database (7 threads)
+     - ECO repair stage, 12 rounds; whole sign-off at cbb0070, SIGNOFF FAIL (slack open; electrical, and clocks on a stale pending row)
+     - -1.576 at sign-off, 880 endpoints (the same on the ECO's extraction)
+     - -303.7
+     - +0.032
+     - 0
+     - 0 (sign-off)
+     - 1,053,134 (sign-off's cell area), 59.3% after routing
+     - same record
 
 Burn-down by class
 ------------------
@@ -1054,3 +1081,23 @@ where marked. Setup is at slow_1p08V_125C, hold at the worst corner, with failin
      - 0, 0
      - 0
      - 54.4%
+   * - Mended RTL (f43c457), base, then the chain and sizing stages of a26ffba and 9235506 (sign-off at fe259c3, SIGNOFF PASS)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - met (+0.010)
+     - met (+0.051)
+     - 0, 0
+     - 0
+     - 54.4%
+   * - Mended RTL (f43c457), final, repair stage (sign-off at cbb0070)
+     - 0 (0 by the flow)
+     - 0
+     - 0
+     - 0
+     - -1.576, 880
+     - met (+0.032)
+     - 2, 0
+     - 0
+     - 59.3%

@@ -8,15 +8,15 @@ corrected. The block is one flat level, `mirror_buffer`, in IHP SG13G2 at 137 MH
 single-port SRAM macros. It is delivered in two revisions: `base`, which stalls an allocation to
 a full set, and `final`, which adds set-pressure cleaning (RTL define `SET_CLEANING`).
 
-![Routed base revision of the mended RTL after the timing ECO's chain stage, sign-off at daebe9e](runs/routed_base.png)
+![Routed base revision of the mended RTL after the timing ECO's sizing stage, SIGNOFF PASS at fe259c3](runs/routed_base.png)
 
-The picture shows the base revision of the mended RTL (f43c457) after the ECO's repair stage,
-from `make signoff` on a clean clone with an empty build folder, and the ECO's chain stage
-(802144a), run on a copy of that build folder: the database of the whole sign-off at daebe9e
-(setup -0.193 ns, every other check passing), as the flow draws it: the L
-outline with the notch for the bus controller at the north-east, the tag macros at the north of
-the west arm, the four bank rows at the south-east, and the TopMetal1 supply straps. No router
-violation is left to mark.
+The picture shows the base revision of the mended RTL (f43c457), laid out by `make signoff`
+from a clean clone with an empty build folder through the ECO's repair stage, then by `make
+final` through the ECO's chain and sizing stages (a26ffba, 9235506) in the same build folder:
+the database of the whole sign-off at fe259c3, which ends in SIGNOFF PASS, as the flow draws
+it. It shows the L outline with the notch for the bus controller at the north-east, the tag
+macros at the north of the west arm, the four bank rows at the south-east, and the TopMetal1
+supply straps. No router violation is left to mark.
 
 ## Targets and results
 
@@ -28,18 +28,16 @@ one-bank store stream missed the stated rate (design review T8). After the eight
 the RTL of both revisions was mended for five defects that verification from the ports found
 (design review V1 to V5, commits 769c33f to f43c457). The bench, coverage, mutant and
 placement rows below come from CI at a084cdc on the mended RTL. Each figure names the commit
-and the run that gave it. The base column's layout and sign-off figures come from the mended
-RTL: `make signoff` from a clean clone of f43c457 with an empty build folder, through the
-ECO's repair stage, then the ECO's chain stage (802144a) on a copy of that build folder, and a
-whole sign-off with `--record` at daebe9e, which fails on setup alone (runs record Layout of
-the mended RTL; the repair stage's database without the chain stage read -0.336 ns at
-9f5ff1b). The final column's layout and sign-off figures
-are still those of the RTL before the mends, from the eighth routed pass: final placed with
-the flow of dfe4d9f, its ECO's first three stages (closing rounds at 08df1e2), its repair stage
-in one run (code of 5e60037), and its whole sign-off with `--record` at 47461a9 (runs record
-Repair stage on the eighth routed pass); final's layout of the mended RTL was stopped in the
-ECO's repair stage. runs/signoff.csv holds base's rows from daebe9e and final's from 47461a9.
-The runs are recorded in runs/ (the table in runs/runs.rst and one record per run).
+and the run that gave it. The layout and sign-off figures of both columns come from the mended
+RTL, built by `make signoff` from a clean clone of f43c457 with an empty build folder (runs
+record Layout of the mended RTL). Base then went through the ECO's chain and sizing stages by
+`make final` in that build folder, and its whole sign-off with `--record` at fe259c3 ends in
+SIGNOFF PASS. Final's repair stage was run again whole by `make eco` at 7ff8a90 in the same
+build folder. Its chain and sizing stages were not run, and its final report, GDS and views
+were made from the repair stage's database by the flow's own targets. Its whole sign-off with
+`--record` at cbb0070 fails on setup and on two slew pins. runs/signoff.csv holds base's rows from fe259c3
+and final's from cbb0070. The runs are recorded in runs/ (the table in runs/runs.rst and one
+record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
@@ -51,26 +49,27 @@ The runs are recorded in runs/ (the table in runs/runs.rst and one record per ru
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 93% (28 of 30) | CI at a084cdc, both revisions |
 | Mutants caught, control logic | at least 70% of 20 | 100% (20 of 20) | 100% (20 of 20) | same runs |
 | Utilization over the L after placement | about 51% (base), at most 55% (final) | 51.4% (50.9% at 0355548) | 54.8% (54.1% at 0355548) | CI floorplan check at a084cdc |
-| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.096 ns (missed; -0.391 ns on the eighth pass) | -2.894 ns, 2,425 endpoints (missed) | base: layout of the mended RTL at f43c457; final: eighth pass at dfe4d9f |
-| Router violations, sign-off | 0 | 0 (met; 764 by the flow before the repair stage) | 0 (met; 655 report lines of the router before its repair stage) | base: whole sign-off at daebe9e (mended RTL, after the chain stage); final: whole sign-off at 47461a9 (eighth pass, RTL before the mends) |
+| Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.096 ns (missed; -0.391 ns on the eighth pass) | -2.340 ns (missed; -2.894 ns on the eighth pass) | layout of the mended RTL at f43c457, both revisions |
+| Router violations, sign-off | 0 | 0 (met; 764 by the flow before the repair stage) | 0 (met; 598 by the flow before the repair stage) | base: whole sign-off at fe259c3 (after the chain and sizing stages); final: whole sign-off at cbb0070 (after the repair stage) |
 | Kit DRC deck, LVS shorts | 0 | 0, 0 (met) | 0, 0 (met) | same runs |
 | Antenna nets | 0 | 0 | 0 | same runs |
-| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | -0.193 ns, 19 endpoints (missed; -0.336 ns, 124 endpoints at 9f5ff1b before the chain stage) | -0.943 ns, 574 endpoints (missed) | same runs |
-| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.052 ns at fast_1p32V_m40C) | -0.107 ns at fast_1p32V_m40C, 2 endpoints (missed) | same runs |
-| Slew and capacitance | Liberty and SDC limits | none over (met) | none over (met) | same runs |
-| Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 139.8 ps) | 1 pin, 158.1 ps (missed) | same runs |
-| Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.380 ns in func and 0.797 ns in shift at slow_1p08V_125C (met) | 0.486 ns and 1.071 ns (met) | same runs |
-| Utilization over the L after routing | about 51% (base), at most 55% (final) | 54.4% (inside the own check's 46 to 55%, above the plan's 51%) | 58.3% (missed) | `scripts/check_floorplan.py` on the 6_final.odb of base of the mended RTL after the chain stage, and of final on the eighth pass after the repair stage |
-| Static IR drop per rail | at most 3% | 0.12% (1.43 mV, VDD) | 0.11% (1.35 mV, VDD) | base: whole sign-off at daebe9e; final: at 47461a9 |
-| Power, `test=workload` at typ_1p20V_25C | none | 67.7 mW | 79.3 mW | same runs |
-| Scan shift through all eight chains, final netlist | every chain | pass, 5,635 flops | pass, 6,113 flops | `make scan-sim STAGE=final` on the databases of the routed rows |
+| Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.010 ns (met; -0.193 ns at daebe9e after the chain stage's first form, -0.336 ns at 9f5ff1b after the repair stage) | -1.576 ns, 880 endpoints (missed; -0.943 ns on the eighth pass) | same runs |
+| Routed hold, worst corner, sign-off | WNS at least 0 | met (+0.051 ns at fast_1p32V_m40C) | met (+0.032 ns at fast_1p32V_m40C; -0.107 ns on the eighth pass) | same runs |
+| Slew and capacitance | Liberty and SDC limits | none over (met) | 2 pins over (missed): 3.608 ns and 3.052 ns against 2.507 at slow_1p08V_125C, the inputs of two of the ECO's load buffers | same runs |
+| Clock slew at typ_1p20V_25C | 150 ps | none over (met; worst 139.8 ps) | none over (met; worst 101.3 ps) | same runs |
+| Clock arrival at the port registers, every mode and corner | within 0.5 ns (func) and 1.2 ns (shift) of their mean, as sign-off reads it | 0.379 ns in func and 0.796 ns in shift at slow_1p08V_125C (met) | 0.369 ns and 1.068 ns (met) | same runs |
+| Utilization over the L after routing | about 51% (base), at most 55% (final) | 54.4% (inside the own check's 46 to 55%, above the plan's 51%) | 59.3% (missed; 58.3% on the eighth pass) | `scripts/check_floorplan.py` on the 6_final.odb of the databases of the sign-off rows |
+| Static IR drop per rail | at most 3% | 0.12% (1.43 mV, VDD) | 0.18% (2.12 mV, VDD) | base: whole sign-off at fe259c3; final: at cbb0070 |
+| Power, `test=workload` at typ_1p20V_25C | none | 68.0 mW | 83.7 mW | same runs |
+| Scan shift through all eight chains, final netlist | every chain | pass, 5,635 flops | pass, 6,125 flops | `make scan-sim STAGE=final` on the databases of the sign-off rows |
 | Four-state run, no unknown control output after reset | none unknown | pass, 1,000 cycles | pass, 1,000 cycles | `make four-state STAGE=final`, same databases |
-| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | base: whole sign-off at daebe9e; final: at 47461a9 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 29 passed; slack open (setup) | FAIL: 27 passed; slack and clocks open; frozen failed in that run only because its build had no base database, and passed in its own run against base's routed database | base: at daebe9e (mended RTL); final: at 47461a9 (RTL before the mends) |
+| Die area, the frozen outline (locked goal) | at most 3,686,400 um2 | 3,686,400 um2 | same | base: whole sign-off at fe259c3; final: at cbb0070 |
+| Whole sign-off | SIGNOFF PASS | PASS: 30 passed | FAIL: 28 passed; slack open (setup); electrical failed (two slew pins); clocks failed only because the pending row for final's clock slew had nothing left to hold, and the row is removed | base: at fe259c3; final: at cbb0070 (both mended RTL) |
 
 The final revision's `[frozen]` check (pins, pin order and outline against the routed base)
-passed in its own run at 47461a9. Both sign-off runs passed the bench, coverage, mutants,
-equivalence, gate-level simulation, crossings, IR drop and power.
+passed in its run at cbb0070. Both sign-off runs passed the bench, coverage, mutants,
+equivalence, gate-level simulation, crossings, routing, DRC, LVS, antenna, hold, IR drop and
+power.
 
 ## Status
 
@@ -78,19 +77,15 @@ Closed: the specification, interface and integration notes, the design review ta
 both review passes, the Python reference model, the two Murphi models (`make model`), the
 complete RTL of both revisions at full size, the self-checking testbench (twelve runs, all
 passing on both revisions), coverage and mutants in CI, the constraints by mode, the flow from
-synthesis through the staged timing ECO to GDS (`make final`) with its
-floorplan check and early sign-off in CI, the hand-off views of both revisions (`make views`;
-base's from the mended RTL after the chain stage, daebe9e; final's from the eighth pass after
-the repair stage), routed databases, GDS and whole sign-off runs of both revisions, the scan
+synthesis through the staged timing ECO to GDS (`make final`) with its floorplan check and
+early sign-off in CI, the hand-off views of both revisions from the mended RTL (`make views`;
+base's after the ECO's sizing stage, a6f2266; final's after the repair stage, cbb0070),
+routed databases, GDS and whole sign-off runs of both revisions of the mended RTL, the scan
 shift simulation and the four-state check on both final netlists, and the ring bridge's own
-testbench (`make bridge-test`). Base of the mended RTL, laid out by `make signoff` from a
-clean clone of f43c457 with an empty build folder through the ECO's repair stage and then the
-chain stage, passes every check of its whole sign-off at daebe9e but setup (-0.193 ns, 19
-endpoints; -0.336 ns at 9f5ff1b without the chain stage). Base signed off
-on the RTL before the mends: SIGNOFF PASS at 47461a9. On routed final of the RTL before the
-mends (eighth pass after the repair stage, sign-off at 47461a9) routing, DRC, LVS, antenna,
-electrical, IR and the port registers' clock arrival pass, and setup, hold and one clock slew
-pin remain.
+testbench (`make bridge-test`). Base of the mended RTL signs off: SIGNOFF PASS at fe259c3,
+after the ECO's chain and sizing stages. On routed final of the mended RTL (after the repair
+stage, sign-off at cbb0070) routing, DRC, LVS, antenna, hold, clock slew, the port registers'
+clock arrival, IR and power pass, and setup and two slew pins remain.
 
 Changed in the eighth routed pass (runs records Eighth routed pass with the port buffers at their
 pins, and ECO in stages on the eighth routed pass):
@@ -175,7 +170,8 @@ Changed since 47461a9 (runs record Whole runs of the repair stage, and final's l
   remaining-miss delay cells skipped macro pins; they now take a macro's input (367978d). Its
   one clock slew pin went over after the repair stage's leaf-buffer check, when the closing
   rounds changed its net; the stage now checks again whenever a round changes nothing
-  (6f50e96). Neither change has run on final's whole flow yet.
+  (6f50e96). With both, final of the mended RTL passes hold (+0.032 ns) and clock slew (101.3
+  ps) at cbb0070.
 - A release build of both revisions (`make signoff` from a clean clone of c4ab6f9 with an empty
   build folder) was started and did not end. It is superseded by the layout of the mended RTL
   below, and release 1.0 has not been made.
@@ -202,61 +198,68 @@ Changed since ca750c4 (design review V1 to V5):
 - Both revisions of the mended RTL were built by `make signoff` from a clean clone of f43c457
   with an empty build folder (runs record Layout of the mended RTL). Base went through the
   ECO's repair stage in one run of twelve rounds, which took bank 3's corner from 764 router
-  violations to 0 and setup from -0.725 to -0.337 ns; its whole sign-off at 9f5ff1b fails on
-  setup alone (-0.336 ns, 124 endpoints, nearly all the entry manager's valid flops). Final's
-  repair stage was stopped in its fifth round, at -1.243 ns for three rounds running, so final
-  of the mended RTL has no routed database or sign-off.
-- A fifth ECO stage (`flow/eco_chains.tcl`, 802144a) removes each `rebuffer*` cell on a failing
-  path that a buffer drives alone, routes the changed nets and follows with closing rounds. Run
-  outside make on a copy of base's build folder, from the repair stage's database, it removed
-  five buffers and left -0.193 ns (19 endpoints) with no router violation; its whole sign-off at
-  daebe9e read the same -0.193 ns and passed everything else. `make final` runs the stage after
-  the repair stage; a make from an empty build folder has not yet run it.
+  violations to 0 and setup from -0.725 to -0.337 ns (sign-off at 9f5ff1b: -0.336 ns, 124
+  endpoints, nearly all the entry manager's valid flops). Final's repair stage was stopped in
+  its fifth round and run again whole by `make eco` at 7ff8a90: 598 router violations to 0,
+  setup -2.497 ns after its first route repair and -1.576 ns (850 endpoints) after its twelve
+  rounds.
+- A fifth ECO stage (`flow/eco_chains.tcl`) shortens the stages on the failing paths that the
+  closing rounds' sizing cannot. Its first form (802144a) removed the `rebuffer*` cells that a
+  buffer drives alone, and left base at -0.193 ns (19 endpoints, sign-off at daebe9e). Its
+  second form (a26ffba) removes every placement, fanout and repair buffer driven alone by a
+  buffer, gives a long wire a buffer half way along its global route together with its far
+  loads, and lets its closing rounds delay a register clock with 0.45 ns of output slack. On
+  base it took setup from -0.337 to -0.096 ns (one endpoint) in four rounds, with no router
+  violation.
+- A sixth ECO stage (`flow/eco_sizing.tcl`, 9235506) gives each buffer on the failing paths
+  slower than 0.25 ns the next size, port buffers included, which the closing rounds hold, and
+  each gate there as slow at its largest size a buffer beside it. On base it resized two buffers
+  and buffered one gate: +0.010 ns. Base's whole sign-off at fe259c3 ends in SIGNOFF PASS.
+  Both stages ran by `make final` in the clean clone's build folder, from the repair stage's
+  result of the day before; no make from an empty build folder has run the whole ECO in one go.
+- Final's chain and sizing stages were not run to their end. Its final report, GDS and views
+  come from the repair stage's database by the flow's own targets (do-6_final.sdc, do-6_report,
+  do-gds, then `make handoff`). A run of the two stages on a copy of final's build folder had
+  reached -1.239 ns (753 endpoints) after the chain stage's second round, from -1.576 ns, when
+  this README was written, and was not finished.
 
 Open, each listed with its figure in signoff/pending:
 
-- Base of the mended RTL: setup -0.193 ns at sign-off (daebe9e, 19 endpoints, from the ports'
-  head registers through the free-way choice and the grant to the valid flops; -0.336 ns at
-  9f5ff1b before the chain stage). Its SIGNOFF PASS at 47461a9 is of the
-  RTL before the mends.
-- Final of the mended RTL: not laid out to the end and not signed off. Its repair stage stayed
-  at -1.24 ns (the allocation of set-pressure cleaning, the ports' responses and heads, the
-  valid flops). The final column's layout figures, views and sign-off are of the RTL before the
-  mends (47461a9).
-- The final revision after the repair stage (eighth pass, sign-off at 47461a9): setup
-  -0.943 ns (574 endpoints), hold -0.107 ns (2 endpoints) and one clock slew pin at 158.1 ps.
-  It was routed outside the rule of global route within 5% of the period (-2.894 ns), so that it
-  has current views and a sign-off.
-- Reproducing a signed-off base with one make from an empty build folder. On the mended RTL the
-  repair stage ran in one go to 0 router violations (design review C17's stall did not recur),
-  but setup was not met.
-- The final revision's timing. At sign-off (47461a9) 142 of the 574 failing endpoints are the
-  snoop's line register fed from the banks' captured data through the SEC-DED decode
-  (`u_snoop.line_data`, worst -0.943 ns, whose path runs about 2.3 mm between channel A, the
-  strip and the spine), and some 330 are set-pressure cleaning's allocation from the tag
-  capture (`u_entries.clean_way`, `releasing`, `clean_pending`, the ports' responses, worst
-  -0.544 ns). Three placement changes (decode flags held, tag captures held, port buffers at
-  their pins) and the ECO's closing rounds have not closed it. The cycle between the line
-  register and the response register holds no logic: registering the syndromes and the raw
-  data at the end of cycle 6 and taking the syndrome decode, correction and merge into cycle 7
-  would keep the 8-cycle response and move about 3.8 ns of the worst path (read from sign-off's
-  report of that path) into the empty cycle. It is an RTL change of both revisions, not made.
+- Final's timing. At sign-off (cbb0070) setup is -1.576 ns with 880 failing endpoints: the
+  entry manager's valid flops (about 230) and set-pressure cleaning's allocation
+  (`u_entries.releasing`, `clean_way`, `clean_pending`, about 420), fed from the ports' heads
+  and the tag captures, the ports' responses (40), and the snoop's line register behind the
+  SEC-DED decode (`u_snoop.line_data`, 31). The ECO's chain and sizing stages, which closed
+  base, have not run to their end on final. Three placement changes (decode flags held, tag
+  captures held, port buffers at their pins) and the ECO's closing rounds have not closed it.
+  The cycle between the line register and the response register holds no logic: registering
+  the syndromes and the raw data at the end of cycle 6 and taking the syndrome decode,
+  correction and merge into cycle 7 would keep the 8-cycle response and move about 3.8 ns of
+  the decode's worst path (read from sign-off's report of that path at 47461a9) into the empty
+  cycle. It is an RTL change of both revisions, not made.
+- Final's two slew pins at sign-off (cbb0070): the inputs of two buffers that the ECO put
+  beside macro loads, at 3.608 and 3.052 ns against 2.507 at slow_1p08V_125C.
 - Utilization after routing: 54.4% on base of the mended RTL (own check's band 46 to 55%, plan
-  51%; 53.6% on the eighth pass) and 58.3% on final of the eighth pass against 55%. Final's cells take 54.2% of the L already at placement, 4.5% more than
-  base's, and the tree, the route and the ECO add 4.1% (2.3% on base); a trial of the resizer's
-  power recovery saved 0.5% of the cell area at a large cost in slack and was not taken.
-- Run time: base's eighth pass took 32 minutes from synthesis to global route, 1 h 29 min of
-  detailed routing, 55, 45 and 47 minutes for the ECO's first three stages, and the repair
-  stage's six runs together about 2 h 35 min at eight threads, with 31 minutes of sign-off:
-  about seven hours for base alone from an empty build folder, not measured as one run.
+  51%; 53.6% on the eighth pass) and 59.3% on final against 55% (58.3% on the eighth pass).
+  Final's cells take 54.8% of the L already at placement, and the tree, the route and the ECO
+  add 4.5%; a trial of the resizer's power recovery on the eighth pass saved 0.5% of the cell
+  area at a large cost in slack and was not taken.
+- Reproducing signed-off base with one make from an empty build folder. Every stage that base's
+  database went through is a make target, but the chain and sizing stages ran a day after the
+  rest, in the same build folder, and no make has yet run the whole flow in one go.
+- Run time: on the mended RTL, base took 1 h 44 min from synthesis to the end of detailed
+  routing with two flows of seven threads side by side, about 3 h 15 min for the ECO's first
+  three stages (with the closing rounds started again after the build's stop), 2 h 15 min for
+  the repair stage, 71 minutes for the chain stage and 16 for the sizing stage at four threads,
+  8 for the final report, GDS and views, and 30 for sign-off: about nine and a half hours from
+  an empty build folder, not measured as one run.
 - The mutant survivors at a084cdc: an inverted clear-toggle register in the ring bridge, which
   `make formal` proves equivalent to the RTL (both revisions, run on the mended RTL), and the
   order in which blocked ports are visited for a clean request (final), which the Interface
   document states is free.
 
-Base was signed off at 47461a9, on the RTL before the mends of 769c33f to f43c457; the
-mended RTL of neither revision is signed off yet (base's sign-off at daebe9e fails on setup),
-and release 1.0 has not been made. The figures come from the
+Base of the mended RTL is signed off: SIGNOFF PASS at fe259c3. Final is not signed off (setup
+and two slew pins at cbb0070), and release 1.0 has not been made. The figures come from the
 commits and runs named in the table; the README describes the repository at the commit that
 contains it.
 

@@ -13,11 +13,11 @@ run `make views` and commit the result whenever a routed database changes.
 | `mirror_buffer.func.sdc`, `mirror_buffer.shift.sdc` | constraints by mode |
 
 The GDS, the netlists and the SPEF are built by `make handoff` and are not committed. The
-Integration notes describe every view. The files in `base/` were written by `make handoff VARIANT=base` (the step that `make views`
-runs for each revision) with the scripts of commit 802144a, from base's database of the mended
-RTL (f43c457) after the ECO's repair stage and its chain stage (runs record Layout of the
-mended RTL), copied here and committed in daebe9e; that database's sign-off at daebe9e fails on
-setup alone. The files in `final/` were written by `make views` with the
-scripts of commit 5e60037 from the final revision's database of the eighth routed pass after its
-repair stage (placement of dfe4d9f, runs record Repair stage on the eighth routed pass), of the
-RTL before the mends, and committed in 47461a9.
+Integration notes describe every view.
+The files in `base/` were written by `make handoff VARIANT=base` (the step that `make views`
+runs for each revision) with the scripts of commit 9235506, from base's database of the mended
+RTL (f43c457) after the ECO's repair, chain and sizing stages (runs record Layout of the
+mended RTL), and committed in a6f2266; that database signs off (SIGNOFF PASS at fe259c3). The
+files in `final/` were written by `make handoff VARIANT=final` with the scripts of commit
+fe259c3, from final's database of the mended RTL after the ECO's repair stage, and committed in
+cbb0070; that database's sign-off at cbb0070 fails on setup and on two slew pins.
