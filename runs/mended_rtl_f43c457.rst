@@ -357,5 +357,10 @@ and fewer than 20 in each other family.
 The chain and sizing stages were also started on a copy of final's build folder from the same
 database (4 threads, from 02:14). The chain stage's first round removed buffers and buffered
 long wires, -1.576 to -1.194 ns after their route, and its closing round took it to -1.157 ns
-(786 endpoints); the second round's edits read -1.239 ns (753 endpoints). The run had not
-ended at this commit.
+(786 endpoints); the second round's edits read -1.239 ns (753 endpoints), its closing round
+-1.138 ns (765 endpoints), and the third round's edits (21 long wires buffered) left that
+unchanged. The run had not ended at this commit.
+
+With final's pending rows changed (the clocks row removed, a row for the two slew pins),
+``signoff run --only electrical,clocks,slack`` on the same database, without ``--record``,
+reads clocks passing and electrical and slack open under their rows.

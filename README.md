@@ -33,11 +33,11 @@ RTL, built by `make signoff` from a clean clone of f43c457 with an empty build f
 record Layout of the mended RTL). Base then went through the ECO's chain and sizing stages by
 `make final` in that build folder, and its whole sign-off with `--record` at fe259c3 ends in
 SIGNOFF PASS. Final's repair stage was run again whole by `make eco` at 7ff8a90 in the same
-build folder. Its chain and sizing stages were not run, and its final report, GDS and views
-were made from the repair stage's database by the flow's own targets. Its whole sign-off with
-`--record` at cbb0070 fails on setup and on two slew pins. runs/signoff.csv holds base's rows from fe259c3
-and final's from cbb0070. The runs are recorded in runs/ (the table in runs/runs.rst and one
-record per run).
+build folder. Its chain and sizing stages were not run to their end, and its final report, GDS
+and views were made from the repair stage's database by the flow's own targets. Its whole
+sign-off with `--record` at cbb0070 fails on setup and on two slew pins. runs/signoff.csv holds
+base's rows from fe259c3 and final's from cbb0070. The runs are recorded in runs/ (the table in
+runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
@@ -219,9 +219,9 @@ Changed since ca750c4 (design review V1 to V5):
   result of the day before; no make from an empty build folder has run the whole ECO in one go.
 - Final's chain and sizing stages were not run to their end. Its final report, GDS and views
   come from the repair stage's database by the flow's own targets (do-6_final.sdc, do-6_report,
-  do-gds, then `make handoff`). A run of the two stages on a copy of final's build folder had
-  reached -1.239 ns (753 endpoints) after the chain stage's second round, from -1.576 ns, when
-  this README was written, and was not finished.
+  do-gds, then `make handoff`). A run of the two stages on a copy of final's build folder, not
+  by make, had reached -1.138 ns (765 endpoints) before the chain stage's third closing round,
+  from -1.576 ns, when this README was written, and was not finished.
 
 Open, each listed with its figure in signoff/pending:
 
