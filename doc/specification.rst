@@ -234,7 +234,10 @@ end.
        held from service in cycle 3.
    * - 3
      - Four-way tag correction and compare, qualified by the flops sampled in cycle 1, a
-       pending tag replacing its way's SRAM tag. A hit marks its way releasing. A way that is
+       pending tag replacing its way's SRAM tag. The compare does not wait for the
+       correction: a way matches when its stored tag differs from the address in no bit and
+       its check bits from the address's own in at most one, or the tag in one bit and the
+       check bits in none. A hit marks its way releasing. A way that is
        valid, not releasing, not lost, has no pending tag and has an uncorrectable tag is
        marked lost now and counted. The lost flops used here include a mark that a scrub
        read sets at the end of cycle 2. If no way matches, a held beat 0 is cancelled, and
@@ -988,7 +991,8 @@ RTL's author. Its runs are ``test=workload``, ``test=ordering``, ``test=ecc``,
 ``test=scrub``, ``test=scrub_ways``, ``test=scrub_drop``, ``test=full_set``,
 ``test=contract``, ``test=ring``, ``test=reset_alone``, ``test=reset_both`` and
 ``test=reset_crossing``. ``make formal`` adds two proofs outside CI, for the cases that
-no bench traffic reaches. The workload run offers full load on all
+no bench traffic reaches, and a third, over every stored tag word, that the snoop's tag match
+ahead of the correction equals the compare of the corrected tag. The workload run offers full load on all
 ports and a snoop every four cycles, includes a one-field store stream with the scrubber at
 its shortest interval, and prints ``FIGURE update_beats_per_kcycle``,
 ``FIGURE snoops_per_kcycle`` and ``FIGURE uncontended_snoop_latency_cycles``. The review

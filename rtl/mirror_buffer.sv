@@ -174,6 +174,7 @@ module mirror_buffer #(
     logic [3:0][25:0]  way_tag;
     logic [3:0]        way_single;
     logic [3:0]        way_double;
+    logic [3:0]        way_hit;
 
     // Buffer and data
     logic [3:0]        lookup_hit;
@@ -419,7 +420,8 @@ module mirror_buffer #(
         .inject_taken(inject_tag_taken),
         .way_tag(way_tag),
         .way_single(way_single),
-        .way_double(way_double)
+        .way_double(way_double),
+        .way_hit(way_hit)
     );
 
     combine_buffer #(
@@ -508,7 +510,7 @@ module mirror_buffer #(
         .waiting_match(waiting_match),
         .first_arrived(first_arrived),
         .block_first(block_first),
-        .way_tag(way_tag),
+        .way_hit(way_hit),
         .way_single(way_single),
         .way_double(way_double),
         .mark_set(mark_set),

@@ -23,8 +23,6 @@ module secded_32_26 (
 
     logic [5:0]  syndrome;
     logic [25:0] data_match;
-    logic        check_match;
-    logic        syndrome_zero;
 
     // Compute check bits and syndrome
     for (genvar row = 0; row < 6; row++) begin : g_row
@@ -38,11 +36,10 @@ module secded_32_26 (
                                                     ROW[2][bit_index], ROW[1][bit_index], ROW[0][bit_index]};
     end
 
-    // Classify syndrome
-    assign syndrome_zero = syndrome == 6'd0;
-    assign check_match = !syndrome_zero & ((syndrome & (syndrome - 6'd1)) == 6'd0);
+    // Classify syndrome. Every odd-weight syndrome is a column of this code, so its parity alone
+    // tells a single error from a double one, without the column match.
     assign decode_corrected = decode_data ^ data_match;
-    assign decode_single = check_match | (|data_match);
-    assign decode_double = !syndrome_zero & !decode_single;
+    assign decode_single = ^syndrome;
+    assign decode_double = |syndrome & ~^syndrome;
 
 endmodule

@@ -27,7 +27,7 @@ module snoop_pipeline (
     input  logic [3:0]            first_arrived,
     output logic [3:0]            block_first,
 
-    input  logic [3:0][25:0]      way_tag,
+    input  logic [3:0]            way_hit,
     input  logic [3:0]            way_single,
     input  logic [3:0]            way_double,
     output logic [5:0]            mark_set,
@@ -231,7 +231,7 @@ module snoop_pipeline (
 
     for (genvar way = 0; way < 4; way++) begin : g_compare
         assign match[way] = open_way[way] & (sampled_override[way] ? sampled_pending[way]
-                          : (~way_double[way] & (way_tag[way] == address[31:6])));
+                          : way_hit[way]);
         assign newly_lost[way] = open_way[way] & ~sampled_override[way] & way_double[way];
         assign corrected_way[way] = open_way[way] & ~sampled_override[way] & way_single[way];
     end

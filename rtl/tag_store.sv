@@ -30,7 +30,8 @@ module tag_store (
 
     output logic [3:0][25:0] way_tag,
     output logic [3:0]       way_single,
-    output logic [3:0]       way_double
+    output logic [3:0]       way_double,
+    output logic [3:0]       way_hit
 );
 
     // Pending tags, from the free-way choice until the SRAM holds the tag
@@ -209,6 +210,21 @@ module tag_store (
         captured <= read_data;
     end
 
+    // Encode the compare tag for the match below
+    logic [5:0] compare_check;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    secded_32_26 u_compare_encode (
+        .encode_data(compare_tag),
+        .encode_check(compare_check),
+        .decode_data(26'd0),
+        .decode_check(6'd0),
+        .decode_corrected(),
+        .decode_single(),
+        .decode_double()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Correct every way
     for (genvar way = 0; way < 4; way++) begin : g_decode
         logic [31:0] stored;
@@ -224,6 +240,14 @@ module tag_store (
             .decode_double(way_double[way])
         );
         /* verilator lint_on PINCONNECTEMPTY */
+
+        // Match the compare tag ahead of the correction, which keeps the decoder off the snoop's decision
+        tag_match u_match (
+            .stored(stored),
+            .compare_tag(compare_tag),
+            .compare_check(compare_check),
+            .hit(way_hit[way])
+        );
     end
 
 endmodule

@@ -46,7 +46,24 @@ SCRUB_RELEASE = {
     "timeout": 600,
 }
 
-CHECKS = [CLEAR_MUTANT, SCRUB_RELEASE]
+# The snoop matches each way's stored tag against its own without waiting for the correction. The match
+# must equal the corrected tag's compare, and the decoder's parity classification the column match, for
+# every stored word. Dropping the check word's term from the one-bit case matches a tag two bits off.
+TAG_MATCH = {
+    "name": "tag_match",
+    "title": "tag match ahead of correction against the corrected compare",
+    "changed_title": "the same without the check word's term of the one-bit case",
+    "kind": "property",
+    "sources": ["rtl/tag_match.sv", "rtl/secded_32_26.sv"],
+    "top": "tag_match_check",
+    "property": "tests/formal/tag_match.sv",
+    "changed": ("rtl/tag_match.sv", " & ~|check_difference", ""),
+    "engine": "smtbmc yices",
+    "depth": 1,
+    "timeout": 600,
+}
+
+CHECKS = [CLEAR_MUTANT, SCRUB_RELEASE, TAG_MATCH]
 
 
 def log(message):

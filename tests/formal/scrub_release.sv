@@ -16,7 +16,7 @@ module scrub_release (
     input  logic [3:0]            pending_match,
     input  logic [3:0]            waiting_match,
     input  logic [3:0]            first_arrived,
-    input  logic [3:0][25:0]      way_tag,
+    input  logic [3:0]            way_hit,
     input  logic [3:0]            way_single,
     input  logic [3:0]            way_double,
     input  logic [3:0][3:0]       port_hold_hit,
