@@ -83,22 +83,21 @@ module update_arbiter (
                               & (~head_first[port] | (has_free[port] & pending_room));
     end
 
-    // Pick one port round robin
-    always_comb begin
-        any_grant = 1'b0;
-        winner = round_robin;
-        for (int offset = 3; offset >= 0; offset--) begin
-            if (eligible[round_robin + offset[1:0]]) begin
-                any_grant = 1'b1;
-                winner = round_robin + offset[1:0];
-            end
+    // Pick one port round robin. The order of the ports from the pointer depends on the pointer
+    // alone, so each grant waits only for the eligible flags of the ports ahead of it.
+    logic [3:0][1:0] distance;
+    logic [3:0][3:0] ahead;
+
+    for (genvar port = 0; port < 4; port++) begin : g_grant
+        assign distance[port] = port[1:0] - round_robin;
+        for (genvar other = 0; other < 4; other++) begin : g_ahead
+            assign ahead[port][other] = distance[other] < distance[port];
         end
+        assign grant[port] = eligible[port] & ~|(eligible & ahead[port]);
     end
 
-    always_comb begin
-        grant = 4'd0;
-        grant[winner] = any_grant;
-    end
+    assign any_grant = |eligible;
+    assign winner = any_grant ? {grant[3] | grant[2], grant[3] | grant[1]} : round_robin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
