@@ -434,7 +434,8 @@ proc buffer_beside_drivers {drivers} {
 # beside it instead: on the lanes' base bank 3's A_REN read 0.800 ns against 0.595 behind a
 # drive buffer, at the end of 0.42 pF of wire from channel A round the spine, so the wire's own
 # resistance sets the slew there. The wire then ends in a standard cell input, whose limit is
-# 2.5 ns.
+# 2.5 ns. A standard cell input over its limit behind a drive buffer gets its buffer half way
+# back to the drive buffer instead, since one beside it would have the same limit.
 # The SRAM outputs whose nets come within 10% of the macros' 64 fF limit. The plain capacitance
 # report names only the worst pin, and on the seventh pass sign-off found 19 tag outputs over
 # (up to 81 fF, with antenna diodes) where the ECO had fixed one a round.
@@ -475,15 +476,15 @@ proc buffer_drivers {label} {
       continue
     }
     set pin_iterm [sta::sta_to_db_pin $pin]
-    set driven 0
+    set drive_iterm NULL
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal] && [string match eco_drive* [[$iterm getInst] getName]]} {
-        set driven 1
+        set drive_iterm $iterm
       }
     }
     if {$pin_iterm ne "NULL" && [$pin_iterm isInputSignal]
-        && ([[[$pin_iterm getInst] getMaster] isBlock] || $driven)} {
-      dict set loads [get_full_name $pin] [list $pin $pin_iterm]
+        && ([[[$pin_iterm getInst] getMaster] isBlock] || $drive_iterm ne "NULL")} {
+      dict set loads [get_full_name $pin] [list $pin $pin_iterm $drive_iterm]
       continue
     }
     foreach iterm [$db_net getITerms] {
@@ -493,9 +494,16 @@ proc buffer_drivers {label} {
     }
   }
   buffer_beside_drivers $drivers
+  # Move a standard cell's buffer half way back: on final of the mended RTL eleven load buffers
+  # stood in a row at the end of 0.9 pF, the first at 3.6 ns against 2.5
   foreach {name load} $loads {
-    lassign $load pin iterm
+    lassign $load pin iterm drive_iterm
     lassign [$iterm getAvgXY] found x y
+    if {![[[$iterm getInst] getMaster] isBlock] && $drive_iterm ne "NULL"} {
+      lassign [$drive_iterm getAvgXY] found drive_x drive_y
+      set x [expr {($x + $drive_x) / 2}]
+      set y [expr {($y + $drive_y) / 2}]
+    }
     insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DRIVE_CELL) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_load -net_name eco_load_net
   }
