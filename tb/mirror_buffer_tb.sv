@@ -72,6 +72,8 @@ module mirror_buffer_tb;
   localparam real ARM_STEP_NS = 25.0;
   localparam real ARM_RESET_NS = 400.0;
   localparam real ARM_READ_NS = 2000.0;
+  localparam int TAG_BITS = 26;
+  localparam int TAG_TREE_LEVELS = 5;
 
   // Clocks and resets
   logic clk = 0;
@@ -1552,6 +1554,41 @@ module mirror_buffer_tb;
       for (int way = 0; way < WAYS; way++) snoop(model.allocations[ids[way]].addr);
       check_counters("tag counter saturation");
     end
+
+    $display("ecc: double tag errors split at every node of the match tree, in every way");
+    tag_tree_case();
+  endtask
+
+  // The snoop's match counts the differing tag bits in a binary tree, so a node that fails to count one bit
+  // under each child takes such a pair for a one-bit difference and hits the way. Every node with tag bits
+  // under both children gets that pair in every way, and the line's own snoop must find the way lost. Each
+  // set ends with four lost ways, so the round starts from a reset and takes a set of its own for each node.
+  task automatic tag_tree_case();
+    int set = 0;
+    reset_clk_domain_start();
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    cycles(20);
+    counters_baseline();
+
+    // Pair the lowest bit under each child of the node
+    for (int level = 1; level <= TAG_TREE_LEVELS; level++) begin
+      int half = 1 << (level - 1);
+      for (int low = 0; low + half < TAG_BITS; low += 2 * half) begin
+        bit [31:0] mask = (32'h1 << low) | (32'h1 << (low + half));
+        for (int way = 0; way < WAYS; way++) begin
+          int id;
+          allocate_injected((set + way) % PORTS, line_in_set(set), mask, id);
+          if (model.allocations[id].index != 8'({6'(set), 2'(way)}))
+            fail($sformatf("tree node of tag bits %0d and %0d: allocation took entry %h, expected way %0d of set %0d",
+                           low, low + half, model.allocations[id].index, way, set));
+          snoop(model.allocations[id].addr);
+        end
+        set++;
+      end
+    end
+    $display("ecc: %0d tree nodes tried in %0d ways", set, WAYS);
+    check_counters("double tag errors at every node of the match tree");
   endtask
 
   // Stop the snoop stream and return the cycle in which its last snoop was accepted
