@@ -74,6 +74,7 @@ module mirror_buffer_tb;
   localparam real ARM_READ_NS = 2000.0;
   localparam int TAG_BITS = 26;
   localparam int TAG_TREE_LEVELS = 5;
+  localparam real TAG_PASS_NS = 30000.0;
 
   // Clocks and resets
   logic clk = 0;
@@ -1591,6 +1592,60 @@ module mirror_buffer_tb;
     check_counters("double tag errors at every node of the match tree");
   endtask
 
+  // A snoop matches ahead of the tag correction, so a wrong corrected tag shows only once the scrubber has
+  // rewritten it with fresh check bits, when the way no longer matches its own line. Every tag bit of every
+  // way carries a one-bit error, four ways to a set, and the scrubber runs until it has counted them all.
+  task automatic every_tag_bit_rewrite();
+    int ids [TAG_BITS][WAYS];
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    int corrected = 0;
+    real started;
+
+    // Allocate four ways in each of the first 26 sets, each way with its own bit
+    for (int set = 0; set < TAG_BITS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        allocate_injected((set + way) % PORTS, line_in_set(set), 32'h1 << ((set + 7 * way) % TAG_BITS), ids[set][way]);
+        if (model.allocations[ids[set][way]].index != 8'({6'(set), 2'(way)}))
+          fail($sformatf("tag bit %0d: allocation took entry %h, expected way %0d of set %0d",
+                         (set + 7 * way) % TAG_BITS, model.allocations[ids[set][way]].index, way, set));
+      end
+    end
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+
+    // Run the scrubber at its shortest interval until every tag is counted
+    ring_write(REG_SCRUB_INTERVAL, SHORTEST_SCRUB_INTERVAL);
+    started = $realtime;
+    while (corrected < TAG_BITS * WAYS && $realtime < started + TAG_PASS_NS) begin
+      bit [31:0] value;
+      ring_read(REG_COUNTER_BASE + 8'(4 * SCRUB_CORRECTED), value);
+      corrected = int'(value) - start_values[SCRUB_CORRECTED];
+    end
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    $display("scrub: %0d tag corrections counted %0.0f ns after the interval was written", corrected, $realtime - started);
+
+    // Snoop every line, expecting a hit with no tag count
+    for (int set = 0; set < TAG_BITS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        model.tag_single[model.allocations[ids[set][way]].index] = 0;
+        snoop_queue.push_back(model.allocations[ids[set][way]].addr);
+      end
+    end
+    wait_quiet(5000);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    $display("scrub: %0d rewritten tags raised SCRUB_CORRECTED by %0d, TAG_CORRECTED by %0d and TAG_UNCORRECTABLE by %0d",
+             TAG_BITS * WAYS, values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED],
+             values[TAG_CORRECTED] - start_values[TAG_CORRECTED], values[TAG_UNCORRECTABLE] - start_values[TAG_UNCORRECTABLE]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      int wanted = k == SCRUB_CORRECTED ? TAG_BITS * WAYS : 0;
+      if (values[k] - start_values[k] != wanted)
+        fail($sformatf("tag rewrite of every bit: counter %0d rose by %0d, expected %0d", k, values[k] - start_values[k], wanted));
+    end
+    model.expected_counts[SCRUB_CORRECTED] += TAG_BITS * WAYS;
+  endtask
+
   // Stop the snoop stream and return the cycle in which its last snoop was accepted
   task automatic stop_snoop_stream(output longint last_accept);
     snoop_stream = 0;
@@ -1923,6 +1978,9 @@ module mirror_buffer_tb;
       if (values[TAG_CORRECTED] != start_values[TAG_CORRECTED])
         fail($sformatf("snoops corrected a tag %0d times after the scrubber rewrote them", values[TAG_CORRECTED] - start_values[TAG_CORRECTED]));
     end
+
+    $display("scrub: one-bit tag errors at every tag bit of every way, rewritten by the scrubber");
+    every_tag_bit_rewrite();
 
     // Bit 11 and up of the interval only matter past 2048 cycles
     $display("scrub: interval of %0d cycles", LONG_SCRUB_INTERVAL);
