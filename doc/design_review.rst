@@ -398,7 +398,7 @@ not yet been seen in a routed pass.
        54.4% on base and 58.1% on final, which misses its 55%. The eighth pass reads 53.4% on
        base after the staged ECO, and 53.6% on base and 58.3% on final after the repair stage.
        The mended RTL reads 54.4% on base after the sizing stage and 59.3% on final after the
-       repair stage.
+       repair stage. The build of 5dc6997 reads 52.4% on base and 54.1% on final at placement.
      - runs records Third floorplan trial, Third routed pass at 5e45af1, Fifth
        routed pass at a95cf94, Seventh routed pass with the decode flags held in the strip, ECO
        in stages on the eighth routed pass
@@ -526,6 +526,22 @@ not yet been seen in a routed pass.
        it had not ended at this commit. Open: no whole run of the stage has ended since, and base's
        signed-off database is not reproduced by one.
      - runs record Whole runs of the repair stage, and final's last misses
+   * - C18
+     - Final of the mended RTL fails setup at sign-off by 1.576 ns (cbb0070). 504 of its 880
+       failing endpoints start at the tag captures, where the syndrome, the correction and the
+       26-bit compare took 4.6 ns before the match reached the releasing marks, the clean
+       request and the ports' cancel; 231 are the valid flops behind a grant that took about a
+       dozen gate levels; and the worst path ran through eleven ECO load buffers in a row.
+     - serious
+     - A way's match is read ahead of the correction, from the stored tag's and check bits'
+       differences with the address and its own check bits, and the (32,26) decoder tells
+       single from double errors by the syndrome's parity (4b1d654). Each grant is taken from
+       the eligible flags with the port order from the round-robin pointer alone (077a7d0).
+       A standard cell load behind a drive buffer gets its buffer half way back to it
+       (5dc6997). In the build of 5dc6997 final had no failing endpoint after the tree and read
+       -0.458 ns at global route (-2.340 ns at f43c457). Open until that build signs off.
+     - ``make formal`` (tag_match), ``test=ecc`` and ``test=scrub`` (the match tree and the
+       rewritten tags), runs record Tag match and grant order
    * - T1
      - No test showed a scrub write-back dropped for lack of a spare entry in its bank group.
      - minor
