@@ -829,6 +829,24 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 0 (sign-off)
      - 1,053,134 (sign-off's cell area), 59.3% after routing
      - same record
+   * - 5dc6997 (tag match, grant order, load buffers half way back), base, make signoff from a clean clone (7 threads)
+     - ECO closing rounds when recorded (09:35); no sign-off
+     - -1.071 before the first closing round (-1.770 after the tree, -1.915 at global route, -3.185 routed)
+     - -2,006.7 routed
+     - +0.008 routed
+     - 38 after the repair at global route
+     - 8 (flow) after detailed routing
+     - 52.4% after placement
+     - Tag match and grant order
+   * - 5dc6997, final, same build
+     - ECO timing rounds when recorded (09:35); no sign-off
+     - -1.787 before timing round 2 (0.000 after the tree, -0.458 at global route, -1.900 routed)
+     - -580.4 routed
+     - -0.239 routed
+     - 2 after the repair at global route
+     - 342 (flow) after detailed routing, 329 in one square north-west of bank 3
+     - 54.1% after placement
+     - same record
 
 Burn-down by class
 ------------------

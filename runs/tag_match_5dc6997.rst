@@ -130,3 +130,11 @@ Final's detailed route took three hours, against 66 minutes before, and left 342
 the spine meets the bank rows (269 on Metal2, mostly shorts). Its passes from the eighth on
 took about 20 minutes each on one thread. The ECO's repair stage reroutes such a cluster on new
 global routes; whether the changed placement made that corner denser was not measured.
+
+The ECO then ran on both. Base's three timing rounds took it from -3.185 to -1.154 ns before
+the third, and after the antenna stage (235 nets to 3, 79 router violations) it read -1.071 ns
+with 588 endpoints before its first closing round, near the f43c457 build's -1.138 ns at the
+same point; that round's route left 0 violations. Final's first timing round took it from
+-1.900 to -1.787 ns (871 endpoints, hold -0.270 ns) and its route left 685 violations. That is
+where the build stood at 09:35, when this record was written. It had not ended, and neither
+revision of this RTL has been signed off.
