@@ -98,7 +98,7 @@ Open, each listed with its figure in signoff/pending:
   of them north-west of bank 3, for the ECO's repair stage.
 - Utilization after routing: 54.4% on base (plan 51%) and 59.3% on final (at most 55%) at the
   last sign-offs. At placement the build of 5dc6997 reads 52.4% on base and 54.1% on final.
-- Run time. A make from an empty build folder takes longer than one working session: the build
+- Run time. A make from an empty build folder takes longer than eight hours: the build
   of f43c457 took about nine and a half hours to sign-off in several parts, and no single make
   has yet run both revisions through every ECO stage and sign-off.
 - The mutant survivor: an inverted clear-toggle register in the ring bridge, which `make
