@@ -830,7 +830,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 1,053,134 (sign-off's cell area), 59.3% after routing
      - same record
    * - 5dc6997 (tag match, grant order, load buffers half way back), base, make signoff from a clean clone (7 threads)
-     - ECO closing rounds when recorded (09:35); no sign-off
+     - ECO closing rounds when recorded (09:33); no sign-off
      - -1.071 before the first closing round (-1.770 after the tree, -1.915 at global route, -3.185 routed)
      - -2,006.7 routed
      - +0.008 routed
@@ -839,7 +839,7 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 52.4% after placement
      - Tag match and grant order
    * - 5dc6997, final, same build
-     - ECO timing rounds when recorded (09:35); no sign-off
+     - ECO timing rounds when recorded (09:33); no sign-off
      - -1.787 before timing round 2 (0.000 after the tree, -0.458 at global route, -1.900 routed)
      - -580.4 routed
      - -0.239 routed

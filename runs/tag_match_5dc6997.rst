@@ -136,5 +136,5 @@ the third, and after the antenna stage (235 nets to 3, 79 router violations) it 
 with 588 endpoints before its first closing round, near the f43c457 build's -1.138 ns at the
 same point; that round's route left 0 violations. Final's first timing round took it from
 -1.900 to -1.787 ns (871 endpoints, hold -0.270 ns) and its route left 685 violations. That is
-where the build stood at 09:35, when this record was written. It had not ended, and neither
+where the build stood at 09:33, when this record was written. It had not ended, and neither
 revision of this RTL has been signed off.

@@ -50,7 +50,7 @@ runs/runs.rst and one record per run).
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.915 ns (missed; -1.096 ns at f43c457) | -0.458 ns (missed; -2.340 ns at f43c457) | same build |
 | Router violations after detailed routing, flow | none | 8 (21 at f43c457) | 342, 329 of them in one 200 um square north-west of bank 3 (55 at f43c457) | same build |
 | Routed setup before the ECO, ECO extraction | none | -3.185 ns (-1.676 ns at f43c457) | -1.900 ns, 1,621 endpoints (-2.776 ns at f43c457) | same build |
-| ECO stage reached | every stage | closing rounds, -1.071 ns (588 endpoints) before the first, 0 router violations after it (at 09:35; -1.138 ns there at f43c457) | timing rounds, -1.787 ns (871 endpoints) before round 2 (at 09:35) | same build |
+| ECO stage reached | every stage | closing rounds, -1.071 ns (588 endpoints) before the first, 0 router violations after it (at 09:33; -1.138 ns there at f43c457) | timing rounds, -1.787 ns (871 endpoints) before round 2 (at 09:33) | same build |
 | Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.010 ns (met) | -1.576 ns, 880 endpoints (missed) | f43c457: base at fe259c3, final at cbb0070 |
 | Routed hold, worst corner, sign-off | WNS at least 0 | +0.051 ns (met) | +0.032 ns (met) | same runs |
 | Router violations, DRC deck, LVS shorts, antenna nets, sign-off | 0 each | 0 (met) | 0 (met) | same runs |
@@ -78,7 +78,7 @@ are of that RTL: base's from fe259c3's database, final's from cbb0070's.
 Open, each listed with its figure in signoff/pending:
 
 - Sign-off of this RTL. The build of 5dc6997 by `make signoff` from a clean clone had reached
-  base's closing rounds and final's timing rounds at 09:35, and has not been signed off. The
+  base's closing rounds and final's timing rounds at 09:33, and has not been signed off. The
   RTL of the committed views is not this RTL, so sign-off's `rebuilt` check will fail until the views of
   that build are committed.
 - Final's timing. At its last sign-off (cbb0070, RTL of f43c457) setup was -1.576 ns with 880
