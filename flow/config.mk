@@ -168,7 +168,8 @@ export ECO_CLOCK_GROUP = 30
 # The fourth stage routes the nets of the last route's violations again, in up to
 # ECO_REPAIR_ROUNDS rounds of ECO_REPAIR_END_ITERATION passes, each with a closing round:
 # a net whose driver has more than ECO_REPAIR_SLACK ns of setup slack on a new global route, any
-# other on its old one widened by ECO_REPAIR_GROW gcells (flow/eco_repair.tcl). On the eighth
+# other on its old one widened by ECO_REPAIR_GROW gcells (flow/route_repair.tcl). The fifth and
+# sixth stages repair their own routes in the same way. On the eighth
 # pass's 78 nets of bank 3's corner, widened routes alone stayed at 158 to 251 violations after
 # eight to ten passes, 26 new routes (slack over 1 ns) at 123, and 43 (over 0.5 ns) went to 71
 # after four passes, where all 78 on new routes cleared in five but took setup to -3.980 ns.
@@ -179,9 +180,9 @@ export ECO_REPAIR_SLACK = 0.5
 export ECO_REPAIR_GROW = 3
 export ECO_REPAIR_END_ITERATION = 20
 export ECO_REPAIR_NEIGHBOURS = 20
-# With at most ECO_REPAIR_NEIGHBOURS violations left, a cell that the repair stage added within
+# With at most ECO_REPAIR_NEIGHBOURS violations left, a cell that the stage added within
 # ECO_REPAIR_MOVE_NEAR um of one is moved ECO_REPAIR_MOVE_AWAY um off it first
-# (flow/eco_repair.tcl, move_cells_off_faults)
+# (flow/route_repair.tcl, move_cells_off_faults)
 export ECO_REPAIR_MOVE_NEAR = 5.0
 export ECO_REPAIR_MOVE_AWAY = 15.0
 export ECO_SKEW_CELL = sg13g2_dlygate4sd1_1

@@ -1,7 +1,8 @@
 # Timing ECO on the routed block, fifth stage: shorten the stages on the failing paths that the
-# closing rounds' sizing cannot, each round followed by a closing round, then fill. It starts from
-# the fourth stage's database (flow/eco_repair.tcl), which make saves as 5_7_eco_repair.odb, and
-# writes 6_1_fill.odb.
+# closing rounds' sizing cannot, each round followed by a closing round, then the fourth stage's
+# route repairs while violations remain (flow/route_repair.tcl), then fill. It starts from the
+# fourth stage's database (flow/eco_repair.tcl), which make saves as 5_7_eco_repair.odb, and
+# writes 6_1_fill.odb, or that database again where its route ends with more violations.
 #
 # Setup repair's rebuffering leaves buffers in series where each drives only the next: on the
 # mended RTL's base after the repair stage (runs record Layout of the mended RTL), the path into
@@ -17,8 +18,12 @@ set chain_paths 400
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_7_eco_repair.odb 5_route.sdc
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+source [file join $::flow_dir route_repair.tcl]
 remove_fillers
 note_cells
+# The cells that the stage starts with; the ones it adds may be moved off a route's violations
+set stage_cells $::before
+set last_fault_boxes {}
 set held [port_buffers]
 puts "eco: [llength $held] port buffers"
 
@@ -30,14 +35,7 @@ set ::env(ECO_SKEW_OUT) 0.45
 
 # The fourth stage names its last route's violation report in its log
 set repair_log $::env(LOG_DIR)/5_7_eco_repair.log
-set last_report ""
-set file [open $repair_log]
-while {[gets $file line] >= 0} {
-  if {[regexp {^eco: the last route left \d+ violations in (\S+), antenna} $line -> name]} {
-    set last_report $::env(REPORTS_DIR)/$name
-  }
-}
-close $file
+lassign [last_route $repair_log] last_report start_antennas
 if {$last_report eq ""} {
   utl::error FLW 60 "eco_chains: $repair_log names no last violation report"
 }
@@ -45,6 +43,7 @@ set handoff [open $::env(RESULTS_DIR)/5_7_eco_repair.drc w]
 puts $handoff $last_report
 close $handoff
 set drc_report [stage_start 5_7_eco_repair.drc eco_chains.tcl]
+set start_report $drc_report
 
 # Read the chain_paths worst failing endpoints' paths for three kinds of slow stage, each by the
 # pin names, since a removed buffer takes its nets with it:
@@ -366,11 +365,12 @@ for {set round 1} {$round <= $chain_rounds} {incr round} {
     break
   }
 }
+repair_stage_route chain
 set antennas [check_antennas]
 set violations [drc_report_count $drc_report]
 puts "eco: the last route left $violations violations in [file tail $drc_report], antenna $antennas nets"
-if {$violations > 0} {
-  utl::error FLW 61 "eco_chains: the last route left $violations violations in $drc_report"
+if {$violations > [drc_report_count $start_report]} {
+  keep_stage_start 5_7_eco_repair.odb $start_report $start_antennas $violations
 }
 
 # Fill, reconnect the supplies and save

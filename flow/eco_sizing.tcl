@@ -9,8 +9,10 @@
 # included, gets the next size up that the table below gives, and every gate there as slow that
 # has no larger size gets a buffer beside it. With the buffers alone, a trial left the port path
 # at -0.026 ns behind a sg13g2_nand2_2 that took 0.33 ns into 250 um. A closing round follows
-# each round. It starts from the fifth stage's database (flow/eco_chains.tcl), which make saves as
-# 5_8_eco_chains.odb, and writes 6_1_fill.odb.
+# each round, and the fourth stage's route repairs follow the rounds while violations remain
+# (flow/route_repair.tcl). It starts from the fifth stage's database (flow/eco_chains.tcl), which
+# make saves as 5_8_eco_chains.odb, and writes 6_1_fill.odb, or that database again where its
+# route ends with more violations.
 set size_rounds 3
 set size_paths 400
 set size_delay 0.25
@@ -19,21 +21,18 @@ set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_8_eco_chains.odb 5_route.sdc
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+source [file join $::flow_dir route_repair.tcl]
 remove_fillers
 note_cells
+# The cells that the stage starts with; the ones it adds may be moved off a route's violations
+set stage_cells $::before
+set last_fault_boxes {}
 set held [port_buffers]
 puts "eco: [llength $held] port buffers"
 
 # The fifth stage names its last route's violation report in its log
 set chains_log $::env(LOG_DIR)/5_8_eco_chains.log
-set last_report ""
-set file [open $chains_log]
-while {[gets $file line] >= 0} {
-  if {[regexp {^eco: the last route left \d+ violations in (\S+), antenna} $line -> name]} {
-    set last_report $::env(REPORTS_DIR)/$name
-  }
-}
-close $file
+lassign [last_route $chains_log] last_report start_antennas
 if {$last_report eq ""} {
   utl::error FLW 62 "eco_sizing: $chains_log names no last violation report"
 }
@@ -41,6 +40,7 @@ set handoff [open $::env(RESULTS_DIR)/5_8_eco_chains.drc w]
 puts $handoff $last_report
 close $handoff
 set drc_report [stage_start 5_8_eco_chains.drc eco_sizing.tcl]
+set start_report $drc_report
 
 # The buffers on the failing paths slower than size_delay, other than the clock tree's, the delay
 # cells and the hold repair's, with their next size, and the gates there as slow that have no
@@ -137,11 +137,12 @@ for {set round 1} {$round <= $size_rounds} {incr round} {
     break
   }
 }
+repair_stage_route size
 set antennas [check_antennas]
 set violations [drc_report_count $drc_report]
 puts "eco: the last route left $violations violations in [file tail $drc_report], antenna $antennas nets"
-if {$violations > 0} {
-  utl::error FLW 63 "eco_sizing: the last route left $violations violations in $drc_report"
+if {$violations > [drc_report_count $start_report]} {
+  keep_stage_start 5_8_eco_chains.odb $start_report $start_antennas $violations
 }
 
 # Fill, reconnect the supplies and save

@@ -88,9 +88,12 @@ $(FLOW_RESULTS)/5_route.odb:
 # flow/eco_antenna.tcl (antenna diodes, 5_5_eco_antenna.odb), flow/eco_closing.tcl (closing
 # rounds, 5_6_eco_closing.odb), flow/eco_repair.tcl (clock leaves, repair of the router's last
 # violations, fill, 6_1_fill.odb), flow/eco_chains.tcl (buffer chains, long wires and weak
-# gates on the failing paths, closing rounds, fill, 6_1_fill.odb) and flow/eco_sizing.tcl
-# (larger buffers on the failing paths, closing rounds, fill, 6_1_fill.odb), so that a change to
-# one stage repeats only that stage and the ones after it. The stamps keep make final from
+# gates on the failing paths, closing rounds, route repairs, fill, 6_1_fill.odb) and
+# flow/eco_sizing.tcl (larger buffers on the failing paths, closing rounds, route repairs, fill,
+# 6_1_fill.odb), so that a change to one stage repeats only that stage and the ones after it. The
+# last three share the route repairs of flow/route_repair.tcl. A stage whose route is left with
+# violations saves its result all the same, so that sign-off judges it, and the chain and sizing
+# stages save their start instead where their route ends with more violations than it began with. The stamps keep make final from
 # running them again, and make gds drops the last three, because the flow's own fill step writes
 # 6_1_fill.odb without the ECO.
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/drc_cleanup.tcl flow/config.mk
@@ -117,7 +120,7 @@ $(ECO_CLOSING_DONE): $(ECO_ANTENNA_DONE) flow/eco_closing.tcl $(ECO_COMMON)
 	test -s $(FLOW_RESULTS)/5_6_eco_closing.odb
 	touch $@
 
-$(ECO_DONE): $(ECO_CLOSING_DONE) flow/eco_repair.tcl $(ECO_COMMON)
+$(ECO_DONE): $(ECO_CLOSING_DONE) flow/eco_repair.tcl flow/route_repair.tcl $(ECO_COMMON)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_repair
 	grep "^eco:" $(ECO_LOGS)/5_7_eco_repair.log
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
@@ -126,7 +129,7 @@ $(ECO_DONE): $(ECO_CLOSING_DONE) flow/eco_repair.tcl $(ECO_COMMON)
 # Fifth stage (flow/eco_chains.tcl): the repair stage's database is kept as 5_7_eco_repair.odb
 # whenever that stage has run since the last copy, and the stage writes 6_1_fill.odb from it.
 ECO_CHAINS_DONE = $(FLOW_RESULTS)/6_1_fill.chains
-$(ECO_CHAINS_DONE): $(ECO_DONE) flow/eco_chains.tcl $(ECO_COMMON)
+$(ECO_CHAINS_DONE): $(ECO_DONE) flow/eco_chains.tcl flow/route_repair.tcl $(ECO_COMMON)
 	if [ ! -f $(FLOW_RESULTS)/5_7_eco_repair.odb ] || [ $(ECO_DONE) -nt $(FLOW_RESULTS)/5_7_eco_repair.odb ]; then \
 	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_7_eco_repair.odb; fi
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=5_8_eco_chains
@@ -137,7 +140,7 @@ $(ECO_CHAINS_DONE): $(ECO_DONE) flow/eco_chains.tcl $(ECO_COMMON)
 # Sixth stage (flow/eco_sizing.tcl): the chain stage's database is kept as 5_8_eco_chains.odb in
 # the same way, and the stage writes 6_1_fill.odb from it.
 ECO_SIZING_DONE = $(FLOW_RESULTS)/6_1_fill.sizes
-$(ECO_SIZING_DONE): $(ECO_CHAINS_DONE) flow/eco_sizing.tcl $(ECO_COMMON)
+$(ECO_SIZING_DONE): $(ECO_CHAINS_DONE) flow/eco_sizing.tcl flow/route_repair.tcl $(ECO_COMMON)
 	if [ ! -f $(FLOW_RESULTS)/5_8_eco_chains.odb ] || [ $(ECO_CHAINS_DONE) -nt $(FLOW_RESULTS)/5_8_eco_chains.odb ]; then \
 	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_8_eco_chains.odb; fi
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_sizing.tcl RUN_LOG_NAME_STEM=5_9_eco_sizing

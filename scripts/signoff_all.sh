@@ -28,41 +28,51 @@ for variant in base final; do
 done
 wait
 failed=""
+built=""
 for variant in base final; do
   status=$(cat $log/build-$variant.status 2>/dev/null || echo missing)
   step "$variant built, exit $status"
-  [ "$status" = 0 ] || failed="$failed build-$variant"
+  if [ "$status" = 0 ]; then
+    built="$built $variant"
+  else
+    failed="$failed build-$variant"
+    tail -n 5 $log/build-$variant.log
+  fi
 done
-if [ -n "$failed" ]; then
-  step "failed:$failed"
-  exit 1
-fi
 
-# Both runs write their figures into runs/signoff.csv when they end, so each is checked for its
-# rows afterwards
-step "sign-off of base and final with --record, $jobs cores each"
-for variant in base final; do
+# A revision that built is signed off even when the other did not. Both runs write their figures
+# into runs/signoff.csv when they end, so the file must be newer than their start and hold the
+# rows of each.
+step "sign-off of${built:- nothing} with --record, $jobs cores each"
+touch $log/signoff.start
+for variant in $built; do
   rm -f $log/signoff-$variant.status
   (signoff run signoff/mirror_buffer.toml -D variant=$variant -j $jobs --record \
      --out build/signoff/full-$variant >$log/signoff-$variant.log 2>&1
    echo $? >$log/signoff-$variant.status) &
 done
 wait
-for variant in base final; do
+for variant in $built; do
   status=$(cat $log/signoff-$variant.status 2>/dev/null || echo missing)
   grep -E "^SIGNOFF " $log/signoff-$variant.log || echo "signoff_all: no verdict in $log/signoff-$variant.log"
   [ "$status" = 0 ] || failed="$failed signoff-$variant"
-  grep -q "^mirror_buffer-$variant," runs/signoff.csv || failed="$failed record-$variant"
+  [ runs/signoff.csv -nt $log/signoff.start ] && grep -q "^mirror_buffer-$variant," runs/signoff.csv \
+    || failed="$failed record-$variant"
 done
 
 step "scan shift, four-state and frame"
-for variant in base final; do
+for variant in $built; do
   make --no-print-directory scan-sim four-state VARIANT=$variant STAGE=final >$log/own-$variant.log 2>&1 \
     || failed="$failed own-$variant"
   tail -n 4 $log/own-$variant.log
 done
-make --no-print-directory compare-frame FRAME_STAGE=6_final >$log/frame.log 2>&1 || failed="$failed frame"
-grep "^compare_frame:" $log/frame.log | tail -n 1
+if [ "$built" = " base final" ]; then
+  make --no-print-directory compare-frame FRAME_STAGE=6_final >$log/frame.log 2>&1 || failed="$failed frame"
+  grep "^compare_frame:" $log/frame.log | tail -n 1
+else
+  failed="$failed frame"
+  echo "signoff_all: the frame comparison needs both revisions built"
+fi
 
 if [ -n "$failed" ]; then
   step "failed:$failed"
