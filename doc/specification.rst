@@ -777,11 +777,13 @@ crowded spine (bank 2's captured data gained 0.4 pF each), and repair buffers th
 in the middle had the same effect on the far part, so the timing repair neither inserts buffers
 along a wire nor uses ``repair_design``. The rounds end after three or when nothing fails.
 
-The ECO runs as four stages, each a make target with a saved database: the timing rounds
+The ECO runs as six stages, each a make target with a saved database: the timing rounds
 (``flow/eco.tcl``, ``5_4_eco_route.odb``), the antenna diodes (``flow/eco_antenna.tcl``,
 ``5_5_eco_antenna.odb``), the closing rounds (``flow/eco_closing.tcl``,
-``5_6_eco_closing.odb``) and the repair stage with fill (``flow/eco_repair.tcl``,
-``6_1_fill.odb``), with their shared procedures in ``flow/eco_common.tcl``. Antennas are
+``5_6_eco_closing.odb``), the repair stage with fill (``flow/eco_repair.tcl``), the chain stage
+(``flow/eco_chains.tcl``) and the sizing stage (``flow/eco_sizing.tcl``), the last three each
+writing ``6_1_fill.odb``, with their shared procedures in ``flow/eco_common.tcl`` and the route
+repair in ``flow/route_repair.tcl``. Antennas are
 repaired with diodes in up to three rounds while their count falls. The repair routes its diode
 connections with the global router, and in the same session as the timing rounds it took some
 900 more nets off their wires and routed them again round bank 3's corner, 1.6 to 2.5 mm longer
@@ -859,6 +861,17 @@ layers, so that the detailed router can move it off its neighbours without a det
 eighth pass the router's cluster north-west of bank 3's data macro stayed at 164 violations
 through six more passes of the router in the old guides, and new global routes for all its nets
 cleared it but took their guides to two to nine times their size. Fill cells follow.
+
+The chain stage removes each placement, fanout or repair buffer on the failing paths that
+another buffer drives alone, buffers a long wire half way along its global route and puts a
+buffer beside a slow gate that exists in one size only. The sizing stage gives each slow buffer
+on the failing paths the next size, and a buffer beside a gate as slow at its largest size. Each
+of their rounds is followed by a closing round, and when their last route has violations, they
+run the repair stage's route repairs, each with a closing round, in up to twelve rounds. A chain
+or sizing stage whose route still ends with more violations than it started with saves its
+start database as its result, because a short costs more at sign-off than the setup slack that
+the stage gained. Violations that the ECO leaves are not a stop of the build: the database goes
+on to sign-off, whose routing, DRC and LVS checks judge it.
 
 The slew and capacitance misses are read from the reports of ``report_check_types``. On the
 routed lanes' base the capacitance check's own violator count and its ``-violators`` list both
