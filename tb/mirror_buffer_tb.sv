@@ -1423,6 +1423,16 @@ module mirror_buffer_tb;
     data_case("two check bits", 8, 2, 64'h0, 16'h0081);
     data_case("unused check word bits", 9, 0, 64'h0, 16'hF800);
 
+    // Single and paired mark copies
+    // No other case takes sets 0 or 15 ahead of the tree round's reset. Both sets fold to 0, which puts
+    // each doubleword in the bank of the same number.
+    data_case("poison mark copy at bit 8", 0, 0, 64'h0, 16'h0100);
+    data_case("poison mark copy at bit 9", 0, 1, 64'h0, 16'h0200);
+    data_case("poison mark copy at bit 10", 0, 2, 64'h0, 16'h0400);
+    data_case("poison mark copies at bits 8 and 9", 15, 1, 64'h0, 16'h0300);
+    data_case("poison mark copies at bits 8 and 10", 15, 2, 64'h0, 16'h0500);
+    data_case("poison mark copies at bits 9 and 10", 15, 3, 64'h0, 16'h0600);
+
     $display("ecc: poisoned doubleword replaced by a later store");
     addr = line_in_set(10);
     allocate(2, addr, id);
