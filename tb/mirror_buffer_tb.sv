@@ -56,6 +56,8 @@ module mirror_buffer_tb;
   localparam int POISON_LINES = 6;
   localparam int POISON_SCRUB_INTERVAL = 4;
   localparam real POISON_SCRUB_NS = 8000.0;
+  localparam int MARK_COPY_SET = 36;
+  localparam int MARK_COPIES = 3;
   localparam int AGE_SET = 40;
   localparam int AGE_OTHER_SET = 41;
   localparam int AGE_OFFSETS = 3;
@@ -1408,6 +1410,18 @@ module mirror_buffer_tb;
     check_counters(label);
   endtask
 
+  // Inject one mask into every doubleword of a line, so that each of the four banks stores it once
+  task automatic every_bank_case(string label, int set, bit [63:0] data_mask, bit [15:0] check_mask);
+    int id;
+    bit [31:0] addr = line_in_set(set);
+    $display("ecc: %s in every bank", label);
+    allocate(set % PORTS, addr, id);
+    wait_quiet();
+    for (int dw = 0; dw < 4; dw++) store_injected(set % PORTS, id, dw, data_mask, check_mask);
+    snoop(addr);
+    check_counters($sformatf("%s in every bank", label));
+  endtask
+
   task automatic test_ecc();
     int id, good, lost_id;
     bit [31:0] addr;
@@ -1568,6 +1582,16 @@ module mirror_buffer_tb;
 
     $display("ecc: double tag errors split at every node of the match tree, in every way");
     tag_tree_case();
+
+    // Repeat the single and paired mark copies in every bank
+    // The majority is separate logic in each bank. The tree round leaves sets 0 to 24 with every way
+    // lost, so these lines take sets 25 to 30.
+    every_bank_case("poison mark copy at bit 8", 25, 64'h0, 16'h0100);
+    every_bank_case("poison mark copy at bit 9", 26, 64'h0, 16'h0200);
+    every_bank_case("poison mark copy at bit 10", 27, 64'h0, 16'h0400);
+    every_bank_case("poison mark copies at bits 8 and 9", 28, 64'h0, 16'h0300);
+    every_bank_case("poison mark copies at bits 8 and 10", 29, 64'h0, 16'h0500);
+    every_bank_case("poison mark copies at bits 9 and 10", 30, 64'h0, 16'h0600);
   endtask
 
   // The snoop's match counts the differing tag bits in a binary tree, so a node that fails to count one bit
@@ -1816,6 +1840,71 @@ module mirror_buffer_tb;
     for (int k = 0; k < POISON_LINES; k++) snoop(model.allocations[ids[k]].addr);
     snoop(model.allocations[control].addr);
     check_counters("poisoned doublewords after the scrubber");
+  endtask
+
+  // Run the scrubber for one window and return the rise of its two counters
+  task automatic scrub_window(output int scrubbed, output int marked);
+    int start_values [COUNTERS];
+    int values [COUNTERS];
+    #(COUNTER_AGE_NS);
+    read_counters(start_values);
+    ring_write(REG_SCRUB_INTERVAL, POISON_SCRUB_INTERVAL);
+    #(POISON_SCRUB_NS);
+    ring_write(REG_SCRUB_INTERVAL, 0);
+    #(COUNTER_AGE_NS);
+    read_counters(values);
+    scrubbed = values[SCRUB_CORRECTED] - start_values[SCRUB_CORRECTED];
+    marked = values[SCRUB_UNCORRECTABLE] - start_values[SCRUB_UNCORRECTABLE];
+  endtask
+
+  // A lone mark copy on a clean doubleword leaves the majority clear. The scrubber must count it, write it
+  // back with fresh check bits and a clear mark, and then find nothing more to correct. Each copy is set in
+  // every doubleword of its own line, so every bank sees it.
+  task automatic mark_copy_scrub_case();
+    bit [15:0] check_masks [MARK_COPIES] = '{16'h0100, 16'h0200, 16'h0400};
+    int ids [MARK_COPIES];
+    int control;
+    int scrubbed, marked;
+
+    for (int e = 0; e < ENTRIES; e++)
+      if (model.held[e]) fail($sformatf("entry %h still held before the mark copy case", e));
+    counters_baseline();
+
+    // Set one copy in every doubleword of each line
+    $display("scrub: one poison mark copy set in all four doublewords of %0d lines", MARK_COPIES);
+    for (int k = 0; k < MARK_COPIES; k++) begin
+      int set = MARK_COPY_SET + k;
+      allocate(set % PORTS, line_in_set(set), ids[k]);
+      wait_quiet();
+      for (int dw = 0; dw < 4; dw++) store_injected(set % PORTS, ids[k], dw, 64'h0, check_masks[k]);
+    end
+
+    // Run the first window
+    $display("scrub: lone mark copies, SCRUB_INTERVAL %0d for %0.0f ns", POISON_SCRUB_INTERVAL, POISON_SCRUB_NS);
+    scrub_window(scrubbed, marked);
+    $display("scrub: SCRUB_CORRECTED +%0d, SCRUB_UNCORRECTABLE +%0d", scrubbed, marked);
+    if (scrubbed != 4 * MARK_COPIES)
+      fail($sformatf("scrubber corrected %0d doublewords with one mark copy set, expected %0d", scrubbed, 4 * MARK_COPIES));
+    if (marked != 0)
+      fail($sformatf("scrubber marked %0d doublewords poisoned whose mark majority read clear, expected 0", marked));
+
+    // Run a second window with a one-bit control error, which shows that the walk passed the lines again
+    poisoned_line(MARK_COPY_SET + MARK_COPIES, 64'h0000_0040_0000_0000, 16'h0, control);
+    $display("scrub: the same lines and a one-bit control error, SCRUB_INTERVAL %0d for %0.0f ns",
+             POISON_SCRUB_INTERVAL, POISON_SCRUB_NS);
+    scrub_window(scrubbed, marked);
+    $display("scrub: SCRUB_CORRECTED +%0d (the control counts 1), SCRUB_UNCORRECTABLE +%0d", scrubbed, marked);
+    if (scrubbed != 1)
+      fail($sformatf("second scrub window counted %0d corrections, expected 1 for the control alone", scrubbed));
+    if (marked != 0)
+      fail($sformatf("second scrub window marked %0d doublewords poisoned, expected 0", marked));
+
+    // Expect every line clean, with nothing left for a snoop to count
+    model.single[model.allocations[control].index][(MARK_COPY_SET + MARK_COPIES) % 4] = 0;
+    model.expected_counts[SCRUB_CORRECTED] += 4 * MARK_COPIES + 1;
+    for (int k = 0; k < MARK_COPIES; k++) snoop(model.allocations[ids[k]].addr);
+    snoop(model.allocations[control].addr);
+    check_counters("lone mark copies after the scrubber");
   endtask
 
   // Scrubber racing stores and allocations while single-bit errors are pending
@@ -2140,6 +2229,9 @@ module mirror_buffer_tb;
 
     $display("scrub: doublewords whose poison mark reads set, before and under the scrubber");
     poisoned_scrub_case();
+
+    $display("scrub: doublewords with one poison mark copy set, under the scrubber");
+    mark_copy_scrub_case();
   endtask
 
   // Each scrub read covers the four tag ways of its set, so a way still filling is checked by the read of
