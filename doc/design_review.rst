@@ -66,8 +66,8 @@ were fixed as below. Bench runs are named by their plusargs.
        check bits.
      - minor
      - Three mark copies read by majority. Injection covers all 80 stored bits and all 32
-       tag bits.
-     - ``test=ecc``
+       tag bits, and every single mark copy and every pair of copies reaches every bank.
+     - ``test=ecc``, and ``test=scrub`` for a lone copy under the scrubber
    * - R9
      - The bank rows are wider than the 850 um east part of the south arm.
      - serious
