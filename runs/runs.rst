@@ -847,6 +847,24 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 342 (flow) after detailed routing, 329 in one square north-west of bank 3
      - 54.1% after placement
      - same record
+   * - 481eb54 (later ECO stages repair their routes), base, make signoff from a clean clone (7 threads)
+     - ECO closing rounds when recorded (18:52); no sign-off
+     - -0.987 before the second closing round (-3.185 routed, as at 5dc6997)
+     - -270.4 before the second closing round
+     - not read
+     - not read
+     - 8 (flow) after detailed routing, 9 after the second closing round's route
+     - not read
+     - Build stops in the ECO's later stages
+   * - 481eb54, final, same build
+     - ECO timing rounds when recorded (18:52); no sign-off
+     - -1.510 before timing round 3 (-1.900 routed, as at 5dc6997)
+     - -365.3 before timing round 3
+     - not read
+     - not read
+     - 342 (flow) after detailed routing, 1,293 after timing round 2's route
+     - not read
+     - same record
 
 Burn-down by class
 ------------------

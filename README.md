@@ -32,25 +32,26 @@ miter proved the new grant equal to the old.
 
 The bench, coverage, mutant and placement rows come from CI on this RTL. The last complete
 layouts and sign-offs are of the RTL before the two timing changes (f43c457), and their rows
-say so. A build of this RTL by `make signoff` from a clean clone of 5dc6997 is under way; the
-rows for it name the stage it had reached. The runs are recorded in runs/ (the table in
+say so. Two builds of this RTL by `make signoff` from clean clones, of 5dc6997 and of 481eb54,
+read the same figures through every stage that both reached. Neither has ended, and the rows
+for them name the stage reached. The runs are recorded in runs/ (the table in
 runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Update throughput, `test=workload` | at least 750 beats per kcycle | 1,000 | 1,000 | CI at 5c9224b, both revisions |
+| Update throughput, `test=workload` | at least 750 beats per kcycle | 1,000 | 1,000 | CI at 481eb54, both revisions |
 | Update throughput, one-bank store stream of ports 0 to 2, `test=ordering` | at least 750 beats per kcycle | 1,000 without snoops, 750 with a hit every four cycles | 1,000, 750 | same runs |
 | Snoop throughput, `test=workload` | at least 250 per kcycle | 250 | 250 | same runs |
 | Uncontended snoop latency | at most 8 cycles | 8 | 8 | same runs |
 | Lines and branches covered by the bench | at least 90% each | 99.7%, 99.4% | 99.8%, 99.5% | same runs |
 | Mutants caught, all modules | at least 85% of 30 | 97% (29 of 30) | 97% (29 of 30) | same runs |
 | Mutants caught, control logic | at least 70% of 20 | 100% (20 of 20) | 100% (20 of 20) | same runs |
-| Utilization over the L after placement | about 51% (base), at most 55% (final) | 52.4% (51.4% at f43c457) | 54.1% (54.8% at f43c457) | CI floorplan check at 5c9224b |
+| Utilization over the L after placement | about 51% (base), at most 55% (final) | 52.4% (51.4% at f43c457) | 54.1% (54.8% at f43c457) | CI floorplan check at 481eb54 |
 | Setup after the tree and its repair | none | -1.770 ns (-0.431 ns at f43c457) | 0.000 ns (-1.043 ns at f43c457) | build of 5dc6997 (flow's repair table) |
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.915 ns (missed; -1.096 ns at f43c457) | -0.458 ns (missed; -2.340 ns at f43c457) | same build |
 | Router violations after detailed routing, flow | none | 8 (21 at f43c457) | 342, 329 of them in one 200 um square north-west of bank 3 (55 at f43c457) | same build |
 | Routed setup before the ECO, ECO extraction | none | -3.185 ns (-1.676 ns at f43c457) | -1.900 ns, 1,621 endpoints (-2.776 ns at f43c457) | same build |
-| ECO stage reached | every stage | closing rounds, -1.071 ns (588 endpoints) before the first, 0 router violations after it (at 09:33; -1.138 ns there at f43c457) | timing rounds, -1.787 ns (871 endpoints) before round 2 (at 09:33) | same build |
+| ECO stage reached | every stage | closing rounds, -0.987 ns (504 endpoints) before the second, 9 router violations after it (-1.138 ns before the first at f43c457) | timing rounds, -1.510 ns (603 endpoints) before round 3, 1,293 router violations after round 2 | build of 481eb54 at 18:52 (the same as 5dc6997's up to -1.071 and -1.787 ns) |
 | Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.010 ns (met) | -1.576 ns, 880 endpoints (missed) | f43c457: base at fe259c3, final at cbb0070 |
 | Routed hold, worst corner, sign-off | WNS at least 0 | +0.051 ns (met) | +0.032 ns (met) | same runs |
 | Router violations, DRC deck, LVS shorts, antenna nets, sign-off | 0 each | 0 (met) | 0 (met) | same runs |
@@ -77,10 +78,14 @@ are of that RTL: base's from fe259c3's database, final's from cbb0070's.
 
 Open, each listed with its figure in signoff/pending:
 
-- Sign-off of this RTL. The build of 5dc6997 by `make signoff` from a clean clone had reached
-  base's closing rounds and final's timing rounds at 09:33, and has not been signed off. The
-  RTL of the committed views is not this RTL, so sign-off's `rebuilt` check will fail until the views of
-  that build are committed.
+- Sign-off of this RTL. No `make signoff` of this RTL has ended. From clean checkouts of
+  16713c7 it exited with 2 in the builds of both revisions, with no sign-off (runs record Build
+  stops in the ECO's later stages). The chain and sizing stages now repair their own routes,
+  a stage that leaves router violations no longer stops the build, and a revision that built is
+  signed off when the other did not (d4ec8e2). The build of 481eb54 had reached base's closing
+  rounds and final's timing rounds at 18:52, so these changes have not yet run on a real
+  database. The RTL of the committed views is not this RTL, so sign-off's `rebuilt` check will
+  fail until the views of such a build are committed.
 - Final's timing. At its last sign-off (cbb0070, RTL of f43c457) setup was -1.576 ns with 880
   failing endpoints: the tag decode and compare in front of the releasing marks, the clean
   request and the ports' responses (504 endpoints), the entry manager's valid flops behind the
