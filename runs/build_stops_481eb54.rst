@@ -72,10 +72,90 @@ stage (-0.987 ns with 504 endpoints before its second closing round, whose route
 violations) and final in its timing stage (-1.510 ns before round 3, 1,293 violations after
 round 2's route).
 
+Resumed build
+-------------
+
+The build was ended at 19:27, with base in its repair stage and final in its antenna stage.
+The same clone, brought to 448ab5a (README and runs records only, no flow input changed),
+resumed ``make signoff`` from its saved stages at 20:22 with the same two flows of seven
+threads. It is therefore not one uninterrupted run. Base started its repair stage again from
+its closing stage's database, and final its antenna stage from its timing stage's database.
+
+Base's repair stage (figures from its log, the ECO's own timing at slow on extracted wires):
+
+- Its first route repair took the closing stage's 9 violations, with the 28 nets whose global
+  routes cross them, to 0 (36 nets, 7 on new global routes). The route took 1 h 31 min: its
+  fourth to sixth passes ran on one thread for 41, 28 and 18 minutes, from 85 violations to 37,
+  21, 3 and 0.
+- Every later route of the stage ended with 0 violations. Setup before its first eight
+  closing rounds read -0.804, -0.651, -0.594, -0.462, -0.393, -0.323, -0.310 and -0.359 ns
+  (438, 416, 402, 385, 332, 242, 156 and 267 endpoints), with hold at +0.046 ns or better
+  except -0.012 ns (one endpoint) before the fifth. The first closing round took 104 minutes
+  and the next six 17 to 25 minutes each.
+
+Final's antenna and closing stages: the antenna stage's first route took final's violations
+down, and every later route of final took them up, almost all in the square north-west of bank
+3 that held 329 of the 342 left by detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Router violations after it
+   * - Detailed routing
+     - 342
+   * - Timing rounds 1, 2 and 3
+     - 685, 1,293, 1,859
+   * - Antenna rounds 1 and 2
+     - 562, 1,031
+   * - Closing round 1 and its antenna round
+     - 566, 1,058
+   * - Closing round 2 and its antenna round
+     - 1,634, 2,206
+   * - Closing round 3 (its arrival-bar route, its route, its antenna round)
+     - 2,761, 3,364, 3,970
+   * - Closing round 4, arrival-bar route (two nets rerouted after four delay cells were removed)
+     - 4,518 after its sixth and last pass, then the router crashed
+
+Final's build ended there, at 00:41 on the next day, with a segmentation fault of openroad at the end of that
+route's last pass, before its post-processing and before its violation report was written
+(``5_6_eco_closing.log``)::
+
+    [INFO DRT-0199]   Number of violations = 4518.
+    ...
+    Signal 11 received
+    bash: line 1: 25832 Segmentation fault      .../openroad -exit -no_init -threads 7 -no_splash .../flow/eco_closing.tcl 2>&1
+    make[2]: *** [Makefile:839: run] Error 139
+    make[1]: *** [mk/flow.mk:118: .../final/5_6_eco_closing.eco] Error 2
+
+``build/release/build-final.status`` reads 2, the status that ``signoff_all.sh`` prints as
+"final built, exit 2". Counting only the time this build ran (14:37 to 19:27, and 20:22 to
+00:41), final's flow had run 9.1 hours, with about a quarter of an hour of its antenna stage
+run twice; the failed runs of 16713c7 ended after 36,477 s (10.1 hours). None of the changes
+since 16713c7 changes what a stage before the chain stage does, so this crash is the likely
+end of final in those runs too: a route of the ECO's third stage, not a stop of the chain or
+sizing stage.
+The base revision was still in its repair stage when this record was written; what ended base
+in those runs is not known.
+
+Of the 2,206 violations after closing round 2's antenna round, 2,185 lie in the square from
+(1000, 600) to (1200, 800) um (1,635 shorts and 569 spacing faults in the whole report; 1,223
+on Metal2). Setup before closing rounds 1 to 4 read -1.641, -1.240, -1.272 and -1.255 ns, and
+hold -0.277, -1.195 and -0.879 ns before rounds 2 to 4, on wires that the router left shorted.
+
+Cell area by 50 um square, from each cell whose centre lies in it (openroad on final's placed
+database, fill left out, over the square's area): north of bank 3's data macro, the squares
+from x = 1150 um read 81% (y from 700 um) and 101% (y from 750 um) at placement, and those from
+x = 1200 um 58% and 75%, against 24 to 72% in the other squares between x = 900 and 1300 um and
+y = 650 and 800 um. The cells between x = 1100 and 1250 um and y = 700 and 800 um include 55
+of ``u_snoop`` (2,987 um2), 42 of ``u_buffer`` (2,161 um2) and 161 placement buffers
+(2,065 um2). Whether spreading them would let the router clear the square was not
+tried: that changes placement and needs a whole new build of final.
+
 Not checked
 -----------
 
-The build had not reached the repair, chain or sizing stage when this record was written, so
-the new route repairs of the later stages have not run on a real database, and whether a stage
-stop was what ended the runs of 16713c7 is not shown. No revision of this RTL has been signed
-off.
+Base had not left the repair stage when this record was written, so the new route repairs of
+the chain and sizing stages have not run on a real database. Whether the router crashes again
+in the same route when final's closing stage is run again was not tried (about three and a
+half hours). No revision of this RTL has been signed off.

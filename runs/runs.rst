@@ -847,22 +847,22 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 342 (flow) after detailed routing, 329 in one square north-west of bank 3
      - 54.1% after placement
      - same record
-   * - 481eb54 (later ECO stages repair their routes), base, make signoff from a clean clone (7 threads)
-     - ECO closing rounds when recorded (18:52); no sign-off
-     - -0.987 before the second closing round (-3.185 routed, as at 5dc6997)
-     - -270.4 before the second closing round
+   * - 481eb54 (later ECO stages repair their routes), base, make signoff from a clean clone (7 threads), resumed once at 448ab5a
+     - ECO repair stage when recorded (00:55); no sign-off
+     - -0.359 before the repair stage's eighth closing round (-3.185 routed, as at 5dc6997)
+     - -25.2 at the same point
+     - +0.052 at the same point
      - not read
-     - not read
-     - 8 (flow) after detailed routing, 9 after the second closing round's route
+     - 8 (flow) after detailed routing, 9 after the closing stage, 0 after every route of the repair stage
      - not read
      - Build stops in the ECO's later stages
    * - 481eb54, final, same build
-     - ECO timing rounds when recorded (18:52); no sign-off
-     - -1.510 before timing round 3 (-1.900 routed, as at 5dc6997)
-     - -365.3 before timing round 3
+     - ECO closing stage: openroad crashed (signal 11) in closing round 4's first route, build exit 2; no sign-off
+     - -1.255 before closing round 4 (-1.900 routed, as at 5dc6997)
+     - -243.3 at the same point
+     - -0.879 at the same point
      - not read
-     - not read
-     - 342 (flow) after detailed routing, 1,293 after timing round 2's route
+     - 342 (flow) after detailed routing, 1,859 after the timing stage, 3,970 after closing round 3, 4,518 in the route that crashed
      - not read
      - same record
 

@@ -33,8 +33,10 @@ miter proved the new grant equal to the old.
 The bench, coverage, mutant and placement rows come from CI on this RTL. The last complete
 layouts and sign-offs are of the RTL before the two timing changes (f43c457), and their rows
 say so. Two builds of this RTL by `make signoff` from clean clones, of 5dc6997 and of 481eb54,
-read the same figures through every stage that both reached. Neither has ended, and the rows
-for them name the stage reached. The runs are recorded in runs/ (the table in
+read the same figures through every stage that both reached. The first was stopped in the ECO.
+The second, resumed once from its saved stages, ended for final with a crash of the router in
+the ECO's closing stage, and base had not left the repair stage when these rows were written.
+The rows for them name the stage reached. The runs are recorded in runs/ (the table in
 runs/runs.rst and one record per run).
 
 | Target | Limit | Base | Final | Run |
@@ -51,7 +53,7 @@ runs/runs.rst and one record per run).
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.915 ns (missed; -1.096 ns at f43c457) | -0.458 ns (missed; -2.340 ns at f43c457) | same build |
 | Router violations after detailed routing, flow | none | 8 (21 at f43c457) | 342, 329 of them in one 200 um square north-west of bank 3 (55 at f43c457) | same build |
 | Routed setup before the ECO, ECO extraction | none | -3.185 ns (-1.676 ns at f43c457) | -1.900 ns, 1,621 endpoints (-2.776 ns at f43c457) | same build |
-| ECO stage reached | every stage | closing rounds, -0.987 ns (504 endpoints) before the second, 9 router violations after it (-1.138 ns before the first at f43c457) | timing rounds, -1.510 ns (603 endpoints) before round 3, 1,293 router violations after round 2 | build of 481eb54 at 18:52 (the same as 5dc6997's up to -1.071 and -1.787 ns) |
+| ECO stage reached | every stage | repair stage: -0.359 ns (267 endpoints) before its eighth closing round, 0 router violations after every route of the stage | closing stage: router crash (signal 11) in closing round 4's first route, after 4,518 violations; -1.255 ns before that round; 3,970 violations after round 3, 2,185 of 2,206 after round 2 in one 200 um square north-west of bank 3 | build of 481eb54, resumed at 448ab5a (base at 00:55, final ended at 00:41) |
 | Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.010 ns (met) | -1.576 ns, 880 endpoints (missed) | f43c457: base at fe259c3, final at cbb0070 |
 | Routed hold, worst corner, sign-off | WNS at least 0 | +0.051 ns (met) | +0.032 ns (met) | same runs |
 | Router violations, DRC deck, LVS shorts, antenna nets, sign-off | 0 each | 0 (met) | 0 (met) | same runs |
@@ -78,14 +80,22 @@ are of that RTL: base's from fe259c3's database, final's from cbb0070's.
 
 Open, each listed with its figure in signoff/pending:
 
-- Sign-off of this RTL. No `make signoff` of this RTL has ended. From clean checkouts of
-  16713c7 it exited with 2 in the builds of both revisions, with no sign-off (runs record Build
-  stops in the ECO's later stages). The chain and sizing stages now repair their own routes,
-  a stage that leaves router violations no longer stops the build, and a revision that built is
-  signed off when the other did not (d4ec8e2). The build of 481eb54 had reached base's closing
-  rounds and final's timing rounds at 18:52, so these changes have not yet run on a real
-  database. The RTL of the committed views is not this RTL, so sign-off's `rebuilt` check will
-  fail until the views of such a build are committed.
+- Sign-off of this RTL. No `make signoff` of this RTL has ended with a sign-off. From clean
+  checkouts of 16713c7 it exited with 2 in the builds of both revisions (runs record Build
+  stops in the ECO's later stages). In the build of 481eb54, resumed once, final's build ended
+  with exit 2 after about nine hours of flow, when openroad crashed (signal 11) at the end of a
+  route in the ECO's closing stage that had left 4,518 router violations. The ECO's routes
+  took final's router violations from 342 after detailed routing to 1,859 after the timing
+  stage and, from the antenna stage's 562, to 3,970 after the third closing round, almost all
+  in one 200 um square north-west of bank 3, where placement had packed the snoop's and the
+  combining buffer's flops and placement buffers to 81% and 101% of two 50 um squares. That crash, not a stage stop, is the
+  likely end of final in the runs of 16713c7. Spreading that corner changes placement and
+  needs a whole new build of final; it has not been tried. The chain and sizing stages now
+  repair their own routes, a stage that leaves router violations no longer stops the build,
+  and a revision that built is signed off when the other did not (d4ec8e2); base had not
+  reached those stages, so they have not run on a real database. The RTL of the committed
+  views is not this RTL, so sign-off's `rebuilt` check will fail until the views of such a
+  build are committed.
 - Final's timing. At its last sign-off (cbb0070, RTL of f43c457) setup was -1.576 ns with 880
   failing endpoints: the tag decode and compare in front of the releasing marks, the clean
   request and the ports' responses (504 endpoints), the entry manager's valid flops behind the
@@ -99,8 +109,9 @@ Open, each listed with its figure in signoff/pending:
   after the tree, -1.915 ns at global route and -3.185 ns routed, on the snoop's data path from
   the data captures through the held data. Its ECO took it back to -1.071 ns before the first
   closing round (runs record Tag match and grant order).
-- Final's detailed route in the build of 5dc6997 took three hours and left 342 violations, 329
-  of them north-west of bank 3, for the ECO's repair stage.
+- Final's detailed route in the builds of 5dc6997 and 481eb54 took three hours and left 342
+  violations, 329 of them north-west of bank 3, which the ECO's routes took to 3,970 in the
+  build of 481eb54 (see Sign-off of this RTL above).
 - Utilization after routing: 54.4% on base (plan 51%) and 59.3% on final (at most 55%) at the
   last sign-offs. At placement the build of 5dc6997 reads 52.4% on base and 54.1% on final.
 - Run time. A make from an empty build folder takes longer than eight hours: the build
