@@ -135,8 +135,20 @@ run twice; the failed runs of 16713c7 ended after 36,477 s (10.1 hours). None of
 since 16713c7 changes what a stage before the chain stage does, so this crash is the likely
 end of final in those runs too: a route of the ECO's third stage, not a stop of the chain or
 sizing stage.
-The base revision was still in its repair stage when this record was written; what ended base
-in those runs is not known.
+Base's build ended the same way at 02:03, in the last pass of its repair stage: openroad
+crashed (signal 11) at the start of the third "guides tiles" pass of the detailed route of
+closing round 12's arrival-bar step, with 2 violations (Metal3 shorts) left from the pass
+before, after route repair 12 had left the same 2. Before that round setup read -0.359 ns
+(223 endpoints) and hold -0.762 ns (6 endpoints). Base's flow had run about 10.4 hours
+(14:35 to 19:27 and 20:22 to 02:03, with 8 minutes of its repair stage run twice).
+``make signoff`` then printed::
+
+    signoff_all: the frame comparison needs both revisions built
+    signoff_all: failed: build-base build-final frame (20101 s)
+    make: *** [Makefile:37: signoff] Error 1
+
+So both revisions' builds ended with exit 2 on a crash of the detailed router inside the ECO,
+and neither reached the chain stage.
 
 Of the 2,206 violations after closing round 2's antenna round, 2,185 lie in the square from
 (1000, 600) to (1200, 800) um (1,635 shorts and 569 spacing faults in the whole report; 1,223
@@ -155,7 +167,7 @@ tried: that changes placement and needs a whole new build of final.
 Not checked
 -----------
 
-Base had not left the repair stage when this record was written, so the new route repairs of
-the chain and sizing stages have not run on a real database. Whether the router crashes again
-in the same route when final's closing stage is run again was not tried (about three and a
-half hours). No revision of this RTL has been signed off.
+Neither revision reached the chain stage, so the new route repairs of the chain and sizing
+stages have not run on a real database. Whether the router crashes again in the same route
+when a stage is run again at the same thread count, or at another, was not tried, and what
+in the routes sets off the crash was not found. No revision of this RTL has been signed off.

@@ -848,12 +848,12 @@ router's total. A dash means the stage was not reached or the figure was not rea
      - 54.1% after placement
      - same record
    * - 481eb54 (later ECO stages repair their routes), base, make signoff from a clean clone (7 threads), resumed once at 448ab5a
-     - ECO repair stage when recorded (00:55); no sign-off
-     - -0.359 before the repair stage's eighth closing round (-3.185 routed, as at 5dc6997)
-     - -25.2 at the same point
-     - +0.052 at the same point
+     - ECO repair stage: openroad crashed (signal 11) in closing round 12's first route, build exit 2; no sign-off
+     - -0.359 before closing round 12 (-3.185 routed, as at 5dc6997)
+     - -22.7 at the same point
+     - -0.762 at the same point
      - not read
-     - 8 (flow) after detailed routing, 9 after the closing stage, 0 after every route of the repair stage
+     - 8 (flow) after detailed routing, 9 after the closing stage, 0 after the repair stage's rounds 1 to 10, 2 in the route that crashed
      - not read
      - Build stops in the ECO's later stages
    * - 481eb54, final, same build

@@ -34,8 +34,8 @@ The bench, coverage, mutant and placement rows come from CI on this RTL. The las
 layouts and sign-offs are of the RTL before the two timing changes (f43c457), and their rows
 say so. Two builds of this RTL by `make signoff` from clean clones, of 5dc6997 and of 481eb54,
 read the same figures through every stage that both reached. The first was stopped in the ECO.
-The second, resumed once from its saved stages, ended for final with a crash of the router in
-the ECO's closing stage, and base had not left the repair stage when these rows were written.
+The second, resumed once from its saved stages, ended with exit 2 on both revisions when the
+detailed router crashed inside the ECO: final in its closing stage, base in its repair stage.
 The rows for them name the stage reached. The runs are recorded in runs/ (the table in
 runs/runs.rst and one record per run).
 
@@ -53,7 +53,7 @@ runs/runs.rst and one record per run).
 | Setup at global route after its repair | within about 5% of the period (0.365 ns) | -1.915 ns (missed; -1.096 ns at f43c457) | -0.458 ns (missed; -2.340 ns at f43c457) | same build |
 | Router violations after detailed routing, flow | none | 8 (21 at f43c457) | 342, 329 of them in one 200 um square north-west of bank 3 (55 at f43c457) | same build |
 | Routed setup before the ECO, ECO extraction | none | -3.185 ns (-1.676 ns at f43c457) | -1.900 ns, 1,621 endpoints (-2.776 ns at f43c457) | same build |
-| ECO stage reached | every stage | repair stage: -0.359 ns (267 endpoints) before its eighth closing round, 0 router violations after every route of the stage | closing stage: router crash (signal 11) in closing round 4's first route, after 4,518 violations; -1.255 ns before that round; 3,970 violations after round 3, 2,185 of 2,206 after round 2 in one 200 um square north-west of bank 3 | build of 481eb54, resumed at 448ab5a (base at 00:55, final ended at 00:41) |
+| ECO stage reached | every stage | repair stage: router crash (signal 11) in closing round 12's first route, with 2 violations left; -0.359 ns (223 endpoints) and hold -0.762 ns before that round, -0.310 ns at best before rounds 6 to 11, 0 router violations after rounds 1 to 10 | closing stage: router crash (signal 11) in closing round 4's first route, after 4,518 violations; -1.255 ns before that round; 3,970 violations after round 3, 2,185 of 2,206 after round 2 in one 200 um square north-west of bank 3 | build of 481eb54, resumed at 448ab5a (final ended at 00:41, base at 02:03) |
 | Routed setup at slow_1p08V_125C, sign-off | WNS at least 0 | +0.010 ns (met) | -1.576 ns, 880 endpoints (missed) | f43c457: base at fe259c3, final at cbb0070 |
 | Routed hold, worst corner, sign-off | WNS at least 0 | +0.051 ns (met) | +0.032 ns (met) | same runs |
 | Router violations, DRC deck, LVS shorts, antenna nets, sign-off | 0 each | 0 (met) | 0 (met) | same runs |
@@ -82,18 +82,20 @@ Open, each listed with its figure in signoff/pending:
 
 - Sign-off of this RTL. No `make signoff` of this RTL has ended with a sign-off. From clean
   checkouts of 16713c7 it exited with 2 in the builds of both revisions (runs record Build
-  stops in the ECO's later stages). In the build of 481eb54, resumed once, final's build ended
-  with exit 2 after about nine hours of flow, when openroad crashed (signal 11) at the end of a
-  route in the ECO's closing stage that had left 4,518 router violations. The ECO's routes
+  stops in the ECO's later stages). In the build of 481eb54, resumed once, both builds ended with
+  exit 2 when openroad crashed (signal 11) in a detailed route of the ECO: final after about
+  nine hours of flow, in its closing stage, at the end of a route that had left 4,518 router
+  violations; base after about ten and a half, in the last round of its repair stage, in a
+  route with 2 violations left. Neither reached the chain stage. The ECO's routes
   took final's router violations from 342 after detailed routing to 1,859 after the timing
   stage and, from the antenna stage's 562, to 3,970 after the third closing round, almost all
   in one 200 um square north-west of bank 3, where placement had packed the snoop's and the
-  combining buffer's flops and placement buffers to 81% and 101% of two 50 um squares. That crash, not a stage stop, is the
-  likely end of final in the runs of 16713c7. Spreading that corner changes placement and
+  combining buffer's flops and placement buffers to 81% and 101% of two 50 um squares. These crashes, not stage stops, are the
+  likely end of the runs of 16713c7; what in the routes sets them off was not found. Spreading that corner changes placement and
   needs a whole new build of final; it has not been tried. The chain and sizing stages now
   repair their own routes, a stage that leaves router violations no longer stops the build,
-  and a revision that built is signed off when the other did not (d4ec8e2); base had not
-  reached those stages, so they have not run on a real database. The RTL of the committed
+  and a revision that built is signed off when the other did not (d4ec8e2); these have not
+  run on a real database. The RTL of the committed
   views is not this RTL, so sign-off's `rebuilt` check will fail until the views of such a
   build are committed.
 - Final's timing. At its last sign-off (cbb0070, RTL of f43c457) setup was -1.576 ns with 880
